@@ -1,0 +1,153 @@
+.. ------------------------------------------------------------------
+.. design_review.rst  Review findings against the plan and their fixes
+.. ------------------------------------------------------------------
+
+=========================
+Fordyce-DPD design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and
+the plan. Each worked concrete cases through it and reported the faults that a case could show. A second reading of
+the plan and the requirements added the cases of section 2. The fixes are part of the specification in the
+implementation plan and the interface specification.
+
+1 Plan review
+=============
+
+The findings of the first review are listed in the following table. Findings 1.4, 2.5 and 3.2 are one fault found three
+times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1.1
+     - The captured error already holds the applied correction, so fitting absolute weights converges to the
+       difference. The weights alternate between the right set and about zero on successive passes.
+     - high
+     - The LMS fits an increment from zero. Each capture latches its state and coefficient load count, and the
+       stored set is the applied set plus the increment.
+     - model convergence run over several passes; bench run workload
+   * - 1.2
+     - The latency budget had no entry for the low-pass group delay. Three cycles allow five taps, far short of
+       40 dB stopband.
+     - high
+     - 23 taps with 11 cycles of group delay in the budget; the main path delay and the up-mix phase include it.
+     - model filter check; latency figure of the bench
+   * - 1.3
+     - The update assumed unit loop gain, so a 90 degree loop phase made the coefficient error grow by 41% a pass.
+     - medium
+     - A loop gain estimate per capture. Section 2, case 1 corrects the way it is applied.
+     - model convergence at 0, 90, 180 and -135 degrees; bench run identify_phase
+   * - 1.4, 2.5, 3.2
+     - A pass at two subbands took 6,962 cycles against the 6,000 limit.
+     - medium
+     - The analysis mixes each read into both subbands on two oscillator lanes, and the LMS interleaves the subbands
+       at one update a cycle.
+     - model cycle budget at one and two subbands; identify figure of the bench
+   * - 1.5
+     - A state change during a pass left the old set applied, never loaded the new one while idle, and could store
+       an old-state fit in the new slot.
+     - medium
+     - A state change loads its set at once, arbitrated on the store port. A pass whose load count changed is
+       discarded.
+     - bench run state_change
+   * - 2.1
+     - The core clock stops in reset, so registered handshakes held their last value or X while the neighbours kept
+       transferring.
+     - high
+     - The core reset forces the four handshakes low through gates.
+     - bench run reset
+   * - 2.2
+     - A source switch left several nanoseconds without a core edge while handshakes stayed high, and a stopped old
+       source could never report its gate closed.
+     - high
+     - The sequenced switch of the interface specification, section 7, with its three conditions on the environment.
+     - bench run clock_switch; clock switch test on the clock unit
+   * - 2.3
+     - Configuration words or a stalled observation stream inside a capture shifted the alignment for the rest of it.
+     - high
+     - Any such cycle restarts the capture. The observation stream is never stalled for a response.
+     - bench run packets
+   * - 2.4
+     - Case analysis on a clock gate enable passes no edge in the timer, two generated clocks on one pin stop the tree
+       builder, and the crossings were timed in no mode.
+     - medium
+     - Enables left free in the mode constraints, the unused gate blocked by a clock sense, generated clocks on the
+       root made after the tree is built.
+     - early sign-off in every mode; own insertion delay report
+   * - 3.1
+     - 340 ps of insertion delay with the 5% late derate is 357 ps, over the 350 ps limit, and the published tree
+       figure leaves no room for the mux.
+     - high
+     - 333 ps before derate, SLVT cells for the mux and tree, and a tree trial on the first placement.
+     - clock tree trial on the placed design
+   * - 3.3
+     - The placed cell estimate left out hold buffers and the tree.
+     - medium
+     - Estimate restated at about 60,000 placed cells at one subband, corrected by the trial placement.
+     - cell counts of the first synthesis and placement in the run records
+   * - 3.4
+     - The south band's widths added to the whole core width and left no room for four units.
+     - medium
+     - Analysis and LMS move to the north band above their memories, and every unit gets a region whose widths add up.
+     - floorplan check in CI; placement density map
+   * - 3.5
+     - A stage has about 713 ps of library delay at SS, not 800.
+     - medium
+     - Stages sized for about 700 ps.
+     - placed timing at SS
+
+2 Second reading
+================
+
+The cases of a second reading of the plan and the requirements are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With the error formed as y - Gx, the remaining distortion is (1 - G) times the old one, so the loop diverges
+       for |1 - G| >= 1 whatever the estimate of G.
+     - high
+     - The error is formed as y/G - x with a direct estimate of the inverse gain, so the increment is fitted in the
+       actuator's own scale and phase.
+     - model convergence at four loop phases, with the old form shown diverging; bench run identify_phase
+   * - 2
+     - An advance enable taken from m_dac_tready alone hangs the path with a converter that waits for TVALID.
+     - high
+     - The advance is taken from free space in the output buffer, counting the word in flight.
+     - bench run backpressure with a sink that waits for TVALID
+   * - 3
+     - A gap in s_tx_tvalid stepped the filters, the lagged term and the oscillator with an undefined sample.
+     - high
+     - The advance also needs a valid input sample, and s_tx_tready stays high while the input register is empty.
+     - bench run backpressure with input gaps, checked against the reference
+   * - 4
+     - A state that was never trained loaded random memory contents into the actuator.
+     - high
+     - A valid mark for each set, cleared by reset and set by a store. An invalid set loads zeros.
+     - bench run state_change
+   * - 5
+     - A capture restarted after a coefficient change still held observations of the old set for up to 255 samples.
+     - medium
+     - Every coefficient load restarts the capture, and a capture starts only after the alignment delay plus 64
+       cycles of clean flow.
+     - bench run identify; model pass
+   * - 6
+     - A clock switch withdrew TVALID before the handshake.
+     - medium
+     - Offered words keep TVALID until their handshake, and the switch is acknowledged only then. Sinks must accept
+       within 16 cycles.
+     - bench run clock_switch with m_sts_tready low at the switch

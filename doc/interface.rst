@@ -1,0 +1,262 @@
+.. ------------------------------------------------------------------
+.. interface.rst  Ports, registers, packets and stream behaviour
+.. ------------------------------------------------------------------
+
+=====================================
+Fordyce-DPD interface specification
+=====================================
+
+Fordyce-DPD adds a band-limited correction to the transmit samples of one chain and identifies that correction from the
+observation stream. Every stream is AXI4-Stream on the core clock. A sample carries I in ``tdata[15:0]`` and Q in
+``tdata[31:16]``, both two's complement with a value of code / 2^15. This document gives what is visible at the ports and
+in the registers, fully enough to verify the block from outside.
+
+1 Ports
+=======
+
+The ports are listed by interface in the following table.
+
+==================  =====  =====  ==========================================================
+Port                Dir    Width  Function
+==================  =====  =====  ==========================================================
+clk_rf              in     1      mode A source, 1.0625 GHz
+clk_bb              in     1      mode B source, 491.52 MHz, asynchronous to clk_rf
+scan_clk            in     1      tester clock, 100 MHz, shift only
+rst_n               in     1      asynchronous reset, active low
+clk_sel             in     1      asynchronous source select, 0 selects clk_rf
+test_mode           in     1      1 routes scan_clk to both source branches
+scan_en             in     1      scan shift enable
+scan_in             in     8      scan chain inputs
+scan_out            out    8      scan chain outputs
+s_tx_tdata          in     32     transmit sample from crest reduction
+s_tx_tvalid         in     1
+s_tx_tready         out    1
+m_dac_tdata         out    32     corrected sample to the converter interface
+m_dac_tvalid        out    1
+m_dac_tready        in     1
+s_obs_tdata         in     32     observation sample, or configuration word when s_obs_tuser is 1
+s_obs_tuser         in     1      marks a configuration word
+s_obs_tlast         in     1      ends a configuration packet
+s_obs_tvalid        in     1
+s_obs_tready        out    1
+m_sts_tdata         out    32     response word
+m_sts_tlast         out    1      ends a response packet
+m_sts_tvalid        out    1
+m_sts_tready        in     1
+==================  =====  =====  ==========================================================
+
+2 Main path
+===========
+
+2.1 Flow
+--------
+
+The main path steps once for every accepted input sample. It advances in a cycle only when its input register holds a
+sample and the two-word output buffer will have room for the sample that leaves the pipeline, counting the word in
+flight. s_tx_tready is high while the input register is empty or is being emptied in the same cycle. m_dac_tready has no
+effect on s_tx_tready except through the output buffer, so a converter that waits for m_dac_tvalid before it raises
+m_dac_tready does not stop the path.
+
+The pipeline holds 35 samples after the input register. A sample leaves only when a later sample enters, so the last 35
+samples of a burst stay inside until the stream resumes. The first 35 samples that leave after a reset are not sent.
+Under continuous input and a ready converter, a sample leaves on m_dac 37 cycles after its handshake on s_tx, and one
+sample is sent every cycle.
+
+2.2 Correction
+--------------
+
+The output sample m is
+
+    y(m) = sat16(x(m) + z(m))
+
+per rail, where z(m) is the sum of the subband corrections. Samples are numbered from 0 at the first sample accepted
+after a core reset. The correction is zero while CONTROL.correct is 0 and for samples 0 to 63, because the filter
+history is not defined until then. For each
+subband the correction is formed in the following steps, with the rounding written as (v + 2^(k-1)) >> k and sat_N
+clamping to N-bit two's complement.
+
+#. Basis terms, 12 bits a rail, value code / 2^11, from x(n): with p = xi^2 + xq^2,
+   m2 = min((p + 2^14) >> 15, 65535) and m4 = min((m2^2 + 2^14) >> 15, 65535),
+   the cubic term c = sat12((x*m2 + 2^18) >> 19), the fifth-order term f = sat12((x*m4 + 2^18) >> 19) and the cubic term of
+   the previous sample.
+#. Weighting with the three complex coefficients w_k (16 bits a rail, value code / 2^13):
+   u = sat16((sum_k w_k*phi_k + 2^8) >> 9), complex products exact.
+#. Mix down with the numerically controlled oscillator of the subband: phase P(n) = n*F mod 2^24, where n counts accepted
+   samples from the core reset and F is the subband's frequency word. The table index is P[23:14]; the table holds
+   floor(32767*cos(2*pi*i/1024) + 0.5) and the same for sine.
+   vi = sat16((ui*cos + uq*sin + 2^14) >> 15), vq = sat16((uq*cos - ui*sin + 2^14) >> 15).
+#. Low-pass filter with 23 fixed taps h, symmetric, with h[0] to h[11] equal to -83, -159, -210, -168, 43, 480, 1153, 2010,
+   2933, 3765, 4344 and 4552 (sum 32768): lp(m) = sat16((sum_k h[k]*v(m+11-k) + 2^14) >> 15).
+#. Mix up with the phase P(m) that mixed sample m down:
+   zi = sat16((lpi*cos - lpq*sin + 2^14) >> 15), zq = sat16((lpq*cos + lpi*sin + 2^14) >> 15).
+
+The filter passes the subband within 1 dB up to 0.034 of the sample rate from its center and attenuates by at least
+40 dB beyond 0.127 of the sample rate, so carrier energy outside the subband does not enter the correction.
+
+3 Identification
+================
+
+3.1 Pass
+--------
+
+A pass captures 512 consecutive observation samples with their aligned inputs, filters the basis terms and the error
+into each subband, decimates by four and fits an increment to the applied coefficients. The stored set of the captured
+state becomes the applied set plus the increment, and the actuator loads it at once. A pass runs whenever
+CONTROL.identify is 1, and once for each capture request.
+
+Each main path step writes the input sample that is one step short of the final sum into the alignment delay. The
+observation sample of a data beat is paired with the input sample written by the (D + 1)-th most recent step before
+the beat's cycle, where D is the ALIGN register (0 to 255). The error is
+
+    e = sat16(((H*y + 2^13) >> 14) - x)
+
+with the complex inverse loop gain H (16 bits a rail, value code / 2^14). H is the GAIN register until a capture has
+produced an estimate with CONTROL.gain_track set. The estimate over the captured pairs is
+H = sum(x*conj(y)) * 2^14 / sum(|y|^2), truncated toward zero and saturated to 16 bits a rail. It is used from the next
+capture on. Scaling the observation by 1/G, and not the input by G, makes the fitted increment independent of the loop
+phase.
+
+3.2 Capture window
+------------------
+
+A capture waits for D + 64 qualifying cycles and then takes 512 qualifying cycles. A cycle qualifies when it carries an
+observation data beat and a main path step, and no configuration word, coefficient load, soft reset or clock switch.
+Any other cycle restarts the wait, and a window that was already running is counted as discarded. The window latches
+the power and temperature state and the coefficient load count. A new coefficient set of any origin therefore never
+meets a capture taken with the old one.
+
+3.3 Analysis and update
+-----------------------
+
+The analysis reads each capture twice, mixing two streams a read into every subband with a phase that restarts at zero
+on each read: phi1 and phi2 first, then phi3 and the error. Basis terms are widened to 16 bits (code << 4). Each
+mixed stream m(n) passes the actuator's 23-tap low-pass, evaluated at every fourth sample with an empty history at the
+start of each read and zeros after sample 511:
+
+    D(k) = sat16((sum_t h[t]*m(4k + 11 - t) + 2^14) >> 15),   k = 0 to 127
+
+The filter keeps carrier-band distortion, which the actuator never corrects, out of the fit.
+
+The LMS engine starts each pass from a zero increment dw (24 bits a rail, value code / 2^21) and runs 1 to 8 iterations
+over the 128 samples, with a step of 2^-s. For a decimated sample with terms a_k and error e:
+
+    r  = sat18((sum_k dw_k*a_k + e*2^21 + 2^18) >> 19)
+    dw_k <- sat24(dw_k - ((r*conj(a_k) + 2^(2+s)) >> (3+s)))
+
+The residual of a sample is formed with the increments that include the updates of all samples up to four before it.
+The new stored set is sat20(stored + ((dw + 8) >> 4)) per rail, where stored is zero for a state that has never been
+written. The actuator takes sat16((set + 8) >> 4) of each value.
+
+A pass is discarded, and nothing is stored, when a coefficient load happened after its capture window began.
+
+3.4 Coefficient sets
+--------------------
+
+The store holds 64 sets, one for each power and temperature state, in 256-bit words. Each value is 20 bits, value
+code / 2^17, at bit offset 20*(6s + 2k + r) for subband s, term k (0 for the cubic, 1 for the fifth-order and 2 for the
+lagged cubic term) and rail r (0 for I). Bits 255 to 240 are zero. A WRITE_SET or an LMS store marks the set valid. A set that has never
+been written since reset is invalid, and selecting its state loads zero coefficients. With one subband, an LMS store
+keeps the subband-1 fields of the stored word.
+
+4 Configuration and responses
+=============================
+
+4.1 Packets
+-----------
+
+Configuration words ride on s_obs with s_obs_tuser set, and s_obs_tlast ends a packet. Observation data beats may
+fall between the words of a packet. The header word holds the opcode in bits 31 to 28, a tag in bits 23 to 16 and an
+address in bits 7 to 0, and the other bits are zero. The opcodes are listed in the following table.
+
+======  ==========  =================================  =========================
+Opcode  Name        Words after the header             Response
+======  ==========  =================================  =========================
+1       WRITE_REG   1 data word                        none
+2       READ_REG    none                               header and 1 data word
+3       WRITE_SET   8 data words, least significant    none
+                    word first; address = state
+4       READ_SET    none; address = state              header and 8 data words
+5       COMMAND     none; address bit 0 soft reset,    none
+                    bit 1 capture request,
+                    bit 2 clear the sticky flags
+======  ==========  =================================  =========================
+
+A packet of the wrong length or with an unknown opcode is dropped and sets STATUS.packet_error. A response repeats
+the opcode, tag and address of its request in the same fields, and m_sts_tlast marks its last word. Responses wait in
+a 16-word status FIFO, which holds the longest response. A read request whose whole response does not fit in the free
+space is dropped and sets STATUS.response_dropped. The observation stream is never stalled for a response.
+
+4.2 Registers
+-------------
+
+The registers are listed in the following table. Unlisted addresses read as zero and ignore writes.
+
+=======  =========  ===========================================================  ============
+Address  Name       Fields                                                       Reset
+=======  =========  ===========================================================  ============
+0x00     ID         read only, 0x4450_0100 + SUBBANDS
+0x01     CONTROL    bit 0 correct, bit 1 identify, bit 2 gain_track               0
+0x02     STATE      bits 5:0 power and temperature state                          0
+0x03     ALIGN      bits 7:0 alignment delay D                                    0
+0x04     NCO0       bits 23:0 frequency word of subband 0                         0
+0x05     NCO1       bits 23:0 frequency word of subband 1 (reads 0 with one       0
+                    subband)
+0x06     LMS        bits 3:0 step shift s, bits 6:4 iterations minus one           0x0000_0074
+0x07     GAIN       bits 15:0 I, bits 31:16 Q of the configured inverse gain      0x0000_4000
+0x08     STATUS     read only: bit 0 pass busy, bits 2:1 capture banks full,
+                    sticky bits 8 response_dropped, 9 packet_error,
+                    10 capture discarded
+0x09     PASSES     read only: bits 15:0 passes applied, bits 31:16 passes and     0
+                    captures discarded
+0x0A     GAIN_EST   read only: the inverse gain in use, laid out as GAIN
+=======  =========  ===========================================================  ============
+
+5 Shared resources and ordering
+===============================
+
+Where two requests can meet on one resource, the outcome is fixed as listed in the following table.
+
+=================================================  ============================================================
+Case                                               Outcome
+=================================================  ============================================================
+State load, LMS store and configuration access     One access a cycle, in that order of priority. A waiting
+meet on the coefficient store                      request keeps its place and none is dropped.
+A write to the current state's set                 The store is written and the actuator loads the new set,
+                                                   which restarts any capture and discards a running pass.
+A STATE change during a pass                       The new state's set loads at once and the pass is discarded.
+A STATE change while identification is idle        The new state's set loads at once, zero if untrained.
+A capture request during a pass                    Kept, and served by the next capture window.
+A readback with m_sts_tready held low              Responses queue in the FIFO; a request whose response does
+                                                   not fit is dropped and flagged.
+A configuration word inside a capture window       The window is discarded and restarted.
+A soft reset during a pass                         Capture, analysis and LMS return to idle and the pass is
+                                                   lost. Stored sets, their valid marks and the actuator keep
+                                                   their values, and the main path runs on.
+Two configuration packets back to back             Served in order.
+=================================================  ============================================================
+
+6 Resets
+========
+
+rst_n resets the whole block. It closes both clock gates at once, so the core clock stops, and forces s_tx_tready,
+s_obs_tready, m_dac_tvalid and m_sts_tvalid low while it is asserted. After release the selected source's gate opens,
+the core leaves reset two core cycles later, and the ports open 16 core cycles after the gate. A transfer can be made in
+the first cycle in which s_tx_tready or s_obs_tready is high. Registers return to their reset values, the stored sets
+become invalid and the actuator coefficients become zero. The soft reset command acts as section 5 says.
+
+7 Clock switch
+==============
+
+clk_sel selects the source. The switch runs in the following order.
+
+#. The core sees the new select after two core cycles. It stops accepting on s_tx and s_obs and offers no new word on
+   m_dac or m_sts. A word already offered keeps its TVALID and data until its handshake. A running capture is discarded.
+#. Once no offered word is pending, the core acknowledges. The old source's gate closes after it sees the acknowledge.
+#. The new source's gate opens after it sees the old gate closed. The core clock then runs from the new source.
+#. The ports reopen 16 core cycles after the core first sees the new gate open.
+
+The root carries no pulse shorter than the high phase of the active source, and no sample is lost or repeated. The
+environment must meet three conditions: clk_sel stays for at least 64 cycles of the slower source, the old source keeps
+running for 64 of its own cycles after clk_sel changes, and both sinks accept a pending word within 16 cycles.
+
+In test mode both gates are held open and the root carries scan_clk.
