@@ -151,3 +151,39 @@ The cases of a second reading of the plan and the requirements are listed in the
      - Offered words keep TVALID until their handshake, and the switch is acknowledged only then. Sinks must accept
        within 16 cycles.
      - bench run clock_switch with m_sts_tready low at the switch
+
+3 Specification work
+====================
+
+Writing the reference model against the specification found the cases in the following table. The first two changed
+the specification. The third is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S.1
+     - The decimation by a four-sample average let carrier-band distortion, which the actuator never corrects, into
+       the fit. On a carrier 0.07 of the sample rate wide, the set drifted and the subband grew worse from pass to pass.
+     - high
+     - The analysis passes each mixed stream through the actuator's 23-tap low-pass, evaluated at every fourth sample.
+     - model convergence on the wide carrier; model test of the analysis stopband
+   * - S.2
+     - The step range was too small. The subband basis terms are only 0.01 to 0.03 of full scale, and at the reset
+       step the level fell by 2 dB in 12 passes.
+     - medium
+     - The step range is 256 times larger, with a reset step of 2^4 in the new units.
+     - model convergence table; bench run workload
+   * - S.3
+     - On a carrier 0.2 of the sample rate wide, most of the filtered error lies at the subband edge nearest the
+       carrier, where the actuator's filter is 4 to 17 dB down. The set settles about 10 dB short of the amplifier's
+       inverse (-79 against -90 dBc) and drifts by up to 2 dB around its best pass.
+     - medium
+     - Open. The analysis filter applied twice (45 taps, h*h) holds the set at -81 dBc without drift in the model,
+       for twice the analysis multiplies and 22 more cycles a pass. Not yet taken.
+     - model convergence with the wide signal
