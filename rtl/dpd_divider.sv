@@ -1,0 +1,109 @@
+// ------------------------------------------------------------------
+// dpd_divider.sv  Serial divider for the loop gain estimate
+// ------------------------------------------------------------------
+
+module dpd_divider (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        ident_rst_n,
+  input  logic        start,
+  input  logic [41:0] numerator,
+  input  logic [40:0] divisor,
+  output logic [15:0] quotient,
+  output logic        done,
+  output logic        busy
+);
+
+  // ------------------------------------------------------------------
+  // Signals
+  // ------------------------------------------------------------------
+
+  logic        datapath_clk;
+
+  logic        running;
+  logic        finishing;
+  logic [4:0]  step;
+  logic        first_step;
+  logic        last_step;
+
+  logic [41:0] magnitude;
+  logic        negative;
+  logic [39:0] remainder;
+  logic [16:0] bits;
+  logic [40:0] shifted;
+  logic [40:0] difference;
+  logic        fits;
+  logic        overflow;
+
+  // ------------------------------------------------------------------
+  // Step control
+  // ------------------------------------------------------------------
+
+  assign first_step = (step == 5'd0);
+  assign last_step  = (step == 5'd16);
+  assign overflow   = first_step & fits;
+
+  always_ff @(posedge clk) begin
+    if (!ident_rst_n) begin
+      running   <= 1'b0;
+      finishing <= 1'b0;
+      done      <= 1'b0;
+      step      <= '0;
+    end else begin
+      finishing <= running & (last_step | overflow);
+      done      <= finishing;
+      if (start) begin
+        running <= 1'b1;
+        step    <= '0;
+      end else if (running) begin
+        running <= ~(last_step | overflow);
+        step    <= step + 5'd1;
+      end
+    end
+  end
+
+  assign busy = running | finishing | done;
+
+  // ------------------------------------------------------------------
+  // Restoring division
+  // ------------------------------------------------------------------
+
+  // The quotient of |N| * 2^14 / P is formed in 16 steps after a first step that only
+  // tests for overflow (|N| >= 4P). The 14 low dividend bits are zero and are shifted in
+  // from the bit register, which collects the quotient bits behind them. The trial
+  // difference always lies within [-2^40, 2^40), so its bit 40 is the sign.
+  assign magnitude  = numerator[41] ? -numerator : numerator;
+  assign shifted    = {remainder, bits[16]};
+  assign difference = shifted - divisor;
+  assign fits       = ~difference[40];
+
+  dpd_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (start | running | finishing),
+    .test_enable (test_mode),
+    .gated_clk   (datapath_clk)
+  );
+
+  always_ff @(posedge datapath_clk) begin
+    if (start) begin
+      negative  <= numerator[41];
+      remainder <= {1'b0, magnitude[41:3]};
+      bits      <= {magnitude[2:0], 14'h0};
+    end else if (running) begin
+      remainder <= (fits & ~first_step) ? difference[39:0] : shifted[39:0];
+      bits      <= overflow ? {17{1'b1}} : {bits[15:0], fits & ~first_step};
+    end
+  end
+
+  // Truncation toward zero, then saturation to 16 bits
+  always_ff @(posedge datapath_clk) begin
+    if (finishing) begin
+      if (negative) begin
+        quotient <= (bits[15] & |bits[14:0]) ? 16'h8000 : -bits[15:0];
+      end else begin
+        quotient <= bits[15] ? 16'h7fff : bits[15:0];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,178 @@
+// ------------------------------------------------------------------
+// dpd_gain_estimate.sv  Loop gain correlation and inverse gain estimate
+// ------------------------------------------------------------------
+
+module dpd_gain_estimate (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        ident_rst_n,
+  input  logic        sample,
+  input  logic        accumulate,
+  input  logic        clear,
+  input  logic        finish,
+  input  logic        cfg_gain_track,
+  input  logic [31:0] cfg_gain,
+  input  logic [15:0] xa_i,
+  input  logic [15:0] xa_q,
+  input  logic [15:0] ya_i,
+  input  logic [15:0] ya_q,
+  output logic [31:0] gain_used,
+  output logic        busy
+);
+
+  // ------------------------------------------------------------------
+  // Signals
+  // ------------------------------------------------------------------
+
+  logic               product_clk;
+  logic               accumulator_clk;
+  logic               hold_clk;
+  logic               estimate_clk;
+
+  logic signed [15:0] x_i;
+  logic signed [15:0] x_q;
+  logic signed [7:0]  y_i_high;
+  logic signed [7:0]  y_q_high;
+  logic signed [8:0]  y_i_low;
+  logic signed [8:0]  y_q_low;
+
+  logic signed [24:0] a_high;
+  logic signed [24:0] a_low;
+  logic signed [24:0] b_high;
+  logic signed [24:0] b_low;
+  logic signed [16:0] p_high;
+  logic signed [17:0] p_middle;
+  logic signed [17:0] p_low;
+
+  logic signed [41:0] a_sum;
+  logic signed [41:0] b_sum;
+  logic signed [41:0] p_sum;
+
+  logic               divide_start;
+  logic               second_start;
+  logic               second_phase;
+  logic [15:0]        divide_quotient;
+  logic               divide_done;
+  logic               divide_busy;
+  logic [15:0]        hold_i;
+  logic [31:0]        estimate;
+  logic               estimate_valid;
+
+  // ------------------------------------------------------------------
+  // Byte products
+  // ------------------------------------------------------------------
+
+  // The observation is split into a signed high byte and an unsigned low byte, so each
+  // product takes two stages: byte products here, their shifted sum in the accumulator.
+  // Each square is yh^2*2^16 + yh*yl*2^9 + yl^2.
+  assign x_i      = xa_i;
+  assign x_q      = xa_q;
+  assign y_i_high = ya_i[15:8];
+  assign y_q_high = ya_q[15:8];
+  assign y_i_low  = {1'b0, ya_i[7:0]};
+  assign y_q_low  = {1'b0, ya_q[7:0]};
+
+  dpd_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (sample),
+    .test_enable (test_mode),
+    .gated_clk   (product_clk)
+  );
+
+  // A = sum(xi*yi + xq*yq), B = sum(xq*yi - xi*yq), P = sum(yi^2 + yq^2)
+  always_ff @(posedge product_clk) begin
+    a_high   <= x_i * y_i_high + x_q * y_q_high;
+    a_low    <= x_i * y_i_low + x_q * y_q_low;
+    b_high   <= x_q * y_i_high - x_i * y_q_high;
+    b_low    <= x_q * y_i_low - x_i * y_q_low;
+    p_high   <= y_i_high * y_i_high + y_q_high * y_q_high;
+    p_middle <= y_i_high * y_i_low + y_q_high * y_q_low;
+    p_low    <= y_i_low * y_i_low + y_q_low * y_q_low;
+  end
+
+  // ------------------------------------------------------------------
+  // Accumulators
+  // ------------------------------------------------------------------
+
+  dpd_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (accumulate),
+    .test_enable (test_mode),
+    .gated_clk   (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
+    a_sum <= (clear ? 42'sd0 : a_sum) + (42'(a_high) <<< 8) + 42'(a_low);
+    b_sum <= (clear ? 42'sd0 : b_sum) + (42'(b_high) <<< 8) + 42'(b_low);
+    p_sum <= (clear ? 42'sd0 : p_sum) + (42'(p_high) <<< 16) + (42'(p_middle) <<< 9) + 42'(p_low);
+  end
+
+  // ------------------------------------------------------------------
+  // Division sequence
+  // ------------------------------------------------------------------
+
+  // H_i = A * 2^14 / P first, then H_q = B * 2^14 / P. An empty window (P = 0) leaves
+  // the estimate as it was.
+  assign divide_start = (finish & |p_sum) | second_start;
+
+  always_ff @(posedge clk) begin
+    if (!ident_rst_n) begin
+      second_start   <= 1'b0;
+      second_phase   <= 1'b0;
+      estimate_valid <= 1'b0;
+    end else begin
+      second_start <= divide_done & ~second_phase;
+      if (divide_done) begin
+        second_phase <= ~second_phase;
+      end
+      if (divide_done & second_phase) begin
+        estimate_valid <= 1'b1;
+      end
+    end
+  end
+
+  dpd_divider u_divider (
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .ident_rst_n (ident_rst_n),
+    .start       (divide_start),
+    .numerator   (second_phase ? b_sum : a_sum),
+    .divisor     (p_sum[40:0]),
+    .quotient    (divide_quotient),
+    .done        (divide_done),
+    .busy        (divide_busy)
+  );
+
+  dpd_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (divide_done & ~second_phase),
+    .test_enable (test_mode),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_i <= divide_quotient;
+  end
+
+  dpd_clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (divide_done & second_phase),
+    .test_enable (test_mode),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk) begin
+    estimate <= {divide_quotient, hold_i};
+  end
+
+  assign busy = divide_busy | second_start | second_phase;
+
+  // ------------------------------------------------------------------
+  // Gain in use
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    gain_used <= (cfg_gain_track & estimate_valid) ? estimate : cfg_gain;
+  end
+
+endmodule
