@@ -1,0 +1,87 @@
+# ------------------------------------------------------------------
+# 1_floorplan.tcl  Outline, macros, rows, taps, regions and pins
+# ------------------------------------------------------------------
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/stage.tcl
+
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN)
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_DIR)/floorplan.tcl
+
+# ------------------------------------------------------------------
+# Outline and tracks
+# ------------------------------------------------------------------
+
+initialize_floorplan -die_area $floorplan_die -core_area $floorplan_core -site $::env(SITE)
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+set block [ord::get_db_block]
+foreach {name place} $macro_places {
+  place_macro -macro_name $name -location [lrange $place 0 1] -orientation [lindex $place 2] -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+stage_check_macros
+
+# ------------------------------------------------------------------
+# Rows and taps
+# ------------------------------------------------------------------
+
+tapcell -distance $::env(TAP_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL) \
+  -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo \
+  -row_min_width $row_min_width
+
+# ------------------------------------------------------------------
+# Unit regions
+# ------------------------------------------------------------------
+
+# Every unit is found by its instance name, whatever separator synthesis kept.
+set dbu [$block getDbUnitsPerMicron]
+foreach {unit boxes} $unit_regions {
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+  set group [odb::dbGroup_create $region $unit]
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match "$unit.*" $name] || [string match "$unit/*" $name]} {
+      if {![[$inst getMaster] isBlock]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+  }
+  if {$members == 0} {
+    stage_fail "unit $unit has no cells"
+  }
+  puts "region $unit: $members cells"
+}
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+foreach {port spec} $clock_pins {
+  lassign $spec layer x y
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+}
+foreach {group spec} $pin_regions {
+  lassign $spec edge from to layer ports
+  set_io_pin_constraint -pin_names $ports -region $edge:$from-$to
+}
+place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER)
+
+stage_write 1_floorplan

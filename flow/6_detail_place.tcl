@@ -1,0 +1,34 @@
+# ------------------------------------------------------------------
+# 6_detail_place.tcl  Electrical repair and legal placement
+# ------------------------------------------------------------------
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/stage.tcl
+stage_read 5_scan_stitch
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ------------------------------------------------------------------
+# Repair and legalization
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+stage_check_supplies
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+stage_check_macros
+stage_check_constraints 6_detail_place
+estimate_parasitics -placement
+stage_report_timing 6_detail_place
+report_design_area
+
+stage_write 6_detail_place
+write_verilog $::env(FLOW_DIR)/6_detail_place.v

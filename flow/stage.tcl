@@ -1,0 +1,122 @@
+# ------------------------------------------------------------------
+# stage.tcl  Database hand-over between stages
+# ------------------------------------------------------------------
+
+proc stage_read {name} {
+  read_db $::env(FLOW_DIR)/$name.odb
+  read_sdc $::env(FLOW_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc stage_write {name} {
+  write_db $::env(FLOW_DIR)/$name.odb
+  write_def $::env(FLOW_DIR)/$name.def
+}
+
+proc stage_fail {message} {
+  puts "FLOW-ERROR: $message"
+  exit 1
+}
+
+# Every supply pin must sit on a supply net. The grid is traced only where cells stand on rows.
+proc stage_check_supplies {{trace_grid 1}} {
+  global_connect
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        if {$open < 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    stage_fail "$open supply pins are unconnected"
+  }
+  if {!$trace_grid} {
+    return
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} result]} {
+      stage_fail "supply net $net is broken: $result"
+    }
+  }
+}
+
+# Worst setup and hold slack of every capturing clock, at both corners.
+proc stage_report_timing {name} {
+  set report [open $::env(FLOW_DIR)/$name.timing.rpt w]
+  foreach {corner delay} {slow max fast min} {
+    set worst [dict create]
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+      set endpoint_clock [get_property $path endpoint_clock]
+      if {$endpoint_clock eq ""} {
+        continue
+      }
+      set clock [get_name $endpoint_clock]
+      set slack [get_property $path slack]
+      if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
+        dict set worst $clock $slack
+      }
+    }
+    dict for {clock slack} $worst {
+      set line [format "%-12s %-5s %-5s %10.1f" $clock $corner $delay $slack]
+      puts $report $line
+      puts "slack $line"
+    }
+  }
+  close $report
+}
+
+# No timing end may be left without a constraint or a clock.
+proc stage_check_constraints {name} {
+  set file $::env(FLOW_DIR)/$name.setup.rpt
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {[regexp -line {^Warning: (.*)$} $text -> message]} {
+    stage_fail "constraints: $message (see $file)"
+  }
+}
+
+# Macros lie inside the core, on the site grid, upright, and clear of each other.
+proc stage_check_macros {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set site  [lindex [[lindex [$block getRows] 0] getSite] 0]
+  set step  [$site getWidth]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      stage_fail "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      stage_fail "macro $name lies outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $step != 0} {
+      stage_fail "macro $name is off the site grid"
+    }
+    if {[$inst getOrient] ni {R0 MY}} {
+      stage_fail "macro $name is not upright ([$inst getOrient])"
+    }
+    foreach other $boxes {
+      lassign $other other_name x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        stage_fail "macros $name and $other_name overlap"
+      }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength $boxes] == 0} {
+    stage_fail "the design holds no macros"
+  }
+}
