@@ -12,6 +12,7 @@ module dpd_clock (
   input  logic drained,
   output logic clk,
   output logic rst_core_n,
+  output logic rst_sync_n,
   output logic run
 );
 
@@ -98,6 +99,12 @@ module dpd_clock (
   );
 
   assign rst_core_n = test_mode ? rst_n : core_reset_sync_n;
+
+  // The units take a registered copy as their synchronous reset, so that no path runs from rst_n
+  // through the synchronizer's clear into their data pins. Only the port gates use rst_core_n.
+  always_ff @(posedge clk) begin
+    rst_sync_n <= rst_core_n;
+  end
 
   // Core-side synchronizers
   dpd_sync u_select_core_sync (

@@ -41,6 +41,7 @@ module fordyce_dpd #(
 
   logic                    clk;
   logic                    rst_core_n;
+  logic                    rst_sync_n;
   logic                    ident_rst_n;
   logic                    run;
   logic                    drained;
@@ -142,10 +143,11 @@ module fordyce_dpd #(
     .drained    (drained),
     .clk        (clk),
     .rst_core_n (rst_core_n),
+    .rst_sync_n (rst_sync_n),
     .run        (run)
   );
 
-  assign ident_rst_n = rst_core_n & ~soft_reset;
+  assign ident_rst_n = rst_sync_n & ~soft_reset;
 
   // The core clock stops during reset, so the handshakes are forced low by gates, not by registers.
   assign s_tx_tready  = rst_core_n & tx_ready;
@@ -167,7 +169,7 @@ module fordyce_dpd #(
   dpd_tx_in u_tx_in (
     .clk           (clk),
     .test_mode     (test_mode),
-    .rst_core_n    (rst_core_n),
+    .rst_core_n    (rst_sync_n),
     .run           (run),
     .advance       (advance),
     .s_tx_tdata    (s_tx_tdata),
@@ -207,7 +209,7 @@ module fordyce_dpd #(
   ) u_actuator (
     .clk          (clk),
     .test_mode    (test_mode),
-    .rst_core_n   (rst_core_n),
+    .rst_core_n   (rst_sync_n),
     .advance      (advance),
     .phi1_i       (main_phi1_i),
     .phi1_q       (main_phi1_q),
@@ -228,7 +230,7 @@ module fordyce_dpd #(
   dpd_dac_out u_dac_out (
     .clk           (clk),
     .test_mode     (test_mode),
-    .rst_core_n    (rst_core_n),
+    .rst_core_n    (rst_sync_n),
     .run           (run),
     .in_valid_next (in_valid_next),
     .y_i           (y_i),
@@ -347,7 +349,7 @@ module fordyce_dpd #(
   ) u_lms (
     .clk          (clk),
     .test_mode    (test_mode),
-    .rst_core_n   (rst_core_n),
+    .rst_core_n   (rst_sync_n),
     .ident_rst_n  (ident_rst_n),
     .cfg_state    (cfg_state),
     .cfg_step     (cfg_step),
@@ -383,7 +385,7 @@ module fordyce_dpd #(
   ) u_packet (
     .clk             (clk),
     .test_mode       (test_mode),
-    .rst_core_n      (rst_core_n),
+    .rst_core_n      (rst_sync_n),
     .run             (run),
     .cfg_beat        (cfg_beat),
     .obs_data        (s_obs_tdata),
