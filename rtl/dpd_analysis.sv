@@ -107,12 +107,14 @@ module dpd_analysis #(
   end
 
   // ------------------------------------------------------------------
-  // Slots: 11 zeros of history, then two passes of 512 reads and 12 zeros
+  // Read slots
   // ------------------------------------------------------------------
 
-  // The zeros flush the filter after sample 511 and give the next pass its
-  // zero history. A pass of 524 slots keeps the rotation in step with the
-  // output phase, so the rotation is simply the low bits of the slot.
+  // A run starts at slot 1013, so 11 zero slots come before sample 0. Each
+  // pass then has 512 reads and 12 zero slots, which flush the filter and
+  // give the next pass its zero history. A pass of 524 slots keeps the
+  // rotation in step with the output phase, so the rotation is simply the
+  // low bits of the slot.
   assign slot_wrap      = slot == 10'd523;
   assign slot_next      = slot_wrap ? 10'd0 : slot + 10'd1;
   assign slot_pass_next = slot_pass + 2'(slot_wrap);
