@@ -30,6 +30,8 @@ module dpd_align (
   logic [7:0]  write_index;
   logic [7:0]  read_index;
   logic [7:0]  align_offset;
+  logic [7:0]  read_base;
+  logic [7:0]  read_next;
   logic [63:0] write_mask;
   logic [63:0] read_word;
 
@@ -66,11 +68,17 @@ module dpd_align (
     align_offset <= ~cfg_align;
   end
 
+  // Both sums are formed from local registers, and the far advance enable only selects one.
+  assign read_base = write_index + align_offset;
+  assign read_next = read_base + 8'd1;
+
   always_ff @(posedge clk) begin
     if (!ident_rst_n) begin
       read_index <= align_offset;
+    end else if (advance) begin
+      read_index <= read_next;
     end else begin
-      read_index <= write_index + {7'd0, advance} + align_offset;
+      read_index <= read_base;
     end
   end
 
