@@ -45,7 +45,7 @@ LIB_FAST     = $(strip $(call cell_libs,FF) $(MACRO_LIBS))
 export FLOW_HOME PLATFORM_DIR DESIGN FLOW_DIR FLOW_SCRIPTS FLOW_SDC NETLIST THREADS
 export LEF_FILES LIB_SLOW LIB_FAST SITE TAP_CELL TAP_DISTANCE DONT_USE_CELLS
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HOR PIN_LAYER_VER PLACE_DENSITY
-export CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CLOCK_ROOT_PIN
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_ARGS CTS_MACRO_REACH CLOCK_ROOT_PIN
 
 # ------------------------------------------------------------------
 # Stage inputs
@@ -84,7 +84,7 @@ endef
 # Stages
 # ------------------------------------------------------------------
 
-.PHONY: FORCE floorplan place place-global cts-trial early check-floorplan check-floorplan-fails \
+.PHONY: FORCE floorplan place place-global cts-trial timing-place timing-cts early check-floorplan check-floorplan-fails \
         equiv-flow ci-flow ci route signoff clean-flow
 
 $(FLOW_DIR) $(STAMP_DIR):
@@ -129,6 +129,22 @@ $(FLOW_DIR)/7_cts_trial.odb:
 	    > $(FLOW_DIR)/7_cts_trial.$$mode.log 2>&1 || { echo "insertion report of $$mode failed"; rm -f $@; exit 1; }; \
 	  grep '^insertion' $(FLOW_DIR)/7_cts_trial.$$mode.log; \
 	done
+
+# One session a mode and corner, as sign-off reads them: slow for setup, fast for hold
+define mode_timing
+	@for mode in $(MODES); do for corner in slow fast; do \
+	  STAGE=$(1) MODE=$$mode MODE_SDC=constraints/$$mode.sdc CORNER=$$corner TREE_BUILT=$(2) \
+	    $(LAYOUT_CMD) $(FLOW_SCRIPTS)/mode_timing.tcl > $(FLOW_DIR)/$(1).$$mode.$$corner.log 2>&1 || \
+	    { echo "timing of $$mode at $$corner failed, see $(FLOW_DIR)/$(1).$$mode.$$corner.log"; exit 1; }; \
+	  head -n 1 $(FLOW_DIR)/$(1).$$mode.$$corner.sum; \
+	done; done
+endef
+
+timing-place: place
+	$(call mode_timing,6_detail_place,0)
+
+timing-cts: cts-trial
+	$(call mode_timing,7_cts_trial,1)
 
 floorplan: $(FLOW_DIR)/3_scan_swap.odb
 place-global: $(FLOW_DIR)/5_scan_stitch.odb

@@ -53,6 +53,11 @@ set_clock_groups -name source_select -logically_exclusive \
 set_clock_groups -name test_select -logically_exclusive \
   -group [get_clocks scan_clk] -group [concat $rf_clocks $bb_clocks]
 
+# The test muxes and the root OR join clocks whose selects change only while the
+# clocks are held, so no clock gating check is inferred on them. Left in, the
+# check on test_mode misses hold by half the scan period.
+set_disable_inferred_clock_gating [get_cells {u_clock.u_mux_rf.u_mux u_clock.u_mux_bb.u_mux u_clock.u_root.u_or}]
+
 set_clock_uncertainty -setup 28  $rf_clocks
 set_clock_uncertainty -setup 60  $bb_clocks
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]

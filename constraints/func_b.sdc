@@ -19,6 +19,11 @@ create_clock -name clk_bb -period $bb_period [get_ports clk_bb]
 set_sense -type clock -stop_propagation -clocks [get_clocks clk_rf] \
   [get_pins u_clock.u_gate_rf.u_gate.u_icg/GCLK]
 
+# The stopped branch still reaches the root OR as a signal, where the timer
+# would take it for the enable of a clock gate. The switch never lets both
+# sources run, so the OR is no gate and no gating check is inferred on it.
+set_disable_inferred_clock_gating [get_cells u_clock.u_root.u_or]
+
 # Core clock at the root OR; a combinational clock keeps the gate's
 # enable register out of its latency
 create_generated_clock -name core_bb -combinational \

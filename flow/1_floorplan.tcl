@@ -70,6 +70,35 @@ foreach {unit boxes} $unit_regions {
   puts "region $unit: $members cells"
 }
 
+# Top-level glue joins the unit that most of its neighbours belong to. Wide nets
+# (clock, reset, test controls) say nothing about place and are not counted.
+set glue 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set votes [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 64} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set group [[$other getInst] getGroup]
+      if {$group ne "NULL"} {
+        dict incr votes [$group getName]
+      }
+    }
+  }
+  if {[dict size $votes] == 0} {
+    set votes [dict create u_clock 1]
+  }
+  set unit [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  [$block findGroup $unit] addInst $inst
+  incr glue
+}
+puts "regions: $glue glue cells joined their neighbours' units"
+
 # ------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------

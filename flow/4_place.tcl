@@ -14,6 +14,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # ------------------------------------------------------------------
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+stage_adopt_cells
 stage_check_supplies 0
 
 # ------------------------------------------------------------------

@@ -42,6 +42,24 @@ proc tie_driver {net} {
   return ""
 }
 
+# A net that a tie drives, directly or through buffers and inverters
+proc tied {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    if {[tie_driver $net] ne ""} {
+      return 1
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
 # ------------------------------------------------------------------
 # Chains
 # ------------------------------------------------------------------
@@ -81,28 +99,6 @@ foreach chain $scan_chains {
   }
 }
 
-# Ties left driving nothing go.
-set unused {}
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
-        lappend unused $inst $net
-      }
-    }
-  }
-}
-foreach {inst net} $unused {
-  odb::dbInst_destroy $inst
-  if {$net ne "NULL"} {
-    odb::dbNet_destroy $net
-  }
-}
-
 # ------------------------------------------------------------------
 # Scan enable tree
 # ------------------------------------------------------------------
@@ -126,6 +122,75 @@ foreach root $scan_enable_roots {
   [[$block findInst $root_name] findITerm $pin] connect $enable_net
 }
 
+# ------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------
+
+# Synthesis ties the test enable of the clock gates it infers low, so their
+# registers would hold in shift. Each such gate takes the scan enable from the
+# nearest leaf buffer of the tree; the instantiated gates have test_mode already.
+set leaves {}
+foreach buffer $scan_enable_buffers {
+  lassign $buffer name master x y sinks
+  if {[lindex $sinks 0 1] eq "SE"} {
+    lappend leaves [list $name [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+  }
+}
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net ne "NULL" && ![tied $net]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance -1
+  foreach leaf $leaves {
+    lassign $leaf name leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$net ne "NULL"} {
+    $test_enable disconnect
+  }
+  $test_enable connect [[[$block findInst $best] findITerm Y] getNet]
+  puts [format "clock gate %s takes the scan enable from %s, %.1f um away" [$inst getName] $best \
+    [expr {$best_distance / double($dbu)}]]
+  incr gates
+}
+puts "scan: $gates inferred clock gates on the scan enable"
+
+# Ties left driving nothing go.
+set unused {}
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+        lappend unused $inst $net
+      }
+    }
+  }
+}
+foreach {inst net} $unused {
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+}
+
+stage_adopt_cells
+
 stage_check_supplies 0
 
 # ------------------------------------------------------------------
@@ -145,6 +210,21 @@ foreach inst [$block getInsts] {
 }
 if {$loose > 0} {
   stage_fail "$loose scan pins are unconnected"
+}
+
+# Every clock gate opens in shift, through scan_en or test_mode.
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL" || [tied $net]} {
+      puts "clock gate [$inst getName] has its test enable tied"
+      incr held
+    }
+  }
+}
+if {$held > 0} {
+  stage_fail "$held clock gates stay shut in shift"
 }
 
 stage_check_macros

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# 6_detail_place.tcl  Electrical repair and legal placement
+# 6_detail_place.tcl  Repair and legal placement
 # ------------------------------------------------------------------
 
 source $::env(FLOW_SCRIPTS)/load.tcl
@@ -15,6 +15,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 estimate_parasitics -placement
 repair_design
+stage_adopt_cells
+
+# Global placement moves some registers out of their regions. They are legalized
+# back before timing repair, which then sees the distances that will stand.
+detailed_placement
+
+# Setup is repaired on the placement, ahead of the tree, against ideal clocks. Hold
+# waits for the tree.
+estimate_parasitics -placement
+repair_timing -setup
+stage_adopt_cells
 detailed_placement
 improve_placement
 check_placement -verbose

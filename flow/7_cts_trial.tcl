@@ -41,79 +41,145 @@ puts "macro clock pins taken off: [expr {[llength $macro_clocks] / 2}]"
 # Tree
 # ------------------------------------------------------------------
 
+stage_lift_regions
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -apply_ndr none {*}$::env(CTS_ARGS)
 
 # ------------------------------------------------------------------
 # Macro clock pins on the register tree
 # ------------------------------------------------------------------
 
-# Leaf nets of a tree are those that reach register clock pins. Only buffers are passed,
-# because a leaf behind a clock gate would change what the macro sees.
-proc tree_leaves {net} {
-  set leaves {}
-  set registers 0
+# The macros are fed from nets of the tree below the root, reached through buffers
+# only, never behind a clock gate, which would change what the macro sees.
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+
+# test_mode reaches the tree through the test muxes as a signal with the scan delay,
+# which would hide the clock arrivals, so the functional clocks are timed alone here.
+set_case_analysis 0 [get_ports test_mode]
+
+proc tree_nets {net} {
+  set nets [list $net]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    set master [[$iterm getInst] getMaster]
-    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-      incr registers
-    } elseif {[string match BUF* [$master getName]]} {
-      foreach output [[$iterm getInst] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend leaves {*}[tree_leaves [$output getNet]]
+          lappend nets {*}[tree_nets [$output getNet]]
         }
       }
     }
   }
-  if {$registers > 0} {
-    lappend leaves $net
-  }
-  return $leaves
+  return $nets
 }
 
-proc driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
-    }
-  }
-  return {}
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Each macro takes the nearest leaf that no other macro has taken; the pins of one macro share it.
-set taken {}
+proc late_arrival {pin_name} {
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  if {$arrival eq "" || abs($arrival) > 1e20} {
+    return ""
+  }
+  return $arrival
+}
+
+# Mean late arrival over the register clock pins
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[regexp {^(ICG|fake)} [get_property $cell ref_name]]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && abs($arrival) < 1e20} {
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+}
+set target [expr {$sum / max($count, 1)}]
+puts [format "registers: mean clock arrival %.1f ps over %d pins" $target $count]
+
+# A macro's clock pin is a heavy load, so each pin gets a buffer of its own beside it.
+# The buffer is fed from the tree net that brings the macro nearest the mean arrival:
+# the four best taps by estimate are tried in turn, with each tree buffer size, and timed.
+set db [ord::get_db]
+set buffer_master [$db findMaster $::env(CTS_ROOT_BUFFER)]
+set buffer_masters [lmap name $::env(CTS_BUFFERS) {$db findMaster $name}]
+set tree [lsort -unique [tree_nets [lindex $macro_clocks 1]]]
+set offset 35.0
+set index 0
 foreach {iterm net} $macro_clocks {
-  set inst [$iterm getInst]
   set pin [$iterm getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set best $net
-  set best_distance -1
-  foreach leaf [lsort -unique [tree_leaves $net]] {
-    set owner [lsearch -exact -index 0 $taken $leaf]
-    if {$owner >= 0 && [lindex $taken $owner 1] ne $inst} {
+  set taps {}
+  set nearest {}
+  foreach candidate $tree {
+    set driver [lindex [lmap other [$candidate getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
+    if {$driver eq ""} {
       continue
     }
-    set location [driver_location $leaf]
-    if {$location eq ""} {
+    set arrival [late_arrival [pin_name $driver]]
+    if {$arrival eq ""} {
       continue
     }
-    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 2]} {
+      set nearest [list $candidate $arrival $distance 0]
+    }
+    if {$distance <= $::env(CTS_MACRO_REACH)} {
+      lappend taps [list $candidate $arrival $distance [expr {abs($arrival + $offset - $target)}]]
     }
   }
-  $iterm connect $best
-  lappend taken [list $best $inst]
-  puts [format "macro clock %s/%s on %s, %.1f um from its driver" [$inst getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-}
-repair_clock_tree -no_timing
+  if {[llength $taps] == 0} {
+    set taps [list $nearest]
+  }
 
+  set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block "macro_clock_$index"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf
+  $iterm connect $leaf
+  incr index
+
+  set best ""
+  foreach tap [lrange [lsort -real -index 3 $taps] 0 3] {
+    lassign $tap candidate tap_arrival distance
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $candidate
+    foreach master $buffer_masters {
+      $buffer swapMaster $master
+      estimate_parasitics -placement
+      set arrival [late_arrival [pin_name $iterm]]
+      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $candidate $arrival $distance [expr {$arrival - $tap_arrival}] $master]
+      }
+    }
+  }
+  lassign $best tap arrival distance own master
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $tap
+  $buffer swapMaster $master
+  set offset [expr {($offset + $own) / 2}]
+  puts [format "macro clock %s on %s by %s, tap %.1f um away, arrival %.1f ps against %.1f" \
+    [pin_name $iterm] [$tap getName] [$master getName] $distance $arrival $target]
+}
+estimate_parasitics -placement
+
+unset_case_analysis [get_ports test_mode]
+stage_lay_regions
 detailed_placement
 check_placement -verbose
 stage_check_supplies

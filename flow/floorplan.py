@@ -17,7 +17,7 @@ import flowlib  # noqa: E402
 # Plan
 # ------------------------------------------------------------------
 
-MAIN_PATH = ["u_tx_in", "u_basis_main", "u_main_delay", "u_actuator", "u_dac_out"]
+MAIN_PATH = ["u_tx_in", "u_main_delay", "u_basis_main", "u_actuator", "u_dac_out"]
 IDENTIFICATION = ["u_basis_capture", "u_analysis", "u_capture", "u_packet", "u_lms"]
 UNITS = MAIN_PATH + ["u_align"] + IDENTIFICATION + ["u_clock"]
 
@@ -140,14 +140,14 @@ def macro_row(figures, masters, settings, core_width):
 
     # West to east; pin edges face the channel named after them.
     columns = [
-        ("macro", [regfile], "MY", None),
-        ("channel", "west", single, ["u_align", "u_basis_capture"]),
         ("macro", [cap[0]], "MY", None),
-        ("channel", "capture_west", shared, ["u_capture"]),
+        ("channel", "capture_west", shared, ["u_analysis"]),
         ("macro", [cap[1]], "R0", None),
+        ("macro", [regfile], "MY", None),
+        ("channel", "regfile", single, ["u_align", "u_basis_capture"]),
         ("gap", "middle", None, ["u_capture", "u_packet"]),
         ("macro", [cap[2]], "MY", None),
-        ("channel", "capture_east", shared, ["u_analysis"]),
+        ("channel", "capture_east", shared, ["u_capture"]),
         ("macro", [cap[3]], "R0", None),
         ("macro", dec, "MY", None),
         ("channel", "store", shared, ["u_lms"]),
@@ -222,7 +222,7 @@ def regions(figures, settings, core_width, core_height, placements, spans):
     for kind, x0, x1, units, _ in spans:
         if kind == "macro":
             continue
-        if kind == "west":
+        if kind == "regfile":
             split = snap_up(regfile["height"] + halo, row_h)
             boxes["u_align"].append([x0, 0.0, x1, split])
             boxes["u_basis_capture"].append([x0, split, x1, band_bottom])
@@ -250,7 +250,7 @@ def regions(figures, settings, core_width, core_height, placements, spans):
         boxes[unit].append([x, split, round(x + width, 4), core_height])
         x = round(x + width, 4)
 
-    lower_order = ["u_basis_capture", "u_analysis", "u_lms"]
+    lower_order = ["u_analysis", "u_basis_capture", "u_lms"]
     lower_widths = proportional_widths(lower_order, unit_area,
                                        core_width, settings["REGION_WIDTH_MIN"], site_w)
     x = 0.0
@@ -258,23 +258,26 @@ def regions(figures, settings, core_width, core_height, placements, spans):
         boxes[unit].append([x, band_bottom, round(x + width, 4), split])
         x = round(x + width, 4)
 
-    # The clock unit sits at the flop-weighted centre of the registers and macro clock pins.
+    # The clock unit sits at the north edge below the clock pins, so that the pins reach
+    # the test muxes over a few microns and the root OR drives the trunk to the centroid.
     centre_x, centre_y = clock_centroid(figures, placements, boxes)
     size = settings["CLOCK_REGION_SIZE"]
-    clock_x0 = snap(min(max(centre_x - size / 2, 0.0), core_width - size), site_w)
-    clock_x1 = round(clock_x0 + size, 4)
-    for unit in lower_order:
+    clock_x0 = snap(core_width / 2 - size / 2, site_w)
+    clock_x1 = round(clock_x0 + snap(size, site_w), 4)
+    clock_y0 = snap(core_height - size, row_h)
+    for unit in MAIN_PATH:
         kept = []
         for box in boxes[unit]:
-            if box[1] != band_bottom or box[3] != split or box[2] <= clock_x0 or box[0] >= clock_x1:
+            if box[2] <= clock_x0 or box[0] >= clock_x1:
                 kept.append(box)
                 continue
             if box[0] < clock_x0:
                 kept.append([box[0], box[1], clock_x0, box[3]])
+            kept.append([max(box[0], clock_x0), box[1], min(box[2], clock_x1), clock_y0])
             if box[2] > clock_x1:
                 kept.append([clock_x1, box[1], box[2], box[3]])
         boxes[unit] = kept
-    boxes["u_clock"].append([clock_x0, band_bottom, clock_x1, split])
+    boxes["u_clock"].append([clock_x0, clock_y0, clock_x1, core_height])
 
     bands = {
         "main": [split, core_height],

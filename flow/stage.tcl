@@ -13,6 +13,100 @@ proc stage_write {name} {
   write_def $::env(FLOW_DIR)/$name.def
 }
 
+# Cells that a step adds (repair and clock buffers, the scan enable tree) belong to
+# no group, and the legalizer keeps such cells out of every region. As the regions
+# cover the core, each new cell joins the group of the region it stands in, or of
+# the nearest one, ahead of every legalization.
+proc stage_adopt_cells {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set group [$block findGroup [$region getName]]
+    if {$group eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $boxes] == 0} {
+    return
+  }
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    set best ""
+    set best_distance -1
+    foreach box $boxes {
+      lassign $box group x0 y0 x1 y1
+      set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+      set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+      set distance [expr {$dx + $dy}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $group
+        set best_distance $distance
+        if {$distance == 0} {
+          break
+        }
+      }
+    }
+    $best addInst $inst
+    incr adopted
+  }
+  puts "regions: $adopted new cells joined the region they stand in"
+}
+
+# The placer and the legalizer hold a region's cells inside it and every other cell
+# out, and the tree builder and repair put the cells they add only where no region
+# lies, however far that is. The regions are therefore lifted while cells are added
+# and laid again, with the new cells adopted, before legalization.
+proc stage_lift_regions {} {
+  set block [ord::get_db_block]
+  set saved {}
+  foreach region [$block getRegions] {
+    set boxes {}
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set members {}
+    set group [$block findGroup [$region getName]]
+    if {$group ne "NULL"} {
+      foreach inst [$group getInsts] {
+        lappend members [$inst getName]
+      }
+      odb::dbGroup_destroy $group
+    }
+    lappend saved [list [$region getName] [$region getRegionType] $boxes $members]
+    odb::dbRegion_destroy $region
+  }
+  set ::stage_regions $saved
+}
+
+proc stage_lay_regions {} {
+  set block [ord::get_db_block]
+  foreach entry $::stage_regions {
+    lassign $entry name type boxes members
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach member $members {
+      set inst [$block findInst $member]
+      if {$inst ne "NULL"} {
+        $group addInst $inst
+      }
+    }
+  }
+  stage_adopt_cells
+}
+
 proc stage_fail {message} {
   puts "FLOW-ERROR: $message"
   exit 1

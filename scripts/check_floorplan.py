@@ -158,20 +158,21 @@ def check_regions(check, design, plan, core):
     if missing:
         return
 
-    # The regions of each band span the core's width exactly.
+    # The regions of each band tile it: their areas add up to the band's, and none overlap.
     margin = plan["margin"]
+    all_boxes = [box for unit in units for box in design.regions[unit]["boxes"]]
     for band, (low, high) in plan["bands"].items():
         if band == "macro":
             continue
         low += margin
         high += margin
-        width = 0.0
-        for unit in units:
-            for box in design.regions[unit]["boxes"]:
-                if abs(box[1] - low) < TOLERANCE and abs(box[3] - high) < TOLERANCE:
-                    width += box[2] - box[0]
-        check.expect(abs(width - (core[2] - core[0])) < 0.01, f"regions of the {band} band add up to the core width",
-                     f"{width:.3f} against {core[2] - core[0]:.3f} um")
+        inside = [b for b in all_boxes if b[1] >= low - TOLERANCE and b[3] <= high + TOLERANCE]
+        area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in inside)
+        target = (core[2] - core[0]) * (high - low)
+        check.expect(abs(area - target) < 0.01 * (high - low), f"regions of the {band} band tile it",
+                     f"{area:.2f} against {target:.2f} um2")
+    crossing = [(a, b) for i, a in enumerate(all_boxes) for b in all_boxes[i + 1:] if overlaps(a, b)]
+    check.expect(not crossing, "regions do not overlap", f"{len(crossing)} overlapping pairs")
 
     # Members stand inside their region.
     outside = []
@@ -285,6 +286,34 @@ def check_scan(check, design, chains, settings, exclusions):
     enable = pin_net.get(("PIN", "scan_en"))
     direct = [n for n in scan_flops if pin_net.get((n, "SE")) == enable]
     check.expect(enable is not None and not direct, "scan enable on a buffer tree", f"{len(direct)} flops on the port")
+
+    # Every clock gate is held open in shift, by test_mode or by the scan enable, so
+    # that shift clocks every scan flop. A gate whose test enable is tied would not.
+    opening = {(pin_net.get(("PIN", "scan_en")), False), (pin_net.get(("PIN", "test_mode")), False)}
+    gates = [n for n, c in design.components.items() if c["master"].startswith("ICG")]
+    shut = [n for n in gates if signal_source(design, pin_net, pin_net.get((n, "SE"))) not in opening]
+    check.expect(not shut, "clock gates open in shift through scan_en or test_mode",
+                 f"{len(shut)} of {len(gates)}, " + " ".join(shut[:3]))
+
+
+def signal_source(design, pin_net, net):
+    # Synthesis and repair may pass a control through inverters as well as buffers, so
+    # the walk back counts inversions and gives the source net with the polarity seen.
+    inverted = False
+    for _ in range(64):
+        if net is None:
+            return None, inverted
+        driver = None
+        for inst, pin in design.nets.get(net, []):
+            component = design.components.get(inst)
+            if component and pin == "Y" and re.match(r"(BUF|INV|HB)", component["master"]):
+                driver = inst
+                if component["master"].startswith("INV"):
+                    inverted = not inverted
+        if driver is None:
+            return net, inverted
+        net = pin_net.get((driver, "A"))
+    return None, inverted
 
 
 def source_net(design, pin_net, net):
