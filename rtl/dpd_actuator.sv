@@ -6,7 +6,7 @@ module dpd_actuator #(
   parameter int SUBBANDS = 1
 ) (
   input  logic                   clk,
-  input  logic                   test_mode,
+  input  logic                   scan_en,
   input  logic                   rst_core_n,
   input  logic                   advance,
   input  logic [11:0]            phi1_i,
@@ -50,7 +50,7 @@ module dpd_actuator #(
   dpd_clock_gate u_coef_gate (
     .clk         (clk),
     .enable      (coef_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (coef_clk)
   );
 
@@ -79,7 +79,7 @@ module dpd_actuator #(
   dpd_clock_gate u_count_gate (
     .clk         (clk),
     .enable      (count_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
 
@@ -101,7 +101,7 @@ module dpd_actuator #(
   for (genvar s = 0; s < SUBBANDS; s++) begin : g_subband
     dpd_subband u_subband (
       .clk        (clk),
-      .test_mode  (test_mode),
+      .scan_en    (scan_en),
       .rst_core_n (rst_core_n),
       .advance    (advance),
       .phase_step (phase_step),
@@ -130,7 +130,7 @@ module dpd_actuator #(
   dpd_clock_gate u_gate (
     .clk         (clk),
     .enable      (advance),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 

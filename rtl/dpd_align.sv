@@ -4,7 +4,7 @@
 
 module dpd_align (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        ident_rst_n,
   input  logic        advance,
   input  logic [15:0] x34_i,
@@ -46,7 +46,7 @@ module dpd_align (
   dpd_clock_gate u_pointer_gate (
     .clk         (clk),
     .enable      (advance | ~ident_rst_n),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (pointer_clk)
   );
 
@@ -110,7 +110,7 @@ module dpd_align (
   dpd_clock_gate u_beat_gate (
     .clk         (clk),
     .enable      (obs_beat),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
 
@@ -122,7 +122,7 @@ module dpd_align (
   dpd_clock_gate u_output_gate (
     .clk         (clk),
     .enable      (beat_d1),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 

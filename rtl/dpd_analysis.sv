@@ -6,7 +6,7 @@ module dpd_analysis #(
   parameter int SUBBANDS = 1
 ) (
   input  logic                   clk,
-  input  logic                   test_mode,
+  input  logic                   scan_en,
   input  logic                   ident_rst_n,
   input  logic [24*SUBBANDS-1:0] cfg_nco_freq,
   input  logic [1:0]             bank_full,
@@ -164,7 +164,7 @@ module dpd_analysis #(
   dpd_clock_gate u_data_gate (
     .clk         (clk),
     .enable      (busy | start),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
@@ -226,7 +226,7 @@ module dpd_analysis #(
 
     dpd_analysis_ram u_ram (
       .clk         (clk),
-      .test_mode   (test_mode),
+      .scan_en     (scan_en),
       .ident_rst_n (ident_rst_n),
       .wr_en       (emit_delay[11]),
       .wr_bank     (dec_bank),

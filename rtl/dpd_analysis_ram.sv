@@ -4,7 +4,7 @@
 
 module dpd_analysis_ram (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        ident_rst_n,
   input  logic        wr_en,
   input  logic        wr_bank,
@@ -63,7 +63,7 @@ module dpd_analysis_ram (
   dpd_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (rd_en_d1),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (rd_clk)
   );
 

@@ -4,7 +4,7 @@
 
 module dpd_basis (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        en,
   input  logic [15:0] x_i,
   input  logic [15:0] x_q,
@@ -122,7 +122,7 @@ module dpd_basis (
   dpd_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (en),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 

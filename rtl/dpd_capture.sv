@@ -4,7 +4,7 @@
 
 module dpd_capture (
   input  logic         clk,
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         ident_rst_n,
   input  logic         run,
   input  logic         advance,
@@ -160,7 +160,7 @@ module dpd_capture (
 
   dpd_capture_error u_error (
     .clk           (clk),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .sample_enable (aligned_valid & pipeline_active),
     .shift_enable  (pipeline_active),
     .gain          (gain_used),
@@ -174,7 +174,7 @@ module dpd_capture (
 
   dpd_gain_estimate u_gain (
     .clk            (clk),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .ident_rst_n    (ident_rst_n),
     .sample         (sample_pipe[1]),
     .accumulate     (sample_pipe[2]),
@@ -216,14 +216,14 @@ module dpd_capture (
   dpd_clock_gate u_latch_gate0 (
     .clk         (clk),
     .enable      (window_sample & window_first & ~fill_bank),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (latch_clk[0])
   );
 
   dpd_clock_gate u_latch_gate1 (
     .clk         (clk),
     .enable      (window_sample & window_first & fill_bank),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (latch_clk[1])
   );
 
@@ -309,7 +309,7 @@ module dpd_capture (
   dpd_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_pending),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 

@@ -4,7 +4,7 @@
 
 module dpd_capture_error (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        sample_enable,
   input  logic        shift_enable,
   input  logic [31:0] gain,
@@ -80,7 +80,7 @@ module dpd_capture_error (
   dpd_clock_gate u_product_gate (
     .clk         (clk),
     .enable      (sample_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
@@ -106,7 +106,7 @@ module dpd_capture_error (
   dpd_clock_gate u_shift_gate (
     .clk         (clk),
     .enable      (shift_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (shift_clk)
   );
 

@@ -6,7 +6,7 @@ module dpd_coef_store #(
   parameter int SUBBANDS = 1
 ) (
   input  logic                   clk,
-  input  logic                   test_mode,
+  input  logic                   scan_en,
   input  logic                   rst_core_n,
   input  logic [5:0]             cfg_state,
   input  logic                   lms_read_req,
@@ -161,7 +161,7 @@ module dpd_coef_store #(
   dpd_clock_gate u_word_gate (
     .clk         (clk),
     .enable      (access_1),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
 
@@ -194,7 +194,7 @@ module dpd_coef_store #(
   dpd_clock_gate u_coef_gate (
     .clk         (clk),
     .enable      (load_2 || !rst_core_n),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (coef_clk)
   );
 

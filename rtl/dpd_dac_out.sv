@@ -4,7 +4,7 @@
 
 module dpd_dac_out (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        rst_core_n,
   input  logic        run,
   input  logic        in_valid_next,
@@ -84,14 +84,14 @@ module dpd_dac_out (
   dpd_clock_gate u_head_gate (
     .clk         (clk),
     .enable      (head_load),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   dpd_clock_gate u_tail_gate (
     .clk         (clk),
     .enable      (tail_load),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (tail_clk)
   );
 

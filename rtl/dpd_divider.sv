@@ -4,7 +4,7 @@
 
 module dpd_divider (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        ident_rst_n,
   input  logic        start,
   input  logic [41:0] numerator,
@@ -80,7 +80,7 @@ module dpd_divider (
   dpd_clock_gate u_datapath_gate (
     .clk         (clk),
     .enable      (start | running | finishing),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (datapath_clk)
   );
 

@@ -4,7 +4,7 @@
 
 module dpd_gain_estimate (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        ident_rst_n,
   input  logic        sample,
   input  logic        accumulate,
@@ -75,7 +75,7 @@ module dpd_gain_estimate (
   dpd_clock_gate u_product_gate (
     .clk         (clk),
     .enable      (sample),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
@@ -97,7 +97,7 @@ module dpd_gain_estimate (
   dpd_clock_gate u_accumulator_gate (
     .clk         (clk),
     .enable      (accumulate),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (accumulator_clk)
   );
 
@@ -133,7 +133,7 @@ module dpd_gain_estimate (
 
   dpd_divider u_divider (
     .clk         (clk),
-    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .ident_rst_n (ident_rst_n),
     .start       (divide_start),
     .numerator   (second_phase ? b_sum : a_sum),
@@ -146,7 +146,7 @@ module dpd_gain_estimate (
   dpd_clock_gate u_hold_gate (
     .clk         (clk),
     .enable      (divide_done & ~second_phase),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 
@@ -157,7 +157,7 @@ module dpd_gain_estimate (
   dpd_clock_gate u_estimate_gate (
     .clk         (clk),
     .enable      (divide_done & second_phase),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (estimate_clk)
   );
 

@@ -6,7 +6,7 @@ module dpd_lms #(
   parameter int SUBBANDS = 1
 ) (
   input  logic                   clk,
-  input  logic                   test_mode,
+  input  logic                   scan_en,
   input  logic                   rst_core_n,
   input  logic                   ident_rst_n,
   input  logic [5:0]             cfg_state,
@@ -212,7 +212,7 @@ module dpd_lms #(
   dpd_clock_gate u_data_gate (
     .clk         (clk),
     .enable      (running),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
@@ -223,7 +223,7 @@ module dpd_lms #(
   dpd_clock_gate u_sample_gate (
     .clk         (clk),
     .enable      (pair_ready || slot_pending),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (sample_clk)
   );
 
@@ -272,7 +272,7 @@ module dpd_lms #(
     .SUBBANDS (SUBBANDS)
   ) u_update (
     .clk          (clk),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .ident_rst_n  (ident_rst_n),
     .run          (running),
     .clear        (start),
@@ -303,7 +303,7 @@ module dpd_lms #(
     dpd_clock_gate u_rest_gate (
       .clk         (clk),
       .enable      (load),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (rest_clk)
     );
 
@@ -320,7 +320,7 @@ module dpd_lms #(
     .SUBBANDS (SUBBANDS)
   ) u_store (
     .clk             (clk),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .rst_core_n      (rst_core_n),
     .cfg_state       (cfg_state),
     .lms_read_req    (lms_read_req),

@@ -6,7 +6,7 @@ module dpd_lms_update #(
   parameter int SUBBANDS = 1
 ) (
   input  logic                    clk,
-  input  logic                    test_mode,
+  input  logic                    scan_en,
   input  logic                    ident_rst_n,
   input  logic                    run,
   input  logic                    clear,
@@ -47,7 +47,7 @@ module dpd_lms_update #(
   dpd_clock_gate u_pipe_gate (
     .clk         (clk),
     .enable      (run),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (pipe_clk)
   );
 
@@ -71,7 +71,7 @@ module dpd_lms_update #(
     dpd_clock_gate u_acc_gate (
       .clk         (clk),
       .enable      (clear || load || valid[6][s]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (acc_clk[s])
     );
   end
@@ -108,7 +108,7 @@ module dpd_lms_update #(
     dpd_clock_gate u_delay_gate (
       .clk         (clk),
       .enable      (valid[2][0]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (delay_clk)
     );
 

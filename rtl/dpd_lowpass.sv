@@ -4,7 +4,7 @@
 
 module dpd_lowpass (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        advance,
   input  logic [15:0] sample,
   output logic [15:0] filtered
@@ -80,7 +80,7 @@ module dpd_lowpass (
   dpd_clock_gate u_gate (
     .clk         (clk),
     .enable      (advance),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 

@@ -4,7 +4,7 @@
 
 module dpd_main_delay (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        advance,
   input  logic [15:0] x_i,
   input  logic [15:0] x_q,
@@ -20,7 +20,7 @@ module dpd_main_delay (
   dpd_clock_gate u_delay_gate (
     .clk         (clk),
     .enable      (advance),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (delay_clk)
   );
 

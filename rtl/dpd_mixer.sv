@@ -6,7 +6,7 @@ module dpd_mixer #(
   parameter bit UP = 1'b0
 ) (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        advance,
   input  logic [15:0] in_i,
   input  logic [15:0] in_q,
@@ -21,7 +21,7 @@ module dpd_mixer #(
   dpd_clock_gate u_gate (
     .clk         (clk),
     .enable      (advance),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 

@@ -4,7 +4,7 @@
 
 module dpd_nco (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        rst_core_n,
   input  logic        advance,
   input  logic        phase_step,
@@ -33,7 +33,7 @@ module dpd_nco (
   dpd_clock_gate u_phase_gate (
     .clk         (clk),
     .enable      (phase_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (phase_clk)
   );
 
@@ -54,7 +54,7 @@ module dpd_nco (
   dpd_clock_gate u_gate (
     .clk         (clk),
     .enable      (advance),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 

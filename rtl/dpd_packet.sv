@@ -6,7 +6,7 @@ module dpd_packet #(
   parameter int SUBBANDS = 1
 ) (
   input  logic                   clk,
-  input  logic                   test_mode,
+  input  logic                   scan_en,
   input  logic                   rst_core_n,
   input  logic                   run,
   input  logic                   cfg_beat,
@@ -388,21 +388,21 @@ module dpd_packet #(
   dpd_clock_gate u_set_gate (
     .clk         (clk),
     .enable      (set_shift),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (set_clk)
   );
 
   dpd_clock_gate u_wdata_gate (
     .clk         (clk),
     .enable      (issue_write),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (wdata_clk)
   );
 
   dpd_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_done | fill_write),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
@@ -425,7 +425,7 @@ module dpd_packet #(
 
   dpd_status_fifo u_status_fifo (
     .clk           (clk),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .rst_core_n    (rst_core_n),
     .run           (run),
     .header_write  (read_register_accept | read_set_accept),

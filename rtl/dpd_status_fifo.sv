@@ -4,7 +4,7 @@
 
 module dpd_status_fifo (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        rst_core_n,
   input  logic        run,
 
@@ -137,7 +137,7 @@ module dpd_status_fifo (
     dpd_clock_gate u_entry_gate (
       .clk         (clk),
       .enable      (entry_load[slot]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 

@@ -4,7 +4,7 @@
 
 module dpd_subband (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        rst_core_n,
   input  logic        advance,
   input  logic        phase_step,
@@ -37,7 +37,7 @@ module dpd_subband (
 
   dpd_weighting u_weighting (
     .clk       (clk),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .advance   (advance),
     .phi1_i    (phi1_i),
     .phi1_q    (phi1_q),
@@ -56,7 +56,7 @@ module dpd_subband (
 
   dpd_nco u_nco (
     .clk        (clk),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .rst_core_n (rst_core_n),
     .advance    (advance),
     .phase_step (phase_step),
@@ -75,7 +75,7 @@ module dpd_subband (
     .UP (1'b0)
   ) u_mix_down (
     .clk       (clk),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .advance   (advance),
     .in_i      (u_i),
     .in_q      (u_q),
@@ -91,7 +91,7 @@ module dpd_subband (
 
   dpd_lowpass u_lowpass_i (
     .clk       (clk),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .advance   (advance),
     .sample    (v_i),
     .filtered  (lp_i)
@@ -99,7 +99,7 @@ module dpd_subband (
 
   dpd_lowpass u_lowpass_q (
     .clk       (clk),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .advance   (advance),
     .sample    (v_q),
     .filtered  (lp_q)
@@ -113,7 +113,7 @@ module dpd_subband (
     .UP (1'b1)
   ) u_mix_up (
     .clk       (clk),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .advance   (advance),
     .in_i      (lp_i),
     .in_q      (lp_q),

@@ -4,7 +4,7 @@
 
 module dpd_tx_in (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        rst_core_n,
   input  logic        run,
   input  logic        advance,
@@ -44,7 +44,7 @@ module dpd_tx_in (
   dpd_clock_gate u_x_gate (
     .clk         (clk),
     .enable      (load),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (x_clk)
   );
 

@@ -4,7 +4,7 @@
 
 module dpd_weighting (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        advance,
   input  logic [11:0] phi1_i,
   input  logic [11:0] phi1_q,
@@ -26,7 +26,7 @@ module dpd_weighting (
   dpd_clock_gate u_gate (
     .clk         (clk),
     .enable      (advance),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 

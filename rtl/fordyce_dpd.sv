@@ -168,7 +168,7 @@ module fordyce_dpd #(
 
   dpd_tx_in u_tx_in (
     .clk           (clk),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .rst_core_n    (rst_sync_n),
     .run           (run),
     .advance       (advance),
@@ -182,7 +182,7 @@ module fordyce_dpd #(
 
   dpd_basis u_basis_main (
     .clk       (clk),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .en        (advance),
     .x_i       (x_i),
     .x_q       (x_q),
@@ -196,7 +196,7 @@ module fordyce_dpd #(
 
   dpd_main_delay u_main_delay (
     .clk       (clk),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .advance   (advance),
     .x_i       (x_i),
     .x_q       (x_q),
@@ -208,7 +208,7 @@ module fordyce_dpd #(
     .SUBBANDS (SUBBANDS)
   ) u_actuator (
     .clk          (clk),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .rst_core_n   (rst_sync_n),
     .advance      (advance),
     .phi1_i       (main_phi1_i),
@@ -229,7 +229,7 @@ module fordyce_dpd #(
 
   dpd_dac_out u_dac_out (
     .clk           (clk),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .rst_core_n    (rst_sync_n),
     .run           (run),
     .in_valid_next (in_valid_next),
@@ -248,7 +248,7 @@ module fordyce_dpd #(
 
   dpd_align u_align (
     .clk           (clk),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .ident_rst_n   (ident_rst_n),
     .advance       (advance),
     .x34_i         (x34_i),
@@ -265,7 +265,7 @@ module fordyce_dpd #(
 
   dpd_basis u_basis_capture (
     .clk       (clk),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .en        (basis_en),
     .x_i       (xa_i),
     .x_q       (xa_q),
@@ -279,7 +279,7 @@ module fordyce_dpd #(
 
   dpd_capture u_capture (
     .clk             (clk),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .ident_rst_n     (ident_rst_n),
     .run             (run),
     .advance         (advance),
@@ -322,7 +322,7 @@ module fordyce_dpd #(
     .SUBBANDS (SUBBANDS)
   ) u_analysis (
     .clk          (clk),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .ident_rst_n  (ident_rst_n),
     .cfg_nco_freq (cfg_nco_freq),
     .bank_full    (bank_full),
@@ -348,7 +348,7 @@ module fordyce_dpd #(
     .SUBBANDS (SUBBANDS)
   ) u_lms (
     .clk          (clk),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .rst_core_n   (rst_sync_n),
     .ident_rst_n  (ident_rst_n),
     .cfg_state    (cfg_state),
@@ -384,7 +384,7 @@ module fordyce_dpd #(
     .SUBBANDS (SUBBANDS)
   ) u_packet (
     .clk             (clk),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .rst_core_n      (rst_sync_n),
     .run             (run),
     .cfg_beat        (cfg_beat),
