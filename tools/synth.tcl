@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# synth.tcl  Flat gatesyn synthesis at the slow corner
+# synth.tcl  Gatesyn synthesis at the slow corner, units kept
 # ------------------------------------------------------------------
 #
 # gatesyn tools/synth.tcl top=NAME out=DIR sdc=FILE files=LIST [param=NAME=VALUE ..]
@@ -79,6 +79,16 @@ foreach parameter $parameters {
 }
 read_rtl {*}$read_options {*}$sources
 
+# The units stay whole where they stand, timed with the whole design, so
+# that every cell of the flat netlist carries its unit's instance name.
+# The floorplan finds the units' cells by that name. The clock unit is
+# flattened instead, because the constraints name its cells through the
+# flattened levels (u_clock.u_root.u_or), which a kept module would turn
+# into u_clock/u_root.u_or. Its cells keep their names all the same.
+set units {dpd_tx_in dpd_basis dpd_main_delay dpd_actuator dpd_dac_out
+           dpd_align dpd_capture dpd_analysis dpd_lms dpd_packet}
+set_keep_hierarchy -in_place $units
+
 # Registers keep their source names and polarity so that the equivalence
 # checker and the sign-off RTL comparison can pair them one to one
 set_register_policy keep
@@ -98,9 +108,10 @@ set_clock_gating -cells ICGx2_ASAP7_75t_SL -min_bits 4
 # Build and write
 # ------------------------------------------------------------------
 
-set stages $out/stages
-file delete -force $stages $out/hints
-synthesize -effort [dict get $settings effort] -stages $stages
+# Without -provable the fused sums of products in the analysis mixers come
+# out in a form that the equivalence run can't prove within CI's time
+# (-provable costs 0.7% in cells and 2 ps of slack)
+synthesize -effort [dict get $settings effort] -provable
 
 report_results
 report_estimate -path_count 4
@@ -137,6 +148,8 @@ puts $summary [format "%-12s %8.1f" cell_area $cell_area]
 puts $summary [format "%-12s %8.1f" wns_ideal_ps [worst_slack -max]]
 close $summary
 
-write_netlist $out/$top.v
+# The flow reads the flat netlist. The equivalence run takes the units one
+# at a time from the netlist that keeps them as modules.
+write_netlist -flat -paths $out/$top.v
+write_netlist $out/$top.units.v
 write_register_record $out/$top.registers.tsv
-write_hints $out/hints

@@ -26,30 +26,35 @@ SYNTH_SDC     ?= constraints/func_a.sdc
 SYNTH_EFFORT  ?= medium
 SYNTH_SOURCES ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(SYNTH_TOP).v
-SYNTH_HINTS    = $(SYNTH_DIR)/hints
 SYNTH_SUMMARY  = $(SYNTH_DIR)/$(SYNTH_TOP).summary
 
 SYNTH_CMD = $(GATESYN) tools/synth.tcl \
   top=$(SYNTH_TOP) out=$(SYNTH_DIR) sdc=$(SYNTH_SDC) files=$(SYNTH_DIR)/sources.f \
   param=SUBBANDS=$(SUBBANDS) threads=$(THREADS) effort=$(SYNTH_EFFORT)
 
-# Synthesis and the equivalence run read one copy of the sources, so that
-# an edit landing between the two can't make them disagree. The copy is
-# renewed when a source changes, or when one is added or removed.
-$(SYNTH_DIR)/sources.f: $(SYNTH_SOURCES) FORCE
-	mkdir -p $(SYNTH_DIR)
-	printf '%s\n' $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(SYNTH_SOURCES))) > $@.new
-	if [ -n "$(filter-out FORCE,$?)" ] || ! cmp -s $@.new $@; then \
-	  rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl && \
-	  cp $(SYNTH_SOURCES) $(SYNTH_DIR)/rtl/ && mv $@.new $@; \
-	else \
-	  rm -f $@.new; \
-	fi
+# Synthesis reruns when the content of its inputs changes, never on dates
+# alone, since every checkout gives the sources new dates. The stamp holds
+# the sums of the sources, the constraints and this script, with the
+# settings and the tool's version.
+STAMP ?= python3 scripts/stamp.py
+SYNTH_STAMP    = $(SYNTH_DIR)/synth.sum
+SYNTH_SETTINGS = top=$(SYNTH_TOP) sdc=$(SYNTH_SDC) param=SUBBANDS=$(SUBBANDS) effort=$(SYNTH_EFFORT)
+
+$(SYNTH_STAMP): FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@$(STAMP) $@ --text "$(SYNTH_SETTINGS) $$($(GATESYN) --version)" \
+	  $(SYNTH_SOURCES) $(SYNTH_SDC) tools/synth.tcl
 
 .PHONY: FORCE
 FORCE:
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/sources.f $(SYNTH_SDC) tools/synth.tcl
+# Synthesis and the equivalence run read one copy of the sources, taken
+# with the netlist, so that an edit landing between the two can't make
+# them disagree
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
+	rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl
+	cp $(SYNTH_SOURCES) $(SYNTH_DIR)/rtl/
+	printf '%s\n' $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(SYNTH_SOURCES))) > $(SYNTH_DIR)/sources.f
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -n 20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log >> $(SYNTH_SUMMARY)
 	cat $(SYNTH_SUMMARY)
@@ -76,15 +81,34 @@ POPPY_CMD = $(POPPY) sim
 # Equivalence
 # ------------------------------------------------------------------
 
-EQUIV_DIR     ?= build/eqcheck
+EQUIV_DIR     ?= build/equiv
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQCHECK_ARGS    ?=
+EQUIV_UNITS   ?= u_tx_in u_basis_main u_main_delay u_actuator u_dac_out u_align \
+                 u_basis_capture u_capture u_analysis u_lms u_packet
+EQUIV_WALL    ?= 240
+EQUIV_TOTAL   ?= 300
+EQCHECK_ARGS  ?=
+
+SYNTH_UNITS = $(SYNTH_DIR)/$(SYNTH_TOP).units.v
 
 EQCHECK_CMD = python3 tools/eqcheck_run.py \
-  --netlist $(EQUIV_NETLIST) --hints $(SYNTH_HINTS) --sources $(SYNTH_DIR)/sources.f \
-  --top $(SYNTH_TOP) --param SUBBANDS=$(SUBBANDS) --work $(EQUIV_DIR) --threads $(THREADS) \
-  $(EQCHECK_ARGS)
+  --netlist $(EQUIV_NETLIST) --units $(SYNTH_UNITS) --sources $(SYNTH_DIR)/sources.f \
+  --top $(SYNTH_TOP) --param SUBBANDS=$(SUBBANDS) $(addprefix --unit ,$(EQUIV_UNITS)) \
+  --work $(EQUIV_DIR) --threads $(THREADS) --wall $(EQUIV_WALL) --total $(EQUIV_TOTAL) $(EQCHECK_ARGS)
 
-.PHONY: equiv
+.PHONY: equiv equiv-fails
 equiv: $(SYNTH_NETLIST)
 	$(EQCHECK_CMD)
+
+# One changed gate must fail the proof, once in the netlist under test and
+# once inside a unit
+equiv-fails: $(SYNTH_NETLIST)
+	@mkdir -p $(EQUIV_DIR)-fails
+	@for job in netlist u_dac_out; do \
+	  $(EQCHECK_CMD) --break $$job --work $(EQUIV_DIR)-fails/$$job > $(EQUIV_DIR)-fails/$$job.log 2>&1; \
+	  status=$$?; \
+	  grep '^eqcheck_run:' $(EQUIV_DIR)-fails/$$job.log; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "equiv-fails: the changed gate in $$job was not found (exit $$status)"; exit 1; \
+	  fi; \
+	done
