@@ -1,0 +1,2042 @@
+// ------------------------------------------------------------------
+// fordyce_dpd_tb.sv  Self-checking top-level testbench
+// ------------------------------------------------------------------
+
+module fordyce_dpd_tb;
+
+  import dpd_tb_pkg::*;
+
+  // ------------------------------------------------------------------
+  // Sizes and run limits
+  // ------------------------------------------------------------------
+
+  localparam int MAX_SAMPLES = 1 << 16;
+  localparam int MAX_TICKS   = 1 << 16;
+  localparam int MAX_EVENTS  = 64;
+  localparam int MAX_ERRORS  = 12;
+
+  localparam int SOURCE_RF   = 0;
+  localparam int SOURCE_BB   = 1;
+  localparam int SOURCE_SCAN = 2;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_WAIT   = 2;
+  localparam int READY_LOW    = 3;
+
+  localparam int EVENT_COEF   = 0;
+  localparam int EVENT_FREQ   = 1;
+  localparam int EVENT_SWITCH = 2;
+
+  // Samples before this one after a reset leave uncorrected
+  localparam int FIRST_CORRECTED = 64;
+
+  // Model amplifier: compression of 1/8 of the cubic term, gain 0.8 at 30 degrees
+  localparam int          AMP_GAIN_I     = 11351;
+  localparam int          AMP_GAIN_Q     = 6554;
+  localparam logic [31:0] INVERSE_GAIN   = {16'(-10240), 16'(17734)};
+  localparam logic [23:0] SUBBAND_FREQ   = 24'h10_2D0E;
+
+  // ------------------------------------------------------------------
+  // Run settings
+  // ------------------------------------------------------------------
+
+  string       test_name;
+  int          seed;
+  real         period_rf;
+  real         period_bb;
+  real         period_scan;
+  bit          rf_running = 1'b1;
+  bit          bb_running = 1'b1;
+  logic [31:0] lms_value  = 32'h04;
+
+  // ------------------------------------------------------------------
+  // Clocks, reset and controls
+  // ------------------------------------------------------------------
+
+  logic        clk_rf;
+  logic        clk_bb;
+  logic        scan_clk;
+  logic        rst_n;
+  logic        clk_sel;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  wire  [7:0]  scan_out;
+
+  logic [31:0] s_tx_tdata;
+  logic        s_tx_tvalid;
+  wire         s_tx_tready;
+  wire  [31:0] m_dac_tdata;
+  wire         m_dac_tvalid;
+  logic        m_dac_tready;
+  logic [31:0] s_obs_tdata;
+  logic        s_obs_tuser;
+  logic        s_obs_tlast;
+  logic        s_obs_tvalid;
+  wire         s_obs_tready;
+  wire  [31:0] m_sts_tdata;
+  wire         m_sts_tlast;
+  wire         m_sts_tvalid;
+  logic        m_sts_tready;
+
+  initial begin
+    test_name   = "workload";
+    seed        = 1;
+    period_rf   = 0.94118;
+    period_bb   = 2.03451;
+    period_scan = 10.0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_rf));
+    clk_rf = 1'b0;
+    forever #(period_rf / 2.0) clk_rf = rf_running ? ~clk_rf : 1'b0;
+  end
+
+  initial begin
+    clk_bb = 1'b0;
+    #0.313;
+    forever #(period_bb / 2.0) clk_bb = bb_running ? ~clk_bb : 1'b0;
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    #0.717;
+    forever #(period_scan / 2.0) scan_clk = ~scan_clk;
+  end
+
+  // ------------------------------------------------------------------
+  // Design under test
+  // ------------------------------------------------------------------
+
+  fordyce_dpd dut (
+    .clk_rf       (clk_rf),
+    .clk_bb       (clk_bb),
+    .scan_clk     (scan_clk),
+    .rst_n        (rst_n),
+    .clk_sel      (clk_sel),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .s_tx_tdata   (s_tx_tdata),
+    .s_tx_tvalid  (s_tx_tvalid),
+    .s_tx_tready  (s_tx_tready),
+    .m_dac_tdata  (m_dac_tdata),
+    .m_dac_tvalid (m_dac_tvalid),
+    .m_dac_tready (m_dac_tready),
+    .s_obs_tdata  (s_obs_tdata),
+    .s_obs_tuser  (s_obs_tuser),
+    .s_obs_tlast  (s_obs_tlast),
+    .s_obs_tvalid (s_obs_tvalid),
+    .s_obs_tready (s_obs_tready),
+    .m_sts_tdata  (m_sts_tdata),
+    .m_sts_tlast  (m_sts_tlast),
+    .m_sts_tvalid (m_sts_tvalid),
+    .m_sts_tready (m_sts_tready)
+  );
+
+  // ------------------------------------------------------------------
+  // Error reporting and random numbers
+  // ------------------------------------------------------------------
+
+  int          error_count;
+  logic [63:0] random_state;
+
+  int          sample_errors;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 4 * MAX_ERRORS) $display("[%0t] CHECK FAILED: %s", $time, message);
+  endfunction
+
+  // Sample mismatches come in runs, so only the first few are printed
+  function automatic void fail_sample(string message);
+    sample_errors++;
+    if (sample_errors <= MAX_ERRORS) fail(message);
+    else error_count++;
+  endfunction
+
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random32() % 100) < percent;
+  endfunction
+
+  // Stateless hash for sample content, so a sample can be regenerated by number
+  function automatic logic [31:0] hash32(logic [31:0] value);
+    logic [31:0] h;
+    h = value ^ 32'h9E37_79B9;
+    h = (h ^ (h >> 16)) * 32'h85EB_CA6B;
+    h = (h ^ (h >> 13)) * 32'hC2B2_AE35;
+    return h ^ (h >> 16);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Transmit stimulus
+  // ------------------------------------------------------------------
+
+  // Two tones with noise, and a full-scale sample now and then to reach the clamps
+  int signal_style;
+
+  function automatic logic [31:0] stimulus(int number);
+    logic [31:0] noise;
+    real         angle_1;
+    real         angle_2;
+    real         value_i;
+    real         value_q;
+    noise = hash32(32'(number) ^ (32'(seed) << 20));
+    if (signal_style == 1 || noise[31:27] == 5'd0) return hash32(noise);
+    angle_1 = 2.0 * 3.14159265358979 * 0.031 * real'(number);
+    angle_2 = 2.0 * 3.14159265358979 * 0.047 * real'(number) + 0.7;
+    value_i = 9800.0 * $cos(angle_1) + 8200.0 * $cos(angle_2) + real'(int'(noise[9:0]) - 512);
+    value_q = 9800.0 * $sin(angle_1) + 8200.0 * $sin(angle_2) + real'(int'(noise[19:10]) - 512);
+    return pack_iq(longint'($rtoi(value_i)), longint'($rtoi(value_q)));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Model amplifier
+  // ------------------------------------------------------------------
+
+  function automatic logic [31:0] amplifier(logic [31:0] sample);
+    longint yi;
+    longint yq;
+    longint power;
+    longint cube_i;
+    longint cube_q;
+    longint ai;
+    longint aq;
+    yi     = rail_i(sample);
+    yq     = rail_q(sample);
+    power  = (yi * yi + yq * yq + 16384) >>> 15;
+    cube_i = (yi * power + 16384) >>> 15;
+    cube_q = (yq * power + 16384) >>> 15;
+    ai     = yi - (cube_i >>> 3);
+    aq     = yq - (cube_q >>> 3);
+    return pack_iq(sat(round_shift(AMP_GAIN_I * ai - AMP_GAIN_Q * aq, 14), 16),
+                   sat(round_shift(AMP_GAIN_I * aq + AMP_GAIN_Q * ai, 14), 16));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Bench state shared by the agents
+  // ------------------------------------------------------------------
+
+  int          tick_source;
+  int          tick_total;
+  int          epoch_tick;
+  bit          reset_seen;
+  event        tick_event;
+
+  // Transmit source
+  bit          tx_enable;
+  int          tx_gap_percent;
+  int          tx_number;
+  bit          tx_handshake;
+
+  // Converter sink
+  int          dac_policy;
+  int          dac_ready_percent;
+  int          dac_max_stall;
+  int          dac_stall;
+  int          dac_wait;
+  bit          dac_last_valid;
+  bit          dac_last_handshake;
+  logic [31:0] dac_last_data;
+
+  // Observation and configuration source
+  bit          obs_enable;
+  int          obs_delay;
+  int          obs_gap_period;
+  int          obs_gap_phase;
+  int          cfg_mix_percent;
+  bit          obs_handshake;
+  logic [32:0] cfg_queue [$];
+  int          cfg_pushed;
+  int          cfg_accepted;
+
+  // Flow control model of the main path
+  bit          flow_in_valid;
+  bit          flow_advance;
+  int          flow_count;
+  int          flow_steps;
+
+  // Status sink
+  int          sts_policy;
+  int          sts_ready_percent;
+  int          sts_stall;
+  int          sts_wait;
+  bit          sts_last_valid;
+  bit          sts_last_handshake;
+  logic [32:0] sts_last_word;
+  logic [31:0] sts_packet [$];
+  int          sts_packets;
+
+  // ------------------------------------------------------------------
+  // Checker state (one epoch runs from one rst_n assertion to the next)
+  // ------------------------------------------------------------------
+
+  logic [31:0] x_in     [MAX_SAMPLES];
+  int          in_tick  [MAX_SAMPLES];
+  int          cube_i   [MAX_SAMPLES];
+  int          cube_q   [MAX_SAMPLES];
+  int          fifth_i  [MAX_SAMPLES];
+  int          fifth_q  [MAX_SAMPLES];
+  coef16_t     coef_of  [MAX_SAMPLES];
+  logic [23:0] freq_of  [MAX_SAMPLES];
+  bit          corr_of  [MAX_SAMPLES];
+  logic [23:0] phase_of [MAX_SAMPLES];
+  int          down_i   [MAX_SAMPLES];
+  int          down_q   [MAX_SAMPLES];
+  logic [31:0] y_out    [MAX_SAMPLES];
+  int          out_tick [MAX_SAMPLES];
+
+  int          n_in;
+  int          n_out;
+  int          n_checked;
+  int          n_computed;
+  coef16_t     cur_coef;
+  logic [23:0] cur_freq;
+  bit          cur_corr;
+
+  // Per-tick log for the identification model
+  bit          log_obs      [MAX_TICKS];
+  bit          log_cfg      [MAX_TICKS];
+  logic [31:0] log_obs_data [MAX_TICKS];
+  int          log_dac      [MAX_TICKS];
+  bit          log_dac_hs   [MAX_TICKS];
+  bit          log_ready    [MAX_TICKS];
+
+  // Pending parameter changes, resolved in order
+  int          ev_kind      [MAX_EVENTS];
+  int          ev_low       [MAX_EVENTS];
+  int          ev_high      [MAX_EVENTS];
+  int          ev_high_tick [MAX_EVENTS];
+  bit          ev_high_set  [MAX_EVENTS];
+  coef16_t     ev_coef      [MAX_EVENTS][4];
+  int          ev_choices   [MAX_EVENTS];
+  logic [23:0] ev_freq      [MAX_EVENTS];
+  bit          ev_corr      [MAX_EVENTS];
+  bit          ev_apply     [MAX_EVENTS];
+  string       ev_name      [MAX_EVENTS];
+  int          ev_head;
+  int          ev_tail;
+
+  bit          apply_watch;
+  int          applies_seen;
+  int          last_apply_sample;
+  int          resolved_tick;
+  int          last_switch;
+
+  // ------------------------------------------------------------------
+  // Register and coefficient store model
+  // ------------------------------------------------------------------
+
+  logic [31:0] reg_control;
+  logic [31:0] reg_state;
+  logic [31:0] reg_align;
+  logic [31:0] reg_nco0;
+  logic [31:0] reg_lms;
+  set_t        store_word  [64];
+  bit          store_known [64];
+  bit          store_valid [64];
+  int          tag_counter;
+
+  // Responses arrive in request order; a dropped request is never queued
+  logic [7:0]  expect_tag    [$];
+  logic [3:0]  expect_op     [$];
+  logic [7:0]  expect_addr   [$];
+  logic [31:0] response_data [256][9];
+  bit          response_done [256];
+
+  // ------------------------------------------------------------------
+  // Main path reference
+  // ------------------------------------------------------------------
+
+  function automatic void terms_of(int n, output int phi [6]);
+    phi[0] = cube_i[n];
+    phi[1] = cube_q[n];
+    phi[2] = fifth_i[n];
+    phi[3] = fifth_q[n];
+    phi[4] = (n > 0) ? cube_i[n - 1] : 0;
+    phi[5] = (n > 0) ? cube_q[n - 1] : 0;
+  endfunction
+
+  function automatic void down_mixed(int n, coef16_t coef, logic [23:0] phase, output int vi,
+                                     output int vq);
+    int phi [6];
+    int ui;
+    int uq;
+    terms_of(n, phi);
+    weight(coef, phi, ui, uq);
+    mix_down(ui, uq, phase, vi, vq);
+  endfunction
+
+  // Phases and down-mixed values of the committed parameters
+  function automatic void compute_upto(int last);
+    for (int n = n_computed; n <= last && n < n_in; n++) begin
+      phase_of[n] = (n == 0) ? 24'h0 : phase_of[n - 1] + freq_of[n - 1];
+      down_mixed(n, coef_of[n], phase_of[n], down_i[n], down_q[n]);
+      n_computed = n + 1;
+    end
+  endfunction
+
+  function automatic logic [31:0] output_of(int m, bit corr, logic [23:0] phase, int vi [23], int vq [23]);
+    longint acc_i;
+    longint acc_q;
+    int     li;
+    int     lq;
+    int     zi;
+    int     zq;
+    if (!corr || m < FIRST_CORRECTED) return x_in[m];
+    acc_i = 0;
+    acc_q = 0;
+    for (int k = 0; k < 23; k++) begin
+      acc_i += longint'(lowpass_tap(k)) * vi[k];
+      acc_q += longint'(lowpass_tap(k)) * vq[k];
+    end
+    li = int'(sat(round_shift(acc_i, 15), 16));
+    lq = int'(sat(round_shift(acc_q, 15), 16));
+    mix_up(li, lq, phase, zi, zq);
+    return pack_iq(sat(longint'(rail_i(x_in[m])) + zi, 16), sat(longint'(rail_q(x_in[m])) + zq, 16));
+  endfunction
+
+  function automatic logic [31:0] expected_output(int m);
+    int vi [23];
+    int vq [23];
+    for (int k = 0; k < 23; k++) begin
+      vi[k] = (m + 11 - k >= 0) ? down_i[m + 11 - k] : 0;
+      vq[k] = (m + 11 - k >= 0) ? down_q[m + 11 - k] : 0;
+    end
+    return output_of(m, corr_of[m], phase_of[m], vi, vq);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Trial of one pending change at switch sample k, over outputs first..last
+  // ------------------------------------------------------------------
+
+  int          trial_i     [MAX_SAMPLES];
+  int          trial_q     [MAX_SAMPLES];
+  logic [23:0] trial_phase [MAX_SAMPLES];
+
+  function automatic int trial(int slot, int choice, int k, int first, int last);
+    int vi [23];
+    int vq [23];
+    bit corr;
+    logic [31:0] expected;
+    for (int n = first - 11; n <= last + 11; n++) begin
+      if (n < 0) continue;
+      trial_phase[n] = phase_of[n];
+      if (ev_kind[slot] == EVENT_FREQ && n > k) trial_phase[n] = phase_of[k] + 24'(n - k) * ev_freq[slot];
+      if (ev_kind[slot] == EVENT_COEF && n >= k) begin
+        down_mixed(n, ev_coef[slot][choice], trial_phase[n], trial_i[n], trial_q[n]);
+      end else if (ev_kind[slot] == EVENT_FREQ && n > k) begin
+        down_mixed(n, coef_of[n], trial_phase[n], trial_i[n], trial_q[n]);
+      end else begin
+        trial_i[n] = down_i[n];
+        trial_q[n] = down_q[n];
+      end
+    end
+    for (int m = first; m <= last; m++) begin
+      for (int j = 0; j < 23; j++) begin
+        vi[j] = (m + 11 - j >= 0) ? trial_i[m + 11 - j] : 0;
+        vq[j] = (m + 11 - j >= 0) ? trial_q[m + 11 - j] : 0;
+      end
+      corr   = (ev_kind[slot] == EVENT_SWITCH && m >= k) ? ev_corr[slot] : corr_of[m];
+      expected = output_of(m, corr, trial_phase[m], vi, vq);
+      if (expected !== y_out[m]) return m;
+    end
+    return last + 1;
+  endfunction
+
+  // Commit a resolved change from switch sample k on
+  function automatic void commit(int slot, int choice, int k);
+    for (int n = k; n < n_in; n++) begin
+      case (ev_kind[slot])
+        EVENT_COEF:   coef_of[n] = ev_coef[slot][choice];
+        EVENT_FREQ:   freq_of[n] = ev_freq[slot];
+        EVENT_SWITCH: corr_of[n] = ev_corr[slot];
+        default: ;
+      endcase
+    end
+    case (ev_kind[slot])
+      EVENT_COEF:   cur_coef = ev_coef[slot][choice];
+      EVENT_FREQ:   cur_freq = ev_freq[slot];
+      EVENT_SWITCH: cur_corr = ev_corr[slot];
+      default: ;
+    endcase
+    if (n_computed > k) n_computed = (k > 0) ? k : 0;
+    last_switch = k;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Pending changes
+  // ------------------------------------------------------------------
+
+  function automatic int add_event(int kind, string name, int low, int window_ticks);
+    int slot;
+    if (ev_tail - ev_head >= MAX_EVENTS) begin
+      fail("testbench event queue overflow");
+      return 0;
+    end
+    slot               = ev_tail % MAX_EVENTS;
+    ev_tail++;
+    ev_kind[slot]      = kind;
+    ev_name[slot]      = name;
+    ev_low[slot]       = (low > 0) ? low : 0;
+    ev_high[slot]      = 0;
+    ev_high_set[slot]  = 1'b0;
+    ev_high_tick[slot] = epoch_tick + window_ticks;
+    ev_choices[slot]   = 0;
+    ev_apply[slot]     = 1'b0;
+    return slot;
+  endfunction
+
+  // A change made before the first sample after reset acts on every sample; the
+  // scenario then holds the transmit stream off for a while.
+  function automatic void add_coef_event(string name, coef16_t coef);
+    int slot;
+    if (n_in == 0) begin
+      cur_coef = coef;
+      return;
+    end
+    slot = add_event(EVENT_COEF, name, n_in - 24, 100);
+    ev_coef[slot][0] = coef;
+    ev_choices[slot] = 1;
+  endfunction
+
+  function automatic void add_freq_event(logic [23:0] freq);
+    int slot;
+    if (n_in == 0) begin
+      cur_freq = freq;
+      return;
+    end
+    slot = add_event(EVENT_FREQ, "NCO0 write", n_in - 40, 100);
+    ev_freq[slot] = freq;
+  endfunction
+
+  function automatic void add_switch_event(bit corr);
+    int slot;
+    if (n_in == 0) begin
+      cur_corr = corr;
+      return;
+    end
+    slot = add_event(EVENT_SWITCH, "CONTROL.correct write", n_in - 40, 100);
+    ev_corr[slot] = corr;
+  endfunction
+
+  // An unannounced change of the output while identification runs
+  function automatic void add_apply_event(int m);
+    int slot;
+    int low;
+    low = m - 24;
+    if (low <= last_apply_sample) low = last_apply_sample + 1;
+    slot = add_event(EVENT_COEF, "coefficient update from a pass", low, 0);
+    ev_high[slot]     = m + 12;
+    ev_high_set[slot] = 1'b1;
+    ev_apply[slot]    = 1'b1;
+  endfunction
+
+  function automatic bit apply_waiting();
+    int slot;
+    slot = ev_head % MAX_EVENTS;
+    return ev_head != ev_tail && ev_apply[slot] && ev_choices[slot] == 0;
+  endfunction
+
+  function automatic bit events_pending();
+    return ev_head != ev_tail;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Checker step, run on every tick
+  // ------------------------------------------------------------------
+
+  function automatic void resolve_head();
+    int slot;
+    int first;
+    int last;
+    int reach;
+    int best_reach;
+    int best_k;
+    int best_choice;
+    logic [31:0] expected;
+    slot  = ev_head % MAX_EVENTS;
+    first = ev_low[slot] - 11;
+    if (first < n_checked && !ev_apply[slot]) first = n_checked;
+    if (first < 0) first = 0;
+    last        = ev_high[slot] + 12;
+    best_reach  = -1;
+    best_k      = ev_low[slot];
+    best_choice = 0;
+    compute_upto(last + 12);
+    for (int choice = 0; choice < ev_choices[slot] || (choice == 0 && ev_kind[slot] != EVENT_COEF);
+         choice++) begin
+      for (int k = ev_low[slot]; k <= ev_high[slot]; k++) begin
+        reach = trial(slot, choice, k, first, last);
+        if (reach > best_reach) begin
+          best_reach  = reach;
+          best_k      = k;
+          best_choice = choice;
+        end
+        if (reach > last) break;
+      end
+      if (best_reach > last) break;
+    end
+    if (best_reach <= last) begin
+      commit(slot, best_choice, best_k);
+      compute_upto(best_reach + 12);
+      expected = expected_output(best_reach);
+      fail($sformatf("%s: no switch point in samples %0d..%0d explains the output; sample %0d in %08h out %08h expected %08h",
+                     ev_name[slot], ev_low[slot], ev_high[slot], best_reach, x_in[best_reach],
+                     y_out[best_reach], expected));
+    end else begin
+      commit(slot, best_choice, best_k);
+    end
+    if (ev_apply[slot]) begin
+      applies_seen++;
+      last_apply_sample = best_k;
+      resolved_tick     = (best_k >= 11) ? out_tick[best_k - 11] : out_tick[0];
+    end
+    n_checked = (first > n_checked) ? first : n_checked;
+    ev_head++;
+  endfunction
+
+  function automatic void checker_step();
+    int slot;
+    int limit;
+    logic [31:0] expected;
+
+    // Close the search window of changes whose effect must have been seen
+    for (int e = ev_head; e < ev_tail; e++) begin
+      slot = e % MAX_EVENTS;
+      if (!ev_high_set[slot] && epoch_tick >= ev_high_tick[slot]) begin
+        ev_high[slot]     = n_in + 2;
+        ev_high_set[slot] = 1'b1;
+      end
+    end
+
+    forever begin
+      limit = n_out - 1;
+      if (limit > n_in - 13) limit = n_in - 13;
+      if (ev_head != ev_tail) begin
+        slot = ev_head % MAX_EVENTS;
+        if (ev_kind[slot] == EVENT_SWITCH) begin
+          if (limit > ev_low[slot] - 1) limit = ev_low[slot] - 1;
+        end else if (limit > ev_low[slot] - 12) begin
+          limit = ev_low[slot] - 12;
+        end
+      end
+
+      // Plain comparison up to the first pending change
+      if (n_checked <= limit) begin
+        compute_upto(limit + 11);
+        while (n_checked <= limit) begin
+          expected = expected_output(n_checked);
+          if (expected !== y_out[n_checked]) begin
+            if (apply_watch && ev_head == ev_tail) begin
+              add_apply_event(n_checked);
+              break;
+            end
+            fail_sample($sformatf("output sample %0d: in %08h out %08h expected %08h (tick %0d)", n_checked,
+                           x_in[n_checked], y_out[n_checked], expected, out_tick[n_checked]));
+          end
+          n_checked++;
+        end
+      end
+
+      // Resolve the first pending change once its window has left the design
+      if (ev_head == ev_tail) break;
+      slot = ev_head % MAX_EVENTS;
+      if (!ev_high_set[slot]) break;
+      if (ev_kind[slot] == EVENT_COEF && ev_choices[slot] == 0) break;
+      if (n_out <= ev_high[slot] + 12 || n_in <= ev_high[slot] + 24) break;
+      if (n_checked < ev_low[slot] - 12 && !ev_apply[slot]) break;
+      resolve_head();
+    end
+  endfunction
+
+  function automatic void record_input(logic [31:0] data);
+    if (n_in >= MAX_SAMPLES) return;
+    x_in[n_in]    = data;
+    in_tick[n_in] = epoch_tick;
+    basis_terms(rail_i(data), rail_q(data), cube_i[n_in], cube_q[n_in], fifth_i[n_in], fifth_q[n_in]);
+    coef_of[n_in] = cur_coef;
+    freq_of[n_in] = cur_freq;
+    corr_of[n_in] = cur_corr;
+    n_in++;
+  endfunction
+
+  function automatic void record_output(logic [31:0] data);
+    if (n_out >= MAX_SAMPLES) return;
+    y_out[n_out]    = data;
+    out_tick[n_out] = epoch_tick;
+    n_out++;
+    if (n_out > n_in) fail($sformatf("output sample %0d left before its input arrived", n_out - 1));
+  endfunction
+
+  // The first 35 steps after reset leave nothing in the output buffer
+  function automatic void flow_update(bit load, bit pop, bit run);
+    bit in_valid_next;
+    bit push;
+    push          = flow_advance && flow_steps >= PIPE_STAGES;
+    in_valid_next = load || (flow_in_valid && !flow_advance);
+    if (flow_advance && flow_steps < PIPE_STAGES) flow_steps++;
+    flow_count    = flow_count + int'(push) - int'(pop);
+    flow_advance  = run && in_valid_next && flow_count < 2;
+    flow_in_valid = in_valid_next;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Epoch start at every rst_n assertion
+  // ------------------------------------------------------------------
+
+  function automatic void new_epoch();
+    epoch_tick        = 0;
+    n_in              = 0;
+    n_out             = 0;
+    n_checked         = 0;
+    n_computed        = 0;
+    flow_in_valid     = 1'b0;
+    flow_advance      = 1'b0;
+    flow_count        = 0;
+    flow_steps        = 0;
+    cur_coef          = '0;
+    cur_freq          = 24'h0;
+    cur_corr          = 1'b0;
+    ev_head           = 0;
+    ev_tail           = 0;
+    apply_watch       = 1'b0;
+    last_apply_sample = 0;
+    reg_control       = 32'h0;
+    reg_state         = 32'h0;
+    reg_align         = 32'h0;
+    reg_nco0          = 32'h0;
+    reg_lms           = 32'h74;
+    for (int s = 0; s < 64; s++) store_valid[s] = 1'b0;
+    expect_tag.delete();
+    expect_op.delete();
+    expect_addr.delete();
+    sts_packet.delete();
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Agents, run on the falling edge of the clock that the core runs on
+  // ------------------------------------------------------------------
+
+  function automatic void handle_response();
+    logic [31:0] header;
+    logic [7:0]  tag;
+    int          length;
+    sts_packets++;
+    header = sts_packet[0];
+    if (expect_tag.size() == 0) begin
+      fail($sformatf("unexpected response packet, header %08h, %0d words", header, sts_packet.size()));
+      sts_packet.delete();
+      return;
+    end
+    tag    = expect_tag.pop_front();
+    length = (expect_op[0] == OP_READ_SET) ? 9 : 2;
+    if (header[31:28] != expect_op[0] || header[23:16] != tag || header[7:0] != expect_addr[0] ||
+        header[27:24] != 4'h0 || header[15:8] != 8'h0) begin
+      fail($sformatf("response header %08h, expected opcode %0d tag %02h address %02h", header,
+                     expect_op[0], tag, expect_addr[0]));
+    end
+    if (sts_packet.size() != length) begin
+      fail($sformatf("response to tag %02h has %0d words, expected %0d", tag, sts_packet.size(), length));
+    end
+    for (int w = 1; w < length && w < sts_packet.size(); w++) response_data[tag][w - 1] = sts_packet[w];
+    response_done[tag] = 1'b1;
+    void'(expect_op.pop_front());
+    void'(expect_addr.pop_front());
+    sts_packet.delete();
+  endfunction
+
+  function automatic void bench_tick();
+    bit          dac_ready;
+    bit          dac_hs;
+    bit          sts_ready;
+    bit          sts_hs;
+    bit          tx_hs;
+    bit          obs_hs;
+    int          index;
+    logic [32:0] word;
+
+    tick_total++;
+    epoch_tick++;
+
+    // Port values while the core is in reset
+    if (!rst_n && epoch_tick > 1) begin
+      if (s_tx_tready !== 1'b0 || s_obs_tready !== 1'b0 || m_dac_tvalid !== 1'b0 || m_sts_tvalid !== 1'b0) begin
+        fail($sformatf("handshake outputs in reset: s_tx_tready %b s_obs_tready %b m_dac_tvalid %b m_sts_tvalid %b",
+                       s_tx_tready, s_obs_tready, m_dac_tvalid, m_sts_tvalid));
+      end
+    end
+
+    // Handshake outputs against the flow control model
+    if (rst_n && s_tx_tready !== (s_obs_tready === 1'b1 && (!flow_in_valid || flow_advance))) begin
+      fail($sformatf("s_tx_tready is %b; the flow model gives %b (run %b, input held %b, advance %b)", s_tx_tready,
+                     s_obs_tready === 1'b1 && (!flow_in_valid || flow_advance), s_obs_tready, flow_in_valid,
+                     flow_advance));
+    end
+    if (rst_n && m_dac_tvalid !== (flow_count != 0)) begin
+      fail($sformatf("m_dac_tvalid is %b with %0d words in the output buffer by the flow model", m_dac_tvalid,
+                     flow_count));
+    end
+
+    // Converter sink
+    if (dac_last_valid && !dac_last_handshake && !reset_seen) begin
+      if (m_dac_tvalid !== 1'b1) fail("m_dac_tvalid fell before its handshake");
+      else if (m_dac_tdata !== dac_last_data) fail("m_dac_tdata changed before its handshake");
+    end
+    case (dac_policy)
+      READY_ALWAYS: dac_ready = 1'b1;
+      READY_LOW:    dac_ready = 1'b0;
+      READY_WAIT: begin
+        dac_ready = 1'b0;
+        if (m_dac_tvalid === 1'b1) begin
+          if (dac_wait > 0) dac_wait--;
+          else dac_ready = 1'b1;
+        end
+      end
+      default: begin
+        dac_ready = chance(dac_ready_percent) || dac_stall >= dac_max_stall;
+      end
+    endcase
+    dac_stall    = dac_ready ? 0 : dac_stall + 1;
+    dac_hs       = dac_ready && m_dac_tvalid === 1'b1;
+    m_dac_tready = dac_ready;
+    if (dac_hs) begin
+      record_output(m_dac_tdata);
+      dac_wait = random_range(0, 3);
+    end
+    dac_last_valid     = m_dac_tvalid === 1'b1;
+    dac_last_handshake = dac_hs;
+    dac_last_data      = m_dac_tdata;
+
+    // Status sink
+    if (sts_last_valid && !sts_last_handshake && !reset_seen) begin
+      if (m_sts_tvalid !== 1'b1) fail("m_sts_tvalid fell before its handshake");
+      else if ({m_sts_tlast, m_sts_tdata} !== sts_last_word) fail("m_sts word changed before its handshake");
+    end
+    case (sts_policy)
+      READY_ALWAYS: sts_ready = 1'b1;
+      READY_LOW:    sts_ready = 1'b0;
+      READY_WAIT: begin
+        sts_ready = 1'b0;
+        if (m_sts_tvalid === 1'b1) begin
+          if (sts_wait > 0) sts_wait--;
+          else sts_ready = 1'b1;
+        end
+      end
+      default: sts_ready = chance(sts_ready_percent) || sts_stall >= dac_max_stall;
+    endcase
+    sts_stall = sts_ready ? 0 : sts_stall + 1;
+    sts_hs       = sts_ready && m_sts_tvalid === 1'b1;
+    m_sts_tready = sts_ready;
+    if (sts_hs) begin
+      sts_wait = random_range(0, 3);
+      sts_packet.push_back(m_sts_tdata);
+      if (m_sts_tlast === 1'b1) handle_response();
+      else if (sts_packet.size() > 9) begin
+        fail("response packet longer than nine words");
+        sts_packet.delete();
+      end
+    end
+    sts_last_valid     = m_sts_tvalid === 1'b1;
+    sts_last_handshake = sts_hs;
+    sts_last_word      = {m_sts_tlast, m_sts_tdata};
+
+    // Transmit source
+    if (!(s_tx_tvalid && !tx_handshake)) begin
+      if (tx_enable && !chance(tx_gap_percent)) begin
+        s_tx_tvalid = 1'b1;
+        s_tx_tdata  = stimulus(tx_number);
+        tx_number++;
+      end else begin
+        s_tx_tvalid = 1'b0;
+      end
+    end
+    tx_hs        = s_tx_tvalid && s_tx_tready === 1'b1;
+    tx_handshake = tx_hs;
+    if (tx_hs) record_input(s_tx_tdata);
+
+    // Observation and configuration source
+    if (!(s_obs_tvalid && !obs_handshake)) begin
+      s_obs_tvalid = 1'b0;
+      if (cfg_queue.size() > 0 && !chance(cfg_mix_percent)) begin
+        word         = cfg_queue.pop_front();
+        s_obs_tvalid = 1'b1;
+        s_obs_tuser  = 1'b1;
+        s_obs_tlast  = word[32];
+        s_obs_tdata  = word[31:0];
+      end else if (obs_enable && !(obs_gap_period > 0 && epoch_tick % obs_gap_period == obs_gap_phase)) begin
+        index        = n_out - obs_delay;
+        s_obs_tvalid = 1'b1;
+        s_obs_tuser  = 1'b0;
+        s_obs_tlast  = 1'b0;
+        s_obs_tdata  = (index >= 0 && index < n_out) ? amplifier(y_out[index]) : 32'h0;
+      end
+    end
+    obs_hs        = s_obs_tvalid && s_obs_tready === 1'b1;
+    obs_handshake = obs_hs;
+    if (obs_hs && s_obs_tuser) cfg_accepted++;
+
+    // Flow control model: next state from this cycle's handshakes
+    flow_update(tx_hs, dac_hs, s_obs_tready === 1'b1);
+
+    // Log for the identification model
+    if (epoch_tick < MAX_TICKS) begin
+      log_obs[epoch_tick]      = obs_hs && !s_obs_tuser;
+      log_cfg[epoch_tick]      = obs_hs && s_obs_tuser;
+      log_obs_data[epoch_tick] = s_obs_tdata;
+      log_dac[epoch_tick]      = n_out;
+      log_dac_hs[epoch_tick]   = dac_hs;
+      log_ready[epoch_tick]    = dac_policy == READY_ALWAYS;
+    end
+
+    reset_seen = 1'b0;
+    checker_step();
+  endfunction
+
+  always @(negedge clk_rf) begin
+    if (tick_source == SOURCE_RF) begin
+      bench_tick();
+      ->tick_event;
+    end
+  end
+
+  always @(negedge clk_bb) begin
+    if (tick_source == SOURCE_BB) begin
+      bench_tick();
+      ->tick_event;
+    end
+  end
+
+  always @(negedge scan_clk) begin
+    if (tick_source == SOURCE_SCAN) begin
+      bench_tick();
+      ->tick_event;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Identification model: find the capture behind a stored set
+  // ------------------------------------------------------------------
+
+  int          capture_xi [CAPTURE_LEN];
+  int          capture_xq [CAPTURE_LEN];
+  int          capture_yi [CAPTURE_LEN];
+  int          capture_yq [CAPTURE_LEN];
+  int          found_window;
+
+  function automatic bit qualifies(int t);
+    if (t < 1 || t + 1 >= MAX_TICKS || t + 1 > epoch_tick) return 1'b0;
+    if (!log_obs[t] || log_cfg[t]) return 1'b0;
+    if (log_ready[t] && log_ready[t + 1] && !log_dac_hs[t + 1]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  int          tick_ci [MAX_TICKS];
+  int          tick_cq [MAX_TICKS];
+  int          tick_fi [MAX_TICKS];
+  int          tick_fq [MAX_TICKS];
+  int          tick_ei [MAX_TICKS];
+  int          tick_eq [MAX_TICKS];
+
+  function automatic logic [31:0] aligned_input(int t, int align);
+    int index;
+    index = log_dac[t] - align;
+    return (index >= 0 && index < n_in) ? x_in[index] : 32'h0;
+  endfunction
+
+  function automatic void capture_terms(int first, int last, logic [31:0] gain, int align);
+    logic [31:0] x;
+    for (int t = first; t <= last; t++) begin
+      x = aligned_input(t, align);
+      basis_terms(rail_i(x), rail_q(x), tick_ci[t], tick_cq[t], tick_fi[t], tick_fq[t]);
+      capture_error(rail_i(x), rail_q(x), rail_i(log_obs_data[t]), rail_q(log_obs_data[t]), gain,
+                    tick_ei[t], tick_eq[t]);
+    end
+  endfunction
+
+  // Predicted set of the pass whose window starts at tick t0 (capture_terms done)
+  function automatic set_t predict_pass(int t0, set_t base, logic [23:0] freq, int align, int step,
+                                        int iterations);
+    int a_i [4][CAPTURE_LEN];
+    int a_q [4][CAPTURE_LEN];
+    int lane_i [CAPTURE_LEN];
+    int lane_q [CAPTURE_LEN];
+    int d_i [DECIM_LEN];
+    int d_q [DECIM_LEN];
+    int term_i [3][DECIM_LEN];
+    int term_q [3][DECIM_LEN];
+    int err_i [DECIM_LEN];
+    int err_q [DECIM_LEN];
+    longint delta [6];
+    logic [31:0] x;
+    for (int n = 0; n < CAPTURE_LEN; n++) begin
+      x             = aligned_input(t0 + n, align);
+      a_i[0][n]     = tick_ci[t0 + n] * 16;
+      a_q[0][n]     = tick_cq[t0 + n] * 16;
+      a_i[1][n]     = tick_fi[t0 + n] * 16;
+      a_q[1][n]     = tick_fq[t0 + n] * 16;
+      a_i[2][n]     = tick_ci[t0 + n - 1] * 16;
+      a_q[2][n]     = tick_cq[t0 + n - 1] * 16;
+      a_i[3][n]     = tick_ei[t0 + n];
+      a_q[3][n]     = tick_eq[t0 + n];
+      capture_xi[n] = rail_i(x);
+      capture_xq[n] = rail_q(x);
+      capture_yi[n] = rail_i(log_obs_data[t0 + n]);
+      capture_yq[n] = rail_q(log_obs_data[t0 + n]);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_i = a_i[lane];
+      lane_q = a_q[lane];
+      decimate(lane_i, lane_q, freq, d_i, d_q);
+      if (lane < 3) begin
+        term_i[lane] = d_i;
+        term_q[lane] = d_q;
+      end else begin
+        err_i = d_i;
+        err_q = d_q;
+      end
+    end
+    lms_increment(term_i, term_q, err_i, err_q, step, iterations, delta);
+    return apply_increment(base, delta);
+  endfunction
+
+  // Window whose loop gain estimate equals the given one; returns the start or -1
+  function automatic int find_gain_window(logic [31:0] estimate, int first, int last);
+    int          settle;
+    int          run_length;
+    logic [31:0] x;
+    logic [31:0] candidate;
+    settle = int'(reg_align[7:0]) + 64;
+    if (first < settle + 2) first = settle + 2;
+    if (last + CAPTURE_LEN >= epoch_tick) last = epoch_tick - CAPTURE_LEN - 1;
+    for (int t0 = first; t0 <= last; t0++) begin
+      run_length = 0;
+      for (int t = t0 - settle; t < t0 + CAPTURE_LEN; t++) begin
+        if (!qualifies(t)) break;
+        run_length++;
+      end
+      if (run_length < settle + CAPTURE_LEN) continue;
+      for (int n = 0; n < CAPTURE_LEN; n++) begin
+        x             = aligned_input(t0 + n, int'(reg_align[7:0]));
+        capture_xi[n] = rail_i(x);
+        capture_xq[n] = rail_q(x);
+        capture_yi[n] = rail_i(log_obs_data[t0 + n]);
+        capture_yq[n] = rail_q(log_obs_data[t0 + n]);
+      end
+      if (gain_estimate(capture_xi, capture_xq, capture_yi, capture_yq, candidate) && candidate == estimate) begin
+        return t0;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Search window starts in first..last; returns the start or -1
+  function automatic int find_window(set_t stored, set_t base, logic [31:0] gain, int first, int last);
+    int   run_length;
+    int   settle;
+    set_t predicted;
+    settle = int'(reg_align[7:0]) + 64;
+    if (first < settle + 2) first = settle + 2;
+    if (last + CAPTURE_LEN >= epoch_tick) last = epoch_tick - CAPTURE_LEN - 1;
+    if (last < first) return -1;
+    capture_terms(first - 1, last + CAPTURE_LEN, gain, int'(reg_align[7:0]));
+    for (int t0 = first; t0 <= last; t0++) begin
+      run_length = 0;
+      for (int t = t0 - settle; t < t0 + CAPTURE_LEN; t++) begin
+        if (!qualifies(t)) break;
+        run_length++;
+      end
+      if (run_length < settle + CAPTURE_LEN) continue;
+      predicted = predict_pass(t0, base, reg_nco0[23:0], int'(reg_align[7:0]), int'(reg_lms[3:0]),
+                               int'(reg_lms[6:4]) + 1);
+      if (predicted == stored) begin
+        found_window = t0;
+        return t0;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Printed with +dump only, for analysis of a pass that matches no window
+  function automatic void dump_capture(int first, int last, set_t base, set_t stored, logic [31:0] gain);
+    int low;
+    int high;
+    $display("DUMP_PARAM %0d %0d %0d %0d %0d %h %h %h %0d %0d", int'(reg_align[7:0]), reg_nco0[23:0],
+             int'(reg_lms[3:0]), int'(reg_lms[6:4]) + 1, 0, gain, base[119:0], stored[119:0], first, last);
+    low  = n_in;
+    high = 0;
+    for (int t = first - 100; t <= last + CAPTURE_LEN + 100 && t < epoch_tick; t++) begin
+      if (t < 1) continue;
+      $display("DUMP_T %0d %0d %0d %0d %h %0d %0d", t, log_obs[t], log_cfg[t], log_dac[t], log_obs_data[t],
+               log_ready[t], log_dac_hs[t]);
+      if (log_dac[t] - int'(reg_align[7:0]) < low) low = log_dac[t] - int'(reg_align[7:0]);
+      if (log_dac[t] > high) high = log_dac[t];
+    end
+    for (int n = (low > 0 ? low : 0); n <= high && n < n_in; n++) $display("DUMP_X %0d %h", n, x_in[n]);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Scenario helpers: waiting
+  // ------------------------------------------------------------------
+
+
+  task automatic serve_apply();
+    set_t stored;
+    int   slot;
+    slot = ev_head % MAX_EVENTS;
+    read_set(reg_state[5:0], stored);
+    if (!apply_waiting()) return;
+    ev_coef[slot][0] = set_to_coef(stored);
+    ev_choices[slot] = 1;
+    store_word[reg_state[5:0]]  = stored;
+    store_known[reg_state[5:0]] = 1'b1;
+    store_valid[reg_state[5:0]] = 1'b1;
+  endtask
+
+  task automatic wait_ticks(int count);
+    repeat (count) begin
+      @(tick_event);
+      if (apply_waiting()) serve_apply();
+    end
+  endtask
+
+  task automatic wait_raw(int count);
+    repeat (count) @(tick_event);
+  endtask
+
+  // Wait until the checker has seen every change through
+  task automatic settle_checker(int limit);
+    int waited;
+    waited = 0;
+    while (events_pending() && waited < limit) begin
+      wait_ticks(1);
+      waited++;
+    end
+    if (events_pending()) fail($sformatf("change '%s' never resolved", ev_name[ev_head % MAX_EVENTS]));
+  endtask
+
+  task automatic wait_run(int limit);
+    int waited;
+    waited = 0;
+    while (s_obs_tready !== 1'b1 && waited < limit) begin
+      wait_raw(1);
+      waited++;
+    end
+    if (s_obs_tready !== 1'b1) fail($sformatf("s_obs_tready did not rise within %0d cycles", limit));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Scenario helpers: configuration packets
+  // ------------------------------------------------------------------
+
+  function automatic logic [31:0] header(logic [3:0] opcode, logic [7:0] tag, logic [7:0] address);
+    return {opcode, 4'h0, tag, 8'h00, address};
+  endfunction
+
+  function automatic logic [7:0] next_tag();
+    tag_counter = (tag_counter + 1) % 256;
+    response_done[tag_counter] = 1'b0;
+    return 8'(tag_counter);
+  endfunction
+
+  task automatic send_words(logic [31:0] words [$]);
+    int target;
+    int waited;
+    foreach (words[w]) cfg_queue.push_back({w == words.size() - 1, words[w]});
+    cfg_pushed += words.size();
+    target = cfg_pushed;
+    waited = 0;
+    while (cfg_accepted < target && waited < 4000) begin
+      wait_raw(1);
+      waited++;
+    end
+    if (cfg_accepted < target) fail("configuration words not accepted within 4000 cycles");
+  endtask
+
+  task automatic expect_response(logic [3:0] opcode, logic [7:0] tag, logic [7:0] address);
+    expect_tag.push_back(tag);
+    expect_op.push_back(opcode);
+    expect_addr.push_back(address);
+  endtask
+
+  task automatic wait_response(logic [7:0] tag);
+    int waited;
+    waited = 0;
+    while (!response_done[tag] && waited < 3000) begin
+      wait_raw(1);
+      waited++;
+    end
+    if (!response_done[tag]) fail($sformatf("no response to tag %02h within 3000 cycles", tag));
+  endtask
+
+  task automatic write_reg(logic [7:0] address, logic [31:0] data);
+    logic [31:0] words [$];
+    logic [31:0] old_control;
+    logic [31:0] old_state;
+    words = '{header(OP_WRITE_REG, next_tag(), address), data};
+    old_control = reg_control;
+    old_state   = reg_state;
+    send_words(words);
+    case (address)
+      REG_CONTROL: reg_control = data & 32'h7;
+      REG_STATE:   reg_state   = data & 32'h3F;
+      REG_ALIGN:   reg_align   = data & 32'hFF;
+      REG_NCO0:    reg_nco0    = data & 32'hFF_FFFF;
+      REG_LMS:     reg_lms     = data & 32'h7F;
+      default: ;
+    endcase
+    if (address == REG_CONTROL && reg_control[0] != old_control[0]) add_switch_event(reg_control[0]);
+    if (address == REG_NCO0 && data[23:0] != cur_freq) add_freq_event(data[23:0]);
+    if (address == REG_STATE && reg_state != old_state) begin
+      add_coef_event($sformatf("STATE write %0d", reg_state),
+                     store_valid[reg_state[5:0]] ? set_to_coef(store_word[reg_state[5:0]]) : '0);
+    end
+  endtask
+
+  task automatic read_reg(logic [7:0] address, output logic [31:0] data);
+    logic [31:0] words [$];
+    logic [7:0]  tag;
+    tag   = next_tag();
+    words = '{header(OP_READ_REG, tag, address)};
+    expect_response(OP_READ_REG, tag, address);
+    send_words(words);
+    wait_response(tag);
+    data = response_data[tag][0];
+  endtask
+
+  task automatic check_reg(logic [7:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read_reg(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register %02h reads %08h, expected %08h (mask %08h)", address, data, expected, mask));
+    end
+  endtask
+
+  task automatic write_set(logic [5:0] state, set_t set);
+    logic [31:0] words [$];
+    words = '{header(OP_WRITE_SET, next_tag(), 8'(state))};
+    for (int w = 0; w < 8; w++) words.push_back(set[32 * w +: 32]);
+    send_words(words);
+    store_word[state]  = set;
+    store_known[state] = 1'b1;
+    store_valid[state] = 1'b1;
+    if (state == reg_state[5:0]) add_coef_event($sformatf("WRITE_SET to state %0d", state), set_to_coef(set));
+  endtask
+
+  task automatic read_set(logic [5:0] state, output set_t set);
+    logic [31:0] words [$];
+    logic [7:0]  tag;
+    tag   = next_tag();
+    words = '{header(OP_READ_SET, tag, 8'(state))};
+    expect_response(OP_READ_SET, tag, 8'(state));
+    send_words(words);
+    wait_response(tag);
+    for (int w = 0; w < 8; w++) set[32 * w +: 32] = response_data[tag][w];
+  endtask
+
+  task automatic check_set(logic [5:0] state);
+    set_t set;
+    read_set(state, set);
+    if (store_known[state] && set !== store_word[state]) begin
+      fail($sformatf("READ_SET %0d returned %h, expected %h", state, set, store_word[state]));
+    end
+  endtask
+
+  task automatic command(logic [7:0] bits);
+    logic [31:0] words [$];
+    words = '{header(OP_COMMAND, next_tag(), bits)};
+    send_words(words);
+  endtask
+
+  function automatic set_t random_set(int magnitude);
+    set_t set;
+    set = '0;
+    for (int index = 0; index < 6; index++) begin
+      set[20 * index +: 20] = 20'(random_range(-magnitude, magnitude));
+    end
+    return set;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Scenario helpers: passes
+  // ------------------------------------------------------------------
+
+  // Check the set stored by the latest pass against the identification model
+  task automatic check_pass(set_t base, logic [31:0] gain, int first, int last, string name);
+    set_t stored;
+    int   start;
+    read_set(reg_state[5:0], stored);
+    start = find_window(stored, base, gain, first, last);
+    if (start < 0) begin
+      fail($sformatf("%s: stored set %h matches no capture window in cycles %0d..%0d", name, stored,
+                     first, last));
+      found_window = -1;
+      if ($test$plusargs("dump")) dump_capture(first, last, base, stored, gain);
+    end else begin
+      $display("[%0t] %s: capture window at cycle %0d reproduces the stored set", $time, name, start);
+    end
+    store_word[reg_state[5:0]]  = stored;
+    store_known[reg_state[5:0]] = 1'b1;
+    store_valid[reg_state[5:0]] = 1'b1;
+  endtask
+
+  // Wait for a pass to change the output, with a limit in cycles
+  task automatic wait_apply(int limit, output bit seen);
+    int seen_before;
+    int waited;
+    seen_before = applies_seen;
+    waited = 0;
+    while (applies_seen == seen_before && waited < limit) begin
+      wait_ticks(1);
+      waited++;
+    end
+    seen = applies_seen != seen_before;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Scenario helpers: reset and clocks
+  // ------------------------------------------------------------------
+
+  task automatic active_posedge();
+    case (tick_source)
+      SOURCE_BB:   @(posedge clk_bb);
+      SOURCE_SCAN: @(posedge scan_clk);
+      default:     @(posedge clk_rf);
+    endcase
+  endtask
+
+  task automatic check_reset_ports(string when);
+    if (s_tx_tready !== 1'b0 || s_obs_tready !== 1'b0 || m_dac_tvalid !== 1'b0 || m_sts_tvalid !== 1'b0) begin
+      fail($sformatf("%s: s_tx_tready %b s_obs_tready %b m_dac_tvalid %b m_sts_tvalid %b", when, s_tx_tready,
+                     s_obs_tready, m_dac_tvalid, m_sts_tvalid));
+    end
+  endtask
+
+  // rst_n is asserted and released between the rising edge and the bench's falling edge
+  task automatic assert_reset(real offset);
+    active_posedge();
+    #(offset);
+    rst_n      = 1'b0;
+    reset_seen = 1'b1;
+    #0.002;
+    check_reset_ports("right after rst_n fell");
+    new_epoch();
+  endtask
+
+  task automatic release_reset(real offset);
+    active_posedge();
+    #(offset);
+    rst_n = 1'b1;
+  endtask
+
+  // Select a source under traffic; the bench follows once all four handshakes are quiet
+  task automatic switch_source(bit select);
+    int waited;
+    clk_sel = select;
+    waited  = 0;
+    while (!(s_tx_tready === 1'b0 && s_obs_tready === 1'b0 && m_dac_tvalid === 1'b0 && m_sts_tvalid === 1'b0)
+           && waited < 400) begin
+      wait_raw(1);
+      waited++;
+    end
+    if (waited >= 400) fail("ports never went quiet after clk_sel changed");
+    tick_source = select ? SOURCE_BB : SOURCE_RF;
+    wait_run(400);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Figures
+  // ------------------------------------------------------------------
+
+  int figure_samples;
+  int figure_identify;
+  int figure_latency;
+
+  function automatic int latency_over(int first, int last);
+    int latency;
+    latency = 0;
+    for (int m = first; m <= last && m < n_out; m++) begin
+      if (out_tick[m] - in_tick[m] > latency) latency = out_tick[m] - in_tick[m];
+    end
+    return latency;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Start of every run
+  // ------------------------------------------------------------------
+
+  task automatic start_run(int source, bit select, bit test);
+    tick_source   = source;
+    clk_sel       = select;
+    test_mode     = test;
+    scan_en       = 1'b0;
+    scan_in       = 8'h00;
+    rst_n         = 1'b1;
+    s_tx_tvalid   = 1'b0;
+    s_tx_tdata    = 32'h0;
+    s_obs_tvalid  = 1'b0;
+    s_obs_tdata   = 32'h0;
+    s_obs_tuser   = 1'b0;
+    s_obs_tlast   = 1'b0;
+    m_dac_tready  = 1'b0;
+    m_sts_tready  = 1'b0;
+    #0.3;
+    rst_n = 1'b0;
+    new_epoch();
+    wait_raw(12);
+    release_reset(0.15);
+    wait_run(200);
+  endtask
+
+  // End of a run: with the input stopped, exactly the last 35 samples stay inside
+  task automatic finish_run();
+    tx_enable  = 1'b0;
+    dac_policy = READY_ALWAYS;
+    wait_raw(80);
+    settle_checker(4000);
+    if (n_out != n_in - PIPE_STAGES) begin
+      fail($sformatf("%0d samples in, %0d out after the input stopped; %0d expected out", n_in, n_out,
+                     n_in - PIPE_STAGES));
+    end
+    if (m_dac_tvalid !== 1'b0) fail("m_dac_tvalid high with the pipeline holding only its last 35 samples");
+  endtask
+
+  // With the select fixed, the other source is stopped once the core runs, to save simulation time
+  task automatic stop_other_source();
+    if (tick_source == SOURCE_RF) bb_running = 1'b0;
+    if (tick_source == SOURCE_BB) rf_running = 1'b0;
+  endtask
+
+  // Stream a few hundred samples, then let the checker catch up
+  task automatic drain(int count);
+    wait_ticks(count);
+    settle_checker(4000);
+  endtask
+
+  function automatic void default_agents();
+    tx_enable         = 1'b0;
+    tx_gap_percent    = 0;
+    dac_policy        = READY_ALWAYS;
+    dac_ready_percent = 70;
+    dac_max_stall     = 12;
+    obs_enable        = 1'b1;
+    obs_delay         = 8;
+    obs_gap_period    = 0;
+    obs_gap_phase     = 0;
+    cfg_mix_percent   = 0;
+    sts_policy        = READY_ALWAYS;
+    sts_ready_percent = 60;
+  endfunction
+
+  // Common setup: subband, alignment, gain and a trained set for state 1
+  task automatic configure(bit correct, bit identify, bit track);
+    write_reg(REG_NCO0, 32'(SUBBAND_FREQ));
+    write_reg(REG_ALIGN, 32'(obs_delay));
+    write_reg(REG_GAIN, INVERSE_GAIN);
+    write_reg(REG_LMS, lms_value);
+    write_set(6'd1, random_set(30000));
+    write_reg(REG_STATE, 32'd1);
+    write_reg(REG_CONTROL, {29'h0, track, identify, correct});
+  endtask
+
+  // One change at a time while the stream runs, so each switch point is found alone
+  task automatic configure_live(bit correct);
+    write_reg(REG_ALIGN, 32'(obs_delay));
+    write_reg(REG_GAIN, INVERSE_GAIN);
+    write_reg(REG_LMS, lms_value);
+    write_reg(REG_NCO0, 32'(SUBBAND_FREQ));
+    settle_checker(4000);
+    write_reg(REG_CONTROL, {31'h0, correct});
+    settle_checker(4000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: workload
+  // ------------------------------------------------------------------
+
+  task automatic run_workload();
+    bit   seen;
+    int   first;
+    int   steady_from;
+    int   steady_ticks;
+    int   steady_count;
+    set_t base;
+    lms_value = 32'h74;
+    start_run(SOURCE_RF, 1'b0, 1'b0);
+    configure(1'b1, 1'b0, 1'b0);
+    wait_raw(60);
+    tx_enable = 1'b1;
+    drain(100);
+
+    // Throughput and latency over a steady stretch
+    steady_from  = epoch_tick;
+    steady_count = n_out;
+    wait_ticks(600);
+    steady_ticks   = epoch_tick - steady_from;
+    figure_samples = ((n_out - steady_count) * 1000) / steady_ticks;
+    figure_latency = latency_over(steady_count, n_out - 1);
+    if (figure_samples != 1000) fail($sformatf("%0d samples per 1000 cycles at full rate", figure_samples));
+    if (figure_latency != 37) fail($sformatf("port-to-port latency %0d cycles, 37 specified", figure_latency));
+
+    // Identification with an observation gap every period, so a window can only start in a known place
+    base           = store_word[1];
+    obs_gap_period = int'(reg_align[7:0]) + 64 + CAPTURE_LEN + 24;
+    obs_gap_phase  = (epoch_tick + 2) % obs_gap_period;
+    first          = epoch_tick;
+    apply_watch    = 1'b1;
+    write_reg(REG_CONTROL, 32'h3);
+    wait_apply(6000, seen);
+    if (!seen) fail("no pass changed the output within 6000 cycles of identification");
+    else begin
+      check_pass(base, INVERSE_GAIN, first, resolved_tick, "first pass");
+      if (found_window >= 0) figure_identify = resolved_tick - found_window;
+    end
+    wait_ticks(200);
+    write_reg(REG_CONTROL, 32'h1);
+    apply_watch = 1'b0;
+    drain(100);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Pass helpers
+  // ------------------------------------------------------------------
+
+  // Request one capture and check the pass it leads to
+  task automatic requested_pass(string name, logic [31:0] gain);
+    bit   seen;
+    int   first;
+    set_t base;
+    base        = store_valid[reg_state[5:0]] ? store_word[reg_state[5:0]] : '0;
+    first       = epoch_tick;
+    apply_watch = 1'b1;
+    command(8'h02);
+    wait_apply(5000, seen);
+    if (!seen) fail($sformatf("%s: requested pass did not change the output within 5000 cycles", name));
+    else check_pass(base, gain, first, resolved_tick, name);
+    apply_watch = 1'b0;
+  endtask
+
+  // Every output of the last stretch equals its input
+  task automatic check_passthrough(int first, string name);
+    settle_checker(4000);
+    for (int m = first; m < n_checked; m++) begin
+      if (y_out[m] !== x_in[m]) begin
+        fail($sformatf("%s: output sample %0d is %08h, input %08h", name, m, y_out[m], x_in[m]));
+        break;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: mode B
+  // ------------------------------------------------------------------
+
+  task automatic run_mode_b();
+    start_run(SOURCE_BB, 1'b1, 1'b0);
+    stop_other_source();
+    tx_enable = 1'b0;
+    configure(1'b1, 1'b0, 1'b0);
+    wait_raw(100);
+    tx_enable = 1'b1;
+    drain(150);
+
+    // Back-pressure and a coefficient change
+    dac_policy     = READY_RANDOM;
+    tx_gap_percent = 20;
+    write_set(6'd1, random_set(40000));
+    drain(150);
+
+    // One pass at full rate
+    dac_policy     = READY_ALWAYS;
+    tx_gap_percent = 0;
+    requested_pass("mode B pass", INVERSE_GAIN);
+    check_reg(REG_PASSES, 32'h0000_0001);
+    drain(150);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: back-pressure
+  // ------------------------------------------------------------------
+
+  task automatic run_backpressure();
+    start_run(SOURCE_RF, 1'b0, 1'b0);
+    stop_other_source();
+    tx_enable = 1'b0;
+    configure(1'b1, 1'b0, 1'b0);
+    wait_raw(100);
+    tx_enable = 1'b1;
+
+    // Random ready on the converter, gaps on the input
+    dac_policy        = READY_RANDOM;
+    dac_ready_percent = 40;
+    dac_max_stall     = 1000;
+    tx_gap_percent    = 25;
+    drain(300);
+
+    // Converter that waits for TVALID, and a coefficient change under it
+    dac_policy = READY_WAIT;
+    write_set(6'd1, random_set(50000));
+    drain(200);
+
+    // A long stall fills the pipeline; the input must stop
+    dac_policy = READY_LOW;
+    wait_ticks(80);
+    if (s_tx_tready !== 1'b0) fail("s_tx_tready still high after 80 cycles without m_dac_tready");
+    if (n_in - n_out > PIPE_STAGES + 4) begin
+      fail($sformatf("%0d samples inside the design with the converter stopped", n_in - n_out));
+    end
+    dac_policy = READY_RANDOM;
+
+    // Readback with back-pressure on the status stream
+    sts_policy        = READY_RANDOM;
+    sts_ready_percent = 30;
+    for (int r = 0; r < 4; r++) begin
+      check_set(6'd1);
+      check_reg(REG_NCO0, reg_nco0);
+    end
+    sts_policy = READY_WAIT;
+    check_set(6'd1);
+    check_reg(REG_ID, ID_VALUE);
+    sts_policy = READY_ALWAYS;
+    drain(150);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: configuration packets and readback
+  // ------------------------------------------------------------------
+
+  task automatic send_bad(logic [31:0] words [$], string name);
+    logic [31:0] status;
+    send_words(words);
+    read_reg(REG_STATUS, status);
+    if (status[9] !== 1'b1) fail($sformatf("%s: STATUS.packet_error not set (STATUS %08h)", name, status));
+    command(8'h04);
+    read_reg(REG_STATUS, status);
+    if (status[9:8] !== 2'b00) fail($sformatf("%s: sticky flags not cleared (STATUS %08h)", name, status));
+  endtask
+
+  task automatic run_config();
+    logic [31:0] words [$];
+    logic [7:0]  tags [$];
+    logic [31:0] status;
+    set_t        set;
+    start_run(SOURCE_RF, 1'b0, 1'b0);
+    stop_other_source();
+    cfg_mix_percent = 40;
+
+    // Reset values
+    check_reg(REG_ID, ID_VALUE);
+    check_reg(REG_CONTROL, 32'h0);
+    check_reg(REG_STATE, 32'h0);
+    check_reg(REG_ALIGN, 32'h0);
+    check_reg(REG_NCO0, 32'h0);
+    check_reg(REG_NCO1, 32'h0);
+    check_reg(REG_LMS, 32'h74);
+    check_reg(REG_GAIN, 32'h4000);
+    check_reg(REG_STATUS, 32'h0);
+    check_reg(REG_PASSES, 32'h0);
+    check_reg(REG_GAIN_EST, 32'h4000);
+
+    // Every writable register, with bits outside each field set
+    write_reg(REG_ALIGN, 32'hFFFF_FF2A);
+    check_reg(REG_ALIGN, 32'h2A);
+    write_reg(REG_NCO0, 32'hFFAB_CDEF);
+    check_reg(REG_NCO0, 32'hAB_CDEF);
+    write_reg(REG_NCO1, 32'h0012_3456);
+    check_reg(REG_NCO1, 32'h0);
+    write_reg(REG_LMS, 32'hFFFF_FF35);
+    check_reg(REG_LMS, 32'h35);
+    write_reg(REG_GAIN, 32'h8001_7FFF);
+    check_reg(REG_GAIN, 32'h8001_7FFF);
+    check_reg(REG_GAIN_EST, 32'h8001_7FFF);
+    write_reg(REG_CONTROL, 32'hFFFF_FFF8);
+    check_reg(REG_CONTROL, 32'h0);
+    write_reg(REG_STATE, 32'hFFFF_FFC0);
+    check_reg(REG_STATE, 32'h0);
+
+    // Read-only and unknown addresses
+    write_reg(REG_ID, 32'h0);
+    check_reg(REG_ID, ID_VALUE);
+    write_reg(REG_PASSES, 32'hFFFF_FFFF);
+    check_reg(REG_PASSES, 32'h0);
+    write_reg(8'h0B, 32'hFFFF_FFFF);
+    check_reg(8'h0B, 32'h0);
+    write_reg(8'hFF, 32'hFFFF_FFFF);
+    check_reg(8'hFF, 32'h0);
+    check_reg(8'h80, 32'h0);
+    write_reg(REG_ALIGN, 32'h8);
+    write_reg(REG_LMS, 32'h74);
+    write_reg(REG_GAIN, INVERSE_GAIN);
+
+    // Sets: first, last and a middle state, read back without streaming
+    for (int s = 0; s < 3; s++) begin
+      set = random_set(524287);
+      set[255:240] = 16'h0;
+      write_set((s == 0) ? 6'd0 : (s == 1) ? 6'd63 : 6'd17, set);
+    end
+    check_set(6'd0);
+    check_set(6'd63);
+    check_set(6'd17);
+
+    // Wrong lengths and unknown opcodes are dropped and flagged
+    send_bad('{header(OP_WRITE_REG, next_tag(), REG_ALIGN)}, "WRITE_REG without data");
+    send_bad('{header(OP_WRITE_REG, next_tag(), REG_ALIGN), 32'h11, 32'h12}, "WRITE_REG with two words");
+    check_reg(REG_ALIGN, 32'h8);
+    send_bad('{header(OP_READ_REG, next_tag(), REG_ID), 32'h0}, "READ_REG with data");
+    words = '{header(OP_WRITE_SET, next_tag(), 8'd17)};
+    for (int w = 0; w < 7; w++) words.push_back(32'hDEAD_0000 + 32'(w));
+    send_bad(words, "WRITE_SET with seven words");
+    words.push_back(32'hDEAD_0007);
+    words.push_back(32'hDEAD_0008);
+    send_bad(words, "WRITE_SET with nine words");
+    check_set(6'd17);
+    send_bad('{header(OP_READ_SET, next_tag(), 8'd17), 32'h0}, "READ_SET with data");
+    send_bad('{header(OP_COMMAND, next_tag(), 8'h02), 32'h0}, "COMMAND with data");
+    send_bad('{header(4'd0, next_tag(), 8'h0)}, "opcode 0");
+    send_bad('{header(4'd6, next_tag(), 8'h0), 32'h0}, "opcode 6");
+    send_bad('{header(4'd15, next_tag(), REG_ALIGN), 32'h55}, "opcode 15");
+    check_reg(REG_ALIGN, 32'h8);
+    check_reg(REG_PASSES, 32'h0);
+
+    // Status FIFO overflow: 7 short responses fill 14 words, a READ_SET no longer fits,
+    // a short one fills the FIFO exactly and the next is dropped
+    sts_policy = READY_LOW;
+    tags.delete();
+    for (int r = 0; r < 7; r++) begin
+      tags.push_back(next_tag());
+      expect_response(OP_READ_REG, tags[r], REG_ALIGN);
+      send_words('{header(OP_READ_REG, tags[r], REG_ALIGN)});
+    end
+    send_words('{header(OP_READ_SET, next_tag(), 8'd0)});
+    tags.push_back(next_tag());
+    expect_response(OP_READ_REG, tags[7], REG_ID);
+    send_words('{header(OP_READ_REG, tags[7], REG_ID)});
+    send_words('{header(OP_READ_REG, next_tag(), REG_ID)});
+    wait_raw(40);
+    if (m_sts_tvalid !== 1'b1) fail("m_sts_tvalid low with a full status FIFO");
+    sts_policy = READY_ALWAYS;
+    wait_response(tags[7]);
+    if (response_data[tags[7]][0] !== ID_VALUE) fail("last response before the overflow carries the wrong data");
+    wait_raw(20);
+    if (expect_tag.size() != 0) fail("responses missing after the overflow");
+    check_reg(REG_STATUS, 32'h0000_0100, 32'h0000_0300);
+    command(8'h04);
+    check_reg(REG_STATUS, 32'h0, 32'h0000_0700);
+
+    // Streaming with a trained state, then words inside a capture window
+    tx_enable = 1'b0;
+    cfg_mix_percent = 0;
+    configure(1'b1, 1'b0, 1'b0);
+    wait_raw(100);
+    tx_enable = 1'b1;
+    drain(200);
+    apply_watch = 1'b1;
+    command(8'h02);
+    wait_ticks(int'(reg_align[7:0]) + 64 + 200);
+    cfg_mix_percent = 50;
+    read_reg(REG_STATUS, status);
+    check_reg(REG_LMS, lms_value);
+    cfg_mix_percent = 0;
+    apply_watch     = 1'b0;
+    requested_pass("pass after a discarded window", INVERSE_GAIN);
+    check_reg(REG_STATUS, 32'h0000_0400, 32'h0000_0707);
+    check_reg(REG_PASSES, 32'h0001_0001, 32'hFFFF_FFFF);
+    drain(200);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: reset in mid-traffic
+  // ------------------------------------------------------------------
+
+  task automatic run_reset();
+    logic [7:0] tag;
+    set_t       set;
+    int         opened;
+    start_run(SOURCE_RF, 1'b0, 1'b0);
+    tx_enable = 1'b0;
+    configure(1'b1, 1'b0, 1'b0);
+    set = random_set(60000);
+    write_set(6'd7, set);
+    wait_raw(100);
+    tx_enable         = 1'b1;
+    dac_policy        = READY_RANDOM;
+    dac_ready_percent = 60;
+    tx_gap_percent    = 10;
+    drain(150);
+
+    // Reset with traffic on every stream; the sources keep offering throughout
+    obs_enable = 1'b0;
+    wait_raw(4);
+    tag = next_tag();
+    assert_reset(0.2);
+    expect_response(OP_READ_REG, tag, REG_CONTROL);
+    cfg_queue.push_back({1'b1, header(OP_READ_REG, tag, REG_CONTROL)});
+    cfg_pushed++;
+    wait_raw(30);
+    check_reset_ports("in reset");
+    release_reset(0.25);
+    opened = epoch_tick;
+    wait_run(200);
+    opened = epoch_tick - opened;
+    $display("ports open %0d cycles after rst_n rose", opened);
+    if (opened < 17 || opened > 30) fail($sformatf("ports opened %0d cycles after rst_n rose", opened));
+    wait_response(tag);
+    if (response_data[tag][0] !== 32'h0) fail("CONTROL not at its reset value after rst_n");
+    obs_enable = 1'b1;
+    drain(150);
+    check_passthrough(0, "after reset");
+
+    // Second reset during a pass; afterwards nothing is pending and no set is valid
+    dac_policy     = READY_ALWAYS;
+    tx_gap_percent = 0;
+    configure_live(1'b1);
+    command(8'h02);
+    wait_ticks(int'(reg_align[7:0]) + 64 + 300);
+    assert_reset(0.4);
+    wait_raw(8);
+    check_reset_ports("in reset during a pass");
+    release_reset(0.1);
+    wait_run(200);
+    check_reg(REG_STATUS, 32'h0, 32'h0000_0707);
+    check_reg(REG_PASSES, 32'h0);
+    check_set(6'd7);
+    write_reg(REG_CONTROL, 32'h1);
+    settle_checker(4000);
+    write_reg(REG_STATE, 32'd7);
+    settle_checker(4000);
+    wait_ticks(1500);
+    check_passthrough(last_switch + 12, "state whose valid bit was cleared by reset");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: soft reset during a pass
+  // ------------------------------------------------------------------
+
+  task automatic run_soft_reset();
+    logic [31:0] status;
+    start_run(SOURCE_RF, 1'b0, 1'b0);
+    stop_other_source();
+    tx_enable = 1'b0;
+    configure(1'b1, 1'b0, 1'b0);
+    wait_raw(100);
+    tx_enable = 1'b1;
+    drain(200);
+
+    // Soft reset after the window, while the pass is being processed
+    apply_watch = 1'b1;
+    command(8'h02);
+    wait_ticks(int'(reg_align[7:0]) + 64 + CAPTURE_LEN + 600);
+    check_reg(REG_STATUS, 32'h0000_0001, 32'h0000_0001);
+    command(8'h01);
+    read_reg(REG_STATUS, status);
+    if (status[2:0] !== 3'b000) fail($sformatf("STATUS read right after the soft reset is %08h", status));
+    wait_raw(20);
+    read_reg(REG_STATUS, status);
+    if (status[2:0] !== 3'b000) fail($sformatf("STATUS 20 cycles after the soft reset is %08h", status));
+
+    // Identification works again right after; an update from the lost pass would fail this check
+    requested_pass("pass after a soft reset", INVERSE_GAIN);
+    drain(100);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: power state changes
+  // ------------------------------------------------------------------
+
+  task automatic run_power_state();
+    int          first;
+    int          start;
+    set_t        set;
+    logic [31:0] estimate;
+    start_run(SOURCE_RF, 1'b0, 1'b0);
+    stop_other_source();
+    configure(1'b1, 1'b0, 1'b1);
+    set = random_set(40000);
+    write_set(6'd2, set);
+    wait_raw(60);
+    tx_enable = 1'b1;
+    drain(100);
+
+    // While idle: an untrained state loads zero coefficients
+    write_reg(REG_STATE, 32'd5);
+    drain(100);
+    check_passthrough(last_switch + 12, "untrained state");
+    write_reg(REG_STATE, 32'd1);
+    drain(100);
+
+    // During a pass: the new state's set acts at once and the pass is discarded
+    check_reg(REG_GAIN_EST, INVERSE_GAIN);
+    apply_watch = 1'b1;
+    first       = epoch_tick;
+    command(8'h02);
+    wait_ticks(int'(reg_align[7:0]) + 64 + CAPTURE_LEN + 300);
+    write_reg(REG_STATE, 32'd2);
+    settle_checker(4000);
+
+    // The finished capture still gives the loop gain estimate
+    read_reg(REG_GAIN_EST, estimate);
+    start = find_gain_window(estimate, first, epoch_tick - CAPTURE_LEN);
+    if (start < 0) fail($sformatf("GAIN_EST %08h matches the estimate of no capture window", estimate));
+    check_set(6'd2);
+    apply_watch = 1'b0;
+
+    // A pass in the new state trains its own set, with the estimated gain; an update from the
+    // discarded pass would fail this check
+    requested_pass("pass in state 2", estimate);
+    check_reg(REG_PASSES, 32'h0001_0001);
+    check_set(6'd1);
+    drain(100);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: scan clock in test mode
+  // ------------------------------------------------------------------
+
+  task automatic run_scan_clock();
+    int    first_count;
+    int    first_tick;
+    start_run(SOURCE_SCAN, 1'b0, 1'b1);
+    tx_enable = 1'b0;
+    configure(1'b1, 1'b0, 1'b0);
+    wait_raw(60);
+    tx_enable = 1'b1;
+    check_reg(REG_CONTROL, 32'h1);
+    check_reg(REG_STATE, 32'h1);
+    check_set(6'd1);
+    drain(100);
+
+    // One output per scan_clk cycle at full rate, while clk_rf and clk_bb keep running
+    first_count = n_out;
+    first_tick  = epoch_tick;
+    wait_ticks(100);
+    if (n_out - first_count != epoch_tick - first_tick) begin
+      fail($sformatf("%0d outputs in %0d scan_clk cycles", n_out - first_count, epoch_tick - first_tick));
+    end
+    rf_running = 1'b0;
+    bb_running = 1'b0;
+    write_set(6'd1, random_set(30000));
+    drain(100);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: clock source switch under traffic
+  // ------------------------------------------------------------------
+
+  task automatic run_clock_switch();
+    start_run(SOURCE_RF, 1'b0, 1'b0);
+    tx_enable = 1'b0;
+    configure(1'b1, 1'b0, 1'b0);
+    wait_raw(100);
+    tx_enable         = 1'b1;
+    tx_gap_percent    = 10;
+    dac_policy        = READY_RANDOM;
+    dac_ready_percent = 60;
+    dac_max_stall     = 6;
+    sts_policy        = READY_RANDOM;
+    sts_ready_percent = 50;
+    drain(200);
+
+    // Each switch with a readback in flight
+    for (int turn = 0; turn < 3; turn++) begin
+      fork
+        check_set(6'd1);
+        begin
+          wait_raw(random_range(0, 12));
+          switch_source(turn % 2 == 0);
+        end
+      join
+      wait_ticks(150);
+      check_reg(REG_NCO0, reg_nco0);
+    end
+    dac_policy = READY_ALWAYS;
+    drain(150);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run selection and verdict
+  // ------------------------------------------------------------------
+
+  initial begin
+    random_state  = 64'h1234_5678_9ABC_DEF1;
+    error_count   = 0;
+    sample_errors = 0;
+    tick_total    = 0;
+    tick_source   = SOURCE_RF;
+    tx_number     = 0;
+    tx_handshake  = 1'b0;
+    obs_handshake = 1'b0;
+    cfg_pushed    = 0;
+    cfg_accepted  = 0;
+    sts_packets   = 0;
+    tag_counter   = 0;
+    dac_stall     = 0;
+    dac_wait      = 0;
+    sts_stall     = 0;
+    sts_wait      = 0;
+    signal_style  = 0;
+    figure_samples  = -1;
+    figure_identify = -1;
+    figure_latency  = -1;
+    for (int s = 0; s < 64; s++) begin
+      store_known[s] = 1'b0;
+      store_word[s]  = '0;
+    end
+    for (int t = 0; t < 256; t++) response_done[t] = 1'b0;
+    dac_last_valid     = 1'b0;
+    dac_last_handshake = 1'b0;
+    sts_last_valid     = 1'b0;
+    sts_last_handshake = 1'b0;
+    reset_seen         = 1'b0;
+    build_tables();
+    #0.001;
+    random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    default_agents();
+    case (test_name)
+      "workload":     run_workload();
+      "mode_b":       run_mode_b();
+      "backpressure": run_backpressure();
+      "config":       run_config();
+      "reset":        run_reset();
+      "soft_reset":   run_soft_reset();
+      "power_state":  run_power_state();
+      "scan_clock":   run_scan_clock();
+      "clock_switch": run_clock_switch();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_run();
+    if (n_checked < 100) fail($sformatf("only %0d output samples checked in the last epoch", n_checked));
+    $display("FIGURE cycles %0d", tick_total);
+    if (figure_samples >= 0) $display("FIGURE samples_per_kcycle %0d", figure_samples);
+    if (figure_identify >= 0) $display("FIGURE identify_cycles %0d", figure_identify);
+    if (figure_latency >= 0) $display("FIGURE latency_cycles %0d", figure_latency);
+    $display("checked %0d output samples, %0d responses, %0d passes applied", n_checked, sts_packets,
+             applies_seen);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d failed checks)", error_count);
+    $finish;
+  end
+
+  // ------------------------------------------------------------------
+  // Watchdog
+  // ------------------------------------------------------------------
+
+  initial begin
+    #200000;
+    $display("BENCH FAIL (watchdog: run '%s' did not finish in 200 us)", test_name);
+    $finish;
+  end
+
+endmodule
