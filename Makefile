@@ -84,7 +84,7 @@ endef
 # Stages
 # ------------------------------------------------------------------
 
-.PHONY: FORCE floorplan place place-global cts-trial timing-place timing-cts early check-floorplan check-floorplan-fails \
+.PHONY: FORCE floorplan place picture place-global cts-trial timing-place timing-cts early check-floorplan check-floorplan-fails \
         equiv-flow ci-flow ci route signoff clean-flow
 
 $(FLOW_DIR) $(STAMP_DIR):
@@ -182,6 +182,13 @@ check-floorplan-fails: | $(FLOW_DIR)
 
 equiv-flow: place
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/6_detail_place.v EQUIV_DIR=$(FLOW_DIR)/equiv
+
+# The picture is drawn by openroad, since the layout tool draws none.
+PICTURE_PNG = doc/layout.png
+
+picture: place
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit -gui $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
 # ------------------------------------------------------------------
 # CI
