@@ -43,7 +43,7 @@ times.
      - The update assumed unit loop gain, so a 90 degree loop phase made the coefficient error grow by 41% a pass.
      - medium
      - A loop gain estimate per capture. Section 2, case 1 corrects the way it is applied.
-     - model convergence at 0, 90, 180 and -135 degrees; bench run identify_phase
+     - model convergence at 0, 90, 180 and -135 degrees
    * - 1.4, 2.5, 3.2
      - A pass at two subbands took 6,962 cycles against the 6,000 limit.
      - medium
@@ -56,7 +56,7 @@ times.
      - medium
      - A state change loads its set at once, arbitrated on the store port. A pass whose load count changed is
        discarded.
-     - bench run state_change
+     - bench run power_state
    * - 2.1
      - The core clock stops in reset, so registered handshakes held their last value or X while the neighbours kept
        transferring.
@@ -68,12 +68,12 @@ times.
        source could never report its gate closed.
      - high
      - The sequenced switch of the interface specification, section 7, with its three conditions on the environment.
-     - bench run clock_switch; clock switch test on the clock unit
+     - bench run clock_switch; clock switch test on the clock unit (tests/run_clock_switch.sh)
    * - 2.3
      - Configuration words or a stalled observation stream inside a capture shifted the alignment for the rest of it.
      - high
      - Any such cycle restarts the capture. The observation stream is never stalled for a response.
-     - bench run packets
+     - bench run config
    * - 2.4
      - Case analysis on a clock gate enable passes no edge in the timer, two generated clocks on one pin stop the tree
        builder, and the crossings were timed in no mode.
@@ -123,7 +123,7 @@ The cases of a second reading of the plan and the requirements are listed in the
      - high
      - The error is formed as y/G - x with a direct estimate of the inverse gain, so the increment is fitted in the
        actuator's own scale and phase.
-     - model convergence at four loop phases, with the old form shown diverging; bench run identify_phase
+     - model convergence at four loop phases, with the old form shown diverging
    * - 2
      - An advance enable taken from m_dac_tready alone hangs the path with a converter that waits for TVALID.
      - high
@@ -138,19 +138,19 @@ The cases of a second reading of the plan and the requirements are listed in the
      - A state that was never trained loaded random memory contents into the actuator.
      - high
      - A valid mark for each set, cleared by reset and set by a store. An invalid set loads zeros.
-     - bench run state_change
+     - bench run power_state
    * - 5
      - A capture restarted after a coefficient change still held observations of the old set for up to 255 samples.
      - medium
      - Every coefficient load restarts the capture, and a capture starts only after the alignment delay plus 64
        cycles of clean flow.
-     - bench run identify; model pass
+     - bench runs workload and power_state, which match each stored set to one capture window; model pass
    * - 6
      - A clock switch withdrew TVALID before the handshake.
      - medium
      - Offered words keep TVALID until their handshake, and the switch is acknowledged only then. Sinks must accept
        within 16 cycles.
-     - bench run clock_switch with m_sts_tready low at the switch
+     - bench run clock_switch, with both sinks ready at random across the switches
 
 3 Specification work
 ====================

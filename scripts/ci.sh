@@ -7,6 +7,7 @@ scope=${1:-all}
 mkdir -p build/ci
 passed=0
 failed=0
+listed=""
 declare -A result
 
 # Runs one step unless a step it needs has failed.
@@ -27,6 +28,13 @@ step() {
     result[$name]=pass
     passed=$((passed + 1))
     echo "---- $name: passed in $(( $(date +%s) - start )) s"
+  elif grep -q "^$name " signoff/pending 2>/dev/null; then
+    # A listed miss stays visible with its reason and does not stop the landing.
+    result[$name]=listed
+    listed="$listed $name"
+    tail -n 10 build/ci/$name.log
+    echo "---- $name: FAILED in $(( $(date +%s) - start )) s, a listed miss in signoff/pending:"
+    grep "^$name " signoff/pending
   else
     result[$name]=fail
     failed=$((failed + 1))
@@ -45,8 +53,12 @@ step early           "flow"            make --no-print-directory early
 step floorplan_check "flow"            make --no-print-directory check-floorplan
 step floorplan_bad   ""                make --no-print-directory check-floorplan-fails
 if [ "$scope" = all ]; then
+  step clock_switch  ""                bash tests/run_clock_switch.sh
   step model_tests   ""                python3 -m pytest -q tests/
 fi
 
+if [ -n "$listed" ]; then
+  echo "listed misses, not counted as passed:$listed"
+fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

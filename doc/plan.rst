@@ -1,0 +1,306 @@
+.. ------------------------------------------------------------------
+.. plan.rst  Implementation plan: function, clocking, floorplan, budgets
+.. ------------------------------------------------------------------
+
+===============================
+Fordyce-DPD implementation plan
+===============================
+
+1 Design
+========
+
+Fordyce-DPD is the sub-band digital predistortion engine of one transmit chain of a wideband base-station
+transmitter. It corrects the power amplifier's intermodulation in one subband beside the carrier, or two at most, and
+passes the main signal through untouched. It takes one complex sample a cycle from crest reduction and hands one a
+cycle to the converter interface. It identifies its own coefficients from the feedback receiver's observation stream,
+with one identification pass over a 512-sample capture in at most 6,000 cycles. The radio SoC carries eight copies, one
+for each chain.
+
+The block is one flat level, fordyce_dpd, in ASAP7. It runs from one core clock taken by a glitch-free mux from clk_rf
+(1.0625 GHz, mode A) or clk_bb (491.52 MHz, mode B), and is signed off for setup at SS (0.63 V, 100 C) and for hold
+at SS and FF, in modes func_a, func_b and shift. One flat level is used because a partition would put a second clock
+tree and a timing model between the clock pin and the registers, and the 350 ps insertion limit and the 25 ps mode
+match leave no room for that. The ports, registers, packet formats and arithmetic are specified in the Fordyce-DPD
+interface specification.
+
+2 Function
+==========
+
+2.1 Units
+---------
+
+The units are listed in data-flow order in the following table.
+
+===================  ==============================================================================
+Instance             Function
+===================  ==============================================================================
+u_clock              test muxes, select synchronizers, two clock gates and the OR at the tree root,
+                     reset synchronizers, switch sequencing
+u_tx_in              input register and its valid bit
+u_basis_main         basis generator: cubic, fifth-order and lagged cubic terms, 12 bits a rail
+u_main_delay         main path delay of 34 steps, equal to the actuator's latency
+u_actuator           for each subband: complex weighting, oscillator, mix down, 23-tap low-pass,
+                     mix up; then the sum with the main path and saturation
+u_dac_out            advance enable, two-word output buffer
+u_align              observation alignment delay of 0 to 255 samples in the register file
+u_basis_capture      second basis generator, on the aligned input
+u_capture            error against the aligned input, inverse loop gain estimate, capture banks
+u_analysis           analysis filter bank: oscillator, mix down, decimation by four, two streams a read
+u_lms                delayed LMS engine, coefficient store, state loads
+u_packet             configuration packet decoder, registers, status FIFO and response stream
+===================  ==============================================================================
+
+2.2 Main path
+-------------
+
+The main path steps once for every accepted sample. The advance enable is a register, computed one cycle ahead from
+the input register's valid bit and the free space of the two-word output buffer, counting the word in flight. It also
+drives the main path's clock gates, so no enable fans out to thousands of flops. Taking the enable from the output
+buffer, and not from m_dac_tready, keeps a converter that waits for TVALID from hanging the path. Qualifying it with
+the input's valid bit keeps gaps in the input stream out of the filters, the lagged term and the oscillator.
+
+The actuator's filter delays the correction by its group delay of (N - 1)/2 cycles for N linear-phase taps, so the
+main path delay includes it and the up-mix uses the phase that mixed the centre sample down. N = 23 gives 40 dB of
+stopband beyond 0.127 of the sample rate with a passband of 0.034 of the sample rate within 1 dB. The latency from
+s_tx to m_dac is budgeted in the following table.
+
+==========================================  ======
+Stage                                       Cycles
+==========================================  ======
+Input register                              1
+Basis generator                             10
+Weighting and sum                           4
+Mix down                                    3
+Low-pass filter pipeline                    3
+Low-pass filter group delay, 23 taps        11
+Mix up                                      3
+Sum with the main path, saturation          1
+Output buffer                               1
+Total, limit 40                             37
+==========================================  ======
+
+2.3 Identification
+------------------
+
+The observation of a sample arrives up to 255 samples after its input. The register file holds the 32-bit input
+samples but not 72 bits of basis terms, so the input is delayed and a second basis generator recomputes the terms from
+the aligned input. The capture stores three basis terms and the error of one sample in one 104-bit word.
+
+The error is formed as y/G - x. The captured error then holds the applied correction and the remaining distortion in
+the actuator's own scale and phase, whatever the loop gain G. u_capture estimates 1/G over each capture as one complex
+correlation and a serial divide, and uses it in the next capture. The LMS engine fits an increment that starts at zero,
+and the stored set is the applied set plus the increment. Fitting absolute weights would converge to the difference
+between the right set and the applied one, and forming the error as y - Gx would leave (1 - G) times the distortion,
+which diverges for a loop phase beyond 60 degrees.
+
+The LMS loop from increment register to increment register is budgeted in the following table.
+
+======================================================================  ======
+Step                                                                    Cycles
+======================================================================  ======
+Three complex products of increment and basis term                      2
+Sum, residual against the captured error                                1
+Step size shift, product with the conjugate basis term                  2
+24-bit complex accumulate and saturate                                  1
+Increment register                                                      1
+Total, limit 8                                                          7
+======================================================================  ======
+
+Each decimated sample takes two reads, so a residual is formed with the increments of all samples up to four before it.
+
+An identification pass runs from the first captured sample until the new coefficients act on the output. It is
+budgeted for both sizes in the following table. At two subbands the analysis mixes each read into both subbands on two
+oscillator lanes, and the LMS interleaves the subbands at one update a cycle.
+
+==========================================================  =============  =============
+Step                                                        SUBBANDS = 1   SUBBANDS = 2
+==========================================================  =============  =============
+Capture of 512 samples                                      512            512
+Analysis, two reads of 512 words                            1,100          1,100
+LMS, up to 8 iterations over 128 decimated samples          2,100          2,100
+Store and apply                                             50             100
+Total, limit 6,000                                          3,760          3,810
+==========================================================  =============  =============
+
+A capture waits for the alignment delay plus 64 cycles of clean flow and is restarted by any configuration word,
+observation gap, main path stall, coefficient load, soft reset or clock switch. Every coefficient load therefore
+starts a capture afresh, and observations of an old set never enter a fit. A state change loads the state's set at
+once, or zeros for a set that was never written, and a pass that saw a load is discarded.
+
+3 Memories
+==========
+
+The eight macros at one subband are kit macros behind wrappers, as listed in the following table.
+
+=============================================================  ===================  =====
+Use                                                            Macro                Count
+=============================================================  ===================  =====
+Two ping-pong 512-sample captures, 104 bits a sample           fakeram_256x128      4
+Decimated data, ping-pong, two words a decimated sample        fakeram_256x64       2 a subband
+64 coefficient sets, one for each power and temperature state  fakeram7_64x256      1
+Alignment delay, two samples a word                            fakeregfile_128x64   1
+=============================================================  ===================  =====
+
+fakeram7_64x256 and fakeregfile_128x64 ship no usable simulation model, so the project has its own models of all
+four types. None has a GDS, so all are black boxes in DRC and LVS. Their timing views are typical only, so figures that
+rest on them are estimates.
+
+4 Clocks, reset and test
+========================
+
+4.1 Clock structure
+-------------------
+
+Each source pin passes through a test mux that selects scan_clk when test_mode is 1. Each source has a select
+synchronizer and a clock gate whose enable is a register on that source. A gate opens only after the other gate is
+seen closed, and closes only after the core has acknowledged the switch. The two gate outputs are ORed into the tree
+root. A gate's latch changes only while its clock is low, so the root never carries a pulse shorter than a high phase
+of the active source. In test mode both gates are held open through their test enable, and the root carries scan_clk.
+
+4.2 Constraints by mode
+-----------------------
+
+The constraints are arranged by mode as follows.
+
+- func_a: clk_rf and clk_bb are defined. The gate enables stay free, the bb gate's output is blocked by a clock sense,
+  and core_rf is a combinational generated clock on the OR output. test_mode and scan_en are 0. Setup uncertainty is
+  28 ps and hold 8 ps.
+- func_b: the same with the rf gate blocked and core_bb generated. Setup uncertainty is 60 ps and hold 8 ps.
+- shift: test_mode and scan_en are 1, and scan_clk at 10 ns is the only clock. Setup uncertainty is 300 ps and hold
+  8 ps.
+- The implementation flow uses one merged file with both sources and scan_clk. core_rf and core_bb are created on the
+  OR output, physically exclusive, only after the tree is built, because two generated clocks on one pin stop the tree
+  builder.
+
+The enables are left free because a constant 1 on an ASAP7 clock gate's enable passes no rising edge in the timer,
+which would leave the registers unclocked in the project's per-mode reports. The only crossings are the select
+synchronizers, the gate enables into the other domain and the core, the core's acknowledge into both sources, and the
+reset synchronizers. Each synchronizer takes one foreign signal, and the crossings carry a maximum delay that ignores
+clock latency, with hold checks removed.
+
+4.3 Reset
+---------
+
+rst_n is asserted asynchronously and released through a two-flop synchronizer in each domain. The clock-control flops
+reset with it to both gates closed, so the core clock stops during reset. The core reset therefore forces s_tx_tready,
+s_obs_tready, m_dac_tvalid and m_sts_tvalid low through gates. After release the selected gate opens, the core leaves
+reset two core cycles later, and the ports open after 16 more cycles. Control registers take the synchronized reset
+synchronously, and datapath registers have none. A soft reset command resets the identification path and leaves the
+main path running.
+
+4.4 Scan
+--------
+
+Every register is a scan flop except the clock-control and reset synchronizer flops, which have asynchronous reset and
+are bypassed in test mode. Eight chains are stitched by location after the first global placement, and no chain ends
+on the first stage of a synchronizer. Clock gates are instantiated for each register group with an enable, and
+synthesis infers more.
+
+5 Size
+======
+
+The block is built with one subband. Synthesis at the slow corner gives 76,788 cells with 12,820 flops at one
+subband, and 116,457 cells at two, which is over the sign-off ceiling of 104,000 cells. Placement with scan, taps,
+repair buffers and the macros gives 85,919 placed cells. One subband is therefore the size nearest the 52,000 placed
+cells that the specification names, and the planned size is corrected to about 86,000 placed cells. The units that
+exceed their first estimates are the capture unit (8,400 cells for the error product, three correlations and the
+divider), the LMS engine (18,000 cells for 24 real products a sample in the seven-cycle loop), the analysis filter
+bank (10,100 cells with its decimating low-pass) and the packet handler (4,900 cells with three 256-bit set buffers).
+The figures are recorded in the run records.
+
+6 Floorplan and power
+=====================
+
+6.1 Outline
+-----------
+
+The outline follows from 54% starting utilization over the core, counted as standard-cell area with scan flops plus
+macro area, at 1.5:1 with the long side east-west. The flow's floorplan script derives it from the synthesized netlist
+and the macro views as follows.
+
+======================================  ================
+Item                                    Value
+======================================  ================
+Standard cells, scan flops counted      12,183 um2
+Macros                                  8,859 um2
+Core at 54%                             241.76 x 161.19 um
+Core margin                             2.16 um
+Die                                     246.08 x 165.51 um
+======================================  ================
+
+6.2 Bands and macros
+--------------------
+
+The core is divided into three bands. The macros stand upright along the south edge in a band 85.3 um tall. The
+identification logic fills a band from 85.3 to 116.1 um, and the main path runs in the north band from 116.1 um to the
+top edge, in data-flow order from u_tx_in at the west edge to u_dac_out at the east edge. The macros are placed from
+west to east in the following order, each with its pin edge facing a logic channel of 16.3 um.
+
+==================================  ======  ===========  ==================================
+Macro                               x, um   Orientation  Channel beside its pins
+==================================  ======  ===========  ==================================
+capture RAM 0                       0.0     MY           u_analysis
+capture RAM 1                       33.0    R0           u_analysis
+register file                       49.8    MY           u_basis_capture, u_align
+middle gap, 51.2 um                                      u_align, u_capture, u_packet
+capture RAM 2                       125.7   MY           u_capture
+capture RAM 3                       158.7   R0           u_capture
+decimated RAMs 0 and 1, stacked     175.4   MY           u_lms
+coefficient store                   208.5   R0           u_lms
+==================================  ======  ===========  ==================================
+
+Every unit has a placement region, and the regions of each band tile it by area. Cells that the flow adds later join
+the region they stand in. The observation and status ports sit on the south edge at the middle gap, the transmit
+input on the west edge and the converter output on the east edge. The clock pins stand side by side at the middle of
+the north edge, with the clock unit's cells in a small region under them.
+
+6.3 Power grid
+--------------
+
+The grid has M1 and M2 rails on the cell rows, M5 straps of 0.12 um and M6 straps of 0.288 um at a 5.4 um pitch over
+the core and the macros, whose supply pins are on M4, and the block's supply pins as M7 straps of 0.544 um at a
+10.8 um pitch, where the chip grid lands. Static IR drop is analysed with the grid fed at those landing points and must
+stay within 2.5% of the supply on each rail (17.5 mV at 0.7 V).
+
+7 Budgets
+=========
+
+7.1 Register stage
+------------------
+
+Each register stage has about 700 ps of library delay at SS in mode A. From the 941 ps period, 28 ps of uncertainty,
+about 89 ps of derated clock-to-output of a scan flop, 45 ps of setup, 10 ps of derate on the unshared clock path and
+20 ps of local skew leave 749 ps, or about 713 ps before the 5% derate. A 16 x 16 multiplier therefore takes two
+stages, partial products and compression in the first and the final adder in the second.
+
+7.2 Insertion delay
+-------------------
+
+The insertion delay from either clock pin to every flop and macro clock pin is reported at SS with the 5% late derate,
+so its budget before derate is 333 ps. The budget is split as in the following table, with the figures of the clock
+tree trial on the first placement (run record 07).
+
+==================================================  ==========  ==========
+Segment                                             Budget, ps  Trial, ps
+==================================================  ==========  ==========
+Pin to the root OR, test mux and clock gate          75          92
+Tree below the root, SLVT buffers, wires on M5       258         223
+Total before derate, limit 333                       333         315
+==================================================  ==========  ==========
+
+The rf and bb branches use the same cells from adjacent pins, and the trial gives 0.4 ps between the modes against
+the 25 ps limit and 37 ps of skew over every flop and macro clock pin against the 80 ps limit. Each macro clock pin has
+a buffer of its own, fed from the tree tap that brings it nearest the mean register arrival.
+
+8 Verification and sign-off
+===========================
+
+The testbench runs the workload in mode A at the clk_rf period, with streaming at full rate and identification
+running, and prints the throughput, the identification pass and the port-to-port latency. Its other runs cover mode B,
+back-pressure, configuration packets and readback, each reset in mid-traffic with an access in the first cycle after
+it ends, power-state changes, scan_clk in capture mode and source switches under traffic. A separate test drives the
+clock unit alone and checks the tree root's pulse widths.
+
+The project's own scripts cover the floorplan and scan settings, the insertion delay, mode match and skew per mode,
+and the model's convergence and pass budget. The scan shift simulation, the four-state reset simulation, the latency
+report and the SLVT share from the routed database come with the first routed layout.

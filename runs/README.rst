@@ -1,0 +1,32 @@
+.. ------------------------------------------------------------------
+.. README.rst  Table of runs and their records
+.. ------------------------------------------------------------------
+
+==================
+Fordyce-DPD runs
+==================
+
+Each run that decided something has a record in this folder, failed ones too. The figures are func_a at SS for setup
+and FF for hold, with ideal clocks before the tree, from one timing session per mode and corner. Overflow and DRC
+counts are not applicable before routing, and no run has been routed yet. Area counts cells and the 8,859 um2 of
+macros. The following table lists the runs in order.
+
+======  ==========================  ===========  =============  ==========  ========  =====  ===========
+Record  Stage reached               WNS, ps      TNS, ps        Hold, ps    Overflow  DRC    Area, um2
+======  ==========================  ===========  =============  ==========  ========  =====  ===========
+01      synthesis, SUBBANDS = 1     +3 (est.)    n/a            n/a         n/a       n/a    11,098 cells
+02      placement, first flow       -1,649.4     -759,665.8     -453.8      n/a       n/a    n/a
+02      placement, regions adopt    -626.0       -227,119.5     -13.5       n/a       n/a    21,416
+03      placement, legalize first   -153.1       -115,808.5     n/a         n/a       n/a    21,435
+04      scan stitching              not timed    not timed      not timed   n/a       n/a    n/a
+05      placement, gating checks    see 06       see 06         -13.2       n/a       n/a    n/a
+08      placement, old unit order   -131.2       -25,941.4      n/a         n/a       n/a    n/a
+06, 08  placement, new unit order   -192.0       -5,099.0       -13.2       n/a       n/a    21,399
+07      clock tree trial            -317         n/a            -43         n/a       n/a    n/a
+09      rejected experiments        see record   see record     see record  n/a       n/a    n/a
+======  ==========================  ===========  =============  ==========  ========  =====  ===========
+
+The clock tree trial (record 07) gives 315.2 ps of insertion delay before derate at the registers and 330.9 ps
+derated, 0.4 ps between func_a and func_b, and 37.3 ps of skew over every flop and macro clock pin. These runs were
+made on the RTL and flow as they stood before the commit that selects the alignment read index by the advance enable,
+which targets the worst path of the last placement.
