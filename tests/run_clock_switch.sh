@@ -2,9 +2,6 @@
 # ------------------------------------------------------------------
 # run_clock_switch.sh  Clock root switching test, with its failing case
 # ------------------------------------------------------------------
-#
-# Builds the test twice: on dpd_clock, where it must pass, and on a plain
-# multiplexer, where it must report short pulses. Exits 0 only if both hold.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -28,6 +25,7 @@ if ! grep -q "CLOCK SWITCH PASS" "$work/clock.log"; then
   status=1
 fi
 
+# The plain multiplexer must be caught, or the pulse check proves nothing
 build 1 && "$work/obj1/Vclock_switch_tb" > "$work/standin.log" 2>&1
 grep -m 3 -E "(high pulse|low phase) of" "$work/standin.log"
 if grep -q "CLOCK SWITCH FAIL" "$work/standin.log" && grep -qE "(high pulse|low phase) of" "$work/standin.log"; then
