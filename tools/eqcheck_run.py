@@ -80,13 +80,25 @@ def read_modules(path):
     return {match.group(1): match.group(0) for match in MODULE.finditer(text)}
 
 
-def unit_instances(modules, top):
-    """Instances of the top whose module the netlist defines, as name: module."""
+def kept_instances(modules, parent):
+    """Instances in a module whose module the netlist defines, as name: module."""
     found = {}
-    for kind, name in INSTANCE.findall(modules[top]):
-        if kind in modules and kind != top:
+    for kind, name in INSTANCE.findall(modules[parent]):
+        if kind in modules and kind != parent:
             found[name.lstrip("\\")] = kind
     return found
+
+
+def unit_tree(modules, top):
+    """Every kept instance below the top, by its path, as path: (module, parent path)."""
+    tree = {}
+    pending = [(path, module, "") for path, module in kept_instances(modules, top).items()]
+    while pending:
+        path, module, parent = pending.pop()
+        tree[path] = (module, parent)
+        for name, child in kept_instances(modules, module).items():
+            pending.append((f"{path}.{name}", child, path))
+    return tree
 
 
 def base_module(name):
@@ -157,15 +169,22 @@ def instance_parameters(sources, top, parameters):
     return result
 
 
+def parameterized_modules(sources):
+    """Modules that some source instantiates with parameters."""
+    found = set()
+    for line in sources.read_text().splitlines():
+        if line.strip():
+            text = re.sub(r"//[^\n]*", "", Path(line.strip()).read_text())
+            found.update(re.findall(r"^\s*(\w+)\s*#\s*\(", text, re.M))
+    return found
+
+
 # ------------------------------------------------------------------
 # Jobs
 # ------------------------------------------------------------------
 
-def run(command, cwd=None, log=None):
+def run(command, log, cwd=None):
     words = [str(word) for word in command]
-    if log is None:
-        print("+", " ".join(words), flush=True)
-        return subprocess.run(words, cwd=cwd).returncode
     with open(log, "w") as stream:
         stream.write("+ " + " ".join(words) + "\n")
         stream.flush()
@@ -185,7 +204,7 @@ def write_reference(folder, top, libraries, args, parameters=(), boxes=(), remov
     for port in removed:
         command += ["--remove-port", port]
     command += ["-f", args.sources.resolve()]
-    if run(command, log=folder / "ref.log") != 0:
+    if run(command, folder / "ref.log") != 0:
         fail(f"no reference for {top}, see {folder / 'ref.log'}")
     kinds = {line.split()[0] for line in findings.read_text().splitlines() if line.strip() and not line.startswith("#")}
     return "dont_care" if kinds & DONT_CARE_KINDS else "free"
@@ -222,12 +241,21 @@ def replace_claim(golden_x, resets):
     return "\n".join(lines)
 
 
+def with_boxes(text, children):
+    """Name the kept modules inside a module as the reference's boxes."""
+    for module in set(children.values()):
+        text = re.sub(rf"^(\s*){re.escape(module)}(\s)", rf"\g<1>{base_module(module)}\2", text, flags=re.M)
+    return text
+
+
 def prepare_unit(name, module, modules, parameters, libraries, args, broken):
-    folder = args.work / name
+    folder = args.work / folder_name(name)
     (folder / "in").mkdir(parents=True)
     base = base_module(module)
-    golden_x = write_reference(folder, base, libraries, args, parameters.get(name, []))
-    text = modules[module]
+    children = kept_instances(modules, module)
+    boxes = sorted({base_module(child) for child in children.values()})
+    golden_x = write_reference(folder, base, libraries, args, parameters.get(name, []), boxes)
+    text = with_boxes(modules[module], children)
     if broken:
         text = break_gate(text)
     (folder / "in" / "net.v").write_text(text + "\n")
@@ -246,9 +274,7 @@ def prepare_top(units, modules, libraries, args, broken):
     golden_x = write_reference(folder, args.top, libraries, args, args.param, boxes, REMOVED_PORTS)
 
     # The units become boxes of the reference's own names
-    text = strip_ports(modules[args.top], args.top, REMOVED_PORTS)
-    for module in set(units.values()):
-        text = re.sub(rf"^(\s*){re.escape(module)}(\s)", rf"\g<1>{base_module(module)}\2", text, flags=re.M)
+    text = with_boxes(strip_ports(modules[args.top], args.top, REMOVED_PORTS), units)
     if broken:
         text = break_gate(text)
     (folder / "in" / "net.v").write_text(text + "\n")
@@ -272,8 +298,12 @@ def prepare_netlist(libraries, args, broken):
               claim="registers: paired\ncoarse_cells: false", clocks=TOP_CLOCKS, constants=[(SCAN_ENABLE, 0)])
 
 
+def folder_name(name):
+    return re.sub(r"[^\w.]", "_", name)
+
+
 def prove(name, args):
-    folder = args.work / name
+    folder = args.work / folder_name(name)
     start = time.monotonic()
 
     # Each job gets what is left of the run's time, so that CI sees an end
@@ -284,7 +314,7 @@ def prove(name, args):
     job = folder / "job.yaml"
     job.write_text(re.sub(r"(?m)^budget_wall_s: .*$", f"budget_wall_s: {min(args.wall, left)}", job.read_text()))
 
-    status = run(["eqcheck", "--config", "job.yaml"], cwd=folder, log=folder / "run.log")
+    status = run(["eqcheck", "--config", "job.yaml"], folder / "run.log", cwd=folder)
     seconds = time.monotonic() - start
     verdict = VERDICTS.get(status, f"refused or failed ({status})")
     print(f"eqcheck_run: {name:<16} {verdict:<16} {seconds:6.0f} s", flush=True)
@@ -303,7 +333,7 @@ def main():
     parser.add_argument("--top", default="fordyce_dpd")
     parser.add_argument("--param", action="append", default=[], help="parameter of the top, as NAME=VALUE")
     parser.add_argument("--unit", action="append", default=[], help="instance of a unit that is proved alone")
-    parser.add_argument("--work", default="build/eqcheck", type=Path)
+    parser.add_argument("--work", default="build/equiv", type=Path)
     parser.add_argument("--threads", default=4, type=int)
     parser.add_argument("--wall", default=240, type=int, help="seconds for each job")
     parser.add_argument("--total", default=300, type=int, help="seconds for all jobs")
@@ -325,7 +355,7 @@ def main():
     modules = read_modules(args.units)
     if args.top not in modules:
         fail(f"no module {args.top} in {args.units}")
-    units = unit_instances(modules, args.top)
+    units = kept_instances(modules, args.top)
     unlisted = sorted(set(units) - set(args.unit))
     missing = sorted(set(args.unit) - set(units))
     if unlisted:
@@ -333,7 +363,14 @@ def main():
     if missing:
         fail(f"listed units that the netlist does not keep: {' '.join(missing)}")
 
-    jobs = sorted(units) + ["top", "netlist"]
+    # Modules kept inside a unit are proved alone too, and are boxes in its job.
+    # Only the top's parameters are passed on, so such modules may take none.
+    tree = unit_tree(modules, args.top)
+    parameterized = parameterized_modules(args.sources)
+    for path, (module, parent) in sorted(tree.items()):
+        if parent and base_module(module) in parameterized:
+            fail(f"{path} is kept inside a unit and takes parameters")
+    jobs = sorted(tree) + ["top", "netlist"]
     chosen = args.only or ([args.broken] if args.broken else jobs)
     unknown = sorted(set(chosen) - set(jobs))
     if unknown:
@@ -352,11 +389,11 @@ def main():
         elif name == "netlist":
             prepare_netlist(libraries, args, broken)
         else:
-            prepare_unit(name, units[name], modules, parameters, libraries, args, broken)
+            prepare_unit(name, tree[name][0], modules, parameters, libraries, args, broken)
 
     # Longest first, by the size of the candidate
     args.deadline = time.monotonic() + args.total
-    order = sorted(chosen, key=lambda name: -(args.work / name / "in" / "net.v").stat().st_size)
+    order = sorted(chosen, key=lambda name: -(args.work / folder_name(name) / "in" / "net.v").stat().st_size)
     with ThreadPoolExecutor(parallel) as pool:
         statuses = dict(zip(order, pool.map(lambda name: prove(name, args), order)))
 

@@ -87,7 +87,12 @@ read_rtl {*}$read_options {*}$sources
 # into u_clock/u_root.u_or. Its cells keep their names all the same.
 set units {dpd_tx_in dpd_basis dpd_main_delay dpd_actuator dpd_dac_out
            dpd_align dpd_capture dpd_analysis dpd_lms dpd_packet}
-set_keep_hierarchy -in_place $units
+
+# The modules that take differences of two products are kept inside their
+# units as well, so that the equivalence run proves each alone. Within the
+# whole capture or LMS unit the checker left some of these registers open.
+set product_modules {dpd_capture_error dpd_lms_term*}
+set_keep_hierarchy -in_place [concat $units $product_modules]
 
 # Registers keep their source names and polarity so that the equivalence
 # checker and the sign-off RTL comparison can pair them one to one
@@ -109,8 +114,8 @@ set_clock_gating -cells ICGx2_ASAP7_75t_SL -min_bits 4
 # ------------------------------------------------------------------
 
 # Without -provable the fused sums of products in the analysis mixers come
-# out in a form that the equivalence run can't prove within CI's time
-# (-provable costs 0.7% in cells and 2 ps of slack)
+# out in a form that the equivalence run can't prove within CI's time. It
+# costs about 1% in cells and no slack in the trials.
 synthesize -effort [dict get $settings effort] -provable
 
 report_results

@@ -26,6 +26,7 @@ SYNTH_SDC     ?= constraints/func_a.sdc
 SYNTH_EFFORT  ?= medium
 SYNTH_SOURCES ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(SYNTH_TOP).v
+SYNTH_UNITS    = $(SYNTH_DIR)/$(SYNTH_TOP).units.v
 SYNTH_SUMMARY  = $(SYNTH_DIR)/$(SYNTH_TOP).summary
 
 SYNTH_CMD = $(GATESYN) tools/synth.tcl \
@@ -34,8 +35,8 @@ SYNTH_CMD = $(GATESYN) tools/synth.tcl \
 
 # Synthesis reruns when the content of its inputs changes, never on dates
 # alone, since every checkout gives the sources new dates. The stamp holds
-# the sums of the sources, the constraints and this script, with the
-# settings and the tool's version.
+# the sums of the sources, the constraints and the synthesis script, with
+# the settings and the tool's version.
 STAMP ?= python3 scripts/stamp.py
 SYNTH_STAMP    = $(SYNTH_DIR)/synth.sum
 SYNTH_SETTINGS = top=$(SYNTH_TOP) sdc=$(SYNTH_SDC) param=SUBBANDS=$(SUBBANDS) effort=$(SYNTH_EFFORT)
@@ -51,7 +52,7 @@ FORCE:
 # Synthesis and the equivalence run read one copy of the sources, taken
 # with the netlist, so that an edit landing between the two can't make
 # them disagree
-$(SYNTH_NETLIST): $(SYNTH_STAMP)
+$(SYNTH_NETLIST) $(SYNTH_UNITS) &: $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl
 	cp $(SYNTH_SOURCES) $(SYNTH_DIR)/rtl/
 	printf '%s\n' $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(SYNTH_SOURCES))) > $(SYNTH_DIR)/sources.f
@@ -89,20 +90,18 @@ EQUIV_WALL    ?= 240
 EQUIV_TOTAL   ?= 300
 EQCHECK_ARGS  ?=
 
-SYNTH_UNITS = $(SYNTH_DIR)/$(SYNTH_TOP).units.v
-
 EQCHECK_CMD = python3 tools/eqcheck_run.py \
   --netlist $(EQUIV_NETLIST) --units $(SYNTH_UNITS) --sources $(SYNTH_DIR)/sources.f \
   --top $(SYNTH_TOP) --param SUBBANDS=$(SUBBANDS) $(addprefix --unit ,$(EQUIV_UNITS)) \
   --work $(EQUIV_DIR) --threads $(THREADS) --wall $(EQUIV_WALL) --total $(EQUIV_TOTAL) $(EQCHECK_ARGS)
 
 .PHONY: equiv equiv-fails
-equiv: $(SYNTH_NETLIST)
+equiv: $(SYNTH_NETLIST) $(SYNTH_UNITS)
 	$(EQCHECK_CMD)
 
 # One changed gate must fail the proof, once in the netlist under test and
 # once inside a unit
-equiv-fails: $(SYNTH_NETLIST)
+equiv-fails: $(SYNTH_NETLIST) $(SYNTH_UNITS)
 	@mkdir -p $(EQUIV_DIR)-fails
 	@for job in netlist u_dac_out; do \
 	  $(EQCHECK_CMD) --break $$job --work $(EQUIV_DIR)-fails/$$job > $(EQUIV_DIR)-fails/$$job.log 2>&1; \
