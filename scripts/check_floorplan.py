@@ -306,9 +306,9 @@ def signal_source(design, pin_net, net):
         driver = None
         for inst, pin in design.nets.get(net, []):
             component = design.components.get(inst)
-            if component and pin == "Y" and re.match(r"(BUF|INV|HB)", component["master"]):
+            if component and pin == "Y" and re.match(r"(BUF|INV|HB|CKINV)", component["master"]):
                 driver = inst
-                if component["master"].startswith("INV"):
+                if re.match(r"(INV|CKINV)", component["master"]):
                     inverted = not inverted
         if driver is None:
             return net, inverted

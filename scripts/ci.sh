@@ -49,6 +49,7 @@ fi
 step synth           ""                make --no-print-directory synth
 step flow            "synth"           make --no-print-directory place
 step equivalence     "flow"            make --no-print-directory equiv-flow
+step equiv_fails     "synth"           make --no-print-directory equiv-fails
 step early           "flow"            make --no-print-directory early
 step floorplan_check "flow"            make --no-print-directory check-floorplan
 step floorplan_bad   ""                make --no-print-directory check-floorplan-fails

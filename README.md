@@ -34,7 +34,7 @@ following table compares the specification's targets with the latest measured fi
 | Placed cells | about 52,000 | 85,919 at SUBBANDS = 1 | runs record 01 | planned size corrected |
 | Static IR drop | 2.5% a rail | not analysed | | open |
 | DRC, LVS, antennas | kit's stock block | not run, no routed layout | | open |
-| Equivalence, placed netlist | proof | 11 of 13 units proved; u_capture and u_lms unproved in 233 s | CI on commit 9ad0dab | open |
+| Equivalence, placed netlist | proof | 17 of 17 jobs proved, unit by unit | CI, make equiv-flow | met |
 
 The figures of runs records 06 and 07 come from the flow of commit e57971b on the RTL that preceded commit 47a5124, and
 the bench figures from `signoff run --only lock,design,bench` on commit fcb2c86, where 13 of 14 bench items passed and
@@ -69,6 +69,7 @@ result and may be a link to a cache folder.
 | `make place` | floorplan, power grid, scan, placement; build/flow/6_detail_place.def |
 | `make cts-trial` | clock tree trial with the insertion delay per mode |
 | `make early` | early sign-off of the placed design |
+| `make equiv`, `make equiv-fails` | equivalence of the netlist against the RTL, and its failing case |
 | `make ci` | the test command: the CI steps below, with a closing count |
 | `python3 model/converge.py` | identification passes through the model |
 
