@@ -78,6 +78,38 @@ OPENROAD_EXE = $(shell command -v $(LAYPNR))
 # $(POPPY_CMD) -f FILES.f --top TOP --seed N compiles and runs at once
 POPPY_CMD = $(POPPY) sim
 
+# Every register and memory starts at x, the simulator's default. The time
+# limit turns a hung run into a failure.
+RESET_XCHECK_DIR ?= build/reset_xcheck
+RESET_XCHECK_CMD  = timeout 120 $(POPPY_CMD) -f tests/reset_state.f --top reset_state_tb --seed 1 \
+  --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS)
+
+.PHONY: reset-xcheck reset-xcheck-fails
+reset-xcheck:
+	@mkdir -p $(RESET_XCHECK_DIR)
+	@$(RESET_XCHECK_CMD) > $(RESET_XCHECK_DIR)/reset_state.log 2>&1; status=$$?; \
+	grep -v '^ *Time:' $(RESET_XCHECK_DIR)/reset_state.log; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(RESET_XCHECK_DIR)/reset_state.log)" != "RESET_STATE PASS" ]; then \
+	  echo "reset-xcheck: failed (exit $$status), see $(RESET_XCHECK_DIR)/reset_state.log"; exit 1; \
+	fi
+
+# Each broken case must fail on the port and in the window that it breaks,
+# two ports that the unbroken design keeps known
+RESET_XCHECK_CASES = UNRESET_TX_VALID:s_tx_tready:clk_rf UNGATED_PORTS:m_dac_tvalid:reset
+
+reset-xcheck-fails:
+	@mkdir -p $(RESET_XCHECK_DIR)
+	@for case in $(RESET_XCHECK_CASES); do \
+	  set -- $$(echo $$case | tr : ' '); log=$(RESET_XCHECK_DIR)/$$1.log; \
+	  $(RESET_XCHECK_CMD) +define+$$1 > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && [ "$$(tail -n 1 $$log)" = "RESET_STATE FAIL" ] && \
+	     grep -E "$$2 is x at .* in the $$3 window" $$log; then \
+	    echo "reset-xcheck-fails: $$1 failed on $$2 as it must"; \
+	  else \
+	    echo "reset-xcheck-fails: $$1 was not caught on $$2 (exit $$status)"; exit 1; \
+	  fi; \
+	done
+
 # ------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------
