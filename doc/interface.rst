@@ -242,7 +242,9 @@ rst_n resets the whole block. It closes both clock gates at once, so the core cl
 s_obs_tready, m_dac_tvalid and m_sts_tvalid low while it is asserted. After release the selected source's gate opens,
 the core leaves reset two core cycles later, and the ports open 16 core cycles after the gate. A transfer can be made in
 the first cycle in which s_tx_tready or s_obs_tready is high. Registers return to their reset values, the stored sets
-become invalid and the actuator coefficients become zero. The soft reset command acts as section 5 says.
+become invalid and the actuator coefficients become zero. From the core's release on, m_sts_tlast is 0 whenever
+m_sts_tvalid is 0, while m_dac_tdata and m_sts_tdata are undefined until their TVALID rises. The soft reset command
+acts as section 5 says.
 
 7 Clock switch
 ==============

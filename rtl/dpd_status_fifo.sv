@@ -149,7 +149,7 @@ module dpd_status_fifo (
   end
 
   assign m_sts_tdata  = entry[0][31:0];
-  assign m_sts_tlast  = entry[0][32];
+  assign m_sts_tlast  = sts_valid & entry[0][32];
   assign m_sts_tvalid = sts_valid;
 
 endmodule
