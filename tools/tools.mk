@@ -78,6 +78,9 @@ OPENROAD_EXE = $(shell command -v $(LAYPNR))
 # $(POPPY_CMD) -f FILES.f --top TOP --seed N compiles and runs at once
 POPPY_CMD = $(POPPY) sim
 
+# The same with its threads pinned, for the project's own simulations
+SIM_CMD = $(POPPY_CMD) --threads 1 --build-threads $(THREADS)
+
 # Every register and memory starts at x, the simulator's default. The time
 # limit turns a hung run into a failure.
 RESET_XCHECK_DIR ?= build/reset_xcheck
