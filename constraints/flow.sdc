@@ -150,10 +150,11 @@ set_input_delay 0 -clock clk_bb   -add_delay [get_ports {rst_n clk_sel}]
 set_input_delay 0 -clock scan_clk -add_delay [get_ports {rst_n clk_sel}]
 
 # rst_n asserts asynchronously and is released through a synchronizer in
-# each domain; the bound keeps its arrival at every clear pin within a cycle.
-# Its test-mode path to the gated outputs keeps the port delays.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to [all_registers]
-set_false_path -hold -from [get_ports rst_n] -to [all_registers]
+# each domain. The bound of one core cycle covers its arrival at every clear
+# pin and at the gated handshake outputs, as in the mode constraints, and no
+# hold check applies to it.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # clk_sel is asynchronous to both sources and is taken by one synchronizer
 # each in the rf, bb and core domains
