@@ -1,0 +1,66 @@
+// ------------------------------------------------------------------
+// scan_cells.sv  Flop models of the kit for netlist simulation
+// ------------------------------------------------------------------
+
+// The kit's flops are tables that update in the active region, so under
+// Verilator a flop behind a buffered clock branch took its neighbour's new
+// value. These models update nonblocking, whatever the depth of their clock.
+
+`timescale 1ns/1ps
+
+`define SCAN_FLOP(cell) \
+module cell (output logic QN, input logic D, input logic SE, input logic SI, input logic CLK); \
+  always @(posedge CLK) QN <= SE ? !SI : !D; \
+endmodule
+
+`define PLAIN_FLOP(cell) \
+module cell (output logic QN, input logic D, input logic CLK); \
+  always @(posedge CLK) QN <= !D; \
+endmodule
+
+// SETN clears the inverted state and wins over RESETN
+`define SET_RESET_FLOP(cell) \
+module cell (output logic QN, input logic D, input logic RESETN, input logic SETN, input logic CLK); \
+  always @(posedge CLK or negedge RESETN or negedge SETN) \
+    if (!SETN) QN <= 1'b0; \
+    else if (!RESETN) QN <= 1'b1; \
+    else QN <= !D; \
+endmodule
+
+`define EMPTY_CELL(cell) \
+module cell; \
+endmodule
+
+// ------------------------------------------------------------------
+// Scan flops
+// ------------------------------------------------------------------
+
+`SCAN_FLOP(SDFHx1_ASAP7_75t_L)
+`SCAN_FLOP(SDFHx2_ASAP7_75t_L)
+`SCAN_FLOP(SDFHx3_ASAP7_75t_L)
+`SCAN_FLOP(SDFHx4_ASAP7_75t_L)
+`SCAN_FLOP(SDFHx1_ASAP7_75t_SL)
+`SCAN_FLOP(SDFHx2_ASAP7_75t_SL)
+`SCAN_FLOP(SDFHx3_ASAP7_75t_SL)
+`SCAN_FLOP(SDFHx4_ASAP7_75t_SL)
+
+// ------------------------------------------------------------------
+// Flops kept off the chains
+// ------------------------------------------------------------------
+
+`PLAIN_FLOP(DFFHQNx1_ASAP7_75t_L)
+`PLAIN_FLOP(DFFHQNx2_ASAP7_75t_L)
+`PLAIN_FLOP(DFFHQNx3_ASAP7_75t_L)
+`PLAIN_FLOP(DFFHQNx1_ASAP7_75t_SL)
+`PLAIN_FLOP(DFFHQNx2_ASAP7_75t_SL)
+`PLAIN_FLOP(DFFHQNx3_ASAP7_75t_SL)
+
+`SET_RESET_FLOP(DFFASRHQNx1_ASAP7_75t_L)
+`SET_RESET_FLOP(DFFASRHQNx1_ASAP7_75t_SL)
+
+// ------------------------------------------------------------------
+// Physical cells
+// ------------------------------------------------------------------
+
+`EMPTY_CELL(TAPCELL_ASAP7_75t_L)
+`EMPTY_CELL(TAPCELL_ASAP7_75t_SL)
