@@ -10,6 +10,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 include flow/settings.mk
+include flow/route.mk
 
 # ------------------------------------------------------------------
 # Paths
@@ -46,13 +47,14 @@ export FLOW_HOME PLATFORM_DIR DESIGN FLOW_DIR FLOW_SCRIPTS FLOW_SDC NETLIST THRE
 export LEF_FILES LIB_SLOW LIB_FAST SITE TAP_CELL TAP_DISTANCE DONT_USE_CELLS
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HOR PIN_LAYER_VER PLACE_DENSITY
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_ARGS CTS_MACRO_REACH CLOCK_ROOT_PIN
+export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT CLOCK_MIN_LAYER ROUTE_ADJUST ROUTE_ADJUST_M2 ROUTE_ITERATIONS FILL_CELLS
 
 # ------------------------------------------------------------------
 # Stage inputs
 # ------------------------------------------------------------------
 
 # A stage is redone when the content of its inputs changes, whatever their dates.
-COMMON_INPUTS = flow/load.tcl flow/stage.tcl flow/settings.mk Makefile
+COMMON_INPUTS = flow/load.tcl flow/stage.tcl flow/settings.mk
 STAGE_TEXT    = $(LEF_FILES) $(LIB_SLOW) $(LIB_FAST)
 
 FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_SDC) $(RTL_SOURCES) flow/floorplan.py flow/flowlib.py flow/scan.py \
@@ -84,7 +86,7 @@ endef
 # Stages
 # ------------------------------------------------------------------
 
-.PHONY: FORCE floorplan place picture place-global cts-trial timing-place timing-cts early check-floorplan check-floorplan-fails \
+.PHONY: FORCE floorplan place picture place-global cts cts-repair global-route timing-place timing-cts timing-global timing-route gds clock-report check-clock-fails check-cells check-cells-fails early check-floorplan check-floorplan-fails \
         equiv-flow ci-flow ci route signoff clean-flow
 
 $(FLOW_DIR) $(STAMP_DIR):
@@ -121,19 +123,78 @@ $(eval $(call stage_rule,6_detail_place,5_scan_stitch,))
 $(FLOW_DIR)/6_detail_place.odb:
 	$(call run_stage,6_detail_place)
 
-$(eval $(call stage_rule,7_cts_trial,6_detail_place,flow/cts_latency.tcl $(addprefix constraints/,$(addsuffix .sdc,$(MODES)))))
-$(FLOW_DIR)/7_cts_trial.odb:
-	$(call run_stage,7_cts_trial)
-	@for mode in $(MODES); do \
-	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc $(LAYOUT_CMD) $(FLOW_SCRIPTS)/cts_latency.tcl \
-	    > $(FLOW_DIR)/7_cts_trial.$$mode.log 2>&1 || { echo "insertion report of $$mode failed"; rm -f $@; exit 1; }; \
-	  grep '^insertion' $(FLOW_DIR)/7_cts_trial.$$mode.log; \
-	done
+$(eval $(call stage_rule,7_cts,6_detail_place,flow/clock_report.tcl $(addprefix constraints/,$(addsuffix .sdc,$(MODES)))))
+$(FLOW_DIR)/7_cts.odb:
+	$(call run_stage,7_cts)
+	@$(call clock_report,7_cts,placement) || true
+
+# Stages behind the tree run at their own thread count, which later stages and
+# reruns keep, so that a rerun repeats the result exactly.
+ROUTE_STAGES = 8_cts_repair 9_global_route 10_detail_route
+$(foreach stage,$(ROUTE_STAGES),$(eval $(FLOW_DIR)/$(stage).odb: private THREADS = $(ROUTE_THREADS)))
+
+$(eval $(call stage_rule,8_cts_repair,7_cts,flow/route.mk))
+$(FLOW_DIR)/8_cts_repair.odb:
+	$(call run_stage,8_cts_repair)
+
+$(eval $(call stage_rule,9_global_route,8_cts_repair,flow/route.mk))
+$(FLOW_DIR)/9_global_route.odb:
+	$(call run_stage,9_global_route)
+
+$(eval $(call stage_rule,10_detail_route,9_global_route,flow/route.mk))
+$(FLOW_DIR)/10_detail_route.odb:
+	$(call run_stage,10_detail_route)
+
+# ------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------
+
+# The GDS is merged by KLayout from the routed DEF and the kit's cell layouts.
+# The technology file names the LEFs relative to the DEF's folder, or the
+# merge loses the vias. The macros ship no layout and stay empty cells.
+FINAL_DEF = $(FLOW_DIR)/10_detail_route.def
+FINAL_GDS = $(FLOW_DIR)/final.gds
+LAYOUT_TECH = $(FLOW_DIR)/klayout.lyt
+GDS_FILES = $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(LAYOUT_TECH): $(STAMP_DIR)/10_detail_route.sum
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(LEF_FILES) --reference-dir $(FLOW_DIR)
+
+$(FINAL_GDS): $(FLOW_DIR)/10_detail_route.odb $(LAYOUT_TECH)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DEF) \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(LAYOUT_TECH) \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/final_gds.log 2>&1 || \
+	  { tail -n 20 $(FLOW_DIR)/final_gds.log; exit 1; }
+	@if grep -q 'ERROR' $(FLOW_DIR)/final_gds.log; then grep ERROR $(FLOW_DIR)/final_gds.log | head; exit 1; fi
+
+gds: $(FINAL_GDS)
+
+# Parasitics for the project's own reports on the routed design
+FINAL_SPEF = $(FLOW_DIR)/final.spef
+
+$(FINAL_SPEF): $(FLOW_DIR)/10_detail_route.odb flow/11_extract.tcl
+	$(call run_stage,11_extract)
+
+clock-report: $(FINAL_SPEF)
+	@$(call clock_report,10_detail_route,spef:$(FINAL_SPEF))
+
+# Insertion delay and skew of each functional mode at SS, held to their limits
+define clock_report
+	for mode in func_a func_b; do \
+	  STAGE=$(1) MODE=$$mode MODE_SDC=constraints/$$mode.sdc PARASITICS=$(2) \
+	    $(LAYOUT_CMD) $(FLOW_SCRIPTS)/clock_report.tcl > $(FLOW_DIR)/$(1).clock.$$mode.log 2>&1 || \
+	    { echo "clock report of $$mode failed, see $(FLOW_DIR)/$(1).clock.$$mode.log"; exit 1; }; \
+	done; \
+	python3 scripts/check_clock_tree.py --func-a $(FLOW_DIR)/$(1).clock.func_a.rpt \
+	  --func-b $(FLOW_DIR)/$(1).clock.func_b.rpt > $(FLOW_DIR)/$(1).clock.check; \
+	status=$$?; cat $(FLOW_DIR)/$(1).clock.check; exit $$status
+endef
 
 # One session a mode and corner, as sign-off reads them: slow for setup, fast for hold
 define mode_timing
 	@for mode in $(MODES); do for corner in slow fast; do \
-	  STAGE=$(1) MODE=$$mode MODE_SDC=constraints/$$mode.sdc CORNER=$$corner TREE_BUILT=$(2) \
+	  STAGE=$(1) MODE=$$mode MODE_SDC=constraints/$$mode.sdc CORNER=$$corner TREE_BUILT=$(2) PARASITICS=$(3) \
 	    $(LAYOUT_CMD) $(FLOW_SCRIPTS)/mode_timing.tcl > $(FLOW_DIR)/$(1).$$mode.$$corner.log 2>&1 || \
 	    { echo "timing of $$mode at $$corner failed, see $(FLOW_DIR)/$(1).$$mode.$$corner.log"; exit 1; }; \
 	  head -n 1 $(FLOW_DIR)/$(1).$$mode.$$corner.sum; \
@@ -141,15 +202,24 @@ define mode_timing
 endef
 
 timing-place: place
-	$(call mode_timing,6_detail_place,0)
+	$(call mode_timing,6_detail_place,0,placement)
 
-timing-cts: cts-trial
-	$(call mode_timing,7_cts_trial,1)
+timing-cts: cts
+	$(call mode_timing,7_cts,1,placement)
+
+timing-global: global-route
+	$(call mode_timing,9_global_route,1,global)
+
+timing-route: $(FINAL_SPEF)
+	$(call mode_timing,10_detail_route,1,spef:$(FINAL_SPEF))
 
 floorplan: $(FLOW_DIR)/3_scan_swap.odb
 place-global: $(FLOW_DIR)/5_scan_stitch.odb
 place: $(FLOW_DIR)/6_detail_place.odb
-cts-trial: $(FLOW_DIR)/7_cts_trial.odb
+cts: $(FLOW_DIR)/7_cts.odb
+cts-repair: $(FLOW_DIR)/8_cts_repair.odb
+global-route: $(FLOW_DIR)/9_global_route.odb
+route: $(FLOW_DIR)/10_detail_route.odb
 
 # ------------------------------------------------------------------
 # Checks
@@ -180,6 +250,70 @@ check-floorplan-fails: | $(FLOW_DIR)
 	  echo "check_floorplan failed $$case as it must:"; grep FAIL $(FLOW_DIR)/$$(basename $$case).check; \
 	done
 
+# Clock tree limits and SLVT share, each seen to fail on broken copies
+check-clock-fails: | $(FLOW_DIR)
+	@for pair in "good_func_a bad_match_func_b" "bad_skew_func_a good_func_b" "bad_truncated_func_a good_func_b"; do \
+	  set -- $$pair; \
+	  if python3 scripts/check_clock_tree.py --func-a tests/cases/clock_tree/$$1.rpt \
+	       --func-b tests/cases/clock_tree/$$2.rpt > $(FLOW_DIR)/clock_case.check 2>&1; then \
+	    echo "check_clock_tree passed the bad case $$1 $$2"; exit 1; \
+	  fi; \
+	  echo "check_clock_tree failed $$1 $$2 as it must:"; grep FAIL $(FLOW_DIR)/clock_case.check; \
+	done
+
+check-cells: route
+	python3 scripts/check_cells.py --def $(FINAL_DEF)
+
+check-cells-fails:
+	@if python3 scripts/check_cells.py --def tests/cases/cells/bad_slvt.def; then \
+	  echo "check_cells passed the bad case"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------
+# Scan shift and latency
+# ------------------------------------------------------------------
+
+.PHONY: scan-flush scan-flush-route scan-flush-fails latency latency-fails
+
+SCAN_CHAINS   = $(FLOW_DIR)/scan_chains.json
+SCAN_FLUSH    = python3 scripts/scan_flush.py --simulator "$(SIM_CMD)" --kit $(PLATFORM_DIR)/verilog/stdcell \
+                --chains $(SCAN_CHAINS)
+SCAN_CUT_DIR  = $(FLOW_DIR)/scan_flush_cut
+LATENCY       = python3 scripts/latency_report.py --liberty $(LIB_SLOW)
+LATENCY_CASES = tests/cases/latency
+
+scan-flush: place
+	$(SCAN_FLUSH) --netlist $(FLOW_DIR)/6_detail_place.v --work $(FLOW_DIR)/scan_flush
+
+scan-flush-route: route
+	$(SCAN_FLUSH) --netlist $(FLOW_DIR)/10_detail_route.v --work $(FLOW_DIR)/scan_flush_route
+
+# A chain one flop short must fail the flush, and no other chain may.
+scan-flush-fails: place
+	python3 scripts/scan_cut.py --netlist $(FLOW_DIR)/6_detail_place.v --chains $(SCAN_CHAINS) --chain 3 \
+	  --out $(SCAN_CUT_DIR)/cut.v
+	@if $(SCAN_FLUSH) --netlist $(SCAN_CUT_DIR)/cut.v --work $(SCAN_CUT_DIR) > $(SCAN_CUT_DIR)/flush.log 2>&1; then \
+	  cat $(SCAN_CUT_DIR)/flush.log; echo "scan_flush passed the cut chain"; exit 1; \
+	fi
+	@cat $(SCAN_CUT_DIR)/flush.log
+	@grep -q '^FAIL  scan_in\[3\]' $(SCAN_CUT_DIR)/flush.log && [ $$(grep -c '^FAIL' $(SCAN_CUT_DIR)/flush.log) -eq 1 ] || \
+	  { echo "scan_flush did not fail the cut chain alone"; exit 1; }
+
+latency: $(SYNTH_NETLIST)
+	$(LATENCY) --netlist $(SYNTH_NETLIST)
+
+# The report must pass a small netlist within the limits and fail each broken copy of it.
+latency-fails: | $(FLOW_DIR)
+	@$(LATENCY) --netlist $(LATENCY_CASES)/good_small.v > $(FLOW_DIR)/latency_good_small.log 2>&1 || \
+	  { cat $(FLOW_DIR)/latency_good_small.log; echo "latency_report failed the good case"; exit 1; }
+	@for case in $(LATENCY_CASES)/bad_*.v; do \
+	  log=$(FLOW_DIR)/latency_$$(basename $$case .v).log; \
+	  if $(LATENCY) --netlist $$case > $$log 2>&1; then \
+	    echo "latency_report passed the bad case $$case"; exit 1; \
+	  fi; \
+	  echo "latency_report failed $$case as it must:"; grep FAIL $$log; \
+	done
+
 equiv-flow: place
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/6_detail_place.v EQUIV_DIR=$(FLOW_DIR)/equiv
 
@@ -204,8 +338,10 @@ ci:
 # Later stages
 # ------------------------------------------------------------------
 
-route signoff:
-	@echo "$@: not part of the flow yet"; exit 1
+# The routed layout from the committed files, the project's own checks and the
+# whole sign-off, one after the other
+signoff:
+	bash scripts/ci.sh signoff
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

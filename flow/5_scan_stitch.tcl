@@ -109,7 +109,8 @@ foreach buffer $scan_enable_buffers {
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # A net named as its driver would clash with the instance in a simulator.
+  set net [odb::dbNet_create $block ${name}_out]
   [$inst findITerm Y] connect $net
   foreach sink $sinks {
     lassign $sink sink_name pin

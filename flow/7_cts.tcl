@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# 7_cts_trial.tcl  Clock tree trial on the first placement
+# 7_cts.tcl  Clock tree with the macros on the register tree
 # ------------------------------------------------------------------
 
 source $::env(FLOW_SCRIPTS)/load.tcl
@@ -184,4 +184,4 @@ detailed_placement
 check_placement -verbose
 stage_check_supplies
 
-stage_write 7_cts_trial
+stage_write 7_cts

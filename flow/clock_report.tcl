@@ -1,19 +1,49 @@
 # ------------------------------------------------------------------
-# cts_latency.tcl  Insertion delay of the trial tree in one mode
+# clock_report.tcl  Insertion delay and skew of one mode at SS
 # ------------------------------------------------------------------
 
-source $::env(FLOW_SCRIPTS)/load.tcl
-read_db $::env(FLOW_DIR)/7_cts_trial.odb
+# Only the slow libraries are loaded, as sign-off times setup, so the
+# arrivals carry the slow corner's delays and the 5% late derate alone.
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+foreach lib $::env(LIB_SLOW) {
+  read_liberty $lib
+}
+set_thread_count $::env(THREADS)
+
+read_db $::env(FLOW_DIR)/$::env(STAGE).odb
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
-# Arrivals at the slow corner over register and macro clock pins, the clock gates'
-# own pins left out. Latest is with the late derate, skew is between late arrivals.
-set root [get_pins $::env(CLOCK_ROOT_PIN)]
+# Wires are estimated from the placement or the global routes, or read from
+# the extracted parasitics of the routed design.
+switch -glob $::env(PARASITICS) {
+  placement {
+    set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+    estimate_parasitics -placement
+  }
+  global {
+    set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+    estimate_parasitics -global_routing
+  }
+  spef:* {
+    read_spef [string range $::env(PARASITICS) 5 end]
+  }
+  default {
+    puts "clock_report: unknown parasitics $::env(PARASITICS)"
+    exit 1
+  }
+}
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------
+# Arrivals
+# ------------------------------------------------------------------
+
+# Every register and macro clock pin counts, the clock gates' own pins aside.
+# Latest is with the late derate, skew is between late arrivals.
 set macro_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -22,9 +52,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-set report [open $::env(FLOW_DIR)/7_cts_trial.$::env(MODE).rpt w]
+set root [get_pins $::env(CLOCK_ROOT_PIN)]
+set report [open $::env(FLOW_DIR)/$::env(STAGE).clock.$::env(MODE).rpt w]
 foreach clock [all_clocks] {
-  set figures [dict create register {0.0 1e9 1e9 0} macro {0.0 1e9 1e9 0}]
+  set figures [dict create register {0.0 1e9 1e9 0 0.0} macro {0.0 1e9 1e9 0 0.0}]
   foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
     if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
@@ -35,23 +66,20 @@ foreach clock [all_clocks] {
       continue
     }
     set kind [expr {[lsearch -exact $macro_pins [get_full_name $pin]] >= 0 ? "macro" : "register"}]
-    lassign [dict get $figures $kind] latest least earliest count
+    lassign [dict get $figures $kind] latest least earliest count sum
     dict set figures $kind [list [expr {max($latest, $late)}] [expr {min($least, $late)}] \
-      [expr {min($earliest, $early)}] [incr count]]
+      [expr {min($earliest, $early)}] [incr count] [expr {$sum + $late}]]
   }
   set root_arrival [get_property $root arrival_max_rise]
   dict for {kind values} $figures {
-    lassign $values latest least earliest count
+    lassign $values latest least earliest count sum
     if {$count == 0} {
       continue
     }
-    set line [format "%-7s %-9s %-8s %5d pins  latest %6.1f  before derate %6.1f  skew %6.1f  earliest %6.1f  root %6.1f ps" \
-      $::env(MODE) [get_name $clock] $kind $count $latest [expr {$latest / 1.05}] [expr {$latest - $least}] \
-      $earliest $root_arrival]
+    set line [format "clock %-8s %-8s pins %6d latest %7.1f least %7.1f mean %7.1f earliest %7.1f root %7.1f" \
+      [get_name $clock] $kind $count $latest $least [expr {$sum / $count}] $earliest $root_arrival]
     puts $report $line
-    puts "insertion $line"
+    puts "insertion $::env(MODE) $line"
   }
 }
-report_clock_latency -corner slow
-report_clock_skew -corner slow
 close $report

@@ -37,7 +37,25 @@ if {[info exists ::clock_tree_built]} {
   set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# Wires are estimated from the placement or the global routes, or read from
+# the extracted parasitics of the routed design.
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
+switch -glob $parasitics {
+  placement {
+    estimate_parasitics -placement
+  }
+  global {
+    estimate_parasitics -global_routing
+  }
+  spef:* {
+    read_spef [string range $parasitics 5 end]
+  }
+  default {
+    puts "mode_timing: unknown parasitics $parasitics"
+    exit 1
+  }
+}
 
 # ------------------------------------------------------------------
 # Summary

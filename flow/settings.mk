@@ -51,7 +51,7 @@ SCAN_ENABLE_FANOUT = 32
 SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 
 # ------------------------------------------------------------------
-# Clock tree trial
+# Clock tree
 # ------------------------------------------------------------------
 
 CTS_BUFFERS        = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL

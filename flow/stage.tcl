@@ -2,10 +2,18 @@
 # stage.tcl  Database hand-over between stages
 # ------------------------------------------------------------------
 
-proc stage_read {name} {
+# Once the tree is built the constraints create the core clocks and propagate
+# every clock, and the tree's wires are estimated on the layer they run on.
+proc stage_read {name {tree_built 0}} {
   read_db $::env(FLOW_DIR)/$name.odb
+  if {$tree_built} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(FLOW_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {$tree_built} {
+    set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  }
 }
 
 proc stage_write {name} {
@@ -105,6 +113,15 @@ proc stage_lay_regions {} {
     }
   }
   stage_adopt_cells
+}
+
+# Setup and hold repair behind the tree, with the new cells legalized in their regions
+proc stage_repair {} {
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  stage_adopt_cells
+  detailed_placement
 }
 
 proc stage_fail {message} {

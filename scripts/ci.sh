@@ -4,7 +4,8 @@
 # ------------------------------------------------------------------
 
 scope=${1:-all}
-mkdir -p build/ci
+logs=build/ci/$scope
+mkdir -p $logs
 passed=0
 failed=0
 listed=""
@@ -24,7 +25,7 @@ step() {
   done
   echo "---- $name: $*"
   local start=$(date +%s)
-  if "$@" > build/ci/$name.log 2>&1; then
+  if "$@" > $logs/$name.log 2>&1; then
     result[$name]=pass
     passed=$((passed + 1))
     echo "---- $name: passed in $(( $(date +%s) - start )) s"
@@ -32,30 +33,52 @@ step() {
     # A listed miss stays visible with its reason and does not stop the landing.
     result[$name]=listed
     listed="$listed $name"
-    tail -n 10 build/ci/$name.log
+    tail -n 10 $logs/$name.log
     echo "---- $name: FAILED in $(( $(date +%s) - start )) s, a listed miss in signoff/pending:"
     grep "^$name " signoff/pending
   else
     result[$name]=fail
     failed=$((failed + 1))
-    tail -n 30 build/ci/$name.log
-    echo "---- $name: FAILED in $(( $(date +%s) - start )) s, log in build/ci/$name.log"
+    tail -n 30 $logs/$name.log
+    echo "---- $name: FAILED in $(( $(date +%s) - start )) s, log in $logs/$name.log"
   fi
 }
 
-if [ "$scope" = all ]; then
-  step signoff_project "" signoff run signoff/fordyce_dpd.toml --only lock,design,bench
-fi
-step synth           ""                make --no-print-directory synth
-step flow            "synth"           make --no-print-directory place
-step equivalence     "flow"            make --no-print-directory equiv-flow
-step equiv_fails     "synth"           make --no-print-directory equiv-fails
-step early           "flow"            make --no-print-directory early
-step floorplan_check "flow"            make --no-print-directory check-floorplan
-step floorplan_bad   ""                make --no-print-directory check-floorplan-fails
-if [ "$scope" = all ]; then
-  step clock_switch  ""                bash tests/run_clock_switch.sh
-  step model_tests   ""                python3 -m pytest -q tests/
+if [ "$scope" = signoff ]; then
+  # The routed layout, the project's own checks on it, then the whole sign-off
+  step route           ""                make --no-print-directory route
+  step gds             "route"           make --no-print-directory gds
+  step timing_route    "route"           make --no-print-directory timing-route
+  step clock_tree      "route"           make --no-print-directory clock-report
+  step cells           "route"           make --no-print-directory check-cells
+  step scan_flush      "route"           make --no-print-directory scan-flush-route
+  step latency         ""                make --no-print-directory latency
+  step reset_state     ""                make --no-print-directory reset-xcheck
+  step clock_switch    ""                bash tests/run_clock_switch.sh
+  step signoff         "gds"             signoff run signoff/fordyce_dpd.toml -j 8
+else
+  if [ "$scope" = all ]; then
+    step signoff_project "" signoff run signoff/fordyce_dpd.toml --only lock,design,bench --out build/signoff/ci
+  fi
+  step synth           ""                make --no-print-directory synth
+  step flow            "synth"           make --no-print-directory place
+  step equivalence     "flow"            make --no-print-directory equiv-flow
+  step equiv_fails     "synth"           make --no-print-directory equiv-fails
+  step early           "flow"            make --no-print-directory early
+  step floorplan_check "flow"            make --no-print-directory check-floorplan
+  step floorplan_bad   ""                make --no-print-directory check-floorplan-fails
+  step clock_bad       ""                make --no-print-directory check-clock-fails
+  step cells_bad       ""                make --no-print-directory check-cells-fails
+  step scan_flush      "flow"            make --no-print-directory scan-flush
+  step scan_flush_bad  "flow"            make --no-print-directory scan-flush-fails
+  step latency         "synth"           make --no-print-directory latency
+  step latency_bad     ""                make --no-print-directory latency-fails
+  if [ "$scope" = all ]; then
+    step clock_switch  ""                bash tests/run_clock_switch.sh
+    step reset_state   ""                make --no-print-directory reset-xcheck
+    step reset_fails   ""                make --no-print-directory reset-xcheck-fails
+    step model_tests   ""                python3 -m pytest -q tests/
+  fi
 fi
 
 if [ -n "$listed" ]; then

@@ -2,13 +2,13 @@
 # fordyce_dpd.toml  Sign-off configuration of the block
 # ------------------------------------------------------------------
 
-include = "signoff/fordyce_dpd.limits.toml"
+include = ["signoff/fordyce_dpd.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 [files]
 synth = "build/synth/fordyce_dpd.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+def   = "build/flow/10_detail_route.def"
+gds   = "build/flow/final.gds"
 
 # ------------------------------------------------------------------
 # Modes
