@@ -232,6 +232,8 @@ A configuration word inside a capture window       The window is discarded and r
 A soft reset during a pass                         Capture, analysis and LMS return to idle and the pass is
                                                    lost. Stored sets, their valid marks and the actuator keep
                                                    their values, and the main path runs on.
+A register read after a soft reset command         Returns the state after the reset, also when the read is the
+                                                   next word on s_obs.
 Two configuration packets back to back             Served in order.
 =================================================  ============================================================
 

@@ -76,7 +76,10 @@ module dpd_analysis_filter (
     return total;
   endfunction
 
-  localparam int ROWS = csd_row(PAIRS + 1, 0) + 1;
+  // Evaluated at elaboration, so that a simulator does not run the
+  // digit loops in every cycle
+  localparam int               ROWS         = csd_row(PAIRS + 1, 0) + 1;
+  localparam logic [WIDTH-1:0] CONSTANT_ROW = csd_constant();
 
   // ------------------------------------------------------------------
   // Stagger, rail r enters r cycles late
@@ -177,15 +180,18 @@ module dpd_analysis_filter (
 
   for (genvar k = 0; k <= PAIRS; k++) begin : g_coefficient
     for (genvar p = 0; p < DIGITS; p++) begin : g_digit
-      if (csd_digit(H[k], p) > 0) begin : g_add
-        assign rows[csd_row(k, p)] = WIDTH'({~operand[k][16], operand[k][15:0]}) << p;
-      end else if (csd_digit(H[k], p) < 0) begin : g_subtract
-        assign rows[csd_row(k, p)] = WIDTH'({operand[k][16], ~operand[k][15:0]}) << p;
+      localparam int DIGIT = csd_digit(H[k], p);
+      localparam int ROW   = csd_row(k, p);
+
+      if (DIGIT > 0) begin : g_add
+        assign rows[ROW] = WIDTH'({~operand[k][16], operand[k][15:0]}) << p;
+      end else if (DIGIT < 0) begin : g_subtract
+        assign rows[ROW] = WIDTH'({operand[k][16], ~operand[k][15:0]}) << p;
       end
     end
   end
 
-  assign rows[ROWS-1] = csd_constant();
+  assign rows[ROWS-1] = CONSTANT_ROW;
 
   dpd_carry_save #(
     .ROWS  (ROWS),

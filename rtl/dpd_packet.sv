@@ -85,6 +85,7 @@ module dpd_packet #(
   parse_state_t parse_state;
   parse_state_t parse_next;
   logic [7:0]   packet_address;
+  logic [7:0]   packet_tag;
   logic [2:0]   set_word;
   logic [3:0]   opcode;
 
@@ -92,6 +93,8 @@ module dpd_packet #(
   logic         register_beat;
   logic         set_beat;
   logic         discard_beat;
+  logic         read_register_header;
+  logic         read_set_header;
   logic         read_register_request;
   logic         read_set_request;
   logic         read_register_accept;
@@ -150,10 +153,10 @@ module dpd_packet #(
   assign set_beat      = cfg_beat & (parse_state == PARSE_SET);
   assign discard_beat  = cfg_beat & (parse_state == PARSE_DISCARD);
 
-  assign read_register_request = header_beat & obs_last & (opcode == OP_READ_REG);
-  assign read_set_request      = header_beat & obs_last & (opcode == OP_READ_SET);
-  assign command               = header_beat & obs_last & (opcode == OP_COMMAND);
-  assign header_valid_single   = read_register_request | read_set_request | command;
+  assign read_register_header = header_beat & obs_last & (opcode == OP_READ_REG);
+  assign read_set_header      = header_beat & obs_last & (opcode == OP_READ_SET);
+  assign command              = header_beat & obs_last & (opcode == OP_COMMAND);
+  assign header_valid_single  = read_register_header | read_set_header | command;
 
   // A response is only accepted when all of its words fit behind those already queued
   assign read_register_accept = read_register_request & room_register;
@@ -207,15 +210,24 @@ module dpd_packet #(
     end
   end
 
+  // Reads are served one cycle after their header. A soft reset in the
+  // word before clears the identification units at the end of the
+  // header's cycle, so a read taken there would see the old state.
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      parse_state    <= PARSE_HEADER;
-      packet_address <= '0;
-      set_word       <= '0;
+      parse_state           <= PARSE_HEADER;
+      packet_address        <= '0;
+      packet_tag            <= '0;
+      set_word              <= '0;
+      read_register_request <= 1'b0;
+      read_set_request      <= 1'b0;
     end else begin
-      parse_state <= parse_next;
+      parse_state           <= parse_next;
+      read_register_request <= read_register_header;
+      read_set_request      <= read_set_header;
       if (header_beat) begin
         packet_address <= obs_data[7:0];
+        packet_tag     <= obs_data[23:16];
         set_word       <= '0;
       end else if (set_shift) begin
         set_word <= set_word + 3'd1;
@@ -273,12 +285,13 @@ module dpd_packet #(
   // Commands, status flags and counters
   // ------------------------------------------------------------------
 
-  assign clear_sticky = command & obs_data[2];
-
+  // The sticky clear is registered like the other commands, so that it
+  // stays in packet order with the flags that delayed reads raise.
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       soft_reset        <= 1'b0;
       capture_request   <= 1'b0;
+      clear_sticky      <= 1'b0;
       response_dropped  <= 1'b0;
       packet_error      <= 1'b0;
       capture_discarded <= 1'b0;
@@ -287,6 +300,7 @@ module dpd_packet #(
     end else begin
       soft_reset        <= command & obs_data[0];
       capture_request   <= command & obs_data[1];
+      clear_sticky      <= command & obs_data[2];
       response_dropped  <= response_dropped_event | (response_dropped & ~clear_sticky);
       packet_error      <= packet_error_event | (packet_error & ~clear_sticky);
       capture_discarded <= capture_discard | (capture_discarded & ~clear_sticky);
@@ -301,7 +315,7 @@ module dpd_packet #(
 
   always_comb begin
     register_word = '0;
-    case (obs_data[7:0])
+    case (packet_address)
       ADDR_ID:       register_word = ID_VALUE;
       ADDR_CONTROL:  register_word = {29'd0, control};
       ADDR_STATE:    register_word = {26'd0, state};
@@ -317,7 +331,7 @@ module dpd_packet #(
     endcase
   end
 
-  assign header_word = {opcode, 4'd0, obs_data[23:16], 8'd0, obs_data[7:0]};
+  assign header_word = {read_set_request ? OP_READ_SET : OP_READ_REG, 4'd0, packet_tag, 8'd0, packet_address};
 
   // ------------------------------------------------------------------
   // Coefficient set access
@@ -367,7 +381,7 @@ module dpd_packet #(
 
       if (read_set_accept) begin
         read_waiting <= 1'b1;
-        read_state   <= obs_data[5:0];
+        read_state   <= packet_address[5:0];
         read_first   <= ~(write_waiting & ~issue_write);
       end else if (issue_read) begin
         read_waiting <= 1'b0;
