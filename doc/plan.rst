@@ -259,8 +259,10 @@ the north edge, with the clock unit's cells in a small region under them.
 
 The grid has M1 and M2 rails on the cell rows, M5 straps of 0.12 um and M6 straps of 0.288 um at a 5.4 um pitch over
 the core and the macros, whose supply pins are on M4, and the block's supply pins as M7 straps of 0.544 um at a
-10.8 um pitch, where the chip grid lands. Static IR drop is analysed with the grid fed at those landing points and must
-stay within 2.5% of the supply on each rail (17.5 mV at 0.7 V).
+10.8 um pitch, where the chip grid lands. The chip grid is taken as M8 straps at a 21.6 um pitch, VDD and VSS offset by
+10.8 um, so each M7 pin is fed only where a strap of its own net crosses it: 184 points on VDD and 161 on VSS, which
+scripts/power_sources.py writes into the sign-off configuration from the grid's DEF. Static IR drop is analysed with
+the grid fed at those points and must stay within 2.5% of the supply on each rail (17.5 mV at 0.7 V).
 
 7 Budgets
 =========
@@ -301,6 +303,21 @@ back-pressure, configuration packets and readback, each reset in mid-traffic wit
 it ends, power-state changes, scan_clk in capture mode and source switches under traffic. A separate test drives the
 clock unit alone and checks the tree root's pulse widths.
 
-The project's own scripts cover the floorplan and scan settings, the insertion delay, mode match and skew per mode,
-and the model's convergence and pass budget. The scan shift simulation, the four-state reset simulation, the latency
-report and the SLVT share from the routed database come with the first routed layout.
+The project's own scripts cover what the sign-off command does not measure. Each is seen to fail on broken inputs
+under tests/cases or on a deliberately broken build, as the following table lists.
+
+==================================  ==========================================  ===================================
+Check                               Script or target                            Failing case
+==================================  ==========================================  ===================================
+Floorplan and scan settings         scripts/check_floorplan.py                  make check-floorplan-fails
+Insertion delay, mode match, skew   flow/clock_report.tcl, check_clock_tree.py  make check-clock-fails
+SLVT share                          scripts/check_cells.py                      make check-cells-fails
+Scan shift through every chain      scripts/scan_flush.py                       make scan-flush-fails
+Port-to-port latency, update loop   scripts/latency_report.py                   make latency-fails
+Four-state reset                    make reset-xcheck                           make reset-xcheck-fails
+Clock switch, root pulse widths     tests/run_clock_switch.sh                   the failing stand-in of the test
+==================================  ==========================================  ===================================
+
+The insertion delay report reads the routed database with its extracted parasitics, one functional mode at SS a
+session. The latency report counts register stages in the synthesized netlist, and the scan shift simulation runs the
+routed netlist with scan_clk at 10 ns.
