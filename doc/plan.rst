@@ -93,6 +93,11 @@ and the stored set is the applied set plus the increment. Fitting absolute weigh
 between the right set and the applied one, and forming the error as y - Gx would leave (1 - G) times the distortion,
 which diverges for a loop phase beyond 60 degrees.
 
+The divider takes 19 cycles a division: the sign, the first trial difference, the overflow test and 16 quotient bits.
+The estimate reaches the gain in use 51 cycles after the last window decision of a capture. The first error of the next
+capture needs it 66 cycles after that decision at the earliest, plus the alignment delay, and this bounds any stage
+added to the correlation or the divide.
+
 The LMS loop from increment register to increment register is budgeted in the following table.
 
 ======================================================================  ======

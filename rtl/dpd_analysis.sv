@@ -50,11 +50,11 @@ module dpd_analysis #(
   logic       emit;
 
   // Read valids and tags {pass, last sample}, stage 1 is the cycle after the read
-  logic [2:1] valid;
-  logic [1:0] tag [1:2];
+  logic [3:1] valid;
+  logic [1:0] tag [1:3];
 
   // Output of a decimated word, one bit a stage from the read to the write
-  logic [11:1] emit_delay;
+  logic [12:1] emit_delay;
   logic [7:0]  write_count;
   logic        release_now;
   logic        finish_now;
@@ -68,7 +68,7 @@ module dpd_analysis #(
   assign start     = !busy && bank_full != 2'b00 && !dec_full[dec_bank];
 
   assign release_now = valid[2] && tag[2] == 2'b11;
-  assign finish_now  = emit_delay[11] && write_count == 8'd255;
+  assign finish_now  = emit_delay[12] && write_count == 8'd255;
 
   always_ff @(posedge clk) begin
     if (!ident_rst_n) begin
@@ -147,11 +147,11 @@ module dpd_analysis #(
       emit_delay  <= '0;
       write_count <= '0;
     end else begin
-      valid      <= {valid[1], cap_rd_en};
-      emit_delay <= {emit_delay[10:1], busy && emit};
+      valid      <= {valid[2:1], cap_rd_en};
+      emit_delay <= {emit_delay[11:1], busy && emit};
       if (start) begin
         write_count <= '0;
-      end else if (emit_delay[11]) begin
+      end else if (emit_delay[12]) begin
         write_count <= write_count + 8'd1;
       end
     end
@@ -168,33 +168,44 @@ module dpd_analysis #(
     .gated_clk   (data_clk)
   );
 
-  logic [11:0] a_i;
-  logic [11:0] a_q;
-  logic [15:0] b_i;
-  logic [15:0] b_q;
+  logic [103:0] cap_word;
+  logic [1:0]   rotation;
+  logic [11:0]  a_i;
+  logic [11:0]  a_q;
+  logic [15:0]  b_i;
+  logic [15:0]  b_q;
 
   always_ff @(posedge data_clk) begin
     tag[1] <= {slot_pass[0], slot == 10'd511};
     tag[2] <= tag[1];
+    tag[3] <= tag[2];
+  end
+
+  // The capture word is registered as it arrives, because it comes from the far side of
+  // the core. The lanes therefore run one cycle behind the slots, with the rotation of
+  // the slot before.
+  always_ff @(posedge data_clk) begin
+    cap_word <= cap_rd_data;
+    rotation <= slot[1:0];
   end
 
   // Pass 0 streams phi1 and phi2, pass 1 streams phi3 and the error, and a slot without a read streams zeros
   always_ff @(posedge data_clk) begin
-    if (!valid[2]) begin
+    if (!valid[3]) begin
       a_i <= '0;
       a_q <= '0;
       b_i <= '0;
       b_q <= '0;
-    end else if (tag[2][1]) begin
-      a_i <= cap_rd_data[59:48];
-      a_q <= cap_rd_data[71:60];
-      b_i <= cap_rd_data[87:72];
-      b_q <= cap_rd_data[103:88];
+    end else if (tag[3][1]) begin
+      a_i <= cap_word[59:48];
+      a_q <= cap_word[71:60];
+      b_i <= cap_word[87:72];
+      b_q <= cap_word[103:88];
     end else begin
-      a_i <= cap_rd_data[11:0];
-      a_q <= cap_rd_data[23:12];
-      b_i <= {cap_rd_data[35:24], 4'h0};
-      b_q <= {cap_rd_data[47:36], 4'h0};
+      a_i <= cap_word[11:0];
+      a_q <= cap_word[23:12];
+      b_i <= {cap_word[35:24], 4'h0};
+      b_q <= {cap_word[47:36], 4'h0};
     end
   end
 
@@ -214,13 +225,13 @@ module dpd_analysis #(
       .clk        (data_clk),
       .start      (start),
       .frequency  (cfg_nco_freq[24*s +: 24]),
-      .phase_step (valid[2]),
-      .phase_last (tag[2][0]),
+      .phase_step (valid[3]),
+      .phase_last (tag[3][0]),
       .a_i        (a_i),
       .a_q        (a_q),
       .b_i        (b_i),
       .b_q        (b_q),
-      .rotation   (slot[1:0]),
+      .rotation   (rotation),
       .dec_word   (dec_word)
     );
 
@@ -228,7 +239,7 @@ module dpd_analysis #(
       .clk         (clk),
       .scan_en     (scan_en),
       .ident_rst_n (ident_rst_n),
-      .wr_en       (emit_delay[11]),
+      .wr_en       (emit_delay[12]),
       .wr_bank     (dec_bank),
       .wr_addr     (wr_addr),
       .wr_data     (dec_word),

@@ -65,8 +65,12 @@ module dpd_capture (
   logic                   estimate_busy;
 
   logic [WRITE_STAGE:1]   sample_pipe;
-  logic [2:1]             first_pipe;
-  logic [3:1]             last_pipe;
+  logic [3:1]             first_pipe;
+  logic [5:1]             last_pipe;
+
+  logic                   operand_clk;
+  logic [63:0]            error_operands;
+  logic [63:0]            gain_operands;
 
   logic                   write_valid;
   logic                   write_bank;
@@ -80,7 +84,7 @@ module dpd_capture (
   logic [127:0]           ram_rdata [4];
 
   logic                   read_pending;
-  logic [1:0]             read_ram;
+  logic [3:0]             read_ram;
   logic                   read_clk;
   logic [1:0]             latch_clk;
   logic [5:0]             state_held0;
@@ -145,8 +149,8 @@ module dpd_capture (
       pipeline_active <= 1'b0;
     end else begin
       sample_pipe     <= {sample_pipe[WRITE_STAGE-1:1], window_sample};
-      first_pipe      <= {first_pipe[1], window_sample & window_first};
-      last_pipe       <= {last_pipe[2:1], window_sample & window_last};
+      first_pipe      <= {first_pipe[2:1], window_sample & window_first};
+      last_pipe       <= {last_pipe[4:1], window_sample & window_last};
       pipeline_active <= armed | (|sample_pipe[WRITE_STAGE-2:1]);
     end
   end
@@ -158,34 +162,48 @@ module dpd_capture (
   // Error and loop gain
   // ------------------------------------------------------------------
 
+  // The aligned pair is registered once for the error products and once for the
+  // correlation, so that the products start from registers of their own and not
+  // from the alignment unit
+  dpd_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (aligned_valid & pipeline_active),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    error_operands <= {ya_q, ya_i, xa_q, xa_i};
+    gain_operands  <= {ya_q, ya_i, xa_q, xa_i};
+  end
+
   dpd_capture_error u_error (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .sample_enable (aligned_valid & pipeline_active),
-    .shift_enable  (pipeline_active),
-    .gain          (gain_used),
-    .xa_i          (xa_i),
-    .xa_q          (xa_q),
-    .ya_i          (ya_i),
-    .ya_q          (ya_q),
-    .e_i           (e_i),
-    .e_q           (e_q)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .shift_enable (pipeline_active),
+    .gain         (gain_used),
+    .xa_i         (error_operands[15:0]),
+    .xa_q         (error_operands[31:16]),
+    .ya_i         (error_operands[47:32]),
+    .ya_q         (error_operands[63:48]),
+    .e_i          (e_i),
+    .e_q          (e_q)
   );
 
   dpd_gain_estimate u_gain (
     .clk            (clk),
     .scan_en        (scan_en),
     .ident_rst_n    (ident_rst_n),
-    .sample         (sample_pipe[1]),
-    .accumulate     (sample_pipe[2]),
-    .clear          (first_pipe[2]),
-    .finish         (last_pipe[3]),
+    .sample         (sample_pipe[2]),
+    .accumulate     (sample_pipe[3]),
+    .clear          (first_pipe[3]),
+    .finish         (last_pipe[5]),
     .cfg_gain_track (cfg_gain_track),
     .cfg_gain       (cfg_gain),
-    .xa_i           (xa_i),
-    .xa_q           (xa_q),
-    .ya_i           (ya_i),
-    .ya_q           (ya_q),
+    .xa_i           (gain_operands[15:0]),
+    .xa_q           (gain_operands[31:16]),
+    .ya_i           (gain_operands[47:32]),
+    .ya_q           (gain_operands[63:48]),
     .gain_used      (gain_used),
     .busy           (estimate_busy)
   );
@@ -302,8 +320,9 @@ module dpd_capture (
     end
   end
 
+  // The RAM is selected one-hot, so that each read data bit passes a single AND-OR
   always_ff @(posedge clk) begin
-    read_ram <= {cap_rd_bank, cap_rd_addr[8]};
+    read_ram <= read_select;
   end
 
   dpd_clock_gate u_read_gate (
@@ -314,7 +333,10 @@ module dpd_capture (
   );
 
   always_ff @(posedge read_clk) begin
-    cap_rd_data <= ram_rdata[read_ram][103:0];
+    cap_rd_data <= (ram_rdata[0][103:0] & {104{read_ram[0]}})
+                 | (ram_rdata[1][103:0] & {104{read_ram[1]}})
+                 | (ram_rdata[2][103:0] & {104{read_ram[2]}})
+                 | (ram_rdata[3][103:0] & {104{read_ram[3]}});
   end
 
 endmodule

@@ -5,7 +5,6 @@
 module dpd_capture_error (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic        sample_enable,
   input  logic        shift_enable,
   input  logic [31:0] gain,
   input  logic [15:0] xa_i,
@@ -16,15 +15,15 @@ module dpd_capture_error (
   output logic [15:0] e_q
 );
 
-  // Byte products, sum and error take three stages, and the delay brings the error to
-  // the basis terms ten cycles after the aligned sample.
-  localparam int DELAY = 7;
+  // The operands arrive registered one cycle after the aligned sample. Byte products,
+  // sum and error take three stages, and the delay brings the error to the basis terms
+  // ten cycles after the aligned sample.
+  localparam int DELAY = 6;
 
   // ------------------------------------------------------------------
   // Signals
   // ------------------------------------------------------------------
 
-  logic               product_clk;
   logic               shift_clk;
 
   logic signed [15:0] h_i;
@@ -69,23 +68,28 @@ module dpd_capture_error (
   // Complex product, byte stage
   // ------------------------------------------------------------------
 
+  // The gain is copied next to the products, so that its fan-out stays local. The
+  // copy is one cycle late, as are the operands.
+  always_ff @(posedge clk) begin
+    h_i <= gain[15:0];
+    h_q <= gain[31:16];
+  end
+
   // The observation is split into a signed high byte and an unsigned low byte.
-  assign h_i      = gain[15:0];
-  assign h_q      = gain[31:16];
   assign y_i_high = ya_i[15:8];
   assign y_q_high = ya_q[15:8];
   assign y_i_low  = {1'b0, ya_i[7:0]};
   assign y_q_low  = {1'b0, ya_q[7:0]};
 
-  dpd_clock_gate u_product_gate (
+  dpd_clock_gate u_shift_gate (
     .clk         (clk),
-    .enable      (sample_enable),
+    .enable      (shift_enable),
     .test_enable (scan_en),
-    .gated_clk   (product_clk)
+    .gated_clk   (shift_clk)
   );
 
   // t_i = hi*yi - hq*yq, t_q = hi*yq + hq*yi
-  always_ff @(posedge product_clk) begin
+  always_ff @(posedge shift_clk) begin
     t_i_high <= h_i * y_i_high - h_q * y_q_high;
     t_i_low  <= h_i * y_i_low - h_q * y_q_low;
     t_q_high <= h_i * y_q_high + h_q * y_i_high;
@@ -102,13 +106,6 @@ module dpd_capture_error (
 
   assign e_i_full = 20'(t_i) - 20'(x_i_d2);
   assign e_q_full = 20'(t_q) - 20'(x_q_d2);
-
-  dpd_clock_gate u_shift_gate (
-    .clk         (clk),
-    .enable      (shift_enable),
-    .test_enable (scan_en),
-    .gated_clk   (shift_clk)
-  );
 
   always_ff @(posedge shift_clk) begin
     t_i    <= t_i_next;

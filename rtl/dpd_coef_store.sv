@@ -182,13 +182,13 @@ module dpd_coef_store #(
   // Actuator coefficients
   // ------------------------------------------------------------------
 
+  // Rounding leaves the 16-bit range only from a top half of 0x7fff, so it is written
+  // as an increment of the top 16 bits that holds there, with no compare behind the sum
   function automatic logic [15:0] round16(input logic signed [19:0] value);
-    logic signed [20:0] rounded;
-    rounded = (21'(value) + 21'sd8) >>> 4;
-    if (rounded[20:15] == {6{rounded[20]}}) begin
-      return rounded[15:0];
+    if (value[19:4] == 16'h7fff) begin
+      return 16'h7fff;
     end
-    return {rounded[20], {15{~rounded[20]}}};
+    return value[19:4] + 16'(value[3]);
   endfunction
 
   dpd_clock_gate u_coef_gate (

@@ -23,25 +23,31 @@ module dpd_divider (
   logic        running;
   logic        finishing;
   logic [4:0]  step;
+  logic        magnitude_step;
   logic        first_step;
   logic        last_step;
 
-  logic [41:0] magnitude;
   logic        negative;
+  logic [41:0] loaded;
+  logic [41:0] magnitude;
   logic [39:0] remainder;
   logic [16:0] bits;
   logic [40:0] shifted;
   logic [40:0] difference;
+  logic [40:0] kept_next;
+  logic [40:0] taken_next;
   logic        fits;
+  logic        take;
   logic        overflow;
 
   // ------------------------------------------------------------------
   // Step control
   // ------------------------------------------------------------------
 
-  assign first_step = (step == 5'd0);
-  assign last_step  = (step == 5'd16);
-  assign overflow   = first_step & fits;
+  assign magnitude_step = (step == 5'd0);
+  assign first_step     = (step == 5'd2);
+  assign last_step      = (step == 5'd18);
+  assign overflow       = first_step & fits;
 
   always_ff @(posedge clk) begin
     if (!ident_rst_n) begin
@@ -68,14 +74,22 @@ module dpd_divider (
   // Restoring division
   // ------------------------------------------------------------------
 
-  // The quotient of |N| * 2^14 / P is formed in 16 steps after a first step that only
-  // tests for overflow (|N| >= 4P). The 14 low dividend bits are zero and are shifted in
-  // from the bit register, which collects the quotient bits behind them. The trial
-  // difference always lies within [-2^40, 2^40), so its bit 40 is the sign.
-  assign magnitude  = numerator[41] ? -numerator : numerator;
+  // The numerator is loaded as it comes, made positive in step 0 one bit to the right,
+  // and shifted into place by step 1, which forms the first trial difference. Step 2
+  // only tests for overflow (|N| >= 4P), and steps 3 to 18 form the quotient of
+  // |N| * 2^14 / P. The 14 low dividend bits are zero and are shifted in from the bit
+  // register, which collects the quotient bits behind them. The trial difference always
+  // lies within [-2^40, 2^40), so its bit 40 is the sign.
+  //
+  // Every step registers the next difference for both of its own outcomes, so that
+  // the select never waits on a subtraction.
+  assign loaded     = {remainder[37:0], bits[16:13]};
+  assign magnitude  = negative ? -loaded : loaded;
   assign shifted    = {remainder, bits[16]};
-  assign difference = shifted - divisor;
   assign fits       = ~difference[40];
+  assign take       = fits & (step > 5'd2);
+  assign kept_next  = {shifted[39:0], bits[15]} - divisor;
+  assign taken_next = {difference[39:0], bits[15]} - divisor;
 
   dpd_clock_gate u_datapath_gate (
     .clk         (clk),
@@ -87,11 +101,15 @@ module dpd_divider (
   always_ff @(posedge datapath_clk) begin
     if (start) begin
       negative  <= numerator[41];
-      remainder <= {1'b0, magnitude[41:3]};
-      bits      <= {magnitude[2:0], 14'h0};
+      remainder <= {2'b0, numerator[41:4]};
+      bits      <= {numerator[3:0], 13'h0};
+    end else if (running & magnitude_step) begin
+      remainder <= {2'b0, magnitude[41:4]};
+      bits      <= {magnitude[3:0], 13'h0};
     end else if (running) begin
-      remainder <= (fits & ~first_step) ? difference[39:0] : shifted[39:0];
-      bits      <= overflow ? {17{1'b1}} : {bits[15:0], fits & ~first_step};
+      remainder  <= take ? difference[39:0] : shifted[39:0];
+      bits       <= overflow ? {17{1'b1}} : {bits[15:0], take};
+      difference <= take ? taken_next : kept_next;
     end
   end
 

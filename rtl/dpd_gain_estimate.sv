@@ -26,6 +26,7 @@ module dpd_gain_estimate (
 
   logic               product_clk;
   logic               accumulator_clk;
+  logic               carry_clk;
   logic               hold_clk;
   logic               estimate_clk;
 
@@ -43,6 +44,28 @@ module dpd_gain_estimate (
   logic signed [16:0] p_high;
   logic signed [17:0] p_middle;
   logic signed [17:0] p_low;
+
+  logic signed [41:0] a_term_high;
+  logic signed [41:0] a_term_low;
+  logic signed [41:0] b_term_high;
+  logic signed [41:0] b_term_low;
+  logic signed [41:0] p_term_high;
+  logic signed [41:0] p_term_middle;
+  logic signed [41:0] p_term_low;
+  logic               carry_step;
+  logic               carry_clear;
+  logic [1:0]         a_carry;
+  logic [1:0]         b_carry;
+  logic [1:0]         p_carry;
+  logic [20:0]        a_upper;
+  logic [20:0]        b_upper;
+  logic [20:0]        p_upper;
+  logic [20:0]        a_sum_low;
+  logic [20:0]        b_sum_low;
+  logic [20:0]        p_sum_low;
+  logic [20:0]        a_sum_high;
+  logic [20:0]        b_sum_high;
+  logic [20:0]        p_sum_high;
 
   logic signed [41:0] a_sum;
   logic signed [41:0] b_sum;
@@ -94,6 +117,17 @@ module dpd_gain_estimate (
   // Accumulators
   // ------------------------------------------------------------------
 
+  // Each sum is kept in two 21-bit halves. The low half adds the low bits of the terms
+  // and registers its carry, and the high half adds that carry to the upper bits of the
+  // same terms one cycle later, so a sum is complete two cycles after its last accumulate.
+  assign a_term_high   = 42'(a_high) <<< 8;
+  assign a_term_low    = 42'(a_low);
+  assign b_term_high   = 42'(b_high) <<< 8;
+  assign b_term_low    = 42'(b_low);
+  assign p_term_high   = 42'(p_high) <<< 16;
+  assign p_term_middle = 42'(p_middle) <<< 9;
+  assign p_term_low    = 42'(p_low);
+
   dpd_clock_gate u_accumulator_gate (
     .clk         (clk),
     .enable      (accumulate),
@@ -102,10 +136,40 @@ module dpd_gain_estimate (
   );
 
   always_ff @(posedge accumulator_clk) begin
-    a_sum <= (clear ? 42'sd0 : a_sum) + (42'(a_high) <<< 8) + 42'(a_low);
-    b_sum <= (clear ? 42'sd0 : b_sum) + (42'(b_high) <<< 8) + 42'(b_low);
-    p_sum <= (clear ? 42'sd0 : p_sum) + (42'(p_high) <<< 16) + (42'(p_middle) <<< 9) + 42'(p_low);
+    {a_carry, a_sum_low} <= 23'(clear ? 21'd0 : a_sum_low) + 23'(a_term_high[20:0]) + 23'(a_term_low[20:0]);
+    {b_carry, b_sum_low} <= 23'(clear ? 21'd0 : b_sum_low) + 23'(b_term_high[20:0]) + 23'(b_term_low[20:0]);
+    {p_carry, p_sum_low} <= 23'(clear ? 21'd0 : p_sum_low) + 23'(p_term_high[20:0]) + 23'(p_term_middle[20:0])
+                          + 23'(p_term_low[20:0]);
+    a_upper     <= a_term_high[41:21] + a_term_low[41:21];
+    b_upper     <= b_term_high[41:21] + b_term_low[41:21];
+    p_upper     <= p_term_high[41:21] + p_term_middle[41:21] + p_term_low[41:21];
+    carry_clear <= clear;
   end
+
+  always_ff @(posedge clk) begin
+    if (!ident_rst_n) begin
+      carry_step <= 1'b0;
+    end else begin
+      carry_step <= accumulate;
+    end
+  end
+
+  dpd_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (carry_step),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    a_sum_high <= (carry_clear ? 21'd0 : a_sum_high) + a_upper + 21'(a_carry);
+    b_sum_high <= (carry_clear ? 21'd0 : b_sum_high) + b_upper + 21'(b_carry);
+    p_sum_high <= (carry_clear ? 21'd0 : p_sum_high) + p_upper + 21'(p_carry);
+  end
+
+  assign a_sum = {a_sum_high, a_sum_low};
+  assign b_sum = {b_sum_high, b_sum_low};
+  assign p_sum = {p_sum_high, p_sum_low};
 
   // ------------------------------------------------------------------
   // Division sequence

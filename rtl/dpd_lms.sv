@@ -207,6 +207,7 @@ module dpd_lms #(
   logic                   data_clk;
   logic                   sample_clk;
   logic [64*SUBBANDS-1:0] word_hold;
+  logic [127:0]           sample_next;
   logic [127:0]           sample;
 
   dpd_clock_gate u_data_gate (
@@ -238,8 +239,10 @@ module dpd_lms #(
       end
     end
 
+    assign sample_next = {dec_rd_data, word_hold};
+
     always_ff @(posedge sample_clk) begin
-      sample <= {dec_rd_data, word_hold};
+      sample <= sample_next;
     end
   end else begin : g_assemble_interleaved
     // Both subbands read together, and the second enters the loop one cycle later
@@ -259,8 +262,10 @@ module dpd_lms #(
       sample_second <= {dec_rd_data[127:64], word_hold[127:64]};
     end
 
+    assign sample_next = slot_pending ? sample_second : {dec_rd_data[63:0], word_hold[63:0]};
+
     always_ff @(posedge sample_clk) begin
-      sample <= slot_pending ? sample_second : {dec_rd_data[63:0], word_hold[63:0]};
+      sample <= sample_next;
     end
   end
 
@@ -279,6 +284,7 @@ module dpd_lms #(
     .load         (load),
     .step         (step),
     .sample_valid (sample_valid),
+    .sample_next  (sample_next),
     .sample       (sample),
     .stored       (stored),
     .updated      (updated),

@@ -4,12 +4,13 @@
 
 module dpd_lms_term_shared (
   input  logic               clk,
+  input  logic               gradient_next,
   input  logic               gradient,
   input  logic               gradient_final,
   input  logic signed [23:0] weight_i,
   input  logic signed [23:0] weight_q,
-  input  logic signed [15:0] a1_i,
-  input  logic signed [15:0] a1_q,
+  input  logic signed [15:0] a1_next_i,
+  input  logic signed [15:0] a1_next_q,
   input  logic signed [15:0] a4_i,
   input  logic signed [16:0] a4_q_negated,
   input  logic signed [17:0] r_i,
@@ -22,14 +23,28 @@ module dpd_lms_term_shared (
 );
 
   // ------------------------------------------------------------------
+  // Stages 0 and 3: basis operands of the products
+  // ------------------------------------------------------------------
+
+  // The basis operand is registered a cycle ahead, from the sample being loaded for
+  // stage 1 or from the conjugate term for stage 4, so that neither its select nor its
+  // recoding waits at the start of the product stage
+  logic signed [16:0] u;
+  logic signed [16:0] v;
+
+  always_ff @(posedge clk) begin
+    u <= gradient_next ? 17'(a4_i) : 17'(a1_next_i);
+    v <= gradient_next ? a4_q_negated : 17'(a1_next_q);
+  end
+
+  // ------------------------------------------------------------------
   // Stages 1 and 4: partial sums, w*a on even cycles, r*conj(a) on odd
   // ------------------------------------------------------------------
 
-  // With one update every two cycles the two product stages never meet
+  // With one update every two cycles the two product stages never meet, and
+  // neither do the two operand stages
   logic signed [23:0] x;
   logic signed [23:0] y;
-  logic signed [16:0] u;
-  logic signed [16:0] v;
   logic signed [8:0]  u_low;
   logic signed [8:0]  v_low;
   logic signed [8:0]  u_high;
@@ -37,8 +52,6 @@ module dpd_lms_term_shared (
 
   assign x      = gradient ? 24'(r_i) : weight_i;
   assign y      = gradient ? 24'(r_q) : weight_q;
-  assign u      = gradient ? 17'(a4_i) : 17'(a1_i);
-  assign v      = gradient ? a4_q_negated : 17'(a1_q);
   assign u_low  = {1'b0, u[7:0]};
   assign v_low  = {1'b0, v[7:0]};
   assign u_high = u[16:8];

@@ -13,6 +13,7 @@ module dpd_lms_update #(
   input  logic                    load,
   input  logic [3:0]              step,
   input  logic [SUBBANDS-1:0]     sample_valid,
+  input  logic [127:0]            sample_next,
   input  logic [127:0]            sample,
   input  logic [120*SUBBANDS-1:0] stored,
   output logic [120*SUBBANDS-1:0] updated,
@@ -104,6 +105,17 @@ module dpd_lms_update #(
     logic               delay_clk;
     logic signed [15:0] conj_i [3];
     logic signed [16:0] conj_q [3];
+    logic [2:0]         gradient;
+
+    // Each term has its own copy of the stage 4 valid as its operand select, so that
+    // the select reaches the multiplier inputs through a small buffer tree
+    always_ff @(posedge clk) begin
+      if (!ident_rst_n) begin
+        gradient <= '0;
+      end else begin
+        gradient <= {3{valid[3][0]}};
+      end
+    end
 
     dpd_clock_gate u_delay_gate (
       .clk         (clk),
@@ -124,12 +136,13 @@ module dpd_lms_update #(
 
       dpd_lms_term_shared u_term (
         .clk            (pipe_clk),
-        .gradient       (valid[4][0]),
+        .gradient_next  (valid[3][0]),
+        .gradient       (gradient[k]),
         .gradient_final (valid[5][0]),
         .weight_i       (increment_i[k][0]),
         .weight_q       (increment_q[k][0]),
-        .a1_i           (sample[32*k +: 16]),
-        .a1_q           (sample[32*k + 16 +: 16]),
+        .a1_next_i      (sample_next[32*k +: 16]),
+        .a1_next_q      (sample_next[32*k + 16 +: 16]),
         .a4_i           (conj_i[k]),
         .a4_q_negated   (conj_q[k]),
         .r_i            (r_i),
