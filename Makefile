@@ -46,8 +46,8 @@ LIB_FAST     = $(strip $(call cell_libs,FF) $(MACRO_LIBS))
 export FLOW_HOME PLATFORM_DIR DESIGN FLOW_DIR FLOW_SCRIPTS FLOW_SDC NETLIST THREADS
 export LEF_FILES LIB_SLOW LIB_FAST SITE TAP_CELL TAP_DISTANCE DONT_USE_CELLS
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HOR PIN_LAYER_VER PLACE_DENSITY
-export CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_ARGS CTS_MACRO_REACH CLOCK_ROOT_PIN
-export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT CLOCK_MIN_LAYER ROUTE_ADJUST ROUTE_ADJUST_M2 ROUTE_ITERATIONS FILL_CELLS
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_ARGS CTS_MACRO_REACH CTS_MACRO_TRIES CTS_MACRO_SLOPE CLOCK_ROOT_PIN
+export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT RECOVER_MARGIN CLOCK_MIN_LAYER ROUTE_ADJUST ROUTE_ADJUST_M2 ROUTE_ITERATIONS REGFILE_PIN_COLUMN FILL_CELLS
 
 # ------------------------------------------------------------------
 # Stage inputs
@@ -123,10 +123,10 @@ $(eval $(call stage_rule,6_detail_place,5_scan_stitch,))
 $(FLOW_DIR)/6_detail_place.odb:
 	$(call run_stage,6_detail_place)
 
-$(eval $(call stage_rule,7_cts,6_detail_place,flow/clock_report.tcl $(addprefix constraints/,$(addsuffix .sdc,$(MODES)))))
+$(eval $(call stage_rule,7_cts,6_detail_place,flow/route.mk flow/clock_report.tcl $(addprefix constraints/,$(addsuffix .sdc,$(MODES)))))
 $(FLOW_DIR)/7_cts.odb:
 	$(call run_stage,7_cts)
-	@$(call clock_report,7_cts,placement) || true
+	@($(call clock_report,7_cts,placement)) || true
 
 # Stages behind the tree run at their own thread count, which later stages and
 # reruns keep, so that a rerun repeats the result exactly.

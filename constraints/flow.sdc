@@ -150,10 +150,11 @@ set_input_delay 0 -clock clk_bb   -add_delay [get_ports {rst_n clk_sel}]
 set_input_delay 0 -clock scan_clk -add_delay [get_ports {rst_n clk_sel}]
 
 # rst_n asserts asynchronously and is released through a synchronizer in
-# each domain. The bound of one core cycle covers its arrival at every clear
-# pin and at the gated handshake outputs, as in the mode constraints, and no
-# hold check applies to it.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
+# each domain; the bound keeps its arrival at every clear pin within a cycle.
+# Its paths to the gated handshake outputs keep the port delays of each
+# clock, since a bound there would meet the tester's output delay. No hold
+# check applies to it.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to [all_registers]
 set_false_path -hold -from [get_ports rst_n]
 
 # clk_sel is asynchronous to both sources and is taken by one synchronizer
@@ -166,20 +167,20 @@ set_false_path -hold -from [get_ports clk_sel] -to $select_first
 # Crossings between clk_rf, clk_bb and the core
 # ------------------------------------------------------------------
 
+# Hold stays checked on these crossings here, unlike in the functional modes,
+# because in shift all of them run from scan_clk and sign-off times their hold.
+
 # The rf gate enable crosses to the bb domain and to the core through
 # two-flop synchronizers
 set rf_enable_first [get_cells {u_clock.u_gate_bb.u_other_sync.meta* u_clock.u_rf_open_sync.meta*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_clock.u_gate_rf.enable*] -to $rf_enable_first
-set_false_path -hold -from [get_cells u_clock.u_gate_rf.enable*] -to $rf_enable_first
 
 # The bb gate enable crosses to the rf domain and to the core through
 # two-flop synchronizers
 set bb_enable_first [get_cells {u_clock.u_gate_rf.u_other_sync.meta* u_clock.u_bb_open_sync.meta*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_clock.u_gate_bb.enable*] -to $bb_enable_first
-set_false_path -hold -from [get_cells u_clock.u_gate_bb.enable*] -to $bb_enable_first
 
 # The core acknowledge of a switch crosses to both source domains through
 # two-flop synchronizers
 set ack_first [get_cells {u_clock.u_gate_rf.u_ack_sync.meta* u_clock.u_gate_bb.u_ack_sync.meta*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_clock.core_ack*] -to $ack_first
-set_false_path -hold -from [get_cells u_clock.core_ack*] -to $ack_first

@@ -105,14 +105,17 @@ foreach pin [all_registers -clock_pins] {
 set target [expr {$sum / max($count, 1)}]
 puts [format "registers: mean clock arrival %.1f ps over %d pins" $target $count]
 
-# A macro's clock pin is a heavy load, so each pin gets a buffer of its own beside it.
-# The buffer is fed from the tree net that brings the macro nearest the mean arrival:
-# the four best taps by estimate are tried in turn, with each tree buffer size, and timed.
+# A macro's clock pin is a heavy load, so each pin gets a buffer of its own, which
+# stands beside the tap's driver and drives the wire to the macro, so that the tree
+# net carries no long branch. The tap is the tree net that brings the macro nearest
+# the mean register arrival: the best taps by estimate (CTS_MACRO_TRIES), counting
+# CTS_MACRO_SLOPE for each micron to the pin, are tried in turn with each tree buffer
+# size, and timed.
 set db [ord::get_db]
 set buffer_master [$db findMaster $::env(CTS_ROOT_BUFFER)]
 set buffer_masters [lmap name $::env(CTS_BUFFERS) {$db findMaster $name}]
 set tree [lsort -unique [tree_nets [lindex $macro_clocks 1]]]
-set offset 35.0
+set offset 25.0
 set index 0
 foreach {iterm net} $macro_clocks {
   set pin [$iterm getBBox]
@@ -132,10 +135,11 @@ foreach {iterm net} $macro_clocks {
     lassign [[$driver getInst] getLocation] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     if {$nearest eq "" || $distance < [lindex $nearest 2]} {
-      set nearest [list $candidate $arrival $distance 0]
+      set nearest [list $candidate $arrival $distance 0 $x $y]
     }
     if {$distance <= $::env(CTS_MACRO_REACH)} {
-      lappend taps [list $candidate $arrival $distance [expr {abs($arrival + $offset - $target)}]]
+      set predicted [expr {$arrival + $offset + $::env(CTS_MACRO_SLOPE) * $distance}]
+      lappend taps [list $candidate $arrival $distance [expr {abs($predicted - $target)}] $x $y]
     }
   }
   if {[llength $taps] == 0} {
@@ -152,8 +156,9 @@ foreach {iterm net} $macro_clocks {
   incr index
 
   set best ""
-  foreach tap [lrange [lsort -real -index 3 $taps] 0 3] {
-    lassign $tap candidate tap_arrival distance
+  foreach tap [lrange [lsort -real -index 3 $taps] 0 [expr {$::env(CTS_MACRO_TRIES) - 1}]] {
+    lassign $tap candidate tap_arrival distance score tap_x tap_y
+    $buffer setLocation $tap_x $tap_y
     set input [$buffer findITerm A]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
@@ -164,15 +169,16 @@ foreach {iterm net} $macro_clocks {
       estimate_parasitics -placement
       set arrival [late_arrival [pin_name $iterm]]
       if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-        set best [list $candidate $arrival $distance [expr {$arrival - $tap_arrival}] $master]
+        set best [list $candidate $arrival $distance [expr {$arrival - $tap_arrival}] $master $tap_x $tap_y]
       }
     }
   }
-  lassign $best tap arrival distance own master
+  lassign $best tap arrival distance own master tap_x tap_y
+  $buffer setLocation $tap_x $tap_y
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $tap
   $buffer swapMaster $master
-  set offset [expr {($offset + $own) / 2}]
+  set offset [expr {($offset + $own - $::env(CTS_MACRO_SLOPE) * $distance) / 2}]
   puts [format "macro clock %s on %s by %s, tap %.1f um away, arrival %.1f ps against %.1f" \
     [pin_name $iterm] [$tap getName] [$master getName] $distance $arrival $target]
 }

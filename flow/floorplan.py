@@ -153,12 +153,17 @@ def macro_row(figures, masters, settings, core_width):
         ("channel", "store", shared, ["u_lms"]),
         ("macro", [store], "R0", None),
     ]
+    # Macros standing back to back, or stacked, keep their metal apart.
+    spacing = snap_up(settings["MACRO_SPACING"], site_w)
     fixed = 0.0
+    previous = None
     for column in columns:
         if column[0] == "macro":
             fixed += snap(max(masters[masters_of(n, figures)][0] for n in column[1]), site_w)
+            fixed += spacing if previous == "macro" else 0.0
         elif column[0] == "channel":
             fixed += column[2]
+        previous = column[0]
     gap = snap_down(core_width - fixed, site_w)
     if gap < shared:
         raise flowlib.FlowError(
@@ -167,8 +172,12 @@ def macro_row(figures, masters, settings, core_width):
     placements = []
     spans = []
     x = 0.0
+    previous = None
     for column in columns:
         if column[0] == "macro":
+            if previous == "macro":
+                spans.append(("spacing", x, x + spacing, None, None))
+                x += spacing
             width = snap(max(masters[masters_of(n, figures)][0] for n in column[1]), site_w)
             y = 0.0
             for name in column[1]:
@@ -176,10 +185,13 @@ def macro_row(figures, masters, settings, core_width):
                 placements.append({"name": name, "master": master, "x": x, "y": y,
                                    "orient": column[2], "width": masters[master][0],
                                    "height": masters[master][1]})
-                y += masters[master][1]
+                # A stacked macro keeps its M4 pins on the routing tracks.
+                y += snap_up(masters[master][1] + spacing, settings["MACRO_PIN_PITCH"])
             spans.append(("macro", x, x + width, None, column[1]))
             x += width
+            previous = "macro"
         else:
+            previous = column[0]
             width = gap if column[0] == "gap" else column[2]
             spans.append((column[1], x, x + width, column[3], None))
             x += width
@@ -220,7 +232,7 @@ def regions(figures, settings, core_width, core_height, placements, spans):
 
     # Macro row: channels and the middle gap
     for kind, x0, x1, units, _ in spans:
-        if kind == "macro":
+        if kind in ("macro", "spacing"):
             continue
         if kind == "regfile":
             split = snap_up(regfile["height"] + halo, row_h)

@@ -22,6 +22,8 @@ CORE_UTILIZATION   = 54
 CORE_ASPECT        = 1.5
 CORE_MARGIN        = 2.16
 MACRO_HALO         = 1.08
+MACRO_SPACING      = 0.27
+MACRO_PIN_PITCH    = 0.048
 CHANNEL_SHARED     = 16.2
 CHANNEL_SINGLE     = 10.0
 ROW_MIN_WIDTH      = 14.0
@@ -49,14 +51,3 @@ SCAN_CHAINS        = 8
 SCAN_STRIPE        = 10.8
 SCAN_ENABLE_FANOUT = 32
 SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
-
-# ------------------------------------------------------------------
-# Clock tree
-# ------------------------------------------------------------------
-
-CTS_BUFFERS        = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
-CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_SL
-CTS_WIRE_LAYER     = M5
-CTS_ARGS           = -max_slew 60
-CTS_MACRO_REACH    = 60
-CLOCK_ROOT_PIN     = u_clock.u_root.u_or/Y
