@@ -86,7 +86,7 @@ endef
 # Stages
 # ------------------------------------------------------------------
 
-.PHONY: FORCE floorplan place picture place-global cts cts-repair global-route timing-place timing-cts timing-global timing-route gds clock-report check-clock-fails check-cells check-cells-fails early check-floorplan check-floorplan-fails \
+.PHONY: FORCE floorplan place picture place-global cts cts-repair global-route timing-place timing-cts timing-global timing-route gds views clock-report check-clock-fails check-cells check-cells-fails early check-floorplan check-floorplan-fails \
         equiv-flow ci-flow ci route signoff clean-flow
 
 $(FLOW_DIR) $(STAMP_DIR):
@@ -178,6 +178,30 @@ $(FINAL_SPEF): $(FLOW_DIR)/10_detail_route.odb flow/11_extract.tcl
 
 clock-report: $(FINAL_SPEF)
 	@$(call clock_report,10_detail_route,spef:$(FINAL_SPEF))
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# GDS, abstract LEF, netlist, parasitics, the mode constraints and a timing
+# model for each mode and corner. The models are written from the mode
+# constraints without their port drivers, which the chip's own cells replace.
+VIEW_DIR = build/views
+
+views: $(FINAL_GDS) $(FINAL_SPEF)
+	@mkdir -p $(VIEW_DIR)
+	@for mode in $(MODES); do \
+	  grep -v '^set_driving_cell' constraints/$$mode.sdc > $(VIEW_DIR)/$$mode.view.sdc; \
+	  for corner in slow fast; do \
+	    MODE=$$mode CORNER=$$corner VIEW_SDC=$(VIEW_DIR)/$$mode.view.sdc VIEW_DIR=$(VIEW_DIR) \
+	      $(LAYOUT_CMD) $(FLOW_SCRIPTS)/views.tcl > $(VIEW_DIR)/$$mode.$$corner.log 2>&1 || \
+	      { echo "views of $$mode at $$corner failed, see $(VIEW_DIR)/$$mode.$$corner.log"; exit 1; }; \
+	  done; \
+	done
+	cp $(FINAL_GDS) $(VIEW_DIR)/fordyce_dpd.gds
+	cp $(FINAL_SPEF) $(VIEW_DIR)/fordyce_dpd.spef
+	cp $(addprefix constraints/,$(addsuffix .sdc,$(MODES))) $(VIEW_DIR)/
+	@ls $(VIEW_DIR)
 
 # Insertion delay and skew of each functional mode at SS, held to their limits
 define clock_report

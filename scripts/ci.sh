@@ -48,6 +48,7 @@ if [ "$scope" = signoff ]; then
   # The routed layout, the project's own checks on it, then the whole sign-off
   step route           ""                make --no-print-directory route
   step gds             "route"           make --no-print-directory gds
+  step views           "gds"             make --no-print-directory views
   step timing_route    "route"           make --no-print-directory timing-route
   step clock_tree      "route"           make --no-print-directory clock-report
   step cells           "route"           make --no-print-directory check-cells
