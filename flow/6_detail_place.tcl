@@ -13,6 +13,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Repair and legalization
 # ------------------------------------------------------------------
 
+# Each port meets a buffer of its own, so that the chip sees one known load
+# and drive at every pin; the clock inputs keep their test muxes.
+buffer_ports -inputs -outputs
+stage_adopt_cells
+
 estimate_parasitics -placement
 repair_design
 stage_adopt_cells

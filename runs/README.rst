@@ -6,10 +6,11 @@
 Fordyce-DPD runs
 ==================
 
-Each run that decided something has a record in this folder, failed ones too. The figures are func_a at SS for setup
-and FF for hold, with ideal clocks before the tree, from one timing session per mode and corner. Overflow and DRC
-counts are not applicable before routing, and no run has been routed yet. Area counts cells and the 8,859 um2 of
-macros. The following table lists the runs in order.
+Each run that decided something has a record in this folder, failed ones too. The figures are setup at SS and hold
+at FF, the worst over the three modes, from one timing session per mode and corner: with ideal clocks before the
+tree, and with the parasitics that the layout tool extracts from the routed database from record 10 on. Overflow is
+that of global routing and DRC the router's own count; both are not applicable before routing. Area counts cells and
+the 8,859 um2 of macros. The following table lists the runs in order.
 
 ======  ==========================  ===========  =============  ==========  ========  =====  ===========
 Record  Stage reached               WNS, ps      TNS, ps        Hold, ps    Overflow  DRC    Area, um2
@@ -24,6 +25,8 @@ Record  Stage reached               WNS, ps      TNS, ps        Hold, ps    Over
 06, 08  placement, new unit order   -192.0       -5,099.0       -13.2       n/a       n/a    21,399
 07      clock tree trial            -317         n/a            -43         n/a       n/a    n/a
 09      rejected experiments        see record   see record     see record  n/a       n/a    n/a
+10      detailed routing, first     -4.2         -4.5           -9.1        none      444    21,989
+11      detailed routing            +21.9        0              +6.3        none      0      22,050
 ======  ==========================  ===========  =============  ==========  ========  =====  ===========
 
 The clock tree trial (record 07) gives 315.2 ps of insertion delay before derate at the registers and 330.9 ps
