@@ -341,12 +341,12 @@ latency-fails: | $(FLOW_DIR)
 equiv-flow: place
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/6_detail_place.v EQUIV_DIR=$(FLOW_DIR)/equiv
 
-# The picture is drawn by openroad, since the layout tool draws none.
+# The picture is drawn by KLayout from the merged GDS: LVT cells blue, SLVT red.
 PICTURE_PNG = doc/layout.png
 
-picture: place
-	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit -gui $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+picture: $(FINAL_GDS)
+	PICTURE_GDS=$(FINAL_GDS) PICTURE_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyp PICTURE_PNG=$(PICTURE_PNG) \
+	  klayout -zz -r $(FLOW_SCRIPTS)/picture.py > $(FLOW_DIR)/picture.log 2>&1
 
 # ------------------------------------------------------------------
 # CI
