@@ -204,14 +204,14 @@ synthesis infers more.
 5 Size
 ======
 
-The block is built with one subband. Synthesis at the slow corner gives 76,788 cells with 12,820 flops at one
-subband, and 116,457 cells at two, which is over the sign-off ceiling of 104,000 cells. Placement with scan, taps,
-repair buffers and the macros gives 85,919 placed cells. One subband is therefore the size nearest the 52,000 placed
-cells that the specification names, and the planned size is corrected to about 86,000 placed cells. The units that
-exceed their first estimates are the capture unit (8,400 cells for the error product, three correlations and the
-divider), the LMS engine (18,000 cells for 24 real products a sample in the seven-cycle loop), the analysis filter
-bank (10,100 cells with its decimating low-pass) and the packet handler (4,900 cells with three 256-bit set buffers).
-The figures are recorded in the run records.
+The block is built with one subband. The first synthesis at the slow corner gave 76,788 cells with 12,820 flops at
+one subband, and 116,457 cells at two, which is over the sign-off ceiling of 104,000 cells. One subband is therefore
+the size nearest the 52,000 placed cells that the specification names, and the planned size is corrected to about
+86,000 placed cells. The frozen RTL gives 78,104 cells with 13,291 flops after the identification paths were
+pipelined, and the routed layout holds 85,873 placed cells. The units that exceed their first estimates are the
+capture unit (8,400 cells for the error product, three correlations and the divider), the LMS engine (18,000 cells for
+24 real products a sample in the seven-cycle loop), the analysis filter bank (10,100 cells with its decimating
+low-pass) and the packet handler (4,900 cells with three 256-bit set buffers). The figures are recorded in the run records.
 
 6 Floorplan and power
 =====================
@@ -226,11 +226,11 @@ and the macro views as follows.
 ======================================  ================
 Item                                    Value
 ======================================  ================
-Standard cells, scan flops counted      12,183 um2
+Standard cells, scan flops counted      12,295 um2
 Macros                                  8,859 um2
-Core at 54%                             241.76 x 161.19 um
+Core at 54%                             242.24 x 161.73 um
 Core margin                             2.16 um
-Die                                     246.08 x 165.51 um
+Die                                     246.56 x 166.05 um, 40,942 um2
 ======================================  ================
 
 6.2 Bands and macros

@@ -99,10 +99,12 @@ def check_macros(check, design, plan, settings, masters, core, boxes):
     fixed = [n for n in boxes if design.components[n]["status"] != "FIXED"]
     check.expect(not fixed, "macros fixed", " ".join(fixed[:4]))
 
-    # A macro stands on the south edge of the core or on another macro.
+    # A macro stands on the south edge of the core or on another macro, apart by the
+    # macro spacing rounded up to the pin pitch.
+    stack_gap = settings["MACRO_SPACING"] + settings["MACRO_PIN_PITCH"]
     floating = []
     for name, box in boxes.items():
-        below = [b for n, b in boxes.items() if n != name and abs(b[3] - box[1]) < TOLERANCE
+        below = [b for n, b in boxes.items() if n != name and -TOLERANCE < box[1] - b[3] < stack_gap
                  and b[0] < box[2] and b[2] > box[0]]
         if abs(box[1] - core[1]) > TOLERANCE and not below:
             floating.append(name)
