@@ -1572,6 +1572,7 @@ module fordyce_dpd_tb;
   // ------------------------------------------------------------------
 
   task automatic run_backpressure();
+    set_t set;
     start_run(SOURCE_RF, 1'b0, 1'b0);
     stop_other_source();
     tx_enable = 1'b0;
@@ -1586,9 +1587,12 @@ module fordyce_dpd_tb;
     tx_gap_percent    = 25;
     drain(300);
 
-    // Converter that waits for TVALID, and a coefficient change under it
+    // Converter that waits for TVALID, and a coefficient change under it with every weight at
+    // its largest value, which only the saturation of the actuator's rounding can hold
     dac_policy = READY_WAIT;
-    write_set(6'd1, random_set(50000));
+    set        = '0;
+    for (int index = 0; index < 6; index++) set[20 * index +: 20] = 20'h7_FFFF;
+    write_set(6'd1, set);
     drain(200);
 
     // A long stall fills the pipeline; the input must stop
@@ -1827,6 +1831,8 @@ module fordyce_dpd_tb;
 
   task automatic run_soft_reset();
     logic [31:0] status;
+    logic [31:0] passes;
+    set_t        set;
     start_run(SOURCE_RF, 1'b0, 1'b0);
     stop_other_source();
     tx_enable = 1'b0;
@@ -1849,6 +1855,21 @@ module fordyce_dpd_tb;
 
     // Identification works again right after; an update from the lost pass would fail this check
     requested_pass("pass after a soft reset", INVERSE_GAIN);
+    drain(100);
+
+    // Sixteen loads of an unchanged set once the window is full must still discard the pass
+    read_reg(REG_PASSES, passes);
+    set = store_word[reg_state[5:0]];
+    command(8'h02);
+    wait_ticks(int'(reg_align[7:0]) + 64 + CAPTURE_LEN + 60);
+    read_reg(REG_STATUS, status);
+    if (status[2:1] == 2'b00) fail($sformatf("no capture bank full after the window (STATUS %08h)", status));
+    for (int load = 0; load < 16; load++) write_set(reg_state[5:0], set);
+    settle_checker(4000);
+    wait_ticks(4000);
+    check_reg(REG_STATUS, 32'h0, 32'h0000_0007);
+    check_reg(REG_PASSES, passes + 32'h0001_0000);
+    check_set(reg_state[5:0]);
     drain(100);
   endtask
 
