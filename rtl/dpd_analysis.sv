@@ -100,8 +100,16 @@ module dpd_analysis #(
         busy                       <= 1'b0;
         dec_bank                   <= ~dec_bank;
         dec_full[dec_bank]         <= 1'b1;
-        dec_state[6*dec_bank +: 6] <= active_state;
-        dec_epoch[8*dec_bank +: 8] <= active_epoch;
+
+        // Bank fields by name: a slice at a variable offset came back from the
+        // mutant netlist with a negative base, which the simulator reads as zero.
+        if (dec_bank) begin
+          dec_state[11:6] <= active_state;
+          dec_epoch[15:8] <= active_epoch;
+        end else begin
+          dec_state[5:0]  <= active_state;
+          dec_epoch[7:0]  <= active_epoch;
+        end
       end
     end
   end
