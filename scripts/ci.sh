@@ -59,7 +59,7 @@ if [ "$scope" = signoff ]; then
   step signoff         "gds"             signoff run signoff/fordyce_dpd.toml -j 8
 else
   if [ "$scope" = all ]; then
-    step signoff_project "" signoff run signoff/fordyce_dpd.toml --only lock,design,bench --out build/signoff/ci
+    step signoff_project "" signoff run signoff/fordyce_dpd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
   fi
   step synth           ""                make --no-print-directory synth
   step flow            "synth"           make --no-print-directory place
