@@ -363,7 +363,7 @@ ci:
 # ------------------------------------------------------------------
 
 # The routed layout from the committed files, the project's own checks and the
-# whole sign-off, one after the other
+# whole sign-off, one after the other; SIGNOFF_ARGS=--record renews runs/signoff.csv
 signoff:
 	bash scripts/ci.sh signoff
 

@@ -297,7 +297,8 @@ Total before derate, limit 333                       333         315
 
 The rf and bb branches use the same cells from adjacent pins, and the trial gives 0.4 ps between the modes against
 the 25 ps limit and 37 ps of skew over every flop and macro clock pin against the 80 ps limit. Each macro clock pin has
-a buffer of its own, fed from the tree tap that brings it nearest the mean register arrival.
+a buffer of its own, which stands beside the tree tap that brings it nearest the mean register arrival and drives the
+wire to the macro.
 
 8 Verification and sign-off
 ===========================
@@ -326,3 +327,11 @@ Clock switch, root pulse widths     tests/run_clock_switch.sh                   
 The insertion delay report reads the routed database with its extracted parasitics, one functional mode at SS a
 session. The latency report counts register stages in the synthesized netlist, and the scan shift simulation runs the
 routed netlist with scan_clk at 10 ns.
+
+9 RTL freeze
+============
+
+The RTL is frozen at commit da87ae8, the last change that the routed runs called for (runs records 10 to 13). From
+then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The floorplan of
+the frozen RTL uses the outline of section 6.1: a die of 246.56 x 166.05 um (40,942 um2) around a core of
+242.24 x 161.73 um. Coverage and the mutant draw run in CI from the freeze on.

@@ -56,7 +56,7 @@ if [ "$scope" = signoff ]; then
   step latency         ""                make --no-print-directory latency
   step reset_state     ""                make --no-print-directory reset-xcheck
   step clock_switch    ""                bash tests/run_clock_switch.sh
-  step signoff         "gds"             signoff run signoff/fordyce_dpd.toml -j 8
+  step signoff         "gds"             signoff run signoff/fordyce_dpd.toml -j 8 ${SIGNOFF_ARGS:-}
 else
   if [ "$scope" = all ]; then
     step signoff_project "" signoff run signoff/fordyce_dpd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8

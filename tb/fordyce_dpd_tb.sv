@@ -234,6 +234,7 @@ module fordyce_dpd_tb;
   int          tick_total;
   int          epoch_tick;
   bit          reset_seen;
+  bit          reset_applied = 1'b0;
   event        tick_event;
 
   // Transmit source
@@ -715,6 +716,7 @@ module fordyce_dpd_tb;
     ev_tail           = 0;
     apply_watch       = 1'b0;
     last_apply_sample = 0;
+    last_switch       = 0;
     reg_control       = 32'h0;
     reg_state         = 32'h0;
     reg_align         = 32'h0;
@@ -906,22 +908,24 @@ module fordyce_dpd_tb;
     checker_step();
   endfunction
 
+  // Gate-level runs can start every flop and bench variable at ones, so a clock falls at time 0.
+  // The agents and checks wait for the first rst_n assertion, as nothing before it is defined.
   always @(negedge clk_rf) begin
-    if (tick_source == SOURCE_RF) begin
+    if (reset_applied && tick_source == SOURCE_RF) begin
       bench_tick();
       ->tick_event;
     end
   end
 
   always @(negedge clk_bb) begin
-    if (tick_source == SOURCE_BB) begin
+    if (reset_applied && tick_source == SOURCE_BB) begin
       bench_tick();
       ->tick_event;
     end
   end
 
   always @(negedge scan_clk) begin
-    if (tick_source == SOURCE_SCAN) begin
+    if (reset_applied && tick_source == SOURCE_SCAN) begin
       bench_tick();
       ->tick_event;
     end
@@ -1394,7 +1398,8 @@ module fordyce_dpd_tb;
     m_dac_tready  = 1'b0;
     m_sts_tready  = 1'b0;
     #0.3;
-    rst_n = 1'b0;
+    rst_n         = 1'b0;
+    reset_applied = 1'b1;
     new_epoch();
     wait_raw(12);
     release_reset(0.15);
@@ -2002,6 +2007,7 @@ module fordyce_dpd_tb;
     cfg_pushed    = 0;
     cfg_accepted  = 0;
     sts_packets   = 0;
+    applies_seen  = 0;
     tag_counter   = 0;
     dac_stall     = 0;
     dac_wait      = 0;
