@@ -85,7 +85,8 @@
    "+test=soft_reset",
    "+test=power_state",
    "+test=scan_clock",
-   "+test=clock_switch"
+   "+test=clock_switch",
+   "+test=state_slots"
   ]
  },
  "spec": "doc/interface.rst",

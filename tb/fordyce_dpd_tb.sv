@@ -1928,6 +1928,105 @@ module fordyce_dpd_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: state slots
+  // ------------------------------------------------------------------
+
+  // Every slot holds a known set, so a pass that writes the wrong slot is seen
+  task automatic check_all_sets(string when);
+    set_t set;
+    for (int s = 0; s < 64; s++) begin
+      read_set(6'(s), set);
+      if (set !== store_word[s]) fail($sformatf("%s: READ_SET %0d returned %h, expected %h", when, s, set,
+                                                store_word[s]));
+    end
+  endtask
+
+  // Two passes back to back use both capture and decimated banks
+  task automatic state_passes(logic [5:0] state);
+    write_reg(REG_STATE, 32'(state));
+    drain(100);
+    requested_pass($sformatf("state %0d, first pass", state), INVERSE_GAIN);
+    requested_pass($sformatf("state %0d, second pass", state), INVERSE_GAIN);
+    drain(100);
+    check_all_sets($sformatf("after the passes in state %0d", state));
+  endtask
+
+  // A STATE change near the end of a pass, swept over the cycles around the store. The pass must
+  // be counted once in PASSES, as applied or as discarded, whichever cycle the change meets.
+  task automatic state_change_sweep();
+    int          sent;
+    int          state_delay;
+    int          pass_delay;
+    int          target;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [5:0]  state;
+
+    // Output delay of a STATE change and of a pass, both from the cycle their packet is sent
+    sent = epoch_tick;
+    write_reg(REG_STATE, 32'd45);
+    settle_checker(4000);
+    state_delay = out_tick[(last_switch >= 11) ? last_switch - 11 : 0] - sent;
+    sent = epoch_tick;
+    requested_pass("state 45, timing pass", INVERSE_GAIN);
+    pass_delay = resolved_tick - sent;
+    $display("[%0t] STATE change seen after %0d cycles, pass after %0d", $time, state_delay, pass_delay);
+
+    // Correction off, so the output stays the input whichever set is loaded
+    write_reg(REG_CONTROL, 32'h0);
+    drain(100);
+    state = 6'd45;
+    for (int offset = -5; offset <= 5; offset++) begin
+      read_reg(REG_PASSES, count_before);
+      wait_ticks(50);
+      sent   = epoch_tick;
+      target = sent + pass_delay - state_delay + offset;
+      command(8'h02);
+      while (epoch_tick < target) wait_ticks(1);
+      state = (state == 6'd45) ? 6'd44 : 6'd45;
+      write_reg(REG_STATE, 32'(state));
+      wait_ticks(pass_delay + 200 - (epoch_tick - sent));
+      read_reg(REG_PASSES, count_after);
+      $display("[%0t] STATE change at offset %0d: PASSES %08h", $time, offset, count_after);
+      if (count_after[15:0] + count_after[31:16] != count_before[15:0] + count_before[31:16] + 16'd1) begin
+        fail($sformatf("STATE change %0d cycles from the pass end: PASSES %08h before, %08h after", offset,
+                       count_before, count_after));
+      end
+    end
+    drain(100);
+  endtask
+
+  task automatic run_state_slots();
+    logic [31:0] passes;
+    lms_value = 32'h74;
+    start_run(SOURCE_RF, 1'b0, 1'b0);
+    stop_other_source();
+    configure(1'b1, 1'b0, 1'b0);
+    for (int s = 0; s < 64; s++) begin
+      if (s != 1) write_set(6'(s), random_set(30000));
+    end
+
+    // Full-scale input and near full-scale coefficients drive the basis terms to their widest
+    signal_style = 1;
+    write_set(6'd1, random_set(500000));
+    wait_raw(60);
+    tx_enable = 1'b1;
+    drain(100);
+    wait_ticks(6000);
+    drain(100);
+    signal_style = 0;
+    check_all_sets("before identification");
+
+    // Passes in states above 7 and above 15
+    state_passes(6'd27);
+    write_reg(REG_LMS, 32'h00);
+    state_passes(6'd44);
+    read_reg(REG_PASSES, passes);
+    if (passes !== 32'h0000_0004) fail($sformatf("PASSES reads %08h after four applied passes", passes));
+    state_change_sweep();
+  endtask
+
+  // ------------------------------------------------------------------
   // Run: scan clock in test mode
   // ------------------------------------------------------------------
 
@@ -2041,6 +2140,7 @@ module fordyce_dpd_tb;
       "power_state":  run_power_state();
       "scan_clock":   run_scan_clock();
       "clock_switch": run_clock_switch();
+      "state_slots":  run_state_slots();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
