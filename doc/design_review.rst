@@ -80,13 +80,13 @@ times.
      - medium
      - Enables left free in the mode constraints, the unused gate blocked by a clock sense, generated clocks on the
        root made after the tree is built.
-     - early sign-off in every mode; own insertion delay report
+     - whole sign-off in every mode and the insertion delay report of the routed layout (runs record 13)
    * - 3.1
      - 340 ps of insertion delay with the 5% late derate is 357 ps, over the 350 ps limit, and the published tree
        figure leaves no room for the mux.
      - high
      - 333 ps before derate, SLVT cells for the mux and tree, and a tree trial on the first placement.
-     - clock tree trial on the placed design
+     - clock tree trial on the placed design; insertion delay report of the routed layout, 322.9 ps (runs record 13)
    * - 3.3
      - The placed cell estimate left out hold buffers and the tree.
      - medium
@@ -101,7 +101,7 @@ times.
      - A stage has about 713 ps of library delay at SS, not 800.
      - medium
      - Stages sized for about 700 ps.
-     - placed timing at SS
+     - placed timing at SS; sign-off setup slack +36.6 ps in func_a (runs record 13)
 
 2 Second reading
 ================

@@ -285,18 +285,21 @@ stages, partial products and compression in the first and the final adder in the
 
 The insertion delay from either clock pin to every flop and macro clock pin is reported at SS with the 5% late derate,
 so its budget before derate is 333 ps. The budget is split as in the following table, with the figures of the clock
-tree trial on the first placement (run record 07).
+tree trial on the first placement (run record 07) and of the routed layout on extracted parasitics (run record 13),
+both in func_a.
 
-==================================================  ==========  ==========
-Segment                                             Budget, ps  Trial, ps
-==================================================  ==========  ==========
-Pin to the root OR, test mux and clock gate          75          92
-Tree below the root, SLVT buffers, wires on M5       258         223
-Total before derate, limit 333                       333         315
-==================================================  ==========  ==========
+==================================================  ==========  ==========  ==========
+Segment                                             Budget, ps  Trial, ps   Routed, ps
+==================================================  ==========  ==========  ==========
+Pin to the root OR, test mux and clock gate          75          92          85
+Tree below the root, SLVT buffers, wires on M5       258         223         223
+Total before derate, limit 333                       333         315         308
+==================================================  ==========  ==========  ==========
 
-The rf and bb branches use the same cells from adjacent pins, and the trial gives 0.4 ps between the modes against
-the 25 ps limit and 37 ps of skew over every flop and macro clock pin against the 80 ps limit. Each macro clock pin has
+The rf and bb branches use the same cells from adjacent pins. On the routed layout the core registers' latest
+arrivals differ by 0.9 ps between func_a and func_b; the report's mode match of 11.3 ps also counts the nine
+source-side flops of each branch, which are balanced to the core. Skew over every flop and macro clock pin is 63 ps
+against the 80 ps limit. Each macro clock pin has
 a buffer of its own, which stands beside the tree tap that brings it nearest the mean register arrival and drives the
 wire to the macro.
 

@@ -27,9 +27,11 @@ Record  Stage reached               WNS, ps      TNS, ps        Hold, ps    Over
 09      rejected experiments        see record   see record     see record  n/a       n/a    n/a
 10      detailed routing, first     -4.2         -4.5           -9.1        none      444    21,989
 11      detailed routing            +21.9        0              +6.3        none      0      22,050
+12      sign-off, first             +39.1        0              +5.1        none      0      21,911
+13      sign-off, frozen RTL        +36.6        0              +8.5        none      0      21,971
 ======  ==========================  ===========  =============  ==========  ========  =====  ===========
 
-The clock tree trial (record 07) gives 315.2 ps of insertion delay before derate at the registers and 330.9 ps
-derated, 0.4 ps between func_a and func_b, and 37.3 ps of skew over every flop and macro clock pin. These runs were
-made on the RTL and flow as they stood before the commit that selects the alignment read index by the advance enable,
-which targets the worst path of the last placement.
+Records 12 and 13 give the sign-off command's own figures, with its extraction, at SS for setup and FF for hold;
+their area is cell area plus macros. The clock tree of the last run reads 322.9 ps of insertion delay derated in
+func_a and 311.6 ps in func_b, 11.3 ps between the modes and 63.0 ps of skew over every flop and macro clock pin,
+from the project's own report on the routed database.

@@ -6,73 +6,96 @@ signal through untouched, and identifies its own coefficients from the feedback 
 flat ASAP7 block with eight SRAM macros, built to run at 1.0625 GHz (SS, 0.63 V, 100 C) from clk_rf in mode A, at
 491.52 MHz from clk_bb in mode B, and at 100 MHz from scan_clk in scan shift.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
-Placement of commit 9ad0dab: the eight macros along the south edge, the identification units above them and the
-main path in the north band.
+Routed layout of runs record 13, drawn by threshold: LVT cells blue, SLVT cells red, the eight macros dark along the
+south edge. The identification units stand above the macros and the main path in the north band.
 
 ## Status
 
-The block is not signed off. It has its full-size RTL, testbench, constraints and a flow through placement and a
-clock tree trial; routing, the routed sign-off and the project's routed-database scripts are the next work. The
-following table compares the specification's targets with the latest measured figures and names the run behind each.
+The routed layout of the frozen RTL (commit da87ae8) passes the whole sign-off, `SIGNOFF PASS` from `make signoff`
+on commit 3622598 (runs record 13), and every check of the project's own. Nothing stands in signoff/pending, and the
+known weaknesses are listed below the table. The following table compares the specification's targets with the
+latest measured figures and names the run behind each.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Throughput | 1,000 samples a kcycle | 1,000 | bench run workload | met |
-| Identification pass | 6,000 cycles | 3,671 | bench run workload | met |
-| Port-to-port latency | 40 cycles | 37 | bench run workload | met |
-| Coefficient update loop | 8 cycles | 7 by design, LAG 4 proved by the LMS unit tests | rtl/dpd_lms_update.sv | not yet measured by a script |
-| Setup, func_a at SS | 0 ps at sign-off, -47 ps at placement | -192.0 ps, TNS -5.1 ns | runs record 06, placement | open |
-| Setup, func_b and shift at SS | 0 ps | +523.8 and +4,665 ps | runs record 06, placement | met at placement |
-| Hold at FF, every mode | 0 ps | -13.2 ps before hold repair | runs record 06, placement | open |
-| Insertion delay, derated | 350 ps | 330.9 ps at the registers, macros 304.9 ps before derate | runs record 07, tree trial | met in the trial |
-| Mode match | 25 ps | 0.4 ps | runs record 07, tree trial | met in the trial |
-| Skew | 80 ps | 37.3 ps | runs record 07, tree trial | met in the trial |
-| Starting utilization, aspect | 54%, 1.5:1 | 54.0%, 1.4998 | flow floorplan | met |
-| SLVT share | 25% of cells | 21.5% | synthesis | met at synthesis |
-| Placed cells | about 52,000 | 85,919 at SUBBANDS = 1 | runs record 01 | planned size corrected |
-| Static IR drop | 2.5% a rail | not analysed | | open |
-| DRC, LVS, antennas | kit's stock block | not run, no routed layout | | open |
-| Equivalence, placed netlist | proof | 17 of 17 jobs proved, unit by unit | CI, make equiv-flow | met |
+| Throughput | 1,000 samples a kcycle | 1,000 | sign-off bench, record 13 | met |
+| Identification pass | 6,000 cycles | 3,672 | sign-off bench, record 13 | met |
+| Port-to-port latency | 40 cycles | 37 (bench), 37 to 38 register stages | sign-off bench; `make latency` | met |
+| Coefficient update loop | 8 cycles | 7 register stages | `make latency` | met |
+| Setup, func_a at SS | 0 ps | +36.6 ps | sign-off, record 13 | met |
+| Setup, func_b and shift at SS | 0 ps | +485.0 and +4,815.5 ps | sign-off, record 13 | met |
+| Hold at SS and FF, every mode | 0 ps | +8.5 ps at FF | sign-off, record 13 | met |
+| Insertion delay, derated | 350 ps | 322.9 ps (func_a), 311.6 ps (func_b) | `make clock-report`, record 13 | met |
+| Mode match | 25 ps | 11.3 ps | `make clock-report`, record 13 | met |
+| Skew | 80 ps | 63.0 ps (sign-off's own figure 42.2 ps) | `make clock-report`, record 13 | met |
+| Static IR drop | 2.5% a rail | 1.97% (13.8 mV), fed at the chip grid's landing points | sign-off, record 13 | met |
+| SLVT share | 25% of cells | 22.1% | `make check-cells`, record 13 | met |
+| Outline, starting utilization | 1.5:1, 54% | 1.498, 54.0%; 56.4% routed; die 246.56 x 166.05 um | flow floorplan, sign-off | met |
+| DRC, LVS, antennas | kit's stock block | DRC 0 beyond stock, LVS clean, no antenna rules in the kit | sign-off, record 13 | met |
+| Router violations | 0 | 0 | sign-off, record 13 | met |
+| Equivalence | proof | proved at sign-off; 17 of 17 unit jobs on the placed netlist | sign-off; `make equiv-flow` | met |
+| Scan | 8 chains, full scan | 8 chains of 1,656 to 1,657 flops, all flushed | `make scan-flush-route` | met |
+| Four-state reset | no unknown control output | none | `make reset-xcheck` | met |
+| Clock switch | no short pulse, no lost sample | passed | tests/run_clock_switch.sh | met |
+| Coverage | 90% of lines and branches | 99.2%, 98.4% | sign-off, record 13; in CI | met |
+| Mutants | 26 of 30, 14 of 20 | passed; 3 survivors left after the state_slots run | sign-off, record 13; in CI | met, misses listed |
+| Gate-level simulation | every run, every start | 18 of 18 | sign-off, record 13 | met |
+| Placed cells | about 52,000 | 86,632 at SUBBANDS = 1 | sign-off, record 13 | planned size corrected |
 
-The figures of runs records 06 and 07 come from the flow of commit e57971b on the RTL that preceded commit 47a5124, and
-the bench figures from `signoff run --only lock,design,bench` on commit fcb2c86, where 13 of 14 bench items passed and
-the soft_reset run failed one check. Open items stand in signoff/pending, and CI reports a failing step that is listed
-there as a listed miss. Not yet run: routing, the whole sign-off, coverage and mutants (the bench does not pass every
-run yet), gate simulation, IR drop, DRC and LVS, and the project's scan shift, four-state reset, latency and SLVT
-scripts on a routed database.
+The sign-off figures come from `make signoff` on commit 3622598 and are recorded in runs/signoff.csv. The testbench
+gained the state_slots run after that sign-off; CI's bench, coverage and mutant checks cover it. Not yet run: the
+sign-off with the release bars, and an ECO round, which no miss has called for. The RTL is frozen at commit da87ae8
+(doc/plan.rst, section 9).
+
+The following weaknesses are known and not yet answered.
+
+- Three mutants survive the bench: the drain test of the LMS update pipeline (`valid[6]` read as `valid[4]`), a
+  state bit latched when the second decimated bank finishes, and the top bits of the applied-pass counter, which
+  only 16,384 passes reach. The first two change no value that the specification makes visible, by reasoning that
+  no proof backs.
+- The analysis filter leaves a wide-carrier case about 10 dB short of the amplifier's inverse (doc/design_review.rst,
+  S.3).
+- The macros have typical timing views only and no layout, so their paths, power and IR drop are estimates, and DRC
+  and LVS treat them as black boxes. DRC ran on 85 of the die's 425 windows.
+- The pin-to-root part of the insertion delay is about 90 ps against the 75 ps budgeted, within the total.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; the top is `fordyce_dpd` with parameter `SUBBANDS` |
-| tb/ | self-checking top-level testbench; simulation models of the four macro types |
+| tb/ | self-checking top-level testbench; simulation models of the four macro types and of kit cells |
 | model/ | bit-accurate Python reference model, model amplifier, convergence and cycle budget |
-| tests/ | model tests, vectors generated by the model, the clock switch test, check cases |
+| tests/ | model tests, the clock switch, reset state and scan shift benches, check cases |
 | constraints/ | SDC by mode (func_a, func_b, shift) and the merged flow SDC |
-| flow/ | layout stages and their settings, floorplan and scan scripts |
+| flow/ | layout stages and their settings, floorplan and scan scripts, clock and timing reports |
 | tools/ | everything that names the team's tools: make include, synthesis script, equivalence run |
-| signoff/ | sign-off configuration and the locked limits |
+| scripts/ | the project's own checks, CI steps |
+| signoff/ | sign-off configuration, the locked limits, the supply feed points and the pending list |
 | doc/ | implementation plan, interface specification, design review |
 | runs/ | table of runs and a record of each run that decided something |
 
 ## Use
 
 The tools named in tools/README.rst must be on PATH, with the ASAP7 platform under `$FLOW_HOME`. `build/` holds every
-result and may be a link to a cache folder.
+result and may be a link to a cache folder. A stage reruns when the content of its inputs changes.
 
 | Command | Result |
 |---|---|
 | `make synth` | synthesized netlist, build/synth/fordyce_dpd.v |
 | `make place` | floorplan, power grid, scan, placement; build/flow/6_detail_place.def |
-| `make cts-trial` | clock tree trial with the insertion delay per mode |
-| `make early` | early sign-off of the placed design |
-| `make equiv`, `make equiv-fails` | equivalence of the netlist against the RTL, and its failing case |
+| `make cts` | clock tree with the insertion delay per mode |
+| `make route` | repair behind the tree, global and detailed routing; build/flow/10_detail_route.def |
+| `make gds`, `make views` | merged GDS; hand-off views in build/views (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC) |
+| `make timing-route`, `make clock-report` | slack per mode and corner, insertion delay, skew and mode match, on extracted parasitics |
+| `make signoff` | the routed layout from a clean checkout, the project's checks and the whole sign-off |
 | `make ci` | the test command: the CI steps below, with a closing count |
 | `python3 model/converge.py` | identification passes through the model |
 
 `make ci` runs `signoff run signoff/fordyce_dpd.toml --only lock,design,bench`, synthesis, the flow through
-placement, equivalence of the placed netlist against the RTL, early sign-off of the placed design, the floorplan and
-scan check (and its failing cases), and the model tests. The required sign-off tool is `signoff` (see `signoff help`).
+placement, equivalence of the placed netlist against the RTL and its failing case, early sign-off of the placed
+design, the floorplan and scan check, the scan shift simulation, the latency report, the clock tree and SLVT checks'
+failing cases, the clock switch and four-state reset tests, and the model tests. The required sign-off tool is
+`signoff` (see `signoff help`); the project's own checks cover only what it does not measure.
