@@ -103,3 +103,12 @@ max    = 6000
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 40
+
+# ------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------
+
+# 54% starting utilization at 1.5:1 gives a die of 246.56 x 166.05 um
+[[goal]]
+figure = "die_area_um2"
+max    = 40950
