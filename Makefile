@@ -67,12 +67,12 @@ $(STAMP_DIR)/$(1).sum: $(STAMP_DIR)/$(2).sum $(3) FORCE
 $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sum | $(FLOW_DIR)/$(2).odb
 endef
 
-# Runs one stage and fails on any constraint that matches nothing.
+# Runs one stage, logs its wall time and peak memory, and fails on any
+# constraint that matches nothing.
 define run_stage
 	@echo "stage $(1)"
-	@start=$$(date +%s); \
-	$(LAYOUT_CMD) $(FLOW_SCRIPTS)/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1; status=$$?; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/times.log; \
+	@/usr/bin/time -f "$(1) %e s %M kB" -a -o $(FLOW_DIR)/times.log \
+	  $(LAYOUT_CMD) $(FLOW_SCRIPTS)/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ]; then \
 	  grep -E 'ERROR|Error' $(FLOW_DIR)/$(1).log | head -n 20; \
 	  echo "stage $(1) failed, see $(FLOW_DIR)/$(1).log"; exit 1; \
