@@ -151,7 +151,8 @@ $(FLOW_DIR)/10_detail_route.odb:
 
 # The GDS is merged by KLayout from the routed DEF and the kit's cell layouts.
 # The technology file names the LEFs relative to the DEF's folder, or the
-# merge loses the vias. The macros ship no layout and stay empty cells.
+# merge loses the vias. The macros ship no layout and stay empty cells. The
+# library and cell dates are fixed, so that a rebuild gives the same file.
 FINAL_DEF = $(FLOW_DIR)/10_detail_route.def
 FINAL_GDS = $(FLOW_DIR)/final.gds
 LAYOUT_TECH = $(FLOW_DIR)/klayout.lyt
@@ -167,6 +168,7 @@ $(FINAL_GDS): $(FLOW_DIR)/10_detail_route.odb $(LAYOUT_TECH)
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/final_gds.log 2>&1 || \
 	  { tail -n 20 $(FLOW_DIR)/final_gds.log; exit 1; }
 	@if grep -q 'ERROR' $(FLOW_DIR)/final_gds.log; then grep ERROR $(FLOW_DIR)/final_gds.log | head; exit 1; fi
+	python3 $(FLOW_SCRIPTS)/gds_dates.py $@
 
 gds: $(FINAL_GDS)
 
