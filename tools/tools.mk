@@ -81,6 +81,12 @@ POPPY_CMD = $(POPPY) sim
 # The same with its threads pinned, for the project's own simulations
 SIM_CMD = $(POPPY_CMD) --threads 1 --build-threads $(THREADS)
 
+# The top-level testbench runs two-state from zeros, as in the sign-off's
+# Verilator build. In four states its workload run fails on unknown values
+# in the first stored coefficient set. The bench ends itself on BENCH PASS
+# or BENCH FAIL and exits 0 either way, so its last line must be read.
+BENCH_CMD = timeout 300 $(SIM_CMD) --x-initial 0 --timescale 1ns/1ps --seed 1
+
 # Every register and memory starts at x, the simulator's default. The time
 # limit turns a hung run into a failure.
 RESET_XCHECK_DIR ?= build/reset_xcheck
