@@ -299,7 +299,7 @@ check-cells-fails:
 # Scan shift and latency
 # ------------------------------------------------------------------
 
-.PHONY: scan-flush scan-flush-route scan-flush-fails latency latency-fails
+.PHONY: scan-flush scan-flush-route scan-flush-fails latency latency-fails latency-report latency-report-fails
 
 SCAN_CHAINS   = $(FLOW_DIR)/scan_chains.json
 SCAN_FLUSH    = python3 scripts/scan_flush.py --simulator "$(SIM_CMD)" --kit $(PLATFORM_DIR)/verilog/stdcell \
@@ -340,15 +340,55 @@ latency-fails: | $(FLOW_DIR)
 	  echo "latency_report failed $$case as it must:"; grep FAIL $$log; \
 	done
 
+# The hand-off report adds the readback and the bench figure of the workload
+# run. A failing report is deleted, so that none reaches the views.
+LATENCY_REPORT = $(FLOW_DIR)/latency.rpt
+LATENCY_BENCH  = $(FLOW_DIR)/latency_bench
+BENCH_TOP      = fordyce_dpd_tb
+BENCH_FILES    = $(RTL_SOURCES) $(sort $(wildcard tb/macros/*.sv)) tb/cells/asap7_cells.sv \
+                 tb/dpd_tb_pkg.sv tb/fordyce_dpd_tb.sv
+
+latency-report: $(LATENCY_REPORT)
+
+$(LATENCY_REPORT): $(SYNTH_NETLIST) scripts/latency_report.py $(BENCH_FILES) | $(FLOW_DIR)
+	@rm -f $@ && mkdir -p $(LATENCY_BENCH)
+	@printf '%s\n' $(BENCH_FILES) > $(LATENCY_BENCH)/files.f
+	@$(BENCH_CMD) -f $(LATENCY_BENCH)/files.f --top $(BENCH_TOP) +test=workload > $(LATENCY_BENCH)/workload.log 2>&1 || \
+	  { tail -n 20 $(LATENCY_BENCH)/workload.log; echo "the workload run failed, see $(LATENCY_BENCH)/workload.log"; exit 1; }
+	$(LATENCY) --netlist $(SYNTH_NETLIST) --bench $(LATENCY_BENCH)/workload.log --report $@
+
+# The report must pass the small netlist with a passing run, and fail a failed
+# run, a run without the figure, a figure over the limit and one that the
+# counted stages rule out.
+LATENCY_CASE = $(LATENCY) --netlist $(LATENCY_CASES)/good_small.v --report $(FLOW_DIR)/latency_case.rpt
+
+latency-report-fails: | $(FLOW_DIR)
+	@$(LATENCY_CASE) --bench $(LATENCY_CASES)/bench_pass.out > $(FLOW_DIR)/latency_bench_pass.log 2>&1 && \
+	  grep -q '^LATENCY PASS' $(FLOW_DIR)/latency_case.rpt && grep -q 'register word' $(FLOW_DIR)/latency_case.rpt || \
+	  { cat $(FLOW_DIR)/latency_bench_pass.log; echo "latency_report failed the passing run"; exit 1; }
+	@for case in $(LATENCY_CASES)/bad_bench_*.out; do \
+	  log=$(FLOW_DIR)/latency_$$(basename $$case .out).log; \
+	  if $(LATENCY_CASE) --bench $$case > $$log 2>&1; then \
+	    echo "latency_report passed the bad case $$case"; exit 1; \
+	  fi; \
+	  grep -q '^LATENCY FAIL' $$log || { cat $$log; echo "latency_report wrote no failing report for $$case"; exit 1; }; \
+	  echo "latency_report failed $$case as it must:"; grep '^FAIL' $$log; \
+	done
+
 equiv-flow: place
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/6_detail_place.v EQUIV_DIR=$(FLOW_DIR)/equiv
 
-# The picture is drawn by KLayout from the merged GDS: LVT cells blue, SLVT red.
+# The picture is drawn by KLayout from the merged GDS, with the macros, unit
+# regions and bands of the floorplan and the clock pins and tree root of the
+# routed DEF. KLayout runs with a hidden view and an offscreen display, because
+# without a Qt session (-zz) it crashes on the first label.
 PICTURE_PNG = doc/layout.png
 
 picture: $(FINAL_GDS)
-	PICTURE_GDS=$(FINAL_GDS) PICTURE_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyp PICTURE_PNG=$(PICTURE_PNG) \
-	  klayout -zz -r $(FLOW_SCRIPTS)/picture.py > $(FLOW_DIR)/picture.log 2>&1
+	PICTURE_GDS=$(FINAL_GDS) PICTURE_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyp PICTURE_PLAN=$(FLOW_DIR)/floorplan.json \
+	  PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen \
+	  klayout -z -nc -rx -r $(FLOW_SCRIPTS)/picture.py > $(FLOW_DIR)/picture.log 2>&1 || \
+	  { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
 
 # ------------------------------------------------------------------
 # CI

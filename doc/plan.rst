@@ -323,13 +323,15 @@ Insertion delay, mode match, skew   flow/clock_report.tcl, check_clock_tree.py  
 SLVT share                          scripts/check_cells.py                      make check-cells-fails
 Scan shift through every chain      scripts/scan_flush.py                       make scan-flush-fails
 Port-to-port latency, update loop   scripts/latency_report.py                   make latency-fails
+Latency report with bench figure    make latency-report                         make latency-report-fails
 Four-state reset                    make reset-xcheck                           make reset-xcheck-fails
 Clock switch, root pulse widths     tests/run_clock_switch.sh                   the failing stand-in of the test
 ==================================  ==========================================  ===================================
 
 The insertion delay report reads the routed database with its extracted parasitics, one functional mode at SS a
 session. The latency report counts register stages in the synthesized netlist, and the scan shift simulation runs the
-routed netlist with scan_clk at 10 ns.
+routed netlist with scan_clk at 10 ns. The hand-off's latency report adds the register readback from s_obs to m_sts
+and the port-to-port figure of the workload run, which must lie within the counted stages and the limit.
 
 9 RTL freeze
 ============

@@ -74,6 +74,8 @@ else
   step scan_flush_bad  "flow"            make --no-print-directory scan-flush-fails
   step latency         "synth"           make --no-print-directory latency
   step latency_bad     ""                make --no-print-directory latency-fails
+  step latency_report  "synth"           make --no-print-directory latency-report
+  step latency_rpt_bad ""                make --no-print-directory latency-report-fails
   if [ "$scope" = all ]; then
     step clock_switch  ""                bash tests/run_clock_switch.sh
     step reset_state   ""                make --no-print-directory reset-xcheck

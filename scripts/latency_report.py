@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
-# latency_report.py  Register stages of the main path and LMS loop
+# latency_report.py  Register stages of the port paths and LMS loop
 # ------------------------------------------------------------------
 
 import argparse
 import collections
 import gzip
+import heapq
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 PORT_LIMIT = 40
@@ -17,6 +19,7 @@ SEARCH_DEPTH = 2 * LOOP_LIMIT
 MAIN_DELAY = r"u_main_delay\..*"
 INCREMENT = r"u_lms\.u_update\..*\.u_increment\.increment_[iq]_n\[\d+\]\$.*"
 RESIDUAL = r"u_lms\.u_update\.r_[iq]\[\d+\]\$.*"
+SECOND_SLOT = r"u_packet\.u_status_fifo\.g_entry\[1\]\.word\[\d+\].*"
 
 # Shift paths are no data paths, so the scan pins of the flops are left out.
 SCAN_PINS = {"SI", "SE"}
@@ -342,6 +345,101 @@ def update_loops(graph, increments, residuals):
 
 
 # ------------------------------------------------------------------
+# Readback
+# ------------------------------------------------------------------
+
+def fewest_after(graph, start):
+    """Fewest register stages to each node, from registers already at the given counts"""
+    distance = dict(start)
+    heap = [(count, node) for node, count in start.items()]
+    heapq.heapify(heap)
+    while heap:
+        count, node = heapq.heappop(heap)
+        if count > distance[node]:
+            continue
+        for successor in graph.successors[node]:
+            step = count + graph.weight[successor]
+            if step < distance.get(successor, step + 1):
+                distance[successor] = step
+                heapq.heappush(heap, (step, successor))
+    return distance
+
+
+# A register read answers with its header and then the register's value, which enters
+# the status FIFO in the slot behind the header. The FIFO holds words in place while
+# m_sts_tready is low, so only the fewest stages are a latency.
+def readback(graph, sources, targets, second_slot):
+    """Fewest stages to the response header, and to the register word through the FIFO's second slot"""
+    reached = fewest_after(graph, {s: 0 for s in sources})
+    header = [reached[t] for t in targets if t in reached]
+    if not header:
+        raise ReportError("no bit of m_sts_tdata is reached from s_obs_tdata")
+    slot = {r: reached[r] for r in second_slot if r in reached}
+    if not slot:
+        raise ReportError("no register of the status FIFO's second slot is reached from s_obs_tdata")
+    through = fewest_after(graph, slot)
+    word = [through[t] for t in targets if t in through]
+    if not word:
+        raise ReportError("no bit of m_sts_tdata is reached from the status FIFO's second slot")
+    return min(header), min(word)
+
+
+# ------------------------------------------------------------------
+# Bench figure
+# ------------------------------------------------------------------
+
+def bench_latency(path):
+    """The port-to-port latency that a passing workload run printed"""
+    lines = [line.strip() for line in Path(path).read_text(errors="replace").splitlines() if line.strip()]
+    if any(line.startswith("BENCH FAIL") for line in lines) or not lines or lines[-1] != "BENCH PASS":
+        raise ReportError(f"{path}: the run did not end with BENCH PASS")
+    figures = [line.split() for line in lines if line.startswith("FIGURE latency_cycles")]
+    if len(figures) != 1 or len(figures[0]) != 3 or not figures[0][2].isdigit():
+        raise ReportError(f"{path}: {len(figures)} lines 'FIGURE latency_cycles N', one expected")
+    return int(figures[0][2])
+
+
+# ------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------
+
+def span(low, high):
+    return f"{low}" if low == high else f"{low} to {high}"
+
+
+def write_report(path, netlist, bench, rows, stalled, failures):
+    header = ("Path", "Register stages", "Cycles", "Bench", "Limit", "Result")
+    widths = [max(len(str(row[n])) for row in [header] + rows) for n in range(len(header))]
+    lines = [
+        "Latency of fordyce_dpd",
+        "",
+        f"Netlist   {netlist}",
+        f"Bench     {bench}, workload run",
+        "",
+        "  ".join(f"{text:{width}s}" for text, width in zip(header, widths)).rstrip(),
+        "  ".join("-" * width for width in widths),
+    ]
+    lines += ["  ".join(f"{str(text):{width}s}" for text, width in zip(row, widths)).rstrip() for row in rows]
+    notes = [
+        "Register stages are counted on the synthesized netlist, without the scan inputs of the flops.",
+        "A word takes one cycle a stage from its handshake, because the first register takes it at the",
+        "handshake's edge and every output port is driven by a register.",
+        "Port to port, the sample's own path through the main path delay is counted.",
+    ]
+    if stalled:
+        notes += ["The longer count is the path through the output buffer's second word, which holds a sample",
+                  "only while the converter stalls."]
+    notes += [
+        "The update loop runs from an increment register through a residual register and back.",
+        "A register read is counted with the status FIFO empty and m_sts_tready high.",
+        "The bench figure is the workload run's largest latency over a stretch at full rate.",
+    ]
+    lines += [""] + textwrap.wrap(" ".join(notes), 96) + ["", f"LATENCY {'FAIL' if failures else 'PASS'}"]
+    Path(path).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
+# ------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------
 
@@ -358,13 +456,18 @@ def verdict(passed, text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Count register stages from s_tx to m_dac and around the LMS loop")
+    parser = argparse.ArgumentParser(description="Count register stages between the ports and around the LMS loop")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--main-delay", default=MAIN_DELAY, help="registers of the main path delay")
     parser.add_argument("--increment", default=INCREMENT, help="increment registers of the LMS")
     parser.add_argument("--residual", default=RESIDUAL, help="residual registers of the LMS")
+    parser.add_argument("--second-slot", default=SECOND_SLOT, help="registers of the status FIFO's second slot")
+    parser.add_argument("--bench", help="output of the testbench's workload run")
+    parser.add_argument("--report", help="report to write, with the readback and the bench figure")
     args = parser.parse_args()
+    if bool(args.bench) != bool(args.report):
+        parser.error("--bench and --report go together")
 
     try:
         cells = read_liberty(args.liberty)
@@ -379,6 +482,10 @@ def main():
             raise ReportError("some bits of m_dac_tdata are not reached from s_tx_tdata")
         paths = port_paths(graph, sources, targets, graph.registers(args.main_delay))
         loops = update_loops(graph, graph.registers(args.increment), graph.registers(args.residual))
+        if args.report:
+            header, word = readback(graph, port_bits(graph, netlist.inputs, "s_obs_tdata"),
+                                    port_bits(graph, netlist.outputs, "m_sts_tdata"),
+                                    graph.registers(args.second_slot))
     except (ReportError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL  netlist could not be measured: {type(error).__name__}: {error}")
         return 1
@@ -404,6 +511,34 @@ def main():
     failures = verdict(sample_most <= PORT_LIMIT, f"port to port latency {sample_most} stages, limit {PORT_LIMIT}")
     failures += verdict(max(residual_loops) <= LOOP_LIMIT,
                         f"LMS update loop {max(residual_loops)} stages, limit {LOOP_LIMIT}")
+    if not args.report:
+        return 1 if failures else 0
+
+    # Bench figure, which must lie within the stages counted on the sample's path
+    try:
+        figure = bench_latency(args.bench)
+        bench_passed = figure <= PORT_LIMIT and sample_fewest <= figure <= sample_most
+        failures += verdict(bench_passed, f"bench latency {figure} cycles, limit {PORT_LIMIT}, "
+                                          f"{span(sample_fewest, sample_most)} stages counted")
+    except (ReportError, OSError) as error:
+        figure = "none"
+        bench_passed = False
+        failures += verdict(False, f"no bench figure: {error}")
+
+    def result(passed):
+        return "PASS" if passed else "FAIL"
+
+    stages = span(sample_fewest, sample_most)
+    loop = span(min(residual_loops), max(residual_loops))
+    rows = [
+        ("s_tx_tdata to m_dac_tdata", stages, stages, figure, PORT_LIMIT,
+         result(sample_most <= PORT_LIMIT and bench_passed)),
+        ("LMS coefficient update loop", loop, loop, "-", LOOP_LIMIT, result(max(residual_loops) <= LOOP_LIMIT)),
+        ("s_obs_tdata to m_sts_tdata, response header", header, header, "-", "none", "-"),
+        ("s_obs_tdata to m_sts_tdata, register word", word, word, "-", "none", "-"),
+    ]
+    print()
+    write_report(args.report, args.netlist, args.bench, rows, sample_most > sample_fewest, failures)
     return 1 if failures else 0
 
 

@@ -1,11 +1,13 @@
 // ------------------------------------------------------------------
-// good_small.v  Main path of 37 stages, LMS loop of 7
+// good_small.v  Main path of 37 stages, LMS loop of 7, readback of 2
 // ------------------------------------------------------------------
 
-module fordyce_dpd (clk_bb, s_tx_tdata, m_dac_tdata);
+module fordyce_dpd (clk_bb, s_tx_tdata, m_dac_tdata, s_obs_tdata, m_sts_tdata);
   input clk_bb;
   input [1:0] s_tx_tdata;
   output [1:0] m_dac_tdata;
+  input [1:0] s_obs_tdata;
+  output [1:0] m_sts_tdata;
 
   wire x_d, x, correction, y_d, y, head, delay_1, delay_2;
   wire delay_3, delay_4, delay_5, delay_6, delay_7, delay_8, delay_9, delay_10;
@@ -13,6 +15,7 @@ module fordyce_dpd (clk_bb, s_tx_tdata, m_dac_tdata);
   wire delay_19, delay_20, delay_21, delay_22, delay_23, delay_24, delay_25, delay_26;
   wire delay_27, delay_28, delay_29, delay_30, delay_31, delay_32, delay_33, delay_34;
   wire lms_increment, lms_low, lms_p, lms_r, lms_high, lms_shifted, lms_acc;
+  wire sts_address, sts_second, sts_next, sts_head;
 
   AND2x2_ASAP7_75t_L \u_tx_in.in_and  (.A(s_tx_tdata[0]), .B(s_tx_tdata[1]), .Y(x_d));
   DFFHQNx1_ASAP7_75t_L \u_tx_in.x[0]$_DFF_P_  (.CLK(clk_bb), .D(x_d), .QN(x));
@@ -64,5 +67,12 @@ module fordyce_dpd (clk_bb, s_tx_tdata, m_dac_tdata);
   DFFHQNx1_ASAP7_75t_L \u_lms.u_update.g_single.g_term[0].u_term.high_i[0]$_DFF_P_  (.CLK(clk_bb), .D(lms_r), .QN(lms_high));
   DFFHQNx1_ASAP7_75t_L \u_lms.u_update.g_single.g_term[0].u_term.shifted_i[0]$_DFF_P_  (.CLK(clk_bb), .D(lms_high), .QN(lms_shifted));
   DFFHQNx1_ASAP7_75t_L \u_lms.u_update.g_term[0].g_subband[0].u_increment.acc_i[0]$_DFF_P_  (.CLK(clk_bb), .D(lms_shifted), .QN(lms_acc));
+
+  DFFHQNx1_ASAP7_75t_L \u_packet.packet_address[0]$_DFF_P_  (.CLK(clk_bb), .D(s_obs_tdata[0]), .QN(sts_address));
+  DFFHQNx1_ASAP7_75t_L \u_packet.u_status_fifo.g_entry[1].word[0]$_DFF_P_  (.CLK(clk_bb), .D(sts_address), .QN(sts_second));
+  OR2x2_ASAP7_75t_L \u_packet.u_status_fifo.head_next  (.A(sts_address), .B(sts_second), .Y(sts_next));
+  DFFHQNx1_ASAP7_75t_L \u_packet.u_status_fifo.g_entry[0].word[0]$_DFF_P_  (.CLK(clk_bb), .D(sts_next), .QN(sts_head));
+  BUFx2_ASAP7_75t_L \u_packet.out_0  (.A(sts_head), .Y(m_sts_tdata[0]));
+  BUFx2_ASAP7_75t_L \u_packet.out_1  (.A(sts_head), .Y(m_sts_tdata[1]));
 
 endmodule

@@ -8,8 +8,10 @@ flat ASAP7 block with eight SRAM macros, built to run at 1.0625 GHz (SS, 0.63 V,
 
 ![routed layout](doc/layout.png)
 
-Routed layout of runs record 13, drawn by threshold: LVT cells blue, SLVT cells red, the eight macros dark along the
-south edge. The identification units stand above the macros and the main path in the north band.
+Routed layout of runs record 13. Cells are drawn by threshold, LVT blue and SLVT red, and the eight macros grey
+with their roles. The dashed outlines are the placement regions of the units, named without the `u_` prefix, inside
+the three bands of the implementation plan (section 6.2). The clock pins and the clock tree root stand at the middle of
+the north edge. `make picture` draws the picture from the routed build.
 
 ## Status
 
@@ -22,8 +24,8 @@ latest measured figures and names the run behind each.
 |---|---|---|---|---|
 | Throughput | 1,000 samples a kcycle | 1,000 | sign-off bench, record 13 | met |
 | Identification pass | 6,000 cycles | 3,672 | sign-off bench, record 13 | met |
-| Port-to-port latency | 40 cycles | 37 (bench), 37 to 38 register stages | sign-off bench; `make latency` | met |
-| Coefficient update loop | 8 cycles | 7 register stages | `make latency` | met |
+| Port-to-port latency | 40 cycles | 37 (bench), 37 to 38 register stages | sign-off bench; `make latency-report` | met |
+| Coefficient update loop | 8 cycles | 7 register stages | `make latency-report` | met |
 | Setup, func_a at SS | 0 ps | +36.6 ps | sign-off, record 13 | met |
 | Setup, func_b and shift at SS | 0 ps | +485.0 and +4,815.5 ps | sign-off, record 13 | met |
 | Hold at SS and FF, every mode | 0 ps | +8.5 ps at FF | sign-off, record 13 | met |
@@ -89,6 +91,7 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make cts` | clock tree with the insertion delay per mode |
 | `make route` | repair behind the tree, global and detailed routing; build/flow/10_detail_route.def |
 | `make gds`, `make views` | merged GDS; hand-off views in build/views (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC) |
+| `make latency-report` | build/flow/latency.rpt: register stages, cycles and the bench figure of each port-to-port path and of the update loop |
 | `make timing-route`, `make clock-report` | slack per mode and corner, insertion delay, skew and mode match, on extracted parasitics |
 | `make signoff` | the routed layout from a clean checkout, the project's checks and the whole sign-off |
 | `make ci` | the test command: the CI steps below, with a closing count |
@@ -96,6 +99,7 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 
 `make ci` runs `signoff run signoff/fordyce_dpd.toml --only lock,design,bench`, synthesis, the flow through
 placement, equivalence of the placed netlist against the RTL and its failing case, early sign-off of the placed
-design, the floorplan and scan check, the scan shift simulation, the latency report, the clock tree and SLVT checks'
-failing cases, the clock switch and four-state reset tests, and the model tests. The required sign-off tool is
-`signoff` (see `signoff help`); the project's own checks cover only what it does not measure.
+design, the floorplan and scan check, the scan shift simulation, the latency check and report and their failing
+cases, the clock tree and SLVT checks' failing cases, the clock switch and four-state reset tests, and the model
+tests. The required sign-off tool is `signoff` (see `signoff help`); the project's own checks cover only what it does
+not measure.
