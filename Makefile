@@ -255,8 +255,10 @@ PLACED_DEF = $(FLOW_DIR)/6_detail_place.def
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.mk \
   --plan $(FLOW_DIR)/floorplan.json --chains $(FLOW_DIR)/scan_chains.json
 
+SIGNOFF_JOBS ?= 8
+
 early: place
-	signoff run $(SIGNOFF) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS)
 
 check-floorplan: place
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF)

@@ -11,6 +11,28 @@ failed=0
 listed=""
 declare -A result
 
+# Counts a finished step; a listed miss stays visible with its reason and
+# does not stop the landing.
+account() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" = 0 ]; then
+    result[$name]=pass
+    passed=$((passed + 1))
+    echo "---- $name: passed in $seconds s"
+  elif grep -q "^$name " signoff/pending 2>/dev/null; then
+    result[$name]=listed
+    listed="$listed $name"
+    tail -n 10 $logs/$name.log
+    echo "---- $name: FAILED in $seconds s, a listed miss in signoff/pending:"
+    grep "^$name " signoff/pending
+  else
+    result[$name]=fail
+    failed=$((failed + 1))
+    tail -n 30 $logs/$name.log
+    echo "---- $name: FAILED in $seconds s, log in $logs/$name.log"
+  fi
+}
+
 # Runs one step unless a step it needs has failed.
 step() {
   local name=$1 needs=$2
@@ -25,23 +47,34 @@ step() {
   done
   echo "---- $name: $*"
   local start=$(date +%s)
-  if "$@" > $logs/$name.log 2>&1; then
-    result[$name]=pass
-    passed=$((passed + 1))
-    echo "---- $name: passed in $(( $(date +%s) - start )) s"
-  elif grep -q "^$name " signoff/pending 2>/dev/null; then
-    # A listed miss stays visible with its reason and does not stop the landing.
-    result[$name]=listed
-    listed="$listed $name"
-    tail -n 10 $logs/$name.log
-    echo "---- $name: FAILED in $(( $(date +%s) - start )) s, a listed miss in signoff/pending:"
-    grep "^$name " signoff/pending
+  "$@" > $logs/$name.log 2>&1
+  account $name $? $(( $(date +%s) - start ))
+}
+
+# Starts a step that needs no other beside the rest; finish counts it.
+declare -A background
+start() {
+  local name=$1
+  shift
+  echo "---- $name: $* (beside the steps below)"
+  rm -f $logs/$name.status
+  (
+    begin=$(date +%s)
+    "$@" > $logs/$name.log 2>&1
+    echo "$? $(( $(date +%s) - begin ))" > $logs/$name.status
+  ) &
+  background[$name]=$!
+}
+
+finish() {
+  local name=$1 status=1 seconds=0
+  wait ${background[$name]}
+  if [ -f $logs/$name.status ]; then
+    read status seconds < $logs/$name.status
   else
-    result[$name]=fail
-    failed=$((failed + 1))
-    tail -n 30 $logs/$name.log
-    echo "---- $name: FAILED in $(( $(date +%s) - start )) s, log in $logs/$name.log"
+    echo "---- $name: no status written" >> $logs/$name.log
   fi
+  account $name $status $seconds
 }
 
 if [ "$scope" = signoff ]; then
@@ -58,8 +91,10 @@ if [ "$scope" = signoff ]; then
   step clock_switch    ""                bash tests/run_clock_switch.sh
   step signoff         "gds"             signoff run signoff/fordyce_dpd.toml -j 8 ${SIGNOFF_ARGS:-}
 else
+  # The sign-off's source checks read no build result, so they run beside
+  # synthesis and the flow.
   if [ "$scope" = all ]; then
-    step signoff_project "" signoff run signoff/fordyce_dpd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+    start signoff_project signoff run signoff/fordyce_dpd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
   fi
   step synth           ""                make --no-print-directory synth
   step flow            "synth"           make --no-print-directory place
@@ -81,6 +116,7 @@ else
     step reset_state   ""                make --no-print-directory reset-xcheck
     step reset_fails   ""                make --no-print-directory reset-xcheck-fails
     step model_tests   ""                python3 -m pytest -q tests/
+    finish signoff_project
   fi
 fi
 
