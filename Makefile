@@ -86,7 +86,7 @@ endef
 # Stages
 # ------------------------------------------------------------------
 
-.PHONY: FORCE floorplan place picture place-global cts cts-repair global-route timing-place timing-cts timing-global timing-route gds views clock-report check-clock-fails check-cells check-cells-fails early check-floorplan check-floorplan-fails \
+.PHONY: FORCE floorplan place picture place-global cts cts-repair global-route timing-place timing-cts timing-global timing-route gds views latency-report views-check views-check-fails views-check-timing-fails clock-report check-clock-fails check-cells check-cells-fails early check-floorplan check-floorplan-fails \
         equiv-flow ci-flow ci route signoff clean-flow
 
 $(FLOW_DIR) $(STAMP_DIR):
@@ -172,10 +172,13 @@ $(FINAL_GDS): $(FLOW_DIR)/10_detail_route.odb $(LAYOUT_TECH)
 
 gds: $(FINAL_GDS)
 
-# Parasitics for the project's own reports on the routed design
+# Parasitics for the project's own reports and the hand-off views
 FINAL_SPEF = $(FLOW_DIR)/final.spef
 
-$(FINAL_SPEF): $(FLOW_DIR)/10_detail_route.odb flow/11_extract.tcl
+$(STAMP_DIR)/11_extract.sum: $(STAMP_DIR)/10_detail_route.sum flow/11_extract.tcl FORCE
+	@$(STAMP) $@ --text "$(STAGE_TEXT)" $(STAMP_DIR)/10_detail_route.sum flow/11_extract.tcl $(COMMON_INPUTS)
+
+$(FINAL_SPEF): $(STAMP_DIR)/11_extract.sum | $(FLOW_DIR)/10_detail_route.odb
 	$(call run_stage,11_extract)
 
 clock-report: $(FINAL_SPEF)
@@ -185,33 +188,130 @@ clock-report: $(FINAL_SPEF)
 # Hand-off views
 # ------------------------------------------------------------------
 
-# GDS, abstract LEF, netlist, parasitics, the mode constraints and a timing
-# model for each mode and corner. The models are written from the mode
-# constraints without their port drivers, which the chip's own cells replace.
-VIEW_DIR = build/views
+# What the chip's top level takes of the block: GDS, abstract, netlist without
+# fillers, parasitics, the constraints and a timing model of each mode and
+# corner, the latency report and the insertion delay of each functional mode.
+VIEW_DIR       = build/views
+VIEW_WORK      = $(FLOW_DIR)/views
+VIEW_CORNERS   = slow fast
+VIEW_SDCS      = $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN).$(mode).sdc)
+VIEW_MODELS    = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_LAYOUT    = $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_SDCS) $(VIEW_MODELS)
+VIEW_COPIES    = $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).spef
+VIEW_INPUTS    = flow/views.tcl flow/abstract_pins.py $(addprefix constraints/,$(addsuffix .sdc,$(MODES)))
+VIEW_REPORTS   = clock.func_a.rpt clock.func_b.rpt clock.func_a.fast.rpt clock.func_b.fast.rpt clock.check \
+                 latency.rpt
 
-views: $(FINAL_GDS) $(FINAL_SPEF)
-	@mkdir -p $(VIEW_DIR)
+$(STAMP_DIR)/views.sum: $(STAMP_DIR)/11_extract.sum $(VIEW_INPUTS) FORCE
+	@$(STAMP) $@ --text "$(STAGE_TEXT) $(FILL_CELLS)" $(STAMP_DIR)/11_extract.sum $(VIEW_INPUTS)
+
+# One session of the views script: step, mode and corner. A constraint that
+# matches nothing fails the step.
+define view_step
+	VIEW_STEP=$(1) MODE=$(2) CORNER=$(3) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) \
+	  VIEW_SDC=$(VIEW_WORK)/$(2).model.sdc $(LAYOUT_CMD) $(FLOW_SCRIPTS)/views.tcl \
+	  > $(VIEW_WORK)/$(1).$(2).$(3).log 2>&1 || \
+	  { grep -E 'ERROR|Error' $(VIEW_WORK)/$(1).$(2).$(3).log | head -n 20; \
+	    echo "views: $(1) $(2) $(3) failed, see $(VIEW_WORK)/$(1).$(2).$(3).log"; exit 1; }; \
+	if grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(VIEW_WORK)/$(1).$(2).$(3).log; then \
+	  echo "views: $(1) $(2) $(3): a constraint matches nothing"; exit 1; \
+	fi
+endef
+
+# The constraints are written first, and the models read them without their
+# driving cells, so that no arc can hold the clock port's driver.
+# Each mode's constraints are then read back with the written netlist in a
+# fresh session, which must warn of nothing.
+$(VIEW_LAYOUT) &: $(STAMP_DIR)/views.sum $(FINAL_SPEF)
+	@mkdir -p $(VIEW_DIR) $(VIEW_WORK)
+	@$(call view_step,abstract,all,all)
+	@python3 flow/abstract_pins.py --tech $(word 1,$(LEF_FILES)) --input $(VIEW_WORK)/$(DESIGN).abstract.lef \
+	  --output $(VIEW_DIR)/$(DESIGN).lef
 	@for mode in $(MODES); do \
-	  grep -v '^set_driving_cell' constraints/$$mode.sdc > $(VIEW_DIR)/$$mode.view.sdc; \
-	  for corner in slow fast; do \
-	    MODE=$$mode CORNER=$$corner VIEW_SDC=$(VIEW_DIR)/$$mode.view.sdc VIEW_DIR=$(VIEW_DIR) \
-	      $(LAYOUT_CMD) $(FLOW_SCRIPTS)/views.tcl > $(VIEW_DIR)/$$mode.$$corner.log 2>&1 || \
-	      { echo "views of $$mode at $$corner failed, see $(VIEW_DIR)/$$mode.$$corner.log"; exit 1; }; \
+	  $(call view_step,constraints,$$mode,both); \
+	  grep -v '^set_driving_cell' $(VIEW_DIR)/$(DESIGN).$$mode.sdc > $(VIEW_WORK)/$$mode.model.sdc; \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(call view_step,model,$$mode,$$corner); \
 	  done; \
 	done
-	cp $(FINAL_GDS) $(VIEW_DIR)/fordyce_dpd.gds
-	cp $(FINAL_SPEF) $(VIEW_DIR)/fordyce_dpd.spef
-	cp $(addprefix constraints/,$(addsuffix .sdc,$(MODES))) $(VIEW_DIR)/
+	@for mode in $(MODES); do \
+	  $(call view_step,readback,$$mode,slow); \
+	  if sed -n '/^views: reading/,$$p' $(VIEW_WORK)/readback.$$mode.slow.log | grep -E '^\[(WARNING|ERROR)'; then \
+	    echo "views: the $$mode constraints do not read back cleanly"; exit 1; \
+	  fi; \
+	done
+
+$(VIEW_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/$(DESIGN).spef: $(FINAL_SPEF)
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+views: $(VIEW_LAYOUT) $(VIEW_COPIES) clock-report latency-report
+	@for report in $(filter clock.%,$(VIEW_REPORTS)); do \
+	  cp $(FLOW_DIR)/10_detail_route.$$report $(VIEW_DIR)/$(DESIGN).$$report; \
+	done
+	cp $(LATENCY_REPORT) $(VIEW_DIR)/$(DESIGN).latency.rpt
 	@ls $(VIEW_DIR)
 
-# Insertion delay and skew of each functional mode at SS, held to their limits
+# The views against the routed layout, and the models' port slacks against flat
+# timing in each mode, at SS for setup and at FF for hold. Beyond the terms of
+# the reference register, which the check measures, 3 ps are allowed for the
+# models' table interpolation and the clock port's driver.
+VIEWS_MARGIN = 3
+VIEWS_CHECK  = python3 scripts/check_views.py --design $(DESIGN) --def $(FINAL_DEF) --fill-cells "$(FILL_CELLS)" \
+               --timing --layout-cmd "$(LAYOUT_CMD)" --margin-ps $(VIEWS_MARGIN)
+
+views-check: $(VIEW_LAYOUT) $(VIEW_COPIES)
+	$(VIEWS_CHECK) --modes "func_a:clk_rf func_b:clk_bb shift:scan_clk" --views $(VIEW_DIR) \
+	  --files $(notdir $(VIEW_COPIES)) $(addprefix $(DESIGN).,$(VIEW_REPORTS)) --work $(FLOW_DIR)/views_check
+
+# The slow model standing in for the fast one must fail the hold comparison.
+VIEW_TIMING_CASE = $(FLOW_DIR)/view_timing_case
+
+views-check-timing-fails: $(VIEW_LAYOUT)
+	@python3 tests/cases/views/make_cases.py --views $(VIEW_DIR) --design $(DESIGN) --mode func_a \
+	  --out $(VIEW_TIMING_CASE)/views
+	@if $(VIEWS_CHECK) --modes func_a:clk_rf --views $(VIEW_TIMING_CASE)/views --work $(VIEW_TIMING_CASE)/work \
+	     > $(VIEW_TIMING_CASE)/check.log 2>&1; then \
+	  cat $(VIEW_TIMING_CASE)/check.log; echo "check_views passed the slow model as the fast one"; exit 1; \
+	fi
+	@echo "check_views failed the slow model as the fast one, as it must:"
+	@grep -E '^FAIL  func_a fast hold: ' $(VIEW_TIMING_CASE)/check.log || \
+	  { cat $(VIEW_TIMING_CASE)/check.log; echo "check_views failed without the expected line"; exit 1; }
+
+# A small block's views must pass the check, and each damaged copy of them fail
+# with the expected line.
+VIEW_CASES      = tests/cases/views
+VIEW_CASE_WORK  = $(FLOW_DIR)/view_cases
+VIEW_CASE_CHECK = python3 scripts/check_views.py --design toy --modes func_a:clk_rf --fill-cells FILLER_ASAP7_75t_L
+
+views-check-fails:
+	@rm -rf $(VIEW_CASE_WORK) && mkdir -p $(VIEW_CASE_WORK)
+	@$(VIEW_CASE_CHECK) --views $(VIEW_CASES)/good --def $(VIEW_CASES)/good/toy.def > $(VIEW_CASE_WORK)/good.log 2>&1 || \
+	  { cat $(VIEW_CASE_WORK)/good.log; echo "check_views failed the good case"; exit 1; }
+	@for case in $(VIEW_CASES)/bad_*; do \
+	  name=$$(basename $$case); work=$(VIEW_CASE_WORK)/$$name; \
+	  mkdir -p $$work && cp $(VIEW_CASES)/good/toy* $$work/ && cp $$case/toy* $$work/; \
+	  if $(VIEW_CASE_CHECK) --views $$work --def $$work/toy.def > $$work.log 2>&1; then \
+	    echo "check_views passed the bad case $$name"; exit 1; \
+	  fi; \
+	  echo "check_views failed $$name as it must:"; \
+	  if ! grep -E -f $$case/expected $$work.log; then \
+	    cat $$work.log; echo "check_views failed $$name without the expected line"; exit 1; \
+	  fi; \
+	done
+
+# Insertion delay and skew of each functional mode at SS, held to their limits,
+# and at FF, reported for the neighbours' hold balance
 define clock_report
-	for mode in func_a func_b; do \
-	  STAGE=$(1) MODE=$$mode MODE_SDC=constraints/$$mode.sdc PARASITICS=$(2) \
-	    $(LAYOUT_CMD) $(FLOW_SCRIPTS)/clock_report.tcl > $(FLOW_DIR)/$(1).clock.$$mode.log 2>&1 || \
-	    { echo "clock report of $$mode failed, see $(FLOW_DIR)/$(1).clock.$$mode.log"; exit 1; }; \
-	done; \
+	for mode in func_a func_b; do for corner in slow fast; do \
+	  STAGE=$(1) MODE=$$mode CORNER=$$corner MODE_SDC=constraints/$$mode.sdc PARASITICS=$(2) \
+	    $(LAYOUT_CMD) $(FLOW_SCRIPTS)/clock_report.tcl > $(FLOW_DIR)/$(1).clock.$$mode.$$corner.log 2>&1 || \
+	    { echo "clock report of $$mode at $$corner failed, see $(FLOW_DIR)/$(1).clock.$$mode.$$corner.log"; exit 1; }; \
+	done; done; \
 	python3 scripts/check_clock_tree.py --func-a $(FLOW_DIR)/$(1).clock.func_a.rpt \
 	  --func-b $(FLOW_DIR)/$(1).clock.func_b.rpt > $(FLOW_DIR)/$(1).clock.check; \
 	status=$$?; cat $(FLOW_DIR)/$(1).clock.check; exit $$status

@@ -1,13 +1,16 @@
 # ------------------------------------------------------------------
-# clock_report.tcl  Insertion delay and skew of one mode at SS
+# clock_report.tcl  Insertion delay and skew of one mode and corner
 # ------------------------------------------------------------------
 
-# Only the slow libraries are loaded, as sign-off times setup, so the
-# arrivals carry the slow corner's delays and the 5% late derate alone.
+# One corner's libraries are loaded, as sign-off times each corner, so the
+# arrivals carry that corner's delays and the mode's derates alone. SS is
+# held to the limits; FF is reported for the neighbours' hold balance.
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
-foreach lib $::env(LIB_SLOW) {
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set libraries [expr {$corner eq "fast" ? $::env(LIB_FAST) : $::env(LIB_SLOW)}]
+foreach lib $libraries {
   read_liberty $lib
 }
 set_thread_count $::env(THREADS)
@@ -53,7 +56,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set root [get_pins $::env(CLOCK_ROOT_PIN)]
-set report [open $::env(FLOW_DIR)/$::env(STAGE).clock.$::env(MODE).rpt w]
+set suffix [expr {$corner eq "fast" ? ".fast" : ""}]
+set report [open $::env(FLOW_DIR)/$::env(STAGE).clock.$::env(MODE)$suffix.rpt w]
 foreach clock [all_clocks] {
   set figures [dict create register {0.0 1e9 1e9 0 0.0} macro {0.0 1e9 1e9 0 0.0}]
   foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
@@ -79,7 +83,7 @@ foreach clock [all_clocks] {
     set line [format "clock %-8s %-8s pins %6d latest %7.1f least %7.1f mean %7.1f earliest %7.1f root %7.1f" \
       [get_name $clock] $kind $count $latest $least [expr {$sum / $count}] $earliest $root_arrival]
     puts $report $line
-    puts "insertion $::env(MODE) $line"
+    puts "insertion $::env(MODE) $corner $line"
   }
 }
 close $report

@@ -82,6 +82,9 @@ if [ "$scope" = signoff ]; then
   step route           ""                make --no-print-directory route
   step gds             "route"           make --no-print-directory gds
   step views           "gds"             make --no-print-directory views
+  step views_check     "views"           make --no-print-directory views-check
+  step views_check_bad ""                make --no-print-directory views-check-fails
+  step views_model_bad "views"           make --no-print-directory views-check-timing-fails
   step timing_route    "route"           make --no-print-directory timing-route
   step clock_tree      "route"           make --no-print-directory clock-report
   step cells           "route"           make --no-print-directory check-cells
@@ -111,6 +114,7 @@ else
   step latency_bad     ""                make --no-print-directory latency-fails
   step latency_report  "synth"           make --no-print-directory latency-report
   step latency_rpt_bad ""                make --no-print-directory latency-report-fails
+  step views_check_bad ""                make --no-print-directory views-check-fails
   if [ "$scope" = all ]; then
     step clock_switch  ""                bash tests/run_clock_switch.sh
     step reset_state   ""                make --no-print-directory reset-xcheck

@@ -90,7 +90,8 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make place` | floorplan, power grid, scan, placement; build/flow/6_detail_place.def |
 | `make cts` | clock tree with the insertion delay per mode |
 | `make route` | repair behind the tree, global and detailed routing; build/flow/10_detail_route.def |
-| `make gds`, `make views` | merged GDS; hand-off views in build/views (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC) |
+| `make gds`, `make views` | merged GDS; hand-off views in build/views (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC, clock and latency reports) |
+| `make views-check` | the views held to the routed layout, and their models' port slacks to flat timing (integration notes, section 8) |
 | `make latency-report` | build/flow/latency.rpt: register stages, cycles and the bench figure of each port-to-port path and of the update loop |
 | `make timing-route`, `make clock-report` | slack per mode and corner, insertion delay, skew and mode match, on extracted parasitics |
 | `make signoff` | the routed layout from a clean checkout, the project's checks and the whole sign-off |
@@ -100,6 +101,6 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 `make ci` runs `signoff run signoff/fordyce_dpd.toml --only lock,design,bench`, synthesis, the flow through
 placement, equivalence of the placed netlist against the RTL and its failing case, early sign-off of the placed
 design, the floorplan and scan check, the scan shift simulation, the latency check and report and their failing
-cases, the clock tree and SLVT checks' failing cases, the clock switch and four-state reset tests, and the model
+cases, the clock tree, SLVT and views checks' failing cases, the clock switch and four-state reset tests, and the model
 tests. The required sign-off tool is `signoff` (see `signoff help`); the project's own checks cover only what it does
 not measure.
