@@ -477,6 +477,79 @@ latency-report-fails: | $(FLOW_DIR)
 	  echo "latency_report failed $$case as it must:"; grep '^FAIL' $$log; \
 	done
 
+# ------------------------------------------------------------------
+# Closure reading
+# ------------------------------------------------------------------
+
+.PHONY: closure-report closure-record closure-report-fails
+
+# Worst paths of the routed layout by mode and corner, what a period shorter
+# by the factor CLOSURE_SCALE would break in func_a, and the cells that each
+# step added or resized, from the stage databases. A stage's entry names how
+# the design repair that started from it is checked against the limits:
+# before or after the tree.
+CLOSURE_DIR    = $(FLOW_DIR)/closure
+CLOSURE_PATHS  = 10
+CLOSURE_SCALE  = 0.95
+CLOSURE_STAGES = 3_scan_swap:none 4_place:none 5_scan_stitch:placed 6_detail_place:none 7_cts:tree \
+                 8_cts_repair:tree 9_global_route:none 10_detail_route:none
+CLOSURE_REPORT = python3 scripts/closure_report.py --paths $(CLOSURE_PATHS)
+CLOSURE_CASES  = tests/cases/closure
+
+closure-report: $(FINAL_SPEF)
+	@rm -rf $(CLOSURE_DIR) && mkdir -p $(CLOSURE_DIR)
+	@for entry in $(CLOSURE_STAGES); do \
+	  set -- $$(echo $$entry | tr : ' '); \
+	  STAGE=$$1 LIMITS=$$2 CLOSURE_DIR=$(CLOSURE_DIR) \
+	    $(LAYOUT_CMD) $(FLOW_SCRIPTS)/closure_cells.tcl > $(CLOSURE_DIR)/$$1.cells.log 2>&1 || \
+	    { echo "cells of $$1 could not be read, see $(CLOSURE_DIR)/$$1.cells.log"; exit 1; }; \
+	done
+	@for mode in $(MODES); do for corner in slow fast; do \
+	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc CORNER=$$corner CLOSURE_DIR=$(CLOSURE_DIR) \
+	  CLOSURE_PATHS=$(CLOSURE_PATHS) $(LAYOUT_CMD) $(FLOW_SCRIPTS)/closure_timing.tcl \
+	    > $(CLOSURE_DIR)/$$mode.$$corner.log 2>&1 || \
+	    { echo "timing of $$mode at $$corner failed, see $(CLOSURE_DIR)/$$mode.$$corner.log"; exit 1; }; \
+	done; done
+	@awk -v scale=$(CLOSURE_SCALE) '/^set rf_period /{printf "set rf_period %.2f\n", $$3 * scale; count++; next} \
+	  {print} END {exit count != 1}' constraints/func_a.sdc > $(CLOSURE_DIR)/func_a_short.sdc || \
+	  { echo "constraints/func_a.sdc has no single rf_period"; exit 1; }
+	@MODE=func_a CLOSURE_TAG=func_a_short MODE_SDC=$(CLOSURE_DIR)/func_a_short.sdc CORNER=slow \
+	  CLOSURE_DIR=$(CLOSURE_DIR) CLOSURE_PATHS=$(CLOSURE_PATHS) CLOSURE_SLACK_MAX=0 \
+	  $(LAYOUT_CMD) $(FLOW_SCRIPTS)/closure_timing.tcl \
+	    > $(CLOSURE_DIR)/func_a_short.slow.log 2>&1 || \
+	    { echo "timing of func_a at the shorter period failed, see $(CLOSURE_DIR)/func_a_short.slow.log"; exit 1; }
+	$(CLOSURE_REPORT) --dir $(CLOSURE_DIR) --out $(FLOW_DIR)/closure.rpt
+
+# The tables of the closure record are rewritten from the last report.
+CLOSURE_RECORD = runs/15_closure_reading.rst
+
+closure-record:
+	python3 scripts/closure_record.py --report $(FLOW_DIR)/closure.rpt --record $(CLOSURE_RECORD)
+
+# The report must pass a small complete case and fail each broken copy of it.
+# A broken case holds only the files that differ from the good one.
+closure-report-fails: | $(FLOW_DIR)
+	@$(CLOSURE_REPORT) --dir $(CLOSURE_CASES)/good --out $(FLOW_DIR)/closure_good.rpt > $(FLOW_DIR)/closure_good.log 2>&1 || \
+	  { cat $(FLOW_DIR)/closure_good.log; echo "closure_report failed the good case"; exit 1; }
+	@for case in $(CLOSURE_CASES)/bad_*; do \
+	  work=$(FLOW_DIR)/closure_cases/$$(basename $$case); \
+	  rm -rf $$work && mkdir -p $$work && cp $(CLOSURE_CASES)/good/* $$work/ && cp $$case/* $$work/ || exit 1; \
+	  if $(CLOSURE_REPORT) --dir $$work --out $$work.rpt > $$work.log 2>&1; then \
+	    echo "closure_report passed the bad case $$case"; exit 1; \
+	  fi; \
+	  echo "closure_report failed $$case as it must:"; grep FAIL $$work.log; \
+	done
+	@cp $(CLOSURE_RECORD) $(FLOW_DIR)/closure_cases/record.rst
+	@python3 scripts/closure_record.py --report $(FLOW_DIR)/closure_good.rpt \
+	  --record $(FLOW_DIR)/closure_cases/record.rst > $(FLOW_DIR)/closure_cases/record.log 2>&1 || \
+	  { cat $(FLOW_DIR)/closure_cases/record.log; echo "closure_record failed the good case"; exit 1; }
+	@head -n 40 $(FLOW_DIR)/closure_good.rpt > $(FLOW_DIR)/closure_cases/cut.rpt
+	@if python3 scripts/closure_record.py --report $(FLOW_DIR)/closure_cases/cut.rpt \
+	     --record $(FLOW_DIR)/closure_cases/record.rst > $(FLOW_DIR)/closure_cases/record.log 2>&1; then \
+	  echo "closure_record passed a cut report"; exit 1; \
+	fi
+	@echo "closure_record failed a cut report as it must:"; grep FAIL $(FLOW_DIR)/closure_cases/record.log
+
 equiv-flow: place
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/6_detail_place.v EQUIV_DIR=$(FLOW_DIR)/equiv
 

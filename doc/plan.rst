@@ -324,6 +324,7 @@ SLVT share                          scripts/check_cells.py                      
 Scan shift through every chain      scripts/scan_flush.py                       make scan-flush-fails
 Port-to-port latency, update loop   scripts/latency_report.py                   make latency-fails
 Latency report with bench figure    make latency-report                         make latency-report-fails
+Closure reading, paths and repairs  scripts/closure_report.py                   make closure-report-fails
 Four-state reset                    make reset-xcheck                           make reset-xcheck-fails
 Clock switch, root pulse widths     tests/run_clock_switch.sh                   the failing stand-in of the test
 Hand-off views                      scripts/check_views.py                      make views-check-fails,

@@ -32,6 +32,7 @@ Record  Stage reached               WNS, ps      TNS, ps        Hold, ps    Over
 ======  ==========================  ===========  =============  ==========  ========  =====  ===========
 
 Records 12 and 13 give the sign-off command's own figures, with its extraction, at SS for setup and FF for hold;
-their area is cell area plus macros. The clock tree of the last run reads 322.9 ps of insertion delay derated in
-func_a and 311.6 ps in func_b, 11.3 ps between the modes and 63.0 ps of skew over every flop and macro clock pin,
-from the project's own report on the routed database.
+their area is cell area plus macros. The
+clock tree of record 13 reads 322.9 ps of insertion delay derated in func_a and 311.6 ps in func_b, 11.3 ps between
+the modes and 63.0 ps of skew over every flop and macro clock pin, from the project's own report on the routed
+database.

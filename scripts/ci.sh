@@ -87,6 +87,7 @@ if [ "$scope" = signoff ]; then
   step views_model_bad "views"           make --no-print-directory views-check-timing-fails
   step timing_route    "route"           make --no-print-directory timing-route
   step clock_tree      "route"           make --no-print-directory clock-report
+  step closure         "route"           make --no-print-directory closure-report
   step cells           "route"           make --no-print-directory check-cells
   step scan_flush      "route"           make --no-print-directory scan-flush-route
   step latency         ""                make --no-print-directory latency
@@ -115,6 +116,7 @@ else
   step latency_report  "synth"           make --no-print-directory latency-report
   step latency_rpt_bad ""                make --no-print-directory latency-report-fails
   step views_check_bad ""                make --no-print-directory views-check-fails
+  step closure_bad     ""                make --no-print-directory closure-report-fails
   if [ "$scope" = all ]; then
     step clock_switch  ""                bash tests/run_clock_switch.sh
     step reset_state   ""                make --no-print-directory reset-xcheck

@@ -94,6 +94,7 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make views-check` | the views held to the routed layout, and their models' port slacks to flat timing (integration notes, section 8) |
 | `make latency-report` | build/flow/latency.rpt: register stages, cycles and the bench figure of each port-to-port path and of the update loop |
 | `make timing-route`, `make clock-report` | slack per mode and corner, insertion delay, skew and mode match, on extracted parasitics |
+| `make closure-report`, `make closure-record` | worst paths by unit and structure, a 5% shorter period, the cells of every repair step by class and unit; build/flow/closure.rpt and the tables of runs record 15 |
 | `make signoff` | the routed layout from a clean checkout, the project's checks and the whole sign-off |
 | `make ci` | the test command: the CI steps below, with a closing count |
 | `python3 model/converge.py` | identification passes through the model |
@@ -101,6 +102,6 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 `make ci` runs `signoff run signoff/fordyce_dpd.toml --only lock,design,bench`, synthesis, the flow through
 placement, equivalence of the placed netlist against the RTL and its failing case, early sign-off of the placed
 design, the floorplan and scan check, the scan shift simulation, the latency check and report and their failing
-cases, the clock tree, SLVT and views checks' failing cases, the clock switch and four-state reset tests, and the model
-tests. The required sign-off tool is `signoff` (see `signoff help`); the project's own checks cover only what it does
-not measure.
+cases, the failing cases of the clock tree, SLVT, views and closure report checks, the clock switch and four-state
+reset tests, and the model tests. The required sign-off tool is `signoff` (see `signoff help`); the project's own
+checks cover only what it does not measure.
