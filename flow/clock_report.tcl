@@ -86,4 +86,14 @@ foreach clock [all_clocks] {
     puts "insertion $::env(MODE) $corner $line"
   }
 }
+
+# Port budgets count from the register nearest the mean arrival, midway
+# between early and late, which the neighbours balance to
+foreach clock [get_clocks core_*] {
+  set name [get_name $clock]
+  set reference [lindex [at_mean_arrival $name] end]
+  set line [format "clock %-8s reference mean %7.1f pin %s" $name [mean_clock_arrival $name] [get_full_name $reference]]
+  puts $report $line
+  puts "insertion $::env(MODE) $corner $line"
+}
 close $report

@@ -16,6 +16,7 @@ SOURCE_CLOCK = {"func_a": "clk_rf", "func_b": "clk_bb"}
 LINE = re.compile(
     r"^clock (\S+)\s+(register|macro)\s+pins\s+(\d+) latest\s+(\S+) least\s+(\S+) mean\s+(\S+)"
     r" earliest\s+(\S+) root\s+(\S+)$")
+REFERENCE = re.compile(r"^clock (\S+)\s+reference mean\s+(\S+) pin (\S+)$")
 
 
 class CheckError(Exception):
@@ -29,6 +30,10 @@ def read_report(path):
             text = text.rstrip("\n")
             if not text:
                 continue
+            reference = REFERENCE.match(text)
+            if reference:
+                rows[(reference.group(1), "reference")] = {"mean": float(reference.group(2)), "pin": reference.group(3)}
+                continue
             match = LINE.match(text)
             if not match:
                 raise CheckError(f"{path}:{number}: unparsed line: {text}")
@@ -41,11 +46,12 @@ def read_report(path):
 def mode_figures(mode, rows):
     core = CORE_CLOCK[mode]
     source = SOURCE_CLOCK[mode]
-    core_rows = [rows[key] for key in rows if key[0] == core]
-    kinds = {key[1] for key in rows if key[0] == core}
+    arrivals = [key for key in rows if key[1] != "reference"]
+    core_rows = [rows[key] for key in arrivals if key[0] == core]
+    kinds = {key[1] for key in arrivals if key[0] == core}
     if kinds != {"register", "macro"}:
         raise CheckError(f"{mode}: no register and macro arrivals of {core}")
-    every = core_rows + [rows[key] for key in rows if key[0] == source]
+    every = core_rows + [rows[key] for key in arrivals if key[0] == source]
     pins = sum(row["pins"] for row in core_rows)
     mean = sum(row["mean"] * row["pins"] for row in core_rows) / pins
     return {
