@@ -86,7 +86,7 @@ endef
 # Stages
 # ------------------------------------------------------------------
 
-.PHONY: FORCE floorplan place picture place-global cts cts-repair global-route timing-place timing-cts timing-global timing-route gds views latency-report views-check views-check-fails views-check-timing-fails clock-report check-clock-fails check-cells check-cells-fails early check-floorplan check-floorplan-fails \
+.PHONY: FORCE floorplan place picture place-global cts cts-repair global-route timing-place timing-cts timing-global timing-route gds views latency-report views-check views-check-fails views-check-timing-fails clock-report check-clock-fails check-cells check-cells-fails pin-table pin-table-fails early check-floorplan check-floorplan-fails \
         equiv-flow ci-flow ci route signoff clean-flow
 
 $(FLOW_DIR) $(STAMP_DIR):
@@ -123,7 +123,9 @@ $(eval $(call stage_rule,6_detail_place,5_scan_stitch,))
 $(FLOW_DIR)/6_detail_place.odb:
 	$(call run_stage,6_detail_place)
 
-$(eval $(call stage_rule,7_cts,6_detail_place,flow/route.mk flow/clock_report.tcl $(addprefix constraints/,$(addsuffix .sdc,$(MODES)))))
+# The tree's own clock report reads the mode constraints, but the database
+# does not depend on it, so the report's inputs are no inputs of the stage.
+$(eval $(call stage_rule,7_cts,6_detail_place,flow/route.mk))
 $(FLOW_DIR)/7_cts.odb:
 	$(call run_stage,7_cts)
 	@($(call clock_report,7_cts,placement)) || true
@@ -396,6 +398,32 @@ check-cells-fails:
 	@if python3 scripts/check_cells.py --def tests/cases/cells/bad_slvt.def; then \
 	  echo "check_cells passed the bad case"; exit 1; \
 	fi
+
+# Signal pins by edge, and the integration notes must hold them as printed
+PIN_TABLE = python3 scripts/pin_table.py
+PIN_CASES = tests/cases/pins
+
+pin-table: route
+	@$(PIN_TABLE) --def $(FINAL_DEF) --check doc/integration.rst
+
+# The table must read a small DEF, refuse each broken copy of it and find a
+# stale copy of its table.
+pin-table-fails: | $(FLOW_DIR)
+	@$(PIN_TABLE) --def $(PIN_CASES)/good_small.def --check $(PIN_CASES)/good_small.rst \
+	  > $(FLOW_DIR)/pins_good_small.log 2>&1 || \
+	  { cat $(FLOW_DIR)/pins_good_small.log; echo "pin_table failed the good case"; exit 1; }
+	@for case in $(PIN_CASES)/bad_*.def; do \
+	  log=$(FLOW_DIR)/pins_$$(basename $$case .def).log; \
+	  if $(PIN_TABLE) --def $$case > $$log 2>&1; then \
+	    echo "pin_table passed the bad case $$case"; exit 1; \
+	  fi; \
+	  echo "pin_table refused $$case as it must:"; cat $$log; \
+	done
+	@if $(PIN_TABLE) --def $(PIN_CASES)/good_small.def --check $(PIN_CASES)/bad_stale.rst \
+	    > $(FLOW_DIR)/pins_bad_stale.log 2>&1; then \
+	  echo "pin_table passed the stale table"; exit 1; \
+	fi
+	@echo "pin_table refused the stale table as it must:"; grep '^pin_table' $(FLOW_DIR)/pins_bad_stale.log
 
 # ------------------------------------------------------------------
 # Scan shift and latency

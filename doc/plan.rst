@@ -329,6 +329,7 @@ Four-state reset                    make reset-xcheck                           
 Clock switch, root pulse widths     tests/run_clock_switch.sh                   the failing stand-in of the test
 Hand-off views                      scripts/check_views.py                      make views-check-fails,
                                                                                 make views-check-timing-fails
+Pin table of the integration notes  scripts/pin_table.py                        make pin-table-fails
 ==================================  ==========================================  ===================================
 
 The insertion delay report reads the routed database with its extracted parasitics, one functional mode at SS a
@@ -343,70 +344,3 @@ The RTL is frozen at commit da87ae8, the last change that the routed runs called
 then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The floorplan of
 the frozen RTL uses the outline of section 6.1: a die of 246.56 x 166.05 um (40,942 um2) around a core of
 242.24 x 161.73 um. Coverage and the mutant draw run in CI from the freeze on.
-
-10 Hand-off views
-=================
-
-10.1 Views
-----------
-
-``make views`` writes the views that the chip's top level takes of the routed block into build/views, as listed in
-the following table.
-
-=====================================  ==========================================================================
-File                                   Content
-=====================================  ==========================================================================
-fordyce_dpd.gds                        merged layout
-fordyce_dpd.lef                        abstract with the die as its size, signal pins on M4 and M5 at their edges,
-                                       VDD and VSS on M7, obstructions on M1 to M7 with each pin left open by one
-                                       track pitch
-fordyce_dpd.v                          routed netlist without filler cells
-fordyce_dpd.spef                       extracted parasitics
-fordyce_dpd.MODE.sdc                   constraints of func_a, func_b and shift, resolved to plain SDC
-fordyce_dpd_MODE_slow.lib, _fast.lib   timing model of each mode at SS and at FF
-fordyce_dpd.clock.func_a.rpt           insertion delay and skew of func_a at SS
-fordyce_dpd.clock.func_b.rpt           insertion delay and skew of func_b at SS
-fordyce_dpd.clock.check                the two reports held to their limits
-fordyce_dpd.latency.rpt                latency report
-=====================================  ==========================================================================
-
-Each model is written in a session of one corner, from its mode's constraints without their driving cells. Its
-setup and hold arcs hold the block's derates, and its clock-to-output arcs hold none, so the top level derates the
-block's cell as it derates its own cells. The model leaves out exceptions that name an end point, so clk_sel gets
-setup and hold arcs on both sources, and the top level must bound it as the block's constraints do.
-
-The constraints count each port delay from the register nearest the mean clock arrival at SS and FF, named as a
-reference pin. A top level that reads the block as one cell has no such pin and adds that register's clock arrival to
-each port delay, the late arrival to input delays for setup and the early one for hold, and the reverse for output
-delays. The insertion delay reports give the mean arrival of each functional mode.
-
-10.2 Check against flat timing
-------------------------------
-
-``make views-check`` holds the abstract to the routed DEF and the pins of every view to its top ports, and each
-model to setup and hold arcs on every input with an input delay, except asynchronous inputs and those under case
-analysis, and to a clock-to-output arc on every output, on the clock that its mode names. It then times a top level
-that holds the block as one cell under the block's constraints, and compares the slack of every such port with the
-flat routed block, at SS for setup and at FF for hold.
-
-The model cannot give back the credit for the clock path that a port's register shares with the reference
-register, so the top level may read a port up to that register's early to late clock spread more pessimistic than
-the flat block. The block's own constraints, read in a session of one corner before the parasitics, may count from
-another register than the handed-off ones, which moves every port by the difference of the two arrivals. Beyond
-these two terms, which the check measures, 3 ps are allowed for interpolation in the model's tables and the clock
-port's driver, against 0.7 ps seen on the inputs. The figures of the routed layout of runs record 13 are given in
-the following table, as the model at the top minus the flat block.
-
-======  ======  ==========  ==========  ===========  ===========  ==============
-Mode    Corner  Spread, ps  Offset, ps  Lower bound  Upper bound  Measured, ps
-======  ======  ==========  ==========  ===========  ===========  ==============
-func_a  SS      42.4        1.5         -46.9        +4.5         -33.0 to +1.5
-func_a  FF      25.2        1.2         -29.3        +4.2         -14.4 to +1.8
-func_b  SS      41.7        1.5         -46.2        +4.5         -32.3 to +1.5
-func_b  FF      24.7        1.2         -28.9        +4.2         -14.0 to +1.8
-shift   SS      43.8        1.9         -48.7        +4.9         -27.3 to +2.0
-shift   FF      26.0        4.5         -33.4        +7.5         -19.9 to +4.8
-======  ======  ==========  ==========  ===========  ===========  ==============
-
-The slow model standing in for the fast one, as a session with both corners loaded writes it, reads hold at FF up to
-200 ps optimistic and fails.

@@ -88,6 +88,7 @@ if [ "$scope" = signoff ]; then
   step timing_route    "route"           make --no-print-directory timing-route
   step clock_tree      "route"           make --no-print-directory clock-report
   step closure         "route"           make --no-print-directory closure-report
+  step pin_table       "route"           make --no-print-directory pin-table
   step cells           "route"           make --no-print-directory check-cells
   step scan_flush      "route"           make --no-print-directory scan-flush-route
   step latency         ""                make --no-print-directory latency
@@ -109,6 +110,7 @@ else
   step floorplan_bad   ""                make --no-print-directory check-floorplan-fails
   step clock_bad       ""                make --no-print-directory check-clock-fails
   step cells_bad       ""                make --no-print-directory check-cells-fails
+  step pins_bad        ""                make --no-print-directory pin-table-fails
   step scan_flush      "flow"            make --no-print-directory scan-flush
   step scan_flush_bad  "flow"            make --no-print-directory scan-flush-fails
   step latency         "synth"           make --no-print-directory latency

@@ -5,6 +5,10 @@
 include = ["signoff/fordyce_dpd.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
+[vars]
+power_mode     = "func_a"
+power_workload = "test=workload"
+
 [files]
 synth = "build/synth/fordyce_dpd.v"
 def   = "build/flow/10_detail_route.def"
@@ -25,6 +29,16 @@ sdc  = ["constraints/func_b.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# Mode A's workload unless -D power_mode=func_b -D power_workload=test=mode_b
+# asks for mode B's
+[power]
+mode     = "$power_mode"
+workload = "$power_workload"
 
 # ------------------------------------------------------------------
 # Macros

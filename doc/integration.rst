@@ -1,0 +1,460 @@
+.. ------------------------------------------------------------------
+.. integration.rst  Placing, clocking and feeding the block in the SoC
+.. ------------------------------------------------------------------
+
+=============================
+Fordyce-DPD integration notes
+=============================
+
+Fordyce-DPD is a hard block of 246.564 x 166.05 um that the radio SoC places eight times, once for each transmit
+chain. Crest reduction feeds it on the west edge and the converter interface takes its output on the east edge, and
+the observation and status streams are on the south edge. The neighbours on the streaming edges are clocked to the
+block's own clock insertion delay. The hand-off views (GDS, abstract LEF, netlist, SPEF, the mode constraints and a
+Liberty model for each mode and corner) are written into build/views by ``make views``. Unless a figure names another
+source, it comes from the routed layout of runs record 13, whose sign-off passed. The figures will be refreshed from a
+clean rebuild.
+
+1 Pins
+======
+
+Every signal pin is a shape 0.024 um wide that reaches 0.084 um into the die, on M4 on the west and east edges and
+on M5 on the north and south edges. A position is the pin's centre along its edge in the R0 orientation, measured
+from the die's south-west corner, as x on the north and south edges and as y on the west and east edges. The bits of
+a bus are not in bit order along the edge, so a row gives the span of the bus. The abstract LEF holds every bit's
+shape, and ``--bits`` prints one row a pin.
+
+The pin map is listed by edge in the following table. The table is generated from the routed DEF by
+``python3 scripts/pin_table.py --def build/flow/10_detail_route.def`` and must not be edited by hand.
+``make pin-table`` prints it and fails when this document no longer holds it as printed.
+
+=================  ===  =====  =====  ==================
+Pin                Dir  Edge   Layer  Position, um
+=================  ===  =====  =====  ==================
+s_tx_tready        out  west   M4     130.476
+s_tx_tvalid        in   west   M4     130.668
+s_tx_tdata[31:0]   in   west   M4     131.148 to 149.580
+scan_in[7:2]       in   north  M5     62.796 to 63.276
+scan_en            in   north  M5     120.396
+clk_sel            in   north  M5     120.588
+scan_out[7:0]      out  north  M5     120.684 to 121.356
+test_mode          in   north  M5     122.124
+rst_n              in   north  M5     122.220
+clk_rf             in   north  M5     122.316
+clk_bb             in   north  M5     123.276
+scan_clk           in   north  M5     124.236
+scan_in[1:0]       in   north  M5     183.468 to 183.564
+m_dac_tdata[31:0]  out  east   M4     121.452 to 129.324
+m_dac_tready       in   east   M4     130.092
+m_dac_tvalid       out  east   M4     130.572
+s_obs_tdata[31:0]  in   south  M5     98.988 to 107.820
+s_obs_tlast        in   south  M5     112.908
+s_obs_tvalid       in   south  M5     119.052
+s_obs_tuser        in   south  M5     119.148
+s_obs_tready       out  south  M5     120.396
+m_sts_tdata[31:0]  out  south  M5     124.332 to 127.596
+m_sts_tready       in   south  M5     125.772
+m_sts_tlast        out  south  M5     126.444
+m_sts_tvalid       out  south  M5     126.828
+=================  ===  =====  =====  ==================
+
+The supply pins are M7 straps over the whole block and are described in section 6. The function of each port is given
+in the Fordyce-DPD interface specification, section 1.
+
+2 Clocks
+========
+
+2.1 Insertion delay
+-------------------
+
+The block's port budgets count from the mean arrival of the clock at its registers, taken midway between the early
+and late arrival of each register, and the constraints name the register nearest that mean as their reference. A
+neighbour that launches or captures a word on s_tx, m_dac, s_obs or m_sts must therefore see its clock edge at the
+time the source edge reaches the block's clock pin plus that mean arrival. The arrivals from the clock pin are listed
+for each functional mode and corner in the following table.
+
+======  ==========  ======  ==============  ============  ==========  ============
+Mode    Clock pin   Corner  Port reference  Earliest, ps  Latest, ps  Pin to root,
+                            mean, ps                                  ps
+======  ==========  ======  ==============  ============  ==========  ============
+func_a  clk_rf      SS      271.4           237.7         310.7       89.3
+func_a  clk_rf      FF      170.8           150.6         200.2       54.4
+func_b  clk_bb      SS      272.6           239.3         311.6       90.2
+func_b  clk_bb      FF      171.6           151.7         200.9       55.0
+======  ==========  ======  ==============  ============  ==========  ============
+
+The figures come from the project's clock report on the routed database with extracted parasitics, one mode and one
+corner a session (``make clock-report``, build/flow/10_detail_route.clock.MODE.rpt and .MODE.fast.rpt, also in the
+views). Earliest and latest are those of the 13,273 core register clock pins, with the 5% early and late derates. The
+reference register is the same at SS in both modes, u_lms.u_update.g_single.g_term[0].u_term.low_i[6], and another at
+FF. The eight macro clock pins arrive at a late mean of 265.0 ps at SS in func_a. The nine source-side flops of each
+branch (select, gate and reset synchronizers) arrive at 322.9 ps in func_a, the block's largest insertion delay
+against the 350 ps limit, and no synchronous port path starts or ends at them. Skew over every flop and macro clock
+pin is 63.0 ps at SS, and the two modes' largest insertion delays differ by 11.3 ps
+(build/flow/10_detail_route.clock.check).
+
+2.2 Clock pins
+--------------
+
+clk_rf and clk_bb are asynchronous to each other, and scan_clk is used only with test_mode at 1. The three clock pins
+stand within 1.92 um of each other at the middle of the north edge. Each was timed behind a BUFx4_ASAP7_75t_R, so
+the top must bring each clock to its pin with a slew no worse than that driver gives.
+
+3 Port budgets
+==============
+
+Each port's external delay is a share of the period of its mode's clock, taken from the mean clock arrival at the
+registers. An input budget is the latest time after that edge at which the neighbour's word may reach the pin. An
+output budget is the time that the block leaves between its word reaching the pin and the next edge, for the top's
+wire and the neighbour's setup. The budgets of each mode are listed in the following table, from constraints/func_a.sdc,
+func_b.sdc and shift.sdc, with the specification's shares (inputs and outputs of s_obs and m_sts at 50%, all other
+ports at 40% for inputs and 45% for outputs) rounded up to whole picoseconds.
+
+===================================================  ====  =========  =========  ========
+Ports                                                Dir   func_a,    func_b,    shift,
+                                                           ps         ps         ps
+===================================================  ====  =========  =========  ========
+s_tx_tdata, s_tx_tvalid, m_dac_tready                in    377        814        4,000
+s_tx_tready, m_dac_tdata, m_dac_tvalid               out   424        916        4,500
+s_obs_tdata, s_obs_tuser, s_obs_tlast, s_obs_tvalid  in    471        1,018      4,000
+m_sts_tready                                         in    471        1,018      4,000
+s_obs_tready                                         out   471        1,018      4,500
+m_sts_tdata, m_sts_tlast, m_sts_tvalid               out   471        1,018      4,500
+scan_in                                              in    377        814        4,000
+scan_out                                             out   424        916        4,500
+===================================================  ====  =========  =========  ========
+
+The minimum delay of every port is 0. The block's inputs hold when the neighbour's word changes no earlier than the
+clock edge at the mean arrival, and its outputs change no earlier than that edge, so the neighbour's own hold time and
+any skew between the two clocks must be covered by the top's wire. The budgets assume an input driven by a
+BUFx2_ASAP7_75t_R and 4 fF on every output, and a clock uncertainty of 28 ps (func_a), 60 ps (func_b) or 300 ps
+(shift) for setup and 8 ps for hold. In shift the streams are timed only because they stay connected, and the tester
+holds them. rst_n and clk_sel are asynchronous and have no budget, because each is taken by synchronizers inside the
+block. test_mode and scan_en are constant in every timed mode.
+
+4 Environment conditions
+========================
+
+4.1 Reset
+---------
+
+rst_n may be asserted at any time. It closes both clock gates at once, so the core clock stops, and it holds
+s_tx_tready, s_obs_tready, m_dac_tvalid and m_sts_tvalid low until the ports open again. The neighbours need no reset
+order of their own with the block, because no handshake can complete while these are low.
+
+The release is taken by a two-flop synchronizer in each source's domain. The source that clk_sel selects must
+therefore be running when rst_n rises, and a change of clk_sel after the release is a clock switch (section 4.2). The
+gate of that source opens after the release passes its synchronizer, the core leaves reset two core cycles later, and
+the ports open 16 core cycles after the gate. A neighbour can transfer in the first cycle in which the block's TREADY
+is high, and m_sts_tlast is 0 whenever m_sts_tvalid is 0. With test_mode at 1 the reset synchronizers are bypassed and
+rst_n reaches the clear pins directly, within one scan_clk cycle.
+
+4.2 Clock switch
+----------------
+
+A change of clk_sel stops the streams, hands any offered word over, closes the old gate, opens the new one and reopens
+the ports, with no sample lost or repeated and no pulse on the core clock shorter than a high phase of the active
+source. The Fordyce-DPD interface specification, section 7, gives the sequence. The neighbours and the clock sources
+must meet the conditions of the following table, in cycles of each source.
+
+=========================================================  ======================  ======================
+Condition                                                  clk_rf to clk_bb        clk_bb to clk_rf
+=========================================================  ======================  ======================
+clk_sel is held after each change for at least             64 clk_bb (130.2 ns)    64 clk_bb (130.2 ns)
+The old source keeps running after clk_sel changes for     64 clk_rf (60.2 ns)     64 clk_bb (130.2 ns)
+The new source is running from the change of clk_sel on    clk_bb                  clk_rf
+m_dac and m_sts accept a word already offered within       16 clk_rf (15.1 ns)     16 clk_bb (32.6 ns)
+=========================================================  ======================  ======================
+
+The new source must run from the change on because its gate opens only after its own synchronizers see the old gate
+closed. The ports close two core cycles after clk_sel changes and reopen 16 cycles of the new source after its gate
+opens, and in that time crest reduction and the feedback path see TREADY low and must hold their words. A switch also
+discards a capture in progress, which the next capture window replaces. The conditions apply with test_mode at 0 only.
+With test_mode at 1 both gates are held open and the core runs from scan_clk.
+
+5 Scan
+======
+
+Every register is on a scan chain except the clock-control and reset synchronizer flops. test_mode at 1 routes
+scan_clk to both source branches and holds both gates open, and scan_en at 1 shifts. Shift is timed at 100 MHz
+(scan_clk at 10 ns), with scan_en and test_mode constant, so the change of scan_en between shift and capture is not
+timed by any mode. The chains are stitched by location after the first placement and are listed in the following
+table, from build/flow/scan_chains.json of runs record 13.
+
+=====  ===========  ============  ======  ====================
+Chain  Input        Output        Flops   scan_out carries
+=====  ===========  ============  ======  ====================
+0      scan_in[0]   scan_out[0]   1,657   scan_in inverted
+1      scan_in[1]   scan_out[1]   1,657   scan_in inverted
+2      scan_in[2]   scan_out[2]   1,657   scan_in inverted
+3      scan_in[3]   scan_out[3]   1,657   scan_in inverted
+4      scan_in[4]   scan_out[4]   1,657   scan_in inverted
+5      scan_in[5]   scan_out[5]   1,657   scan_in inverted
+6      scan_in[6]   scan_out[6]   1,657   scan_in inverted
+7      scan_in[7]   scan_out[7]   1,656   scan_in
+=====  ===========  ============  ======  ====================
+
+Each scan flop passes its data on inverted, so a chain of odd length delivers the complement of what was shifted in.
+A full load takes 1,657 scan_clk cycles, or 16.6 us at 100 MHz. scan_en reaches the flops through a tree of 429
+buffers. The routed netlist shifts through all eight chains in simulation (``make scan-flush-route``, runs record
+13). No test patterns have been generated for the block, so its fault coverage is not known. The chain order in
+scan_chains.json belongs with the netlist and changes with every layout.
+
+6 Supply pins
+=============
+
+The block has one supply, VDD, and its ground, VSS. Both are pins on M7 straps that run north-south over the whole
+block, as listed in the following table (build/views/fordyce_dpd.lef).
+
+=====  =====  ======  =========  =========  ==================  ================
+Net    Layer  Straps  Width, um  Pitch, um  First centre x, um  Span y, um
+=====  =====  ======  =========  =========  ==================  ================
+VDD    M7     23      0.544      10.8       5.056               2.151 to 163.899
+VSS    M7     23      0.544      10.8       4.160               2.151 to 163.899
+=====  =====  ======  =========  =========  ==================  ================
+
+The chip grid is expected as M8 straps running east-west at a pitch of 21.6 um, one net after the other 10.8 um
+apart, so each M7 strap is fed only where a strap of its own net crosses it. In the block's own coordinates the VDD
+straps cross at y = 10.8 + 21.6k um and the VSS straps at y = 21.6k um, which gives 184 feed points on VDD and 161 on
+VSS. The IR drop of section 7 was analysed with the grid fed at exactly these points, so the top must land its M8
+straps on the same lines. scripts/power_sources.py writes the points from the power grid's DEF into
+signoff/power_sources.toml. The implementation plan, section 6.3, describes the block's own grid below M7.
+
+7 IR drop
+=========
+
+The specification allows the block a static drop of 2.5% of the supply on each rail, which is its share of the SoC's
+budget. Because the drop of the chip grid up to the feed points and the block's drop beyond them add, the chip grid
+must keep its own drop at every feed point of every instance within the SoC's budget less the block's full share. The
+figures are listed in the following table, at the typical corner's supply of 0.7 V, at which the analysis runs.
+
+=========================================  =========  ========  ============================================
+Item                                       Drop, %    Drop, mV  Source
+=========================================  =========  ========  ============================================
+Block's share, each rail                   2.5        17.5      specification
+Block, VSS, the worse rail                 1.97       13.8      sign-off of runs record 13, func_a workload
+Block, VDD                                 1.82       12.8      sign-off of runs record 13, func_a workload
+Unused within the block's share            0.53       3.7       difference of the first two rows
+=========================================  =========  ========  ============================================
+
+The unused 0.53% should not be handed to the chip grid, because the measured drop rests on the macros' estimated
+power (section 9) and on mode A's workload. The SoC's own budget is not given in the specification. Under a budget of
+5% of the supply, the sign-off's default bar for a whole design, 2.5% (17.5 mV) stays for the chip grid. Each instance
+draws about 120 mA in func_a (83.9 mW at 0.7 V), or about 0.96 A for all eight.
+
+8 Power
+=======
+
+Power is measured by the sign-off on the routed netlist with its extracted parasitics, at the typical corner, from
+the activity of a testbench run at the mode's clock period. The figures of each mode are listed in the following
+table, in mW.
+
+======  =============  ========  =========  =======  =========  ============  =======
+Mode    Workload       Internal  Switching  Leakage  Macros,    Total         Macros'
+                                                     allowance                share
+======  =============  ========  =========  =======  =========  ============  =======
+func_a  test=workload  49.5      17.2       1.3      16.0       83.9          42.9
+func_b  test=mode_b    19.9      5.4        1.3      16.0       42.6          28.9
+shift   none                                                    not measured
+======  =============  ========  =========  =======  =========  ============  =======
+
+Internal, switching and leakage power are those of the Liberty views, the macros' typical views included. The
+allowance is the specification's fixed access power of each macro instance (section 9), which the sign-off adds to
+the total. The macros' share is their Liberty power and the allowance together, and it is also part of the total.
+The func_a figures come from the sign-off report of runs record 13 (build/signoff/fordyce_dpd/report.json).
+
+The func_b figures come from the power check alone, with mode B's run as the workload and clk_bb at its period:
+
+::
+
+   signoff run signoff/fordyce_dpd.toml --only power -D power_mode=func_b \
+     -D power_workload=test=mode_b --out build/signoff/power_b -j 4
+
+The entries power_mode and power_workload of [vars] in signoff/fordyce_dpd.toml select the mode and the run, and
+default to func_a and the workload run, so a plain sign-off measures mode A as before. The check annotated all
+343,686 pins from the run and wrote its figures to build/signoff/power_b/report.json, on the layout of runs record
+13. Mode B's run includes a stretch with 20% input gaps and a converter that is ready at random, so its figure is
+below that of sustained streaming at clk_bb.
+
+Shift power is not measured. The sign-off runs the workload on the final netlist with scan_en held at 0, as it holds
+every inserted scan input, and no testbench run shifts the chains. The scan_clock run clocks the core from scan_clk in
+capture, which is not shift activity.
+
+9 Macros
+========
+
+The eight macros are kit macros with typical Liberty views only and no layout. The implementation plan, section 3,
+lists their use. The following table lists them with the access power that the specification adds to each instance.
+
+==================  =========  ===================  ==================
+Macro               Instances  Allowance each, mW   Allowance, mW
+==================  =========  ===================  ==================
+fakeram_256x128     4          2.5                  10.0
+fakeram_256x64      2          1.5                  3.0
+fakeram7_64x256     1          1.5                  1.5
+fakeregfile_128x64  1          1.5                  1.5
+==================  =========  ===================  ==================
+
+Every figure that involves a macro is an estimate. Their paths are timed at SS and FF with the typical view, which the
+constraints derate by 10% in place of the 5% used for the cells. Their power of 42.9 mW in func_a is more than half of
+the block's total, so the power of section 8 and the IR drop of section 7 are estimates too. DRC and LVS see the
+macros as black boxes, and their pins' electrical limits are those of the typical view. Each macro clock pin has a
+buffer of its own, placed to bring its arrival near the mean register arrival.
+
+10 Placement
+============
+
+10.1 Keep-outs
+--------------
+
+The abstract LEF (build/views/fordyce_dpd.lef, from ``make views`` on the layout of runs record 13) blocks M1 to M7
+and the LVT and SLVT implant layers over the whole outline. The top can therefore route over the block on M8 and M9
+only, and its M8 over the block is taken by the chip grid's straps on the lines of section 6. The LEF holds no halo.
+Every pin is reached from outside the outline on its own layer, and the top must keep a channel at each edge for the
+pin wires. The block's standard cells stand at least 2.16 um inside the outline, the core margin of the floorplan.
+
+10.2 Orientations
+-----------------
+
+The orientation must keep s_tx facing crest reduction on the west and m_dac facing the converter interface on the
+east, and must keep the M7 straps running north-south across the chip grid's M8 straps. The orientations are listed
+in the following table.
+
+============  =========  ==========================================  =======
+Orientation   DEF        Effect                                      Allowed
+============  =========  ==========================================  =======
+R0            N          as built                                    yes
+MX            FS         north and south edges swapped               yes
+MY            FN         s_tx on the east edge, m_dac on the west    no
+R180          S          both pairs of edges swapped                 no
+R90, R270     W, E       M7 straps parallel to the M8 straps         no
+MXR90, MYR90  FW, FE     M7 straps parallel to the M8 straps         no
+============  =========  ==========================================  =======
+
+An instance in MX has its clock, reset and scan pins on its south edge and its observation and status pins on its
+north edge, which lets two instances of a column face each other with their clock pins or with their control pins.
+A rotated block would also put its M4 pins on north-south edges and its M5 pins on east-west ones, against the
+layers' preferred directions.
+
+10.3 Placement grid
+-------------------
+
+The origin of an instance must keep the signal pins on the top's routing tracks and the feed points on the lines
+that the IR analysis used. The top's tracks are taken to start as the block's do, at 0.012 um with a pitch of
+0.048 um on M4 and M5. The resulting rules are listed in the following table, where Y is the centre of any VDD strap
+of the chip grid and n is an integer.
+
+===========  =====================  ===============================  ================================
+Orientation  Origin x               Origin y for the feed points     Origin y for the M4 pins
+===========  =====================  ===============================  ================================
+R0           multiple of 0.048 um   Y - 10.8 + 21.6n um              multiple of 0.048 um
+MX           multiple of 0.048 um   Y - 155.25 + 21.6n um            0.006 um above a multiple of 0.048
+===========  =====================  ===============================  ================================
+
+For R0 both y rules hold together when Y is a multiple of 0.048 um, since 10.8 and 21.6 um are multiples of it. In
+MX the height of 166.05 um, which is not a multiple of 0.048 um, moves the pins 0.006 um off the track grid, and the
+two y rules then differ by 0.024 um. An MX instance should keep its pins on track and take that offset, which moves
+each feed point 0.024 um along its strap.
+
+The channel between two instances in one column follows from the feed lines, since their origins must differ by a
+multiple of 21.6 um in one orientation and by 14.85 um plus such a multiple between R0 and MX. The narrowest channels
+are listed in the following table, within the 0.024 um offset of an MX instance.
+
+======  ======  ====================  ====================
+Lower   Upper   Edges facing          Channel, um
+======  ======  ====================  ====================
+R0      R0      north to south        6.75 + 21.6n
+MX      MX      south to north        6.75 + 21.6n
+R0      MX      north to north        13.5 + 21.6n
+MX      R0      south to south        21.6n
+======  ======  ====================  ====================
+
+11 Known weaknesses
+===================
+
+The following weaknesses are known at the hand-off.
+
+- The analysis filter leaves the coefficients about 10 dB short of the amplifier's inverse on a carrier 0.2 of the
+  sample rate wide (-79 against -90 dBc), and they drift by up to 2 dB around their best pass. The fix found in the
+  model is not in the RTL (Fordyce-DPD design review, section 3, case S.3).
+- The macros' timing, power and IR drop are estimates on typical views, and DRC and LVS treat them as black boxes.
+  DRC ran on 85 of the die's 425 windows.
+- Shift power is not measured, and mode B's power comes from a run that streams with gaps for part of its length.
+- The part of the insertion delay from the clock pin to the root is about 90 ps against the 75 ps budgeted, and the
+  total stays within its limit.
+- The change of scan_en between shift and capture is not timed in any mode.
+- Three mutants survive the testbench: the drain test of the LMS update pipeline, a state bit latched when the second
+  decimated bank finishes, and the top bits of the applied-pass counter. The first two change no value that the
+  specification makes visible, by reasoning that no proof backs.
+- No test patterns exist, so the fault coverage of the scan chains is not known.
+
+12 Views and timing model
+=========================
+
+12.1 Views
+----------
+
+``make views`` writes the views of the routed block into build/views, as listed in the following table. Each is
+self-contained: the constraints are written out of a timing session of their mode, with every clock, port delay,
+case analysis and exception resolved to plain SDC, and read no other file.
+
+=====================================  ==========================================================================
+File                                   Content
+=====================================  ==========================================================================
+fordyce_dpd.gds                        merged layout
+fordyce_dpd.lef                        abstract with the die as its size, signal pins on M4 and M5 at their edges,
+                                       VDD and VSS on M7, obstructions on M1 to M7 with each pin left open by one
+                                       track pitch
+fordyce_dpd.v                          routed netlist without filler cells
+fordyce_dpd.spef                       extracted parasitics
+fordyce_dpd.MODE.sdc                   constraints of func_a, func_b and shift
+fordyce_dpd_MODE_slow.lib, _fast.lib   timing model of each mode at SS and at FF
+fordyce_dpd.clock.func_a.rpt, func_b   insertion delay, skew and port reference at SS (section 2.1)
+fordyce_dpd.clock.func_a.fast.rpt      the same at FF
+and func_b.fast.rpt
+fordyce_dpd.clock.check                the SS reports held to the specification's limits
+fordyce_dpd.latency.rpt                register stages and cycles of each port-to-port path and the update loop
+=====================================  ==========================================================================
+
+Each model is written in a session with one corner loaded, from its mode's constraints without their driving cells,
+because with both corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top.
+The setup and hold arcs of a model hold the block's derates and its clock-to-output arcs hold none, so the top derates
+the block's cell as it derates its own cells. The model leaves out exceptions that name an end point, so clk_sel has
+setup and hold arcs on both sources, and the top must bound it as the block's constraints do.
+
+The constraints count each port delay from the register nearest the mean clock arrival, named as a reference pin. A
+top that reads the block as one cell has no such pin. It adds that register's clock arrival (section 2.1) to each port
+delay, the late arrival to input delays for setup and the early one for hold, and the reverse for output delays.
+
+12.2 Accuracy of the models
+---------------------------
+
+``make views-check`` holds the abstract to the routed DEF and the pins of every view to the top's ports. It holds each
+model to setup and hold arcs on every input with an input delay, except the asynchronous inputs and those under case
+analysis, and to a clock-to-output arc on every output, on the clock that its mode names. It then times a top that
+holds the block as one cell under the block's constraints, and compares the slack of every such port with the flat
+routed block, at SS for setup and at FF for hold.
+
+The model cannot give back the credit for the clock path that a port's register shares with the reference register,
+so the top may read a port up to that register's early-to-late clock spread more pessimistic than the flat block. The
+block's own constraints, read in a session of one corner before the parasitics, may count from another register than
+the handed-off ones, which moves every port by the difference of the two arrivals. Beyond these two terms, which the
+check measures in each run, 3 ps are allowed for interpolation in the model's tables and for the clock port's driver,
+against 0.7 ps seen on the inputs. The bound is therefore the spread plus the offset plus 3 ps on the pessimistic side,
+and the offset plus 3 ps on the optimistic side. The figures of the routed layout are listed in the following table,
+as the slack at the top minus the flat slack.
+
+======  ======  ==========  ==========  ===========  ===========  ==============
+Mode    Corner  Spread, ps  Offset, ps  Lower bound  Upper bound  Measured, ps
+======  ======  ==========  ==========  ===========  ===========  ==============
+func_a  SS      42.4        1.5         -46.9        +4.5         -33.0 to +1.5
+func_a  FF      25.2        1.2         -29.3        +4.2         -14.4 to +1.8
+func_b  SS      41.7        1.5         -46.2        +4.5         -32.3 to +1.5
+func_b  FF      24.7        1.2         -28.9        +4.2         -14.0 to +1.8
+shift   SS      43.8        1.9         -48.7        +4.9         -27.3 to +2.0
+shift   FF      26.0        4.5         -33.4        +7.5         -19.9 to +4.8
+======  ======  ==========  ==========  ===========  ===========  ==============
+
+A top that times the block from its models therefore reads a port at most 4.8 ps more optimistic than the block
+itself, and up to about 33 ps more pessimistic. The slow model standing in for the fast one reads hold at FF up to
+200 ps optimistic, and the check fails it (``make views-check-timing-fails``). Outputs behind gates whose inputs carry
+one signal read 3.8 ps later at SS in the flat block than in the model, within the bound.

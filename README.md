@@ -5,6 +5,7 @@ band-limited correction for the power amplifier's intermodulation in one subband
 signal through untouched, and identifies its own coefficients from the feedback receiver's observation stream. It is one
 flat ASAP7 block with eight SRAM macros, built to run at 1.0625 GHz (SS, 0.63 V, 100 C) from clk_rf in mode A, at
 491.52 MHz from clk_bb in mode B, and at 100 MHz from scan_clk in scan shift.
+The pins, clocks, port budgets, supply landing and placement rules for the SoC's top level are in doc/integration.rst.
 
 ![routed layout](doc/layout.png)
 
@@ -76,7 +77,7 @@ The following weaknesses are known and not yet answered.
 | tools/ | everything that names the team's tools: make include, synthesis script, equivalence run |
 | scripts/ | the project's own checks, CI steps |
 | signoff/ | sign-off configuration, the locked limits, the supply feed points and the pending list |
-| doc/ | implementation plan, interface specification, design review |
+| doc/ | implementation plan, interface specification, design review, integration notes |
 | runs/ | table of runs and a record of each run that decided something |
 
 ## Use
@@ -91,7 +92,7 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make cts` | clock tree with the insertion delay per mode |
 | `make route` | repair behind the tree, global and detailed routing; build/flow/10_detail_route.def |
 | `make gds`, `make views` | merged GDS; hand-off views in build/views (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC, clock and latency reports) |
-| `make views-check` | the views held to the routed layout, and their models' port slacks to flat timing (integration notes, section 8) |
+| `make views-check` | the views held to the routed layout, and their models' port slacks to flat timing (integration notes, section 12) |
 | `make latency-report` | build/flow/latency.rpt: register stages, cycles and the bench figure of each port-to-port path and of the update loop |
 | `make timing-route`, `make clock-report` | slack per mode and corner, insertion delay, skew and mode match, on extracted parasitics |
 | `make closure-report`, `make closure-record` | worst paths by unit and structure, a 5% shorter period, the cells of every repair step by class and unit; build/flow/closure.rpt and the tables of runs record 15 |
@@ -99,9 +100,9 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make ci` | the test command: the CI steps below, with a closing count |
 | `python3 model/converge.py` | identification passes through the model |
 
-`make ci` runs `signoff run signoff/fordyce_dpd.toml --only lock,design,bench`, synthesis, the flow through
-placement, equivalence of the placed netlist against the RTL and its failing case, early sign-off of the placed
-design, the floorplan and scan check, the scan shift simulation, the latency check and report and their failing
-cases, the failing cases of the clock tree, SLVT, views and closure report checks, the clock switch and four-state
-reset tests, and the model tests. The required sign-off tool is `signoff` (see `signoff help`); the project's own
-checks cover only what it does not measure.
+`make ci` runs `signoff run signoff/fordyce_dpd.toml --only lock,design,bench,coverage,mutants` beside synthesis,
+the flow through placement, equivalence of the placed netlist against the RTL and its failing case, early sign-off of
+the placed design, the floorplan and scan check, the scan shift simulation, the latency check and report, the failing
+cases of the clock tree, SLVT, pin table, views and closure report checks, the clock switch and four-state reset
+tests, and the model tests. The required sign-off tool is `signoff` (see `signoff help`); the project's own checks
+cover only what it does not measure.
