@@ -94,12 +94,14 @@ if [ "$scope" = signoff ]; then
   step latency         ""                make --no-print-directory latency
   step reset_state     ""                make --no-print-directory reset-xcheck
   step clock_switch    ""                bash tests/run_clock_switch.sh
+  step passes_wrap     ""                bash tests/run_passes_wrap.sh
   step signoff         "gds"             signoff run signoff/fordyce_dpd.toml -j 8 ${SIGNOFF_ARGS:-}
 else
-  # The sign-off's source checks read no build result, so they run beside
-  # synthesis and the flow.
+  # The sign-off's source checks and the long counter test read no build
+  # result, so they run beside synthesis and the flow.
   if [ "$scope" = all ]; then
     start signoff_project signoff run signoff/fordyce_dpd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+    start passes_wrap bash tests/run_passes_wrap.sh
   fi
   step synth           ""                make --no-print-directory synth
   step flow            "synth"           make --no-print-directory place
@@ -124,6 +126,7 @@ else
     step reset_state   ""                make --no-print-directory reset-xcheck
     step reset_fails   ""                make --no-print-directory reset-xcheck-fails
     step model_tests   ""                python3 -m pytest -q tests/
+    finish passes_wrap
     finish signoff_project
   fi
 fi

@@ -31,6 +31,11 @@ module fordyce_dpd_tb;
   // Samples before this one after a reset leave uncorrected
   localparam int FIRST_CORRECTED = 64;
 
+  // Pass of the workload's settings, from its first captured sample until the new set acts on the
+  // output. The pass runs on fixed counts, so one cycle more or less is a fault in its sequencing,
+  // even well inside the 6,000-cycle limit.
+  localparam int IDENTIFY_CYCLES = 3672;
+
   // Model amplifier: compression of 1/8 of the cubic term, gain 0.8 at 30 degrees
   localparam int          AMP_GAIN_I     = 11351;
   localparam int          AMP_GAIN_Q     = 6554;
@@ -1507,7 +1512,13 @@ module fordyce_dpd_tb;
     if (!seen) fail("no pass changed the output within 6000 cycles of identification");
     else begin
       check_pass(base, INVERSE_GAIN, first, resolved_tick, "first pass");
-      if (found_window >= 0) figure_identify = resolved_tick - found_window;
+      if (found_window >= 0) begin
+        figure_identify = resolved_tick - found_window;
+        if (figure_identify != IDENTIFY_CYCLES) begin
+          fail($sformatf("pass took %0d cycles from its first captured sample, %0d expected", figure_identify,
+                         IDENTIFY_CYCLES));
+        end
+      end
     end
     wait_ticks(200);
     write_reg(REG_CONTROL, 32'h1);
