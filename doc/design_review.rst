@@ -119,7 +119,7 @@ The cases of a second reading of the plan and the requirements are listed in the
      - Covered by
    * - 1
      - With the error formed as y - Gx, the remaining distortion is (1 - G) times the old one, so the loop diverges
-       for |1 - G| >= 1 whatever the estimate of G.
+       for ``|1 - G| >= 1`` whatever the estimate of G.
      - high
      - The error is formed as y/G - x with a direct estimate of the inverse gain, so the increment is fitted in the
        actuator's own scale and phase.
@@ -187,3 +187,51 @@ the specification. The third is open.
      - Open. The analysis filter applied twice (45 taps, h*h) holds the set at -81 dBc without drift in the model,
        for twice the analysis multiplies and 22 more cycles a pass. Not yet taken.
      - model convergence with the wide signal
+
+4 Surviving mutants
+===================
+
+The sign-off's mutant draw over the frozen RTL left three mutants that the bench with the state_slots run did not catch.
+Its equivalence attempt ran out of time on each of them, so none counts as proved. They are listed in the following
+table with their effect at the ports and the answer to each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - No.
+     - Change
+     - Effect at the ports
+     - Answer
+   * - 16
+     - dpd_lms_update.sv, line 46: ``valid[6]`` read as ``valid[4]`` in the idle output of the update pipeline
+     - The LMS drain ends one cycle early, so every pass is one cycle shorter. The new set acts on m_dac one sample
+       earlier, and STATUS and PASSES change one cycle earlier. No value changes.
+     - Killed by bench run workload, which requires its pass to take exactly 3,672 cycles from the first captured
+       sample. The mutant takes 3,671.
+   * - 25
+     - dpd_analysis.sv, line 106: bit 3 of the bank-0 state field inverted whenever decimated bank 1 finishes
+     - None, for any inputs (below).
+     - No test can kill it. The argument follows the table.
+   * - 106
+     - dpd_packet.sv, line 307: bit 14 of the applied-pass counter held at 0 in its adder
+     - PASSES reads 0x0000 in bits 15:0 once 16,384 passes have been applied, instead of 0x4000.
+     - Killed by tests/run_passes_wrap.sh outside the bench. It stays a survivor of the draw.
+
+The pass length that kills mutant 16 is the RTL's own, measured at the workload's settings, and not a figure of the
+interface specification. A deliberate change to the pass sequence must therefore change the bench's figure with it.
+
+Mutant 25 changes no output. The bank-0 state field is read at one point only, when the LMS engine starts a pass on bank
+0 and takes the state that the pass will store to. That start follows the later of two events within a few cycles, the
+finish of bank 0 and the release of bank 1 by the previous pass, whose store takes five cycles. A state load can delay
+the store by one cycle at a time only, because a STATE change needs a whole packet. The next analysis of bank 1 can
+begin only after the same two events and runs about 1,070 cycles, so bank 1 finishes and inverts the bit long after the
+field was read. The next finish of bank 0 writes the whole field again before it is read again. A soft reset clears both
+fields and both banks together.
+
+Mutant 106 needs 16,384 applied passes. The shortest pass that the registers allow, with one LMS iteration and an
+alignment delay of 0, takes about 1,950 cycles from its capture request, so bit 14 is reached after about 32 million
+cycles. The bench simulates about 35,000 cycles a second, which would make one run some 15 minutes against the budget of
+40 seconds for all runs. tests/run_passes_wrap.sh therefore runs outside the bench, in a testbench of its own that
+streams at full rate, requests 16,385 passes one at a time and reads PASSES after each. It takes about two minutes for
+32.9 million cycles, and fails after the 16,384th pass on a copy of the RTL with that bit held at 0.

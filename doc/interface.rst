@@ -112,7 +112,7 @@ the beat's cycle, where D is the ALIGN register (0 to 255). The error is
 
 with the complex inverse loop gain H (16 bits a rail, value code / 2^14). H is the GAIN register until a capture has
 produced an estimate with CONTROL.gain_track set. The estimate over the captured pairs is
-H = sum(x*conj(y)) * 2^14 / sum(|y|^2), truncated toward zero and saturated to 16 bits a rail. It is used from the next
+``H = sum(x*conj(y)) * 2^14 / sum(|y|^2)``, truncated toward zero and saturated to 16 bits a rail. It is used from the next
 capture on. Scaling the observation by 1/G, and not the input by G, makes the fitted increment independent of the loop
 phase.
 

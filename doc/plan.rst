@@ -310,7 +310,9 @@ The testbench runs the workload in mode A at the clk_rf period, with streaming a
 running, and prints the throughput, the identification pass and the port-to-port latency. Its other runs cover mode B,
 back-pressure, configuration packets and readback, each reset in mid-traffic with an access in the first cycle after
 it ends, power-state changes, scan_clk in capture mode and source switches under traffic. A separate test drives the
-clock unit alone and checks the tree root's pulse widths.
+clock unit alone and checks the tree root's pulse widths. Another requests 16,385 passes of the shortest length that
+the registers allow and reads PASSES after each, so the applied-pass counter is seen through bit 14. It runs about 33
+million cycles, far beyond the bench's time budget.
 
 The project's own scripts cover what the sign-off command does not measure. Each is seen to fail on broken inputs
 under tests/cases or on a deliberately broken build, as the following table lists.
@@ -330,6 +332,7 @@ Clock switch, root pulse widths     tests/run_clock_switch.sh                   
 Hand-off views                      scripts/check_views.py                      make views-check-fails,
                                                                                 make views-check-timing-fails
 Pin table of the integration notes  scripts/pin_table.py                        make pin-table-fails
+Applied-pass counter to bit 14      tests/run_passes_wrap.sh                    the counter copy with bit 4 lost
 ==================================  ==========================================  ===================================
 
 The insertion delay report reads the routed database with its extracted parasitics, one functional mode at SS a

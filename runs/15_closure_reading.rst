@@ -138,7 +138,7 @@ Removed                      533        4     810                 92           1
 The class of each cell was decided from the following evidence.
 
 - Names. The port buffering names its cells inputN and outputN, the hold repair holdN, the setup repair's rebuilt
-  logic remapN, the timing-driven placement rebufferN, the tree builder clkbuf_, and the flow its own macro clock and
+  logic remapN, the timing-driven placement rebufferN, the tree builder ``clkbuf_``, and the flow its own macro clock and
   scan enable buffers. A cell of a TIE master is a tie copy.
 - Order. The repairer numbers every cell it makes from one counter, so its creation order can be read from the names.
   A load_slewN buffer numbered before the step's first remapN cell was made by repair_design, one numbered after it

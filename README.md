@@ -43,21 +43,20 @@ latest measured figures and names the run behind each.
 | Four-state reset | no unknown control output | none | `make reset-xcheck` | met |
 | Clock switch | no short pulse, no lost sample | passed | tests/run_clock_switch.sh | met |
 | Coverage | 90% of lines and branches | 99.2%, 98.4% | sign-off, record 13; in CI | met |
-| Mutants | 26 of 30, 14 of 20 | passed; 3 survivors left after the state_slots run | sign-off, record 13; in CI | met, misses listed |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; 2 survivors, answered in the design review, section 4 | in CI | met, misses listed |
 | Gate-level simulation | every run, every start | 18 of 18 | sign-off, record 13 | met |
 | Placed cells | about 52,000 | 86,632 at SUBBANDS = 1 | sign-off, record 13 | planned size corrected |
 
 The sign-off figures come from `make signoff` on commit 3622598 and are recorded in runs/signoff.csv. The testbench
-gained the state_slots run after that sign-off; CI's bench, coverage and mutant checks cover it. Not yet run: the
-sign-off with the release bars, and an ECO round, which no miss has called for. The RTL is frozen at commit da87ae8
-(doc/plan.rst, section 9).
+gained the state_slots run and an exact pass length in the workload run after that sign-off; CI's bench, coverage and
+mutant checks cover both. Not yet run: the sign-off with the release bars, and an ECO round, which no miss has called
+for. The RTL is frozen at commit da87ae8 (doc/plan.rst, section 9).
 
 The following weaknesses are known and not yet answered.
 
-- Three mutants survive the bench: the drain test of the LMS update pipeline (`valid[6]` read as `valid[4]`), a
-  state bit latched when the second decimated bank finishes, and the top bits of the applied-pass counter, which
-  only 16,384 passes reach. The first two change no value that the specification makes visible, by reasoning that
-  no proof backs.
+- Two mutants survive the bench. A state bit latched when the second decimated bank finishes changes no output, by
+  an argument that no proof backs. Bit 14 of the applied-pass counter needs 16,384 passes, which
+  tests/run_passes_wrap.sh runs outside the bench in about two minutes (design review, section 4).
 - The analysis filter leaves a wide-carrier case about 10 dB short of the amplifier's inverse (doc/design_review.rst,
   S.3).
 - The macros have typical timing views only and no layout, so their paths, power and IR drop are estimates, and DRC
