@@ -6,12 +6,12 @@
 Closure reading of the routed layout
 =======================================
 
-Stage reached: `make closure-report` on the routed layout of runs record 13 (RTL of commit da87ae8), whose stage
-stamps match the flow of commit 8438997. The figures come from build/flow/10_detail_route.odb with the parasitics of the flow's own extraction
-(build/flow/final.spef), read in one session a mode and corner as flow/mode_timing.tcl opens it, and from the stage
-databases 3_scan_swap to 10_detail_route of the same build. The report is build/flow/closure.rpt. Every table below
-is written from it by `make closure-record`, so the tables follow a new database when both targets are run again,
-while the figures quoted in the text are those of record 13's database.
+Stage reached: `make closure-report` on the routed layout of the clean rebuild of commit 1873c5a (runs record 14),
+which `make signoff` runs after the routed timing reports. The figures come from build/flow/10_detail_route.odb with
+the parasitics of the flow's own extraction (build/flow/final.spef), read in one session a mode and corner as
+flow/mode_timing.tcl opens it, and from the stage databases 3_scan_swap to 10_detail_route of the same build. The
+report is build/flow/closure.rpt. Every table below is written from it by `make closure-record`, so the tables follow a
+new database when both targets are run again. The layout is the same, byte for byte, as that of runs record 13.
 
 The following table sums up the reading.
 
