@@ -11,8 +11,8 @@ chain. Crest reduction feeds it on the west edge and the converter interface tak
 the observation and status streams are on the south edge. The neighbours on the streaming edges are clocked to the
 block's own clock insertion delay. The hand-off views (GDS, abstract LEF, netlist, SPEF, the mode constraints and a
 Liberty model for each mode and corner) are written into build/views by ``make views``. Unless a figure names another
-source, it comes from the routed layout of runs record 13, whose sign-off passed. The figures will be refreshed from a
-clean rebuild.
+source, it comes from the routed layout of release 1.0, rebuilt from a clean clone and signed off in runs record 14.
+That layout is the same, byte for byte, as the one of runs record 13.
 
 1 Pins
 ======
@@ -178,7 +178,7 @@ Every register is on a scan chain except the clock-control and reset synchronize
 scan_clk to both source branches and holds both gates open, and scan_en at 1 shifts. Shift is timed at 100 MHz
 (scan_clk at 10 ns), with scan_en and test_mode constant, so the change of scan_en between shift and capture is not
 timed by any mode. The chains are stitched by location after the first placement and are listed in the following
-table, from build/flow/scan_chains.json of runs record 13.
+table, from build/flow/scan_chains.json of runs record 14.
 
 =====  ===========  ============  ======  ====================
 Chain  Input        Output        Flops   scan_out carries
@@ -196,7 +196,7 @@ Chain  Input        Output        Flops   scan_out carries
 Each scan flop passes its data on inverted, so a chain of odd length delivers the complement of what was shifted in.
 A full load takes 1,657 scan_clk cycles, or 16.6 us at 100 MHz. scan_en reaches the flops through a tree of 429
 buffers. The routed netlist shifts through all eight chains in simulation (``make scan-flush-route``, runs record
-13). No test patterns have been generated for the block, so its fault coverage is not known. The chain order in
+14). No test patterns have been generated for the block, so its fault coverage is not known. The chain order in
 scan_chains.json belongs with the netlist and changes with every layout.
 
 6 Supply pins
@@ -231,8 +231,8 @@ figures are listed in the following table, at the typical corner's supply of 0.7
 Item                                       Drop, %    Drop, mV  Source
 =========================================  =========  ========  ============================================
 Block's share, each rail                   2.5        17.5      specification
-Block, VSS, the worse rail                 1.97       13.8      sign-off of runs record 13, func_a workload
-Block, VDD                                 1.82       12.8      sign-off of runs record 13, func_a workload
+Block, VSS, the worse rail                 1.97       13.8      sign-off of runs record 14, func_a workload
+Block, VDD                                 1.82       12.8      sign-off of runs record 14, func_a workload
 Unused within the block's share            0.53       3.7       difference of the first two rows
 =========================================  =========  ========  ============================================
 
@@ -260,7 +260,7 @@ shift   none                                                    not measured
 Internal, switching and leakage power are those of the Liberty views, the macros' typical views included. The
 allowance is the specification's fixed access power of each macro instance (section 9), which the sign-off adds to
 the total. The macros' share is their Liberty power and the allowance together, and it is also part of the total.
-The func_a figures come from the sign-off report of runs record 13 (build/signoff/fordyce_dpd/report.json).
+The func_a figures come from the sign-off report of runs record 14 (build/signoff/fordyce_dpd/report.json).
 
 The func_b figures come from the power check alone, with mode B's run as the workload and clk_bb at its period:
 
@@ -272,8 +272,8 @@ The func_b figures come from the power check alone, with mode B's run as the wor
 The entries power_mode and power_workload of [vars] in signoff/fordyce_dpd.toml select the mode and the run, and
 default to func_a and the workload run, so a plain sign-off measures mode A as before. The check annotated all
 343,686 pins from the run and wrote its figures to build/signoff/power_b/report.json, on the layout of runs record
-13. Mode B's run includes a stretch with 20% input gaps and a converter that is ready at random, so its figure is
-below that of sustained streaming at clk_bb.
+13, the same as that of record 14. Mode B's run includes a stretch with 20% input gaps and a converter that is ready
+at random, so its figure is below that of sustained streaming at clk_bb.
 
 Shift power is not measured. The sign-off runs the workload on the final netlist with scan_en held at 0, as it holds
 every inserted scan input, and no testbench run shifts the chains. The scan_clock run clocks the core from scan_clk in
@@ -306,7 +306,7 @@ buffer of its own, placed to bring its arrival near the mean register arrival.
 10.1 Keep-outs
 --------------
 
-The abstract LEF (build/views/fordyce_dpd.lef, from ``make views`` on the layout of runs record 13) blocks M1 to M7
+The abstract LEF (build/views/fordyce_dpd.lef, from ``make views`` on the layout of runs record 14) blocks M1 to M7
 and the LVT and SLVT implant layers over the whole outline. The top can therefore route over the block on M8 and M9
 only, and its M8 over the block is taken by the chip grid's straps on the lines of section 6. The LEF holds no halo.
 Every pin is reached from outside the outline on its own layer, and the top must keep a channel at each edge for the
@@ -382,10 +382,15 @@ The following weaknesses are known at the hand-off.
 - The part of the insertion delay from the clock pin to the root is about 90 ps against the 75 ps budgeted, and the
   total stays within its limit.
 - The change of scan_en between shift and capture is not timed in any mode.
-- Three mutants survive the testbench: the drain test of the LMS update pipeline, a state bit latched when the second
-  decimated bank finishes, and the top bits of the applied-pass counter. The first two change no value that the
-  specification makes visible, by reasoning that no proof backs.
+- Two mutants survive the testbench: a state bit latched when the second decimated bank finishes, which changes no
+  output by an argument that no proof backs, and bit 14 of the applied-pass counter, which a test outside the
+  testbench reaches after 16,384 passes (Fordyce-DPD design review, section 4).
 - No test patterns exist, so the fault coverage of the scan chains is not known.
+- The abstract's pin openings have not been tried by a router at a top level, and the models carry no derate on
+  their clock-to-output arcs and leave out exceptions with an end point (section 12.1).
+- The testbench's workload run fails in a four-state simulation, because the analysis oscillator's table register
+  is unknown until its first step and is multiplied by known zeros. Every two-state start passes, as does a
+  four-state run with that register seeded.
 
 12 Views and timing model
 =========================
