@@ -29,10 +29,13 @@ Record  Stage reached               WNS, ps      TNS, ps        Hold, ps    Over
 11      detailed routing            +21.9        0              +6.3        none      0      22,050
 12      sign-off, first             +39.1        0              +5.1        none      0      21,911
 13      sign-off, frozen RTL        +36.6        0              +8.5        none      0      21,971
+14      sign-off, clean rebuild     +36.6        0              +8.5        none      0      21,971
+15      closure reading of 14       +28.6        0              +3.6        none      0      21,971
+16      release bars on 14          +36.6        0              +8.5        none      0      21,971
 ======  ==========================  ===========  =============  ==========  ========  =====  ===========
 
-Records 12 and 13 give the sign-off command's own figures, with its extraction, at SS for setup and FF for hold;
-their area is cell area plus macros. The
-clock tree of record 13 reads 322.9 ps of insertion delay derated in func_a and 311.6 ps in func_b, 11.3 ps between
-the modes and 63.0 ps of skew over every flop and macro clock pin, from the project's own report on the routed
-database.
+Records 12, 13, 14 and 16 give the sign-off command's own figures, with its extraction, at SS for setup and FF for
+hold; their area is cell area plus macros. Record 15 reads the layout of record 14 again on the flow's own extraction.
+The layouts of records 13 and 14 are the same, byte for byte. The clock tree of record 14 reads 322.9 ps of insertion
+delay derated in func_a and 311.6 ps in func_b, 11.3 ps between the modes and 63.0 ps of skew over every flop and
+macro clock pin, from the project's own report on the routed database.

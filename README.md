@@ -4,64 +4,75 @@ Fordyce-DPD is the sub-band digital predistortion engine of one transmit chain o
 band-limited correction for the power amplifier's intermodulation in one subband beside the carrier, passes the main
 signal through untouched, and identifies its own coefficients from the feedback receiver's observation stream. It is one
 flat ASAP7 block with eight SRAM macros, built to run at 1.0625 GHz (SS, 0.63 V, 100 C) from clk_rf in mode A, at
-491.52 MHz from clk_bb in mode B, and at 100 MHz from scan_clk in scan shift.
-The pins, clocks, port budgets, supply landing and placement rules for the SoC's top level are in doc/integration.rst.
+491.52 MHz from clk_bb in mode B, and at 100 MHz from scan_clk in scan shift. The pins, clocks, port budgets,
+supply landing, views and placement rules for the SoC's top level are in the integration notes, doc/integration.rst.
 
 ![routed layout](doc/layout.png)
 
-Routed layout of runs record 13. Cells are drawn by threshold, LVT blue and SLVT red, and the eight macros grey
-with their roles. The dashed outlines are the placement regions of the units, named without the `u_` prefix, inside
-the three bands of the implementation plan (section 6.2). The clock pins and the clock tree root stand at the middle of
-the north edge. `make picture` draws the picture from the routed build.
+Routed layout of runs record 14, the release's. Cells are drawn by threshold, LVT blue and SLVT red, and the eight
+macros grey with their roles. The dashed outlines are the placement regions of the units, named without the `u_`
+prefix, inside the three bands of the implementation plan (section 6.2). The clock pins and the clock tree root stand
+at the middle of the north edge. `make picture` draws the picture from the routed build.
 
-## Status
+## Release 1.0
 
-The routed layout of the frozen RTL (commit da87ae8) passes the whole sign-off, `SIGNOFF PASS` from `make signoff`
-on commit 3622598 (runs record 13), and every check of the project's own. Nothing stands in signoff/pending, and the
-known weaknesses are listed below the table. The following table compares the specification's targets with the
-latest measured figures and names the run behind each.
+Release 1.0 of Fordyce-DPD is commit 1873c5a. `make signoff` in a clean clone of that commit, with an empty build
+folder, rebuilt the layout and gave `SIGNOFF PASS` under the locked limits, the die area goal included, and every
+check of the project's own passed (runs record 14). `signoff run --release` on the same layout passed with nothing
+open (runs record 16). Nothing stands in signoff/pending. Later commits change documents only. The following table
+compares the specification's targets with the figures of that rebuild and names the check behind each.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Throughput | 1,000 samples a kcycle | 1,000 | sign-off bench, record 13 | met |
-| Identification pass | 6,000 cycles | 3,672 | sign-off bench, record 13 | met |
+| Throughput | 1,000 samples a kcycle | 1,000 | sign-off bench | met |
+| Identification pass | 6,000 cycles | 3,672 | sign-off bench | met |
 | Port-to-port latency | 40 cycles | 37 (bench), 37 to 38 register stages | sign-off bench; `make latency-report` | met |
 | Coefficient update loop | 8 cycles | 7 register stages | `make latency-report` | met |
-| Setup, func_a at SS | 0 ps | +36.6 ps | sign-off, record 13 | met |
-| Setup, func_b and shift at SS | 0 ps | +485.0 and +4,815.5 ps | sign-off, record 13 | met |
-| Hold at SS and FF, every mode | 0 ps | +8.5 ps at FF | sign-off, record 13 | met |
-| Insertion delay, derated | 350 ps | 322.9 ps (func_a), 311.6 ps (func_b) | `make clock-report`, record 13 | met |
-| Mode match | 25 ps | 11.3 ps | `make clock-report`, record 13 | met |
-| Skew | 80 ps | 63.0 ps (sign-off's own figure 42.2 ps) | `make clock-report`, record 13 | met |
-| Static IR drop | 2.5% a rail | 1.97% (13.8 mV), fed at the chip grid's landing points | sign-off, record 13 | met |
-| SLVT share | 25% of cells | 22.1% | `make check-cells`, record 13 | met |
-| Outline, starting utilization | 1.5:1, 54% | 1.498, 54.0%; 56.4% routed; die 246.56 x 166.05 um | flow floorplan, sign-off | met |
-| DRC, LVS, antennas | kit's stock block | DRC 0 beyond stock, LVS clean, no antenna rules in the kit | sign-off, record 13 | met |
-| Router violations | 0 | 0 | sign-off, record 13 | met |
-| Equivalence | proof | proved at sign-off; 17 of 17 unit jobs on the placed netlist | sign-off; `make equiv-flow` | met |
+| Setup, func_a at SS | 0 ps | +36.6 ps | sign-off | met |
+| Setup, func_b and shift at SS | 0 ps | +485.0 and +4,815.5 ps | sign-off | met |
+| Hold at SS and FF, every mode | 0 ps | +23.2 ps at SS, +8.5 ps at FF | sign-off | met |
+| Insertion delay, derated | 350 ps | 322.9 ps (func_a), 311.6 ps (func_b) | `make clock-report` | met |
+| Mode match | 25 ps | 11.3 ps | `make clock-report` | met |
+| Skew | 80 ps | 63.0 ps (sign-off's own figure 42.2 ps) | `make clock-report` | met |
+| Static IR drop | 2.5% a rail | 1.97% (13.8 mV), fed at the chip grid's landing points | sign-off | met |
+| SLVT share | 25% of cells | 22.1% | `make check-cells` | met |
+| Outline | 1.5:1, 54% starting utilization, die at most 40,950 um2 | 1.498, 54.0%; 56.4% routed; die 246.56 x 166.05 um (40,942 um2) | flow floorplan, sign-off | met |
+| DRC, LVS, antennas | kit's stock block | DRC 0 beyond stock, LVS clean, no antenna rules in the kit | sign-off | met |
+| Router violations | 0 | 0 | sign-off | met |
+| Equivalence | proof | passed at sign-off, 1,532 of 41,061 compare points on random cycles; 17 of 17 unit jobs on the placed netlist | sign-off; `make equiv-flow` in CI | met |
 | Scan | 8 chains, full scan | 8 chains of 1,656 to 1,657 flops, all flushed | `make scan-flush-route` | met |
 | Four-state reset | no unknown control output | none | `make reset-xcheck` | met |
 | Clock switch | no short pulse, no lost sample | passed | tests/run_clock_switch.sh | met |
-| Coverage | 90% of lines and branches | 99.2%, 98.4% | sign-off, record 13; in CI | met |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; 2 survivors, answered in the design review, section 4 | in CI | met, misses listed |
-| Gate-level simulation | every run, every start | 18 of 18 | sign-off, record 13 | met |
-| Placed cells | about 52,000 | 86,632 at SUBBANDS = 1 | sign-off, record 13 | planned size corrected |
+| Coverage | 90% of lines and branches | 99.4%, 98.9% | sign-off | met |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; 2 survivors, answered in the design review, section 4 | sign-off, release bars | met, misses listed |
+| Gate-level simulation | every run, every start | 20 of 20 | sign-off | met |
+| Placed cells | about 52,000 | 86,632 at SUBBANDS = 1 | sign-off | planned size corrected |
 
-The sign-off figures come from `make signoff` on commit 3622598 and are recorded in runs/signoff.csv. The testbench
-gained the state_slots run and an exact pass length in the workload run after that sign-off; CI's bench, coverage and
-mutant checks cover both. Not yet run: the sign-off with the release bars, and an ECO round, which no miss has called
-for. The RTL is frozen at commit da87ae8 (doc/plan.rst, section 9).
+The sign-off's figures lie within the record check's 2% of runs/signoff.csv, which runs record 13 wrote and the
+rebuild left as it was, because its layout came out byte for byte the same. The RTL is frozen at commit da87ae8
+(doc/plan.rst, section 9). The hand-off views are built by `make views` and checked by `make views-check`, and the
+integration notes describe them. No ECO round was run, because no miss called for one.
 
-The following weaknesses are known and not yet answered.
+The following stays open at the release.
 
+- The analysis filter leaves a wide-carrier case about 10 dB short of the amplifier's inverse (doc/design_review.rst,
+  S.3). The fix found in the model is not in the RTL.
 - Two mutants survive the bench. A state bit latched when the second decimated bank finishes changes no output, by
   an argument that no proof backs. Bit 14 of the applied-pass counter needs 16,384 passes, which
-  tests/run_passes_wrap.sh runs outside the bench in about two minutes (design review, section 4).
-- The analysis filter leaves a wide-carrier case about 10 dB short of the amplifier's inverse (doc/design_review.rst,
-  S.3).
+  tests/run_passes_wrap.sh runs outside the bench in about two minutes (design review, section 4). The workload run
+  catches a third by the pass length of 3,672 cycles, a figure measured on the RTL and not given by the interface
+  specification.
 - The macros have typical timing views only and no layout, so their paths, power and IR drop are estimates, and DRC
-  and LVS treat them as black boxes. DRC ran on 85 of the die's 425 windows.
+  and LVS treat them as black boxes. DRC ran on 85 of the die's 425 windows at every run, the release's included.
+- The sign-off's equivalence check rests 1,532 of its 41,061 compare points, in the actuator's mixers, on 20,000
+  random cycles and not on a proof.
+- The testbench's workload run fails when simulated in four states, because the analysis oscillator's table register
+  is unknown until its first step and is multiplied by known zeros. Every two-state start, zeros, ones and random,
+  passes, and seeding that one register makes the four-state run pass.
+- Shift power is not measured, the change of scan_en between shift and capture is not timed in any mode, and no test
+  patterns exist, so the fault coverage of the chains is not known.
 - The pin-to-root part of the insertion delay is about 90 ps against the 75 ps budgeted, within the total.
+- The power recovery at the end of global routing changed no cell in this layout (runs record 15).
 
 ## Contents
 
@@ -70,7 +81,7 @@ The following weaknesses are known and not yet answered.
 | rtl/ | SystemVerilog RTL, one module per file; the top is `fordyce_dpd` with parameter `SUBBANDS` |
 | tb/ | self-checking top-level testbench; simulation models of the four macro types and of kit cells |
 | model/ | bit-accurate Python reference model, model amplifier, convergence and cycle budget |
-| tests/ | model tests, the clock switch, reset state and scan shift benches, check cases |
+| tests/ | model tests, the clock switch, reset state, scan shift and applied-pass counter benches, check cases |
 | constraints/ | SDC by mode (func_a, func_b, shift) and the merged flow SDC |
 | flow/ | layout stages and their settings, floorplan and scan scripts, clock and timing reports |
 | tools/ | everything that names the team's tools: make include, synthesis script, equivalence run |
@@ -93,15 +104,17 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make gds`, `make views` | merged GDS; hand-off views in build/views (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC, clock and latency reports) |
 | `make views-check` | the views held to the routed layout, and their models' port slacks to flat timing (integration notes, section 12) |
 | `make latency-report` | build/flow/latency.rpt: register stages, cycles and the bench figure of each port-to-port path and of the update loop |
+| `make pin-table`, `make picture` | the pin table of the integration notes held to the routed DEF; the layout picture |
 | `make timing-route`, `make clock-report` | slack per mode and corner, insertion delay, skew and mode match, on extracted parasitics |
 | `make closure-report`, `make closure-record` | worst paths by unit and structure, a 5% shorter period, the cells of every repair step by class and unit; build/flow/closure.rpt and the tables of runs record 15 |
 | `make signoff` | the routed layout from a clean checkout, the project's checks and the whole sign-off |
 | `make ci` | the test command: the CI steps below, with a closing count |
 | `python3 model/converge.py` | identification passes through the model |
 
-`make ci` runs `signoff run signoff/fordyce_dpd.toml --only lock,design,bench,coverage,mutants` beside synthesis,
-the flow through placement, equivalence of the placed netlist against the RTL and its failing case, early sign-off of
-the placed design, the floorplan and scan check, the scan shift simulation, the latency check and report, the failing
-cases of the clock tree, SLVT, pin table, views and closure report checks, the clock switch and four-state reset
-tests, and the model tests. The required sign-off tool is `signoff` (see `signoff help`); the project's own checks
-cover only what it does not measure.
+`make ci` runs `signoff run signoff/fordyce_dpd.toml --only lock,design,bench,coverage,mutants` and the
+applied-pass counter test beside synthesis, the flow through placement, equivalence of the placed netlist against the
+RTL and its failing case, early sign-off of the placed design, the floorplan and scan check, the scan shift
+simulation, the latency check and report, the failing cases of the clock tree, SLVT, pin table, views and closure
+report checks, the clock switch and four-state reset tests, and the model tests. It took 814 s in a clean clone
+(runs record 14). The required sign-off tool is `signoff` (see `signoff help`); the project's own checks cover only
+what it does not measure.
