@@ -20,7 +20,8 @@ Release 1.0 of Fordyce-DPD is commit 1873c5a. `make signoff` in a clean clone of
 folder, rebuilt the layout and gave `SIGNOFF PASS` under the locked limits, the die area goal included, and every
 check of the project's own passed (runs record 14). `signoff run --release` on the same layout passed with nothing
 open (runs record 16). Nothing stands in signoff/pending. Later commits change documents only. The following table
-compares the specification's targets with the figures of that rebuild and names the check behind each.
+compares the specification's targets with the figures of that rebuild (commit 1873c5a, runs record 14) and names
+the check behind each.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
