@@ -235,3 +235,75 @@ cycles. The bench simulates about 35,000 cycles a second, which would make one r
 40 seconds for all runs. tests/run_passes_wrap.sh therefore runs outside the bench, in a testbench of its own that
 streams at full rate, requests 16,385 passes one at a time and reads PASSES after each. It takes about two minutes for
 32.9 million cycles, and fails after the 16,384th pass on a copy of the RTL with that bit held at 0.
+
+5 Release 1.1 review
+====================
+
+The plan's section on release 1.1 was reviewed before its RTL by a reviewer who had no part in it and was given only
+the requirements and the plan. The findings are listed in the following table with the plan's fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 5.1
+     - The table register was to be loaded one cycle after a run starts, with no cycle named. In four states an
+       unknown table value times the zero of the run's first slot is unknown, and with c[42] = 2 it reaches output 0
+       of every rail, the increments and m_dac.
+     - high
+     - The register is loaded at the first edge after the start edge, from the phase that the start edge cleared.
+       The run's first slot reaches the mixers two edges after the start edge at the earliest.
+     - bench workload run in four states on the patched RTL
+   * - 5.2
+     - The 1,584 new flops were left off the scan chains. Every existing chain still flushes, so the flush test
+       would pass while full scan is lost. Stitched into the one chain that crosses the region, that chain would
+       grow from about 1,660 to 3,240 flops.
+     - high
+     - The ECO swaps the new flops to scan flops and stitches them into the eight chains by location, balanced at
+       about 1,860 flops. Removed flops leave their chains.
+     - scan flush of every chain of the ECO netlist; chain lengths in the ECO record
+   * - 5.3
+     - The pass length was given as about 3,707 cycles. The workload run requires the exact figure, which kills the
+       LMS drain mutant, and it is 3,705 if the LMS starts on the last decimated word and 3,707 if it starts at the
+       end of the run's last slot.
+     - medium
+     - The LMS starts on the last decimated word. The pass grows by 33 cycles to 3,705, which the release 1.1
+       testbench requires exactly, and which is the ECO's own target.
+     - bench run workload on the patched RTL; mutants on the patched RTL
+   * - 5.4
+     - The ECO had no clock step. The analysis data gate's sinks grow by about 1,580, and release 1.0 has 26.6 ps of
+       insertion delay and 17 ps of skew to spare.
+     - medium
+     - The new flops hang on the nearest leaf nets of the existing tree, with a buffer of the leaf's type added on
+       the same parent net where a leaf's load would exceed 1.0's largest.
+     - clock report with insertion delay, mode match and skew on the ECO database
+   * - 5.5
+     - The rotation offset of two slots named no reference. Counted from the run's start, outputs fall on the same
+       phase in both releases, and an offset there would start outputs on rail b_i, swapping streams a and b. The
+       write side's extra cycle was not stated.
+     - low
+     - The offset is stated from sample 0 of each read, and the write delay of 13 cycles is stated.
+     - bench run wide, which compares every decimated word of a pass with the model
+   * - 5.6
+     - The region's 3,984 um2 did not follow from the bands of section 6.2 (85.3 to 116.1 um), which give
+       3,913 um2.
+     - low
+     - Section 6.2 carried an older floorplan's figures. It now gives the built floorplan's bands (85.6 to
+       117.2 um) and macro places, from which the region's 3,984 um2 follow.
+     - floorplan check on the ECO placement
+   * - 5.7
+     - The flop count of section 5 and the analysis row of the pass budget in section 2.3 were not carried
+       forward, and the partial sum and carry's two new bits were left out of the flop count.
+     - low
+     - Section 10 gives the flop count (1,584 more) and the analysis row (about 1,110 cycles) of release 1.1.
+     - cell count of the ECO netlist in its run record
+
+The reviewer also checked and found sound the coefficients and their sum, the 33-bit width, the filter's response,
+the adder tree depths, the number of zero slots, the latency and update loop bounds, the mode match and the reset
+specification. IR drop, the SLVT share and hold on the new flops could not be judged from the plan and are left to the
+ECO's sign-off.

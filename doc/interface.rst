@@ -130,12 +130,20 @@ meets a capture taken with the old one.
 
 The analysis reads each capture twice, mixing two streams a read into every subband with a phase that restarts at zero
 on each read: phi1 and phi2 first, then phi3 and the error. Basis terms are widened to 16 bits (code << 4). Each
-mixed stream m(n) passes the actuator's 23-tap low-pass, evaluated at every fourth sample with an empty history at the
-start of each read and zeros after sample 511:
+mixed stream m(n) passes a low-pass, evaluated at every fourth sample with an empty history at the start of each read
+and zeros after sample 511. In release 1.1 the low-pass has the 43 taps c[t] of the Fordyce-DPD implementation plan,
+section 10.2 (the actuator's filter applied twice):
 
-    D(k) = sat16((sum_t h[t]*m(4k + 11 - t) + 2^14) >> 15),   k = 0 to 127
+    D(k) = sat16((sum_t c[t]*m(4k + 21 - t) + 2^15) >> 16),   t = 0 to 42, k = 0 to 127
 
-The filter keeps carrier-band distortion, which the actuator never corrects, out of the fit.
+In release 1.0 it is the actuator's 23-tap filter:
+
+    D(k) = sat16((sum_t h[t]*m(4k + 11 - t) + 2^14) >> 15),   t = 0 to 22, k = 0 to 127
+
+The filter keeps carrier-band distortion, which the actuator never corrects, out of the fit. The table register of
+the analysis oscillator holds cosine 32767 and sine 0 from the second cycle of each run until the run's first read in
+release 1.1, and is undefined until the first read of the first run in release 1.0. Before that read the mixers see
+only zeros, so the value changes no output.
 
 The LMS engine starts each pass from a zero increment dw (24 bits a rail, value code / 2^21) and runs 1 to 8 iterations
 over the 128 samples, with a step of 2^-s. For a decimated sample with terms a_k and error e:

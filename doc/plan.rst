@@ -236,8 +236,8 @@ Die                                     246.56 x 166.05 um, 40,942 um2
 6.2 Bands and macros
 --------------------
 
-The core is divided into three bands. The macros stand upright along the south edge in a band 85.3 um tall. The
-identification logic fills a band from 85.3 to 116.1 um, and the main path runs in the north band from 116.1 um to the
+The core is divided into three bands. The macros stand upright along the south edge in a band 85.6 um tall. The
+identification logic fills a band from 85.6 to 117.2 um, and the main path runs in the north band from 117.2 um to the
 top edge, in data-flow order from u_tx_in at the west edge to u_dac_out at the east edge. The macros are placed from
 west to east in the following order, each with its pin edge facing a logic channel of 16.3 um.
 
@@ -248,10 +248,10 @@ capture RAM 0                       0.0     MY           u_analysis
 capture RAM 1                       33.0    R0           u_analysis
 register file                       49.8    MY           u_basis_capture, u_align
 middle gap, 51.2 um                                      u_align, u_capture, u_packet
-capture RAM 2                       125.7   MY           u_capture
-capture RAM 3                       158.7   R0           u_capture
-decimated RAMs 0 and 1, stacked     175.4   MY           u_lms
-coefficient store                   208.5   R0           u_lms
+capture RAM 2                       125.9   MY           u_capture
+capture RAM 3                       158.9   R0           u_capture
+decimated RAMs 0 and 1, stacked     175.9   MY           u_lms
+coefficient store                   209.0   R0           u_lms
 ==================================  ======  ===========  ==================================
 
 Every unit has a placement region, and the regions of each band tile it by area. Cells that the flow adds later join
@@ -347,3 +347,102 @@ The RTL is frozen at commit da87ae8, the last change that the routed runs called
 then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The floorplan of
 the frozen RTL uses the outline of section 6.1: a die of 246.56 x 166.05 um (40,942 um2) around a core of
 242.24 x 161.73 um. Coverage and the mutant draw run in CI from the freeze on.
+
+10 Release 1.1: wide-carrier analysis filter
+============================================
+
+10.1 Reason
+-----------
+
+Release 1.0 leaves two faults in the analysis filter bank. On a carrier 0.2 of the sample rate wide, mode A's case, the
+coefficient set settles about 10 dB short of the amplifier's inverse (-79 against -90 dBc) and drifts by up to 2 dB
+(Fordyce-DPD design review, case S.3). The 23-tap low-pass lets 40 dB of the carrier's own third-order shoulder into
+the fit, which the actuator cannot correct. The four-state workload run fails because the analysis oscillator's table
+register is unknown until its first step and is multiplied by known zeros.
+
+Release 1.1 is a functional ECO on the routed database of release 1.0. Only u_analysis changes. The ports, the register
+map, the outline and every other unit stay as they are.
+
+10.2 Filter
+-----------
+
+The analysis filter becomes the 1.0 low-pass applied twice. Its coefficients are c = round(conv(h, h) / 2^14), with
+the centre coefficient set so that they sum to 65,536. The two end coefficients of conv(h, h) round to zero and are
+dropped, which leaves 43 symmetric taps with the following first 22 values, the last being the centre.
+
+    2, 4, 6, 6, -1, -20, -56, -108, -168, -213, -209, -107, 146, 595, 1265, 2147, 3190, 4304, 5369, 6254, 6840, 7044
+
+Each mixed stream m(n) gives
+
+    D(k) = sat16((sum_t c[t]*m(4k + 21 - t) + 2^15) >> 16),   t = 0 to 42, k = 0 to 127
+
+with m = 0 outside samples 0 to 511. The passband falls by 2.1 dB at 0.034 of the sample rate (1.0: 1.0 dB), and the
+stopband beyond 0.127 of the sample rate is 84.5 dB down (1.0: 40.7 dB). The reference model carries both filters,
+so that release 1.0's bench and vectors stay valid for the frozen RTL.
+
+10.3 Pipeline
+-------------
+
+The filter keeps the structure of 1.0: a stagger of the four rails, four rotating tap lines, a symmetric pre-add and
+constant products of canonical signed digits in carry-save form. The tap lines grow from 21 to 41 registers and the
+pre-add from 11 to 21 pairs. The signed digits grow from 46 to 75 rows, which in one tree of 76 rows with the constant
+row would take 10 levels of full adders, against 9 in the 1.0 tree of 47 rows, whose partial sums are already func_a's
+worst path (+28.6 ps, runs record 15). The rows are therefore split into two trees of 38 rows, 8 levels each. Their
+four outputs are registered, compressed by two full-adder levels into one sum and carry, registered again, and then
+added, scaled and saturated into the word as in 1.0. The datapath is 33 bits wide, because the coefficients' magnitudes
+sum to 69,064 and a full-scale input then needs one bit more than 32. The final adder grows by that bit. The filter
+gains one register stage from the pre-add to the word, and the write side's delay from the emitting slot to the
+decimated RAM grows from 12 to 13 cycles with it.
+
+10.4 Pass schedule
+------------------
+
+The group delay grows from 11 to 21 samples. Each read of the capture then has 512 reads and 24 zero slots, 536 slots
+in all, so that 21 zeros flush the filter and give the next read its zero history, and a read stays a multiple of four
+slots long. A run starts 21 zero slots ahead of sample 0. Output k is due once sample 4k + 21 of the read has been
+taken, which falls on a slot of 1 modulo 4 counted from sample 0, where 1.0's sample 4k + 11 fell on 3. The rotation
+register of the tap lines is therefore loaded with the slot count plus two, so that each output still starts on rail
+a_i.
+
+The LMS engine starts on the last decimated word of a run. That word is due 21 + 536 + 529 = 1,086 slots after the run
+starts, against 11 + 524 + 519 = 1,054 in 1.0, and is written 13 cycles later instead of 12, so a pass grows by 33
+cycles. The workload run's pass grows from 3,672 to 3,705 cycles, which the testbench of release 1.1 requires exactly,
+against the limit of 6,000. The analysis row of the pass budget in section 2.3 grows from 1,100 to about 1,110 cycles.
+
+10.5 Oscillator table
+---------------------
+
+The table register of the analysis oscillator is loaded from the phase register at the first clock edge after the
+edge that starts a run. That edge restarts the phase at zero, so the register takes index 0 (cosine 32767, sine 0).
+The first slot of the run leaves the slot counter after the start edge and reaches the mixers two edges later at the
+earliest, so every product of the run meets a known table value. Before a run's first read the mixers see only zero
+slots, so no output value changes. No reset is added, and the reset specification of section 4.3 stands: datapath
+registers take no reset. The testbench of release 1.1 runs its workload in four states to show it.
+
+10.6 Size and place
+-------------------
+
+The change adds 1,584 flops (1,280 in the tap lines, 170 in the pre-add, 132 between the trees and 2 in the partial
+sum and carry) and about 1,700 gates, about 3,300 cells in all, or 750 um2 with scan flops. The flops grow from 13,291
+to about 14,875. The cells go into u_analysis's region, a 16.3 x 85.6 um channel beside capture RAMs 0 and 1 and the
+west 81.9 x 31.6 um of the identification band, 3,984 um2 together. The routed 1.0 layout fills it to 49% with 1,946
+um2 of cells. The change fills it to about 68% before repair and 70 to 72% after, under the floorplan's 80% for a
+region. Every unchanged cell keeps its place. If the region cannot take the cells, the analysis unit's placement is
+replaced within its region, with the reason recorded.
+
+10.7 Scan and clock
+-------------------
+
+The new flops are scan flops, swapped in as in the flow, and are stitched into the eight chains by location, so that
+the chains stay balanced at about 1,860 flops with none left off a chain. Removed flops are taken out of their chains.
+The new flops hang on the leaf nets of the existing tree below the analysis data gate, nearest first. Where a leaf's
+load would grow beyond the largest of release 1.0, a buffer of the leaf's own type is added beside it on the same
+parent net. The insertion delay, the mode match and the skew of the ECO database are reported by the same script as
+for 1.0, against the limits of 350, 25 and 80 ps.
+
+10.8 Targets
+------------
+
+The ECO's sign-off holds the specification's limits and adds its own targets: the pass length of 3,705 cycles in the
+workload run, at most 4,000 cells added and the frozen ports, pins, pin order, outline, placement and clock tree except
+for the named cells of the change. Its project checks are those of section 8, run on the ECO database.
