@@ -604,6 +604,48 @@ ci:
 	bash scripts/ci.sh all
 
 # ------------------------------------------------------------------
+# Release 1.1 ECO: patched copies and their synthesis
+# ------------------------------------------------------------------
+
+.PHONY: eco-rtl eco-synth eco-equiv
+
+# Release 1.0's sources stay as they are. The ECO's changes to the RTL and the
+# testbench are patches, applied to copies under build/eco, and a patch that
+# does not apply exactly fails the copy.
+ECO_DIR           = build/eco
+ECO_PATCHES       = eco/rtl.patch
+ECO_COPIED        = $(RTL_SOURCES) $(sort $(wildcard tb/*.sv tb/macros/*.sv tb/cells/*.sv))
+ECO_SYNTH_DIR     = $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_STAMP         = $(ECO_DIR)/copy.sum
+
+$(ECO_STAMP): FORCE
+	@mkdir -p $(ECO_DIR)
+	@$(STAMP) $@ --text "eco copy" $(ECO_COPIED) $(ECO_PATCHES)
+
+$(ECO_DIR)/copy.done: $(ECO_STAMP)
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/tb/macros $(ECO_DIR)/tb/cells
+	cp $(RTL_SOURCES) $(ECO_DIR)/rtl/
+	cp tb/*.sv $(ECO_DIR)/tb/
+	cp tb/macros/*.sv $(ECO_DIR)/tb/macros/
+	cp tb/cells/*.sv $(ECO_DIR)/tb/cells/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -d $(ECO_DIR) --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	touch $@
+
+eco-rtl: $(ECO_DIR)/copy.done
+
+# The patched copy is synthesized by the same script and settings as release 1.0.
+eco-synth: eco-rtl
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_SOURCES="$$(echo $(ECO_DIR)/rtl/*.sv)"
+
+eco-equiv: eco-synth
+	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(ECO_DIR)/equiv \
+	  SYNTH_SOURCES="$$(echo $(ECO_DIR)/rtl/*.sv)"
+
+# ------------------------------------------------------------------
 # Later stages
 # ------------------------------------------------------------------
 
