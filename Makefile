@@ -27,6 +27,9 @@ RTL_SOURCES  = $(sort $(wildcard rtl/*.sv))
 MODES        = func_a func_b shift
 STAMP        = python3 scripts/stamp.py
 
+# The stage whose database is the routed layout: release 1.0's last stage, or the ECO's
+ROUTED       = 10_detail_route
+
 LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      = $(PLATFORM_DIR)/lef
 FLAVORS      = LVT RVT SLVT
@@ -47,7 +50,7 @@ export FLOW_HOME PLATFORM_DIR DESIGN FLOW_DIR FLOW_SCRIPTS FLOW_SDC NETLIST THRE
 export LEF_FILES LIB_SLOW LIB_FAST SITE TAP_CELL TAP_DISTANCE DONT_USE_CELLS
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HOR PIN_LAYER_VER PLACE_DENSITY
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_ARGS CTS_MACRO_REACH CTS_MACRO_TRIES CTS_MACRO_SLOPE CLOCK_ROOT_PIN
-export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT RECOVER_MARGIN CLOCK_MIN_LAYER ROUTE_ADJUST ROUTE_ADJUST_M2 ROUTE_ITERATIONS REGFILE_PIN_COLUMN FILL_CELLS
+export ROUTED SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT RECOVER_MARGIN CLOCK_MIN_LAYER ROUTE_ADJUST ROUTE_ADJUST_M2 ROUTE_ITERATIONS REGFILE_PIN_COLUMN FILL_CELLS
 
 # ------------------------------------------------------------------
 # Stage inputs
@@ -155,16 +158,16 @@ $(FLOW_DIR)/10_detail_route.odb:
 # The technology file names the LEFs relative to the DEF's folder, or the
 # merge loses the vias. The macros ship no layout and stay empty cells. The
 # library and cell dates are fixed, so that a rebuild gives the same file.
-FINAL_DEF = $(FLOW_DIR)/10_detail_route.def
+FINAL_DEF = $(FLOW_DIR)/$(ROUTED).def
 FINAL_GDS = $(FLOW_DIR)/final.gds
 LAYOUT_TECH = $(FLOW_DIR)/klayout.lyt
 GDS_FILES = $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-$(LAYOUT_TECH): $(STAMP_DIR)/10_detail_route.sum
+$(LAYOUT_TECH): $(STAMP_DIR)/$(ROUTED).sum
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $@ --lef-files $(LEF_FILES) --reference-dir $(FLOW_DIR)
 
-$(FINAL_GDS): $(FLOW_DIR)/10_detail_route.odb $(LAYOUT_TECH)
+$(FINAL_GDS): $(FLOW_DIR)/$(ROUTED).odb $(LAYOUT_TECH)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DEF) \
 	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(LAYOUT_TECH) \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/final_gds.log 2>&1 || \
@@ -177,14 +180,14 @@ gds: $(FINAL_GDS)
 # Parasitics for the project's own reports and the hand-off views
 FINAL_SPEF = $(FLOW_DIR)/final.spef
 
-$(STAMP_DIR)/11_extract.sum: $(STAMP_DIR)/10_detail_route.sum flow/11_extract.tcl FORCE
-	@$(STAMP) $@ --text "$(STAGE_TEXT)" $(STAMP_DIR)/10_detail_route.sum flow/11_extract.tcl $(COMMON_INPUTS)
+$(STAMP_DIR)/11_extract.sum: $(STAMP_DIR)/$(ROUTED).sum flow/11_extract.tcl FORCE
+	@$(STAMP) $@ --text "$(STAGE_TEXT)" $(STAMP_DIR)/$(ROUTED).sum flow/11_extract.tcl $(COMMON_INPUTS)
 
-$(FINAL_SPEF): $(STAMP_DIR)/11_extract.sum | $(FLOW_DIR)/10_detail_route.odb
+$(FINAL_SPEF): $(STAMP_DIR)/11_extract.sum | $(FLOW_DIR)/$(ROUTED).odb
 	$(call run_stage,11_extract)
 
 clock-report: $(FINAL_SPEF)
-	@$(call clock_report,10_detail_route,spef:$(FINAL_SPEF))
+	@$(call clock_report,$(ROUTED),spef:$(FINAL_SPEF))
 
 # ------------------------------------------------------------------
 # Hand-off views
@@ -253,7 +256,7 @@ $(VIEW_DIR)/$(DESIGN).spef: $(FINAL_SPEF)
 
 views: $(VIEW_LAYOUT) $(VIEW_COPIES) clock-report latency-report
 	@for report in $(filter clock.%,$(VIEW_REPORTS)); do \
-	  cp $(FLOW_DIR)/10_detail_route.$$report $(VIEW_DIR)/$(DESIGN).$$report; \
+	  cp $(FLOW_DIR)/$(ROUTED).$$report $(VIEW_DIR)/$(DESIGN).$$report; \
 	done
 	cp $(LATENCY_REPORT) $(VIEW_DIR)/$(DESIGN).latency.rpt
 	@ls $(VIEW_DIR)
@@ -339,7 +342,7 @@ timing-global: global-route
 	$(call mode_timing,9_global_route,1,global)
 
 timing-route: $(FINAL_SPEF)
-	$(call mode_timing,10_detail_route,1,spef:$(FINAL_SPEF))
+	$(call mode_timing,$(ROUTED),1,spef:$(FINAL_SPEF))
 
 floorplan: $(FLOW_DIR)/3_scan_swap.odb
 place-global: $(FLOW_DIR)/5_scan_stitch.odb
@@ -347,7 +350,7 @@ place: $(FLOW_DIR)/6_detail_place.odb
 cts: $(FLOW_DIR)/7_cts.odb
 cts-repair: $(FLOW_DIR)/8_cts_repair.odb
 global-route: $(FLOW_DIR)/9_global_route.odb
-route: $(FLOW_DIR)/10_detail_route.odb
+route: $(FLOW_DIR)/$(ROUTED).odb
 
 # ------------------------------------------------------------------
 # Checks
@@ -442,7 +445,7 @@ scan-flush: place
 	$(SCAN_FLUSH) --netlist $(FLOW_DIR)/6_detail_place.v --work $(FLOW_DIR)/scan_flush
 
 scan-flush-route: route
-	$(SCAN_FLUSH) --netlist $(FLOW_DIR)/10_detail_route.v --work $(FLOW_DIR)/scan_flush_route
+	$(SCAN_FLUSH) --netlist $(FLOW_DIR)/$(ROUTED).v --work $(FLOW_DIR)/scan_flush_route
 
 # A chain one flop short must fail the flush, and no other chain may.
 scan-flush-fails: place
@@ -475,8 +478,9 @@ latency-fails: | $(FLOW_DIR)
 LATENCY_REPORT = $(FLOW_DIR)/latency.rpt
 LATENCY_BENCH  = $(FLOW_DIR)/latency_bench
 BENCH_TOP      = fordyce_dpd_tb
-BENCH_FILES    = $(RTL_SOURCES) $(sort $(wildcard tb/macros/*.sv)) tb/cells/asap7_cells.sv \
-                 tb/dpd_tb_pkg.sv tb/fordyce_dpd_tb.sv
+BENCH_DIR      = tb
+BENCH_FILES    = $(RTL_SOURCES) $(sort $(wildcard $(BENCH_DIR)/macros/*.sv)) $(BENCH_DIR)/cells/asap7_cells.sv \
+                 $(BENCH_DIR)/dpd_tb_pkg.sv $(BENCH_DIR)/fordyce_dpd_tb.sv
 
 latency-report: $(LATENCY_REPORT)
 
@@ -644,6 +648,37 @@ eco-synth: eco-rtl
 eco-equiv: eco-synth
 	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(ECO_DIR)/equiv \
 	  SYNTH_SOURCES="$$(echo $(ECO_DIR)/rtl/*.sv)"
+
+# ------------------------------------------------------------------
+# Release 1.1 ECO: the project's checks on its database
+# ------------------------------------------------------------------
+
+.PHONY: eco-floorplan-check eco-reset-xcheck eco-clock-switch
+
+# The release 1.0 targets run on the ECO's database when the flow folder,
+# routed stage, synthesis, sources, testbench and views are the ECO's, so
+# make eco-check-clock-report runs clock-report on it, and so on.
+ECO_FLOW_DIR = $(ECO_DIR)/flow
+ECO_ROUTED   = 12_eco
+ECO_MAKE     = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) ROUTED=$(ECO_ROUTED) \
+               SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_SOURCES="$$(echo $(ECO_DIR)/rtl/*.sv)" \
+               BENCH_DIR=$(ECO_DIR)/tb VIEW_DIR=$(ECO_DIR)/views
+
+eco-check-%: eco-route
+	$(ECO_MAKE) $*
+
+# The floorplan and scan settings, held on the routed ECO layout
+eco-floorplan-check: eco-route
+	python3 scripts/check_floorplan.py --settings flow/settings.mk --plan $(ECO_FLOW_DIR)/floorplan.json \
+	  --chains $(ECO_FLOW_DIR)/scan_chains.json --def $(ECO_FLOW_DIR)/$(ECO_ROUTED).def
+
+eco-reset-xcheck: eco-rtl
+	sed -e 's|^rtl/|$(ECO_DIR)/rtl/|' tests/reset_state.f > $(ECO_DIR)/reset_state.f
+	$(MAKE) --no-print-directory reset-xcheck RESET_XCHECK_LIST=$(ECO_DIR)/reset_state.f \
+	  RESET_XCHECK_DIR=$(ECO_DIR)/reset_xcheck
+
+eco-clock-switch: eco-rtl
+	RTL_DIR=$(ECO_DIR)/rtl WORK=$(ECO_DIR)/tb/clock_switch bash tests/run_clock_switch.sh
 
 # ------------------------------------------------------------------
 # Later stages

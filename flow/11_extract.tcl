@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 source $::env(FLOW_SCRIPTS)/load.tcl
-read_db $::env(FLOW_DIR)/10_detail_route.odb
+read_db $::env(FLOW_DIR)/$::env(ROUTED).odb
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -17,7 +17,7 @@ set work_dir $::env(VIEW_WORK)
 # ------------------------------------------------------------------
 
 if {$step eq "abstract"} {
-  read_db $::env(FLOW_DIR)/10_detail_route.odb
+  read_db $::env(FLOW_DIR)/$::env(ROUTED).odb
   write_abstract_lef -bloat_occupied_layers $work_dir/$design.abstract.lef
   write_verilog -remove_cells $::env(FILL_CELLS) $view_dir/$design.v
   exit
@@ -38,7 +38,7 @@ if {$step eq "constraints"} {
   foreach lib $::env(LIB_FAST) {
     read_liberty -corner fast $lib
   }
-  read_db $::env(FLOW_DIR)/10_detail_route.odb
+  read_db $::env(FLOW_DIR)/$::env(ROUTED).odb
   read_spef $::env(FLOW_DIR)/final.spef
   set ::clock_tree_built 1
   read_sdc constraints/$::env(MODE).sdc
@@ -79,7 +79,7 @@ foreach lib $libraries {
 }
 
 if {$step eq "model"} {
-  read_db $::env(FLOW_DIR)/10_detail_route.odb
+  read_db $::env(FLOW_DIR)/$::env(ROUTED).odb
   read_spef $::env(FLOW_DIR)/final.spef
   read_sdc $::env(VIEW_SDC)
 

@@ -6,13 +6,14 @@
 set -u
 cd "$(dirname "$0")/.."
 work=${WORK:-build/tb/clock_switch}
+rtl=${RTL_DIR:-rtl}
 mkdir -p "$work"
 
 build() {
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
     --top-module clock_switch_tb -GSTANDIN=$1 -Mdir "$work/obj$1" \
     tests/clock_switch_tb.sv tests/clock_switch_standin.sv \
-    rtl/dpd_clock.sv rtl/dpd_clock_*.sv rtl/dpd_source_gate.sv rtl/dpd_sync.sv \
+    $rtl/dpd_clock.sv $rtl/dpd_clock_*.sv $rtl/dpd_source_gate.sv $rtl/dpd_sync.sv \
     tb/cells/asap7_cells.sv > "$work/build$1.log" 2>&1
 }
 
