@@ -90,7 +90,8 @@ BENCH_CMD = timeout 300 $(SIM_CMD) --x-initial 0 --timescale 1ns/1ps --seed 1
 # Every register and memory starts at x, the simulator's default. The time
 # limit turns a hung run into a failure.
 RESET_XCHECK_DIR ?= build/reset_xcheck
-RESET_XCHECK_CMD  = timeout 120 $(POPPY_CMD) -f tests/reset_state.f --top reset_state_tb --seed 1 \
+RESET_XCHECK_LIST ?= tests/reset_state.f
+RESET_XCHECK_CMD  = timeout 120 $(POPPY_CMD) -f $(RESET_XCHECK_LIST) --top reset_state_tb --seed 1 \
   --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS)
 
 .PHONY: reset-xcheck reset-xcheck-fails
