@@ -36,6 +36,10 @@ SIGNALS     = {"two-carrier": (TWO_CARRIER, 0.25, 0.33),
 RESET_STEP       = 4
 RESET_ITERATIONS = 8
 
+# The 45-tap h*h at 2^17 is a trial beside the release filters, not a release.
+ANALYSIS_FILTERS = dict(dpd.ANALYSIS_FILTERS)
+ANALYSIS_FILTERS["45-tap"] = dpd.AnalysisFilter(dpd.squared_taps(dpd.LPF_TAPS, 13), 17)
+
 
 def band_signal(length, bands, rms, seed=1):
     """Sum of equal tones on the FFT grid, one group per (centre, half width)."""
@@ -80,8 +84,10 @@ def loop_error(x, y, loop_gain):
 # Passes
 # ------------------------------------------------------------------
 class Scenario:
-    def __init__(self, signal="two-carrier", phase=0.0, step=RESET_STEP, iterations=RESET_ITERATIONS):
+    def __init__(self, signal="two-carrier", phase=0.0, step=RESET_STEP, iterations=RESET_ITERATIONS,
+                 analysis="1.0"):
         bands, centre, rms = SIGNALS[signal]
+        self.analysis_filter = ANALYSIS_FILTERS[analysis]
         self.bands = bands
         self.centre = centre
         self.frequency = frequency_word(centre)
@@ -126,10 +132,33 @@ class Scenario:
                 override = loop_error(x_window[:, 1:], y_window, self.loop_gain)
             gain = dpd.gain_in_use(gain_track, estimate, gain_register)
             result = dpd.identification_pass(x_window, y_window, gain, [self.frequency], self.step,
-                                             self.iterations, None if absolute else word, error=override)
+                                             self.iterations, None if absolute else word, error=override,
+                                             analysis_filter=self.analysis_filter)
             estimate = result.gain_estimate or estimate
             word = result.word
         return levels
+
+
+# ------------------------------------------------------------------
+# Settled level and drift
+# ------------------------------------------------------------------
+HELD_PASSES  = 3
+DRIFT_PASSES = 6
+
+
+def held(levels):
+    """Worst of the last passes."""
+    return max(levels[-HELD_PASSES:])
+
+
+def spread(levels):
+    return max(levels[-DRIFT_PASSES:]) - min(levels[-DRIFT_PASSES:])
+
+
+def rise(levels):
+    """Largest rise of one of the last passes above the best pass before it, 0 when none rises."""
+    first = len(levels) - DRIFT_PASSES
+    return max(0.0, *(levels[index] - min(levels[:index]) for index in range(max(first, 1), len(levels))))
 
 
 # ------------------------------------------------------------------
@@ -142,6 +171,8 @@ def main(argv=None):
     parser.add_argument("--iterations", type=int, default=RESET_ITERATIONS)
     parser.add_argument("--phases", type=float, nargs="+", default=[0, 90, 180, -135])
     parser.add_argument("--signal", choices=sorted(SIGNALS), default="two-carrier")
+    parser.add_argument("--analysis", choices=list(ANALYSIS_FILTERS), default="1.0",
+                        help="analysis filter: a release, or the 45-tap trial at 2^17")
     parser.add_argument("--loop-error", action="store_true",
                         help="add columns with the error e = y - G x")
     parser.add_argument("--gain-reset", action="store_true",
@@ -160,6 +191,8 @@ def main(argv=None):
     bands = ", ".join(f"{centre:+.3f} fs +/- {half:.3f}" for centre, half in carriers)
     print(f"carriers {bands}, rms {rms}, subband {subband:+.3f} fs "
           f"+/- {MEASURE_HALF}, |G| = {LOOP_MAGNITUDE}")
+    taps = ANALYSIS_FILTERS[arguments.analysis].taps
+    print(f"analysis filter {arguments.analysis}: {len(taps)} taps, sum {int(taps.sum())}")
     gain_source = "reset value 1.0" if arguments.gain_reset else "1/G"
     print(f"GAIN register {gain_source}, gain tracking on; step shift {arguments.step}, "
           f"iterations {arguments.iterations} "
@@ -168,13 +201,16 @@ def main(argv=None):
 
     table = []
     for label, phase, error, absolute in columns:
-        scenario = Scenario(arguments.signal, phase, arguments.step, arguments.iterations)
+        scenario = Scenario(arguments.signal, phase, arguments.step, arguments.iterations, arguments.analysis)
         table.append(scenario.run(arguments.passes, error, absolute=absolute, gain_reset=arguments.gain_reset))
 
-    print("pass " + "".join(f"{label + ' ' + format(phase, '+.0f'):>10}" for label, phase, _, _ in columns))
+    print(f"{'pass':<7}" + "".join(f"{label + ' ' + format(phase, '+.0f'):>10}" for label, phase, _, _ in columns))
     for index in range(arguments.passes + 1):
-        print(f"{index:>4} " + "".join(f"{levels[index]:>10.1f}" for levels in table))
-    print("best " + "".join(f"{min(levels):>10.1f}" for levels in table))
+        print(f"{index:>4}   " + "".join(f"{levels[index]:>10.1f}" for levels in table))
+    for name, figure in (("best", min), ("held", held), ("spread", spread), ("rise", rise)):
+        print(f"{name:<7}" + "".join(f"{figure(levels):>10.1f}" for levels in table))
+    print(f"held: worst of the last {HELD_PASSES} passes; spread and rise over the last {DRIFT_PASSES}, "
+          f"rise above the best pass before each")
     print(f"first-order inverse of the model amplifier: {scenario.inverse_level():.1f} dBc")
     return 0
 

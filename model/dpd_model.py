@@ -184,11 +184,17 @@ def mix_up(a, index):
 # ------------------------------------------------------------------
 # Actuator low-pass
 # ------------------------------------------------------------------
-def low_pass(v):
-    """lp(m) from v(m-11) .. v(m+11); samples outside the stream count as 0."""
+def centred_filter(v, taps, shift):
+    """Linear-phase FIR centred on each sample; samples outside the stream count as 0."""
+    delay = (len(taps) - 1) // 2
     length = v.shape[1]
-    rails = [np.convolve(v[rail], LPF_TAPS)[LPF_DELAY:LPF_DELAY + length] for rail in range(2)]
-    return sat(round_shift(np.stack(rails), 15), SAMPLE_BITS)
+    rails = [np.convolve(v[rail], taps)[delay:delay + length] for rail in range(2)]
+    return sat(round_shift(np.stack(rails), shift), SAMPLE_BITS)
+
+
+def low_pass(v):
+    """lp(m) from v(m-11) .. v(m+11)."""
+    return centred_filter(v, LPF_TAPS, 15)
 
 
 # ------------------------------------------------------------------
@@ -300,6 +306,31 @@ def capture_location(bank, sample):
 
 
 # ------------------------------------------------------------------
+# Analysis filters
+# ------------------------------------------------------------------
+class AnalysisFilter(NamedTuple):
+    taps: np.ndarray
+    shift: int
+
+
+def squared_taps(taps, shift):
+    """conv(h, h) / 2^shift rounded, zero end taps dropped, centre trimmed to the exact sum."""
+    full = np.convolve(taps, taps)
+    rounded = round_shift(full, shift)
+    while rounded[0] == 0 and rounded[-1] == 0:
+        rounded = rounded[1:-1]
+    rounded[len(rounded) // 2] += (int(np.sum(full)) >> shift) - int(np.sum(rounded))
+    return rounded
+
+
+# Release 1.1 filters the analysis streams with h*h. Error at the subband
+# edge, where the actuator's own filter is well down, then no longer pulls
+# the fit away from the amplifier's inverse.
+ANALYSIS_FILTERS = {"1.0": AnalysisFilter(LPF_TAPS, 15),
+                    "1.1": AnalysisFilter(squared_taps(LPF_TAPS, 14), 16)}
+
+
+# ------------------------------------------------------------------
 # Analysis
 # ------------------------------------------------------------------
 class Decimated(NamedTuple):
@@ -309,15 +340,15 @@ class Decimated(NamedTuple):
     error: np.ndarray
 
 
-def decimate(m):
-    """Low-pass output at every fourth sample, zero history and zero flush."""
-    return low_pass(m)[:, ::DECIMATION]
+def decimate(m, analysis_filter=ANALYSIS_FILTERS["1.0"]):
+    """Filter output at every fourth sample, zero history and zero flush."""
+    return centred_filter(m, *analysis_filter)[:, ::DECIMATION]
 
 
-def analysis(phi, e, frequency):
+def analysis(phi, e, frequency, analysis_filter=ANALYSIS_FILTERS["1.0"]):
     index = table_index(nco_phase(phi.shape[2], frequency))
-    lanes = [decimate(mix_down(stream, index)) for stream in (phi[0] << 4, phi[1] << 4, phi[2] << 4, e)]
-    return Decimated(*lanes)
+    streams = (phi[0] << 4, phi[1] << 4, phi[2] << 4, e)
+    return Decimated(*(decimate(mix_down(stream, index), analysis_filter) for stream in streams))
 
 
 def decimated_words(decimated):
@@ -400,7 +431,7 @@ class PassResult(NamedTuple):
 
 
 def identification_pass(x_aligned, y_observed, gain, frequencies, step, iterations,
-                        stored_word=None, subbands=1, error=None):
+                        stored_word=None, subbands=1, error=None, analysis_filter=ANALYSIS_FILTERS["1.0"]):
     """One pass over a capture.
 
     x_aligned holds CAPTURE_LENGTH + 1 samples: the sample paired before the
@@ -415,7 +446,7 @@ def identification_pass(x_aligned, y_observed, gain, frequencies, step, iteratio
     phi = basis(window, x_aligned[:, 0])
     if error is None:
         error = capture_error(window, y_observed, gain)
-    decimated = [analysis(phi, error, frequencies[s]) for s in range(subbands)]
+    decimated = [analysis(phi, error, frequencies[s], analysis_filter) for s in range(subbands)]
     increments = [lms(decimated[s], step, iterations) for s in range(subbands)]
     word = store_update(stored_word, increments)
     return PassResult(phi, error, decimated, increments, word, gain_estimate(window, y_observed))

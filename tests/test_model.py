@@ -15,7 +15,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model")
 import budget                                    # noqa: E402
 import dpd_model as dpd                          # noqa: E402
 import make_vectors                              # noqa: E402
-from converge import Scenario                    # noqa: E402
+from converge import Scenario, held, rise        # noqa: E402
 
 CORNERS = (-32768, -32767, -1, 0, 1, 32767)
 
@@ -303,6 +303,171 @@ def test_analysis_edges_reject_wrapped_history():
 
 
 # ------------------------------------------------------------------
+# Release 1.1 analysis filter
+# ------------------------------------------------------------------
+SQUARED_HALF = (2, 4, 6, 6, -1, -20, -56, -108, -168, -213, -209, -107, 146, 595, 1265, 2147, 3190, 4304, 5369,
+                6254, 6840, 7044)
+SQUARED_TAPS = SQUARED_HALF + SQUARED_HALF[-2::-1]
+RELEASE_1_1  = dpd.ANALYSIS_FILTERS["1.1"]
+
+
+def release_1_1_lane(m):
+    zero = np.zeros((3, 2, m.shape[1]), dtype=np.int64)
+    return dpd.analysis(zero, m, 0, RELEASE_1_1).error
+
+
+def check_tap_shape(taps, total):
+    assert len(taps) % 2 == 1, len(taps)
+    assert np.array_equal(taps, taps[::-1]), taps
+    assert int(np.sum(taps)) == total, int(np.sum(taps))
+
+
+def test_squared_taps_sum_and_symmetry():
+    check_tap_shape(RELEASE_1_1.taps, 1 << 16)
+
+
+def test_tap_shape_rejects_untrimmed_centre():
+    untrimmed = dpd.round_shift(np.convolve(dpd.LPF_TAPS, dpd.LPF_TAPS), 14)[1:-1]
+    with pytest.raises(AssertionError):
+        check_tap_shape(untrimmed, 1 << 16)
+
+
+def test_tap_shape_rejects_one_sided_trim():
+    with pytest.raises(AssertionError):
+        check_tap_shape(dpd.squared_taps(dpd.LPF_TAPS, 14)[2:], 1 << 16)
+
+
+def check_typed_taps(taps):
+    assert list(taps) == list(SQUARED_TAPS)
+
+
+def test_squared_taps_equal_typed_set():
+    check_typed_taps(RELEASE_1_1.taps)
+
+
+def test_typed_set_check_rejects_truncated_taps():
+    truncated = np.convolve(dpd.LPF_TAPS, dpd.LPF_TAPS)[1:-1] >> 14
+    truncated[21] += (1 << 16) - int(np.sum(truncated))
+    with pytest.raises(AssertionError):
+        check_typed_taps(truncated)
+
+
+def written_out_decimation(m, taps, shift):
+    """D(k) = sat16((sum_j c[j]*m(4k + N - j) + 2^(shift-1)) >> shift) with N the centre tap."""
+    centre = (len(taps) - 1) // 2
+    length = m.shape[1]
+    out = np.zeros((2, length // dpd.DECIMATION), dtype=np.int64)
+    for rail in range(2):
+        values = [int(v) for v in m[rail]]
+        for k in range(length // dpd.DECIMATION):
+            total = 0
+            for j, tap in enumerate(int(t) for t in taps):
+                n = dpd.DECIMATION * k + centre - j
+                if 0 <= n < length:
+                    total += tap * values[n]
+            out[rail, k] = max(-32768, min(32767, (total + (1 << (shift - 1))) >> shift))
+    return out
+
+
+def decimation_input(taps, seed=5):
+    """Random full-scale codes, with one output driven into saturation on each rail."""
+    generator = np.random.default_rng(seed)
+    m = generator.integers(-32768, 32768, size=(2, dpd.CAPTURE_LENGTH)).astype(np.int64)
+    centre = (len(taps) - 1) // 2
+    for j, tap in enumerate(taps):
+        m[0, 200 + centre - j] = 32767 if tap >= 0 else -32768
+        m[1, 300 + centre - j] = -32768 if tap >= 0 else 32767
+    return m
+
+
+def check_decimation(decimate, taps, shift):
+    m = decimation_input(taps)
+    expected = written_out_decimation(m, taps, shift)
+    assert expected[0, 50] == 32767 and expected[1, 75] == -32768
+    d = decimate(m)
+    assert d.shape == expected.shape
+    assert np.array_equal(d, expected), np.argwhere(d != expected)[:5]
+
+
+def test_decimation_release_1_1():
+    check_decimation(lambda m: dpd.decimate(m, RELEASE_1_1), SQUARED_TAPS, 16)
+
+
+def test_decimation_check_rejects_wrapping_sum():
+    def wrapping(m):
+        taps, shift = RELEASE_1_1
+        sums = np.stack([np.convolve(m[rail], taps)[21:21 + m.shape[1]] for rail in range(2)])
+        return ((dpd.round_shift(sums, shift) + 32768) & 0xFFFF)[:, ::dpd.DECIMATION] - 32768
+    with pytest.raises(AssertionError):
+        check_decimation(wrapping, SQUARED_TAPS, 16)
+
+
+def check_default_analysis(decimate, lane):
+    check_decimation(decimate, dpd.LPF_TAPS, 15)
+    m = decimation_input(dpd.LPF_TAPS)
+    mixed = dpd.mix_down(m, np.zeros(m.shape[1], dtype=np.int64))
+    assert np.array_equal(lane(m), written_out_decimation(mixed, dpd.LPF_TAPS, 15))
+
+
+def test_default_analysis_is_release_1_0():
+    check_default_analysis(dpd.decimate, analysis_lane)
+
+
+def test_default_check_rejects_release_1_1():
+    with pytest.raises(AssertionError):
+        check_default_analysis(lambda m: dpd.decimate(m, RELEASE_1_1), release_1_1_lane)
+
+
+def test_default_check_rejects_release_1_1_lane():
+    with pytest.raises(AssertionError):
+        check_default_analysis(dpd.decimate, release_1_1_lane)
+
+
+IMPULSES = (103, 200, 301, 402)
+
+
+def check_impulses(lane, taps, shift):
+    """Impulses at all four decimation phases through the error lane at frequency 0."""
+    m = np.zeros((2, dpd.CAPTURE_LENGTH), dtype=np.int64)
+    m[0, list(IMPULSES)] = 32767
+    mixed = int(dpd.mix_down(m[:, IMPULSES[0]:IMPULSES[0] + 1], np.zeros(1, dtype=np.int64))[0, 0])
+    centre = (len(taps) - 1) // 2
+    d = lane(m)
+    seen = set()
+    for k in range(dpd.DECIMATED_LENGTH):
+        expected = 0
+        for n in IMPULSES:
+            j = dpd.DECIMATION * k + centre - n
+            if 0 <= j < len(taps):
+                expected = dpd.round_shift(int(taps[j]) * mixed, shift)
+                seen.add(j)
+        assert d[0, k] == expected, (k, d[0, k], expected)
+        assert d[1, k] == 0
+    assert seen == set(range(len(taps)))
+
+
+def test_impulses_through_analysis_release_1_1():
+    check_impulses(release_1_1_lane, SQUARED_TAPS, 16)
+
+
+def test_impulse_check_rejects_late_decimation():
+    def late(m):
+        index = np.zeros(m.shape[1], dtype=np.int64)
+        return dpd.centred_filter(dpd.mix_down(m, index), *RELEASE_1_1)[:, 1::dpd.DECIMATION]
+    with pytest.raises(AssertionError):
+        check_impulses(late, SQUARED_TAPS, 16)
+
+
+def test_impulse_check_rejects_release_1_0_filter():
+    with pytest.raises(AssertionError):
+        check_impulses(analysis_lane, SQUARED_TAPS, 16)
+
+
+def test_analysis_stopband_release_1_1():
+    check_analysis_stopband(release_1_1_lane)
+
+
+# ------------------------------------------------------------------
 # LMS
 # ------------------------------------------------------------------
 def regression_bank(seed=3):
@@ -391,6 +556,29 @@ def test_convergence_check_rejects_loop_gain_error_on_wide_carrier():
 
 
 # ------------------------------------------------------------------
+# Release 1.1 convergence
+# ------------------------------------------------------------------
+WIDE_BAR  = -81.0
+DRIFT_MAX = 0.5
+
+
+def check_wide_bar(levels):
+    """Best and the last three passes at the bar or better, no late pass 0.5 dB above the best before it."""
+    assert min(levels) <= WIDE_BAR, levels
+    assert held(levels) <= WIDE_BAR, levels
+    assert rise(levels) <= DRIFT_MAX, levels
+
+
+def test_wide_carrier_bar_release_1_1():
+    check_wide_bar(Scenario("wide", -135.0, analysis="1.1").run(PASSES))
+
+
+def test_wide_carrier_bar_rejects_release_1_0():
+    with pytest.raises(AssertionError):
+        check_wide_bar(Scenario("wide", -135.0).run(PASSES))
+
+
+# ------------------------------------------------------------------
 # Cycle budget
 # ------------------------------------------------------------------
 def test_budget_within_limit():
@@ -400,6 +588,18 @@ def test_budget_within_limit():
 def test_budget_check_rejects_overrun(monkeypatch):
     monkeypatch.setattr(budget, "PASS_LIMIT", 3000)
     assert budget.main([]) == 1
+
+
+def test_budget_release_1_1():
+    assert budget.zero_slots("1.0") == (0, dpd.LPF_DELAY)
+    assert budget.zero_slots("1.1") == (21, 24)
+    assert budget.main(["--compare"]) == 0
+
+
+def test_budget_compare_rejects_release_1_1_overrun(monkeypatch):
+    monkeypatch.setattr(budget, "PASS_LIMIT", 4000)
+    assert budget.main(["--release", "1.0"]) == 0
+    assert budget.main(["--compare"]) == 1
 
 
 # ------------------------------------------------------------------
@@ -421,4 +621,19 @@ def test_vectors_check_rejects_edited_file(tmp_path):
 def test_vectors_check_rejects_stray_file(tmp_path):
     shutil.copytree(make_vectors.CASES, tmp_path, dirs_exist_ok=True)
     (tmp_path / "main_s3_input.hex").write_text(make_vectors.HEADER + "\n0\n")
+    assert make_vectors.main(["--out", str(tmp_path), "--check"]) == 1
+
+
+def test_vectors_check_rejects_edited_release_1_1_file(tmp_path):
+    shutil.copytree(make_vectors.CASES, tmp_path, dirs_exist_ok=True)
+    target = tmp_path / make_vectors.ECO / "ident_wide_decimated.hex"
+    lines = target.read_text().splitlines()
+    lines[40] = format(int(lines[40], 16) ^ 1, "016X")
+    target.write_text("\n".join(lines) + "\n")
+    assert make_vectors.main(["--out", str(tmp_path), "--check"]) == 1
+
+
+def test_vectors_check_rejects_missing_release_1_1_file(tmp_path):
+    shutil.copytree(make_vectors.CASES, tmp_path, dirs_exist_ok=True)
+    (tmp_path / make_vectors.ECO / "ident_wide_increment.hex").unlink()
     assert make_vectors.main(["--out", str(tmp_path), "--check"]) == 1
