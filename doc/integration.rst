@@ -171,6 +171,16 @@ opens, and in that time crest reduction and the feedback path see TREADY low and
 discards a capture in progress, which the next capture window replaces. The conditions apply with test_mode at 0 only.
 With test_mode at 1 both gates are held open and the core runs from scan_clk.
 
+4.3 Test mode
+-------------
+
+test_mode may change only while both clock sources are stopped or rst_n is asserted. It selects the clock of both
+source branches, holds both gates open and bypasses the reset synchronizers, so a change reaches the register clock
+pins, the clock gates and the reset synchronizers' clear pins by two paths that act against each other. Synthesis
+reports each such pin, and a change with a clock running can give a pulse shorter than the cells allow. No mode times
+the change. The tester therefore sets test_mode with the clocks stopped or in reset, and the SoC ties it low in
+functional operation.
+
 5 Scan
 ======
 
