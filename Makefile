@@ -589,11 +589,12 @@ equiv-flow: place
 # regions and bands of the floorplan and the clock pins and tree root of the
 # routed DEF. KLayout runs with a hidden view and an offscreen display, because
 # without a Qt session (-zz) it crashes on the first label.
-PICTURE_PNG = doc/layout.png
+PICTURE_PNG  = doc/layout.png
+PICTURE_MARK =
 
 picture: $(FINAL_GDS)
 	PICTURE_GDS=$(FINAL_GDS) PICTURE_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyp PICTURE_PLAN=$(FLOW_DIR)/floorplan.json \
-	  PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen \
+	  PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_MARK=$(PICTURE_MARK) QT_QPA_PLATFORM=offscreen \
 	  klayout -z -nc -rx -r $(FLOW_SCRIPTS)/picture.py > $(FLOW_DIR)/picture.log 2>&1 || \
 	  { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
 
@@ -662,6 +663,7 @@ ECO_FLOW_DIR = $(ECO_DIR)/flow
 ECO_ROUTED   = 12_eco
 ECO_MAKE     = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) ROUTED=$(ECO_ROUTED) \
                SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_SOURCES="$$(echo $(ECO_DIR)/rtl/*.sv)" \
+               SYNTH_SOURCES="$$(echo $(ECO_DIR)/rtl/*.sv)" \
                BENCH_DIR=$(ECO_DIR)/tb VIEW_DIR=$(ECO_DIR)/views
 
 eco-check-%: eco-route

@@ -26,6 +26,7 @@ INK          = pya.QColor(30, 30, 30)
 MACRO_FILL   = pya.QColor(215, 215, 215)
 PLATE        = pya.QColor(255, 255, 255, 215)
 ROOT_COLOR   = pya.QColor(120, 20, 140)
+MARK_COLOR   = pya.QColor(20, 140, 60)
 FONT_FAMILY  = "DejaVu Sans"
 
 MACRO_ROLES = [
@@ -47,12 +48,21 @@ margin = plan["margin"]
 die_width, die_height = plan["die"]
 
 
-# The clock pins and the tree root are read from the routed DEF.
+# Cells to mark, such as those an ECO added, one instance name a line
+marked_names = set()
+if os.environ.get("PICTURE_MARK"):
+    with open(os.environ["PICTURE_MARK"]) as handle:
+        marked_names = {line.split()[0].replace("\\", "") for line in handle
+                        if line.strip() and not line.startswith("#")}
+
+
+# The clock pins, the tree root and the marked cells are read from the routed DEF.
 def routed_places(path):
     root = None
     pins = {}
     pin = None
     section = None
+    marks = []
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -67,16 +77,21 @@ def routed_places(path):
             elif section == "COMPONENTS" and words[:2] == ["-", "u_clock.u_root.u_or"]:
                 at = words.index("(")
                 root = (float(words[at + 1]) / 1000, float(words[at + 2]) / 1000)
+            elif section == "COMPONENTS" and words[0] == "-" and words[1].replace("\\", "") in marked_names:
+                at = words.index("(")
+                marks.append((float(words[at + 1]) / 1000, float(words[at + 2]) / 1000))
             elif section == "PINS" and words[0] == "-":
                 pin = words[1] if words[1] in ("clk_rf", "clk_bb", "scan_clk") else None
             elif section == "PINS" and pin and words[:2] in (["+", "FIXED"], ["+", "PLACED"]):
                 pins[pin] = (float(words[3]) / 1000, float(words[4]) / 1000)
     if root is None or len(pins) != 3:
         raise RuntimeError(f"picture: clock root or clock pins not found in {path}")
-    return root, pins
+    if len(marks) != len(marked_names):
+        raise RuntimeError(f"picture: {len(marked_names) - len(marks)} cells to mark not found in {path}")
+    return root, pins, marks
 
 
-root, clock_pins = routed_places(os.environ["PICTURE_DEF"])
+root, clock_pins, marks = routed_places(os.environ["PICTURE_DEF"])
 
 # ------------------------------------------------------------------
 # Cells
@@ -247,6 +262,17 @@ for macro in plan["macros"]:
         label(role.replace("\n", " "), centre, 16, bold=True, rotate=True, plate=False)
 
 # ------------------------------------------------------------------
+# Marked cells
+# ------------------------------------------------------------------
+
+# Each marked cell is a dot at its lower left corner, as the DEF gives it.
+painter.setPen(pya.QPen(pya.Qt.NoPen))
+painter.setBrush(pya.QBrush(MARK_COLOR))
+for x, y in marks:
+    at = point(x + 0.2, y + 0.135)
+    painter.drawRect(pya.QRectF(at.x - 1.5, at.y - 1.5, 3, 3))
+
+# ------------------------------------------------------------------
 # Clock pins and tree root
 # ------------------------------------------------------------------
 
@@ -289,7 +315,8 @@ for text, fill, line in [("LVT cells", pya.QColor(IMPLANTS["LVT"]), None),
                          ("SLVT cells", pya.QColor(IMPLANTS["SLVT"]), None),
                          ("macro", MACRO_FILL, pen(INK, 2)),
                          ("unit region", None, pen(INK, 1.6, pya.Qt.DashLine)),
-                         ("band edge", None, pen(INK, 2.4))]:
+                         ("band edge", None, pen(INK, 2.4))] + \
+                        ([("ECO cells", MARK_COLOR, None)] if marks else []):
     if fill is not None:
         painter.setPen(line or pya.QPen(pya.Qt.NoPen))
         painter.setBrush(pya.QBrush(fill))
