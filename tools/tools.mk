@@ -82,10 +82,59 @@ POPPY_CMD = $(POPPY) sim
 SIM_CMD = $(POPPY_CMD) --threads 1 --build-threads $(THREADS)
 
 # The top-level testbench runs two-state from zeros, as in the sign-off's
-# Verilator build. In four states its workload run fails on unknown values
-# in the first stored coefficient set. The bench ends itself on BENCH PASS
-# or BENCH FAIL and exits 0 either way, so its last line must be read.
+# Verilator build. In four states release 1.0's workload run fails on
+# unknown values in the first stored coefficient set, and release 1.1's
+# passes (eco-bench-4state). The bench ends itself on BENCH PASS or BENCH
+# FAIL and exits 0 either way, so its last line must be read.
 BENCH_CMD = timeout 300 $(SIM_CMD) --x-initial 0 --timescale 1ns/1ps --seed 1
+
+# The release 1.1 testbench runs on the patched copies under build/eco,
+# with the files and runs of the ECO's design description, each from the
+# project root as the sign-off runs it. A run passes only when it exits 0
+# and its last line is BENCH PASS.
+ECO_BENCH_DIR    ?= build/eco/bench
+ECO_BENCH_DESIGN ?= designs/fordyce_dpd_eco.json
+ECO_BENCH_MODELS ?= build/eco/tb/macros/*.sv build/eco/tb/cells/asap7_cells.sv
+ECO_BENCH_LIST    = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+  print("\n".join(d["files"] + sys.argv[2:] + d["bench"]["files"]))'
+ECO_BENCH_RUNS    = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+  print(d["clocks"][0]["period_ns"]); print("\n".join(d["bench"]["plusargs"]))'
+
+# In four states the same run starts every register and memory at x
+BENCH_4STATE_CMD = timeout 300 $(SIM_CMD) --timescale 1ns/1ps --seed 1
+
+.PHONY: eco-bench eco-bench-4state
+
+eco-bench: eco-rtl
+	@mkdir -p $(ECO_BENCH_DIR)
+	@$(ECO_BENCH_LIST) $(ECO_BENCH_DESIGN) $(ECO_BENCH_MODELS) > $(ECO_BENCH_DIR)/files.f
+	@$(ECO_BENCH_RUNS) $(ECO_BENCH_DESIGN) > $(ECO_BENCH_DIR)/runs.txt
+	@failed=0; count=0; period=$$(head -n 1 $(ECO_BENCH_DIR)/runs.txt); \
+	while read -r arguments; do \
+	  count=$$((count + 1)); name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ','); \
+	  log=$(ECO_BENCH_DIR)/$$name.log; \
+	  $(BENCH_CMD) -f $(ECO_BENCH_DIR)/files.f --top $(BENCH_TOP) $$arguments +period_ns=$$period > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "eco-bench: $$name passed, $$(grep '^FIGURE' $$log | cut -d' ' -f2- | paste -sd' ')"; \
+	  else \
+	    echo "eco-bench: $$name FAILED (exit $$status), see $$log"; grep -m 4 'CHECK FAILED\|BENCH FAIL' $$log; \
+	    failed=1; \
+	  fi; \
+	done < <(tail -n +2 $(ECO_BENCH_DIR)/runs.txt); \
+	if [ $$count -eq 0 ]; then echo "eco-bench: no runs in $(ECO_BENCH_DESIGN)"; exit 1; fi; \
+	exit $$failed
+
+eco-bench-4state: eco-rtl
+	@mkdir -p $(ECO_BENCH_DIR)
+	@$(ECO_BENCH_LIST) $(ECO_BENCH_DESIGN) $(ECO_BENCH_MODELS) > $(ECO_BENCH_DIR)/files.f
+	@log=$(ECO_BENCH_DIR)/workload_4state.log; \
+	$(BENCH_4STATE_CMD) -f $(ECO_BENCH_DIR)/files.f --top $(BENCH_TOP) +test=workload > $$log 2>&1; status=$$?; \
+	grep '^FIGURE\|^checked' $$log; grep -m 8 'CHECK FAILED' $$log; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
+	  echo "eco-bench-4state: the workload run failed in four states (exit $$status), see $$log"; exit 1; \
+	fi; \
+	echo "eco-bench-4state: the workload run passed in four states"
 
 # Every register and memory starts at x, the simulator's default. The time
 # limit turns a hung run into a failure.
