@@ -618,7 +618,7 @@ ci:
 # testbench are patches, applied to copies under build/eco, and a patch that
 # does not apply exactly fails the copy.
 ECO_DIR           = build/eco
-ECO_PATCHES       = eco/rtl.patch
+ECO_PATCHES       = eco/rtl.patch eco/tb.patch
 ECO_COPIED        = $(RTL_SOURCES) $(sort $(wildcard tb/*.sv tb/macros/*.sv tb/cells/*.sv))
 ECO_SYNTH_DIR     = $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).v
