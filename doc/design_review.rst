@@ -184,9 +184,9 @@ the specification. The third is open.
        carrier, where the actuator's filter is 4 to 17 dB down. The set settles about 10 dB short of the amplifier's
        inverse (-79 against -90 dBc) and drifts by up to 2 dB around its best pass.
      - medium
-     - Open. The analysis filter applied twice (45 taps, h*h) holds the set at -81 dBc without drift in the model,
-       for twice the analysis multiplies and 22 more cycles a pass. Not yet taken.
-     - model convergence with the wide signal
+     - Taken in release 1.1. The analysis filter is the actuator's filter applied twice (43 taps after rounding,
+       implementation plan section 10), and the set holds at -81.2 dBc with a rise of 0.2 dB in the model.
+     - model convergence with the wide signal (runs record 17); bench run wide on the patched RTL
 
 4 Surviving mutants
 ===================
@@ -220,6 +220,9 @@ table with their effect at the ports and the answer to each.
 
 The pass length that kills mutant 16 is the RTL's own, measured at the workload's settings, and not a figure of the
 interface specification. A deliberate change to the pass sequence must therefore change the bench's figure with it.
+Release 1.1 changes the pass to 3,705 cycles, and its testbench requires that figure. The draw on the patched RTL
+caught 29 of 30 mutants and 19 of 20 in control logic, with coverage of 99.7% of lines and 99.2% of branches, and the
+survivors were mutants 25 and 106 again (runs record 19).
 
 Mutant 25 changes no output. The bank-0 state field is read at one point only, when the LMS engine starts a pass on bank
 0 and takes the state that the pass will store to. That start follows the later of two events within a few cycles, the
