@@ -682,6 +682,38 @@ eco-reset-xcheck: eco-rtl
 eco-clock-switch: eco-rtl
 	RTL_DIR=$(ECO_DIR)/rtl WORK=$(ECO_DIR)/tb/clock_switch bash tests/run_clock_switch.sh
 
+# The frozen-layout table of the ECO's sign-off is written from the stage's
+# change list and committed; the check fails when it no longer matches.
+ECO_CHANGES      = $(ECO_FLOW_DIR)/$(ECO_ROUTED).except
+ECO_FROZEN       = signoff/fordyce_dpd_eco.frozen.toml
+ECO_FROZEN_CASES = tests/cases/eco_frozen
+
+.PHONY: eco-frozen eco-frozen-check eco-frozen-fails
+
+eco-frozen: eco-route
+	python3 scripts/eco_frozen.py --changes $(ECO_CHANGES) --out $(ECO_FROZEN)
+
+eco-frozen-check: eco-route
+	python3 scripts/eco_frozen.py --changes $(ECO_CHANGES) --out $(ECO_FROZEN) --check
+
+# The table must match a small change list and refuse a stale table, a class
+# whose count is wrong and a class it does not know.
+eco-frozen-fails:
+	@mkdir -p $(ECO_DIR)
+	@python3 scripts/eco_frozen.py --changes $(ECO_FROZEN_CASES)/changes.txt --out $(ECO_FROZEN_CASES)/good.toml --check
+	@for case in bad_count bad_class; do \
+	  if python3 scripts/eco_frozen.py --changes $(ECO_FROZEN_CASES)/$$case.txt --out $(ECO_FROZEN_CASES)/good.toml \
+	       --check > $(ECO_DIR)/frozen_$$case.log 2>&1; then \
+	    echo "eco_frozen passed the bad case $$case"; exit 1; \
+	  fi; \
+	  echo "eco_frozen refused $$case as it must:"; cat $(ECO_DIR)/frozen_$$case.log; \
+	done
+	@if python3 scripts/eco_frozen.py --changes $(ECO_FROZEN_CASES)/changes.txt --out $(ECO_FROZEN_CASES)/bad_stale.toml \
+	     --check > $(ECO_DIR)/frozen_bad_stale.log 2>&1; then \
+	  echo "eco_frozen passed the stale table"; exit 1; \
+	fi
+	@echo "eco_frozen refused the stale table as it must:"; cat $(ECO_DIR)/frozen_bad_stale.log
+
 # ------------------------------------------------------------------
 # Later stages
 # ------------------------------------------------------------------

@@ -100,6 +100,7 @@ if [ "$scope" = signoff ]; then
   # Release 1.1: the ECO on the routed release 1.0 layout, the same checks on
   # its database and its own sign-off
   step eco_route        "route"          make --no-print-directory eco-route
+  step eco_frozen       "eco_route"      make --no-print-directory eco-frozen-check
   step eco_gds          "eco_route"      make --no-print-directory eco-check-gds
   step eco_views        "eco_gds"        make --no-print-directory eco-check-views
   step eco_views_check  "eco_views"      make --no-print-directory eco-check-views-check
@@ -144,6 +145,7 @@ else
   step eco_synth       ""                make --no-print-directory eco-synth
   step eco_equiv       "eco_synth"       make --no-print-directory eco-equiv
   step eco_bench       ""                make --no-print-directory eco-bench
+  step eco_frozen_bad  ""                make --no-print-directory eco-frozen-fails
   if [ "$scope" = all ]; then
     step clock_switch  ""                bash tests/run_clock_switch.sh
     step reset_state   ""                make --no-print-directory reset-xcheck
