@@ -619,7 +619,8 @@ ci:
 # does not apply exactly fails the copy.
 ECO_DIR           = build/eco
 ECO_PATCHES       = eco/rtl.patch eco/tb.patch
-ECO_COPIED        = $(RTL_SOURCES) $(sort $(wildcard tb/*.sv tb/macros/*.sv tb/cells/*.sv))
+ECO_RELEASE_RTL   = $(sort $(wildcard rtl/*.sv))
+ECO_COPIED        = $(ECO_RELEASE_RTL) $(sort $(wildcard tb/*.sv tb/macros/*.sv tb/cells/*.sv))
 ECO_SYNTH_DIR     = $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).v
 ECO_STAMP         = $(ECO_DIR)/copy.sum
@@ -631,7 +632,7 @@ $(ECO_STAMP): FORCE
 $(ECO_DIR)/copy.done: $(ECO_STAMP)
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
 	mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/tb/macros $(ECO_DIR)/tb/cells
-	cp $(RTL_SOURCES) $(ECO_DIR)/rtl/
+	cp $(ECO_RELEASE_RTL) $(ECO_DIR)/rtl/
 	cp tb/*.sv $(ECO_DIR)/tb/
 	cp tb/macros/*.sv $(ECO_DIR)/tb/macros/
 	cp tb/cells/*.sv $(ECO_DIR)/tb/cells/
@@ -725,3 +726,5 @@ signoff:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+include flow/eco.mk
