@@ -202,3 +202,18 @@ equiv-fails: $(SYNTH_NETLIST) $(SYNTH_UNITS)
 	    echo "equiv-fails: the changed gate in $$job was not found (exit $$status)"; exit 1; \
 	  fi; \
 	done
+
+# The routed ECO netlist against the patched synthesis netlist. The whole
+# netlist job runs alone with a longer limit: beside the unit jobs it left
+# four mixer points undecided after 900 s, and alone it is proved in about
+# two minutes.
+.PHONY: eco-equiv-route
+eco-equiv-route: SYNTH_DIR = build/eco/synth
+eco-equiv-route: EQUIV_NETLIST = build/eco/flow/12_eco.v
+eco-equiv-route: EQUIV_DIR = build/eco/flow/equiv
+eco-equiv-route: EQUIV_WALL = 900
+eco-equiv-route: EQUIV_TOTAL = 1000
+eco-equiv-route: EQCHECK_ARGS = --only netlist
+eco-equiv-route:
+	@test -f $(EQUIV_NETLIST) || { echo "no $(EQUIV_NETLIST), run make eco-route"; exit 1; }
+	$(EQCHECK_CMD)
