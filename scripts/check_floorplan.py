@@ -319,19 +319,10 @@ def signal_source(design, pin_net, net):
 
 
 def source_net(design, pin_net, net):
-    # Repair may put buffers into a shift path; they pass the same data.
-    for _ in range(64):
-        if net is None:
-            return None
-        driver = None
-        for inst, pin in design.nets.get(net, []):
-            component = design.components.get(inst)
-            if component and component["master"].startswith("BUF") and pin == "Y":
-                driver = inst
-        if driver is None:
-            return net
-        net = pin_net.get((driver, "A"))
-    return None
+    # Repair may put buffers or inverter pairs into a shift path; they pass the
+    # same data. An odd number of inverters gives no source.
+    source, inverted = signal_source(design, pin_net, net)
+    return None if inverted else source
 
 
 def main():
