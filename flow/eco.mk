@@ -24,9 +24,9 @@ ECO_PY             = python3 flow/eco.py
 # The units' regions stand at 50 to 60% after the release's fill is removed,
 # so the new cells are spread to the regions' density limit.
 ECO_PLACE_DENSITY  = 0.75
-ECO_CLOCK_HEADROOM = 1.1
+ECO_CLOCK_REACH    = 12
 
-export ECO_FLOW_DIR ECO_PLACE_DENSITY ECO_CLOCK_HEADROOM
+export ECO_FLOW_DIR ECO_PLACE_DENSITY ECO_CLOCK_REACH
 
 # One stage of the ECO, logged beside its database like the flow's stages. It
 # reads the release from the release's flow folder and writes into its own.
@@ -43,7 +43,7 @@ define eco_stage
 	fi
 endef
 
-.PHONY: eco-place eco-repair eco-route eco-report eco-scan-flush-fails eco-patch-fails
+.PHONY: eco-place eco-repair eco-route eco-reference eco-report eco-scan-flush-fails eco-patch-fails
 
 # ------------------------------------------------------------------
 # Patch and placement
@@ -55,7 +55,7 @@ ECO_EDIT_INPUTS = $(ECO_RELEASE).odb $(ECO_RELEASE).def $(ECO_RELEASE).v $(RELEA
 
 # The release's layout and the patched netlist are made first, when they are out of date.
 $(ECO_STAMPS)/12_eco_edit.sum: $(ECO_RELEASE).odb $(RELEASE_NETLIST) eco-synth FORCE
-	@$(STAMP) $@ --text "$(STAGE_TEXT) $(ECO_SCOPE) $(ECO_PLACE_DENSITY) $(ECO_CLOCK_HEADROOM)" $(ECO_EDIT_INPUTS) $(wildcard $(ECO_RTL)/*.sv)
+	@$(STAMP) $@ --text "$(STAGE_TEXT) $(ECO_SCOPE) $(ECO_PLACE_DENSITY) $(ECO_CLOCK_REACH)" $(ECO_EDIT_INPUTS) $(wildcard $(ECO_RTL)/*.sv)
 
 $(ECO_FLOW_DIR)/12_eco_edit.odb: $(ECO_STAMPS)/12_eco_edit.sum
 	$(ECO_PY) patch --old $(RELEASE_NETLIST) --new $(ECO_SYNTH_NETLIST) --routed $(ECO_RELEASE).v \
@@ -64,6 +64,33 @@ $(ECO_FLOW_DIR)/12_eco_edit.odb: $(ECO_STAMPS)/12_eco_edit.sum
 	  { cat $(ECO_FLOW_DIR)/eco_patch.log; exit 1; }
 	@cat $(ECO_FLOW_DIR)/eco_patch.log
 	$(call eco_stage,12_eco_edit)
+
+# The sign-off's reference: the same patch on release 1.0's synthesized
+# netlist, reusing that netlist's own logic. Against the whole resynthesis,
+# whose untouched units synthesis restructures, the sign-off's equivalence
+# check left 44 multiplier registers undecided; against this netlist the
+# layout differs only by layout and repair.
+ECO_REFERENCE_DIR = $(ECO_DIR)/reference
+ECO_REFERENCE     = $(ECO_REFERENCE_DIR)/$(DESIGN).v
+
+export ECO_REFERENCE_DIR RELEASE_NETLIST
+
+$(ECO_STAMPS)/12_eco_netlist.sum: $(RELEASE_NETLIST) eco-synth FORCE
+	@$(STAMP) $@ --text "$(STAGE_TEXT) $(ECO_SCOPE)" $(RELEASE_NETLIST) $(ECO_SYNTH_NETLIST) flow/12_eco_netlist.tcl \
+	  $(ECO_SCRIPTS) $(wildcard $(ECO_RTL)/*.sv)
+
+$(ECO_REFERENCE): $(ECO_STAMPS)/12_eco_netlist.sum
+	@mkdir -p $(ECO_REFERENCE_DIR)
+	$(ECO_PY) patch --old $(RELEASE_NETLIST) --new $(ECO_SYNTH_NETLIST) --routed $(RELEASE_NETLIST) --before-scan \
+	  --lef $(LEF_FILES) --liberty $(LIB_SLOW) --rtl $(ECO_RTL) --scope "$(ECO_SCOPE)" \
+	  --tcl $(ECO_REFERENCE_DIR)/eco_patch.tcl --json $(ECO_REFERENCE_DIR)/eco_patch.json \
+	  > $(ECO_REFERENCE_DIR)/eco_patch.log 2>&1 || { cat $(ECO_REFERENCE_DIR)/eco_patch.log; exit 1; }
+	@tail -n 14 $(ECO_REFERENCE_DIR)/eco_patch.log
+	$(LAYOUT_CMD) $(FLOW_SCRIPTS)/12_eco_netlist.tcl > $(ECO_REFERENCE_DIR)/12_eco_netlist.log 2>&1 || \
+	  { grep -E 'ERROR|Error' $(ECO_REFERENCE_DIR)/12_eco_netlist.log | head -n 20; \
+	    echo "the reference netlist failed, see $(ECO_REFERENCE_DIR)/12_eco_netlist.log"; exit 1; }
+
+eco-reference: $(ECO_REFERENCE)
 
 # ------------------------------------------------------------------
 # Scan, clock and repair

@@ -599,7 +599,7 @@ def compute_patch(args):
     views = read_pins(args.lef)
     old = Netlist(args.old, views)
     new = Netlist(args.new, views)
-    components = read_components(args.def_file)
+    components = read_components(args.def_file) if args.def_file else None
     exclusions = flowlib.scan_exclusions({"rtl": args.rtl})
     scope = args.scope.split()
     print(f"eco: {len(old.cells)} cells in the old netlist, {len(new.cells)} in the new one")
@@ -613,6 +613,9 @@ def compute_patch(args):
     old_values = simulate(old, functions, leaves, args.patterns, generator)
     new_values = simulate(new, functions, leaves, args.patterns, generator)
     routed = Netlist(args.routed, views)
+    if components is None:
+        # Without a layout every cell of the netlist that is patched may be reused
+        components = {db_name(name): {} for name in routed.cells}
     routed_sigs = signatures.of_netlist(routed)
     routed_values = simulate(routed, functions, leaves, args.patterns, generator)
 
@@ -711,7 +714,8 @@ def compute_patch(args):
 
     check_patch(patch, endpoints, routed, routed_values, new_values, new_points, functions, leaves, args.patterns)
 
-    # New registers become scan flops where the flow would swap them.
+    # New registers become scan flops where the flow would swap them, unless
+    # the patch is for a netlist before scan.
     registers = []
     for name in added:
         master = new.cells[name]["master"]
@@ -719,6 +723,7 @@ def compute_patch(args):
         scanned = twin is not None and not flowlib.is_excluded(name, exclusions)
         if twin is None and not flowlib.is_excluded(name, exclusions):
             raise flowlib.FlowError(f"new register {name} ({master}) has no scan twin")
+        scanned = scanned and not args.before_scan
         registers.append({"name": db_name(name), "master": twin if scanned else master, "scan": scanned,
                           "unit": unit(name, scope)})
 
@@ -958,7 +963,9 @@ def write_report(args):
     groups = [
         ("registers added by the new RTL", [n for n in added if n in new_registers]),
         ("logic copied from the new netlist and its ties", [n for n in added if n in patch_cells]),
-        ("buffers added by repair and the scan enable", [n for n in added if n not in new_registers and n not in patch_cells]),
+        ("clock buffers added for the new flops", [n for n in added if n.startswith("eco_clock_")]),
+        ("buffers added by repair and the scan enable", [n for n in added if n not in new_registers and n not in patch_cells
+                                                         and not n.startswith("eco_clock_")]),
         ("cells removed: registers dropped by the new RTL and logic left driving nothing", removed),
         ("cells resized by repair", resized),
         ("cells moved", moved),
@@ -982,7 +989,8 @@ def main():
     patch.add_argument("--old", required=True)
     patch.add_argument("--new", required=True)
     patch.add_argument("--routed", required=True)
-    patch.add_argument("--def", dest="def_file", required=True)
+    patch.add_argument("--def", dest="def_file", help="layout of the netlist that is patched, if any")
+    patch.add_argument("--before-scan", action="store_true", help="keep new registers as synthesis mapped them")
     patch.add_argument("--lef", nargs="+", required=True)
     patch.add_argument("--rtl", required=True)
     patch.add_argument("--liberty", nargs="+", required=True)

@@ -435,21 +435,22 @@ proc eco_clock_sinks {net} {
 }
 
 # Each new flop hangs on the nearest leaf net of the tree below the source
-# that clocks it in the new netlist; no tree cell is added or moved. A leaf
-# takes new flops only up to an even share of all the source's sinks, with
-# the headroom ECO_CLOCK_HEADROOM, or the slew of the crowded leaves skews
-# the new flops by 100 ps and more.
+# that clocks it in the new netlist, within ECO_CLOCK_REACH, while that leaf
+# drives fewer sinks than the largest leaf below the source did in the
+# release. Loading the leaves beyond that delayed their sinks by up to 90 ps
+# and broke the skew limit. A net that also feeds buffers is a branch and
+# takes no new flop. The other new flops are grouped by place, and each group
+# gets a leaf buffer of its own, of the nearest leaf's type, on that leaf's
+# parent net, so that it sits at the tree's depth. A parent takes at most
+# half its own load again in new buffers, or its whole subtree runs late.
 proc eco_hang_clocks {clocks file} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(ECO_CLOCK_REACH) * $dbu}]
   set leaves_of [dict create]
   set added [dict create]
   set farthest 0.0
-  set new_count [dict create]
-  foreach entry $clocks {
-    lassign $entry flop source pin
-    dict incr new_count "$source/$pin"
-  }
+  set waiting [dict create]
   foreach entry $clocks {
     lassign $entry flop source pin
     set key "$source/$pin"
@@ -459,15 +460,13 @@ proc eco_hang_clocks {clocks file} {
         eco_fail "clock source $key drives no net"
       }
       set leaves {}
-      set sinks 0
       set most 0
       foreach net [eco_tree_nets $root] {
         set count [eco_clock_sinks $net]
-        if {$count > 0} {
+        if {$count > 0 && ![eco_drives_buffer $net]} {
           set driver [eco_driver $net]
           lassign [[$driver getInst] getLocation] x y
           lappend leaves [list $net $x $y]
-          incr sinks $count
           set most [expr {max($most, $count)}]
           set load([$net getName]) $count
         }
@@ -476,9 +475,8 @@ proc eco_hang_clocks {clocks file} {
         eco_fail "no leaf net below $key"
       }
       dict set leaves_of $key $leaves
-      set share [expr {double($sinks + [dict get $new_count $key]) / [llength $leaves]}]
-      set limit($key) [expr {max($most, int(ceil($share * $::env(ECO_CLOCK_HEADROOM))))}]
-      puts "eco: clock $key has [llength $leaves] leaf nets, each takes new flops up to $limit($key) sinks"
+      set limit($key) $most
+      puts "eco: clock $key has [llength $leaves] leaf nets, each takes new flops up to $most sinks"
     }
     set inst [$block findInst $flop]
     lassign [$inst getLocation] x y
@@ -489,12 +487,13 @@ proc eco_hang_clocks {clocks file} {
         continue
       }
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$best eq "" || $distance < [lindex $best 1]} {
+      if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 1])} {
         set best [list $net $distance]
       }
     }
     if {$best eq ""} {
-      eco_fail "no leaf net below $key has room for $flop"
+      dict lappend waiting $key [list $inst $x $y]
+      continue
     }
     lassign $best net distance
     incr load([$net getName])
@@ -502,6 +501,68 @@ proc eco_hang_clocks {clocks file} {
     eco_connect [$inst findITerm CLK] $net
     dict incr added [$net getName]
   }
+
+  # Groups of nearby waiting flops, taken in rows of the reach's height
+  # and along each row. A group closes at the size of the source's largest
+  # leaf, or where the next flop lies more than twice the reach along the row.
+  set created {}
+  dict for {key flops} $waiting {
+    set groups {}
+    set group {}
+    set band ""
+    foreach member [lsort -command [list eco_row_order $reach] $flops] {
+      lassign $member inst x y
+      set member_band [expr {$y / $reach}]
+      if {[llength $group] > 0 && ($member_band != $band || [llength $group] >= $limit($key) ||
+                                   $x - [lindex $group 0 1] > 2 * $reach)} {
+        lappend groups $group
+        set group {}
+      }
+      set band $member_band
+      lappend group $member
+    }
+    if {[llength $group] > 0} {
+      lappend groups $group
+    }
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach member $group {
+        lassign $member inst x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      set nearest ""
+      foreach leaf [dict get $leaves_of $key] {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+          set nearest [list $net $distance]
+        }
+      }
+      set leaf_buffer [[eco_driver [lindex $nearest 0]] getInst]
+      set parent [eco_clock_parent [[$leaf_buffer findITerm A] getNet] $x $y]
+      set index [llength $created]
+      set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "eco_clock_leaf_$index"]
+      set net [odb::dbNet_create $block "eco_clock_leaf_net_$index"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      foreach member $group {
+        lassign $member inst fx fy
+        set farthest [expr {max($farthest, (abs($fx - $x) + abs($fy - $y)) / double($dbu))}]
+        eco_connect [$inst findITerm CLK] $net
+      }
+      dict set added [$net getName] [llength $group]
+      lappend created $buffer
+    }
+  }
+  stage_adopt_cells
+
   set channel [open $file w]
   puts $channel [format "%-44s %-22s %6s %6s" "leaf net" "buffer" added sinks]
   dict for {name count} $added {
@@ -511,6 +572,139 @@ proc eco_hang_clocks {clocks file} {
     puts $channel $line
   }
   close $channel
-  puts [format "eco: %d flops hung on %d leaf nets, the farthest %.1f um from its buffer" \
-    [llength $clocks] [dict size $added] $farthest]
+  puts [format "eco: %d flops hung on %d leaf nets, %d of them new, the farthest %.1f um from its buffer" \
+    [llength $clocks] [dict size $added] [llength $created] $farthest]
+}
+
+# Parent net for a new leaf buffer. A parent of the release takes a quarter of
+# its own load again; beyond that a copy of its driver, on the same input net,
+# takes as many new leaf buffers as the parent drove, so that the new leaves
+# sit at the depth and load of the old ones.
+proc eco_clock_parent {parent x y} {
+  global eco_parent_room eco_parent_copies
+  set name [$parent getName]
+  if {![info exists eco_parent_room($name)]} {
+    set loads 0
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set eco_parent_room($name) [expr {$loads / 4}]
+    set eco_parent_room($name,loads) $loads
+    set eco_parent_copies($name) {}
+  }
+  if {$eco_parent_room($name) > 0} {
+    incr eco_parent_room($name) -1
+    return $parent
+  }
+  foreach copy $eco_parent_copies($name) {
+    if {$eco_parent_room($copy) > 0} {
+      incr eco_parent_room($copy) -1
+      return [[ord::get_db_block] findNet $copy]
+    }
+  }
+  set block [ord::get_db_block]
+  set driver [[eco_driver $parent] getInst]
+  set index [llength [lsearch -all -glob [array names eco_parent_room] eco_clock_branch_net_*]]
+  set buffer [odb::dbInst_create $block [$driver getMaster] "eco_clock_branch_$index"]
+  set net [odb::dbNet_create $block "eco_clock_branch_net_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set copy [$net getName]
+  lappend eco_parent_copies($name) $copy
+  set eco_parent_room($copy) [expr {$eco_parent_room($name,loads) - 1}]
+  return $net
+}
+
+# ------------------------------------------------------------------
+# Patch
+# ------------------------------------------------------------------
+
+# The patch of eco_patch.tcl on the open database: changed end points let go
+# of their old cones, removed registers go, and the new registers, cells and
+# connections are made.
+proc eco_apply_patch {} {
+  global eco_end_points eco_removed eco_registers eco_cells eco_connections
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set end_pins {}
+  foreach entry $eco_end_points {
+    lassign $entry target source
+    lassign $target kind name pin
+    if {$kind eq "port"} {
+      set sink [eco_port_sink $name]
+    } elseif {[$block findInst $name] eq "NULL"} {
+      # A new register gets its pins once it is built.
+      lappend end_pins [list $name $pin $source]
+      continue
+    } else {
+      set sink [eco_iterm $name $pin]
+    }
+    lappend end_pins [list $sink "" $source]
+    if {[$sink getNet] ne "NULL"} {
+      $sink disconnect
+    }
+  }
+  puts "eco: [llength $eco_end_points] end points disconnected or new"
+
+  set removed 0
+  foreach name $eco_removed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      eco_fail "no register $name to remove"
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  puts "eco: $removed registers removed"
+
+  foreach entry [concat $eco_registers $eco_cells] {
+    lassign $entry name master_name
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      eco_fail "no cell $master_name"
+    }
+    if {[odb::dbInst_create $block $master $name] eq "NULL"} {
+      eco_fail "instance $name exists already"
+    }
+  }
+  puts "eco: [llength $eco_registers] registers and [llength $eco_cells] cells created"
+
+  foreach entry $eco_connections {
+    lassign $entry name pin source
+    eco_connect [eco_iterm $name $pin] [eco_net $source]
+  }
+  foreach entry $end_pins {
+    lassign $entry sink pin source
+    if {$pin ne ""} {
+      set sink [eco_iterm $sink $pin]
+    }
+    eco_connect $sink [eco_net $source]
+  }
+}
+
+# A net of the tree that feeds further buffers is a branch, not a leaf
+proc eco_drives_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Order of waiting flops: by row band of the given height, then along x
+proc eco_row_order {height first second} {
+  lassign $first inst0 x0 y0
+  lassign $second inst1 x1 y1
+  set band0 [expr {$y0 / $height}]
+  set band1 [expr {$y1 / $height}]
+  if {$band0 != $band1} {
+    return [expr {$band0 < $band1 ? -1 : 1}]
+  }
+  return [expr {$x0 < $x1 ? -1 : ($x0 > $x1 ? 1 : 0)}]
 }

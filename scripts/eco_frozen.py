@@ -20,6 +20,9 @@ BANNER = """# ------------------------------------------------------------------
 EXCEPTED = {
     "registers added by the new RTL": "new flops of the 43-tap filter and its control, hung on the existing "
                                       "clock tree, so the tree's sinks change",
+    "clock buffers added": "leaf buffers of the existing tree's types for the new flops that the release's "
+                           "leaves had no room for, on the parent nets of the nearest leaves or on copies of "
+                           "their drivers",
     "cells removed": "registers and logic of the 23-tap filter and its control that the new RTL drops, "
                      "with the repair buffers that drove only them",
     "cells resized by repair": "cells that the ECO's repair resized in place",
