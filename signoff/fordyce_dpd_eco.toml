@@ -9,8 +9,12 @@ design  = "designs/fordyce_dpd_eco.json"
 power_mode     = "func_a"
 power_workload = "test=workload"
 
+# The reference netlist is release 1.0's synthesized netlist with the changed
+# cones of the patched RTL's synthesis (make eco-reference). The equivalence
+# checker proves that synthesis against the patched RTL unit by unit and the
+# reference against that synthesis (make eco-equiv eco-equiv-reference).
 [files]
-synth = "build/eco/synth/fordyce_dpd.v"
+synth = "build/eco/reference/fordyce_dpd.v"
 def   = "build/eco/flow/12_eco.def"
 gds   = "build/eco/flow/final.gds"
 
