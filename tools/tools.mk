@@ -217,3 +217,16 @@ eco-equiv-route: EQCHECK_ARGS = --only netlist
 eco-equiv-route:
 	@test -f $(EQUIV_NETLIST) || { echo "no $(EQUIV_NETLIST), run make eco-route"; exit 1; }
 	$(EQCHECK_CMD)
+
+# The ECO's reference netlist, release 1.0's synthesized netlist with the
+# changed cones of the resynthesis, against that resynthesis, whose units
+# eco-equiv proves against the patched RTL
+.PHONY: eco-equiv-reference
+eco-equiv-reference: SYNTH_DIR = build/eco/synth
+eco-equiv-reference: EQUIV_NETLIST = build/eco/reference/fordyce_dpd.v
+eco-equiv-reference: EQUIV_DIR = build/eco/reference/equiv
+eco-equiv-reference: EQUIV_WALL = 900
+eco-equiv-reference: EQUIV_TOTAL = 1000
+eco-equiv-reference: EQCHECK_ARGS = --only netlist
+eco-equiv-reference: eco-reference
+	$(EQCHECK_CMD)
