@@ -683,6 +683,15 @@ eco-reset-xcheck: eco-rtl
 eco-clock-switch: eco-rtl
 	RTL_DIR=$(ECO_DIR)/rtl WORK=$(ECO_DIR)/tb/clock_switch bash tests/run_clock_switch.sh
 
+# The layout picture of the ECO, with every cell that it added marked
+ECO_PICTURE = doc/layout_eco.png
+
+.PHONY: eco-picture
+eco-picture: eco-check-gds
+	awk '/^# /{keep = ($$0 !~ /^# cells (removed|resized|moved)/); next} keep && NF' $(ECO_FLOW_DIR)/$(ECO_ROUTED).except \
+	  > $(ECO_FLOW_DIR)/$(ECO_ROUTED).added
+	$(ECO_MAKE) picture PICTURE_PNG=$(ECO_PICTURE) PICTURE_MARK=$(ECO_FLOW_DIR)/$(ECO_ROUTED).added
+
 # The frozen-layout table of the ECO's sign-off is written from the stage's
 # change list and committed; the check fails when it no longer matches.
 ECO_CHANGES      = $(ECO_FLOW_DIR)/$(ECO_ROUTED).except

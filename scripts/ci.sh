@@ -115,7 +115,8 @@ if [ "$scope" = signoff ]; then
   step eco_reset_state  ""               make --no-print-directory eco-reset-xcheck
   step eco_clock_switch ""               make --no-print-directory eco-clock-switch
   step eco_bench        ""               make --no-print-directory eco-bench
-  step eco_signoff      "eco_gds"        signoff run signoff/fordyce_dpd_eco.toml -j 8 ${ECO_SIGNOFF_ARGS:-}
+  step eco_reference    ""               make --no-print-directory eco-reference
+  step eco_signoff      "eco_gds eco_reference" signoff run signoff/fordyce_dpd_eco.toml -j 8 ${ECO_SIGNOFF_ARGS:-}
 else
   # The sign-off's source checks and the long counter test read no build
   # result, so they run beside synthesis and the flow.
@@ -144,6 +145,8 @@ else
   # Release 1.1's patched copy: its synthesis, equivalence and testbench
   step eco_synth       ""                make --no-print-directory eco-synth
   step eco_equiv       "eco_synth"       make --no-print-directory eco-equiv
+  step eco_reference   "eco_synth synth" make --no-print-directory eco-reference
+  step eco_equiv_ref   "eco_reference"   make --no-print-directory eco-equiv-reference
   step eco_bench       ""                make --no-print-directory eco-bench
   step eco_frozen_bad  ""                make --no-print-directory eco-frozen-fails
   if [ "$scope" = all ]; then
