@@ -435,14 +435,23 @@ replaced within its region, with the reason recorded.
 
 The new flops are scan flops, swapped in as in the flow, and are stitched into the eight chains by location, so that
 the chains stay balanced at about 1,860 flops with none left off a chain. Removed flops are taken out of their chains.
-The new flops hang on the leaf nets of the existing tree below the analysis data gate, nearest first. Where a leaf's
-load would grow beyond the largest of release 1.0, a buffer of the leaf's own type is added beside it on the same
-parent net. The insertion delay, the mode match and the skew of the ECO database are reported by the same script as
-for 1.0, against the limits of 350, 25 and 80 ps.
+The new flops hang on the leaf nets of the existing tree below the analysis data gate, nearest first, while a leaf
+drives no more flops than the largest leaf of release 1.0 under that gate. The other new flops are grouped by place,
+and each group gets a buffer of the leaves' own type on the parent net of the nearest leaf, or on a copy of that
+parent's driver once the parent carries a quarter more load, so that the new leaves sit at the depth and load of
+the old ones. No cell of the tree moves or changes. The insertion delay, the mode match and the skew of the ECO
+database are reported by the same script as for 1.0, against the limits of 350, 25 and 80 ps.
 
 10.8 Targets
 ------------
 
 The ECO's sign-off holds the specification's limits and adds its own targets: the pass length of 3,705 cycles in the
-workload run, at most 4,000 cells added and the frozen ports, pins, pin order, outline, placement and clock tree except
-for the named cells of the change. Its project checks are those of section 8, run on the ECO database.
+workload run, at most 12,000 cells added and 2,500 removed, and the frozen ports, pins, pin order, outline, placement
+and clock tree except for the named cells of the change. The cells added count the repair's hold buffers, which
+outnumber the new logic. Its project checks are those of section 8, run on the ECO database.
+
+The sign-off compares the layout with a reference netlist: release 1.0's synthesized netlist with the changed cones
+of the patched RTL's synthesis, built by the same patch as the layout. The whole resynthesis restructures units whose
+source is unchanged, and against it the sign-off's equivalence check cannot decide the multiplier registers that the
+layout keeps from release 1.0. The equivalence checker proves the resynthesis against the patched RTL unit by unit,
+and the reference netlist against the resynthesis.
