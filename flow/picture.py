@@ -183,6 +183,17 @@ def fits(text, size, bold, room):
 
 
 # ------------------------------------------------------------------
+# Marked cells
+# ------------------------------------------------------------------
+
+# Each marked cell is a dot at its lower left corner, as the DEF gives it.
+painter.setPen(pya.QPen(pya.Qt.NoPen))
+painter.setBrush(pya.QBrush(MARK_COLOR))
+for x, y in marks:
+    at = point(x + 0.2, y + 0.135)
+    painter.drawRect(pya.QRectF(at.x - 1.5, at.y - 1.5, 3, 3))
+
+# ------------------------------------------------------------------
 # Unit regions
 # ------------------------------------------------------------------
 
@@ -260,17 +271,6 @@ for macro in plan["macros"]:
         label(role, centre, 16, bold=True, plate=False)
     else:
         label(role.replace("\n", " "), centre, 16, bold=True, rotate=True, plate=False)
-
-# ------------------------------------------------------------------
-# Marked cells
-# ------------------------------------------------------------------
-
-# Each marked cell is a dot at its lower left corner, as the DEF gives it.
-painter.setPen(pya.QPen(pya.Qt.NoPen))
-painter.setBrush(pya.QBrush(MARK_COLOR))
-for x, y in marks:
-    at = point(x + 0.2, y + 0.135)
-    painter.drawRect(pya.QRectF(at.x - 1.5, at.y - 1.5, 3, 3))
 
 # ------------------------------------------------------------------
 # Clock pins and tree root
