@@ -12,7 +12,9 @@ the observation and status streams are on the south edge. The neighbours on the 
 block's own clock insertion delay. The hand-off views (GDS, abstract LEF, netlist, SPEF, the mode constraints and a
 Liberty model for each mode and corner) are written into build/views by ``make views``. Unless a figure names another
 source, it comes from the routed layout of release 1.0, rebuilt from a clean clone and signed off in runs record 14.
-That layout is the same, byte for byte, as the one of runs record 13.
+That layout is the same, byte for byte, as the one of runs record 13. Release 1.1 changes the analysis filter bank by
+an ECO on that layout and keeps the pins, the outline, the supplies and the placement rules. The figures that it
+changes are given in section 13, and its views are written into build/eco/views by ``make eco-check-views``.
 
 1 Pins
 ======
@@ -473,3 +475,44 @@ A top that times the block from its models therefore reads a port at most 4.8 ps
 itself, and up to about 33 ps more pessimistic. The slow model standing in for the fast one reads hold at FF up to
 200 ps optimistic, and the check fails it (``make views-check-timing-fails``). Outputs behind gates whose inputs carry
 one signal read 3.8 ps later at SS in the flat block than in the model, within the bound.
+
+13 Release 1.1
+==============
+
+Release 1.1 is a functional ECO of release 1.0 that replaces the analysis filter bank's 23-tap low-pass by the same
+filter applied twice (Fordyce-DPD implementation plan, section 10). Its layout is release 1.0's with 9,221 cells added
+and 2,116 removed in the analysis unit's region, and no other cell moved or resized (runs record 18). The ports, pin
+shapes, pin order, outline, supply pins, grid and keep-outs are those of release 1.0, and the sign-off holds them
+frozen. The port-to-port latency is 37 cycles as before, and an identification pass of the workload takes 3,705
+cycles instead of 3,672.
+
+The clock arrivals change with the new flops, and the neighbours on the streaming edges must balance to the release
+that they meet. The arrivals of release 1.1 are listed in the following table, in the form of section 2.1, from
+``make eco-check-clock-report`` on the ECO's routed database.
+
+======  ==========  ======  ==============  ============  ==========  ============
+Mode    Clock pin   Corner  Port reference  Earliest, ps  Latest, ps  Pin to root,
+                            mean, ps                                  ps
+======  ==========  ======  ==============  ============  ==========  ============
+func_a  clk_rf      SS      275.4           235.0         322.8       89.3
+func_a  clk_rf      FF      173.1           147.2         200.2       54.4
+func_b  clk_bb      SS      276.6           236.5         323.7       90.2
+func_b  clk_bb      FF      174.0           148.3         200.9       55.0
+======  ==========  ======  ==============  ============  ==========  ============
+
+The reference registers are u_align.xa_i[7] at SS and u_actuator.y_q[4] at FF. Skew over every flop and macro clock
+pin is 72.7 ps, and the modes' largest insertion delays differ by 0.9 ps. The other figures that change are given in
+the following table.
+
+=====================================  ======================  ======================
+Figure                                 Release 1.0             Release 1.1
+=====================================  ======================  ======================
+Scan chains, flops each                1,657 (chain 7: 1,656)  1,856 (chain 0), 1,855
+Full scan load at 100 MHz              16.6 us                 18.6 us
+Scan enable buffers                    429                     478
+Placed cells, taps and fill left out   86,632                  93,737
+SLVT share                             22.1%                   22.8%
+=====================================  ======================  ======================
+
+The chains are listed in build/eco/flow/scan_chains.json, which belongs with the ECO's netlist.
+
