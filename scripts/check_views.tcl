@@ -24,7 +24,7 @@ if {$::env(SESSION) eq "flat"} {
   foreach lib $libraries {
     read_liberty $lib
   }
-  read_db $::env(FLOW_DIR)/10_detail_route.odb
+  read_db $::env(FLOW_DIR)/$::env(ROUTED).odb
   set ::clock_tree_built 1
   read_sdc constraints/$::env(MODE).sdc
   if {$::env(MODE) eq "shift"} {
