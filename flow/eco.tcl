@@ -107,6 +107,73 @@ proc eco_connect {iterm net} {
 }
 
 # ------------------------------------------------------------------
+# Patch
+# ------------------------------------------------------------------
+
+# The patch of eco_patch.tcl on the open database: changed end points let go
+# of their old cones, removed registers go, and the new registers, cells and
+# connections are made.
+proc eco_apply_patch {} {
+  global eco_end_points eco_removed eco_registers eco_cells eco_connections
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set end_pins {}
+  foreach entry $eco_end_points {
+    lassign $entry target source
+    lassign $target kind name pin
+    if {$kind eq "port"} {
+      set sink [eco_port_sink $name]
+    } elseif {[$block findInst $name] eq "NULL"} {
+      # A new register gets its pins once it is built.
+      lappend end_pins [list $name $pin $source]
+      continue
+    } else {
+      set sink [eco_iterm $name $pin]
+    }
+    lappend end_pins [list $sink "" $source]
+    if {[$sink getNet] ne "NULL"} {
+      $sink disconnect
+    }
+  }
+  puts "eco: [llength $eco_end_points] end points disconnected or new"
+
+  set removed 0
+  foreach name $eco_removed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      eco_fail "no register $name to remove"
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  puts "eco: $removed registers removed"
+
+  foreach entry [concat $eco_registers $eco_cells] {
+    lassign $entry name master_name
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      eco_fail "no cell $master_name"
+    }
+    if {[odb::dbInst_create $block $master $name] eq "NULL"} {
+      eco_fail "instance $name exists already"
+    }
+  }
+  puts "eco: [llength $eco_registers] registers and [llength $eco_cells] cells created"
+
+  foreach entry $eco_connections {
+    lassign $entry name pin source
+    eco_connect [eco_iterm $name $pin] [eco_net $source]
+  }
+  foreach entry $end_pins {
+    lassign $entry sink pin source
+    if {$pin ne ""} {
+      set sink [eco_iterm $sink $pin]
+    }
+    eco_connect $sink [eco_net $source]
+  }
+}
+
+# ------------------------------------------------------------------
 # Frozen cells
 # ------------------------------------------------------------------
 
@@ -618,73 +685,6 @@ proc eco_clock_parent {parent x y} {
   lappend eco_parent_copies($name) $copy
   set eco_parent_room($copy) [expr {$eco_parent_room($name,loads) - 1}]
   return $net
-}
-
-# ------------------------------------------------------------------
-# Patch
-# ------------------------------------------------------------------
-
-# The patch of eco_patch.tcl on the open database: changed end points let go
-# of their old cones, removed registers go, and the new registers, cells and
-# connections are made.
-proc eco_apply_patch {} {
-  global eco_end_points eco_removed eco_registers eco_cells eco_connections
-  set db [ord::get_db]
-  set block [ord::get_db_block]
-  set end_pins {}
-  foreach entry $eco_end_points {
-    lassign $entry target source
-    lassign $target kind name pin
-    if {$kind eq "port"} {
-      set sink [eco_port_sink $name]
-    } elseif {[$block findInst $name] eq "NULL"} {
-      # A new register gets its pins once it is built.
-      lappend end_pins [list $name $pin $source]
-      continue
-    } else {
-      set sink [eco_iterm $name $pin]
-    }
-    lappend end_pins [list $sink "" $source]
-    if {[$sink getNet] ne "NULL"} {
-      $sink disconnect
-    }
-  }
-  puts "eco: [llength $eco_end_points] end points disconnected or new"
-
-  set removed 0
-  foreach name $eco_removed {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      eco_fail "no register $name to remove"
-    }
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-  puts "eco: $removed registers removed"
-
-  foreach entry [concat $eco_registers $eco_cells] {
-    lassign $entry name master_name
-    set master [$db findMaster $master_name]
-    if {$master eq "NULL"} {
-      eco_fail "no cell $master_name"
-    }
-    if {[odb::dbInst_create $block $master $name] eq "NULL"} {
-      eco_fail "instance $name exists already"
-    }
-  }
-  puts "eco: [llength $eco_registers] registers and [llength $eco_cells] cells created"
-
-  foreach entry $eco_connections {
-    lassign $entry name pin source
-    eco_connect [eco_iterm $name $pin] [eco_net $source]
-  }
-  foreach entry $end_pins {
-    lassign $entry sink pin source
-    if {$pin ne ""} {
-      set sink [eco_iterm $sink $pin]
-    }
-    eco_connect $sink [eco_net $source]
-  }
 }
 
 # A net of the tree that feeds further buffers is a branch, not a leaf
