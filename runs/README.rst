@@ -32,10 +32,18 @@ Record  Stage reached               WNS, ps      TNS, ps        Hold, ps    Over
 14      sign-off, clean rebuild     +36.6        0              +8.5        none      0      21,971
 15      closure reading of 14       +28.6        0              +3.6        none      0      21,971
 16      release bars on 14          +36.6        0              +8.5        none      0      21,971
+17      model, release 1.1 filter   n/a          n/a            n/a         n/a       n/a    n/a
+18      ECO, detailed routing       met          0              met         none      0      23,203
+19      ECO sign-off                +36.6        0              +6.9        none      0      23,203
 ======  ==========================  ===========  =============  ==========  ========  =====  ===========
 
-Records 12, 13, 14 and 16 give the sign-off command's own figures, with its extraction, at SS for setup and FF for
+Records 12, 13, 14, 16 and 19 give the sign-off command's own figures, with its extraction, at SS for setup and FF for
 hold; their area is cell area plus macros. Record 15 reads the layout of record 14 again on the flow's own extraction.
 The layouts of records 13 and 14 are the same, byte for byte. The clock tree of record 14 reads 322.9 ps of insertion
 delay derated in func_a and 311.6 ps in func_b, 11.3 ps between the modes and 63.0 ps of skew over every flop and
 macro clock pin, from the project's own report on the routed database.
+
+Records 17 to 19 belong to release 1.1, an ECO of the analysis filter on the routed layout of record 14. Record 18
+lists the ECO stage's ten runs on the patched RTL, whose final layout met setup and hold in every mode on the flow's
+extraction, and record 19 gives its sign-off.
+
