@@ -512,7 +512,12 @@ Full scan load at 100 MHz              16.6 us                 18.6 us
 Scan enable buffers                    429                     478
 Placed cells, taps and fill left out   86,632                  93,737
 SLVT share                             22.1%                   22.8%
+Power, mode A workload                 83.9 mW                 87.9 mW
+Static IR drop                         1.97% (13.8 mV)         1.97% (13.8 mV)
 =====================================  ======================  ======================
 
-The chains are listed in build/eco/flow/scan_chains.json, which belongs with the ECO's netlist.
+The chains are listed in build/eco/flow/scan_chains.json, which belongs with the ECO's netlist. Power and IR drop
+come from the ECO's sign-off (runs record 19) and count the macros at the specification's figures, so both are
+estimates. The views of release 1.1 pass the same views check as release 1.0's, with the model's port slacks from
+25.6 ps more pessimistic to 3.7 ps more optimistic than flat timing, within the bounds of section 12.2.
 

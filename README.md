@@ -7,19 +7,78 @@ flat ASAP7 block with eight SRAM macros, built to run at 1.0625 GHz (SS, 0.63 V,
 491.52 MHz from clk_bb in mode B, and at 100 MHz from scan_clk in scan shift. The pins, clocks, port budgets,
 supply landing, views and placement rules for the SoC's top level are in the integration notes, doc/integration.rst.
 
-![routed layout](doc/layout.png)
+![routed layout](doc/layout_eco.png)
 
-Routed layout of runs record 14, the release's. Cells are drawn by threshold, LVT blue and SLVT red, and the eight
-macros grey with their roles. The dashed outlines are the placement regions of the units, named without the `u_`
-prefix, inside the three bands of the implementation plan (section 6.2). The clock pins and the clock tree root stand
-at the middle of the north edge. `make picture` draws the picture from the routed build.
+Routed layout of release 1.1 (runs record 19), the ECO of release 1.0's layout, with the cells that the ECO added
+marked green. Cells are drawn by threshold, LVT blue and SLVT red, and the eight macros grey with their roles. The
+dashed outlines are the placement regions of the units, named without the `u_` prefix, inside the three bands of the
+implementation plan (section 6.2). The clock pins and the clock tree root stand at the middle of the north edge.
+`make eco-picture` draws it, and `make picture` draws release 1.0's layout (doc/layout.png).
+
+## Release 1.1
+
+Release 1.1 replaces the analysis filter bank's 23-tap low-pass by the same filter applied twice, 43 taps after
+rounding (doc/plan.rst, section 10). On the wide carrier of mode A the model's coefficient set now holds at -81.2 dBc
+without drift, where release 1.0 settled near -79 dBc and drifted by 1.6 dB, and the other cases are no worse (runs
+record 17). The change is a functional ECO on release 1.0's routed layout: the RTL and testbench changes are patches
+in eco/, which make applies to copies under build/eco, and `make eco-route` patches the routed database with every
+release cell locked (runs record 18). rtl/ and release 1.0's flow are unchanged, and release 1.0 still rebuilds byte
+for byte (runs record 19, section 1). The ECO's own configuration, signoff/fordyce_dpd_eco.toml, includes the locked
+limits and freezes the ports, pins, outline, placement and clock tree of release 1.0 except for the cells of the
+change.
+
+The following table compares the targets with the figures of the ECO's layout, from the sign-off and the project's
+checks on the layout that `make eco-route` rebuilds from the commit tagged v1.1 (runs record 19).
+
+| Target | Limit | Measured | Source | State |
+|---|---|---|---|---|
+| Throughput | 1,000 samples a kcycle | 1,000 | sign-off bench | met |
+| Identification pass | 6,000 cycles; the ECO's 3,705 | 3,705 | sign-off bench, goal | met |
+| Port-to-port latency | 40 cycles | 37 | sign-off bench; `make eco-check-latency-report` | met |
+| Coefficient update loop | 8 cycles | 7 register stages | `make eco-check-latency` | met |
+| Setup, func_a, func_b, shift at SS | 0 ps | +36.6, +485.1, +4,821.3 ps | sign-off | met |
+| Hold at SS and FF, every mode | 0 ps | +21.7 ps at SS, +6.9 ps at FF | sign-off | met |
+| Insertion delay, derated | 350 ps | 322.8 ps (func_a), 323.7 ps (func_b) | `make eco-check-clock-report` | met |
+| Mode match | 25 ps | 0.9 ps | `make eco-check-clock-report` | met |
+| Skew | 80 ps | 72.7 ps (sign-off's own figure 45.9 ps) | `make eco-check-clock-report` | met |
+| Static IR drop | 2.5% a rail | 1.97% (13.8 mV) | sign-off | met |
+| SLVT share | 25% of cells | 22.8% | `make eco-check-check-cells` | met |
+| Outline, pins, placement, clock tree | release 1.0's, frozen | unchanged but the 9,221 cells added and 2,116 removed | sign-off frozen | met |
+| Cells added, removed | 12,000, 2,500 | 9,221, 2,116 | sign-off goals | met |
+| DRC, LVS, router violations | stock block's, 0 | 0 beyond stock, clean, 0 | sign-off | met |
+| Equivalence | proof | layout against the reference netlist; resynthesis and reference proved by the equivalence checker | sign-off; `make eco-equiv eco-equiv-reference` | met |
+| Scan | 8 chains, full scan | 8 chains of 1,855 to 1,856 flops, all flushed | `make eco-check-scan-flush-route` | met |
+| Four-state reset, workload in four states | no unknown output | none; the workload run passes | `make eco-reset-xcheck eco-bench-4state` | met |
+| Wide-carrier pass, bit for bit | model's words | equal | testbench run wide | met |
+| Coverage | 90% of lines and branches | 99.7%, 99.2% | sign-off | met |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 25 and 106 as at 1.0 | sign-off | met, misses listed |
+| Gate-level simulation | every run, every start | 22 of 22 | sign-off | met |
+
+Release 1.1 is not yet signed off. The whole sign-off of the ECO passed 29 checks and failed only the record check,
+which found no row of the new configuration in runs/signoff.csv. A run with `--record` over the checks that give the
+main figures, to write those rows, and the release bars (`--release`) on this layout had not finished when this
+commit was made (runs record 19). Both are the next runs, and until the rows are written the ECO's sign-off fails its
+record check. Nothing stands in signoff/pending.
+
+The following stays open at release 1.1, besides what release 1.0 leaves open below, of which the wide-carrier
+shortfall and the four-state workload failure are closed.
+
+- The analysis unit's region is filled to 79.7% against the floorplan's 80%, so a further change in that unit needs
+  its placement replaced.
+- The sign-off's synthesized netlist is the ECO's reference netlist, not the whole resynthesis of the patched RTL,
+  because against the resynthesis the sign-off's equivalence check left 44 multiplier registers undecided. The
+  equivalence checker proves the resynthesis and the reference netlist instead.
+- 17 end points outside the analysis unit compute nearly constant functions, which the ECO's random comparison cannot
+  judge; only the equivalence runs cover them.
+- `make signoff` has not yet been run with both releases from one clean clone.
 
 ## Release 1.0
 
 Release 1.0 of Fordyce-DPD is commit 1873c5a. `make signoff` in a clean clone of that commit, with an empty build
 folder, rebuilt the layout and gave `SIGNOFF PASS` under the locked limits, the die area goal included, and every
 check of the project's own passed (runs record 14). `signoff run --release` on the same layout passed with nothing
-open (runs record 16). Nothing stands in signoff/pending. Later commits change documents only. The following table
+open (runs record 16). Nothing stands in signoff/pending. Later commits leave its RTL and flow stages as they are
+and add release 1.1, and release 1.0 still rebuilds from them byte for byte (runs record 19). The following table
 compares the specification's targets with the figures of that rebuild (commit 1873c5a, runs record 14) and names
 the check behind each.
 
@@ -108,7 +167,12 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make pin-table`, `make picture` | the pin table of the integration notes held to the routed DEF; the layout picture |
 | `make timing-route`, `make clock-report` | slack per mode and corner, insertion delay, skew and mode match, on extracted parasitics |
 | `make closure-report`, `make closure-record` | worst paths by unit and structure, a 5% shorter period, the cells of every repair step by class and unit; build/flow/closure.rpt and the tables of runs record 15 |
-| `make signoff` | the routed layout from a clean checkout, the project's checks and the whole sign-off |
+| `make eco-rtl`, `make eco-synth` | release 1.1's patched RTL and testbench under build/eco, and their synthesis |
+| `make eco-route` | the ECO on release 1.0's routed database; build/eco/flow/12_eco.def and its change list |
+| `make eco-reference`, `make eco-frozen` | the ECO sign-off's reference netlist; its frozen table from the change list |
+| `make eco-check-TARGET` | a release 1.0 target above on the ECO's database, such as eco-check-clock-report or eco-check-views |
+| `make eco-bench`, `make eco-bench-4state` | release 1.1's testbench, every run two-state, and the workload in four states |
+| `make signoff` | the routed layouts of release 1.0 and of the ECO from a clean checkout, the project's checks and both sign-offs |
 | `make ci` | the test command: the CI steps below, with a closing count |
 | `python3 model/converge.py` | identification passes through the model |
 
@@ -116,6 +180,8 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 applied-pass counter test beside synthesis, the flow through placement, equivalence of the placed netlist against the
 RTL and its failing case, early sign-off of the placed design, the floorplan and scan check, the scan shift
 simulation, the latency check and report, the failing cases of the clock tree, SLVT, pin table, views and closure
-report checks, the clock switch and four-state reset tests, and the model tests. It took 814 s in a clean clone
-(runs record 14). The required sign-off tool is `signoff` (see `signoff help`); the project's own checks cover only
+report checks, the clock switch and four-state reset tests, and the model tests. For release 1.1 it adds the patched
+copy's synthesis, its equivalence with the patched RTL, the reference netlist and its equivalence with the
+resynthesis, the patched testbench and the failing cases of the frozen table's check. It took 814 s in a clean clone
+for release 1.0 (runs record 14), and 28 minutes with release 1.1's steps while a whole sign-off ran beside it. The required sign-off tool is `signoff` (see `signoff help`); the project's own checks cover only
 what it does not measure.
