@@ -13,8 +13,9 @@ block's own clock insertion delay. The hand-off views (GDS, abstract LEF, netlis
 Liberty model for each mode and corner) are written into build/views by ``make views``. Unless a figure names another
 source, it comes from the routed layout of release 1.0, rebuilt from a clean clone and signed off in runs record 14.
 That layout is the same, byte for byte, as the one of runs record 13. Release 1.1 changes the analysis filter bank by
-an ECO on that layout and keeps the pins, the outline, the supplies and the placement rules. The figures that it
-changes are given in section 13, and its views are written into build/eco/views by ``make eco-check-views``.
+an ECO on that layout and keeps the pins, the outline, the supplies and the placement rules. Its layout was rebuilt
+from a clean clone and signed off in runs record 20. The figures that it changes are given in section 13, and its
+views are written into build/eco/views by ``make eco-check-views``.
 
 1 Pins
 ======

@@ -162,3 +162,6 @@ The release bars (`--release`) on this layout had not finished when this record 
 run from a clean clone with both releases and both sign-offs in one run: release 1.0 and the ECO were rebuilt in a
 clean clone (section 1), and the sign-off and the project's checks ran on the same files in the working build. The
 SPEF and GDS sums of the ECO are those of the working build, whose DEF the clean clone's equals.
+
+The recording run, the release bars and `make signoff` with both releases from a clean clone followed, and are runs
+record 20.

@@ -35,9 +35,10 @@ Record  Stage reached               WNS, ps      TNS, ps        Hold, ps    Over
 17      model, release 1.1 filter   n/a          n/a            n/a         n/a       n/a    n/a
 18      ECO, detailed routing       met          0              met         none      0      23,203
 19      ECO sign-off                +36.6        0              +6.9        none      0      23,203
+20      ECO release, clean rebuild  +36.6        0              +6.9        none      0      23,203
 ======  ==========================  ===========  =============  ==========  ========  =====  ===========
 
-Records 12, 13, 14, 16 and 19 give the sign-off command's own figures, with its extraction, at SS for setup and FF for
+Records 12, 13, 14, 16, 19 and 20 give the sign-off command's own figures, with its extraction, at SS for setup and FF for
 hold; their area is cell area plus macros. Record 15 reads the layout of record 14 again on the flow's own extraction.
 The layouts of records 13 and 14 are the same, byte for byte. The clock tree of record 14 reads 322.9 ps of insertion
 delay derated in func_a and 311.6 ps in func_b, 11.3 ps between the modes and 63.0 ps of skew over every flop and
@@ -45,5 +46,6 @@ macro clock pin, from the project's own report on the routed database.
 
 Records 17 to 19 belong to release 1.1, an ECO of the analysis filter on the routed layout of record 14. Record 18
 lists the ECO stage's ten runs on the patched RTL, whose final layout met setup and hold in every mode on the flow's
-extraction, and record 19 gives its sign-off.
+extraction. Record 19 gives its sign-off, and record 20 its recording run, its release bars and the rebuild of both
+releases from a clean clone.
 

@@ -28,7 +28,8 @@ limits and freezes the ports, pins, outline, placement and clock tree of release
 change.
 
 The following table compares the targets with the figures of the ECO's layout, from the sign-off and the project's
-checks on the layout that `make eco-route` rebuilds from the commit tagged v1.1 (runs record 19).
+checks on the layout that `make eco-route` rebuilds from the commit tagged v1.1 (runs record 19). The clean rebuild of
+runs record 20 gave the same layout and the same figures.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -54,11 +55,10 @@ checks on the layout that `make eco-route` rebuilds from the commit tagged v1.1 
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 25 and 106 as at 1.0 | sign-off | met, misses listed |
 | Gate-level simulation | every run, every start | 22 of 22 | sign-off | met |
 
-Release 1.1 is not yet signed off. The whole sign-off of the ECO passed 29 checks and failed only the record check,
-which found no row of the new configuration in runs/signoff.csv. A run with `--record` over the checks that give the
-main figures, to write those rows, and the release bars (`--release`) on this layout had not finished when this
-commit was made (runs record 19). Both are the next runs, and until the rows are written the ECO's sign-off fails its
-record check. Nothing stands in signoff/pending.
+Release 1.1 is signed off. `make signoff` in a clean clone of commit 5433390, with an empty build folder, rebuilt
+release 1.0 and the ECO byte for byte, gave `SIGNOFF PASS` for both configurations, and every check of the project's
+own passed on both databases (runs record 20). `signoff run --release` on the ECO's layout passed with nothing open
+(runs record 20). Nothing stands in signoff/pending.
 
 The following stays open at release 1.1, besides what release 1.0 leaves open below, of which the wide-carrier
 shortfall and the four-state workload failure are closed.
@@ -70,7 +70,6 @@ shortfall and the four-state workload failure are closed.
   equivalence checker proves the resynthesis and the reference netlist instead.
 - 17 end points outside the analysis unit compute nearly constant functions, which the ECO's random comparison cannot
   judge; only the equivalence runs cover them.
-- `make signoff` has not yet been run with both releases from one clean clone.
 
 ## Release 1.0
 
@@ -172,7 +171,7 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make eco-reference`, `make eco-frozen` | the ECO sign-off's reference netlist; its frozen table from the change list |
 | `make eco-check-TARGET` | a release 1.0 target above on the ECO's database, such as eco-check-clock-report or eco-check-views |
 | `make eco-bench`, `make eco-bench-4state` | release 1.1's testbench, every run two-state, and the workload in four states |
-| `make signoff` | the routed layouts of release 1.0 and of the ECO from a clean checkout, the project's checks and both sign-offs |
+| `make signoff` | the routed layouts of release 1.0 and of the ECO from a clean checkout, the project's checks and both sign-offs; 2 h 17 min (runs record 20) |
 | `make ci` | the test command: the CI steps below, with a closing count |
 | `python3 model/converge.py` | identification passes through the model |
 
@@ -183,5 +182,5 @@ simulation, the latency check and report, the failing cases of the clock tree, S
 report checks, the clock switch and four-state reset tests, and the model tests. For release 1.1 it adds the patched
 copy's synthesis, its equivalence with the patched RTL, the reference netlist and its equivalence with the
 resynthesis, the patched testbench and the failing cases of the frozen table's check. It took 814 s in a clean clone
-for release 1.0 (runs record 14), and 28 minutes with release 1.1's steps while a whole sign-off ran beside it. The required sign-off tool is `signoff` (see `signoff help`); the project's own checks cover only
+for release 1.0 (runs record 14), and 1,319 s with release 1.1's steps in CI on commit d4e6cd4. The required sign-off tool is `signoff` (see `signoff help`); the project's own checks cover only
 what it does not measure.
