@@ -55,10 +55,10 @@ runs record 20 gave the same layout and the same figures.
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 25 and 106 as at 1.0 | sign-off | met, misses listed |
 | Gate-level simulation | every run, every start | 22 of 22 | sign-off | met |
 
-Release 1.1 is signed off. `make signoff` in a clean clone of commit 5433390, with an empty build folder, rebuilt
-release 1.0 and the ECO byte for byte, gave `SIGNOFF PASS` for both configurations, and every check of the project's
-own passed on both databases (runs record 20). `signoff run --release` on the ECO's layout passed with nothing open
-(runs record 20). Nothing stands in signoff/pending.
+Release 1.1 is commit 5433390, tagged v1.1, and is signed off. `make signoff` in a clean clone of that commit, with
+an empty build folder, rebuilt release 1.0 and the ECO byte for byte, gave `SIGNOFF PASS` for both configurations, and
+every check of the project's own passed on both databases. `signoff run --release` on the ECO's layout passed with
+nothing open. Both runs are runs record 20, and later commits change only documents. Nothing stands in signoff/pending.
 
 The following stays open at release 1.1, besides what release 1.0 leaves open below, of which the wide-carrier
 shortfall and the four-state workload failure are closed.
