@@ -27,7 +27,7 @@ RTL_SOURCES  = $(sort $(wildcard rtl/*.sv))
 MODES        = func_a func_b shift
 STAMP        = python3 scripts/stamp.py
 
-# The stage whose database is the routed layout: release 1.0's last stage, or the ECO's
+# The stage whose database is the routed layout
 ROUTED       = 10_detail_route
 
 LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
@@ -609,122 +609,6 @@ ci:
 	bash scripts/ci.sh all
 
 # ------------------------------------------------------------------
-# Release 1.1 ECO: patched copies and their synthesis
-# ------------------------------------------------------------------
-
-.PHONY: eco-rtl eco-synth eco-equiv
-
-# Release 1.0's sources stay as they are. The ECO's changes to the RTL and the
-# testbench are patches, applied to copies under build/eco, and a patch that
-# does not apply exactly fails the copy.
-ECO_DIR           = build/eco
-ECO_PATCHES       = eco/rtl.patch eco/tb.patch
-ECO_RELEASE_RTL   = $(sort $(wildcard rtl/*.sv))
-ECO_COPIED        = $(ECO_RELEASE_RTL) $(sort $(wildcard tb/*.sv tb/macros/*.sv tb/cells/*.sv))
-ECO_SYNTH_DIR     = $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).v
-ECO_STAMP         = $(ECO_DIR)/copy.sum
-
-$(ECO_STAMP): FORCE
-	@mkdir -p $(ECO_DIR)
-	@$(STAMP) $@ --text "eco copy" $(ECO_COPIED) $(ECO_PATCHES)
-
-$(ECO_DIR)/copy.done: $(ECO_STAMP)
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
-	mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/tb/macros $(ECO_DIR)/tb/cells
-	cp $(ECO_RELEASE_RTL) $(ECO_DIR)/rtl/
-	cp tb/*.sv $(ECO_DIR)/tb/
-	cp tb/macros/*.sv $(ECO_DIR)/tb/macros/
-	cp tb/cells/*.sv $(ECO_DIR)/tb/cells/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -d $(ECO_DIR) --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
-	done
-	touch $@
-
-eco-rtl: $(ECO_DIR)/copy.done
-
-# The patched copy is synthesized by the same script and settings as release 1.0.
-eco-synth: eco-rtl
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_SOURCES="$$(echo $(ECO_DIR)/rtl/*.sv)"
-
-eco-equiv: eco-synth
-	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(ECO_DIR)/equiv \
-	  SYNTH_SOURCES="$$(echo $(ECO_DIR)/rtl/*.sv)"
-
-# ------------------------------------------------------------------
-# Release 1.1 ECO: the project's checks on its database
-# ------------------------------------------------------------------
-
-.PHONY: eco-floorplan-check eco-reset-xcheck eco-clock-switch
-
-# The release 1.0 targets run on the ECO's database when the flow folder,
-# routed stage, synthesis, sources, testbench and views are the ECO's, so
-# make eco-check-clock-report runs clock-report on it, and so on.
-ECO_FLOW_DIR = $(ECO_DIR)/flow
-ECO_ROUTED   = 12_eco
-ECO_MAKE     = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) ROUTED=$(ECO_ROUTED) \
-               SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_SOURCES="$$(echo $(ECO_DIR)/rtl/*.sv)" \
-               SYNTH_SOURCES="$$(echo $(ECO_DIR)/rtl/*.sv)" \
-               BENCH_DIR=$(ECO_DIR)/tb VIEW_DIR=$(ECO_DIR)/views
-
-eco-check-%: eco-route
-	$(ECO_MAKE) $*
-
-# The floorplan and scan settings, held on the routed ECO layout
-eco-floorplan-check: eco-route
-	python3 scripts/check_floorplan.py --settings flow/settings.mk --plan $(ECO_FLOW_DIR)/floorplan.json \
-	  --chains $(ECO_FLOW_DIR)/scan_chains.json --def $(ECO_FLOW_DIR)/$(ECO_ROUTED).def
-
-eco-reset-xcheck: eco-rtl
-	sed -e 's|^rtl/|$(ECO_DIR)/rtl/|' tests/reset_state.f > $(ECO_DIR)/reset_state.f
-	$(MAKE) --no-print-directory reset-xcheck RESET_XCHECK_LIST=$(ECO_DIR)/reset_state.f \
-	  RESET_XCHECK_DIR=$(ECO_DIR)/reset_xcheck
-
-eco-clock-switch: eco-rtl
-	RTL_DIR=$(ECO_DIR)/rtl WORK=$(ECO_DIR)/tb/clock_switch bash tests/run_clock_switch.sh
-
-# The layout picture of the ECO, with every cell that it added marked
-ECO_PICTURE = doc/layout_eco.png
-
-.PHONY: eco-picture
-eco-picture: eco-check-gds
-	awk '/^# /{keep = ($$0 !~ /^# cells (removed|resized|moved)/); next} keep && NF' $(ECO_FLOW_DIR)/$(ECO_ROUTED).except \
-	  > $(ECO_FLOW_DIR)/$(ECO_ROUTED).added
-	$(ECO_MAKE) picture PICTURE_PNG=$(ECO_PICTURE) PICTURE_MARK=$(ECO_FLOW_DIR)/$(ECO_ROUTED).added
-
-# The frozen-layout table of the ECO's sign-off is written from the stage's
-# change list and committed; the check fails when it no longer matches.
-ECO_CHANGES      = $(ECO_FLOW_DIR)/$(ECO_ROUTED).except
-ECO_FROZEN       = signoff/fordyce_dpd_eco.frozen.toml
-ECO_FROZEN_CASES = tests/cases/eco_frozen
-
-.PHONY: eco-frozen eco-frozen-check eco-frozen-fails
-
-eco-frozen: eco-route
-	python3 scripts/eco_frozen.py --changes $(ECO_CHANGES) --out $(ECO_FROZEN)
-
-eco-frozen-check: eco-route
-	python3 scripts/eco_frozen.py --changes $(ECO_CHANGES) --out $(ECO_FROZEN) --check
-
-# The table must match a small change list and refuse a stale table, a class
-# whose count is wrong and a class it does not know.
-eco-frozen-fails:
-	@mkdir -p $(ECO_DIR)
-	@python3 scripts/eco_frozen.py --changes $(ECO_FROZEN_CASES)/changes.txt --out $(ECO_FROZEN_CASES)/good.toml --check
-	@for case in bad_count bad_class; do \
-	  if python3 scripts/eco_frozen.py --changes $(ECO_FROZEN_CASES)/$$case.txt --out $(ECO_FROZEN_CASES)/good.toml \
-	       --check > $(ECO_DIR)/frozen_$$case.log 2>&1; then \
-	    echo "eco_frozen passed the bad case $$case"; exit 1; \
-	  fi; \
-	  echo "eco_frozen refused $$case as it must:"; cat $(ECO_DIR)/frozen_$$case.log; \
-	done
-	@if python3 scripts/eco_frozen.py --changes $(ECO_FROZEN_CASES)/changes.txt --out $(ECO_FROZEN_CASES)/bad_stale.toml \
-	     --check > $(ECO_DIR)/frozen_bad_stale.log 2>&1; then \
-	  echo "eco_frozen passed the stale table"; exit 1; \
-	fi
-	@echo "eco_frozen refused the stale table as it must:"; cat $(ECO_DIR)/frozen_bad_stale.log
-
-# ------------------------------------------------------------------
 # Later stages
 # ------------------------------------------------------------------
 
@@ -736,4 +620,3 @@ signoff:
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
-include flow/eco.mk

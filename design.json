@@ -73,7 +73,9 @@
    "tb/fordyce_dpd_tb.sv"
   ],
   "inc": [],
-  "data": [],
+  "data": [
+   "tests/cases/eco"
+  ],
   "timescale": "1ns/1ps",
   "seconds": 40,
   "plusargs": [
@@ -86,7 +88,8 @@
    "+test=power_state",
    "+test=scan_clock",
    "+test=clock_switch",
-   "+test=state_slots"
+   "+test=state_slots",
+   "+test=wide"
   ]
  },
  "spec": "doc/interface.rst",

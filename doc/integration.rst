@@ -15,7 +15,7 @@ source, it comes from the routed layout of release 1.0, rebuilt from a clean clo
 That layout is the same, byte for byte, as the one of runs record 13. Release 1.1 changes the analysis filter bank by
 an ECO on that layout and keeps the pins, the outline, the supplies and the placement rules. Its layout was rebuilt
 from a clean clone and signed off in runs record 20. The figures that it changes are given in section 13, and its
-views are written into build/eco/views by ``make eco-check-views``.
+views were written into build/eco/views by ``make eco-check-views`` at its commit, 5433390.
 
 1 Pins
 ======
@@ -489,7 +489,7 @@ cycles instead of 3,672.
 
 The clock arrivals change with the new flops, and the neighbours on the streaming edges must balance to the release
 that they meet. The arrivals of release 1.1 are listed in the following table, in the form of section 2.1, from
-``make eco-check-clock-report`` on the ECO's routed database.
+``make eco-check-clock-report`` on the ECO's routed database at commit 5433390.
 
 ======  ==========  ======  ==============  ============  ==========  ============
 Mode    Clock pin   Corner  Port reference  Earliest, ps  Latest, ps  Pin to root,

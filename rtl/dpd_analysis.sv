@@ -54,7 +54,7 @@ module dpd_analysis #(
   logic [1:0] tag [1:3];
 
   // Output of a decimated word, one bit a stage from the read to the write
-  logic [12:1] emit_delay;
+  logic [13:1] emit_delay;
   logic [7:0]  write_count;
   logic        release_now;
   logic        finish_now;
@@ -68,7 +68,7 @@ module dpd_analysis #(
   assign start     = !busy && bank_full != 2'b00 && !dec_full[dec_bank];
 
   assign release_now = valid[2] && tag[2] == 2'b11;
-  assign finish_now  = emit_delay[12] && write_count == 8'd255;
+  assign finish_now  = emit_delay[13] && write_count == 8'd255;
 
   always_ff @(posedge clk) begin
     if (!ident_rst_n) begin
@@ -118,12 +118,12 @@ module dpd_analysis #(
   // Read slots
   // ------------------------------------------------------------------
 
-  // A run starts at slot 1013, so 11 zero slots come before sample 0. Each
-  // pass then has 512 reads and 12 zero slots, which flush the filter and
-  // give the next pass its zero history. A pass of 524 slots keeps the
-  // rotation in step with the output phase, so the rotation is simply the
-  // low bits of the slot.
-  assign slot_wrap      = slot == 10'd523;
+  // A run starts at slot 1003, so 21 zero slots come before sample 0. Each
+  // pass then has 512 reads and 24 zero slots, which flush the filter and
+  // give the next pass its zero history. A pass of 536 slots keeps the
+  // rotation in step with the output phase, so the rotation is the low bits
+  // of the slot, offset by two.
+  assign slot_wrap      = slot == 10'd535;
   assign slot_next      = slot_wrap ? 10'd0 : slot + 10'd1;
   assign slot_pass_next = slot_pass + 2'(slot_wrap);
   assign cap_rd_addr    = slot[8:0];
@@ -137,7 +137,7 @@ module dpd_analysis #(
     end else if (start) begin
       cap_rd_en   <= 1'b0;
       cap_rd_bank <= take_bank;
-      slot        <= 10'd1013;
+      slot        <= 10'd1003;
       slot_pass   <= '0;
     end else if (busy) begin
       cap_rd_en   <= !slot_next[9] && !slot_pass_next[1];
@@ -146,8 +146,8 @@ module dpd_analysis #(
     end
   end
 
-  // Output k of a pass is due once sample 4k + 11 has been read
-  assign emit = !slot_pass[1] && slot[1:0] == 2'd3 && slot[9:2] >= 8'd2 && slot[9:2] <= 8'd129;
+  // Output k of a pass is due once sample 4k + 21 has been read
+  assign emit = !slot_pass[1] && slot[1:0] == 2'd1 && slot[9:2] >= 8'd5 && slot[9:2] <= 8'd132;
 
   always_ff @(posedge clk) begin
     if (!ident_rst_n) begin
@@ -156,10 +156,10 @@ module dpd_analysis #(
       write_count <= '0;
     end else begin
       valid      <= {valid[2:1], cap_rd_en};
-      emit_delay <= {emit_delay[11:1], busy && emit};
+      emit_delay <= {emit_delay[12:1], busy && emit};
       if (start) begin
         write_count <= '0;
-      end else if (emit_delay[12]) begin
+      end else if (emit_delay[13]) begin
         write_count <= write_count + 8'd1;
       end
     end
@@ -191,10 +191,11 @@ module dpd_analysis #(
 
   // The capture word is registered as it arrives, because it comes from the far side of
   // the core. The lanes therefore run one cycle behind the slots, with the rotation of
-  // the slot before.
+  // the slot before. Sample 4k + 21 of a pass, which completes output k, falls on a slot of
+  // 1 modulo 4, so the offset of two gives it the rotation that starts the word on rail a_i.
   always_ff @(posedge data_clk) begin
     cap_word <= cap_rd_data;
-    rotation <= slot[1:0];
+    rotation <= slot[1:0] + 2'd2;
   end
 
   // Pass 0 streams phi1 and phi2, pass 1 streams phi3 and the error, and a slot without a read streams zeros
@@ -247,7 +248,7 @@ module dpd_analysis #(
       .clk         (clk),
       .scan_en     (scan_en),
       .ident_rst_n (ident_rst_n),
-      .wr_en       (emit_delay[12]),
+      .wr_en       (emit_delay[13]),
       .wr_bank     (dec_bank),
       .wr_addr     (wr_addr),
       .wr_data     (dec_word),

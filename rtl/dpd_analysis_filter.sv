@@ -13,16 +13,19 @@ module dpd_analysis_filter (
 );
 
   localparam int RAILS  = 4;
-  localparam int TAPS   = 23;
-  localparam int PAIRS  = 11;
+  localparam int TAPS   = 43;
+  localparam int PAIRS  = 21;
   localparam int DIGITS = 14;
-  localparam int WIDTH  = 32;
+  localparam int WIDTH  = 33;
+  localparam int SHIFT  = 16;
 
-  // Coefficients h[0] to h[11]; h[22-k] = h[k], sum of all taps 32768
+  // Coefficients h[0] to h[21] of the actuator's low-pass applied twice;
+  // h[42-k] = h[k], sum of all taps 65536
   localparam int H [PAIRS+1] = '{
-    -83,  -159, -210, -168,
-     43,   480,  1153, 2010,
-     2933, 3765, 4344, 4552
+       2,    4,    6,    6,   -1,  -20,
+     -56, -108, -168, -213, -209, -107,
+     146,  595, 1265, 2147, 3190, 4304,
+    5369, 6254, 6840, 7044
   };
 
   // ------------------------------------------------------------------
@@ -62,7 +65,7 @@ module dpd_analysis_filter (
   // Constant row: offsets of the unsigned row forms and the rounding
   function automatic logic [WIDTH-1:0] csd_constant();
     logic [WIDTH-1:0] total;
-    total = WIDTH'(1 << 14);
+    total = WIDTH'(1) << (SHIFT - 1);
     for (int k = 0; k <= PAIRS; k++) begin
       for (int p = 0; p < DIGITS; p++) begin
         if (csd_digit(H[k], p) != 0) begin
@@ -79,6 +82,8 @@ module dpd_analysis_filter (
   // Evaluated at elaboration, so that a simulator does not run the
   // digit loops in every cycle
   localparam int               ROWS         = csd_row(PAIRS + 1, 0) + 1;
+  localparam int               ROWS_LOW     = ROWS / 2;
+  localparam int               ROWS_HIGH    = ROWS - ROWS_LOW;
   localparam logic [WIDTH-1:0] CONSTANT_ROW = csd_constant();
 
   // ------------------------------------------------------------------
@@ -117,7 +122,7 @@ module dpd_analysis_filter (
   // Line l holds rail (l + rotation) mod 4, and every tap moves to the next
   // line as the rotation steps, so line 0 always holds the rail under
   // evaluation. Tap 0 is the rail input itself, odd taps hold complements,
-  // and only line 0 needs tap 22.
+  // and only line 0 needs tap 42.
   logic signed [15:0] newest [RAILS];
   logic signed [15:0] tap    [RAILS][1:TAPS-2];
   logic signed [15:0] oldest;
@@ -162,7 +167,7 @@ module dpd_analysis_filter (
   // Constant products in carry-save form
   // ------------------------------------------------------------------
 
-  // The centre sample of the window in the pair cycle sits in line 3, tap 12, one cycle later
+  // The centre sample of the window in the pair cycle sits in line 3, tap 22, one cycle later
   logic signed [16:0] operand [PAIRS+1];
 
   for (genvar k = 0; k < PAIRS; k++) begin : g_operand
@@ -175,8 +180,6 @@ module dpd_analysis_filter (
   // as {x[16], ~x[15:0]} - 2^16, so that every row is unsigned and has
   // no sign extension. The offsets sit in the constant row.
   logic [WIDTH-1:0] rows [ROWS];
-  logic [WIDTH-1:0] product_sum;
-  logic [WIDTH-1:0] product_carry;
 
   for (genvar k = 0; k <= PAIRS; k++) begin : g_coefficient
     for (genvar p = 0; p < DIGITS; p++) begin : g_digit
@@ -193,11 +196,62 @@ module dpd_analysis_filter (
 
   assign rows[ROWS-1] = CONSTANT_ROW;
 
+  // The rows are split into two trees of equal depth, each shallower than
+  // one tree of all rows, and their four outputs are compressed in the next stage.
+  logic [WIDTH-1:0] rows_low  [ROWS_LOW];
+  logic [WIDTH-1:0] rows_high [ROWS_HIGH];
+  logic [WIDTH-1:0] low_sum;
+  logic [WIDTH-1:0] low_carry;
+  logic [WIDTH-1:0] high_sum;
+  logic [WIDTH-1:0] high_carry;
+
+  for (genvar r = 0; r < ROWS_LOW; r++) begin : g_rows_low
+    assign rows_low[r] = rows[r];
+  end
+
+  for (genvar r = 0; r < ROWS_HIGH; r++) begin : g_rows_high
+    assign rows_high[r] = rows[ROWS_LOW + r];
+  end
+
   dpd_carry_save #(
-    .ROWS  (ROWS),
+    .ROWS  (ROWS_LOW),
     .WIDTH (WIDTH)
-  ) u_carry_save (
-    .rows  (rows),
+  ) u_carry_save_low (
+    .rows  (rows_low),
+    .sum   (low_sum),
+    .carry (low_carry)
+  );
+
+  dpd_carry_save #(
+    .ROWS  (ROWS_HIGH),
+    .WIDTH (WIDTH)
+  ) u_carry_save_high (
+    .rows  (rows_high),
+    .sum   (high_sum),
+    .carry (high_carry)
+  );
+
+  logic [WIDTH-1:0] half [4];
+
+  always_ff @(posedge clk) begin
+    half[0] <= low_sum;
+    half[1] <= low_carry;
+    half[2] <= high_sum;
+    half[3] <= high_carry;
+  end
+
+  // ------------------------------------------------------------------
+  // Compression of the two trees
+  // ------------------------------------------------------------------
+
+  logic [WIDTH-1:0] product_sum;
+  logic [WIDTH-1:0] product_carry;
+
+  dpd_carry_save #(
+    .ROWS  (4),
+    .WIDTH (WIDTH)
+  ) u_carry_save_join (
+    .rows  (half),
     .sum   (product_sum),
     .carry (product_carry)
   );
@@ -214,8 +268,8 @@ module dpd_analysis_filter (
   // Final add, scaling and saturation into the word
   // ------------------------------------------------------------------
 
-  logic signed [16:0] scaled;
-  logic        [14:0] unused_fraction;
+  logic signed [16:0]       scaled;
+  logic        [SHIFT-1:0]  unused_fraction;
   logic        [15:0] filtered;
 
   assign {scaled, unused_fraction} = partial_sum + partial_carry;

@@ -22,6 +22,8 @@ module dpd_analysis_lane (
 
   logic        [23:0] frequency_latched;
   logic        [23:0] phase;
+  logic               restarted;
+  logic               table_load;
   logic signed [15:0] cos_value;
   logic signed [15:0] sin_value;
 
@@ -35,9 +37,17 @@ module dpd_analysis_lane (
     end
   end
 
+  // The table is loaded once the start has cleared the phase, so that the
+  // mixers never take an unknown table value, even times a zero slot.
+  always_ff @(posedge clk) begin
+    restarted <= start;
+  end
+
+  assign table_load = phase_step | restarted;
+
   dpd_sincos u_sincos (
     .clk     (clk),
-    .en      (phase_step),
+    .en      (table_load),
     .index   (phase[23:14]),
     .cos_out (cos_value),
     .sin_out (sin_value)

@@ -19,12 +19,12 @@ account() {
     result[$name]=pass
     passed=$((passed + 1))
     echo "---- $name: passed in $seconds s"
-  elif grep -q "^$name " signoff/pending 2>/dev/null; then
+  elif grep -q "^$name " tb/pending 2>/dev/null; then
     result[$name]=listed
     listed="$listed $name"
     tail -n 10 $logs/$name.log
-    echo "---- $name: FAILED in $seconds s, a listed miss in signoff/pending:"
-    grep "^$name " signoff/pending
+    echo "---- $name: FAILED in $seconds s, a listed miss in tb/pending:"
+    grep "^$name " tb/pending
   else
     result[$name]=fail
     failed=$((failed + 1))
@@ -93,30 +93,11 @@ if [ "$scope" = signoff ]; then
   step scan_flush      "route"           make --no-print-directory scan-flush-route
   step latency         ""                make --no-print-directory latency
   step reset_state     ""                make --no-print-directory reset-xcheck
+  step bench_4state    ""                make --no-print-directory bench-4state
   step clock_switch    ""                bash tests/run_clock_switch.sh
   step passes_wrap     ""                bash tests/run_passes_wrap.sh
   step signoff         "gds"             signoff run signoff/fordyce_dpd.toml -j 8 ${SIGNOFF_ARGS:-}
 
-  # Release 1.1: the ECO on the routed release 1.0 layout, the same checks on
-  # its database and its own sign-off
-  step eco_route        "route"          make --no-print-directory eco-route
-  step eco_frozen       "eco_route"      make --no-print-directory eco-frozen-check
-  step eco_gds          "eco_route"      make --no-print-directory eco-check-gds
-  step eco_views        "eco_gds"        make --no-print-directory eco-check-views
-  step eco_views_check  "eco_views"      make --no-print-directory eco-check-views-check
-  step eco_timing       "eco_route"      make --no-print-directory eco-check-timing-route
-  step eco_clock_tree   "eco_route"      make --no-print-directory eco-check-clock-report
-  step eco_cells        "eco_route"      make --no-print-directory eco-check-check-cells
-  step eco_scan_flush   "eco_route"      make --no-print-directory eco-check-scan-flush-route
-  step eco_floorplan    "eco_route"      make --no-print-directory eco-floorplan-check
-  step eco_pin_table    "eco_route"      make --no-print-directory eco-check-pin-table
-  step eco_latency      ""               make --no-print-directory eco-check-latency
-  step eco_latency_rpt  ""               make --no-print-directory eco-check-latency-report
-  step eco_reset_state  ""               make --no-print-directory eco-reset-xcheck
-  step eco_clock_switch ""               make --no-print-directory eco-clock-switch
-  step eco_bench        ""               make --no-print-directory eco-bench
-  step eco_reference    ""               make --no-print-directory eco-reference
-  step eco_signoff      "eco_gds eco_reference" signoff run signoff/fordyce_dpd_eco.toml -j 8 ${ECO_SIGNOFF_ARGS:-}
 else
   # The sign-off's source checks and the long counter test read no build
   # result, so they run beside synthesis and the flow.
@@ -142,13 +123,6 @@ else
   step latency_rpt_bad ""                make --no-print-directory latency-report-fails
   step views_check_bad ""                make --no-print-directory views-check-fails
   step closure_bad     ""                make --no-print-directory closure-report-fails
-  # Release 1.1's patched copy: its synthesis, equivalence and testbench
-  step eco_synth       ""                make --no-print-directory eco-synth
-  step eco_equiv       "eco_synth"       make --no-print-directory eco-equiv
-  step eco_reference   "eco_synth synth" make --no-print-directory eco-reference
-  step eco_equiv_ref   "eco_reference"   make --no-print-directory eco-equiv-reference
-  step eco_bench       ""                make --no-print-directory eco-bench
-  step eco_frozen_bad  ""                make --no-print-directory eco-frozen-fails
   if [ "$scope" = all ]; then
     step clock_switch  ""                bash tests/run_clock_switch.sh
     step reset_state   ""                make --no-print-directory reset-xcheck

@@ -182,6 +182,20 @@ package dpd_tb_pkg;
   endfunction
 
   // ------------------------------------------------------------------
+  // Analysis filter, the low-pass applied twice
+  // ------------------------------------------------------------------
+
+  localparam int ANALYSIS_TAPS  = 43;
+  localparam int ANALYSIS_DELAY = 21;
+  localparam int ANALYSIS_SHIFT = 16;
+
+  function automatic int analysis_tap(int t);
+    int half [22] = '{2, 4, 6, 6, -1, -20, -56, -108, -168, -213, -209, -107, 146, 595, 1265, 2147, 3190, 4304,
+                      5369, 6254, 6840, 7044};
+    return (t < 22) ? half[t] : half[42 - t];
+  endfunction
+
+  // ------------------------------------------------------------------
   // Identification: capture, analysis and LMS of one pass
   // ------------------------------------------------------------------
 
@@ -225,7 +239,7 @@ package dpd_tb_pkg;
     return 1'b1;
   endfunction
 
-  // Analysis filter bank of one lane: mix into the subband, low-pass and keep every fourth output.
+  // Analysis filter bank of one lane: mix into the subband, filter and keep every fourth output.
   // The filter history is empty at the start of a read and the stream is zero after its end.
   function automatic void decimate(int ai [CAPTURE_LEN], int aq [CAPTURE_LEN], logic [23:0] freq,
                                    output int di [DECIM_LEN], output int dq [DECIM_LEN]);
@@ -243,15 +257,15 @@ package dpd_tb_pkg;
     for (int k = 0; k < DECIM_LEN; k++) begin
       sum_i = 0;
       sum_q = 0;
-      for (int t = 0; t < 23; t++) begin
-        n = 4 * k + 11 - t;
+      for (int t = 0; t < ANALYSIS_TAPS; t++) begin
+        n = 4 * k + ANALYSIS_DELAY - t;
         if (n >= 0 && n < CAPTURE_LEN) begin
-          sum_i += longint'(lowpass_tap(t)) * mi[n];
-          sum_q += longint'(lowpass_tap(t)) * mq[n];
+          sum_i += longint'(analysis_tap(t)) * mi[n];
+          sum_q += longint'(analysis_tap(t)) * mq[n];
         end
       end
-      di[k] = int'(sat(round_shift(sum_i, 15), 16));
-      dq[k] = int'(sat(round_shift(sum_q, 15), 16));
+      di[k] = int'(sat(round_shift(sum_i, ANALYSIS_SHIFT), 16));
+      dq[k] = int'(sat(round_shift(sum_q, ANALYSIS_SHIFT), 16));
     end
   endfunction
 

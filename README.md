@@ -13,7 +13,48 @@ Routed layout of release 1.1 (runs record 19), the ECO of release 1.0's layout, 
 marked green. Cells are drawn by threshold, LVT blue and SLVT red, and the eight macros grey with their roles. The
 dashed outlines are the placement regions of the units, named without the `u_` prefix, inside the three bands of the
 implementation plan (section 6.2). The clock pins and the clock tree root stand at the middle of the north edge.
-`make eco-picture` draws it, and `make picture` draws release 1.0's layout (doc/layout.png).
+`make eco-picture` drew it at commit 5433390.
+
+## Main branch
+
+The sources on main hold release 1.1's function. The analysis filter change and its testbench, which release 1.1
+kept as patches beside release 1.0's sources, are part of rtl/ and tb/, and the wide-carrier run and its vectors are
+one of the testbench runs of design.json. The ECO stage, its configuration and its make targets have left main, and
+signoff/fordyce_dpd.toml judges the layout that the flow builds from these sources.
+
+Release 1.2 is a new implementation of release 1.1's function with lower power, built from synthesis through routing.
+Its layout is not built or signed off yet. Open items stand in tb/pending, which is empty.
+
+## Rebuilding a release
+
+Each release is rebuilt by `make signoff` in a clean clone of its commit, with an empty build folder. The commits are
+listed in the following table.
+
+| Release | Commit | Tag | `make signoff` builds | Record |
+|---|---|---|---|---|
+| 1.0 | 1873c5a | v1.0 | release 1.0's layout and its sign-off | runs records 14 and 19 |
+| 1.1 | 5433390 | v1.1 | release 1.0's layout, the ECO on it, and both sign-offs | runs records 19 and 20 |
+
+The testbench is now locked at release 1.1's, so at both commits the sign-off's lock check fails, because their tb/
+is release 1.0's and the ECO's testbench was a patch. Their layouts still rebuild byte for byte. The files of the
+rebuild have the following SHA-256 sums, those of runs records 19 and 20.
+
+| File | SHA-256 |
+|---|---|
+| build/synth/fordyce_dpd.v | f073a7eb1e615b5c407e84fa55687d962264ddb4a8d191e58a928db4b6cafa8d |
+| build/flow/10_detail_route.def | c5644e99fb0efeab889087bbedd030335a66c3e9d0cfb48bf7a02f4d480971d9 |
+| build/flow/10_detail_route.v | 332d446fd64e6badb63f93af054497fc203fd22d56012570bc249b2ae999555f |
+| build/flow/final.spef | 01078d95ff2d6cc9805910b2e89286c25c6c3e10dfe3fea1a7ab0663df693c29 |
+| build/flow/final.gds | a155fa3c3250e7455201771dea428803d364088033bef29a2f9b8f735a1f470d |
+| build/eco/synth/fordyce_dpd.v | 9cda1626f2dfd40367b8c71d292c755f0ece4f9c95b2bd7a02365191052e143c |
+| build/eco/reference/fordyce_dpd.v | 3646da698846b908b3af3e58116b06d0cbcb972a14443770e5a44f2108a6a79d |
+| build/eco/flow/12_eco.def | 34a1e792a0cc91ef7fb332f164efc0a85fa1adb8c82029942965704a1b0e2a99 |
+| build/eco/flow/12_eco.v | 620e4bd4c0d2b04c43bdaf690663828e54f2436e3e4f7509c1fce078ee089edf |
+| build/eco/flow/final.spef | 4cc4d7afea209fb050132f3e262bd3866bf997149f1b618c0b8d6d5a5a755650 |
+| build/eco/flow/final.gds | 0c6032f1abf1f594f04edf6f161bc81b7777b079382b78099c409dd8f460e6ed |
+
+The first five are release 1.0's files, which both commits build. The make targets and configurations that the
+following sections name for releases 1.0 and 1.1 are those of their commits.
 
 ## Release 1.1
 
@@ -22,9 +63,9 @@ rounding (doc/plan.rst, section 10). On the wide carrier of mode A the model's c
 without drift, where release 1.0 settled near -79 dBc and drifted by 1.6 dB, and the other cases are no worse (runs
 record 17). The change is a functional ECO on release 1.0's routed layout: the RTL and testbench changes are patches
 in eco/, which make applies to copies under build/eco, and `make eco-route` patches the routed database with every
-release cell locked (runs record 18). rtl/ and release 1.0's flow are unchanged, and release 1.0 still rebuilds byte
-for byte (runs record 19, section 1). The ECO's own configuration, signoff/fordyce_dpd_eco.toml, includes the locked
-limits and freezes the ports, pins, outline, placement and clock tree of release 1.0 except for the cells of the
+release cell locked (runs record 18). At that commit rtl/ and release 1.0's flow were unchanged, and release 1.0
+still rebuilt byte for byte (runs record 19, section 1). The ECO's own configuration, signoff/fordyce_dpd_eco.toml,
+includes the locked limits and freezes the ports, pins, outline, placement and clock tree of release 1.0 except for the cells of the
 change.
 
 The following table compares the targets with the figures of the ECO's layout, from the sign-off and the project's
@@ -58,7 +99,7 @@ runs record 20 gave the same layout and the same figures.
 Release 1.1 is commit 5433390, tagged v1.1, and is signed off. `make signoff` in a clean clone of that commit, with
 an empty build folder, rebuilt release 1.0 and the ECO byte for byte, gave `SIGNOFF PASS` for both configurations, and
 every check of the project's own passed on both databases. `signoff run --release` on the ECO's layout passed with
-nothing open. Both runs are runs record 20, and later commits change only documents. Nothing stands in signoff/pending.
+nothing open. Both runs are runs record 20. Nothing stood in signoff/pending, then the project's list of open items.
 
 The following stays open at release 1.1, besides what release 1.0 leaves open below, of which the wide-carrier
 shortfall and the four-state workload failure are closed.
@@ -76,8 +117,8 @@ shortfall and the four-state workload failure are closed.
 Release 1.0 of Fordyce-DPD is commit 1873c5a. `make signoff` in a clean clone of that commit, with an empty build
 folder, rebuilt the layout and gave `SIGNOFF PASS` under the locked limits, the die area goal included, and every
 check of the project's own passed (runs record 14). `signoff run --release` on the same layout passed with nothing
-open (runs record 16). Nothing stands in signoff/pending. Later commits leave its RTL and flow stages as they are
-and add release 1.1, and release 1.0 still rebuilds from them byte for byte (runs record 19). The following table
+open (runs record 16). Nothing stood in signoff/pending. Release 1.1's commit left its RTL and flow stages as they
+were, and release 1.0 rebuilt from it byte for byte (runs record 19). The following table
 compares the specification's targets with the figures of that rebuild (commit 1873c5a, runs record 14) and names
 the check behind each.
 
@@ -138,14 +179,14 @@ The following stays open at the release.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; the top is `fordyce_dpd` with parameter `SUBBANDS` |
-| tb/ | self-checking top-level testbench; simulation models of the four macro types and of kit cells |
+| tb/ | self-checking top-level testbench, locked; simulation models of the four macro types and of kit cells; the list of open items, tb/pending |
 | model/ | bit-accurate Python reference model, model amplifier, convergence and cycle budget |
 | tests/ | model tests, the clock switch, reset state, scan shift and applied-pass counter benches, check cases |
 | constraints/ | SDC by mode (func_a, func_b, shift) and the merged flow SDC |
 | flow/ | layout stages and their settings, floorplan and scan scripts, clock and timing reports |
 | tools/ | everything that names the team's tools: make include, synthesis script, equivalence run |
 | scripts/ | the project's own checks, CI steps |
-| signoff/ | sign-off configuration, the locked limits, the supply feed points and the pending list |
+| signoff/ | sign-off configuration, the locked limits and the supply feed points |
 | doc/ | implementation plan, interface specification, design review, integration notes |
 | runs/ | table of runs and a record of each run that decided something |
 
@@ -166,12 +207,9 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make pin-table`, `make picture` | the pin table of the integration notes held to the routed DEF; the layout picture |
 | `make timing-route`, `make clock-report` | slack per mode and corner, insertion delay, skew and mode match, on extracted parasitics |
 | `make closure-report`, `make closure-record` | worst paths by unit and structure, a 5% shorter period, the cells of every repair step by class and unit; build/flow/closure.rpt and the tables of runs record 15 |
-| `make eco-rtl`, `make eco-synth` | release 1.1's patched RTL and testbench under build/eco, and their synthesis |
-| `make eco-route` | the ECO on release 1.0's routed database; build/eco/flow/12_eco.def and its change list |
-| `make eco-reference`, `make eco-frozen` | the ECO sign-off's reference netlist; its frozen table from the change list |
-| `make eco-check-TARGET` | a release 1.0 target above on the ECO's database, such as eco-check-clock-report or eco-check-views |
-| `make eco-bench`, `make eco-bench-4state` | release 1.1's testbench, every run two-state, and the workload in four states |
-| `make signoff` | the routed layouts of release 1.0 and of the ECO from a clean checkout, the project's checks and both sign-offs; 2 h 17 min (runs record 20) |
+| `make bench-runs`, `make bench-4state` | every testbench run of design.json two-state, and the workload in four states |
+| `make equiv-route` | the routed netlist against the synthesized netlist |
+| `make signoff` | the routed layout from a clean checkout, the project's checks on it and the sign-off |
 | `make ci` | the test command: the CI steps below, with a closing count |
 | `python3 model/converge.py` | identification passes through the model |
 
@@ -179,8 +217,6 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 applied-pass counter test beside synthesis, the flow through placement, equivalence of the placed netlist against the
 RTL and its failing case, early sign-off of the placed design, the floorplan and scan check, the scan shift
 simulation, the latency check and report, the failing cases of the clock tree, SLVT, pin table, views and closure
-report checks, the clock switch and four-state reset tests, and the model tests. For release 1.1 it adds the patched
-copy's synthesis, its equivalence with the patched RTL, the reference netlist and its equivalence with the
-resynthesis, the patched testbench and the failing cases of the frozen table's check. It took 814 s in a clean clone
-for release 1.0 (runs record 14), and 1,319 s with release 1.1's steps in CI on commit d4e6cd4. The required sign-off tool is `signoff` (see `signoff help`); the project's own checks cover only
+report checks, the clock switch and four-state reset tests, and the model tests. It took 814 s in a clean clone
+for release 1.0 (runs record 14). The required sign-off tool is `signoff` (see `signoff help`); the project's own checks cover only
 what it does not measure.
