@@ -84,57 +84,56 @@ SIM_CMD = $(POPPY_CMD) --threads 1 --build-threads $(THREADS)
 # The top-level testbench runs two-state from zeros, as in the sign-off's
 # Verilator build. In four states release 1.0's workload run fails on
 # unknown values in the first stored coefficient set, and release 1.1's
-# passes (eco-bench-4state). The bench ends itself on BENCH PASS or BENCH
+# passes (bench-4state). The bench ends itself on BENCH PASS or BENCH
 # FAIL and exits 0 either way, so its last line must be read.
 BENCH_CMD = timeout 300 $(SIM_CMD) --x-initial 0 --timescale 1ns/1ps --seed 1
 
-# The release 1.1 testbench runs on the patched copies under build/eco,
-# with the files and runs of the ECO's design description, each from the
-# project root as the sign-off runs it. A run passes only when it exits 0
-# and its last line is BENCH PASS.
-ECO_BENCH_DIR    ?= build/eco/bench
-ECO_BENCH_DESIGN ?= designs/fordyce_dpd_eco.json
-ECO_BENCH_MODELS ?= build/eco/tb/macros/*.sv build/eco/tb/cells/asap7_cells.sv
-ECO_BENCH_LIST    = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+# Every run of the design description's testbench, each from the project
+# root as the sign-off runs it. A run passes only when it exits 0 and its
+# last line is BENCH PASS.
+BENCH_RUN_DIR    ?= build/bench
+BENCH_DESIGN     ?= design.json
+BENCH_MODELS     ?= tb/macros/*.sv tb/cells/asap7_cells.sv
+BENCH_LIST        = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
   print("\n".join(d["files"] + sys.argv[2:] + d["bench"]["files"]))'
-ECO_BENCH_RUNS    = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+BENCH_RUNS        = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
   print(d["clocks"][0]["period_ns"]); print("\n".join(d["bench"]["plusargs"]))'
 
 # In four states the same run starts every register and memory at x
 BENCH_4STATE_CMD = timeout 300 $(SIM_CMD) --timescale 1ns/1ps --seed 1
 
-.PHONY: eco-bench eco-bench-4state
+.PHONY: bench-runs bench-4state
 
-eco-bench: eco-rtl
-	@mkdir -p $(ECO_BENCH_DIR)
-	@$(ECO_BENCH_LIST) $(ECO_BENCH_DESIGN) $(ECO_BENCH_MODELS) > $(ECO_BENCH_DIR)/files.f
-	@$(ECO_BENCH_RUNS) $(ECO_BENCH_DESIGN) > $(ECO_BENCH_DIR)/runs.txt
-	@failed=0; count=0; period=$$(head -n 1 $(ECO_BENCH_DIR)/runs.txt); \
+bench-runs:
+	@mkdir -p $(BENCH_RUN_DIR)
+	@$(BENCH_LIST) $(BENCH_DESIGN) $(BENCH_MODELS) > $(BENCH_RUN_DIR)/files.f
+	@$(BENCH_RUNS) $(BENCH_DESIGN) > $(BENCH_RUN_DIR)/runs.txt
+	@failed=0; count=0; period=$$(head -n 1 $(BENCH_RUN_DIR)/runs.txt); \
 	while read -r arguments; do \
 	  count=$$((count + 1)); name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ','); \
-	  log=$(ECO_BENCH_DIR)/$$name.log; \
-	  $(BENCH_CMD) -f $(ECO_BENCH_DIR)/files.f --top $(BENCH_TOP) $$arguments +period_ns=$$period > $$log 2>&1; \
+	  log=$(BENCH_RUN_DIR)/$$name.log; \
+	  $(BENCH_CMD) -f $(BENCH_RUN_DIR)/files.f --top $(BENCH_TOP) $$arguments +period_ns=$$period > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	    echo "eco-bench: $$name passed, $$(grep '^FIGURE' $$log | cut -d' ' -f2- | paste -sd' ')"; \
+	    echo "bench-runs: $$name passed, $$(grep '^FIGURE' $$log | cut -d' ' -f2- | paste -sd' ')"; \
 	  else \
-	    echo "eco-bench: $$name FAILED (exit $$status), see $$log"; grep -m 4 'CHECK FAILED\|BENCH FAIL' $$log; \
+	    echo "bench-runs: $$name FAILED (exit $$status), see $$log"; grep -m 4 'CHECK FAILED\|BENCH FAIL' $$log; \
 	    failed=1; \
 	  fi; \
-	done < <(tail -n +2 $(ECO_BENCH_DIR)/runs.txt); \
-	if [ $$count -eq 0 ]; then echo "eco-bench: no runs in $(ECO_BENCH_DESIGN)"; exit 1; fi; \
+	done < <(tail -n +2 $(BENCH_RUN_DIR)/runs.txt); \
+	if [ $$count -eq 0 ]; then echo "bench-runs: no runs in $(BENCH_DESIGN)"; exit 1; fi; \
 	exit $$failed
 
-eco-bench-4state: eco-rtl
-	@mkdir -p $(ECO_BENCH_DIR)
-	@$(ECO_BENCH_LIST) $(ECO_BENCH_DESIGN) $(ECO_BENCH_MODELS) > $(ECO_BENCH_DIR)/files.f
-	@log=$(ECO_BENCH_DIR)/workload_4state.log; \
-	$(BENCH_4STATE_CMD) -f $(ECO_BENCH_DIR)/files.f --top $(BENCH_TOP) +test=workload > $$log 2>&1; status=$$?; \
+bench-4state:
+	@mkdir -p $(BENCH_RUN_DIR)
+	@$(BENCH_LIST) $(BENCH_DESIGN) $(BENCH_MODELS) > $(BENCH_RUN_DIR)/files.f
+	@log=$(BENCH_RUN_DIR)/workload_4state.log; \
+	$(BENCH_4STATE_CMD) -f $(BENCH_RUN_DIR)/files.f --top $(BENCH_TOP) +test=workload > $$log 2>&1; status=$$?; \
 	grep '^FIGURE\|^checked' $$log; grep -m 8 'CHECK FAILED' $$log; \
 	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
-	  echo "eco-bench-4state: the workload run failed in four states (exit $$status), see $$log"; exit 1; \
+	  echo "bench-4state: the workload run failed in four states (exit $$status), see $$log"; exit 1; \
 	fi; \
-	echo "eco-bench-4state: the workload run passed in four states"
+	echo "bench-4state: the workload run passed in four states"
 
 # Every register and memory starts at x, the simulator's default. The time
 # limit turns a hung run into a failure.
@@ -203,30 +202,15 @@ equiv-fails: $(SYNTH_NETLIST) $(SYNTH_UNITS)
 	  fi; \
 	done
 
-# The routed ECO netlist against the patched synthesis netlist. The whole
-# netlist job runs alone with a longer limit: beside the unit jobs it left
-# four mixer points undecided after 900 s, and alone it is proved in about
-# two minutes.
-.PHONY: eco-equiv-route
-eco-equiv-route: SYNTH_DIR = build/eco/synth
-eco-equiv-route: EQUIV_NETLIST = build/eco/flow/12_eco.v
-eco-equiv-route: EQUIV_DIR = build/eco/flow/equiv
-eco-equiv-route: EQUIV_WALL = 900
-eco-equiv-route: EQUIV_TOTAL = 1000
-eco-equiv-route: EQCHECK_ARGS = --only netlist
-eco-equiv-route:
-	@test -f $(EQUIV_NETLIST) || { echo "no $(EQUIV_NETLIST), run make eco-route"; exit 1; }
-	$(EQCHECK_CMD)
-
-# The ECO's reference netlist, release 1.0's synthesized netlist with the
-# changed cones of the resynthesis, against that resynthesis, whose units
-# eco-equiv proves against the patched RTL
-.PHONY: eco-equiv-reference
-eco-equiv-reference: SYNTH_DIR = build/eco/synth
-eco-equiv-reference: EQUIV_NETLIST = build/eco/reference/fordyce_dpd.v
-eco-equiv-reference: EQUIV_DIR = build/eco/reference/equiv
-eco-equiv-reference: EQUIV_WALL = 900
-eco-equiv-reference: EQUIV_TOTAL = 1000
-eco-equiv-reference: EQCHECK_ARGS = --only netlist
-eco-equiv-reference: eco-reference
+# The routed netlist against the synthesized netlist. The whole netlist job
+# runs alone with a longer limit: beside the unit jobs it left four mixer
+# points undecided after 900 s, and alone it was proved in about two minutes.
+.PHONY: equiv-route
+equiv-route: EQUIV_NETLIST = build/flow/10_detail_route.v
+equiv-route: EQUIV_DIR = build/flow/equiv_route
+equiv-route: EQUIV_WALL = 900
+equiv-route: EQUIV_TOTAL = 1000
+equiv-route: EQCHECK_ARGS = --only netlist
+equiv-route: $(SYNTH_NETLIST) $(SYNTH_UNITS)
+	@test -f $(EQUIV_NETLIST) || { echo "no $(EQUIV_NETLIST), run make route"; exit 1; }
 	$(EQCHECK_CMD)
