@@ -599,6 +599,52 @@ picture: $(FINAL_GDS)
 	  { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
 
 # ------------------------------------------------------------------
+# Power breakdown
+# ------------------------------------------------------------------
+
+.PHONY: power-leakage power-breakdown power-breakdown-fails
+
+# The breakdown reads the per-instance power and the workload activity of a
+# whole sign-off run on the routed layout, and adds the leakage at SS.
+POWER_DIR      = $(FLOW_DIR)/power
+POWER_SIGNOFF ?= build/signoff/$(DESIGN)
+POWER_LEAKAGE  = $(POWER_DIR)/leakage_ss.tsv
+POWER_REPORT   = $(POWER_DIR)/breakdown.rpt
+POWER_CASES    = tests/cases/power
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py --limits signoff/$(DESIGN).limits.toml \
+  --fill-cells "$(FILL_CELLS)"
+
+$(POWER_LEAKAGE): $(FLOW_DIR)/$(ROUTED).odb scripts/power_leakage.tcl
+	@mkdir -p $(POWER_DIR)
+	LEAKAGE_LIBS="$(LIB_SLOW)" LEAKAGE_DEF=$(FINAL_DEF) LEAKAGE_TSV=$@.part \
+	  $(LAYOUT_CMD) scripts/power_leakage.tcl > $(POWER_DIR)/leakage_ss.log 2>&1 || \
+	  { tail -n 20 $(POWER_DIR)/leakage_ss.log; exit 1; }
+	mv $@.part $@
+
+power-leakage: $(POWER_LEAKAGE)
+
+power-breakdown: $(POWER_LEAKAGE)
+	$(POWER_BREAKDOWN) --instances $(POWER_SIGNOFF)/power/instances.tsv \
+	  --activity $(POWER_SIGNOFF)/activity/activity.tcl --def $(FINAL_DEF) --leakage-ss $(POWER_LEAKAGE) \
+	  --report $(POWER_REPORT)
+
+# The breakdown must read a small complete case and refuse each broken copy of it.
+power-breakdown-fails: | $(FLOW_DIR)
+	@$(POWER_BREAKDOWN) --instances $(POWER_CASES)/instances.tsv --activity $(POWER_CASES)/activity.tcl \
+	  --def $(POWER_CASES)/small.def --leakage-ss $(POWER_CASES)/leakage_ss.tsv \
+	  --report $(FLOW_DIR)/power_case.rpt > $(FLOW_DIR)/power_case.log 2>&1 || \
+	  { cat $(FLOW_DIR)/power_case.log; echo "power_breakdown failed the good case"; exit 1; }
+	@for case in $(POWER_CASES)/bad_*; do \
+	  name=$$(basename $$case); work=$(FLOW_DIR)/power_cases/$$name; \
+	  rm -rf $$work && mkdir -p $$work && cp $(POWER_CASES)/*.* $$work/ && cp $$case/* $$work/ || exit 1; \
+	  if $(POWER_BREAKDOWN) --instances $$work/instances.tsv --activity $$work/activity.tcl --def $$work/small.def \
+	       --leakage-ss $$work/leakage_ss.tsv --report $$work/breakdown.rpt > $$work.log 2>&1; then \
+	    echo "power_breakdown passed the bad case $$name"; exit 1; \
+	  fi; \
+	  echo "power_breakdown refused $$name as it must:"; grep FAIL $$work.log; \
+	done
+
+# ------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------
 

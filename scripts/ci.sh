@@ -97,6 +97,7 @@ if [ "$scope" = signoff ]; then
   step clock_switch    ""                bash tests/run_clock_switch.sh
   step passes_wrap     ""                bash tests/run_passes_wrap.sh
   step signoff         "gds"             signoff run signoff/fordyce_dpd.toml -j 8 ${SIGNOFF_ARGS:-}
+  step power_breakdown "signoff"         make --no-print-directory power-breakdown
 
 else
   # The sign-off's source checks and the long counter test read no build
@@ -123,6 +124,7 @@ else
   step latency_rpt_bad ""                make --no-print-directory latency-report-fails
   step views_check_bad ""                make --no-print-directory views-check-fails
   step closure_bad     ""                make --no-print-directory closure-report-fails
+  step power_bad       ""                make --no-print-directory power-breakdown-fails
   if [ "$scope" = all ]; then
     step clock_switch  ""                bash tests/run_clock_switch.sh
     step reset_state   ""                make --no-print-directory reset-xcheck
