@@ -455,3 +455,149 @@ of the patched RTL's synthesis, built by the same patch as the layout. The whole
 source is unchanged, and against it the sign-off's equivalence check cannot decide the multiplier registers that the
 layout keeps from release 1.0. The equivalence checker proves the resynthesis against the patched RTL unit by unit,
 and the reference netlist against the resynthesis.
+
+11 Release 1.2: power
+=====================
+
+11.1 Reason
+-----------
+
+Release 1.1 draws 87.9 mW in the mode A workload at the typical corner, 4.8% more than release 1.0, and the SoC
+carries eight instances. Release 1.2 is a new implementation of release 1.1's function, from synthesis through routing,
+whose ports behave as release 1.1's in every cycle. Its targets are at most 79.1 mW in the workload (10% below
+release 1.1), at least 10% less in the standard cells alone, no more in mode B than release 1.1, and every target of
+release 1.1 under the specification's limits. The RTL changes only where the breakdown below names a saving.
+
+11.2 Breakdown
+--------------
+
+The breakdown of release 1.1's routed layout (runs record 21) splits the sign-off's figure as in the following table.
+Every figure is the sign-off's own power analysis at the typical corner with the workload's activity, grouped by class.
+The clock network is traced from the three clock pins, and a register is gated when a clock gate other than the two
+source gates stands above it.
+
+==========================================  =========  ============================================================
+Class                                       mW         Note
+==========================================  =========  ============================================================
+Macros' Liberty power                       26.9       every clock edge is charged, whatever ce_in does
+Specification's macro allowance             16.0       2.5 mW per 256x128 macro and 1.5 mW per other macro
+Registers (14,877 flops)                    19.1       96.8% behind a functional gate; the free ones draw 0.66 mW
+Logic                                       19.7       actuator 6.2, LMS 4.2, analysis 3.8, capture 1.9
+Clock tree (609 buffers)                    5.3        1.2 mW above the functional gates
+Hold buffers (4,985)                        0.8
+Clock gates, source gates, mux and root     0.1
+Total                                       87.9       standard cells 45.0 mW, of which leakage 0.3 mW
+==========================================  =========  ============================================================
+
+Two findings decide the measures. The macros' Liberty views charge their clock pin on every edge, so the capture
+RAMs, accessed in 20 to 27% of the workload's cycles, the decimated RAMs (48% and 14%) and the coefficient store
+(0.1%) draw their full clock energy throughout. Of the registers, nearly all are already behind a gate, and the large
+groups that are open most of the time are the main path, which streams a sample every cycle in the workload. Among
+them, 2,000 flops form pure delay lines in which every flop is clocked, and moves, on every advance.
+
+11.3 Measures
+-------------
+
+The measures are listed in the following table with the saving that the breakdown predicts. Each is judged at
+placement or global route with the workload's activity before it is routed, and a measure that saves nothing there is
+recorded and dropped.
+
+====  =============================================  ==================  ==========================================
+No.   Measure                                        Predicted saving    Effect
+====  =============================================  ==================  ==========================================
+P1    A clock gate for each single-port macro,       about 16 mW, all    ICG in place of each macro's own clock
+      enabled by the macro's ce_in                   in the macros'      buffer; ENA timed at the gate; open in
+                                                     clock pin energy    shift
+P2    Delay lines of seven or more stages as         about 3 mW in       one write per advance; read multiplexer
+      circular buffers with a gate for each entry    registers and tree  before an unchanged output register
+P3    Drive and threshold by slack after routing,    about 1 mW          no effect on ports or scan; SLVT share
+      RVT where slack allows                                             falls
+P4    A clock tree with larger leaf clusters and     about 0.5 mW        insertion delay, mode match and skew
+      less skew on scan links                        (tree and hold)     held to the specification's limits
+====  =============================================  ==================  ==========================================
+
+P1 leaves the register file of the alignment delay ungated, because both its ports are enabled in 96 to 99% of the
+workload's cycles. P1's saving rests on the SRAM views' clock pin energy, which a real SRAM saves internally while
+ce_in is low, so the record states the sign-off's figure with and without it. P2 and P3 act on the standard cells.
+
+The following candidates were judged by the breakdown and not taken.
+
+- Gating of register groups that hold, such as the identification band between passes, the capture unit outside its
+  capture window and the coefficient fan-out between updates: these groups already have gates whose open shares
+  follow their work (LMS pipeline 50%, capture 56% against 46% of cycles writing a capture, coefficient registers
+  0.1%), and the 482 free registers draw 0.66 mW together.
+- Operand isolation: the products' operands come from registers behind the same gates as their results, so they hold
+  while the products are unused.
+- A gate on the alignment register file: its enables are high in 96 to 99% of the cycles.
+
+11.4 Macro clock gates
+----------------------
+
+Each single-port SRAM wrapper instantiates a clock gate whose enable is the same signal as the macro's ce_in and
+whose test enable is scan_en. The macro takes its read or write at every edge at which ce_in is high, and its model
+drives rd_out unknown after an edge with ce_in low, so no logic may use rd_out after such an edge. With the gate, that
+edge does not reach the macro and rd_out holds instead, which no port can see. The read data of an access still comes
+one cycle after ce_in, from the edge that the gate passes.
+
+The gate takes the place of the buffer that each macro clock pin had, beside the tree tap that brings the pin nearest
+the mean register arrival, so the macro's clock arrival moves by the difference between the gate's delay and the
+buffer's, which the tree report measures. The enable's path to the gate is timed like a register's input, against the
+gate's clock, which arrives one gate delay before the macro's. Seven gates are added: four capture RAMs, two
+decimated RAMs and the coefficient store.
+
+11.5 Circular delay lines
+-------------------------
+
+A delay line of N stages that every advance shifts becomes N - 1 entries written in turn and an output register. At
+each advance the entry under the write pointer takes the new word and the output register takes the entry's old
+word, which was written N - 1 advances before, and the pointer steps modulo N - 1. The output is therefore the input
+of N advances before, as in the shift form, and it still comes from a register. Each entry has a clock gate enabled
+by the advance and its pointer decode, so one entry in N - 1 is clocked on an advance instead of all N. The pointer is
+reset with the core's synchronous reset, so that it is never unknown. The entries, like the stages before, take no
+reset.
+
+The lines of seven or more stages are listed in the following table.
+
+=====================================  =======  ======  ==========  ===========
+Line                                   Stages   Width   Flops 1.1   Power 1.1
+=====================================  =======  ======  ==========  ===========
+Main path delay (u_main_delay)         34       32      1,088       2.22 mW
+Input delay of the basis generator     8        32      256         0.56 mW
+  (u_basis_main), taps at 4 and 8
+The same in u_basis_capture            8        32      256         0.34 mW
+Oscillator index delay (u_nco)         17       10      170         0.31 mW
+Error delay (u_capture_error)          7        32      224         0.25 mW
+=====================================  =======  ======  ==========  ===========
+
+A line with a middle tap keeps it as its own output register. The contents after a core reset are stale in both
+forms, but in a different order, so the ports must be shown not to depend on them: a lockstep bench runs every run of
+the testbench on release 1.1's RTL and release 1.2's side by side and compares every output port in every cycle. The
+equivalence checker cannot prove the two forms equal, because their registers do not correspond, so each line is
+proved against its shift form by induction on the unit alone, and the rest rests on the lockstep bench.
+
+11.6 Clock tree and repair
+--------------------------
+
+The tree is built as before, with the macro gates as its macro sinks. Larger leaf clusters and a skew bound on the
+leaves that hold chain neighbours shorten the scan links' clock difference, so that hold repair adds fewer buffers.
+The insertion delay, the mode match and the skew stay within 350, 25 and 80 ps, and the tree report gives them per
+mode. P3 runs after detailed routing as a scripted stage on the routed database, which resizes and swaps threshold
+only where the setup and hold slack stay above the flow's margins, and is then routed incrementally.
+
+11.7 Floorplan, scan and timing of scan_en
+------------------------------------------
+
+The analysis unit's region grows to the share of the identification band that the 43-tap filter needs, so that it
+stands near 70% after placement, and the bands still tile the core. The new gates' enable registers are scan flops on
+the chains, and every new gate is open in shift through its test enable. The change of scan_en between shift and
+capture is a slow tester signal. It is timed in the project's own report at scan_clk, as a data input to every scan
+flop's select and to every gate's test enable, with the shift mode's input delay.
+
+11.8 Targets and checks
+-----------------------
+
+Release 1.2's sign-off configuration holds the power targets as goals beside the locked limits: func_a power at most
+79.1 mW, the standard cells' part at least 10% below release 1.1's 45.0 mW, measured by the power breakdown from the
+same analysis, and func_b power no higher than release 1.1's. Shift power and its IR drop are measured by the
+project's own script from a shift simulation of the routed netlist through every chain. The project's checks of
+section 8 run on the new database, with the lockstep bench and the unit proofs added.
