@@ -104,6 +104,13 @@ def netlist_figures(netlist, masters, settings):
 def outline(figures, masters, settings):
     site_w, row_h = settings["site"]
     macro_area = sum(masters[m][0] * masters[m][1] for _, m in figures["macros"])
+    if "CORE_WIDTH" in settings:
+        width, height = settings["CORE_WIDTH"], settings["CORE_HEIGHT"]
+        start = 100.0 * (figures["std_area"] + macro_area) / (width * height)
+        if start > settings["CORE_UTILIZATION_MAX"]:
+            raise flowlib.FlowError(f"the netlist fills the frozen core to {start:.1f}%, over "
+                                    f"{settings['CORE_UTILIZATION_MAX']}%")
+        return width, height, macro_area
     utilization = settings["CORE_UTILIZATION"] / 100.0
     aspect = settings["CORE_ASPECT"]
     core_area = (figures["std_area"] + macro_area) / utilization

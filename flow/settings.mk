@@ -21,6 +21,12 @@ DONT_USE_CELLS     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 CORE_UTILIZATION   = 54
 CORE_ASPECT        = 1.5
 CORE_MARGIN        = 2.16
+
+# The die may not grow, so the core keeps the outline sized at RTL freeze for 54%
+# starting utilization, and a later netlist starts fuller, up to the maximum.
+CORE_WIDTH         = 242.244
+CORE_HEIGHT        = 161.73
+CORE_UTILIZATION_MAX = 60
 MACRO_HALO         = 1.08
 MACRO_SPACING      = 0.27
 MACRO_PIN_PITCH    = 0.048

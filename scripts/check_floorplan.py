@@ -67,7 +67,9 @@ def check_outline(check, design, plan, settings, masters, core):
                      for c in design.components.values() if masters[c["master"]][2] == "BLOCK")
     start = 100.0 * (plan["std_area"] + macro_area) / (width * height)
     target = settings["CORE_UTILIZATION"]
-    check.expect(abs(start - target) <= 1.0, f"starting utilization {target}% within a point", f"{start:.2f}%")
+    most = settings["CORE_UTILIZATION_MAX"]
+    check.expect(target - 1.0 <= start <= most, f"starting utilization from {target}% less a point to {most}%",
+                 f"{start:.2f}%")
 
     placed = sum(masters[c["master"]][0] * masters[c["master"]][1] for c in design.components.values())
     print(f"INFO  placed utilization {100.0 * placed / (width * height):.1f}% "
