@@ -510,6 +510,43 @@ latency-report-fails: | $(FLOW_DIR)
 	done
 
 # ------------------------------------------------------------------
+# Lockstep against release 1.1
+# ------------------------------------------------------------------
+
+.PHONY: lockstep lockstep-fails
+
+# Every testbench run with the current RTL and release 1.1's side by side,
+# every output compared at every clock edge. Release 1.1's RTL is taken from
+# git, so a clone without that commit fails here.
+LOCKSTEP_REFERENCE = 3f312c1
+LOCKSTEP_DIR       = build/lockstep
+LOCKSTEP_JOBS     := $(shell expr $(THREADS) / 2)
+LOCKSTEP = python3 tests/lockstep/run_lockstep.py --simulator "$(BENCH_CMD)" --design $(BENCH_DESIGN) \
+  --reference $(LOCKSTEP_REFERENCE) --models $(BENCH_MODELS) --jobs $(LOCKSTEP_JOBS)
+
+# Each run builds on one thread and keeps two busy while it simulates, so half
+# as many runs as THREADS go side by side.
+lockstep lockstep-fails: override THREADS = 1
+
+lockstep:
+	@$(LOCKSTEP) --work $(LOCKSTEP_DIR)
+
+# Bit 0 of the converter data inverted while its TVALID is low must fail on
+# that port alone, in a run that the bench itself passes.
+lockstep-fails:
+	@mkdir -p $(LOCKSTEP_DIR)-fails
+	@log=$(LOCKSTEP_DIR)-fails/lockstep.log; \
+	$(LOCKSTEP) --work $(LOCKSTEP_DIR)-fails/work --break dac-idle-bit > $$log 2>&1; status=$$?; \
+	cat $$log; \
+	failed=$$(grep -c '^lockstep: test=.* FAILED (exit 1, [0-9]* mismatches, bench passed)' $$log); \
+	if [ $$status -eq 1 ] && [ $$failed -gt 0 ] && grep -q 'LOCKSTEP MISMATCH m_dac_tdata ' $$log && \
+	   ! grep 'LOCKSTEP MISMATCH' $$log | grep -v 'LOCKSTEP MISMATCH m_dac_tdata '; then \
+	  echo "lockstep-fails: the idle bit of m_dac_tdata failed $$failed runs as it must"; \
+	else \
+	  echo "lockstep-fails: the idle bit of m_dac_tdata was not caught on that port alone (exit $$status)"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------
 # Closure reading
 # ------------------------------------------------------------------
 

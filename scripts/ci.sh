@@ -94,6 +94,7 @@ if [ "$scope" = signoff ]; then
   step latency         ""                make --no-print-directory latency
   step reset_state     ""                make --no-print-directory reset-xcheck
   step bench_4state    ""                make --no-print-directory bench-4state
+  step lockstep        ""                make --no-print-directory lockstep
   step clock_switch    ""                bash tests/run_clock_switch.sh
   step passes_wrap     ""                bash tests/run_passes_wrap.sh
   step signoff         "gds"             signoff run signoff/fordyce_dpd.toml -j 8 ${SIGNOFF_ARGS:-}
@@ -129,6 +130,8 @@ else
     step clock_switch  ""                bash tests/run_clock_switch.sh
     step reset_state   ""                make --no-print-directory reset-xcheck
     step reset_fails   ""                make --no-print-directory reset-xcheck-fails
+    step lockstep      ""                make --no-print-directory lockstep
+    step lockstep_bad  ""                make --no-print-directory lockstep-fails
     step model_tests   ""                python3 -m pytest -q tests/
     finish passes_wrap
     finish signoff_project
