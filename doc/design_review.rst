@@ -310,3 +310,78 @@ The reviewer also checked and found sound the coefficients and their sum, the 33
 the adder tree depths, the number of zero slots, the latency and update loop bounds, the mode match and the reset
 specification. IR drop, the SLVT share and hold on the new flops could not be judged from the plan and are left to the
 ECO's sign-off.
+
+6 Release 1.2 review
+====================
+
+The plan's section on release 1.2 was reviewed before its RTL by a reviewer who had no part in it and was given only
+the requirements, the plan and the interface specification. The findings are listed in the following table with the
+plan's fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 6.1
+     - The standard cells' goal needs 4.5 mW, and the measures were predicted at exactly 4.5 mW before their own
+       costs. The circular lines still drive every entry's data pin on each word, the entry gates are clocked on
+       every advance, and the read multiplexers switch with the pointer, so P2 nets about 3.1 mW at best. P3's
+       threshold part is bounded by the 0.3 mW of leakage in all standard cells.
+     - high
+     - P2 is judged line by line at placement with the workload's activity, net of its gates, multiplexers and
+       write bus, and a line that does not pay is dropped. A fifth measure, P5, narrows the enables of pipelines
+       whose gates open more often than their results are taken. A target still missed after three attempts stays
+       listed with its best figure and cause.
+     - power breakdown at placement per measure; power breakdown on the routed database
+   * - 6.2
+     - Without P1 the total is about 83.4 mW, so 79.1 mW is reached only through the clock energy that the SRAM
+       views charge on idle edges, which a real SRAM saves internally. The silicon saving is about 5%.
+     - medium
+     - The plan and the records give the total with and without the gated macros' idle-edge energy, and state
+       that the target holds on the kit's views.
+     - power breakdown on the routed database, both totals in the run record
+   * - 6.3
+     - The gate's place was contradictory. As a tree sink, the macro pin lands one gate and wire stage after the
+       registers, which breaks the skew limit beyond 17 ps and costs hold at every macro input. In the old
+       buffer's place beside the tap, the gate's clock is early by the gate and the wire to the macro, against
+       20 ps of local skew in the stage budget.
+     - medium
+     - The gate stands beside its macro's clock pin and is the macro's driver. The tree script times the macro pin
+       through the gate when it chooses the tap and the gate's size, so the pin lands at the mean register arrival
+       as in release 1.1, and the enable meets a clock one gate delay early, which the stage budget now carries.
+     - clock report at the tree and after routing; setup of the enable paths at SS; hold at the macro inputs at SS
+       and FF; hold buffer count
+   * - 6.4
+     - A unit proof of a circular line against its shift form fails across a core reset in mid-traffic: the
+       pointer returns to zero while the contents stay, so the stale words leave in another order (C against G on
+       the error line).
+     - medium
+     - Each line is proved equal to its shift form once N - 1 advances have passed since the last reset. The stale
+       words reach no port: the main line's fall within the samples that are not sent, the basis and oscillator
+       lines' within the zero correction of the first 64 samples, and the capture side's within the wait after a
+       reset.
+     - unit proofs with that condition; lockstep bench on every testbench run, the reset runs included
+   * - 6.5
+     - P3 runs after detailed routing, so it cannot be judged at placement or global route.
+     - low
+     - P3 is judged on the routed database, before and after its stage, split into leakage and the rest.
+     - power breakdown before and after the P3 stage
+   * - 6.6
+     - The project's own IR drop script in shift was read as a copy of a sign-off check, and shift clocking is
+       unchanged.
+     - low
+     - Not taken. The sign-off's IR check judges the func_a workload only, and the specification's 2.5% holds in
+       every mode, so the project measures the drop of its shift activity itself. The plan states that shift
+       clocking is unchanged but for the new gates, which are open in shift.
+     - shift power and IR report on the routed database
+
+The reviewer also worked through and found sound the output timing of every circular line and the basis line's middle
+tap, stalls and back-pressure, stale contents and the four-state start, macro reads across clock switches, state
+changes and resets, scan shift and capture with the new gates, the stage budget against the read multiplexers, P1's
+predicted saving, and every sum of the section. The timing of the circular lines holds because the alignment delay
+takes its input from the main line's output register.

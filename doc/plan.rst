@@ -468,6 +468,10 @@ whose ports behave as release 1.1's in every cycle. Its targets are at most 79.1
 release 1.1), at least 10% less in the standard cells alone, no more in mode B than release 1.1, and every target of
 release 1.1 under the specification's limits. The RTL changes only where the breakdown below names a saving.
 
+The 79.1 mW target holds on the kit's SRAM views, which charge the macros' clock pins on every edge. Most of the
+saving below comes from that energy, which a real SRAM saves internally while ce_in is low, so the records give the
+total with and without it. Without it, the release saves about 5% of release 1.1's power.
+
 11.2 Breakdown
 --------------
 
@@ -514,11 +518,18 @@ P3    Drive and threshold by slack after routing,    about 1 mW          no effe
       RVT where slack allows                                             falls
 P4    A clock tree with larger leaf clusters and     about 0.5 mW        insertion delay, mode match and skew
       less skew on scan links                        (tree and hold)     held to the specification's limits
+P5    Pipeline enables narrowed to the cycles whose  to be measured      none at the ports; enables timed at their
+      results are taken, where a gate opens more                         gates
+      often than its results are used
 ====  =============================================  ==================  ==========================================
 
 P1 leaves the register file of the alignment delay ungated, because both its ports are enabled in 96 to 99% of the
-workload's cycles. P1's saving rests on the SRAM views' clock pin energy, which a real SRAM saves internally while
-ce_in is low, so the record states the sign-off's figure with and without it. P2 and P3 act on the standard cells.
+workload's cycles. P1's saving rests on the SRAM views' clock pin energy. P2 to P5 act on the standard cells, and
+together they are predicted at about the 4.5 mW that the standard cells' target needs, with no margin. P2's figure is
+before its own costs: the entry gates, the read multiplexers and the write bus, which still reaches every entry's data
+pin. P2 is therefore judged line by line at placement, and P5 is measured there too. P3 is judged on the routed
+database, before and after its stage, because it runs after routing, and its threshold part cannot exceed the 0.3 mW
+of leakage in the standard cells. A target that three attempts miss is listed with its best figure and cause.
 
 The following candidates were judged by the breakdown and not taken.
 
@@ -539,11 +550,13 @@ drives rd_out unknown after an edge with ce_in low, so no logic may use rd_out a
 edge does not reach the macro and rd_out holds instead, which no port can see. The read data of an access still comes
 one cycle after ce_in, from the edge that the gate passes.
 
-The gate takes the place of the buffer that each macro clock pin had, beside the tree tap that brings the pin nearest
-the mean register arrival, so the macro's clock arrival moves by the difference between the gate's delay and the
-buffer's, which the tree report measures. The enable's path to the gate is timed like a register's input, against the
-gate's clock, which arrives one gate delay before the macro's. Seven gates are added: four capture RAMs, two
-decimated RAMs and the coefficient store.
+The gate takes the place of the buffer that each macro clock pin had. It stands beside the macro's clock pin and
+drives it, and its clock input is wired to the tree tap that brings the macro pin nearest the mean register arrival.
+The tree script times the macro pin through the gate when it chooses the tap and the gate's size, so the pin lands
+where release 1.1's buffer put it. The enable's path to the gate is timed against the gate's clock, which arrives one
+gate delay, about 25 ps at SS, before the macro's, and section 7.1's 20 ps of local skew does not cover it. ce_in
+comes from registers or a short decode in each wrapper's parent, which leaves that margin. Seven gates are added: four
+capture RAMs, two decimated RAMs and the coefficient store.
 
 11.5 Circular delay lines
 -------------------------
@@ -570,10 +583,13 @@ Error delay (u_capture_error)          7        32      224         0.25 mW
 =====================================  =======  ======  ==========  ===========
 
 A line with a middle tap keeps it as its own output register. The contents after a core reset are stale in both
-forms, but in a different order, so the ports must be shown not to depend on them: a lockstep bench runs every run of
-the testbench on release 1.1's RTL and release 1.2's side by side and compares every output port in every cycle. The
-equivalence checker cannot prove the two forms equal, because their registers do not correspond, so each line is
-proved against its shift form by induction on the unit alone, and the rest rests on the lockstep bench.
+forms, but in a different order after a core reset in mid-traffic, because the pointer returns to zero while the
+contents stay. No port sees them: the main line's stale words fall within the samples that are not sent after a reset,
+the basis and oscillator lines' within the zero correction of the first 64 samples, and the capture side's within the
+wait after a reset. A lockstep bench runs every run of the testbench on release 1.1's RTL and release 1.2's side by
+side and compares every output port at every clock edge. The equivalence checker cannot prove the two forms equal,
+because their registers do not correspond, so each line is proved equal to its shift form on the unit alone, from the
+first N - 1 advances after a reset on, and the rest rests on the lockstep bench.
 
 11.6 Clock tree and repair
 --------------------------
@@ -582,13 +598,16 @@ The tree is built as before, with the macro gates as its macro sinks. Larger lea
 leaves that hold chain neighbours shorten the scan links' clock difference, so that hold repair adds fewer buffers.
 The insertion delay, the mode match and the skew stay within 350, 25 and 80 ps, and the tree report gives them per
 mode. P3 runs after detailed routing as a scripted stage on the routed database, which resizes and swaps threshold
-only where the setup and hold slack stay above the flow's margins, and is then routed incrementally.
+only where the setup and hold slack stay above the flow's margins, and is then routed incrementally. Shift clocking is
+unchanged but for the new gates, which are open in shift.
 
 11.7 Floorplan, scan and timing of scan_en
 ------------------------------------------
 
-The analysis unit's region grows to the share of the identification band that the 43-tap filter needs, so that it
-stands near 70% after placement, and the bands still tile the core. The new gates' enable registers are scan flops on
+The die may not grow, so the core keeps release 1.0's outline of 242.24 x 161.73 um, which was sized at RTL freeze
+for 54% starting utilization. Release 1.1's netlist fills it to 56.5% at the start. The regions take their widths in
+proportion to the units' cell areas, so the analysis unit's region grows with the 43-tap filter to about 55% at the
+start, and the bands still tile the core. The new gates' enable registers are scan flops on
 the chains, and every new gate is open in shift through its test enable. The change of scan_en between shift and
 capture is a slow tester signal. It is timed in the project's own report at scan_clk, as a data input to every scan
 flop's select and to every gate's test enable, with the shift mode's input delay.
@@ -598,6 +617,7 @@ flop's select and to every gate's test enable, with the shift mode's input delay
 
 Release 1.2's sign-off configuration holds the power targets as goals beside the locked limits: func_a power at most
 79.1 mW, the standard cells' part at least 10% below release 1.1's 45.0 mW, measured by the power breakdown from the
-same analysis, and func_b power no higher than release 1.1's. Shift power and its IR drop are measured by the
+same analysis, and func_b power no higher than release 1.1's. The records give func_a's total also without the gated
+macros' idle-edge clock energy. Shift power and its IR drop are measured by the
 project's own script from a shift simulation of the routed netlist through every chain. The project's checks of
 section 8 run on the new database, with the lockstep bench and the unit proofs added.
