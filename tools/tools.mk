@@ -81,6 +81,10 @@ POPPY_CMD = $(POPPY) sim
 # The same with its threads pinned, for the project's own simulations
 SIM_CMD = $(POPPY_CMD) --threads 1 --build-threads $(THREADS)
 
+# Records switching activity as SAIF. The caller fills in the file, the
+# instance (scan_flush_tb.dut) and the start in ticks of 1 ps.
+SIM_ACTIVITY = --activity {file} --activity-scope {scope} --activity-from {start}
+
 # The top-level testbench runs two-state from zeros, as in the sign-off's
 # Verilator build. In four states release 1.0's workload run fails on
 # unknown values in the first stored coefficient set, and release 1.1's
