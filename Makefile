@@ -547,6 +547,81 @@ lockstep-fails:
 	fi
 
 # ------------------------------------------------------------------
+# Shift power
+# ------------------------------------------------------------------
+
+.PHONY: shift-power shift-power-fails
+
+# Power and static IR drop in scan shift at TT, from a random pattern shifted
+# through every chain of the routed netlist at once. The chains are filled for
+# the preamble and one chain length, and the next SHIFT_WINDOW cycles are
+# recorded. Another layout is measured with, for example,
+# FLOW_DIR=build/eco/flow ROUTED=12_eco.
+LIB_TYPICAL       = $(strip $(call cell_libs,TT) $(MACRO_LIBS))
+SHIFT_DIR         = $(FLOW_DIR)/shift_power
+SHIFT_SPEF        = $(FINAL_SPEF)
+SHIFT_SAIF        = $(SHIFT_DIR)/shift.saif
+SHIFT_INPUTS      = $(FLOW_DIR)/$(ROUTED).odb $(FLOW_DIR)/$(ROUTED).v $(SHIFT_SPEF) $(SCAN_CHAINS)
+SHIFT_SEED        = 1
+SHIFT_WINDOW      = 1920
+SHIFT_SUPPLY      = 0.7
+SHIFT_IR_LIMIT    = 2.5
+SHIFT_UNANNOTATED = 0.1
+SHIFT_POWER       = python3 scripts/shift_power.py
+SHIFT_REPORT      = $(SHIFT_POWER) report --saif $(SHIFT_SAIF) --chains $(SCAN_CHAINS) --window $(SHIFT_WINDOW) \
+                    --layout $(FLOW_DIR)/$(ROUTED) --spef $(SHIFT_SPEF) --supply $(SHIFT_SUPPLY) \
+                    --unannotated-max $(SHIFT_UNANNOTATED)
+
+# One layout session: SAIF scope and work folder. The grid is fed at the
+# landing points of the sign-off configuration, and every macro draws its
+# Liberty power plus the allowance of the locked limits.
+define shift_session
+	$(SHIFT_POWER) inputs --sources signoff/power_sources.toml --limits signoff/fordyce_dpd.limits.toml \
+	  --supply $(SHIFT_SUPPLY) --work $(2)
+	@/usr/bin/time -f "shift_power %e s %M kB" -a -o $(FLOW_DIR)/times.log \
+	  env MODE_SDC=constraints/shift.sdc LIB_TYPICAL="$(LIB_TYPICAL)" SHIFT_SPEF=$(SHIFT_SPEF) \
+	  SHIFT_SAIF=$(SHIFT_SAIF) SHIFT_SCOPE=$(1) SHIFT_WORK=$(2) SHIFT_SUPPLY=$(SHIFT_SUPPLY) \
+	  $(LAYOUT_CMD) $(FLOW_SCRIPTS)/shift_power.tcl > $(2)/session.log 2>&1 || \
+	  { grep -E 'ERROR|Error' $(2)/session.log | head -n 20; echo "shift power session failed, see $(2)/session.log"; exit 1; }
+	@if grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(2)/session.log; then \
+	  echo "shift power: a constraint matches nothing"; exit 1; \
+	fi
+endef
+
+shift-power:
+	@for file in $(SHIFT_INPUTS); do \
+	  test -f $$file || { echo "shift-power: no $$file, which make route and make $(FINAL_SPEF) build"; exit 1; }; \
+	done
+	@rm -rf $(SHIFT_DIR) && mkdir -p $(SHIFT_DIR)
+	/usr/bin/time -f "shift_simulation %e s %M kB" -a -o $(FLOW_DIR)/times.log \
+	  $(SCAN_FLUSH) --netlist $(FLOW_DIR)/$(ROUTED).v --work $(SHIFT_DIR) --timeout 1200 \
+	  --pattern random --seed $(SHIFT_SEED) --window $(SHIFT_WINDOW) --activity "$(SIM_ACTIVITY)"
+	$(call shift_session,scan_flush_tb/dut,$(SHIFT_DIR))
+	$(SHIFT_REPORT) --work $(SHIFT_DIR) --ir-limit $(SHIFT_IR_LIMIT) --out $(FLOW_DIR)/shift_power.rpt
+
+# The activity read one level too high annotates no pin and must fail the
+# report, and so must the layout's own results against a tenth of the IR limit.
+SHIFT_CASE = $(SHIFT_DIR)/unannotated
+
+shift-power-fails:
+	@test -f $(SHIFT_SAIF) -a -f $(SHIFT_DIR)/power.json || { echo "shift-power-fails: run make shift-power first"; exit 1; }
+	@rm -rf $(SHIFT_CASE) && mkdir -p $(SHIFT_CASE)
+	$(call shift_session,scan_flush_tb,$(SHIFT_CASE))
+	@if $(SHIFT_REPORT) --work $(SHIFT_CASE) --ir-limit $(SHIFT_IR_LIMIT) > $(SHIFT_CASE).log 2>&1; then \
+	  cat $(SHIFT_CASE).log; echo "shift_power passed an activity file that annotates nothing"; exit 1; \
+	fi
+	@echo "shift_power failed an activity file that annotates nothing, as it must:"
+	@grep -E '^FAIL  [0-9]+ of [0-9]+ pins' $(SHIFT_CASE).log || \
+	  { cat $(SHIFT_CASE).log; echo "shift_power failed without the expected line"; exit 1; }
+	@limit=$$(python3 -c 'print($(SHIFT_IR_LIMIT) / 10)'); \
+	if $(SHIFT_REPORT) --work $(SHIFT_DIR) --ir-limit $$limit > $(SHIFT_DIR)/tight.log 2>&1; then \
+	  cat $(SHIFT_DIR)/tight.log; echo "shift_power passed the IR drop against $$limit%"; exit 1; \
+	fi; \
+	echo "shift_power failed the IR drop against $$limit%, as it must:"; \
+	[ $$(grep -c -E '^FAIL  (VDD|VSS) drops' $(SHIFT_DIR)/tight.log) -eq 2 ] && grep '^FAIL' $(SHIFT_DIR)/tight.log || \
+	  { cat $(SHIFT_DIR)/tight.log; echo "shift_power did not fail both rails"; exit 1; }
+
+# ------------------------------------------------------------------
 # Closure reading
 # ------------------------------------------------------------------
 

@@ -6,6 +6,7 @@
 import argparse
 import json
 import os
+import random
 import re
 import shlex
 import signal
@@ -25,6 +26,11 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 
 PREAMBLE = 64
 WALK = 64
+
+# The testbench's clock and the cycles that it resets before the first shift.
+# Its shift cycle n starts at the falling edge (RESET_CYCLES + 1 + n) * PERIOD_PS.
+PERIOD_PS = 10000
+RESET_CYCLES = 4
 
 
 class FlushError(Exception):
@@ -63,6 +69,19 @@ def pattern_bit(cycle, port):
     if PREAMBLE <= cycle < PREAMBLE + WALK:
         return int(cycle - PREAMBLE == port)
     return (cycle // 2) % 2
+
+
+def make_stimulus(args, chains):
+    longest = max(c["length"] for c in chains)
+    if args.pattern == "flush":
+        cycles = longest + PREAMBLE + WALK
+        return [[pattern_bit(cycle, port) for port in range(8)] for cycle in range(cycles)]
+
+    # Random bits fill the chains for the preamble and one chain length, and keep
+    # shifting through the recorded window.
+    draw = random.Random(args.seed)
+    cycles = PREAMBLE + longest + args.window
+    return [[draw.getrandbits(1) for port in range(8)] for cycle in range(cycles)]
 
 
 # ------------------------------------------------------------------
@@ -104,10 +123,37 @@ def write_kit_models(kit, used, skip, path):
 # Simulation
 # ------------------------------------------------------------------
 
-def simulate(args, work, cycles):
+def activity_arguments(args, work, first):
+    # The simulator's own options come from the caller, with the file, scope and
+    # start time filled in.
+    if not args.window:
+        return []
+    if "{file}" not in args.activity or "{start}" not in args.activity:
+        raise FlushError("the activity arguments need {file} and {start}")
+    (work / "shift.saif").unlink(missing_ok=True)
+    return shlex.split(args.activity.format(file=work / "shift.saif", scope="scan_flush_tb.dut",
+                                            start=(RESET_CYCLES + 1 + first) * PERIOD_PS))
+
+
+def check_activity(path, window):
+    if not path.exists():
+        raise FlushError(f"the simulator wrote no {path}")
+    with open(path) as saif:
+        head = saif.read(4096)
+    scale = re.search(r"\(TIMESCALE\s+(\d+)\s*(ps|ns)\)", head)
+    duration = re.search(r"\(DURATION\s+(\d+)\)", head)
+    if not scale or not duration:
+        raise FlushError(f"{path} gives no TIMESCALE or DURATION")
+    ticks = int(duration.group(1)) * int(scale.group(1)) * (1000 if scale.group(2) == "ns" else 1)
+    if ticks != window * PERIOD_PS:
+        raise FlushError(f"{path} lasts {ticks} ps, not the {window} cycles of the window")
+    print(f"activity: {window} shift cycles recorded in {path}")
+
+
+def simulate(args, work, cycles, extra):
     if not args.simulator.strip():
         raise FlushError("no simulator command given")
-    command = shlex.split(args.simulator) + [
+    command = shlex.split(args.simulator) + extra + [
         "-f", str(work / "files.f"), "--top", "scan_flush_tb",
         f"+stimulus={work / 'stimulus.txt'}", f"+response={work / 'response.txt'}", f"+cycles={cycles}"]
     (work / "response.txt").unlink(missing_ok=True)
@@ -167,14 +213,22 @@ def main():
                         default=os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7/verilog/stdcell")
     parser.add_argument("--work", default="build/scan_flush")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for build and run")
+    parser.add_argument("--pattern", choices=("flush", "random"), default="flush")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the random pattern")
+    parser.add_argument("--window", type=int, default=0,
+                        help="shift cycles recorded after the chains fill, random pattern only")
+    parser.add_argument("--activity", default="",
+                        help="simulator arguments that record activity from {start} into {file} under {scope}")
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     try:
         chains = read_chains(args.chains)
-        cycles = max(c["length"] for c in chains) + PREAMBLE + WALK
-        stimulus = [[pattern_bit(cycle, port) for port in range(8)] for cycle in range(cycles)]
+        if args.window and args.pattern != "random":
+            raise FlushError("a recorded window needs the random pattern")
+        stimulus = make_stimulus(args, chains)
+        cycles = len(stimulus)
         (work / "stimulus.txt").write_text("".join("".join(str(b) for b in reversed(bits)) + "\n" for bits in stimulus))
 
         used = netlist_cells(args.netlist)
@@ -182,9 +236,11 @@ def main():
         sources = OWN_MODELS + MACRO_MODELS + [work / "kit_cells.v", Path(args.netlist).resolve(), TESTBENCH]
         (work / "files.f").write_text("".join(f"{path}\n" for path in sources))
 
-        response = simulate(args, work, cycles)
+        response = simulate(args, work, cycles, activity_arguments(args, work, cycles - args.window))
         if len(response) != cycles or any(not re.fullmatch(r"[01xz]{8}", line) for line in response):
             raise FlushError(f"response has {len(response)} lines of 8 bits for {cycles} cycles")
+        if args.window:
+            check_activity(work / "shift.saif", args.window)
     except (FlushError, OSError, KeyError, ValueError, TypeError, json.JSONDecodeError) as error:
         print(f"FAIL  scan flush could not run: {type(error).__name__}: {error}")
         return 1

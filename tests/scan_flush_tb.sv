@@ -89,6 +89,9 @@ module scan_flush_tb;
       scan_in = stimulus[cycle];
     end
 
+    // The last bit is shifted in before the run ends, so a recorded window
+    // holds whole cycles.
+    @(negedge scan_clk);
     $fclose(response);
     $display("SCAN FLUSH DONE %0d cycles", cycles);
     $finish;

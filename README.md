@@ -210,6 +210,7 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make bench-runs`, `make bench-4state` | every testbench run of design.json two-state, and the workload in four states |
 | `make lockstep`, `make lockstep-fails` | every testbench run with release 1.1's RTL (commit 3f312c1) beside the current RTL, every output compared at every clock edge; the same with one data bit of the current copy broken |
 | `make equiv-route` | the routed netlist against the synthesized netlist |
+| `make shift-power` | build/flow/shift_power.rpt: power and static IR drop in scan shift at TT, from a random pattern shifted through the routed netlist's chains |
 | `make signoff` | the routed layout from a clean checkout, the project's checks on it and the sign-off |
 | `make ci` | the test command: the CI steps below, with a closing count |
 | `python3 model/converge.py` | identification passes through the model |
