@@ -36,6 +36,7 @@ Record  Stage reached               WNS, ps      TNS, ps        Hold, ps    Over
 18      ECO, detailed routing       met          0              met         none      0      23,203
 19      ECO sign-off                +36.6        0              +6.9        none      0      23,203
 20      ECO release, clean rebuild  +36.6        0              +6.9        none      0      23,203
+21      power breakdown of 20       n/a          n/a            n/a         n/a       n/a    23,203
 ======  ==========================  ===========  =============  ==========  ========  =====  ===========
 
 Records 12, 13, 14, 16, 19 and 20 give the sign-off command's own figures, with its extraction, at SS for setup and FF for
@@ -49,3 +50,5 @@ lists the ECO stage's ten runs on the patched RTL, whose final layout met setup 
 extraction. Record 19 gives its sign-off, and record 20 its recording run, its release bars and the rebuild of both
 releases from a clean clone.
 
+Record 21 breaks the power of release 1.1's layout down by unit and class in func_a, func_b and shift, with the duty
+of every clock gate and macro in the workload. It is the baseline of release 1.2's power measures.
