@@ -17,7 +17,22 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # ------------------------------------------------------------------
 
 # The tree builder would give the macros a tree of their own, clocked well before the
-# registers, so their pins are taken off and hung on the register tree afterwards.
+# registers, so their pins are taken off and hung on the register tree afterwards. A
+# macro whose wrapper gates its clock keeps its gate as its driver, and the gate's
+# clock input is taken off instead.
+proc macro_gate {net} {
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate ne "" && [llength [$net getITerms]] != 2} {
+    error "the gate [$gate getName] drives more than its macro"
+  }
+  return $gate
+}
+
 set block [ord::get_db_block]
 set macro_clocks {}
 foreach inst [$block getInsts] {
@@ -29,13 +44,21 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
       continue
     }
-    if {[$net getSigType] eq "CLOCK" || [regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
-      lappend macro_clocks $iterm $net
+    if {[$net getSigType] ne "CLOCK" && ![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set gate [macro_gate $net]
+    if {$gate eq ""} {
+      lappend macro_clocks $iterm $net ""
       $iterm disconnect
+    } else {
+      set input [$gate findITerm CLK]
+      lappend macro_clocks $iterm [$input getNet] $gate
+      $input disconnect
     }
   }
 }
-puts "macro clock pins taken off: [expr {[llength $macro_clocks] / 2}]"
+puts "macro clock pins taken off: [expr {[llength $macro_clocks] / 3}]"
 
 # ------------------------------------------------------------------
 # Tree
@@ -105,19 +128,21 @@ foreach pin [all_registers -clock_pins] {
 set target [expr {$sum / max($count, 1)}]
 puts [format "registers: mean clock arrival %.1f ps over %d pins" $target $count]
 
-# A macro's clock pin is a heavy load, so each pin gets a buffer of its own, which
-# stands beside the tap's driver and drives the wire to the macro, so that the tree
-# net carries no long branch. The tap is the tree net that brings the macro nearest
-# the mean register arrival: the best taps by estimate (CTS_MACRO_TRIES), counting
-# CTS_MACRO_SLOPE for each micron to the pin, are tried in turn with each tree buffer
-# size, and timed.
+# A macro's clock pin is a heavy load, so each ungated pin gets a buffer of its own,
+# which stands beside the tap's driver and drives the wire to the macro, so that the
+# tree net carries no long branch. A gated pin keeps its gate beside the macro, and the
+# wire runs from the tap to the gate. The tap is the tree net that brings the macro
+# pin nearest the mean register arrival: the best taps by estimate (CTS_MACRO_TRIES),
+# counting CTS_MACRO_SLOPE for each micron to the pin, are tried in turn with each
+# driver size, and the macro pin is timed through the buffer or the gate.
 set db [ord::get_db]
 set buffer_master [$db findMaster $::env(CTS_ROOT_BUFFER)]
 set buffer_masters [lmap name $::env(CTS_BUFFERS) {$db findMaster $name}]
+set gate_masters [lmap name $::env(CTS_MACRO_GATES) {$db findMaster $name}]
 set tree [lsort -unique [tree_nets [lindex $macro_clocks 1]]]
 set offset 25.0
 set index 0
-foreach {iterm net} $macro_clocks {
+foreach {iterm net gate} $macro_clocks {
   set pin [$iterm getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -146,26 +171,36 @@ foreach {iterm net} $macro_clocks {
     set taps [list $nearest]
   }
 
-  set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
-  $buffer setLocation [$pin xMin] [$pin yMin]
-  $buffer setPlacementStatus PLACED
-  set leaf [odb::dbNet_create $block "macro_clock_$index"]
-  $leaf setSigType CLOCK
-  [$buffer findITerm Y] connect $leaf
-  $iterm connect $leaf
-  incr index
+  if {$gate eq ""} {
+    set macro_driver [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
+    set leaf [odb::dbNet_create $block "macro_clock_$index"]
+    $leaf setSigType CLOCK
+    [$macro_driver findITerm Y] connect $leaf
+    $iterm connect $leaf
+    set input [$macro_driver findITerm A]
+    set masters $buffer_masters
+    incr index
+  } else {
+    set macro_driver $gate
+    [[$macro_driver findITerm GCLK] getNet] setSigType CLOCK
+    set input [$macro_driver findITerm CLK]
+    set masters $gate_masters
+  }
+  $macro_driver setLocation [$pin xMin] [$pin yMin]
+  $macro_driver setPlacementStatus PLACED
 
   set best ""
   foreach tap [lrange [lsort -real -index 3 $taps] 0 [expr {$::env(CTS_MACRO_TRIES) - 1}]] {
     lassign $tap candidate tap_arrival distance score tap_x tap_y
-    $buffer setLocation $tap_x $tap_y
-    set input [$buffer findITerm A]
+    if {$gate eq ""} {
+      $macro_driver setLocation $tap_x $tap_y
+    }
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
     $input connect $candidate
-    foreach master $buffer_masters {
-      $buffer swapMaster $master
+    foreach master $masters {
+      $macro_driver swapMaster $master
       estimate_parasitics -placement
       set arrival [late_arrival [pin_name $iterm]]
       if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
@@ -174,10 +209,12 @@ foreach {iterm net} $macro_clocks {
     }
   }
   lassign $best tap arrival distance own master tap_x tap_y
-  $buffer setLocation $tap_x $tap_y
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $tap
-  $buffer swapMaster $master
+  if {$gate eq ""} {
+    $macro_driver setLocation $tap_x $tap_y
+  }
+  $input disconnect
+  $input connect $tap
+  $macro_driver swapMaster $master
   set offset [expr {($offset + $own - $::env(CTS_MACRO_SLOPE) * $distance) / 2}]
   puts [format "macro clock %s on %s by %s, tap %.1f um away, arrival %.1f ps against %.1f" \
     [pin_name $iterm] [$tap getName] [$master getName] $distance $arrival $target]

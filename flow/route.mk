@@ -13,6 +13,7 @@ CTS_ARGS           = -max_slew 60
 CTS_MACRO_REACH    = 100
 CTS_MACRO_TRIES    = 8
 CTS_MACRO_SLOPE    = 0.5
+CTS_MACRO_GATES    = ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
 CLOCK_ROOT_PIN     = u_clock.u_root.u_or/Y
 
 # ------------------------------------------------------------------
