@@ -5,13 +5,16 @@
 include = ["signoff/fordyce_dpd.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
+# The layout is the routed DEF unless -D layout_def=... names a stage's DEF,
+# for a power estimate with the workload before routing
 [vars]
 power_mode     = "func_a"
 power_workload = "test=workload"
+layout_def     = "build/flow/10_detail_route.def"
 
 [files]
 synth = "build/synth/fordyce_dpd.v"
-def   = "build/flow/10_detail_route.def"
+def   = "$layout_def"
 gds   = "build/flow/final.gds"
 
 # ------------------------------------------------------------------
@@ -93,3 +96,19 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after the first placement"
+
+# ------------------------------------------------------------------
+# Power targets of release 1.2
+# ------------------------------------------------------------------
+
+# 10% below release 1.1's 87.93 mW in the mode A workload at TT, allowance included
+[[goal]]
+figure = "power_mw"
+max    = 79.1
+
+# The standard cells alone, 10% below release 1.1's 45.02 mW, so that the saving
+# does not rest on the SRAM views alone
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 40.52
