@@ -221,6 +221,23 @@ foreach {iterm net gate} $macro_clocks {
 }
 estimate_parasitics -placement
 
+# A macro gate leaves its unit's region, which would pull it back from the macro
+# when it is legalized, and joins the region around the macro pin instead.
+set gate_names {}
+foreach {iterm net gate} $macro_clocks {
+  if {$gate ne ""} {
+    lappend gate_names [$gate getName]
+  }
+}
+set kept {}
+foreach entry $::stage_regions {
+  lassign $entry name type boxes members
+  lappend kept [list $name $type $boxes [lmap member $members {
+    expr {[lsearch -exact $gate_names $member] >= 0 ? [continue] : $member}
+  }]]
+}
+set ::stage_regions $kept
+
 unset_case_analysis [get_ports test_mode]
 stage_lay_regions
 detailed_placement
