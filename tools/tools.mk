@@ -92,6 +92,10 @@ SIM_ACTIVITY = --activity {file} --activity-scope {scope} --activity-from {start
 # FAIL and exits 0 either way, so its last line must be read.
 BENCH_CMD = timeout 300 $(SIM_CMD) --x-initial 0 --timescale 1ns/1ps --seed 1
 
+# The same run on a stage's netlist with the kit's cell models, for its
+# activity. It takes minutes, so the caller sets the time limit.
+NETLIST_BENCH_CMD = $(SIM_CMD) --x-initial 0 --timescale 1ns/1ps --seed 1
+
 # Every run of the design description's testbench, each from the project
 # root as the sign-off runs it. A run passes only when it exits 0 and its
 # last line is BENCH PASS.
