@@ -740,16 +740,26 @@ power-breakdown: $(POWER_LEAKAGE)
 	  --activity $(POWER_SIGNOFF)/activity/activity.tcl --def $(FINAL_DEF) --leakage-ss $(POWER_LEAKAGE) \
 	  --report $(POWER_REPORT)
 
-# The breakdown must read a small complete case and refuse each broken copy of it.
+# The breakdown must read a small complete case, with its activity in either
+# form and to the same report, and refuse each broken copy of it. A broken
+# case that holds a table of pin activity is read in that form.
 power-breakdown-fails: | $(FLOW_DIR)
-	@$(POWER_BREAKDOWN) --instances $(POWER_CASES)/instances.tsv --activity $(POWER_CASES)/activity.tcl \
-	  --def $(POWER_CASES)/small.def --leakage-ss $(POWER_CASES)/leakage_ss.tsv \
-	  --report $(FLOW_DIR)/power_case.rpt > $(FLOW_DIR)/power_case.log 2>&1 || \
-	  { cat $(FLOW_DIR)/power_case.log; echo "power_breakdown failed the good case"; exit 1; }
+	@for form in tcl tsv; do \
+	  activity="--activity $(POWER_CASES)/activity.tcl"; \
+	  if [ $$form = tsv ]; then activity="--activity-tsv $(POWER_CASES)/activity.tsv"; fi; \
+	  $(POWER_BREAKDOWN) --instances $(POWER_CASES)/instances.tsv $$activity \
+	    --def $(POWER_CASES)/small.def --leakage-ss $(POWER_CASES)/leakage_ss.tsv \
+	    --report $(FLOW_DIR)/power_case.$$form.rpt > $(FLOW_DIR)/power_case.log 2>&1 || \
+	    { cat $(FLOW_DIR)/power_case.log; echo "power_breakdown failed the good case ($$form)"; exit 1; }; \
+	done
+	@diff <(grep -v '^activity ' $(FLOW_DIR)/power_case.tcl.rpt) <(grep -v '^activity ' $(FLOW_DIR)/power_case.tsv.rpt) || \
+	  { echo "power_breakdown read the two forms of the good case differently"; exit 1; }
 	@for case in $(POWER_CASES)/bad_*; do \
 	  name=$$(basename $$case); work=$(FLOW_DIR)/power_cases/$$name; \
 	  rm -rf $$work && mkdir -p $$work && cp $(POWER_CASES)/*.* $$work/ && cp $$case/* $$work/ || exit 1; \
-	  if $(POWER_BREAKDOWN) --instances $$work/instances.tsv --activity $$work/activity.tcl --def $$work/small.def \
+	  activity="--activity $$work/activity.tcl"; \
+	  if [ -f $$case/activity.tsv ]; then activity="--activity-tsv $$work/activity.tsv"; fi; \
+	  if $(POWER_BREAKDOWN) --instances $$work/instances.tsv $$activity --def $$work/small.def \
 	       --leakage-ss $$work/leakage_ss.tsv --report $$work/breakdown.rpt > $$work.log 2>&1; then \
 	    echo "power_breakdown passed the bad case $$name"; exit 1; \
 	  fi; \

@@ -24,6 +24,7 @@ MACRO_ENABLE_PINS = ("ce_in", "wen_in", "ren_in", "we_in")
 SOURCE_GATES = ("u_clock.",)
 CLOCK_PORTS = ("clk_rf", "clk_bb", "scan_clk")
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+ACTIVITY_COLUMNS = ["pin", "density_per_s", "duty", "source"]
 
 
 class BreakdownError(Exception):
@@ -83,6 +84,24 @@ def read_activity(path):
         if match:
             activity[bare(match.group(1))] = (float(match.group(2)), float(match.group(3)))
         elif line.startswith('set "::so::activity('):
+            raise BreakdownError(f"{path}:{number}: unparsed activity '{line[:60]}'")
+    if not activity:
+        raise BreakdownError(f"{path}: no activity")
+    return activity
+
+
+def read_activity_table(path):
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != ACTIVITY_COLUMNS:
+        raise BreakdownError(f"{path}: not a pin activity table")
+    activity = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(ACTIVITY_COLUMNS):
+            raise BreakdownError(f"{path}:{number}: unparsed activity '{line[:60]}'")
+        try:
+            activity[bare(fields[0])] = (float(fields[1]), float(fields[2]))
+        except ValueError:
             raise BreakdownError(f"{path}:{number}: unparsed activity '{line[:60]}'")
     if not activity:
         raise BreakdownError(f"{path}: no activity")
@@ -200,17 +219,23 @@ def table(title, header, rows, widths):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--instances", required=True, help="per-instance power of the sign-off's power run")
-    parser.add_argument("--activity", required=True, help="workload activity that the power was computed with")
-    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
+    sources = parser.add_mutually_exclusive_group(required=True)
+    sources.add_argument("--activity", help="workload activity that the power was computed with, as Tcl")
+    sources.add_argument("--activity-tsv", help="the same as a table: pin, density_per_s, duty, source")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the layout that the power was computed on")
     parser.add_argument("--leakage-ss", required=True, help="per-instance leakage at SS")
     parser.add_argument("--limits", required=True, help="limits file with the macros' allowance")
     parser.add_argument("--fill-cells", default="", help="fill and decap masters")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--title", default="Power breakdown of the routed layout")
     args = parser.parse_args()
 
     try:
         power = read_instances(args.instances)
-        activity = read_activity(args.activity)
+        if args.activity:
+            activity = read_activity(args.activity)
+        else:
+            activity = read_activity_table(args.activity_tsv)
         leakage_ss = read_leakage(args.leakage_ss)
         design = flowlib.read_def(args.def_file, nets=True)
         network, sinks, loads, output_net = trace_clocks(design)
@@ -271,8 +296,9 @@ def main():
     liberty = sum(row[3] for row in by_class.values())
     macro_liberty = by_class["macros"][3]
     cells = liberty - macro_liberty
-    lines = ["Power breakdown of the routed layout", ""]
-    lines += [f"def        {args.def_file}", f"instances  {args.instances}", f"activity   {args.activity}", ""]
+    lines = [args.title, ""]
+    lines += [f"def        {args.def_file}", f"instances  {args.instances}",
+              f"activity   {args.activity or args.activity_tsv}", ""]
     lines += table("Totals, typical corner, workload activity", ["Figure", "mW"], [
         ["Liberty power, every instance", f"{mw(liberty):.3f}"],
         ["Macros' Liberty power", f"{mw(macro_liberty):.3f}"],
@@ -361,8 +387,9 @@ def main():
         gate = sinks.get(inst)
         rows.append([name, design.components[inst]["master"], f"{mw(power[name][1][3]):.3f}",
                      ", ".join(enables), bare(gate) if gate else "none"])
+    name_width = max([48] + [len(row[0]) for row in rows])
     lines += table("Macros: Liberty power, share of cycles with each enable high, gate above the clock pin",
-                   ["Macro", "Master", "mW", "Enables %", "Gate"], rows, [48, 18, 6, 28, 24])
+                   ["Macro", "Master", "mW", "Enables %", "Gate"], rows, [name_width, 18, 6, 28, 24])
 
     if problems:
         for problem in problems[:20]:
