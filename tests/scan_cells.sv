@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// scan_cells.sv  Flop models of the kit for netlist simulation
+// scan_cells.sv  Flop and gate models of the kit for netlist simulation
 // ------------------------------------------------------------------
 
 // The kit's flops are tables that update in the active region, so under
@@ -31,6 +31,13 @@ endmodule
 module cell; \
 endmodule
 
+`define GATE_CELL(cell) \
+module cell (input logic CLK, input logic ENA, input logic SE, output logic GCLK); \
+  logic enable_latched; \
+  always_latch if (!CLK) enable_latched = ENA | SE; \
+  assign GCLK = CLK & enable_latched; \
+endmodule
+
 // ------------------------------------------------------------------
 // Scan flops
 // ------------------------------------------------------------------
@@ -57,6 +64,16 @@ endmodule
 
 `SET_RESET_FLOP(DFFASRHQNx1_ASAP7_75t_L)
 `SET_RESET_FLOP(DFFASRHQNx1_ASAP7_75t_SL)
+
+// ------------------------------------------------------------------
+// Macro clock gates
+// ------------------------------------------------------------------
+
+// The tree may size a macro's gate up from ICGx2_ASAP7_75t_SL, whose model
+// is the testbench's own.
+`GATE_CELL(ICGx3_ASAP7_75t_SL)
+`GATE_CELL(ICGx4_ASAP7_75t_SL)
+`GATE_CELL(ICGx5_ASAP7_75t_SL)
 
 // ------------------------------------------------------------------
 // Physical cells
