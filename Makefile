@@ -767,6 +767,91 @@ power-breakdown-fails: | $(FLOW_DIR)
 	done
 
 # ------------------------------------------------------------------
+# Power estimate before routing
+# ------------------------------------------------------------------
+
+.PHONY: power-estimate
+
+# The workload run of the top-level testbench on a stage's netlist, recorded
+# over the whole run, and the power of the stage's database at TT with that
+# activity and func_a. Wires are estimated from the placement before global
+# routing and from the global routes after it, and the routed stage reads the
+# extracted parasitics. Another layout or parasitics are measured with, for
+# example, FLOW_DIR=build/eco/flow STAGE=12_eco ESTIMATE_PARASITICS=placement.
+STAGE               ?= 6_detail_place
+ESTIMATE_NUMBER      = $(firstword $(subst _, ,$(STAGE)))
+ESTIMATE_DIR         = $(POWER_DIR)/estimate.$(STAGE)
+ESTIMATE_SPEF       ?= $(FINAL_SPEF)
+ESTIMATE_TREE        = $(shell [ "$(ESTIMATE_NUMBER)" -ge 7 ] 2>/dev/null && echo 1 || echo 0)
+ESTIMATE_PARASITICS ?= $(shell n=$(ESTIMATE_NUMBER); \
+  if [ "$$n" -lt 9 ] 2>/dev/null; then echo placement; \
+  elif [ "$$n" -eq 9 ]; then echo global; else echo spef:$(ESTIMATE_SPEF); fi)
+ESTIMATE_KIND        = $(firstword $(subst :, ,$(ESTIMATE_PARASITICS)))
+ESTIMATE_WORK        = $(ESTIMATE_DIR)/$(ESTIMATE_KIND)
+ESTIMATE_REPORT      = $(POWER_DIR)/estimate.$(STAGE).rpt
+ESTIMATE_RUN         = $(ESTIMATE_DIR)/workload
+ESTIMATE_SAIF        = $(ESTIMATE_RUN)/workload.saif
+ESTIMATE_SCOPE       = $(BENCH_TOP)/dut
+ESTIMATE_UNANNOTATED = 0.1
+ESTIMATE_NETLIST     = $(or $(wildcard $(FLOW_DIR)/$(STAGE).v),$(ESTIMATE_DIR)/$(STAGE).v)
+ESTIMATE_MODELS      = $(wildcard $(BENCH_MODELS)) tests/scan_cells.sv
+WORKLOAD_ACTIVITY    = python3 scripts/workload_activity.py
+ESTIMATE_CHECK       = $(WORKLOAD_ACTIVITY) check --unannotated-max $(ESTIMATE_UNANNOTATED) \
+                       --parasitics $(ESTIMATE_PARASITICS) --tree $(ESTIMATE_TREE)
+
+# One layout session: SAIF scope and work folder
+define estimate_session
+	@/usr/bin/time -f "%e" -o $(2)/session.time \
+	  env STAGE=$(STAGE) MODE_SDC=constraints/func_a.sdc LIB_TYPICAL="$(LIB_TYPICAL)" TREE_BUILT=$(ESTIMATE_TREE) \
+	  PARASITICS=$(ESTIMATE_PARASITICS) ESTIMATE_SAIF=$(ESTIMATE_SAIF) ESTIMATE_SCOPE=$(1) ESTIMATE_WORK=$(2) \
+	  $(LAYOUT_CMD) $(FLOW_SCRIPTS)/power_estimate.tcl > $(2)/session.log 2>&1 || \
+	  { grep -E 'ERROR|Error' $(2)/session.log | head -n 20; echo "power estimate session failed, see $(2)/session.log"; exit 1; }
+	@echo "power_estimate $(STAGE) $$(cat $(2)/session.time) s" >> $(FLOW_DIR)/times.log
+	@if grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(2)/session.log; then \
+	  echo "power estimate: a constraint matches nothing"; exit 1; \
+	fi
+endef
+
+# A stage that writes no netlist (9_global_route) is written out from its database.
+$(ESTIMATE_DIR)/$(STAGE).v: $(FLOW_DIR)/$(STAGE).odb
+	@mkdir -p $(ESTIMATE_DIR)
+	ESTIMATE_NETLIST=$@.part STAGE=$(STAGE) LIB_TYPICAL="$(LIB_TYPICAL)" $(LAYOUT_CMD) $(FLOW_SCRIPTS)/power_estimate.tcl \
+	  > $(ESTIMATE_DIR)/netlist.log 2>&1 || { tail -n 20 $(ESTIMATE_DIR)/netlist.log; exit 1; }
+	mv $@.part $@
+
+$(ESTIMATE_SAIF): $(FLOW_DIR)/$(STAGE).odb $(ESTIMATE_NETLIST) $(BENCH_DESIGN) $(BENCH_DIR)/dpd_tb_pkg.sv $(BENCH_DIR)/fordyce_dpd_tb.sv \
+                  $(ESTIMATE_MODELS) scripts/workload_activity.py scripts/scan_flush.py
+	@mkdir -p $(ESTIMATE_RUN)
+	/usr/bin/time -f "power_estimate_simulation $(STAGE) %e s %M kB" -a -o $(FLOW_DIR)/times.log \
+	  $(WORKLOAD_ACTIVITY) simulate --netlist $(ESTIMATE_NETLIST) --work $(ESTIMATE_RUN) \
+	  --kit $(PLATFORM_DIR)/verilog/stdcell --simulator "$(NETLIST_BENCH_CMD)" --activity "$(SIM_ACTIVITY)"
+
+$(ESTIMATE_DIR)/leakage_ss.tsv: $(FLOW_DIR)/$(STAGE).odb scripts/power_leakage.tcl
+	@mkdir -p $(ESTIMATE_DIR)
+	LEAKAGE_LIBS="$(LIB_SLOW)" LEAKAGE_DEF=$(FLOW_DIR)/$(STAGE).def LEAKAGE_TSV=$@.part \
+	  $(LAYOUT_CMD) scripts/power_leakage.tcl > $(ESTIMATE_DIR)/leakage_ss.log 2>&1 || \
+	  { tail -n 20 $(ESTIMATE_DIR)/leakage_ss.log; exit 1; }
+	mv $@.part $@
+
+# The estimate is the breakdown of the session's power with the run's own
+# section after it, which the check writes only when run and annotation pass.
+power-estimate: $(ESTIMATE_SAIF) $(ESTIMATE_DIR)/leakage_ss.tsv $(patsubst spef:%,%,$(filter spef:%,$(ESTIMATE_PARASITICS)))
+	@case "$(ESTIMATE_PARASITICS)" in placement|global|spef:?*) ;; \
+	  *) echo "power-estimate: no parasitics for $(STAGE) ($(ESTIMATE_PARASITICS))"; exit 1;; esac
+	@rm -rf $(ESTIMATE_WORK) $(ESTIMATE_REPORT) && mkdir -p $(ESTIMATE_WORK)
+	$(call estimate_session,$(ESTIMATE_SCOPE),$(ESTIMATE_WORK))
+	$(ESTIMATE_CHECK) --work $(ESTIMATE_WORK) --simulation $(ESTIMATE_RUN) --netlist $(ESTIMATE_NETLIST) \
+	  --summary $(ESTIMATE_WORK)/activity.rpt
+	$(POWER_BREAKDOWN) --instances $(ESTIMATE_WORK)/instances.tsv --activity-tsv $(ESTIMATE_WORK)/pins.tsv \
+	  --def $(FLOW_DIR)/$(STAGE).def --leakage-ss $(ESTIMATE_DIR)/leakage_ss.tsv --report $(ESTIMATE_WORK)/breakdown.rpt \
+	  --title "Power estimate of $(STAGE) with the workload's activity, parasitics $(ESTIMATE_PARASITICS)" \
+	  > $(ESTIMATE_WORK)/breakdown.log || { grep FAIL $(ESTIMATE_WORK)/breakdown.log; exit 1; }
+	cat $(ESTIMATE_WORK)/breakdown.rpt $(ESTIMATE_WORK)/activity.rpt > $(ESTIMATE_REPORT)
+	@sed -n '/^Totals/,/^Power by unit/p' $(ESTIMATE_REPORT) | head -n -1
+	@cat $(ESTIMATE_WORK)/activity.rpt
+	@echo "power-estimate: report $(ESTIMATE_REPORT)"
+
+# ------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------
 
