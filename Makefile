@@ -770,7 +770,7 @@ power-breakdown-fails: | $(FLOW_DIR)
 # Power estimate before routing
 # ------------------------------------------------------------------
 
-.PHONY: power-estimate
+.PHONY: power-estimate power-estimate-fails power-estimate-scope-fails
 
 # The workload run of the top-level testbench on a stage's netlist, recorded
 # over the whole run, and the power of the stage's database at TT with that
@@ -850,6 +850,48 @@ power-estimate: $(ESTIMATE_SAIF) $(ESTIMATE_DIR)/leakage_ss.tsv $(patsubst spef:
 	@sed -n '/^Totals/,/^Power by unit/p' $(ESTIMATE_REPORT) | head -n -1
 	@cat $(ESTIMATE_WORK)/activity.rpt
 	@echo "power-estimate: report $(ESTIMATE_REPORT)"
+
+# The check must pass a small complete case and fail each broken copy of it
+# with the expected line. A broken case holds only the files that differ.
+ESTIMATE_CASES     = tests/cases/estimate
+ESTIMATE_CASE_WORK = $(FLOW_DIR)/estimate_cases
+ESTIMATE_CASE      = $(WORKLOAD_ACTIVITY) check --unannotated-max $(ESTIMATE_UNANNOTATED) --parasitics placement \
+                     --tree 0 --netlist case.v
+
+power-estimate-fails:
+	@rm -rf $(ESTIMATE_CASE_WORK) && mkdir -p $(ESTIMATE_CASE_WORK)
+	@$(ESTIMATE_CASE) --work $(ESTIMATE_CASES)/good --simulation $(ESTIMATE_CASES)/good \
+	  --summary $(ESTIMATE_CASE_WORK)/good.rpt > $(ESTIMATE_CASE_WORK)/good.log 2>&1 && \
+	  test -s $(ESTIMATE_CASE_WORK)/good.rpt || \
+	  { cat $(ESTIMATE_CASE_WORK)/good.log; echo "workload_activity failed the good case"; exit 1; }
+	@for case in $(ESTIMATE_CASES)/bad_*; do \
+	  name=$$(basename $$case); work=$(ESTIMATE_CASE_WORK)/$$name; \
+	  mkdir -p $$work && cp $(ESTIMATE_CASES)/good/* $$work/ && cp $$case/* $$work/ || exit 1; \
+	  if $(ESTIMATE_CASE) --work $$work --simulation $$work --summary $$work/activity.rpt > $$work.log 2>&1; then \
+	    echo "workload_activity passed the bad case $$name"; exit 1; \
+	  fi; \
+	  if [ -f $$work/activity.rpt ]; then echo "workload_activity wrote a report for the bad case $$name"; exit 1; fi; \
+	  echo "workload_activity failed $$name as it must:"; \
+	  grep -E -f $$case/expected $$work.log || \
+	    { cat $$work.log; echo "workload_activity failed $$name without the expected line"; exit 1; }; \
+	done
+
+# On the layout itself, the activity read one level too high annotates no pin
+# and must fail the check.
+ESTIMATE_SCOPE_CASE = $(ESTIMATE_DIR)/scope_case
+
+power-estimate-scope-fails:
+	@test -f $(ESTIMATE_SAIF) -a -f $(ESTIMATE_REPORT) || \
+	  { echo "power-estimate-scope-fails: run make power-estimate STAGE=$(STAGE) first"; exit 1; }
+	@rm -rf $(ESTIMATE_SCOPE_CASE) && mkdir -p $(ESTIMATE_SCOPE_CASE)
+	$(call estimate_session,$(BENCH_TOP),$(ESTIMATE_SCOPE_CASE))
+	@if $(ESTIMATE_CHECK) --work $(ESTIMATE_SCOPE_CASE) --simulation $(ESTIMATE_RUN) --netlist $(ESTIMATE_NETLIST) \
+	     --summary $(ESTIMATE_SCOPE_CASE)/activity.rpt > $(ESTIMATE_SCOPE_CASE).log 2>&1; then \
+	  cat $(ESTIMATE_SCOPE_CASE).log; echo "workload_activity passed an activity file that annotates nothing"; exit 1; \
+	fi
+	@echo "workload_activity failed an activity file that annotates nothing, as it must:"
+	@grep -E '^FAIL  [0-9]+ of [0-9]+ pins' $(ESTIMATE_SCOPE_CASE).log || \
+	  { cat $(ESTIMATE_SCOPE_CASE).log; echo "workload_activity failed without the expected line"; exit 1; }
 
 # ------------------------------------------------------------------
 # CI
