@@ -126,6 +126,7 @@ else
   step views_check_bad ""                make --no-print-directory views-check-fails
   step closure_bad     ""                make --no-print-directory closure-report-fails
   step power_bad       ""                make --no-print-directory power-breakdown-fails
+  step estimate_bad    ""                make --no-print-directory power-estimate-fails
   if [ "$scope" = all ]; then
     step clock_switch  ""                bash tests/run_clock_switch.sh
     step reset_state   ""                make --no-print-directory reset-xcheck
