@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// scan_cells.sv  Flop models of the kit for netlist simulation
+// scan_cells.sv  Flop and clock gate models for netlist simulation
 // ------------------------------------------------------------------
 
 // The kit's flops are tables that update in the active region, so under
@@ -25,6 +25,14 @@ module cell (output logic QN, input logic D, input logic RESETN, input logic SET
     if (!SETN) QN <= 1'b0; \
     else if (!RESETN) QN <= 1'b1; \
     else QN <= !D; \
+endmodule
+
+// The enable is latched while CLK is low, as in the model of the RTL's gate
+`define CLOCK_GATE(cell) \
+module cell (output logic GCLK, input logic ENA, input logic SE, input logic CLK); \
+  logic enable_latched; \
+  always_latch if (!CLK) enable_latched = ENA | SE; \
+  assign GCLK = CLK & enable_latched; \
 endmodule
 
 `define EMPTY_CELL(cell) \
@@ -57,6 +65,14 @@ endmodule
 
 `SET_RESET_FLOP(DFFASRHQNx1_ASAP7_75t_L)
 `SET_RESET_FLOP(DFFASRHQNx1_ASAP7_75t_SL)
+
+// ------------------------------------------------------------------
+// Macro clock gates sized by the tree stage
+// ------------------------------------------------------------------
+
+`CLOCK_GATE(ICGx3_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx4_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx5_ASAP7_75t_SL)
 
 // ------------------------------------------------------------------
 // Physical cells
