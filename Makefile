@@ -50,6 +50,7 @@ export FLOW_HOME PLATFORM_DIR DESIGN FLOW_DIR FLOW_SCRIPTS FLOW_SDC NETLIST THRE
 export LEF_FILES LIB_SLOW LIB_FAST SITE TAP_CELL TAP_DISTANCE DONT_USE_CELLS
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HOR PIN_LAYER_VER PLACE_DENSITY
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_ARGS CTS_MACRO_REACH CTS_MACRO_TRIES CTS_MACRO_SLOPE CTS_MACRO_GATES CLOCK_ROOT_PIN
+export SCAN_ORDER SCAN_ORDER_GATE_COST
 export ROUTED SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT RECOVER_MARGIN CLOCK_MIN_LAYER ROUTE_ADJUST ROUTE_ADJUST_M2 ROUTE_ITERATIONS REGFILE_PIN_COLUMN FILL_CELLS
 
 # ------------------------------------------------------------------
@@ -65,7 +66,8 @@ FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_SDC) $(RTL_SOURCES) flow/floorplan.py flow/
 
 define stage_rule
 $(STAMP_DIR)/$(1).sum: $(STAMP_DIR)/$(2).sum $(3) FORCE
-	@$(STAMP) $$@ --text "$(STAGE_TEXT)" $(STAMP_DIR)/$(2).sum $(FLOW_SDC) flow/$(1).tcl $(3) $(COMMON_INPUTS)
+	@$(STAMP) $$@ --text "$(STAGE_TEXT)" $(if $(4),--text "$(4)") $(STAMP_DIR)/$(2).sum $(FLOW_SDC) flow/$(1).tcl \
+	  $(3) $(COMMON_INPUTS)
 
 $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sum | $(FLOW_DIR)/$(2).odb
 endef
@@ -116,10 +118,12 @@ $(eval $(call stage_rule,4_place,3_scan_swap,))
 $(FLOW_DIR)/4_place.odb:
 	$(call run_stage,4_place)
 
+# The chains are stitched by location here and ordered again by clock leaf once the
+# tree stands, so the placed netlists and the later ones have a chain record each.
 $(eval $(call stage_rule,5_scan_stitch,4_place,flow/scan.py flow/flowlib.py))
 $(FLOW_DIR)/5_scan_stitch.odb:
 	python3 flow/scan.py stitch --def $(FLOW_DIR)/4_place.def --settings flow/settings.mk \
-	  --tcl $(FLOW_DIR)/scan_chains.tcl --json $(FLOW_DIR)/scan_chains.json
+	  --tcl $(FLOW_DIR)/scan_chains.tcl --json $(FLOW_DIR)/scan_chains_placed.json
 	$(call run_stage,5_scan_stitch)
 
 $(eval $(call stage_rule,6_detail_place,5_scan_stitch,))
@@ -128,7 +132,9 @@ $(FLOW_DIR)/6_detail_place.odb:
 
 # The tree's own clock report reads the mode constraints, but the database
 # does not depend on it, so the report's inputs are no inputs of the stage.
-$(eval $(call stage_rule,7_cts,6_detail_place,flow/route.mk))
+# The scan order may be set on the command line, so its settings count as text.
+SCAN_ORDER_TEXT = $(SCAN_ORDER) $(SCAN_ORDER_GATE_COST)
+$(eval $(call stage_rule,7_cts,6_detail_place,flow/route.mk flow/scan_order.py flow/scan.py flow/flowlib.py,$(SCAN_ORDER_TEXT)))
 $(FLOW_DIR)/7_cts.odb:
 	$(call run_stage,7_cts)
 	@($(call clock_report,7_cts,placement)) || true
@@ -357,16 +363,19 @@ route: $(FLOW_DIR)/$(ROUTED).odb
 # ------------------------------------------------------------------
 
 PLACED_DEF = $(FLOW_DIR)/6_detail_place.def
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.mk \
-  --plan $(FLOW_DIR)/floorplan.json --chains $(FLOW_DIR)/scan_chains.json
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.mk --plan $(FLOW_DIR)/floorplan.json
 
 SIGNOFF_JOBS ?= 8
 
 early: place
 	signoff run $(SIGNOFF) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS)
 
-check-floorplan: place
-	$(CHECK_FLOORPLAN) --def $(PLACED_DEF)
+# The placed design by default; a later stage's DEF is held to its own chain
+# record, for example CHECK_STAGE=8_cts_repair.
+CHECK_STAGE = 6_detail_place
+
+check-floorplan: $(FLOW_DIR)/$(CHECK_STAGE).odb
+	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/$(CHECK_STAGE).def --chains $(call stage_chains,$(CHECK_STAGE))
 
 # The check must pass a small placed design and fail each broken copy of it.
 CASES = tests/cases/floorplan
@@ -432,26 +441,49 @@ pin-table-fails: | $(FLOW_DIR)
 # Scan shift and latency
 # ------------------------------------------------------------------
 
-.PHONY: scan-flush scan-flush-route scan-flush-fails latency latency-fails latency-report latency-report-fails
+.PHONY: scan-flush scan-flush-route scan-flush-stage scan-flush-fails latency latency-fails latency-report \
+        latency-report-fails
 
 SCAN_CHAINS   = $(FLOW_DIR)/scan_chains.json
-SCAN_FLUSH    = python3 scripts/scan_flush.py --simulator "$(SIM_CMD)" --kit $(PLATFORM_DIR)/verilog/stdcell \
-                --chains $(SCAN_CHAINS)
+PLACED_CHAINS = $(FLOW_DIR)/scan_chains_placed.json
+SCAN_FLUSH    = python3 scripts/scan_flush.py --simulator "$(SIM_CMD)" --kit $(PLATFORM_DIR)/verilog/stdcell
 SCAN_CUT_DIR  = $(FLOW_DIR)/scan_flush_cut
 LATENCY       = python3 scripts/latency_report.py --liberty $(LIB_SLOW)
 LATENCY_CASES = tests/cases/latency
 
+# The chain record of a stage's netlist: the placed one up to detailed placement,
+# the one that the tree stage orders from then on
+stage_chains = $(if $(filter 5_scan_stitch 6_detail_place,$(1)),$(PLACED_CHAINS),$(SCAN_CHAINS))
+
+# Shift through every chain of a stage's netlist: stage, work folder
+define scan_flush
+	@test -f $(FLOW_DIR)/$(1).v -a -f $(call stage_chains,$(1)) || \
+	  { echo "scan flush: no $(FLOW_DIR)/$(1).v or no $(call stage_chains,$(1))"; exit 1; }
+	$(SCAN_FLUSH) --netlist $(FLOW_DIR)/$(1).v --chains $(call stage_chains,$(1)) --work $(2)
+endef
+
 scan-flush: place
-	$(SCAN_FLUSH) --netlist $(FLOW_DIR)/6_detail_place.v --work $(FLOW_DIR)/scan_flush
+	$(call scan_flush,6_detail_place,$(FLOW_DIR)/scan_flush)
 
 scan-flush-route: route
-	$(SCAN_FLUSH) --netlist $(FLOW_DIR)/$(ROUTED).v --work $(FLOW_DIR)/scan_flush_route
+	$(call scan_flush,$(ROUTED),$(FLOW_DIR)/scan_flush_route)
 
-# A chain one flop short must fail the flush, and no other chain may.
-scan-flush-fails: place
-	python3 scripts/scan_cut.py --netlist $(FLOW_DIR)/6_detail_place.v --chains $(SCAN_CHAINS) --chain 3 \
+# Any stage that writes its netlist, for example FLUSH_STAGE=8_cts_repair
+FLUSH_STAGE = $(ROUTED)
+
+scan-flush-stage: $(FLOW_DIR)/$(FLUSH_STAGE).odb
+	$(call scan_flush,$(FLUSH_STAGE),$(FLOW_DIR)/scan_flush_$(FLUSH_STAGE))
+
+# A chain one flop short must fail the flush, and no other chain may. The cut
+# is made in the placed netlist unless CUT_STAGE names another.
+CUT_STAGE  = 6_detail_place
+CUT_CHAINS = $(call stage_chains,$(CUT_STAGE))
+
+scan-flush-fails: $(FLOW_DIR)/$(CUT_STAGE).odb
+	python3 scripts/scan_cut.py --netlist $(FLOW_DIR)/$(CUT_STAGE).v --chains $(CUT_CHAINS) --chain 3 \
 	  --out $(SCAN_CUT_DIR)/cut.v
-	@if $(SCAN_FLUSH) --netlist $(SCAN_CUT_DIR)/cut.v --work $(SCAN_CUT_DIR) > $(SCAN_CUT_DIR)/flush.log 2>&1; then \
+	@if $(SCAN_FLUSH) --netlist $(SCAN_CUT_DIR)/cut.v --chains $(CUT_CHAINS) --work $(SCAN_CUT_DIR) \
+	    > $(SCAN_CUT_DIR)/flush.log 2>&1; then \
 	  cat $(SCAN_CUT_DIR)/flush.log; echo "scan_flush passed the cut chain"; exit 1; \
 	fi
 	@cat $(SCAN_CUT_DIR)/flush.log
@@ -594,7 +626,7 @@ shift-power:
 	done
 	@rm -rf $(SHIFT_DIR) && mkdir -p $(SHIFT_DIR)
 	/usr/bin/time -f "shift_simulation %e s %M kB" -a -o $(FLOW_DIR)/times.log \
-	  $(SCAN_FLUSH) --netlist $(FLOW_DIR)/$(ROUTED).v --work $(SHIFT_DIR) --timeout 1200 \
+	  $(SCAN_FLUSH) --netlist $(FLOW_DIR)/$(ROUTED).v --chains $(SCAN_CHAINS) --work $(SHIFT_DIR) --timeout 1200 \
 	  --pattern random --seed $(SHIFT_SEED) --window $(SHIFT_WINDOW) --activity "$(SIM_ACTIVITY)"
 	$(call shift_session,scan_flush_tb/dut,$(SHIFT_DIR))
 	$(SHIFT_REPORT) --work $(SHIFT_DIR) --ir-limit $(SHIFT_IR_LIMIT) --out $(FLOW_DIR)/shift_power.rpt

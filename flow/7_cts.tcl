@@ -225,6 +225,218 @@ unset_case_analysis [get_ports test_mode]
 stage_lay_regions
 detailed_placement
 check_placement -verbose
+
+# ------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------
+
+# Chain neighbours on different leaves see the skew between the leaves, and hold
+# repair buffers many such links. With SCAN_ORDER at leaf each chain is stitched
+# again from its own flops, leaf by leaf; at location the placed order stays. The
+# flops, the scan ports and the scan enable tree stay as they are.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_scan_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+# The net whose data a net carries, through buffers
+proc data_source {net} {
+  while {[set driver [net_driver $net]] ne "" && [is_buffer [$driver getInst]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+proc shift_inputs {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop [$iterm getInst]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The first cell above a leaf that is not a buffer: a clock gate, a test mux or the root
+proc clock_source {net} {
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "-"
+}
+
+# Leaf, gate and functional clock arrival of every scan flop
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+set leaf_file $::env(FLOW_DIR)/scan_leaves.txt
+set channel [open $leaf_file w]
+set sources [dict create]
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst]} {
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  if {$leaf eq "NULL"} {
+    stage_fail "scan flop [$inst getName] has no clock"
+  }
+  set leaf_name [$leaf getName]
+  if {![dict exists $sources $leaf_name]} {
+    dict set sources $leaf_name [clock_source $leaf]
+  }
+  set arrival [late_arrival [$inst getName]/CLK]
+  if {$arrival eq ""} {
+    stage_fail "scan flop [$inst getName] has no clock arrival"
+  }
+  lassign [$inst getLocation] x y
+  puts $channel [format "%s %.3f %.3f %s %s %.1f" [$inst getName] [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}] $leaf_name [dict get $sources $leaf_name] $arrival]
+}
+close $channel
+unset_case_analysis [get_ports test_mode]
+
+set order_tcl $::env(FLOW_DIR)/scan_order.tcl
+if {[catch {exec python3 $::env(FLOW_SCRIPTS)/scan_order.py --order $::env(SCAN_ORDER) --leaves $leaf_file \
+      --placed $::env(FLOW_DIR)/scan_chains_placed.json --rtl rtl --gate-cost $::env(SCAN_ORDER_GATE_COST) \
+      --tcl $order_tcl --json $::env(FLOW_DIR)/scan_chains.json} result]} {
+  stage_fail "scan order: $result"
+}
+puts $result
+source $order_tcl
+
+# The ends of each chain are found before anything moves: the net behind the
+# scan_in port buffer, and the input of the buffers that serve scan_out alone.
+set ends {}
+foreach chain $scan_chains {
+  lassign $chain scan_in scan_out flops
+  set head [[$block findBTerm $scan_in] getNet]
+  while {[shift_inputs $head] == 0} {
+    set next {}
+    foreach iterm [$head getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        lappend next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {[llength $next] != 1} {
+      stage_fail "$scan_in reaches no single scan flop through buffers"
+    }
+    set head [lindex $next 0]
+  }
+
+  set tail [$block findBTerm $scan_out]
+  set net [$tail getNet]
+  set driver [net_driver $net]
+  while {$driver ne "" && [is_buffer [$driver getInst]]
+         && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
+    set tail [[$driver getInst] findITerm A]
+    set net [$tail getNet]
+    set driver [net_driver $net]
+  }
+  set driver [net_driver [data_source $net]]
+  if {$driver eq "" || ![is_scan_flop [$driver getInst]]} {
+    stage_fail "$scan_out is not reached from a scan flop through buffers"
+  }
+  lappend ends $head $tail
+}
+
+# A shift input already fed from its new neighbour, directly or through buffers,
+# keeps its net.
+set moved 0
+set left {}
+foreach chain $scan_chains {head tail} $ends {
+  lassign $chain scan_in scan_out flops
+  set shift_net $head
+  foreach flop $flops {
+    set inst [$block findInst $flop]
+    if {$inst eq "NULL"} {
+      stage_fail "no scan flop $flop"
+    }
+    set input [$inst findITerm SI]
+    set net [$input getNet]
+    if {$net eq "NULL" || [data_source $net] ne [data_source $shift_net]} {
+      if {$net ne "NULL"} {
+        lappend left [$net getName]
+        $input disconnect
+      }
+      $input connect $shift_net
+      incr moved
+    }
+    set shift_net [[$inst findITerm QN] getNet]
+    if {$shift_net eq "NULL"} {
+      stage_fail "scan flop $flop drives no net"
+    }
+  }
+  if {[data_source [$tail getNet]] ne [data_source $shift_net]} {
+    lappend left [[$tail getNet] getName]
+    $tail disconnect
+    $tail connect $shift_net
+  }
+}
+
+# Buffers left driving nothing go, with any buffer before them that served them alone.
+set removed 0
+foreach name [lsort -unique $left] {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || ![is_buffer $inst]} {
+      break
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+}
+puts "scan order: $moved shift inputs moved, $removed buffers removed"
+
+# Every scan flop stands on exactly one chain and shifts from the one before it.
+set chained [dict create]
+set broken {}
+foreach chain $scan_chains {head tail} $ends {
+  lassign $chain scan_in scan_out flops
+  set previous [data_source $head]
+  foreach flop $flops {
+    set inst [$block findInst $flop]
+    dict incr chained $flop
+    set net [[$inst findITerm SI] getNet]
+    if {$net eq "NULL" || [data_source $net] ne $previous} {
+      lappend broken $flop
+    }
+    set previous [[$inst findITerm QN] getNet]
+  }
+  if {[data_source [$tail getNet]] ne $previous} {
+    lappend broken $scan_out
+  }
+}
+set loose 0
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst] && (![dict exists $chained [$inst getName]] || [dict get $chained [$inst getName]] != 1)} {
+    incr loose
+  }
+}
+if {[llength $broken] > 0 || $loose > 0} {
+  stage_fail "scan order: [llength $broken] links broken ([lrange $broken 0 2]), $loose flops not once on a chain"
+}
+
 stage_check_supplies
 
 stage_write 7_cts
+write_verilog $::env(FLOW_DIR)/7_cts.v

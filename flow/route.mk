@@ -17,6 +17,16 @@ CTS_MACRO_GATES    = ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL IC
 CLOCK_ROOT_PIN     = u_clock.u_root.u_or/Y
 
 # ------------------------------------------------------------------
+# Scan order on the tree
+# ------------------------------------------------------------------
+
+# leaf orders the flops of each chain leaf by leaf, location keeps the placed order.
+# A link between leaves of two clock gates needs a hold buffer about ten times as
+# often as one between leaves of one gate, so a change of gate counts as 50 um more.
+SCAN_ORDER           = leaf
+SCAN_ORDER_GATE_COST = 50
+
+# ------------------------------------------------------------------
 # Repair after the tree
 # ------------------------------------------------------------------
 

@@ -99,6 +99,30 @@ def enable_tree(chains, fanout, master):
     return buffers, [[b["name"], "A"] for b in level]
 
 
+def chain_lines(chains, heading):
+    lines = [f"# {heading}", "", "set scan_chains {"]
+    for index, chain in enumerate(chains):
+        names = " ".join("{" + f[0] + "}" for f in chain)
+        lines.append(f"  {{scan_in[{index}] scan_out[{index}] {{{names}}}}}")
+    lines.append("}")
+    return lines
+
+
+def chain_record(chains, enable_buffers):
+    # SDFH has only QN, so every flop inverts the shifted data.
+    record = {"chains": []}
+    for index, chain in enumerate(chains):
+        record["chains"].append({
+            "scan_in": f"scan_in[{index}]",
+            "scan_out": f"scan_out[{index}]",
+            "length": len(chain),
+            "scan_out_inverted": len(chain) % 2 == 1,
+            "flops": [{"name": f[0], "inverted": position % 2 == 1} for position, f in enumerate(chain)],
+        })
+    record["enable_buffers"] = enable_buffers
+    return record
+
+
 def write_chains(args):
     settings = flowlib.read_settings(args.settings)
     count = int(settings["SCAN_CHAINS"])
@@ -117,11 +141,7 @@ def write_chains(args):
     chains = split_even(ordered, count)
     buffers, roots = enable_tree(chains, fanout, settings["SCAN_ENABLE_BUFFER"])
 
-    lines = ["# Scan chains ordered by location", "", "set scan_chains {"]
-    for index, chain in enumerate(chains):
-        names = " ".join("{" + f[0] + "}" for f in chain)
-        lines.append(f"  {{scan_in[{index}] scan_out[{index}] {{{names}}}}}")
-    lines.append("}")
+    lines = chain_lines(chains, "Scan chains ordered by location")
     lines.append("")
     lines.append("set scan_enable_buffers {")
     for buffer in buffers:
@@ -131,17 +151,7 @@ def write_chains(args):
     lines.append("set scan_enable_roots {" + " ".join("{{" + r[0] + "} " + r[1] + "}" for r in roots) + "}")
     Path(args.tcl).write_text("\n".join(lines) + "\n")
 
-    # SDFH has only QN, so every flop inverts the shifted data.
-    record = {"chains": []}
-    for index, chain in enumerate(chains):
-        record["chains"].append({
-            "scan_in": f"scan_in[{index}]",
-            "scan_out": f"scan_out[{index}]",
-            "length": len(chain),
-            "scan_out_inverted": len(chain) % 2 == 1,
-            "flops": [{"name": f[0], "inverted": position % 2 == 1} for position, f in enumerate(chain)],
-        })
-    record["enable_buffers"] = len(buffers)
+    record = chain_record(chains, len(buffers))
     Path(args.json).write_text(json.dumps(record, indent=1) + "\n")
     lengths = [len(c) for c in chains]
     print(f"scan: {len(flops)} flops in {count} chains of {min(lengths)} to {max(lengths)}, "
