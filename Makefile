@@ -441,8 +441,8 @@ pin-table-fails: | $(FLOW_DIR)
 # Scan shift and latency
 # ------------------------------------------------------------------
 
-.PHONY: scan-flush scan-flush-route scan-flush-stage scan-flush-fails latency latency-fails latency-report \
-        latency-report-fails
+.PHONY: scan-flush scan-flush-route scan-flush-stage scan-flush-fails scan-order-fails latency latency-fails \
+        latency-report latency-report-fails
 
 SCAN_CHAINS   = $(FLOW_DIR)/scan_chains.json
 PLACED_CHAINS = $(FLOW_DIR)/scan_chains_placed.json
@@ -489,6 +489,36 @@ scan-flush-fails: $(FLOW_DIR)/$(CUT_STAGE).odb
 	@cat $(SCAN_CUT_DIR)/flush.log
 	@grep -q '^FAIL  scan_in\[3\]' $(SCAN_CUT_DIR)/flush.log && [ $$(grep -c '^FAIL' $(SCAN_CUT_DIR)/flush.log) -eq 1 ] || \
 	  { echo "scan_flush did not fail the cut chain alone"; exit 1; }
+
+# The order by leaf must give a small case's expected chains and refuse each
+# broken copy of it. The case is laid out for a gate cost of 50 um. A broken case
+# holds only the files that differ, which make_cases.py writes from the good one,
+# as it writes the good case's placed chains.
+SCAN_ORDER_CASES = tests/cases/scan_order
+SCAN_ORDER_WORK  = $(FLOW_DIR)/scan_order_cases
+SCAN_ORDER_CASE  = python3 flow/scan_order.py --order leaf --rtl rtl --gate-cost 50
+
+scan-order-fails: | $(FLOW_DIR)
+	@rm -rf $(SCAN_ORDER_WORK) && mkdir -p $(SCAN_ORDER_WORK)
+	@for case in $(SCAN_ORDER_CASES)/good $(SCAN_ORDER_CASES)/bad_*; do \
+	  name=$$(basename $$case); work=$(SCAN_ORDER_WORK)/$$name; \
+	  mkdir -p $$work && cp $(SCAN_ORDER_CASES)/good/* $$work/ && cp $$case/* $$work/ || exit 1; \
+	  $(SCAN_ORDER_CASE) --leaves $$work/leaves.txt --placed $$work/placed.json --tcl $$work/order.tcl \
+	    --json $$work/order.json > $$work.log 2>&1; status=$$?; \
+	  if [ $$name = good ]; then \
+	    if [ $$status -ne 0 ] || ! diff -q $$work/expected $$work.log > /dev/null || \
+	       ! diff -q $$work/expected.tcl $$work/order.tcl > /dev/null; then \
+	      cat $$work.log; echo "scan_order did not give the good case's chains"; exit 1; \
+	    fi; \
+	    echo "scan_order gave the good case's chains:"; cat $$work.log; \
+	  elif [ $$status -eq 0 ]; then \
+	    echo "scan_order passed the bad case $$name"; exit 1; \
+	  elif ! grep -E -f $$work/expected $$work.log; then \
+	    cat $$work.log; echo "scan_order refused $$name without the expected line"; exit 1; \
+	  else \
+	    echo "scan_order refused $$name as it must"; \
+	  fi; \
+	done
 
 latency: $(SYNTH_NETLIST)
 	$(LATENCY) --netlist $(SYNTH_NETLIST)

@@ -119,6 +119,7 @@ else
   step pins_bad        ""                make --no-print-directory pin-table-fails
   step scan_flush      "flow"            make --no-print-directory scan-flush
   step scan_flush_bad  "flow"            make --no-print-directory scan-flush-fails
+  step scan_order_bad  ""                make --no-print-directory scan-order-fails
   step latency         "synth"           make --no-print-directory latency
   step latency_bad     ""                make --no-print-directory latency-fails
   step latency_report  "synth"           make --no-print-directory latency-report
