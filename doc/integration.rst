@@ -190,8 +190,10 @@ functional operation.
 Every register is on a scan chain except the clock-control and reset synchronizer flops. test_mode at 1 routes
 scan_clk to both source branches and holds both gates open, and scan_en at 1 shifts. Shift is timed at 100 MHz
 (scan_clk at 10 ns), with scan_en and test_mode constant, so the change of scan_en between shift and capture is not
-timed by any mode. The chains are stitched by location after the first placement and are listed in the following
-table, from build/flow/scan_chains.json of runs record 14.
+timed by any mode. The chains are stitched by location after the first placement. From release 1.2 on, the flops of
+each chain are stitched again once the clock tree is built, leaf by leaf, so that chain neighbours share a clock leaf
+where they can (runs record 22). The chains of runs record 14 are listed in the following table, from
+build/flow/scan_chains.json.
 
 =====  ===========  ============  ======  ====================
 Chain  Input        Output        Flops   scan_out carries
@@ -210,7 +212,8 @@ Each scan flop passes its data on inverted, so a chain of odd length delivers th
 A full load takes 1,657 scan_clk cycles, or 16.6 us at 100 MHz. scan_en reaches the flops through a tree of 429
 buffers. The routed netlist shifts through all eight chains in simulation (``make scan-flush-route``, runs record
 14). No test patterns have been generated for the block, so its fault coverage is not known. The chain order in
-scan_chains.json belongs with the netlist and changes with every layout.
+scan_chains.json belongs with the routed netlist and changes with every layout. The placed netlist has its own order,
+in scan_chains_placed.json.
 
 6 Supply pins
 =============

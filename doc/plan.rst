@@ -198,7 +198,8 @@ main path running.
 
 Every register is a scan flop except the clock-control and reset synchronizer flops, which have asynchronous reset and
 are bypassed in test mode. Eight chains are stitched by location after the first global placement, and no chain ends
-on the first stage of a synchronizer. Clock gates are instantiated for each register group with an enable, and
+on the first stage of a synchronizer. From release 1.2 on, each chain is stitched again from its own flops once the
+clock tree is built (section 11.6). Clock gates are instantiated for each register group with an enable, and
 synthesis infers more.
 
 5 Size
@@ -324,6 +325,7 @@ Floorplan and scan settings         scripts/check_floorplan.py                  
 Insertion delay, mode match, skew   flow/clock_report.tcl, check_clock_tree.py  make check-clock-fails
 SLVT share                          scripts/check_cells.py                      make check-cells-fails
 Scan shift through every chain      scripts/scan_flush.py                       make scan-flush-fails
+Scan order by clock leaf            flow/scan_order.py                          make scan-order-fails
 Port-to-port latency, update loop   scripts/latency_report.py                   make latency-fails
 Latency report with bench figure    make latency-report                         make latency-report-fails
 Closure reading, paths and repairs  scripts/closure_report.py                   make closure-report-fails
@@ -594,9 +596,11 @@ first N - 1 advances after a reset on, and the rest rests on the lockstep bench.
 11.6 Clock tree and repair
 --------------------------
 
-The tree is built as before, with the macro gates as its macro sinks. Larger leaf clusters and a skew bound on the
-leaves that hold chain neighbours shorten the scan links' clock difference, so that hold repair adds fewer buffers.
-The insertion delay, the mode match and the skew stay within 350, 25 and 80 ps, and the tree report gives them per
+The tree is built as before, with the macro gates as its macro sinks. Once it stands, each scan chain is stitched
+again from its own flops, leaf by leaf, so that chain neighbours share a clock leaf where they can, or else the clock
+gate above it. The chains keep their flops, lengths, ports and scan enable tree. A link within a leaf sees almost no
+skew, so hold repair adds fewer buffers (runs record 22), and larger leaf clusters would remove more links between
+leaves. The insertion delay, the mode match and the skew stay within 350, 25 and 80 ps, and the tree report gives them per
 mode. P3 runs after detailed routing as a scripted stage on the routed database, which resizes and swaps threshold
 only where the setup and hold slack stay above the flow's margins, and is then routed incrementally. Shift clocking is
 unchanged but for the new gates, which are open in shift.

@@ -199,7 +199,7 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 |---|---|
 | `make synth` | synthesized netlist, build/synth/fordyce_dpd.v |
 | `make place` | floorplan, power grid, scan, placement; build/flow/6_detail_place.def |
-| `make cts` | clock tree with the insertion delay per mode |
+| `make cts` | clock tree with the insertion delay per mode, and the scan chains ordered by clock leaf (`SCAN_ORDER=location` keeps the placed order) |
 | `make route` | repair behind the tree, global and detailed routing; build/flow/10_detail_route.def |
 | `make gds`, `make views` | merged GDS; hand-off views in build/views (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC, clock and latency reports) |
 | `make views-check` | the views held to the routed layout, and their models' port slacks to flat timing (integration notes, section 12) |
@@ -210,6 +210,8 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make bench-runs`, `make bench-4state` | every testbench run of design.json two-state, and the workload in four states |
 | `make lockstep`, `make lockstep-fails` | every testbench run with release 1.1's RTL (commit 3f312c1) beside the current RTL, every output compared at every clock edge; the same with one data bit of the current copy broken |
 | `make equiv-route` | the routed netlist against the synthesized netlist |
+| `make scan-flush`, `make scan-flush-stage` | the placed netlist, or the netlist of the stage `FLUSH_STAGE` (the routed one by default), shifted through every chain of its chain record |
+| `make check-floorplan` | the floorplan and scan checks on the placed DEF, or on the DEF of the stage `CHECK_STAGE` with its chain record |
 | `make shift-power` | build/flow/shift_power.rpt: power and static IR drop in scan shift at TT, from a random pattern shifted through the routed netlist's chains |
 | `make signoff` | the routed layout from a clean checkout, the project's checks on it and the sign-off |
 | `make ci` | the test command: the CI steps below, with a closing count |
@@ -218,7 +220,7 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 `make ci` runs `signoff run signoff/fordyce_dpd.toml --only lock,design,bench,coverage,mutants` and the
 applied-pass counter test beside synthesis, the flow through placement, equivalence of the placed netlist against the
 RTL and its failing case, early sign-off of the placed design, the floorplan and scan check, the scan shift
-simulation, the latency check and report, the failing cases of the clock tree, SLVT, pin table, views and closure
-report checks, the clock switch and four-state reset tests, the lockstep against release 1.1 and its failing case,
-and the model tests. It took 814 s in a clean clone for release 1.0 (runs record 14). The required sign-off tool is
+simulation, the latency check and report, the failing cases of the clock tree, SLVT, pin table, scan order, views
+and closure report checks, the clock switch and four-state reset tests, the lockstep against release 1.1 and its
+failing case, and the model tests. It took 814 s in a clean clone for release 1.0 (runs record 14). The required sign-off tool is
 `signoff` (see `signoff help`); the project's own checks cover only what it does not measure.
