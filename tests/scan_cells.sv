@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// scan_cells.sv  Flop and gate models of the kit for netlist simulation
+// scan_cells.sv  Flop and clock gate models for netlist simulation
 // ------------------------------------------------------------------
 
 // The kit's flops are tables that update in the active region, so under
@@ -27,15 +27,16 @@ module cell (output logic QN, input logic D, input logic RESETN, input logic SET
     else QN <= !D; \
 endmodule
 
-`define EMPTY_CELL(cell) \
-module cell; \
-endmodule
-
-`define GATE_CELL(cell) \
-module cell (input logic CLK, input logic ENA, input logic SE, output logic GCLK); \
+// The enable is latched while CLK is low, as in the model of the RTL's gate
+`define CLOCK_GATE(cell) \
+module cell (output logic GCLK, input logic ENA, input logic SE, input logic CLK); \
   logic enable_latched; \
   always_latch if (!CLK) enable_latched = ENA | SE; \
   assign GCLK = CLK & enable_latched; \
+endmodule
+
+`define EMPTY_CELL(cell) \
+module cell; \
 endmodule
 
 // ------------------------------------------------------------------
@@ -66,14 +67,12 @@ endmodule
 `SET_RESET_FLOP(DFFASRHQNx1_ASAP7_75t_SL)
 
 // ------------------------------------------------------------------
-// Macro clock gates
+// Macro clock gates sized by the tree stage
 // ------------------------------------------------------------------
 
-// The tree may size a macro's gate up from ICGx2_ASAP7_75t_SL, whose model
-// is the testbench's own.
-`GATE_CELL(ICGx3_ASAP7_75t_SL)
-`GATE_CELL(ICGx4_ASAP7_75t_SL)
-`GATE_CELL(ICGx5_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx3_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx4_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx5_ASAP7_75t_SL)
 
 // ------------------------------------------------------------------
 // Physical cells
