@@ -83,14 +83,14 @@ def simulate(args):
     command += ["-f", str(work / "files.f"), "--top", bench["top"], RUN, f"+period_ns={period}"]
     (work / "command.txt").write_text(shlex.join(command) + "\n")
     start = time.monotonic()
-    with open(work / "simulation.log", "w") as log:
+    with open(work / "workload.out", "w") as log:
         process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, cwd=work, start_new_session=True)
         try:
             status = process.wait(timeout=args.timeout)
         except subprocess.TimeoutExpired:
             os.killpg(process.pid, signal.SIGTERM)
             process.wait()
-            raise ActivityError(f"simulation passed its {args.timeout} s limit, see {work / 'simulation.log'}")
+            raise ActivityError(f"simulation passed its {args.timeout} s limit, see {work / 'workload.out'}")
     seconds = time.monotonic() - start
     (work / "status.txt").write_text(f"{status}\n")
     (work / "seconds.txt").write_text(f"{seconds:.0f}\n")
@@ -104,13 +104,13 @@ def simulate(args):
 
 def read_run(work, period):
     status = int((work / "status.txt").read_text())
-    lines = (work / "simulation.log").read_text(errors="replace").splitlines()
+    lines = (work / "workload.out").read_text(errors="replace").splitlines()
     if status != 0 or not lines or lines[-1].strip() != "BENCH PASS" or any("BENCH FAIL" in line for line in lines):
         tail = "\n".join(lines[-15:])
-        raise ActivityError(f"the workload run did not pass (exit {status}), see {work / 'simulation.log'}:\n{tail}")
+        raise ActivityError(f"the workload run did not pass (exit {status}), see {work / 'workload.out'}:\n{tail}")
     figures = dict(line.split()[1:3] for line in lines if line.startswith("FIGURE "))
     if "cycles" not in figures:
-        raise ActivityError(f"{work / 'simulation.log'} gives no FIGURE cycles")
+        raise ActivityError(f"{work / 'workload.out'} gives no FIGURE cycles")
     cycles = int(figures["cycles"])
 
     saif = work / "workload.saif"
