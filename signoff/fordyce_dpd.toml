@@ -5,8 +5,9 @@
 include = ["signoff/fordyce_dpd.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
-# The layout is the routed DEF unless -D layout_def=... names a stage's DEF,
-# for a power estimate with the workload before routing
+# The layout is the routed DEF unless -D layout_def=... names another routed
+# DEF. A stage before routing has no wires to extract: its power is estimated
+# by make power-estimate instead.
 [vars]
 power_mode     = "func_a"
 power_workload = "test=workload"
