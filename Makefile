@@ -11,6 +11,7 @@ FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include flow/settings.mk
 include flow/route.mk
+include flow/recover.mk
 
 # ------------------------------------------------------------------
 # Paths
@@ -52,6 +53,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HOR PIN_LAYER_VER PLACE_DEN
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_ARGS CTS_MACRO_REACH CTS_MACRO_TRIES CTS_MACRO_SLOPE CTS_MACRO_GATES CLOCK_ROOT_PIN
 export SCAN_ORDER SCAN_ORDER_GATE_COST
 export ROUTED SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT RECOVER_MARGIN CLOCK_MIN_LAYER ROUTE_ADJUST ROUTE_ADJUST_M2 ROUTE_ITERATIONS REGFILE_PIN_COLUMN FILL_CELLS
+export VT_BATCH VT_PASSES VT_TOLERANCE
 
 # ------------------------------------------------------------------
 # Stage inputs
@@ -91,7 +93,7 @@ endef
 # Stages
 # ------------------------------------------------------------------
 
-.PHONY: FORCE floorplan place picture place-global cts cts-repair global-route timing-place timing-cts timing-global timing-route gds views latency-report views-check views-check-fails views-check-timing-fails clock-report check-clock-fails check-cells check-cells-fails pin-table pin-table-fails early check-floorplan check-floorplan-fails \
+.PHONY: FORCE vt-recover-fails floorplan place picture place-global cts cts-repair global-route timing-place timing-cts timing-global timing-route gds views latency-report views-check views-check-fails views-check-timing-fails clock-report check-clock-fails check-cells check-cells-fails pin-table pin-table-fails early check-floorplan check-floorplan-fails \
         equiv-flow ci-flow ci route signoff clean-flow
 
 $(FLOW_DIR) $(STAMP_DIR):
@@ -157,6 +159,88 @@ $(FLOW_DIR)/10_detail_route.odb:
 	$(call run_stage,10_detail_route)
 
 # ------------------------------------------------------------------
+# Threshold recovery
+# ------------------------------------------------------------------
+
+# The stage runs one session a mode and corner: extraction, the routed
+# database's own slack in every mode and corner, the decision in func_a at SS,
+# a check of the swap list in every mode and corner, and the database written
+# last. A check that puts swaps back starts another round of checks, until one
+# round leaves the list as it is.
+VT_WORK     = $(FLOW_DIR)/11_vt_recover
+VT_SESSIONS = func_a:slow func_b:slow shift:slow func_a:fast func_b:fast shift:fast
+VT_TEXT     = $(VT_BATCH) $(VT_PASSES) $(VT_ROUNDS) $(VT_TOLERANCE) $(SETUP_MARGIN) $(HOLD_MARGIN)
+VT_INPUTS   = flow/recover.mk flow/route.mk $(addprefix constraints/,$(addsuffix .sdc,$(MODES))) \
+              scripts/check_vt_recover.py
+VT_CHECK    = python3 scripts/check_vt_recover.py --setup-margin $(SETUP_MARGIN) --hold-margin $(HOLD_MARGIN) \
+              --tolerance $(VT_TOLERANCE)
+
+# One session: step, mode, corner and the name of its log, the step's by default
+define vt_session
+	VT_STEP=$(1) MODE=$(2) CORNER=$(3) MODE_SDC=constraints/$(2).sdc VT_WORK=$(VT_WORK) \
+	  /usr/bin/time -f "11_vt_recover $(or $(4),$(1)) $(2) $(3) %e s %M kB" -a -o $(FLOW_DIR)/times.log \
+	  $(LAYOUT_CMD) $(FLOW_SCRIPTS)/11_vt_recover.tcl > $(VT_WORK)/$(or $(4),$(1)).$(2).$(3).log 2>&1 || \
+	  { grep -E 'ERROR|Error' $(VT_WORK)/$(or $(4),$(1)).$(2).$(3).log | head -n 20; \
+	    echo "stage 11_vt_recover: $(or $(4),$(1)) $(2) $(3) failed, see $(VT_WORK)/$(or $(4),$(1)).$(2).$(3).log"; \
+	    exit 1; }; \
+	if grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(VT_WORK)/$(or $(4),$(1)).$(2).$(3).log; then \
+	  echo "stage 11_vt_recover: a constraint matches nothing"; exit 1; \
+	fi
+endef
+
+$(eval $(call stage_rule,11_vt_recover,10_detail_route,$(VT_INPUTS),$(VT_TEXT)))
+$(FLOW_DIR)/11_vt_recover.odb:
+	@echo "stage 11_vt_recover"
+	@rm -rf $(VT_WORK) && mkdir -p $(VT_WORK)
+	@start=$$(date +%s); \
+	$(call vt_session,extract,all,both); \
+	for session in $(VT_SESSIONS); do \
+	  set -- $$(echo $$session | tr : ' '); \
+	  $(call vt_session,baseline,$$1,$$2); \
+	done; \
+	$(call vt_session,decide,func_a,slow); \
+	for round in $$(seq $(VT_ROUNDS)); do \
+	  for session in $(VT_SESSIONS); do \
+	    set -- $$(echo $$session | tr : ' '); \
+	    $(call vt_session,check,$$1,$$2,check$$round); \
+	  done; \
+	  settled=1; \
+	  for session in $(VT_SESSIONS); do \
+	    cmp -s $(VT_WORK)/swaps.tsv $(VT_WORK)/swaps.$$(echo $$session | tr : .).tsv || settled=0; \
+	  done; \
+	  [ $$settled = 1 ] && break; \
+	done; \
+	$(VT_CHECK) --work $(VT_WORK) --def $(FLOW_DIR)/10_detail_route.def --sessions "$(VT_SESSIONS)" \
+	  --report $(FLOW_DIR)/11_vt_recover.rpt > $(VT_WORK)/check.log 2>&1 || \
+	  { grep FAIL $(VT_WORK)/check.log | head -n 20; echo "stage 11_vt_recover: the swaps break a margin"; exit 1; }; \
+	$(call vt_session,write,all,both); \
+	echo "11_vt_recover $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/times.log
+	@tail -n +3 $(FLOW_DIR)/11_vt_recover.rpt
+
+# The check must pass the records of a small recovery and fail each broken copy
+# of them with the expected line. make_cases.py writes the cases.
+VT_CASES     = tests/cases/vt_recover
+VT_CASE_WORK = $(FLOW_DIR)/vt_recover_cases
+
+vt-recover-fails:
+	@rm -rf $(VT_CASE_WORK) && mkdir -p $(VT_CASE_WORK)/good
+	@cp $(VT_CASES)/good/* $(VT_CASE_WORK)/good/
+	@$(VT_CHECK) --work $(VT_CASE_WORK)/good --def $(VT_CASES)/good/small.def --sessions "$(VT_SESSIONS)" \
+	  > $(VT_CASE_WORK)/good.log 2>&1 || \
+	  { cat $(VT_CASE_WORK)/good.log; echo "check_vt_recover failed the good case"; exit 1; }
+	@for case in $(VT_CASES)/bad_*; do \
+	  name=$$(basename $$case); work=$(VT_CASE_WORK)/$$name; \
+	  mkdir -p $$work && cp $(VT_CASES)/good/* $$work/ && cp $$case/* $$work/ || exit 1; \
+	  if $(VT_CHECK) --work $$work --def $(VT_CASES)/good/small.def --sessions "$(VT_SESSIONS)" \
+	       > $$work.log 2>&1; then \
+	    echo "check_vt_recover passed the bad case $$name"; exit 1; \
+	  fi; \
+	  echo "check_vt_recover failed $$name as it must:"; \
+	  grep -E -f $$case/expected $$work.log || \
+	    { cat $$work.log; echo "check_vt_recover failed $$name without the expected line"; exit 1; }; \
+	done
+
+# ------------------------------------------------------------------
 # Final views
 # ------------------------------------------------------------------
 
@@ -186,11 +270,11 @@ gds: $(FINAL_GDS)
 # Parasitics for the project's own reports and the hand-off views
 FINAL_SPEF = $(FLOW_DIR)/final.spef
 
-$(STAMP_DIR)/11_extract.sum: $(STAMP_DIR)/$(ROUTED).sum flow/11_extract.tcl FORCE
-	@$(STAMP) $@ --text "$(STAGE_TEXT)" $(STAMP_DIR)/$(ROUTED).sum flow/11_extract.tcl $(COMMON_INPUTS)
+$(STAMP_DIR)/12_extract.sum: $(STAMP_DIR)/$(ROUTED).sum flow/12_extract.tcl FORCE
+	@$(STAMP) $@ --text "$(STAGE_TEXT)" $(STAMP_DIR)/$(ROUTED).sum flow/12_extract.tcl $(COMMON_INPUTS)
 
-$(FINAL_SPEF): $(STAMP_DIR)/11_extract.sum | $(FLOW_DIR)/$(ROUTED).odb
-	$(call run_stage,11_extract)
+$(FINAL_SPEF): $(STAMP_DIR)/12_extract.sum | $(FLOW_DIR)/$(ROUTED).odb
+	$(call run_stage,12_extract)
 
 clock-report: $(FINAL_SPEF)
 	@$(call clock_report,$(ROUTED),spef:$(FINAL_SPEF))
@@ -213,8 +297,8 @@ VIEW_INPUTS    = flow/views.tcl flow/abstract_pins.py $(addprefix constraints/,$
 VIEW_REPORTS   = clock.func_a.rpt clock.func_b.rpt clock.func_a.fast.rpt clock.func_b.fast.rpt clock.check \
                  latency.rpt
 
-$(STAMP_DIR)/views.sum: $(STAMP_DIR)/11_extract.sum $(VIEW_INPUTS) FORCE
-	@$(STAMP) $@ --text "$(STAGE_TEXT) $(FILL_CELLS)" $(STAMP_DIR)/11_extract.sum $(VIEW_INPUTS)
+$(STAMP_DIR)/views.sum: $(STAMP_DIR)/12_extract.sum $(VIEW_INPUTS) FORCE
+	@$(STAMP) $@ --text "$(STAGE_TEXT) $(FILL_CELLS)" $(STAMP_DIR)/12_extract.sum $(VIEW_INPUTS)
 
 # One session of the views script: step, mode and corner. A constraint that
 # matches nothing fails the step.

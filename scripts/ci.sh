@@ -116,6 +116,7 @@ else
   step floorplan_bad   ""                make --no-print-directory check-floorplan-fails
   step clock_bad       ""                make --no-print-directory check-clock-fails
   step cells_bad       ""                make --no-print-directory check-cells-fails
+  step vt_recover_bad  ""                make --no-print-directory vt-recover-fails
   step pins_bad        ""                make --no-print-directory pin-table-fails
   step scan_flush      "flow"            make --no-print-directory scan-flush
   step scan_flush_bad  "flow"            make --no-print-directory scan-flush-fails

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# 11_extract.tcl  Parasitics of the routed design
+# 12_extract.tcl  Parasitics of the routed design
 # ------------------------------------------------------------------
 
 source $::env(FLOW_SCRIPTS)/load.tcl
