@@ -51,6 +51,10 @@ endmodule
 `SCAN_FLOP(SDFHx2_ASAP7_75t_SL)
 `SCAN_FLOP(SDFHx3_ASAP7_75t_SL)
 `SCAN_FLOP(SDFHx4_ASAP7_75t_SL)
+`SCAN_FLOP(SDFHx1_ASAP7_75t_R)
+`SCAN_FLOP(SDFHx2_ASAP7_75t_R)
+`SCAN_FLOP(SDFHx3_ASAP7_75t_R)
+`SCAN_FLOP(SDFHx4_ASAP7_75t_R)
 
 // ------------------------------------------------------------------
 // Flops kept off the chains
@@ -62,9 +66,13 @@ endmodule
 `PLAIN_FLOP(DFFHQNx1_ASAP7_75t_SL)
 `PLAIN_FLOP(DFFHQNx2_ASAP7_75t_SL)
 `PLAIN_FLOP(DFFHQNx3_ASAP7_75t_SL)
+`PLAIN_FLOP(DFFHQNx1_ASAP7_75t_R)
+`PLAIN_FLOP(DFFHQNx2_ASAP7_75t_R)
+`PLAIN_FLOP(DFFHQNx3_ASAP7_75t_R)
 
 `SET_RESET_FLOP(DFFASRHQNx1_ASAP7_75t_L)
 `SET_RESET_FLOP(DFFASRHQNx1_ASAP7_75t_SL)
+`SET_RESET_FLOP(DFFASRHQNx1_ASAP7_75t_R)
 
 // ------------------------------------------------------------------
 // Macro clock gates sized by the tree stage
