@@ -29,7 +29,7 @@ MODES        = func_a func_b shift
 STAMP        = python3 scripts/stamp.py
 
 # The stage whose database is the routed layout
-ROUTED       = 10_detail_route
+ROUTED       = $(if $(filter 1,$(VT_RECOVER)),11_vt_recover,10_detail_route)
 
 LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      = $(PLATFORM_DIR)/lef
@@ -93,7 +93,7 @@ endef
 # Stages
 # ------------------------------------------------------------------
 
-.PHONY: FORCE vt-recover-fails floorplan place picture place-global cts cts-repair global-route timing-place timing-cts timing-global timing-route gds views latency-report views-check views-check-fails views-check-timing-fails clock-report check-clock-fails check-cells check-cells-fails pin-table pin-table-fails early check-floorplan check-floorplan-fails \
+.PHONY: FORCE vt-recover-fails routed-def floorplan place picture place-global cts cts-repair global-route timing-place timing-cts timing-global timing-route gds views latency-report views-check views-check-fails views-check-timing-fails clock-report check-clock-fails check-cells check-cells-fails pin-table pin-table-fails early check-floorplan check-floorplan-fails \
         equiv-flow ci-flow ci route signoff clean-flow
 
 $(FLOW_DIR) $(STAMP_DIR):
@@ -278,6 +278,10 @@ $(FINAL_SPEF): $(STAMP_DIR)/12_extract.sum | $(FLOW_DIR)/$(ROUTED).odb
 
 clock-report: $(FINAL_SPEF)
 	@$(call clock_report,$(ROUTED),spef:$(FINAL_SPEF))
+
+# The routed DEF, which the sign-off takes as its layout
+routed-def:
+	@echo $(FINAL_DEF)
 
 # ------------------------------------------------------------------
 # Hand-off views
@@ -782,7 +786,8 @@ CLOSURE_DIR    = $(FLOW_DIR)/closure
 CLOSURE_PATHS  = 10
 CLOSURE_SCALE  = 0.95
 CLOSURE_STAGES = 3_scan_swap:none 4_place:none 5_scan_stitch:placed 6_detail_place:none 7_cts:tree \
-                 8_cts_repair:tree 9_global_route:none 10_detail_route:none
+                 8_cts_repair:tree 9_global_route:none 10_detail_route:none \
+                 $(if $(filter 11_vt_recover,$(ROUTED)),11_vt_recover:none)
 CLOSURE_REPORT = python3 scripts/closure_report.py --paths $(CLOSURE_PATHS)
 CLOSURE_CASES  = tests/cases/closure
 
@@ -808,7 +813,7 @@ closure-report: $(FINAL_SPEF)
 	  $(LAYOUT_CMD) $(FLOW_SCRIPTS)/closure_timing.tcl \
 	    > $(CLOSURE_DIR)/func_a_short.slow.log 2>&1 || \
 	    { echo "timing of func_a at the shorter period failed, see $(CLOSURE_DIR)/func_a_short.slow.log"; exit 1; }
-	$(CLOSURE_REPORT) --dir $(CLOSURE_DIR) --out $(FLOW_DIR)/closure.rpt
+	$(CLOSURE_REPORT) --routed $(ROUTED) --dir $(CLOSURE_DIR) --out $(FLOW_DIR)/closure.rpt
 
 # The tables of the closure record are rewritten from the last report.
 CLOSURE_RECORD = runs/15_closure_reading.rst

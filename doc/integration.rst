@@ -27,7 +27,7 @@ a bus are not in bit order along the edge, so a row gives the span of the bus. T
 shape, and ``--bits`` prints one row a pin.
 
 The pin map is listed by edge in the following table. The table is generated from the routed DEF by
-``python3 scripts/pin_table.py --def build/flow/10_detail_route.def`` and must not be edited by hand.
+``python3 scripts/pin_table.py --def build/flow/11_vt_recover.def`` and must not be edited by hand.
 ``make pin-table`` prints it and fails when this document no longer holds it as printed.
 
 =================  ===  =====  =====  ==================

@@ -14,7 +14,7 @@ foreach lib $libraries {
 }
 set_thread_count $::env(THREADS)
 
-read_db $::env(FLOW_DIR)/10_detail_route.odb
+read_db $::env(FLOW_DIR)/$::env(ROUTED).odb
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 
@@ -31,7 +31,7 @@ read_spef $::env(FLOW_DIR)/final.spef
 # A session on altered constraints carries a tag of its own in its file names.
 set tag [expr {[info exists ::env(CLOSURE_TAG)] ? $::env(CLOSURE_TAG) : $::env(MODE)}]
 set name $::env(CLOSURE_DIR)/$tag.$corner
-set header "closure session mode $tag corner $corner database 10_detail_route.odb parasitics final.spef"
+set header "closure session mode $tag corner $corner database $::env(ROUTED).odb parasitics final.spef"
 
 # ------------------------------------------------------------------
 # Worst paths

@@ -97,7 +97,8 @@ if [ "$scope" = signoff ]; then
   step lockstep        ""                make --no-print-directory lockstep
   step clock_switch    ""                bash tests/run_clock_switch.sh
   step passes_wrap     ""                bash tests/run_passes_wrap.sh
-  step signoff         "gds"             signoff run signoff/fordyce_dpd.toml -j 8 ${SIGNOFF_ARGS:-}
+  step signoff         "gds"             signoff run signoff/fordyce_dpd.toml \
+                                           -D layout_def=$(make --no-print-directory -s routed-def) -j 8 ${SIGNOFF_ARGS:-}
   step power_breakdown "signoff"         make --no-print-directory power-breakdown
 
 else

@@ -30,6 +30,7 @@ CLASS_SHORT = {
 STEP_TITLES = {
     "4_place": "Placement", "5_scan_stitch": "Scan", "6_detail_place": "Place repair", "7_cts": "Tree",
     "8_cts_repair": "Tree repair", "9_global_route": "Route repair", "10_detail_route": "Routing",
+    "11_vt_recover": "Threshold",
 }
 
 

@@ -12,8 +12,7 @@ from pathlib import Path
 MODES = ("func_a", "func_b", "shift")
 SETUP_MODES = ("func_a", "func_b")
 SHORT = "func_a_short"
-ROUTED = "10_detail_route"
-SESSION = "closure session mode {mode} corner {corner} database 10_detail_route.odb parasitics final.spef"
+SESSION = "closure session mode {mode} corner {corner} database {routed}.odb parasitics final.spef"
 
 # Each step compares a stage database with the one before it. The limits
 # entry names the database whose violators the step's design repair saw.
@@ -26,7 +25,9 @@ STEPS = (
     ("8_cts_repair", "9_global_route", "repair on global routes", "8_cts_repair",
      "placement estimates, where the step read global routes, so slew and margin are approximate"),
     ("9_global_route", "10_detail_route", "fillers and detailed routing", None, ""),
+    ("10_detail_route", "11_vt_recover", "threshold recovery", None, ""),
 )
+ROUTED = ("10_detail_route", "11_vt_recover")
 
 # A cell counts as near a limit when the routed layout leaves it this little
 # slack: setup at SS in func_a or func_b, hold at FF in any mode.
@@ -38,6 +39,7 @@ UNITS = ("u_clock", "u_tx_in", "u_basis_main", "u_main_delay", "u_actuator", "u_
 UNIT_NAME = re.compile(r"^(u_[a-z_]+)\.")
 MASTER = re.compile(r"^([A-Za-z0-9]+?)x(\d+p\d+|p\d+|\d+)(f?)_ASAP7_75t_(SL|L|R)$")
 FLAVOR = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+RANK = {"R": 0, "L": 1, "SL": 2}
 COUNTER = re.compile(r"^([a-z_]+?)(\d+)$")
 BUFFER = re.compile(r"^(BUF|HB)")
 
@@ -282,10 +284,10 @@ def point_unit(name, note):
     return unit_of(name) or "top"
 
 
-def read_paths(directory, mode, corner, delay, empty=False):
+def read_paths(directory, routed, mode, corner, delay, empty=False):
     path = Path(directory) / f"{mode}.{corner}.{delay}.paths"
     lines = read_lines(path)
-    expect_header(path, lines, SESSION.format(mode=mode, corner=corner))
+    expect_header(path, lines, SESSION.format(mode=mode, corner=corner, routed=routed))
     expect_end(path, lines, "end of paths")
     body = lines[1:len(lines) - 1 - lines[::-1].index("end of paths")]
     if empty and [line for line in body if line.strip()] == ["No paths found."]:
@@ -329,11 +331,11 @@ def register_group(pin):
     return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
 
 
-def read_failing(directory, tag):
+def read_failing(directory, routed, tag):
     """Setup endpoints below zero slack in one session at SS."""
     path = Path(directory) / f"{tag}.slow.failing"
     lines = read_lines(path)
-    expect_header(path, lines, SESSION.format(mode=tag, corner="slow"))
+    expect_header(path, lines, SESSION.format(mode=tag, corner="slow", routed=routed))
     expect_end(path, lines, r"end of endpoints \d+")
     if int(lines[-1].split()[-1]) != len(lines) - 2:
         raise ReportError(f"{path}: endpoint count does not match its lines")
@@ -418,7 +420,7 @@ def read_limits(directory, name):
     return violators
 
 
-def read_slacks(directory):
+def read_slacks(directory, routed):
     """Worst setup slack at SS (func_a, func_b) and hold slack at FF (every mode) of each output pin."""
     setup = {}
     hold = {}
@@ -426,7 +428,7 @@ def read_slacks(directory):
         for corner in ("slow", "fast"):
             path = Path(directory) / f"{mode}.{corner}.slacks"
             lines = read_lines(path)
-            expect_header(path, lines, SESSION.format(mode=mode, corner=corner))
+            expect_header(path, lines, SESSION.format(mode=mode, corner=corner, routed=routed))
             expect_end(path, lines, r"end of slacks \d+ pins")
             if int(lines[-1].split()[3]) != len(lines) - 2:
                 raise ReportError(f"{path}: pin count does not match its lines")
@@ -464,8 +466,8 @@ def resize_class(before, after):
         return "unknown"
     faster = slower = False
     if old[2] != new[2]:
-        faster |= new[2] == "SL"
-        slower |= old[2] == "SL"
+        faster |= RANK[new[2]] > RANK[old[2]]
+        slower |= RANK[new[2]] < RANK[old[2]]
     if old[1] != new[1]:
         faster |= new[1] > old[1]
         slower |= new[1] < old[1]
@@ -703,22 +705,25 @@ def main():
     parser.add_argument("--dir", required=True, help="folder of the timing and cell sessions")
     parser.add_argument("--out", required=True)
     parser.add_argument("--paths", type=int, default=10)
+    parser.add_argument("--routed", choices=ROUTED, default=ROUTED[0], help="the stage of the routed layout")
     args = parser.parse_args()
+    steps_read = STEPS[:[step[1] for step in STEPS].index(args.routed) + 1]
 
     try:
-        setup = {mode: read_paths(args.dir, mode, "slow", "max") for mode in SETUP_MODES}
-        failing = {tag: read_failing(args.dir, tag) for tag in MODES + (SHORT,)}
-        short_paths = read_paths(args.dir, SHORT, "slow", "max", empty=True)
+        setup = {mode: read_paths(args.dir, args.routed, mode, "slow", "max") for mode in SETUP_MODES}
+        failing = {tag: read_failing(args.dir, args.routed, tag) for tag in MODES + (SHORT,)}
+        short_paths = read_paths(args.dir, args.routed, SHORT, "slow", "max", empty=True)
         if len(short_paths) != len(failing[SHORT]) or any(path["slack"] >= 0 for path in short_paths):
             raise ReportError(f"{SHORT}: {len(short_paths)} failing paths for {len(failing[SHORT])} failing endpoints")
-        hold = {corner: [read_paths(args.dir, mode, corner, "min") for mode in MODES] for corner in ("fast", "slow")}
-        setup_slack, hold_slack = read_slacks(args.dir)
+        hold = {corner: [read_paths(args.dir, args.routed, mode, corner, "min") for mode in MODES]
+                for corner in ("fast", "slow")}
+        setup_slack, hold_slack = read_slacks(args.dir, args.routed)
 
         steps = []
         stage_rows = []
         before = Stage(args.dir, STEPS[0][0])
         stage_rows.append((before.name, len(before.cells), before.slvt()))
-        for first, second, title, limit_stage, estimate in STEPS:
+        for first, second, title, limit_stage, estimate in steps_read:
             if before.name != first:
                 raise ReportError(f"step {title} starts from {first}, not {before.name}")
             after = Stage(args.dir, second)
@@ -736,16 +741,16 @@ def main():
             stage_rows.append((after.name, len(after.cells), after.slvt()))
             before = after
         routed = before
-        if routed.name != ROUTED:
-            raise ReportError(f"the last stage is {routed.name}, not {ROUTED}")
+        if routed.name != args.routed:
+            raise ReportError(f"the last stage is {routed.name}, not {args.routed}")
     except ReportError as error:
         print(f"FAIL  {error}")
         return 1
 
     out = [
         "Closure reading of fordyce_dpd",
-        f"database {ROUTED}.odb with final.spef, one mode and corner a session, mode constraints, tree built; "
-        f"stage databases {STEPS[0][0]} to {ROUTED}",
+        f"database {args.routed}.odb with final.spef, one mode and corner a session, mode constraints, tree built; "
+        f"stage databases {STEPS[0][0]} to {args.routed}",
         f"paths: the worst endpoint of each path group, {args.paths} a group, the {args.paths} worst of all kept",
         "data: data arrival less the arrival at the start point (launching clock pin or input port); cell: arcs "
         "through cells, the launch included; wire: driver pin to load pin",

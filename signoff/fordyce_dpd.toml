@@ -5,12 +5,13 @@
 include = ["signoff/fordyce_dpd.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
-# The layout is the routed DEF unless -D layout_def=... names a stage's DEF,
-# for a power estimate with the workload before routing
+# The layout is the routed DEF, that of the threshold recovery, unless
+# -D layout_def=... names another stage's DEF: 10_detail_route's when the
+# recovery is off, or an earlier one for a power estimate before routing
 [vars]
 power_mode     = "func_a"
 power_workload = "test=workload"
-layout_def     = "build/flow/10_detail_route.def"
+layout_def     = "build/flow/11_vt_recover.def"
 
 [files]
 synth = "build/synth/fordyce_dpd.v"

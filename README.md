@@ -200,7 +200,7 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make synth` | synthesized netlist, build/synth/fordyce_dpd.v |
 | `make place` | floorplan, power grid, scan, placement; build/flow/6_detail_place.def |
 | `make cts` | clock tree with the insertion delay per mode, and the scan chains ordered by clock leaf (`SCAN_ORDER=location` keeps the placed order) |
-| `make route` | repair behind the tree, global and detailed routing; build/flow/10_detail_route.def |
+| `make route` | repair behind the tree, global and detailed routing, and the threshold recovery; build/flow/11_vt_recover.def (`VT_RECOVER=0` stops at build/flow/10_detail_route.def) |
 | `make gds`, `make views` | merged GDS; hand-off views in build/views (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC, clock and latency reports) |
 | `make views-check` | the views held to the routed layout, and their models' port slacks to flat timing (integration notes, section 12) |
 | `make latency-report` | build/flow/latency.rpt: register stages, cycles and the bench figure of each port-to-port path and of the update loop |
@@ -220,7 +220,7 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 `make ci` runs `signoff run signoff/fordyce_dpd.toml --only lock,design,bench,coverage,mutants` and the
 applied-pass counter test beside synthesis, the flow through placement, equivalence of the placed netlist against the
 RTL and its failing case, early sign-off of the placed design, the floorplan and scan check, the scan shift
-simulation, the latency check and report, the failing cases of the clock tree, SLVT, pin table, scan order, views
-and closure report checks, the clock switch and four-state reset tests, the lockstep against release 1.1 and its
+simulation, the latency check and report, the failing cases of the clock tree, SLVT, pin table, scan order, views,
+closure report and threshold recovery checks, the clock switch and four-state reset tests, the lockstep against release 1.1 and its
 failing case, and the model tests. It took 814 s in a clean clone for release 1.0 (runs record 14). The required sign-off tool is
 `signoff` (see `signoff help`); the project's own checks cover only what it does not measure.
