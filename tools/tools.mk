@@ -210,7 +210,7 @@ equiv-fails: $(SYNTH_NETLIST) $(SYNTH_UNITS)
 # runs alone with a longer limit: beside the unit jobs it left four mixer
 # points undecided after 900 s, and alone it was proved in about two minutes.
 .PHONY: equiv-route
-equiv-route: EQUIV_NETLIST = build/flow/10_detail_route.v
+equiv-route: EQUIV_NETLIST = $(FLOW_DIR)/$(ROUTED).v
 equiv-route: EQUIV_DIR = build/flow/equiv_route
 equiv-route: EQUIV_WALL = 900
 equiv-route: EQUIV_TOTAL = 1000
