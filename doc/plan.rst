@@ -601,9 +601,12 @@ again from its own flops, leaf by leaf, so that chain neighbours share a clock l
 gate above it. The chains keep their flops, lengths, ports and scan enable tree. A link within a leaf sees almost no
 skew, so hold repair adds fewer buffers (runs record 22), and larger leaf clusters would remove more links between
 leaves. The insertion delay, the mode match and the skew stay within 350, 25 and 80 ps, and the tree report gives them per
-mode. P3 runs after detailed routing as a scripted stage on the routed database, which resizes and swaps threshold
-only where the setup and hold slack stay above the flow's margins, and is then routed incrementally. Shift clocking is
-unchanged but for the new gates, which are open in shift.
+mode. P3 runs after detailed routing as a scripted stage on the routed database (11_vt_recover), which swaps a cell's
+threshold to a slower one only where the setup and hold slack stay above the flow's margins. The SLVT, LVT and RVT
+forms of a cell share their footprint and pins, so the routing stays and only the GDS is merged again. The clock
+network and the clock unit keep their thresholds, so the tree's figures are those of detailed routing. Drive is not
+changed after routing, because a new size would need incremental routing. Shift clocking is unchanged but for the new
+gates, which are open in shift.
 
 11.7 Floorplan, scan and timing of scan_en
 ------------------------------------------

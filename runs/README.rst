@@ -38,6 +38,7 @@ Record  Stage reached               WNS, ps      TNS, ps        Hold, ps    Over
 20      ECO release, clean rebuild  +36.6        0              +6.9        none      0      23,203
 21      power breakdown of 20       n/a          n/a            n/a         n/a       n/a    23,203
 22      tree repair, scan order     -51.6        not taken      +7.6        n/a       n/a    22,752
+23      threshold recovery          +10.0        0              +10.0       none      n/a    22,732
 ======  ==========================  ===========  =============  ==========  ========  =====  ===========
 
 Records 12, 13, 14, 16, 19 and 20 give the sign-off command's own figures, with its extraction, at SS for setup and FF for
@@ -57,3 +58,9 @@ of every clock gate and macro in the workload. It is the baseline of release 1.2
 Record 22 orders release 1.2's scan chains by clock leaf after the tree, which takes 2,224 of the 4,255 hold buffers
 out of the repair behind the tree. Its figures are those of 8_cts_repair's own report on placement parasitics, at SS
 for setup and FF for hold, and its area is the stage's design area.
+
+Record 23 swaps 63,747 cells of release 1.2's routed database to slower thresholds where the margins allow, which
+takes the SLVT share from 19.6% to 7.5% and the standard cells' leakage at TT from 0.227 to 0.101 mW. Its figures are
+the flow's own timing sessions on the recovered database's extracted parasitics, and its area is the design area of
+9_global_route, which the swaps leave as it is. The stage changes no wire, so the router was not run again and its
+DRC count does not apply.
