@@ -39,6 +39,7 @@ Record  Stage reached               WNS, ps      TNS, ps        Hold, ps    Over
 21      power breakdown of 20       n/a          n/a            n/a         n/a       n/a    23,203
 22      tree repair, scan order     -51.6        not taken      +7.6        n/a       n/a    22,752
 23      routing, P1 and order       +9.4         0              +4.6        none      0      22,732
+24      threshold recovery          +10.0        0              +10.0       none      n/a    22,732
 ======  ==========================  ===========  =============  ==========  ========  =====  ===========
 
 Records 12, 13, 14, 16, 19 and 20 give the sign-off command's own figures, with its extraction, at SS for setup and FF for
@@ -61,3 +62,9 @@ for setup and FF for hold, and its area is the stage's design area.
 
 Record 23 routes release 1.2's first layouts, with the macro clock gates alone and with the scan order too, and gives
 the sign-off's workload power of each. Its slack is the flow's own report on its extraction.
+
+Record 24 swaps 63,747 cells of release 1.2's routed database to slower thresholds where the margins allow, which
+takes the SLVT share from 19.6% to 7.5% and the standard cells' leakage at TT from 0.227 to 0.101 mW. Its figures are
+the flow's own timing sessions on the recovered database's extracted parasitics, and its area is the design area of
+9_global_route, which the swaps leave as it is. The stage changes no wire, so the router was not run again and its
+DRC count does not apply.

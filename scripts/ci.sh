@@ -97,7 +97,8 @@ if [ "$scope" = signoff ]; then
   step lockstep        ""                make --no-print-directory lockstep
   step clock_switch    ""                bash tests/run_clock_switch.sh
   step passes_wrap     ""                bash tests/run_passes_wrap.sh
-  step signoff         "gds"             signoff run signoff/fordyce_dpd.toml -j 8 ${SIGNOFF_ARGS:-}
+  step signoff         "gds"             signoff run signoff/fordyce_dpd.toml \
+                                           -D layout_def=$(make --no-print-directory -s routed-def) -j 8 ${SIGNOFF_ARGS:-}
   step power_breakdown "signoff"         make --no-print-directory power-breakdown
 
 else
@@ -116,6 +117,7 @@ else
   step floorplan_bad   ""                make --no-print-directory check-floorplan-fails
   step clock_bad       ""                make --no-print-directory check-clock-fails
   step cells_bad       ""                make --no-print-directory check-cells-fails
+  step vt_recover_bad  ""                make --no-print-directory vt-recover-fails
   step pins_bad        ""                make --no-print-directory pin-table-fails
   step scan_flush      "flow"            make --no-print-directory scan-flush
   step scan_flush_bad  "flow"            make --no-print-directory scan-flush-fails

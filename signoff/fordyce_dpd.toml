@@ -5,13 +5,14 @@
 include = ["signoff/fordyce_dpd.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
-# The layout is the routed DEF unless -D layout_def=... names another routed
-# DEF. A stage before routing has no wires to extract: its power is estimated
-# by make power-estimate instead.
+# The layout is the routed DEF, that of the threshold recovery, unless
+# -D layout_def=... names another routed DEF, such as 10_detail_route's when
+# the recovery is off. A stage before routing has no wires to extract: its
+# power is estimated by make power-estimate instead.
 [vars]
 power_mode     = "func_a"
 power_workload = "test=workload"
-layout_def     = "build/flow/10_detail_route.def"
+layout_def     = "build/flow/11_vt_recover.def"
 
 [files]
 synth = "build/synth/fordyce_dpd.v"
