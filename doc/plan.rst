@@ -612,7 +612,8 @@ gates, which are open in shift.
 ------------------------------------------
 
 The die may not grow, so the core keeps release 1.0's outline of 242.24 x 161.73 um, which was sized at RTL freeze
-for 54% starting utilization. Release 1.1's netlist fills it to 56.5% at the start. The regions take their widths in
+for 54% starting utilization. Every pin keeps release 1.0's position, layer and size, which release 1.1 kept, so that the
+SoC's routing to each instance still lands on it. flow/pins.tcl holds them, generated from release 1.0's floorplan. Release 1.1's netlist fills it to 56.5% at the start. The regions take their widths in
 proportion to the units' cell areas, so the analysis unit's region grows with the 43-tap filter to about 55% at the
 start, and the bands still tile the core. The new gates' enable registers are scan flops on
 the chains, and every new gate is open in shift through its test enable. The change of scan_en between shift and

@@ -103,14 +103,25 @@ puts "regions: $glue glue cells joined their neighbours' units"
 # Pins
 # ------------------------------------------------------------------
 
-foreach {port spec} $clock_pins {
-  lassign $spec layer x y
-  place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+# A release on the same outline keeps its predecessor's pins, so that the SoC's
+# routing to every instance still lands on them.
+if {$::env(PIN_FILE) ne ""} {
+  source $::env(PIN_FILE)
+  foreach {port layer x y width height} $frozen_pins {
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+      -force_to_die_boundary
+  }
+  puts "pins: [expr {[llength $frozen_pins] / 6}] placed from $::env(PIN_FILE)"
+} else {
+  foreach {port spec} $clock_pins {
+    lassign $spec layer x y
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+  }
+  foreach {group spec} $pin_regions {
+    lassign $spec edge from to layer ports
+    set_io_pin_constraint -pin_names $ports -region $edge:$from-$to
+  }
+  place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER)
 }
-foreach {group spec} $pin_regions {
-  lassign $spec edge from to layer ports
-  set_io_pin_constraint -pin_names $ports -region $edge:$from-$to
-}
-place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER)
 
 stage_write 1_floorplan
