@@ -845,6 +845,27 @@ closure-report-fails: | $(FLOW_DIR)
 	fi
 	@echo "closure_record failed a cut report as it must:"; grep FAIL $(FLOW_DIR)/closure_cases/record.log
 
+# scan_en changes between shift and capture, and only the flow's merged
+# constraints time it; a tester edge late in the shift cycle must fail.
+.PHONY: scan-enable-timing scan-enable-timing-fails
+
+scan-enable-timing: $(FINAL_SPEF)
+	@for corner in slow fast; do \
+	  CORNER=$$corner $(LAYOUT_CMD) $(FLOW_SCRIPTS)/scan_enable_timing.tcl > $(FLOW_DIR)/scan_enable.$$corner.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)  ' $(FLOW_DIR)/scan_enable.$$corner.log || \
+	    { echo "scan_enable_timing gave no verdict at $$corner, see $(FLOW_DIR)/scan_enable.$$corner.log"; exit 1; }; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+scan-enable-timing-fails: $(FINAL_SPEF)
+	@if CORNER=slow SCAN_ENABLE_DELAY=9900 $(LAYOUT_CMD) $(FLOW_SCRIPTS)/scan_enable_timing.tcl \
+	     > $(FLOW_DIR)/scan_enable_late.log 2>&1; then \
+	  grep -E '^(PASS|FAIL)  ' $(FLOW_DIR)/scan_enable_late.log; echo "scan_enable_timing passed a late tester edge"; exit 1; \
+	fi
+	@echo "scan_enable_timing failed a late tester edge, as it must:"
+	@grep -E '^FAIL  scan_en  slow  setup' $(FLOW_DIR)/scan_enable_late.log || \
+	  { tail -n 20 $(FLOW_DIR)/scan_enable_late.log; echo "scan_enable_timing failed without a verdict"; exit 1; }
+
 equiv-flow: place
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/6_detail_place.v EQUIV_DIR=$(FLOW_DIR)/equiv
 

@@ -91,6 +91,8 @@ if [ "$scope" = signoff ]; then
   step pin_table       "route"           make --no-print-directory pin-table
   step cells           "route"           make --no-print-directory check-cells
   step scan_flush      "route"           make --no-print-directory scan-flush-route
+  step scan_enable     "route"           make --no-print-directory scan-enable-timing
+  step scan_enable_bad "route"           make --no-print-directory scan-enable-timing-fails
   step latency         ""                make --no-print-directory latency
   step reset_state     ""                make --no-print-directory reset-xcheck
   step bench_4state    ""                make --no-print-directory bench-4state
