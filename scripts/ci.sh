@@ -93,6 +93,7 @@ if [ "$scope" = signoff ]; then
   step scan_flush      "route"           make --no-print-directory scan-flush-route
   step scan_enable     "route"           make --no-print-directory scan-enable-timing
   step scan_enable_bad "route"           make --no-print-directory scan-enable-timing-fails
+  step shift_power     "route"           make --no-print-directory shift-power
   step latency         ""                make --no-print-directory latency
   step reset_state     ""                make --no-print-directory reset-xcheck
   step bench_4state    ""                make --no-print-directory bench-4state
