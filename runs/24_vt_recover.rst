@@ -90,6 +90,24 @@ The registers lose 3.8% of their power and the logic 3.5%. Applied to release 1.
 19.1 mW, logic 19.7 mW, runs record 21), that would be about 1.4 mW and a further 0.13 mW of leakage, against the
 plan's 1 mW. The figure is an extrapolation and no workload run measured it.
 
+The sign-off's power check then measured the same layout with the workload's activity (`signoff run --only power
+-j 4`, at commit 77a6a59). The following table compares it with the layout before the stage (runs record 23, second
+run).
+
+=================================  ===========  ===========
+Workload, TT, mW                   Before       After
+=================================  ===========  ===========
+Standard cells                     42.514       40.467
+Registers                          18.808       17.960
+Logic                              18.232       17.113
+Clock tree                         4.968        4.915
+Hold buffers                       0.315        0.288
+Leakage at SS, every instance      2.715        1.800
+Total, allowance included          69.889       67.842
+=================================  ===========  ===========
+
+The stage saves 2.05 mW of the standard cells' workload power, more than the extrapolation above.
+
 The stage took 205 s: extraction 8 s, six baseline sessions of about 6 s, the decision 64 s, two rounds of six checks
 of about 7 s, the check of the records and the write 6 s.
 
@@ -116,4 +134,5 @@ The RVT cells stand beside fillers and decaps of LVT and SLVT, which stay as rou
 that the threshold layers do not overlap, so the sign-off's DRC was not run on this layout and no rule on their
 widths or spacing is checked. The sign-off, its gate-level simulation of the RVT flops, the views and their check, the
 shift power and a workload power estimate were not run. `make pin-table` fails before and after the stage alike,
-because the integration notes still hold the pin table of releases 1.0 and 1.1, whose pins stood elsewhere.
+because the integration notes still hold the pin table of releases 1.0 and 1.1, whose pins stood elsewhere. The
+floorplan keeps release 1.0's pins since commit bb35e00.

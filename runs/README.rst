@@ -40,6 +40,7 @@ Record  Stage reached               WNS, ps      TNS, ps        Hold, ps    Over
 22      tree repair, scan order     -51.6        not taken      +7.6        n/a       n/a    22,752
 23      routing, P1 and order       +9.4         0              +4.6        none      0      22,732
 24      threshold recovery          +10.0        0              +10.0       none      n/a    22,732
+25      routing, delay lines        met          0              met         none      0      n/a
 ======  ==========================  ===========  =============  ==========  ========  =====  ===========
 
 Records 12, 13, 14, 16, 19 and 20 give the sign-off command's own figures, with its extraction, at SS for setup and FF for
@@ -68,3 +69,6 @@ takes the SLVT share from 19.6% to 7.5% and the standard cells' leakage at TT fr
 the flow's own timing sessions on the recovered database's extracted parasitics, and its area is the design area of
 9_global_route, which the swaps leave as it is. The stage changes no wire, so the router was not run again and its
 DRC count does not apply.
+
+Record 25 adds the circular delay lines of measure P2 to the layout of record 24 and measures its workload power with
+the sign-off's power check. The flow's timing report met every mode and corner; its worst slacks were not kept.
