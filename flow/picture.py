@@ -18,9 +18,12 @@ MARGIN_RIGHT  = 16
 MARGIN_TOP    = 64
 MARGIN_BOTTOM = 64
 
-# Only the threshold implants are drawn: they show where the cells stand,
-# and which are SLVT. The macros have no layout and are drawn from the plan.
+# Only the threshold implants and the cell boundaries are drawn: they show where
+# the cells stand and their threshold. RVT has no implant layer, so a boundary
+# that no implant covers is an RVT cell. The macros have no layout and are drawn
+# from the plan.
 IMPLANTS = {"LVT": 0x7fa3d6, "SLVT": 0xd8412f}
+BOUNDARY = 0x8fc78a
 
 INK          = pya.QColor(30, 30, 30)
 MACRO_FILL   = pya.QColor(215, 215, 215)
@@ -109,14 +112,20 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 view.max_hier()
+# The layer drawn last lies on top, so the boundaries go first.
+sources = {}
 for layer in view.each_layer():
     words = layer.name.split()
-    shown = len(words) >= 2 and words[-2] in IMPLANTS and words[-1] == "drawing"
-    layer.visible = shown
-    if shown:
-        layer.fill_color = IMPLANTS[words[-2]]
-        layer.frame_color = IMPLANTS[words[-2]]
-        layer.dither_pattern = 0
+    if len(words) >= 2 and words[-1] == "drawing":
+        sources[words[-2]] = layer.source
+view.clear_layers()
+for name, colour in [("BOUNDARY", BOUNDARY), ("LVT", IMPLANTS["LVT"]), ("SLVT", IMPLANTS["SLVT"])]:
+    node = pya.LayerPropertiesNode()
+    node.source = sources[name]
+    node.fill_color = colour
+    node.frame_color = colour
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
 cells = view.get_image_with_options(die_pixels[0], die_pixels[1], 1, 2, 0,
                                     pya.DBox(0, 0, die_width, die_height), False)
 
@@ -311,7 +320,8 @@ label("clock", point((clock[0] + clock[2]) / 2 + margin, clock[1] + margin + 2.2
 legend_y = MARGIN_TOP + die_pixels[1] + 22
 x = MARGIN_LEFT
 painter.setFont(font(16))
-for text, fill, line in [("LVT cells", pya.QColor(IMPLANTS["LVT"]), None),
+for text, fill, line in [("RVT cells", pya.QColor(BOUNDARY), None),
+                         ("LVT cells", pya.QColor(IMPLANTS["LVT"]), None),
                          ("SLVT cells", pya.QColor(IMPLANTS["SLVT"]), None),
                          ("macro", MACRO_FILL, pen(INK, 2)),
                          ("unit region", None, pen(INK, 1.6, pya.Qt.DashLine)),
