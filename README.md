@@ -213,6 +213,9 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make scan-flush`, `make scan-flush-stage` | the placed netlist, or the netlist of the stage `FLUSH_STAGE` (the routed one by default), shifted through every chain of its chain record |
 | `make check-floorplan` | the floorplan and scan checks on the placed DEF, or on the DEF of the stage `CHECK_STAGE` with its chain record |
 | `make shift-power` | build/flow/shift_power.rpt: power and static IR drop in scan shift at TT, from a random pattern shifted through the routed netlist's chains |
+| `make power-breakdown` | build/flow/power/breakdown.rpt: the sign-off's workload power split by unit and class, with gate and macro duty and leakage at SS |
+| `make power-estimate STAGE=...` | the same split for a placed or globally routed stage, from a workload simulation of its netlist |
+| `make scan-enable-timing` | scan_en's change between shift and capture timed at SS and FF on the routed layout |
 | `make signoff` | the routed layout from a clean checkout, the project's checks on it and the sign-off |
 | `make ci` | the test command: the CI steps below, with a closing count |
 | `python3 model/converge.py` | identification passes through the model |
