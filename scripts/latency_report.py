@@ -20,6 +20,9 @@ MAIN_DELAY = r"u_main_delay\..*"
 INCREMENT = r"u_lms\.u_update\..*\.u_increment\.increment_[iq]_n\[\d+\]\$.*"
 RESIDUAL = r"u_lms\.u_update\.r_[iq]\[\d+\]\$.*"
 SECOND_SLOT = r"u_packet\.u_status_fifo\.g_entry\[1\]\.word\[\d+\].*"
+# A delay line written in turn holds a word in one entry for as many advances as it
+# has entries, so an entry counts that many stages.
+LINE_ENTRY = r"(.+_line)\.g_entry\[(\d+)\]\..+"
 
 # Shift paths are no data paths, so the scan pins of the flops are left out.
 SCAN_PINS = {"SI", "SE"}
@@ -246,6 +249,24 @@ def build_graph(netlist, cells):
     return graph, counts
 
 
+def weigh_lines(graph, pattern):
+    """Give each entry register of a delay line the line's count of entries as its weight"""
+    expression = re.compile(pattern)
+    entries = collections.defaultdict(set)
+    members = collections.defaultdict(list)
+    for node, name in enumerate(graph.names):
+        match = expression.fullmatch(name.lstrip("\\")) if graph.weight[node] else None
+        if match:
+            entries[match.group(1)].add(int(match.group(2)))
+            members[match.group(1)].append(node)
+    for line, indices in entries.items():
+        if indices != set(range(len(indices))):
+            raise ReportError(f"the entries of {line} are not numbered 0 to {len(indices) - 1}")
+        for node in members[line]:
+            graph.weight[node] = len(indices)
+    return {line: len(indices) for line, indices in sorted(entries.items())}
+
+
 def fewest_stages(graph, sources, depth=SEARCH_DEPTH):
     """Fewest register stages from the sources to each node within the depth, sources not counted"""
     distance = {s: 0 for s in sources}
@@ -425,6 +446,7 @@ def write_report(path, netlist, bench, rows, stalled, failures):
         "A word takes one cycle a stage from its handshake, because the first register takes it at the",
         "handshake's edge and every output port is driven by a register.",
         "Port to port, the sample's own path through the main path delay is counted.",
+        "An entry of a delay line written in turn counts as many stages as its line has entries.",
     ]
     if stalled:
         notes += ["The longer count is the path through the output buffer's second word, which holds a sample",
@@ -463,6 +485,7 @@ def main():
     parser.add_argument("--increment", default=INCREMENT, help="increment registers of the LMS")
     parser.add_argument("--residual", default=RESIDUAL, help="residual registers of the LMS")
     parser.add_argument("--second-slot", default=SECOND_SLOT, help="registers of the status FIFO's second slot")
+    parser.add_argument("--line-entry", default=LINE_ENTRY, help="entry registers of the delay lines written in turn")
     parser.add_argument("--bench", help="output of the testbench's workload run")
     parser.add_argument("--report", help="report to write, with the readback and the bench figure")
     args = parser.parse_args()
@@ -474,6 +497,9 @@ def main():
         netlist = read_netlist(args.netlist)
         graph, counts = build_graph(netlist, cells)
         print(f"netlist {args.netlist}: " + ", ".join(f"{n} {k}" for k, n in sorted(counts.items())))
+        lines = weigh_lines(graph, args.line_entry)
+        for line, count in lines.items():
+            print(f"delay line {line}: {count} entries, each counted as {count} stages")
 
         sources = port_bits(graph, netlist.inputs, "s_tx_tdata")
         targets = port_bits(graph, netlist.outputs, "m_dac_tdata")
