@@ -31,12 +31,13 @@ module dpd_analysis_ram (
     assign we = wr_en && wr_bank == 1'(b);
 
     dpd_sram_256x64 u_ram (
-      .clk   (clk),
-      .ce    (ce),
-      .we    (we),
-      .addr  (we ? wr_addr : rd_addr),
-      .wdata (wr_data),
-      .rdata (bank_rdata[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (ce),
+      .we      (we),
+      .addr    (we ? wr_addr : rd_addr),
+      .wdata   (wr_data),
+      .rdata   (bank_rdata[b])
     );
   end
 

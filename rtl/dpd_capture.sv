@@ -273,39 +273,43 @@ module dpd_capture (
   end
 
   dpd_sram_256x128 u_ram0 (
-    .clk   (clk),
-    .ce    (write_select[0] | read_select[0]),
-    .we    (write_select[0]),
-    .addr  (write_select[0] ? write_index[7:0] : cap_rd_addr[7:0]),
-    .wdata (capture_word),
-    .rdata (ram_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (write_select[0] | read_select[0]),
+    .we      (write_select[0]),
+    .addr    (write_select[0] ? write_index[7:0] : cap_rd_addr[7:0]),
+    .wdata   (capture_word),
+    .rdata   (ram_rdata[0])
   );
 
   dpd_sram_256x128 u_ram1 (
-    .clk   (clk),
-    .ce    (write_select[1] | read_select[1]),
-    .we    (write_select[1]),
-    .addr  (write_select[1] ? write_index[7:0] : cap_rd_addr[7:0]),
-    .wdata (capture_word),
-    .rdata (ram_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (write_select[1] | read_select[1]),
+    .we      (write_select[1]),
+    .addr    (write_select[1] ? write_index[7:0] : cap_rd_addr[7:0]),
+    .wdata   (capture_word),
+    .rdata   (ram_rdata[1])
   );
 
   dpd_sram_256x128 u_ram2 (
-    .clk   (clk),
-    .ce    (write_select[2] | read_select[2]),
-    .we    (write_select[2]),
-    .addr  (write_select[2] ? write_index[7:0] : cap_rd_addr[7:0]),
-    .wdata (capture_word),
-    .rdata (ram_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (write_select[2] | read_select[2]),
+    .we      (write_select[2]),
+    .addr    (write_select[2] ? write_index[7:0] : cap_rd_addr[7:0]),
+    .wdata   (capture_word),
+    .rdata   (ram_rdata[2])
   );
 
   dpd_sram_256x128 u_ram3 (
-    .clk   (clk),
-    .ce    (write_select[3] | read_select[3]),
-    .we    (write_select[3]),
-    .addr  (write_select[3] ? write_index[7:0] : cap_rd_addr[7:0]),
-    .wdata (capture_word),
-    .rdata (ram_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (write_select[3] | read_select[3]),
+    .we      (write_select[3]),
+    .addr    (write_select[3] ? write_index[7:0] : cap_rd_addr[7:0]),
+    .wdata   (capture_word),
+    .rdata   (ram_rdata[3])
   );
 
   // ------------------------------------------------------------------

@@ -102,12 +102,13 @@ module dpd_coef_store #(
   end
 
   dpd_sram_64x256 u_ram (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (ram_wdata),
-    .rdata (ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce),
+    .we      (ram_we),
+    .addr    (ram_addr),
+    .wdata   (ram_wdata),
+    .rdata   (ram_rdata)
   );
 
   // ------------------------------------------------------------------

@@ -4,6 +4,7 @@
 
 module dpd_sram_64x256 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]   addr,
@@ -11,8 +12,17 @@ module dpd_sram_64x256 (
   output logic [255:0] rdata
 );
 
+  logic macro_clk;
+
+  dpd_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
