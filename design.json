@@ -18,6 +18,7 @@
   "rtl/dpd_clock_or.sv",
   "rtl/dpd_coef_store.sv",
   "rtl/dpd_dac_out.sv",
+  "rtl/dpd_delay_line.sv",
   "rtl/dpd_divider.sv",
   "rtl/dpd_gain_estimate.sv",
   "rtl/dpd_lms.sv",

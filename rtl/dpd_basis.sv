@@ -5,6 +5,7 @@
 module dpd_basis (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        rst_core_n,
   input  logic        en,
   input  logic [15:0] x_i,
   input  logic [15:0] x_q,
@@ -133,14 +134,34 @@ module dpd_basis (
   // Stages 1 to 4 only delay the input, so that the generator fills the
   // fixed 10-stage slot of the main path. They sit where the data is
   // narrowest. Stages 5 to 8 carry x beside the magnitude terms.
-  logic [31:0] x_delay [1:8];
+  // Stage 4 feeds the power terms, so each half is a line of its own and
+  // the output register of the first is stage 4 itself.
+  logic [31:0] x_stage4;
+  logic [31:0] x_stage8;
 
-  always_ff @(posedge gated_clk) begin
-    x_delay[1] <= {x_q, x_i};
-    for (int stage = 2; stage <= 8; stage++) begin
-      x_delay[stage] <= x_delay[stage-1];
-    end
-  end
+  dpd_delay_line #(
+    .STAGES (4),
+    .WIDTH  (32)
+  ) u_input_line (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .rst_core_n (rst_core_n),
+    .advance    (en),
+    .data_in    ({x_q, x_i}),
+    .data_out   (x_stage4)
+  );
+
+  dpd_delay_line #(
+    .STAGES (4),
+    .WIDTH  (32)
+  ) u_term_line (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .rst_core_n (rst_core_n),
+    .advance    (en),
+    .data_in    (x_stage4),
+    .data_out   (x_stage8)
+  );
 
   // ------------------------------------------------------------------
   // Stages 5-6: m2 = min((xi^2 + xq^2 + 2^14) >> 15, 65535)
@@ -156,8 +177,8 @@ module dpd_basis (
   logic [16:0]      power_rounded;
   logic [15:0]      m2 [6:8];
 
-  assign power_i_rows = signed_square_rows(x_delay[4][15:0]);
-  assign power_q_rows = signed_square_rows(x_delay[4][31:16]);
+  assign power_i_rows = signed_square_rows(x_stage4[15:0]);
+  assign power_q_rows = signed_square_rows(x_stage4[31:16]);
 
   // Rounding 2^14 in a free slot of the last row
   always_comb begin
@@ -244,7 +265,7 @@ module dpd_basis (
     logic [8:0][32:0] product;
     logic [32:0]      rows [9];
 
-    assign x_rail    = (term % 2 == 0) ? x_delay[8][15:0] : x_delay[8][31:16];
+    assign x_rail    = (term % 2 == 0) ? x_stage8[15:0] : x_stage8[31:16];
     assign magnitude = (term < 2) ? m2[8] : m4;
     assign product   = product_rows(x_rail, magnitude);
 

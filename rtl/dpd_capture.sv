@@ -5,6 +5,7 @@
 module dpd_capture (
   input  logic         clk,
   input  logic         scan_en,
+  input  logic         rst_core_n,
   input  logic         ident_rst_n,
   input  logic         run,
   input  logic         advance,
@@ -180,6 +181,7 @@ module dpd_capture (
   dpd_capture_error u_error (
     .clk          (clk),
     .scan_en      (scan_en),
+    .rst_core_n   (rst_core_n),
     .shift_enable (pipeline_active),
     .gain         (gain_used),
     .xa_i         (error_operands[15:0]),

@@ -5,6 +5,7 @@
 module dpd_capture_error (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        rst_core_n,
   input  logic        shift_enable,
   input  logic [31:0] gain,
   input  logic [15:0] xa_i,
@@ -48,7 +49,6 @@ module dpd_capture_error (
 
   logic signed [19:0] e_i_full;
   logic signed [19:0] e_q_full;
-  logic [31:0]        e_delay [DELAY+1];
 
   // ------------------------------------------------------------------
   // Saturation
@@ -114,15 +114,16 @@ module dpd_capture_error (
     x_q_d2 <= x_d1[31:16];
   end
 
-  always_ff @(posedge shift_clk) begin
-    e_delay[0][15:0]  <= sat16(e_i_full);
-    e_delay[0][31:16] <= sat16(e_q_full);
-    for (int stage = 1; stage <= DELAY; stage++) begin
-      e_delay[stage] <= e_delay[stage-1];
-    end
-  end
-
-  assign e_i = e_delay[DELAY][15:0];
-  assign e_q = e_delay[DELAY][31:16];
+  dpd_delay_line #(
+    .STAGES (DELAY + 1),
+    .WIDTH  (32)
+  ) u_error_line (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .rst_core_n (rst_core_n),
+    .advance    (shift_enable),
+    .data_in    ({sat16(e_q_full), sat16(e_i_full)}),
+    .data_out   ({e_q, e_i})
+  );
 
 endmodule

@@ -5,6 +5,7 @@
 module dpd_main_delay (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        rst_core_n,
   input  logic        advance,
   input  logic [15:0] x_i,
   input  logic [15:0] x_q,
@@ -12,26 +13,16 @@ module dpd_main_delay (
   output logic [15:0] x34_q
 );
 
-  localparam int STAGES = 34;
-
-  logic        delay_clk;
-  logic [31:0] delay_line [1:STAGES];
-
-  dpd_clock_gate u_delay_gate (
-    .clk         (clk),
-    .enable      (advance),
-    .test_enable (scan_en),
-    .gated_clk   (delay_clk)
+  dpd_delay_line #(
+    .STAGES (34),
+    .WIDTH  (32)
+  ) u_line (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .rst_core_n (rst_core_n),
+    .advance    (advance),
+    .data_in    ({x_q, x_i}),
+    .data_out   ({x34_q, x34_i})
   );
-
-  always_ff @(posedge delay_clk) begin
-    delay_line[1] <= {x_q, x_i};
-    for (int stage = 2; stage <= STAGES; stage++) begin
-      delay_line[stage] <= delay_line[stage-1];
-    end
-  end
-
-  assign x34_i = delay_line[STAGES][15:0];
-  assign x34_q = delay_line[STAGES][31:16];
 
 endmodule

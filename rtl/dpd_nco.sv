@@ -72,19 +72,24 @@ module dpd_nco (
 
   // The up-mix of a sample uses the phase of its own down-mix, so the
   // index follows the sample through the filter's group delay.
-  logic [9:0] index_delay [DELAY];
+  logic [9:0] up_index;
 
-  always_ff @(posedge gated_clk) begin
-    index_delay[0] <= phase[23:14];
-    for (int k = 1; k < DELAY; k++) begin
-      index_delay[k] <= index_delay[k-1];
-    end
-  end
+  dpd_delay_line #(
+    .STAGES (DELAY),
+    .WIDTH  (10)
+  ) u_index_line (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .rst_core_n (rst_core_n),
+    .advance    (advance),
+    .data_in    (phase[23:14]),
+    .data_out   (up_index)
+  );
 
   dpd_sincos u_up_table (
     .clk     (gated_clk),
     .en      (1'b1),
-    .index   (index_delay[DELAY-1]),
+    .index   (up_index),
     .cos_out (up_cos),
     .sin_out (up_sin)
   );

@@ -181,27 +181,29 @@ module fordyce_dpd #(
   );
 
   dpd_basis u_basis_main (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .en        (advance),
-    .x_i       (x_i),
-    .x_q       (x_q),
-    .phi1_i    (main_phi1_i),
-    .phi1_q    (main_phi1_q),
-    .phi2_i    (main_phi2_i),
-    .phi2_q    (main_phi2_q),
-    .phi3_i    (main_phi3_i),
-    .phi3_q    (main_phi3_q)
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .rst_core_n (rst_sync_n),
+    .en         (advance),
+    .x_i        (x_i),
+    .x_q        (x_q),
+    .phi1_i     (main_phi1_i),
+    .phi1_q     (main_phi1_q),
+    .phi2_i     (main_phi2_i),
+    .phi2_q     (main_phi2_q),
+    .phi3_i     (main_phi3_i),
+    .phi3_q     (main_phi3_q)
   );
 
   dpd_main_delay u_main_delay (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .advance   (advance),
-    .x_i       (x_i),
-    .x_q       (x_q),
-    .x34_i     (x34_i),
-    .x34_q     (x34_q)
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .rst_core_n (rst_sync_n),
+    .advance    (advance),
+    .x_i        (x_i),
+    .x_q        (x_q),
+    .x34_i      (x34_i),
+    .x34_q      (x34_q)
   );
 
   dpd_actuator #(
@@ -264,22 +266,24 @@ module fordyce_dpd #(
   );
 
   dpd_basis u_basis_capture (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .en        (basis_en),
-    .x_i       (xa_i),
-    .x_q       (xa_q),
-    .phi1_i    (capture_phi1_i),
-    .phi1_q    (capture_phi1_q),
-    .phi2_i    (capture_phi2_i),
-    .phi2_q    (capture_phi2_q),
-    .phi3_i    (capture_phi3_i),
-    .phi3_q    (capture_phi3_q)
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .rst_core_n (rst_sync_n),
+    .en         (basis_en),
+    .x_i        (xa_i),
+    .x_q        (xa_q),
+    .phi1_i     (capture_phi1_i),
+    .phi1_q     (capture_phi1_q),
+    .phi2_i     (capture_phi2_i),
+    .phi2_q     (capture_phi2_q),
+    .phi3_i     (capture_phi3_i),
+    .phi3_q     (capture_phi3_q)
   );
 
   dpd_capture u_capture (
     .clk             (clk),
     .scan_en         (scan_en),
+    .rst_core_n      (rst_sync_n),
     .ident_rst_n     (ident_rst_n),
     .run             (run),
     .advance         (advance),
