@@ -547,6 +547,31 @@ lockstep-fails:
 	fi
 
 # ------------------------------------------------------------------
+# Unit proofs of the circular lines
+# ------------------------------------------------------------------
+
+.PHONY: line-proofs line-proofs-fails
+
+# Each line geometry of the design against its shift form, one induction
+# proof a bit, THREADS side by side. Every line of the elaborated top must
+# have a geometry that a proof holds, and an undecided proof fails.
+LINE_PROOFS_DIR = build/line_proofs
+LINE_PROOFS     = python3 tests/formal/run_line_proofs.py --models $(BENCH_MODELS) --jobs $(THREADS)
+LINE_CASES      = $(basename $(notdir $(wildcard tests/cases/line_proofs/*.toml)))
+
+line-proofs:
+	@$(LINE_PROOFS) --work $(LINE_PROOFS_DIR)
+
+# Each case breaks a copy of the line. Its proof must not hold, and a trace
+# from the reset must break an assertion of the ports.
+line-proofs-fails:
+	@test -n "$(LINE_CASES)" || { echo "line-proofs-fails: no case in tests/cases/line_proofs"; exit 1; }
+	@for case in $(LINE_CASES); do \
+	  $(LINE_PROOFS) --break $$case --work $(LINE_PROOFS_DIR)-fails/$$case || \
+	    { echo "line-proofs-fails: the case $$case was not caught"; exit 1; }; \
+	done
+
+# ------------------------------------------------------------------
 # Shift power
 # ------------------------------------------------------------------
 

@@ -132,6 +132,8 @@ else
     step reset_fails   ""                make --no-print-directory reset-xcheck-fails
     step lockstep      ""                make --no-print-directory lockstep
     step lockstep_bad  ""                make --no-print-directory lockstep-fails
+    step line_proofs   ""                make --no-print-directory line-proofs
+    step line_proofs_bad ""              make --no-print-directory line-proofs-fails
     step model_tests   ""                python3 -m pytest -q tests/
     finish passes_wrap
     finish signoff_project
