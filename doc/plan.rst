@@ -582,14 +582,21 @@ Oscillator index delay (u_nco)         17       10      170         0.31 mW
 Error delay (u_capture_error)          7        32      224         0.25 mW
 =====================================  =======  ======  ==========  ===========
 
-A line with a middle tap keeps it as its own output register. The contents after a core reset are stale in both
-forms, but in a different order after a core reset in mid-traffic, because the pointer returns to zero while the
-contents stay. No port sees them: the main line's stale words fall within the samples that are not sent after a reset,
-the basis and oscillator lines' within the zero correction of the first 64 samples, and the capture side's within the
-wait after a reset. A lockstep bench runs every run of the testbench on release 1.1's RTL and release 1.2's side by
-side and compares every output port at every clock edge. The equivalence checker cannot prove the two forms equal,
-because their registers do not correspond, so each line is proved equal to its shift form on the unit alone, from the
-first N - 1 advances after a reset on, and the rest rests on the lockstep bench.
+A line with a middle tap is built as two lines in a row, the first ending at the tap, so that the tap is the first
+line's output register. The basis generator's line is therefore two lines of four stages. The pointer steps on the
+free clock with the advance as its enable, so the core reset, which only the pointer takes, clocks neither the
+entries nor the output register, and the output changes on an advance alone, as the shift form's last stage does. The
+capture side's lines take the core reset and not the soft reset, so a soft reset leaves their order as it was.
+
+The contents after a core reset are stale in both forms, but in a different order after a core reset in mid-traffic,
+because the pointer returns to zero while the contents stay. No port sees them: the main line's stale words fall
+within the samples that are not sent after a reset, the basis and oscillator lines' within the zero correction of the
+first 64 samples, and the capture side's within the wait after a reset. A lockstep bench runs every run of the
+testbench on release 1.1's RTL and release 1.2's side by side and compares every output port at every clock edge. The
+equivalence checker cannot prove the two forms equal, because their registers do not correspond, so each line
+geometry is proved equal to its shift form on the unit alone (``make line-proofs``). Once N - 1 advances have passed
+since the last reset, every entry holds the word of the shift stage that it stands for, and from the N-th advance on
+the output is the shift form's. The rest rests on the lockstep bench.
 
 11.6 Clock tree and repair
 --------------------------

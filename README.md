@@ -181,7 +181,7 @@ The following stays open at the release.
 | rtl/ | SystemVerilog RTL, one module per file; the top is `fordyce_dpd` with parameter `SUBBANDS` |
 | tb/ | self-checking top-level testbench, locked; simulation models of the four macro types and of kit cells; the list of open items, tb/pending |
 | model/ | bit-accurate Python reference model, model amplifier, convergence and cycle budget |
-| tests/ | model tests, the clock switch, reset state, scan shift, applied-pass counter and lockstep benches, check cases |
+| tests/ | model tests, the clock switch, reset state, scan shift, applied-pass counter and lockstep benches, unit proofs of the circular delay lines, check cases |
 | constraints/ | SDC by mode (func_a, func_b, shift) and the merged flow SDC |
 | flow/ | layout stages and their settings, floorplan and scan scripts, clock and timing reports |
 | tools/ | everything that names the team's tools: make include, synthesis script, equivalence run |
@@ -209,6 +209,7 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make closure-report`, `make closure-record` | worst paths by unit and structure, a 5% shorter period, the cells of every repair step by class and unit; build/flow/closure.rpt and the tables of runs record 15 |
 | `make bench-runs`, `make bench-4state` | every testbench run of design.json two-state, and the workload in four states |
 | `make lockstep`, `make lockstep-fails` | every testbench run with release 1.1's RTL (commit 3f312c1) beside the current RTL, every output compared at every clock edge; the same with one data bit of the current copy broken |
+| `make line-proofs`, `make line-proofs-fails` | each circular delay line proved equal to its shift form, by induction on every bit; the same on broken copies of the line, which must fail |
 | `make equiv-route` | the routed netlist against the synthesized netlist |
 | `make shift-power` | build/flow/shift_power.rpt: power and static IR drop in scan shift at TT, from a random pattern shifted through the routed netlist's chains |
 | `make signoff` | the routed layout from a clean checkout, the project's checks on it and the sign-off |
@@ -220,5 +221,5 @@ applied-pass counter test beside synthesis, the flow through placement, equivale
 RTL and its failing case, early sign-off of the placed design, the floorplan and scan check, the scan shift
 simulation, the latency check and report, the failing cases of the clock tree, SLVT, pin table, views and closure
 report checks, the clock switch and four-state reset tests, the lockstep against release 1.1 and its failing case,
-and the model tests. It took 814 s in a clean clone for release 1.0 (runs record 14). The required sign-off tool is
+the unit proofs of the circular delay lines and their failing cases, and the model tests. It took 814 s in a clean clone for release 1.0 (runs record 14). The required sign-off tool is
 `signoff` (see `signoff help`); the project's own checks cover only what it does not measure.
