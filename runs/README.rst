@@ -41,6 +41,7 @@ Record  Stage reached               WNS, ps      TNS, ps        Hold, ps    Over
 23      routing, P1 and order       +9.4         0              +4.6        none      0      22,732
 24      threshold recovery          +10.0        0              +10.0       none      n/a    22,732
 25      routing, delay lines        met          0              met         none      0      n/a
+26      release 1.2 sign-off        +11.4        0              +7.4        none      0      22,580
 ======  ==========================  ===========  =============  ==========  ========  =====  ===========
 
 Records 12, 13, 14, 16, 19 and 20 give the sign-off command's own figures, with its extraction, at SS for setup and FF for
@@ -72,3 +73,6 @@ DRC count does not apply.
 
 Record 25 adds the circular delay lines of measure P2 to the layout of record 24 and measures its workload power with
 the sign-off's power check. The flow's timing report met every mode and corner; its worst slacks were not kept.
+
+Record 26 rebuilds release 1.2 in a clean clone and signs it off, with the sign-off's own figures as records 12 to
+20 give them. Its area is cell area plus macros.
