@@ -15,7 +15,10 @@ source, it comes from the routed layout of release 1.0, rebuilt from a clean clo
 That layout is the same, byte for byte, as the one of runs record 13. Release 1.1 changes the analysis filter bank by
 an ECO on that layout and keeps the pins, the outline, the supplies and the placement rules. Its layout was rebuilt
 from a clean clone and signed off in runs record 20. The figures that it changes are given in section 13, and its
-views were written into build/eco/views by ``make eco-check-views`` at its commit, 5433390.
+views were written into build/eco/views by ``make eco-check-views`` at its commit, 5433390. Release 1.2 is a new
+layout of release 1.1's function with lower power on the same outline, pins and supplies, built and signed off in
+runs record 26. Its figures, which replace those of the earlier releases where they differ, are given in section 14,
+and its views are written into build/views by ``make views`` at its commit.
 
 1 Pins
 ======
@@ -190,7 +193,7 @@ functional operation.
 Every register is on a scan chain except the clock-control and reset synchronizer flops. test_mode at 1 routes
 scan_clk to both source branches and holds both gates open, and scan_en at 1 shifts. Shift is timed at 100 MHz
 (scan_clk at 10 ns), with scan_en and test_mode constant, so the change of scan_en between shift and capture is not
-timed by any mode. The chains are stitched by location after the first placement. From release 1.2 on, the flops of
+timed by any mode. From release 1.2 on, ``make scan-enable-timing`` times it on the routed layout (section 14). The chains are stitched by location after the first placement. From release 1.2 on, the flops of
 each chain are stitched again once the clock tree is built, leaf by leaf, so that chain neighbours share a clock leaf
 where they can (runs record 22). The chains of runs record 14 are listed in the following table, from
 build/flow/scan_chains.json.
@@ -291,7 +294,7 @@ default to func_a and the workload run, so a plain sign-off measures mode A as b
 13, the same as that of record 14. Mode B's run includes a stretch with 20% input gaps and a converter that is ready
 at random, so its figure is below that of sustained streaming at clk_bb.
 
-Shift power is not measured. The sign-off runs the workload on the final netlist with scan_en held at 0, as it holds
+Shift power is not measured at release 1.0; section 14 gives release 1.2's. The sign-off runs the workload on the final netlist with scan_en held at 0, as it holds
 every inserted scan input, and no testbench run shifts the chains. The scan_clock run clocks the core from scan_clk in
 capture, which is not shift activity.
 
@@ -525,3 +528,84 @@ come from the ECO's sign-off (runs record 19) and count the macros at the specif
 estimates. The views of release 1.1 pass the same views check as release 1.0's, with the model's port slacks from
 25.6 ps more pessimistic to 3.7 ps more optimistic than flat timing, within the bounds of section 12.2.
 
+14 Release 1.2
+==============
+
+Release 1.2 is a new layout of release 1.1's function with lower power, from synthesis through routing (Fordyce-DPD
+implementation plan, section 11). Every port behaves as in release 1.1 in every cycle. Each single-port macro is
+clocked through a clock gate enabled by its own ce_in, the delay lines of seven or more stages are written in turn,
+the scan chains are ordered by clock leaf once the tree is built, and the cells are given slower thresholds where the
+slack allows after routing. The outline, the pins, the supply pins, the grid, the keep-outs and the placement rules
+are those of releases 1.0 and 1.1, so sections 1, 6 and 10 hold unchanged. The figures of this section come from the
+layout that `make signoff` rebuilt in a clean clone of commit 90c6aec (runs record 26).
+
+The clock arrivals of release 1.2 are listed in the following table, in the form of section 2.1, from
+``make clock-report`` on the routed database.
+
+======  ==========  ======  ==============  ============  ==========  ============
+Mode    Clock pin   Corner  Port reference  Earliest, ps  Latest, ps  Pin to root,
+                            mean, ps                                  ps
+======  ==========  ======  ==============  ============  ==========  ============
+func_a  clk_rf      SS      261.9           228.4         335.4       89.6
+func_a  clk_rf      FF      165.0           144.9         207.9       54.7
+func_b  clk_bb      SS      262.5           229.4         335.6       89.9
+func_b  clk_bb      FF      165.5           145.7         208.2       55.0
+======  ==========  ======  ==============  ============  ==========  ============
+
+The reference registers are u_actuator.g_subband[0].u_subband.u_weighting.high_ii[1][21] at SS and
+u_analysis.g_lane[0].u_lane.u_filter.pair[0][11] at FF. The eight macro clock pins arrive at a late mean of 281.6 ps at
+SS in func_a, each through its clock gate or, for the register file, its buffer. Skew over every flop and macro clock
+pin is 68.3 ps, and the modes' largest insertion delays differ by 0.3 ps. The neighbours on the streaming edges must
+balance to the release that they meet, because the port reference moves by 13.5 ps at SS against release 1.1.
+
+The power of release 1.2 is listed for every mode in the following table, in mW, with the figures of releases 1.0
+and 1.1 beside it. Each func_a and func_b figure is the sign-off's power at the typical corner with the mode's
+testbench run, allowance included, and the shift figure is that of ``make shift-power``, a random pattern shifted
+through every chain of the routed netlist at scan_clk.
+
+======  ============  ============  ============  ===================================
+Mode    Release 1.0   Release 1.1   Release 1.2   Source of the release 1.2 figure
+======  ============  ============  ============  ===================================
+func_a  83.9          87.9          65.5          sign-off, runs record 26
+func_b  42.6          44.2          33.4          power check with test=mode_b
+shift   not measured  28.6          27.5          make shift-power
+======  ============  ============  ============  ===================================
+
+Of release 1.2's func_a figure, 38.2 mW is drawn by the standard cells, 11.4 mW is the macros' Liberty power and
+16.0 mW the specification's allowance. The kit's SRAM views charge a macro's clock pin on every edge, whatever ce_in does, so
+15.5 mW of the saving against release 1.1 is clock energy that the views charge on idle edges, which the macro clock
+gates now stop. A real SRAM saves much of that energy itself while ce_in is low. Without it, release 1.1 would draw
+72.4 mW in func_a, and release 1.2 saves 6.9 mW against that figure. The shift figure includes the 16.0 mW
+allowance, which the specification gives for access, and the macros see every shift edge because the gates are open
+in shift.
+
+The static IR drop of release 1.2 is listed in the following table, with the grid fed at the points of section 6.
+
+=========================================  =========  ========  ============================================
+Item                                       Drop, %    Drop, mV  Source
+=========================================  =========  ========  ============================================
+Block's share, each rail                   2.5        17.5      specification
+Block, func_a workload, VSS (worse rail)   1.91       13.4      sign-off of runs record 26
+Block, shift, VSS (worse rail)             1.06       7.4       ``make shift-power``
+=========================================  =========  ========  ============================================
+
+The other figures that change are given in the following table.
+
+=====================================  ======================  ======================  ======================
+Figure                                 Release 1.0             Release 1.1             Release 1.2
+=====================================  ======================  ======================  ======================
+Scan chains, flops each                1,657 (chain 7: 1,656)  1,856 (chain 0), 1,855  1,858 (chains 6 and
+                                                                                       7: 1,857)
+Full scan load at 100 MHz              16.6 us                 18.6 us                 18.6 us
+Scan enable buffers                    429                     478                     487
+Placed cells, taps and fill left out   86,632                  93,737                  85,999
+SLVT share                             22.1%                   22.8%                   8.2%
+=====================================  ======================  ======================  ======================
+
+The chains are listed in build/flow/scan_chains.json, which belongs with the routed netlist. Chains 6 and 7 have an
+odd length, so their scan_out carries the complement of what was shifted in. scan_en's change between shift and
+capture is timed on the routed layout by ``make scan-enable-timing``, in shift with scan_en free, 40% of the scan
+period late and 0 early, to every scan flop's select and every clock gate's test enable. Its
+worst setup slack is +4,879.0 ps at SS and its worst hold slack +34.4 ps at FF, over 15,033 end points. The views of release
+1.2 pass the views check of section 12.2, with the model's port slacks from 34.5 ps more pessimistic to 8.3 ps more
+optimistic than flat timing, within the bounds.
