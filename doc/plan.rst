@@ -532,6 +532,9 @@ before its own costs: the entry gates, the read multiplexers and the write bus, 
 pin. P2 is therefore judged line by line at placement, and P5 is measured there too. P3 is judged on the routed
 database, before and after its stage, because it runs after routing, and its threshold part cannot exceed the 0.3 mW
 of leakage in the standard cells. A target that three attempts miss is listed with its best figure and cause.
+The measures were judged on routed layouts with the workload's activity, in the order P1, P4, P3 and P2 (runs records
+22 to 25). They saved 15.5 mW in the macros and 6.9 mW in the standard cells, of which P3 and P2 about 2 mW each, and
+P5 was not needed (runs record 26).
 
 The following candidates were judged by the breakdown and not taken.
 
