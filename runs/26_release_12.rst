@@ -132,6 +132,11 @@ The macros' 15.5 mW is clock energy that the kit's views charge on idle edges. W
 5 Not checked
 =============
 
-The `--release` run's result is given in the README. `make signoff` with no arguments, which compares the figures
+`signoff run ... --release` then ran on the same build with the recorded runs/signoff.csv. It took 3,396 s and read::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS fordyce_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+`make signoff` with no arguments, which compares the figures
 with the record, was not run in a clean clone of the tagged commit, whose sources differ from 90c6aec only in the
 line proofs, the equivalence checker's time limit, the records and the documents.

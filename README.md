@@ -7,23 +7,19 @@ flat ASAP7 block with eight SRAM macros, built to run at 1.0625 GHz (SS, 0.63 V,
 491.52 MHz from clk_bb in mode B, and at 100 MHz from scan_clk in scan shift. The pins, clocks, port budgets,
 supply landing, views and placement rules for the SoC's top level are in the integration notes, doc/integration.rst.
 
-![routed layout](doc/layout_eco.png)
+![routed layout](doc/layout.png)
 
-Routed layout of release 1.1 (runs record 19), the ECO of release 1.0's layout, with the cells that the ECO added
-marked green. Cells are drawn by threshold, LVT blue and SLVT red, and the eight macros grey with their roles. The
-dashed outlines are the placement regions of the units, named without the `u_` prefix, inside the three bands of the
-implementation plan (section 6.2). The clock pins and the clock tree root stand at the middle of the north edge.
-`make eco-picture` drew it at commit 5433390.
+Routed layout of release 1.2 (runs record 26). Cells are drawn by threshold, RVT green, LVT blue and SLVT red; the
+filler and decap cells between them are LVT or SLVT, so empty rows show blue or red. The eight macros are grey with
+their roles. The dashed outlines are the placement regions of the units, named without the `u_` prefix, inside the
+three bands of the implementation plan (section 6.2). The clock pins and the clock tree root stand at the middle of
+the north edge. `make picture` drew it from the layout of commit 90c6aec.
 
 ## Main branch
 
-The sources on main hold release 1.1's function. The analysis filter change and its testbench, which release 1.1
-kept as patches beside release 1.0's sources, are part of rtl/ and tb/, and the wide-carrier run and its vectors are
-one of the testbench runs of design.json. The ECO stage, its configuration and its make targets have left main, and
-signoff/fordyce_dpd.toml judges the layout that the flow builds from these sources.
-
-Release 1.2 is a new implementation of release 1.1's function with lower power, built from synthesis through routing.
-Its layout is not built or signed off yet. Open items stand in tb/pending, which is empty.
+The sources on main hold release 1.2, a new implementation of release 1.1's function with lower power, built from
+synthesis through routing. The analysis filter change and its testbench, which release 1.1 kept as patches beside
+release 1.0's sources, are part of rtl/ and tb/. Open items stand in tb/pending, which is empty.
 
 ## Rebuilding a release
 
@@ -34,6 +30,7 @@ listed in the following table.
 |---|---|---|---|---|
 | 1.0 | 1873c5a | v1.0 | release 1.0's layout and its sign-off | runs records 14 and 19 |
 | 1.1 | 5433390 | v1.1 | release 1.0's layout, the ECO on it, and both sign-offs | runs records 19 and 20 |
+| 1.2 | tagged | v1.2 | release 1.2's layout, the project's checks and the sign-off | runs record 26 |
 
 The testbench is now locked at release 1.1's, so at both commits the sign-off's lock check fails, because their tb/
 is release 1.0's and the ECO's testbench was a patch. Their layouts still rebuild byte for byte. The files of the
@@ -55,6 +52,102 @@ rebuild have the following SHA-256 sums, those of runs records 19 and 20.
 
 The first five are release 1.0's files, which both commits build. The make targets and configurations that the
 following sections name for releases 1.0 and 1.1 are those of their commits.
+
+Release 1.2's rebuild in a clean clone gave the following files, the same as those of the working build that runs
+records 23 to 25 measured (runs record 26).
+
+| File | SHA-256 |
+|---|---|
+| build/synth/fordyce_dpd.v | ee7cbb2515e534c1f34a777b3028f64c4b53ced2136d91ffa410d422fe7f686e |
+| build/flow/11_vt_recover.def | 544642ca306031d7db9c380ebfc3ea8e4c362513b585c17b6b7e10feb043d20c |
+| build/flow/11_vt_recover.v | 275095c733dd8c835be87f704a2aa422cd728d3b9ebefb080c96cde922e99318 |
+| build/flow/final.spef | 4d57bbf78e795e3368d5bc39431cec13454ed3153573c64b7ea9a72ed2966807 |
+| build/flow/final.gds | 66636c2c3caba2b30b9e89fc4c827745f81be55b97f2a60d0e0b6e63d3dd9b23 |
+
+## Release 1.2
+
+Release 1.2 lowers the block's power on release 1.1's function, with the same behavior at every port in every cycle
+(doc/plan.rst, section 11). It is a new layout from synthesis through routing on release 1.0's outline and pins. Four
+measures came out of the power breakdown of release 1.1 (runs record 21), and each was judged on a routed layout with
+the workload's activity before the next was added.
+
+| Measure | Change | Standard cells, mW | Total, mW | Record |
+|---|---|---|---|---|
+| Release 1.1 | ECO layout of runs record 19 | 45.022 | 87.933 | 21 |
+| P1 | a clock gate for each single-port macro, enabled by its ce_in | 43.147 | 70.524 | 23 |
+| P4 | scan chains ordered by clock leaf after the tree: 1,707 hold buffers instead of 4,569 | 42.514 | 69.889 | 22, 23 |
+| P3 | threshold recovery after routing: 63,747 cells to a slower threshold | 40.467 | 67.842 | 24 |
+| P2 | delay lines of seven or more stages written in turn | 38.333 | 65.708 | 25 |
+| Release 1.2 | release 1.0's pins kept; the layout of `make signoff` | 38.153 | 65.527 | 26 |
+
+P1's 15.5 mW in the macros is clock energy that the kit's SRAM views charge on every edge whatever ce_in does, which a
+real SRAM saves in part itself. Without that energy release 1.1 would draw 72.4 mW, and release 1.2 is 6.9 mW (9.5%) below it.
+The standard cells' saving of 6.9 mW (15.3%) does not rest on the SRAM views. P5, narrower pipeline enables, was not tried,
+because the other four met the targets.
+
+The following table compares the targets with the figures of the layout that `make signoff` rebuilt in a clean clone
+of commit 90c6aec (runs record 26), beside release 1.1's.
+
+| Target | Limit | Release 1.1 | Release 1.2 | Source | State |
+|---|---|---|---|---|---|
+| Workload power, func_a at TT | 79.1 mW, goal | 87.9 mW | 65.5 mW | sign-off, goal | met |
+| Standard cells' part of it | 40.52 mW, goal | 45.02 mW | 38.15 mW | sign-off, goal; `make power-breakdown` | met |
+| Power, func_b with mode B's run | 44.2 mW, release 1.1's | 44.2 mW | 33.4 mW | power check, `-D power_mode=func_b` | met |
+| Power and IR drop in shift | 2.5% a rail | 28.6 mW, 1.06% | 27.5 mW, 1.06% (7.4 mV) | `make shift-power` | met |
+| Throughput | 1,000 samples a kcycle | 1,000 | 1,000 | sign-off bench | met |
+| Identification pass | 6,000 cycles; 3,705 held by the bench | 3,705 | 3,705 | sign-off bench, goal | met |
+| Port-to-port latency | 40 cycles | 37 | 37 (bench), 37 to 38 register stages | sign-off bench; `make latency-report` | met |
+| Coefficient update loop | 8 cycles | 7 register stages | 7 register stages | `make latency` | met |
+| Setup, func_a, func_b, shift at SS | 0 ps | +36.6, +485.1, +4,821.3 ps | +11.4, +439.4, +4,803.3 ps | sign-off | met |
+| Hold at SS and FF, every mode | 0 ps | +21.7 ps at SS, +6.9 ps at FF | +24.5 ps at SS, +7.4 ps at FF | sign-off | met |
+| Insertion delay, derated | 350 ps | 322.8, 323.7 ps | 335.4 ps (func_a), 335.6 ps (func_b) | `make clock-report` | met |
+| Mode match | 25 ps | 0.9 ps | 0.3 ps | `make clock-report` | met |
+| Skew | 80 ps | 72.7 ps | 68.3 ps (sign-off's own figure 59.7 ps) | `make clock-report` | met |
+| Static IR drop, func_a | 2.5% a rail | 1.97% | 1.91% (13.4 mV) | sign-off | met |
+| SLVT share | 25% of cells | 22.8% | 8.2% | `make check-cells` | met |
+| Outline and pins | die at most 40,950 um2 | 40,942 um2 | 40,942 um2; release 1.0's pins, the same PINS section | sign-off goal; `make pin-table` | met |
+| DRC, LVS, router violations | stock block's, 0 | 0 beyond stock, clean, 0 | 0 beyond stock, clean, 0 | sign-off | met |
+| Equivalence | proof | against a reference netlist | the plain synthesized netlist; 17 of 17 jobs on the placed netlist | sign-off; `make equiv-flow` | met |
+| Same function as release 1.1 | every port, every cycle | n/a | 11 of 11 runs, every output at every edge; 4 of 4 line proofs | `make lockstep`, `make line-proofs` | met |
+| Scan | 8 chains, full scan | 1,855 to 1,856 flops | 1,857 to 1,858 flops, all flushed | `make scan-flush-route` | met |
+| scan_en between shift and capture | timed | not timed | +4,879.0 ps setup, +34.4 ps hold | `make scan-enable-timing` | met |
+| Four-state reset and workload | no unknown output | none; passes | none; passes | `make reset-xcheck bench-4state` | met |
+| Clock switch | no short pulse, no lost sample | passed | passed | tests/run_clock_switch.sh | met |
+| Coverage | 90% of lines and branches | 99.7%, 99.2% | 99.7%, 99.2% | sign-off | met |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20; survivors 25 and 107 | sign-off | met, misses listed |
+| Gate-level simulation | every run, every start | 22 of 22 | 22 of 22 | sign-off | met |
+
+Release 1.2 is the commit tagged v1.2, and is signed off. `make signoff` in a clean clone of commit 90c6aec, with an
+empty build folder, rebuilt the layout and passed every project check: views and their check, timing, clock report,
+closure report, pin table, SLVT share, scan flush through every chain, scan_en timing, shift power and IR drop,
+latency, four-state reset and workload, lockstep against release 1.1, clock switch and the applied-pass counter. Its
+sign-off step refused `--release` together with `--record`, so the whole sign-off ran with `--record` on the rebuilt
+layout and gave `SIGNOFF PASS` with every goal met (runs record 26). `signoff run --release` on the same layout, with the record committed, then passed with nothing open and the record check 20 of 20 (`SIGNOFF PASS fordyce_dpd: 29 passed`). The tagged commit differs
+from 90c6aec only in the line proofs, the equivalence checker's time limit, runs/signoff.csv and the documents.
+
+The following stays open at release 1.2.
+
+- The threshold recovery spends the setup slack above the flow's margin: func_a has +11.4 ps at SS, and with a
+  period 5% shorter 1,837 ends fail against 178 before the stage (runs record 24). Hold at FF is +7.4 ps.
+- 15.5 mW of the saving rests on the kit's SRAM views, which charge each macro's clock pin on every edge. A real
+  SRAM saves part of that itself, so with such macros the saving against release 1.1 would lie between 6.9 and
+  22.4 mW.
+- The write pointer of each circular line runs on the free clock with an enable, and synthesis gates it. The
+  equivalence checker then needs 740 s for the actuator on the placed netlist, so its time limit was raised from
+  240 to 900 s, and CI takes about 30 minutes instead of 20. A pointer behind a gate of its own, proved in 75 s, was
+  written after the layout was built and is not in release 1.2.
+- Stale words in a line after a core reset in mid-traffic reach no port in any testbench run, which the lockstep
+  checks at every edge, but no proof covers it. The line proofs hold scan_en at 0 and cover SUBBANDS = 1 only.
+- Measure P5, narrower pipeline enables, was not tried, because P1 to P4 met the targets.
+- The macros have typical timing views only and no layout, so their paths, power and IR drop are estimates, and DRC
+  and LVS treat them as black boxes.
+- The sign-off's rtl check rests 1,548 of its 45,871 compare points, in the actuator's mixers, on 20,000 random
+  cycles and not on a proof.
+- Two mutants survive the bench, as at release 1.1: 25, a state bit of the analysis unit, and 107, bit 14 of the
+  applied-pass counter, which tests/run_passes_wrap.sh reaches (design review, section 4).
+- No test patterns exist, so the fault coverage of the scan chains is not known.
+- `make signoff` with no arguments, which compares the figures with the committed record, has not run in a clean
+  clone of the tagged commit.
 
 ## Release 1.1
 
@@ -227,5 +320,6 @@ RTL and its failing case, early sign-off of the placed design, the floorplan and
 simulation, the latency check and report, the failing cases of the clock tree, SLVT, pin table, scan order, views,
 closure report, power breakdown and estimate and threshold recovery checks, the clock switch and four-state reset
 tests, the lockstep against release 1.1 and its failing case, the unit proofs of the circular delay lines and their
-failing cases, and the model tests. It took 1,111 s in a clean clone of commit bb35e00. The required sign-off tool is
+failing cases, and the model tests. It took 1,690 s in a clean clone of commit bb35c7f, beside a sign-off run, with
+32 steps passed. The required sign-off tool is
 `signoff` (see `signoff help`); the project's own checks cover only what it does not measure.
