@@ -129,8 +129,8 @@ with the allowance (make shift-power, release 1.1: 28.584 mW), with a static dro
 The macros' 15.5 mW is clock energy that the kit's views charge on idle edges. Without it release 1.1 would draw
 72.4 mW, and release 1.2 is 6.9 mW (9.5%) below that. The standard cells' 6.9 mW (15.3%) rest on no SRAM view.
 
-5 Not checked
-=============
+5 Release bars
+==============
 
 `signoff run ... --release` then ran on the same build with the recorded runs/signoff.csv. It took 3,396 s and read::
 
