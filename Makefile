@@ -47,7 +47,7 @@ MACRO_LIBS   = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 LIB_SLOW     = $(strip $(call cell_libs,SS) $(MACRO_LIBS))
 LIB_FAST     = $(strip $(call cell_libs,FF) $(MACRO_LIBS))
 
-export FLOW_HOME PLATFORM_DIR DESIGN FLOW_DIR FLOW_SCRIPTS FLOW_SDC NETLIST THREADS
+export FLOW_HOME PLATFORM_DIR DESIGN FLOW_DIR FLOW_SCRIPTS FLOW_SDC NETLIST THREADS RF_PERIOD
 export LEF_FILES LIB_SLOW LIB_FAST SITE TAP_CELL TAP_DISTANCE DONT_USE_CELLS
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HOR PIN_LAYER_VER PIN_FILE PLACE_DENSITY
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_ARGS CTS_MACRO_REACH CTS_MACRO_TRIES CTS_MACRO_SLOPE CTS_MACRO_GATES CLOCK_ROOT_PIN
@@ -61,7 +61,7 @@ export VT_BATCH VT_PASSES VT_TOLERANCE
 
 # A stage is redone when the content of its inputs changes, whatever their dates.
 COMMON_INPUTS = flow/load.tcl flow/stage.tcl flow/settings.mk
-STAGE_TEXT    = $(LEF_FILES) $(LIB_SLOW) $(LIB_FAST)
+STAGE_TEXT    = $(LEF_FILES) $(LIB_SLOW) $(LIB_FAST) RF_PERIOD=$(RF_PERIOD)
 
 FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_SDC) $(RTL_SOURCES) flow/floorplan.py flow/flowlib.py flow/scan.py \
                    flow/1_floorplan.tcl $(PIN_FILE) $(COMMON_INPUTS)
@@ -803,13 +803,14 @@ shift-power-fails:
 .PHONY: closure-report closure-record closure-report-fails
 
 # Worst paths of the routed layout by mode and corner, what a period shorter
-# by the factor CLOSURE_SCALE would break in func_a, and the cells that each
-# step added or resized, from the stage databases. A stage's entry names how
-# the design repair that started from it is checked against the limits:
-# before or after the tree.
+# by the factor CLOSURE_SCALE, or CLOSURE_PERIOD in ps, would break in func_a,
+# and the cells that each step added or resized, from the stage databases. A
+# stage's entry names how the design repair that started from it is checked
+# against the limits: before or after the tree.
 CLOSURE_DIR    = $(FLOW_DIR)/closure
 CLOSURE_PATHS  = 10
 CLOSURE_SCALE  = 0.95
+CLOSURE_PERIOD = $(shell python3 -c 'print(round($(RF_PERIOD) * $(CLOSURE_SCALE), 2))')
 CLOSURE_STAGES = 3_scan_swap:none 4_place:none 5_scan_stitch:placed 6_detail_place:none 7_cts:tree \
                  8_cts_repair:tree 9_global_route:none 10_detail_route:none \
                  $(if $(filter 11_vt_recover,$(ROUTED)),11_vt_recover:none)
@@ -830,10 +831,7 @@ closure-report: $(FINAL_SPEF)
 	    > $(CLOSURE_DIR)/$$mode.$$corner.log 2>&1 || \
 	    { echo "timing of $$mode at $$corner failed, see $(CLOSURE_DIR)/$$mode.$$corner.log"; exit 1; }; \
 	done; done
-	@awk -v scale=$(CLOSURE_SCALE) '/^set rf_period /{printf "set rf_period %.2f\n", $$3 * scale; count++; next} \
-	  {print} END {exit count != 1}' constraints/func_a.sdc > $(CLOSURE_DIR)/func_a_short.sdc || \
-	  { echo "constraints/func_a.sdc has no single rf_period"; exit 1; }
-	@MODE=func_a CLOSURE_TAG=func_a_short MODE_SDC=$(CLOSURE_DIR)/func_a_short.sdc CORNER=slow \
+	@RF_PERIOD=$(CLOSURE_PERIOD) MODE=func_a CLOSURE_TAG=func_a_short MODE_SDC=constraints/func_a.sdc CORNER=slow \
 	  CLOSURE_DIR=$(CLOSURE_DIR) CLOSURE_PATHS=$(CLOSURE_PATHS) CLOSURE_SLACK_MAX=0 \
 	  $(LAYOUT_CMD) $(FLOW_SCRIPTS)/closure_timing.tcl \
 	    > $(CLOSURE_DIR)/func_a_short.slow.log 2>&1 || \

@@ -2,7 +2,12 @@
 # func_b.sdc  Mode B constraints, core clock from clk_bb
 # ------------------------------------------------------------------
 
-set rf_period      941.18
+# clk_rf's period in ps is the grade's, from RF_PERIOD, which the flow
+# settings and the sign-off configuration set
+if {![info exists ::env(RF_PERIOD)]} {
+  error "RF_PERIOD is not set"
+}
+set rf_period      $::env(RF_PERIOD)
 set bb_period      2034.51
 set crossing_bound $rf_period
 set reset_bound    $bb_period
