@@ -39,7 +39,8 @@ SYNTH_CMD = $(GATESYN) tools/synth.tcl \
 # the settings and the tool's version.
 STAMP ?= python3 scripts/stamp.py
 SYNTH_STAMP    = $(SYNTH_DIR)/synth.sum
-SYNTH_SETTINGS = top=$(SYNTH_TOP) sdc=$(SYNTH_SDC) param=SUBBANDS=$(SUBBANDS) effort=$(SYNTH_EFFORT)
+SYNTH_SETTINGS = top=$(SYNTH_TOP) sdc=$(SYNTH_SDC) param=SUBBANDS=$(SUBBANDS) effort=$(SYNTH_EFFORT) \
+                 RF_PERIOD=$(RF_PERIOD)
 
 $(SYNTH_STAMP): FORCE
 	@mkdir -p $(SYNTH_DIR)
