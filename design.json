@@ -48,8 +48,8 @@
  "clocks": [
   {
    "port": "clk_rf",
-   "period_ns": 0.94118,
-   "target_ns": 0.94118
+   "period_ns": 0.88889,
+   "target_ns": 0.88889
   },
   {
    "port": "clk_bb",

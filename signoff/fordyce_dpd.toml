@@ -5,11 +5,16 @@
 include = ["signoff/fordyce_dpd.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
+# clk_rf's period in ps is the grade's: 888.89 for 1.125 GHz, or
+# -D rf_period=941.18 for 1.0625 GHz on the same layout. Every mode's
+# constraints read it as RF_PERIOD.
+#
 # The layout is the routed DEF, that of the threshold recovery, unless
 # -D layout_def=... names another routed DEF, such as 10_detail_route's when
 # the recovery is off. A stage before routing has no wires to extract: its
 # power is estimated by make power-estimate instead.
 [vars]
+rf_period      = "888.89"
 power_mode     = "func_a"
 power_workload = "test=workload"
 layout_def     = "build/flow/11_vt_recover.def"
@@ -26,10 +31,12 @@ gds   = "build/flow/final.gds"
 [[mode]]
 name = "func_a"
 sdc  = ["constraints/func_a.sdc"]
+vars = { RF_PERIOD = "$rf_period" }
 
 [[mode]]
 name = "func_b"
 sdc  = ["constraints/func_b.sdc"]
+vars = { RF_PERIOD = "$rf_period" }
 
 [[mode]]
 name = "shift"
@@ -100,17 +107,22 @@ stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after the first placement"
 
 # ------------------------------------------------------------------
-# Power targets of release 1.2
+# Targets of release 1.3, the 1.125 GHz grade
 # ------------------------------------------------------------------
 
-# 10% below release 1.1's 87.93 mW in the mode A workload at TT, allowance included
+# clk_rf at 888.89 ps, which every mode's constraints take from rf_period
+[[goal]]
+figure = "period_clk_rf_ns"
+max    = 0.88889
+
+# Release 1.2's workload energy in mode A, 65.53 mW at 1.0625 GHz, scaled to
+# 1.125 GHz with 5% allowance
 [[goal]]
 figure = "power_mw"
-max    = 79.1
+max    = 70.5
 
-# The standard cells alone, 10% below release 1.1's 45.02 mW, so that the saving
-# does not rest on the SRAM views alone
+# The standard cells alone, release 1.2's 38.15 mW scaled the same way
 [[goal]]
 figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 40.52
+max    = 42.4
