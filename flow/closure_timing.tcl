@@ -82,6 +82,58 @@ if {$corner eq "slow"} {
 }
 
 # ------------------------------------------------------------------
+# Stages around the failing paths
+# ------------------------------------------------------------------
+
+# In the session at the shorter period, each failing end gets the worst
+# setup slack into its path's start register (the stage before) and out of
+# its own register (the stage after). A port start has no stage before, and
+# the scan pins count for neither.
+proc worst_slack {inst direction} {
+  set worst INF
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == $direction"] {
+    if {[get_property $pin is_register_clock] || [get_property $pin lib_pin_name] in {SI SE}} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst eq "INF"} {
+    return none
+  }
+  return [format %.3f $worst]
+}
+
+if {$corner eq "slow" && [info exists ::env(CLOSURE_SLACK_MAX)]} {
+  set channel [open $name.stages w]
+  puts $channel $header
+  set ends 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set end [get_property $path endpoint]
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} {
+      set start_name [get_full_name $start]
+      set before port
+    } else {
+      set start_inst [get_cells -of_objects $start]
+      set start_name [get_full_name $start_inst]
+      set before [worst_slack $start_inst input]
+    }
+    if {[get_property $end is_port]} {
+      set after port
+    } else {
+      set after [worst_slack [get_cells -of_objects $end] output]
+    }
+    puts $channel [format "%s %s %s %s" [get_full_name $end] $start_name $before $after]
+    incr ends
+  }
+  puts $channel "end of stages $ends"
+  close $channel
+}
+
+# ------------------------------------------------------------------
 # Cell slacks
 # ------------------------------------------------------------------
 

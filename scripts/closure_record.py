@@ -155,13 +155,14 @@ def hold_table(found, number, count):
 def shorter_table(found, count):
     rows = []
     for fields in rows_after(need(found, "1.3"), ["ends", "worst", "depth"])[:count]:
-        if fields[0].isdigit() and len(fields) == 5:
-            rows.append([fields[4], fields[0], fields[1], fields[2], fields[3]])
+        if fields[0].isdigit() and len(fields) == 10:
+            rows.append([fields[9]] + fields[:9])
         elif len(fields) >= 5 and fields[1] == "in":
-            rows.append([" ".join(fields[1:]), fields[0], "", "", ""])
+            rows.append([" ".join(fields[1:]), fields[0]] + [""] * 8)
         else:
             raise RecordError(f"unparsed register group row: {' '.join(fields)}")
-    return table(["Register group", "Ends", "Worst, ps", "Depth", "LVT, %"], rows)
+    return table(["Register group", "Ends", "Worst, ps", "Depth", "LVT, %", "RVT, %", "SLVT, %", "Wire, %",
+                  "Before, ps", "After, ps"], rows)
 
 
 def steps_table(found):

@@ -352,6 +352,43 @@ def read_failing(directory, routed, tag):
     return ends
 
 
+def read_stages(directory, routed, tag, ends, paths):
+    """The start point of each failing end's path and the worst setup slack
+    into that start (stage before) and out of the end's register (stage after)."""
+    path = Path(directory) / f"{tag}.slow.stages"
+    lines = read_lines(path)
+    expect_header(path, lines, SESSION.format(mode=tag, corner="slow", routed=routed))
+    expect_end(path, lines, r"end of stages \d+")
+    if int(lines[-1].split()[-1]) != len(lines) - 2:
+        raise ReportError(f"{path}: end count does not match its lines")
+    stages = {}
+    for number, line in enumerate(lines[1:-1], 2):
+        fields = line.split()
+        if len(fields) != 4 or fields[0] in stages:
+            raise ReportError(f"{path}:{number}: unparsed line: {line}")
+        values = []
+        for field in fields[2:]:
+            if field in ("port", "none"):
+                values.append(field)
+                continue
+            try:
+                values.append(float(field))
+            except ValueError:
+                raise ReportError(f"{path}:{number}: unparsed line: {line}")
+        stages[fields[0]] = (clean(fields[1]), values[0], values[1])
+    missing = sorted({end for end, _, _, _ in ends} ^ set(stages))
+    if missing:
+        raise ReportError(f"{path}: {len(missing)} ends differ from the failing endpoints, such as {missing[0]}")
+
+    # The start of each end must be that of its path in the path report.
+    starts = {path_["end"]: path_["start"] for path_ in paths}
+    for end, (start, _, _) in stages.items():
+        instance = end.rsplit("/", 1)[0] if "/" in end else end
+        if instance in starts and starts[instance] != clean(start):
+            raise ReportError(f"{path}: {end} starts at {start}, its path at {starts[instance]}")
+    return stages
+
+
 # ------------------------------------------------------------------
 # Stage databases
 # ------------------------------------------------------------------
@@ -655,9 +692,28 @@ def lvt_share(path):
                if path["arcs"][instance].endswith("_L")) / path["data"]
 
 
-def failing_table(ends, paths):
+def flavor_delay(paths):
+    """Data delay of several paths by threshold of the cells, and in wires."""
+    delay = Counter()
+    for path in paths:
+        for instance, arc in path["arc_delay"].items():
+            match = FLAVOR.search(path["arcs"][instance])
+            delay[match.group(1) if match else "other"] += arc
+        delay["wire"] += path["wire"]
+    return delay, sum(path["data"] for path in paths)
+
+
+def stage_slack(values):
+    numbers = [value for value in values if isinstance(value, float)]
+    if numbers:
+        return f"{min(numbers):.1f}"
+    return "port" if "port" in values else "-"
+
+
+def failing_table(ends, paths, stages):
     """Failing endpoints by unit, then the register groups that hold the most,
-    with the depth and the least LVT share of the data delay among their paths."""
+    with the depth, the data delay by threshold and in wires, and the worst
+    slack of the stages before and after the group."""
     by_group = defaultdict(list)
     for path in paths:
         by_group[register_group(path["end"])].append(path)
@@ -672,17 +728,27 @@ def failing_table(ends, paths):
     lines.append("")
     groups = defaultdict(list)
     for end, _, _, slack in ends:
-        groups[register_group(end)].append(slack)
-    ordered = sorted(groups.items(), key=lambda item: (-len(item[1]), min(item[1])))
-    lines.append(f"{'ends':>6} {'worst':>8} {'depth':>5} {'lvt%':>6}  register group")
-    for group, slacks in ordered[:15]:
+        groups[register_group(end)].append((end, slack))
+    ordered = sorted(groups.items(), key=lambda item: (-len(item[1]), min(slack for _, slack in item[1])))
+    lines.append("groups: lvt%, rvt%, slvt% and wire%, the data delay of the group's failing paths in cells of "
+                 "each threshold and in wires; before: worst setup slack into the start points of those paths; "
+                 "after: worst setup slack out of the group's failing registers; both in this session")
+    lines.append(f"{'ends':>6} {'worst':>8} {'depth':>5} {'lvt%':>6} {'rvt%':>6} {'slvt%':>6} {'wire%':>6} "
+                 f"{'before':>8} {'after':>8}  register group")
+    for group, members in ordered[:15]:
         group_paths = by_group.get(group, [])
         depth = f"{max(path['depth'] for path in group_paths):>5}" if group_paths else f"{'-':>5}"
-        lvt = f"{100 * min(lvt_share(path) for path in group_paths):>6.1f}" if group_paths else f"{'-':>6}"
-        lines.append(f"{len(slacks):>6} {min(slacks):>8.1f} {depth} {lvt}  {group}")
+        delay, data = flavor_delay(group_paths)
+        shares = " ".join(f"{100 * delay[kind] / data:>6.1f}" if data > 0 else f"{'-':>6}"
+                          for kind in ("L", "R", "SL", "wire"))
+        before = stage_slack([stages[end][1] for end, _ in members])
+        after = stage_slack([stages[end][2] for end, _ in members])
+        worst = min(slack for _, slack in members)
+        lines.append(f"{len(members):>6} {worst:>8.1f} {depth} {shares} {before:>8} {after:>8}  {group}")
     if len(ordered) > 15:
-        rest = sum(len(slacks) for _, slacks in ordered[15:])
-        lines.append(f"{rest:>6} {'':>8} {'':>5} {'':>6}  in {len(ordered) - 15} more groups")
+        rest = sum(len(members) for _, members in ordered[15:])
+        lines.append(f"{rest:>6} {'':>8} {'':>5} {'':>6} {'':>6} {'':>6} {'':>6} {'':>8} {'':>8}  "
+                     f"in {len(ordered) - 15} more groups")
     return lines
 
 
@@ -715,6 +781,7 @@ def main():
         short_paths = read_paths(args.dir, args.routed, SHORT, "slow", "max", empty=True)
         if len(short_paths) != len(failing[SHORT]) or any(path["slack"] >= 0 for path in short_paths):
             raise ReportError(f"{SHORT}: {len(short_paths)} failing paths for {len(failing[SHORT])} failing endpoints")
+        short_stages = read_stages(args.dir, args.routed, SHORT, failing[SHORT], short_paths)
         hold = {corner: [read_paths(args.dir, args.routed, mode, corner, "min") for mode in MODES]
                 for corner in ("fast", "slow")}
         setup_slack, hold_slack = read_slacks(args.dir, args.routed)
@@ -781,7 +848,7 @@ def main():
                    + f"; cell share {100 * min(cell):.1f}% to {100 * max(cell):.1f}% of the data delay, "
                    f"LVT cells {100 * min(lvt):.1f}% to {100 * max(lvt):.1f}%")
         out.append("")
-    out += failing_table(short, short_paths)
+    out += failing_table(short, short_paths, short_stages)
     out += ["", "2 Worst hold paths"]
     for number, (corner, label) in enumerate((("fast", "FF"), ("slow", "SS")), 1):
         out += ["", f"2.{number} every mode at {label}"] + path_table(worst_paths(hold[corner], args.paths))

@@ -201,6 +201,8 @@ def write_sessions(folder, routed):
     write(folder, "func_a_short.slow.max.paths", [session] + lines + ["end of paths"])
     write(folder, "func_a_short.slow.failing",
           [session, f"u_lms.sum[0]$_DFF_P_/D core_rf {period:.3f} {slack:.3f}", "end of endpoints 1"])
+    write(folder, "func_a_short.slow.stages",
+          [session, "u_lms.sum[0]$_DFF_P_/D u_lms.acc[0]$_DFF_P_ 75.250 -31.400", "end of stages 1"])
 
 
 # ------------------------------------------------------------------
@@ -236,6 +238,15 @@ bad_case("bad_slack", "shift.fast.min.paths", lines)
 
 # A session that wrote nothing
 bad_case("bad_empty_session", "func_a.fast.slacks", [])
+
+# A stage file that names another start than the failing path's
+bad_case("bad_stage_start", "func_a_short.slow.stages",
+         [SESSION.format(mode="func_a_short", corner="slow"),
+          "u_lms.sum[0]$_DFF_P_/D u_packet.gain[0]$_DFF_P_ 75.250 -31.400", "end of stages 1"])
+
+# A stage file that leaves out a failing end
+bad_case("bad_stage_missing", "func_a_short.slow.stages",
+         [SESSION.format(mode="func_a_short", corner="slow"), "end of stages 0"])
 
 # A stage dump cut off before its closing line
 text = (good / "8_cts_repair.cells").read_text().splitlines()[1:]
