@@ -809,12 +809,13 @@ shift-power-fails:
 # against the limits: before or after the tree.
 CLOSURE_DIR    = $(FLOW_DIR)/closure
 CLOSURE_PATHS  = 10
+CLOSURE_GROUPS = 15
 CLOSURE_SCALE  = 0.95
 CLOSURE_PERIOD = $(shell python3 -c 'print(round($(RF_PERIOD) * $(CLOSURE_SCALE), 2))')
 CLOSURE_STAGES = 3_scan_swap:none 4_place:none 5_scan_stitch:placed 6_detail_place:none 7_cts:tree \
                  8_cts_repair:tree 9_global_route:none 10_detail_route:none \
                  $(if $(filter 11_vt_recover,$(ROUTED)),11_vt_recover:none)
-CLOSURE_REPORT = python3 scripts/closure_report.py --paths $(CLOSURE_PATHS)
+CLOSURE_REPORT = python3 scripts/closure_report.py --paths $(CLOSURE_PATHS) --groups $(CLOSURE_GROUPS)
 CLOSURE_CASES  = tests/cases/closure
 
 closure-report: $(FINAL_SPEF)

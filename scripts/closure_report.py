@@ -710,7 +710,7 @@ def stage_slack(values):
     return "port" if "port" in values else "-"
 
 
-def failing_table(ends, paths, stages):
+def failing_table(ends, paths, stages, count):
     """Failing endpoints by unit, then the register groups that hold the most,
     with the depth, the data delay by threshold and in wires, and the worst
     slack of the stages before and after the group."""
@@ -720,10 +720,10 @@ def failing_table(ends, paths, stages):
     lines = []
     by_unit = Counter(point_unit(end.rsplit("/", 1)[0], "") if "/" in end else "port" for end, _, _, _ in ends)
     lines.append(f"{'unit':<16} {'ends':>6} {'worst':>8}")
-    for unit, count in sorted(by_unit.items(), key=lambda item: (-item[1], item[0])):
+    for unit, unit_ends in sorted(by_unit.items(), key=lambda item: (-item[1], item[0])):
         worst = min(slack for end, _, _, slack in ends
                     if (point_unit(end.rsplit("/", 1)[0], "") if "/" in end else "port") == unit)
-        lines.append(f"{unit:<16} {count:>6} {worst:>8.1f}")
+        lines.append(f"{unit:<16} {unit_ends:>6} {worst:>8.1f}")
     lines.append(f"{'total':<16} {len(ends):>6}")
     lines.append("")
     groups = defaultdict(list)
@@ -735,7 +735,7 @@ def failing_table(ends, paths, stages):
                  "after: worst setup slack out of the group's failing registers; both in this session")
     lines.append(f"{'ends':>6} {'worst':>8} {'depth':>5} {'lvt%':>6} {'rvt%':>6} {'slvt%':>6} {'wire%':>6} "
                  f"{'before':>8} {'after':>8}  register group")
-    for group, members in ordered[:15]:
+    for group, members in ordered[:count]:
         group_paths = by_group.get(group, [])
         depth = f"{max(path['depth'] for path in group_paths):>5}" if group_paths else f"{'-':>5}"
         delay, data = flavor_delay(group_paths)
@@ -745,10 +745,10 @@ def failing_table(ends, paths, stages):
         after = stage_slack([stages[end][2] for end, _ in members])
         worst = min(slack for _, slack in members)
         lines.append(f"{len(members):>6} {worst:>8.1f} {depth} {shares} {before:>8} {after:>8}  {group}")
-    if len(ordered) > 15:
-        rest = sum(len(members) for _, members in ordered[15:])
+    if len(ordered) > count:
+        rest = sum(len(members) for _, members in ordered[count:])
         lines.append(f"{rest:>6} {'':>8} {'':>5} {'':>6} {'':>6} {'':>6} {'':>6} {'':>8} {'':>8}  "
-                     f"in {len(ordered) - 15} more groups")
+                     f"in {len(ordered) - count} more groups")
     return lines
 
 
@@ -771,6 +771,7 @@ def main():
     parser.add_argument("--dir", required=True, help="folder of the timing and cell sessions")
     parser.add_argument("--out", required=True)
     parser.add_argument("--paths", type=int, default=10)
+    parser.add_argument("--groups", type=int, default=15, help="register groups listed at the shorter period")
     parser.add_argument("--routed", choices=ROUTED, default=ROUTED[0], help="the stage of the routed layout")
     args = parser.parse_args()
     steps_read = STEPS[:[step[1] for step in STEPS].index(args.routed) + 1]
@@ -848,7 +849,7 @@ def main():
                    + f"; cell share {100 * min(cell):.1f}% to {100 * max(cell):.1f}% of the data delay, "
                    f"LVT cells {100 * min(lvt):.1f}% to {100 * max(lvt):.1f}%")
         out.append("")
-    out += failing_table(short, short_paths, short_stages)
+    out += failing_table(short, short_paths, short_stages, args.groups)
     out += ["", "2 Worst hold paths"]
     for number, (corner, label) in enumerate((("fast", "FF"), ("slow", "SS")), 1):
         out += ["", f"2.{number} every mode at {label}"] + path_table(worst_paths(hold[corner], args.paths))
