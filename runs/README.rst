@@ -42,6 +42,7 @@ Record  Stage reached               WNS, ps      TNS, ps        Hold, ps    Over
 24      threshold recovery          +10.0        0              +10.0       none      n/a    22,732
 25      routing, delay lines        met          0              met         none      0      n/a
 26      release 1.2 sign-off        +11.4        0              +7.4        none      0      22,580
+27      closure reading at 888.89   +10.0        0              +10.0       none      0      22,580
 ======  ==========================  ===========  =============  ==========  ========  =====  ===========
 
 Records 12, 13, 14, 16, 19 and 20 give the sign-off command's own figures, with its extraction, at SS for setup and FF for
@@ -76,3 +77,7 @@ the sign-off's power check. The flow's timing report met every mode and corner; 
 
 Record 26 rebuilds release 1.2 in a clean clone and signs it off, with the sign-off's own figures as records 12 to
 20 give them. Its area is cell area plus macros.
+
+Record 27 reads release 1.2's layout and the one before its threshold recovery with func_a at 888.89 ps, the period
+of the 1.125 GHz grade, and plans a fix for each failing register group. Its figures are those of the recovered
+layout at 941.18 ps on the flow's extraction, and its area is that of record 26.
