@@ -589,8 +589,11 @@ Error delay (u_capture_error)          7        32      224         0.25 mW
 
 A line with a middle tap is built as two lines in a row, the first ending at the tap, so that the tap is the first
 line's output register. The basis generator's line is therefore two lines of four stages. The pointer steps on the
-free clock with the advance as its enable, so the core reset, which only the pointer takes, clocks neither the
-entries nor the output register, and the output changes on an advance alone, as the shift form's last stage does. The
+clock of a gate of its own, which opens on the advance or during the core reset, so the core reset, which only the
+pointer takes, clocks neither the entries nor the output register, and the output changes on an advance alone, as the
+shift form's last stage does. Release 1.2 stepped the pointer on the free clock with the advance as its enable,
+which synthesis put behind gates of its own that the equivalence checker took 740 s to match; release 1.3 gates it in
+the RTL. The
 capture side's lines take the core reset and not the soft reset, so a soft reset leaves their order as it was.
 
 The contents after a core reset are stale in both forms, but in a different order after a core reset in mid-traffic,
@@ -639,3 +642,98 @@ same analysis, and func_b power no higher than release 1.1's. The records give f
 macros' idle-edge clock energy. Shift power and its IR drop are measured by the
 project's own script from a shift simulation of the routed netlist through every chain. The project's checks of
 section 8 run on the new database, with the lockstep bench and the unit proofs added.
+
+12 Release 1.3: 1.125 GHz grade
+===============================
+
+12.1 Reason
+-----------
+
+Converters that run at 1.125 GHz need a faster grade of the same block. Release 1.3 is a new implementation of
+release 1.2's function, from synthesis through routing, with clk_rf at 888.89 ps in mode A. clk_bb (491.52 MHz) and
+scan_clk (100 MHz) stay as they are. Every port behaves as in release 1.2 in every cycle, and the port latency of 37
+cycles, the update loop of 7 stages and the identification pass of 3,705 cycles stay exactly, so that no stage is added
+on a port path, the update loop or the identification schedule. The work is logic structure, register moves inside
+a path's existing stages, placement, clock arrival and threshold. Release 1.0's outline and pins are kept.
+
+One layout serves both grades. Every constraint file takes clk_rf's period from the variable RF_PERIOD, which the flow
+settings set to 888.89 ps and the sign-off configuration passes to each mode, so the same files and layout are signed
+off at 941.18 ps by setting the variable alone.
+
+12.2 Register stage
+-------------------
+
+From the 888.89 ps period, the budget of section 7.1 (28 ps of uncertainty, 89 ps of clock-to-output, 45 ps of setup,
+10 ps of derate on the unshared clock path and 20 ps of local skew) leaves 697 ps, or about 664 ps of library delay
+before the 5% derate, against 713 ps at 941.18 ps. Every stage thus loses about 49 ps. The port budgets scale with
+the period, as in the following table.
+
+================================================  =========  =========
+Budget, ps                                        941.18 ps  888.89 ps
+================================================  =========  =========
+Input delay, 40% (s_tx, m_dac_tready, scan)       377        356
+Output delay, 45% (s_tx_tready, m_dac, scan)      424        401
+Observation and status streams, 50%               471        445
+Library delay of a register stage, before derate  713        664
+================================================  =========  =========
+
+12.3 Closure reading
+--------------------
+
+Release 1.2's layouts were read at 888.89 ps before any change (runs record 27). Before its threshold recovery, 555
+ends fail, by 37.1 ps at worst. They lie in the LMS term products, the actuator's low-pass partial sums and carries,
+the capture unit's gain and error products and the analysis mixers. Wires carry 2.2% of the data delay or less in
+these groups, and the cells on their failing paths are about half LVT. After the recovery, 2,026 ends fail, by
+42.3 ps, because the recovery spent the slack above its 10 ps margin at 941.18 ps.
+
+12.4 Fixes
+----------
+
+The fixes are listed in the following table with their predicted gain, in the order in which they are tried. Each is
+judged at placement or global route at the new period before it is routed, and a fix that gains nothing is recorded
+and dropped.
+
+====  ========================================  ==================  =====================================================
+No.   Fix                                       Predicted gain      Effect
+====  ========================================  ==================  =====================================================
+S1    Synthesis and every repair at             37 ps on every      latency none; SLVT share at routing near 25%, leakage
+      888.89 ps, with threshold swaps on the    group: swaps give   up until S2; area about 1% up; more short SLVT paths
+      failing paths                             45 to 150 ps        for hold repair; tree unchanged
+S2    Threshold recovery after routing with     keeps 10 ps at SS   swaps back to LVT and RVT what S1 did not need; SLVT
+      its 10 ps margin at the new period        at 888.89 ps        share falls to about 10%; no effect on hold or tree
+S3    Register moves into the stage before,     about 160 ps on     latency none; registers move within the unit's
+      for the capture gain and error products   the capture         stages, so the equivalence checker matches them
+      (673 to 715 ps before them) and the       products, 20 ps     by unit only; a few hundred flops more
+      LMS shifted term (92 ps before it)        on shifted_i
+S4    Weighting product in three 4-bit slices   58 ps, 39 needed    about 220 flops and 19 carry-save rows in stage 12,
+      (runs record 15, section 4)                                   which has 256 ps to spare; latency none
+S5    Port paths (m_sts_tready to the status    about 30 of the     sizing and placement only, since no stage may be
+      FIFO, the registered advance to           33 ps needed        added; the advance register keeps its place
+      s_tx_tready): sizing only
+====  ========================================  ==================  =====================================================
+
+S3 and S4 are held in reserve. They are written only if S1 leaves their groups failing at global route, because a
+moved register can no longer be matched by name to release 1.2's, and the same function then rests on the unit's own
+proof and the lockstep bench.
+
+12.5 Cases at the new period
+----------------------------
+
+The update loop's 24-bit complex accumulate and saturate stays in one stage. On release 1.2's layout before its
+recovery it does not fail at 888.89 ps, and S1 swaps the few LVT cells on it. The enable of each macro clock gate and
+of the source gates near the root is timed against a gate clock that arrives about 25 ps before the registers'; the
+enable registers sit beside the gates, as in release 1.2. The circular lines' read multiplexers are one stage of
+logic between an entry and the output register, with over 300 ps of slack in release 1.2. Macro reads keep their 10%
+derate on the typical-only views and so take part of the new budget. Static IR drop rises with the clock rate by
+about 6%, from 1.91% to about 2.0% against 2.5%.
+
+12.6 Targets and checks
+-----------------------
+
+Release 1.3's sign-off configuration holds its targets as goals beside the specification's limits, which stay as
+they are: clk_rf's period at most 0.88889 ns in the sign-off's figure, the mode A workload at most 70.5 mW and its
+standard cells at most 42.4 mW (release 1.2's energy per sample plus 5%), and mode B at most 35.1 mW, measured in a
+sign-off run of its own on the mode B workload. Every target of release 1.2 stands as before. A timing run of the
+sign-off at 941.18 ps on the same layout shows that it serves the 1.0625 GHz grade with that grade's port budgets.
+The project's checks of section 8, the lockstep bench, the unit proofs of the lines and the checker of their stale
+words after a reset run on the new database.
