@@ -93,7 +93,7 @@ endef
 # Stages
 # ------------------------------------------------------------------
 
-.PHONY: FORCE vt-recover-fails routed-def floorplan place picture place-global cts cts-repair global-route timing-place timing-cts timing-global timing-route gds views latency-report views-check views-check-fails views-check-timing-fails clock-report check-clock-fails check-cells check-cells-fails pin-table pin-table-fails early check-floorplan check-floorplan-fails \
+.PHONY: FORCE vt-recover-fails routed-def rf-period floorplan place picture place-global cts cts-repair global-route timing-place timing-cts timing-global timing-route gds views latency-report views-check views-check-fails views-check-timing-fails clock-report check-clock-fails check-cells check-cells-fails pin-table pin-table-fails early check-floorplan check-floorplan-fails \
         equiv-flow ci-flow ci route signoff clean-flow
 
 $(FLOW_DIR) $(STAMP_DIR):
@@ -283,6 +283,10 @@ clock-report: $(FINAL_SPEF)
 routed-def:
 	@echo $(FINAL_DEF)
 
+# clk_rf's period of the flow settings, which the sign-off is given
+rf-period:
+	@echo $(RF_PERIOD)
+
 # ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
@@ -307,7 +311,7 @@ $(STAMP_DIR)/views.sum: $(STAMP_DIR)/12_extract.sum $(VIEW_INPUTS) FORCE
 # One session of the views script: step, mode and corner. A constraint that
 # matches nothing fails the step.
 define view_step
-	VIEW_STEP=$(1) MODE=$(2) CORNER=$(3) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) \
+	RF_PERIOD=$(or $(VIEW_PERIOD),$(RF_PERIOD)) VIEW_STEP=$(1) MODE=$(2) CORNER=$(3) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) \
 	  VIEW_SDC=$(VIEW_WORK)/$(2).model.sdc $(LAYOUT_CMD) $(FLOW_SCRIPTS)/views.tcl \
 	  > $(VIEW_WORK)/$(1).$(2).$(3).log 2>&1 || \
 	  { grep -E 'ERROR|Error' $(VIEW_WORK)/$(1).$(2).$(3).log | head -n 20; \
@@ -354,6 +358,46 @@ views: $(VIEW_LAYOUT) $(VIEW_COPIES) clock-report latency-report
 	done
 	cp $(LATENCY_REPORT) $(VIEW_DIR)/$(DESIGN).latency.rpt
 	@ls $(VIEW_DIR)
+
+# ------------------------------------------------------------------
+# The 1.0625 GHz grade
+# ------------------------------------------------------------------
+
+# The same layout with clk_rf at 941.18 ps: the sign-off's timing checks and
+# the constraints and timing models of both functional modes. Only the
+# constraints read the period, so no stage of the flow runs again.
+GRADE_PERIOD    = 941.18
+GRADE_VIEW_DIR  = $(VIEW_DIR)/grade_$(GRADE_PERIOD)
+GRADE_VIEW_WORK = $(VIEW_WORK)/grade_$(GRADE_PERIOD)
+GRADE_SIGNOFF   = build/signoff/grade_$(GRADE_PERIOD)
+GRADE_MODES     = func_a func_b
+
+.PHONY: grade-timing grade-views grade-view-models
+
+grade-timing: $(FINAL_GDS)
+	signoff run $(SIGNOFF) --only timing -D rf_period=$(GRADE_PERIOD) -D layout_def=$(FINAL_DEF) \
+	  --out $(GRADE_SIGNOFF) -j $(SIGNOFF_JOBS)
+
+grade-views: $(VIEW_LAYOUT)
+	@$(MAKE) --no-print-directory grade-view-models VIEW_DIR=$(GRADE_VIEW_DIR) VIEW_WORK=$(GRADE_VIEW_WORK) \
+	  VIEW_PERIOD=$(GRADE_PERIOD)
+	@ls $(GRADE_VIEW_DIR)
+
+grade-view-models:
+	@mkdir -p $(VIEW_DIR) $(VIEW_WORK)
+	@for mode in $(GRADE_MODES); do \
+	  $(call view_step,constraints,$$mode,both); \
+	  grep -v '^set_driving_cell' $(VIEW_DIR)/$(DESIGN).$$mode.sdc > $(VIEW_WORK)/$$mode.model.sdc; \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(call view_step,model,$$mode,$$corner); \
+	  done; \
+	  $(call view_step,readback,$$mode,slow); \
+	  if sed -n '/^views: reading/,$$p' $(VIEW_WORK)/readback.$$mode.slow.log | grep -E '^\[(WARNING|ERROR)'; then \
+	    echo "grade views: the $$mode constraints do not read back cleanly"; exit 1; \
+	  fi; \
+	  grep -q -E 'create_clock .*-period $(GRADE_PERIOD)' $(VIEW_DIR)/$(DESIGN).$$mode.sdc || \
+	    { echo "grade views: $(DESIGN).$$mode.sdc does not hold clk_rf at $(GRADE_PERIOD) ps"; exit 1; }; \
+	done
 
 # The views against the routed layout, and the models' port slacks against flat
 # timing in each mode, at SS for setup and at FF for hold. Beyond the terms of

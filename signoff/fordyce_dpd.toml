@@ -2,7 +2,7 @@
 # fordyce_dpd.toml  Sign-off configuration of the block
 # ------------------------------------------------------------------
 
-include = ["signoff/fordyce_dpd.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/fordyce_dpd.limits.toml", "signoff/power_sources.toml", "signoff/power_goals_$power_mode.toml"]
 design  = "design.json"
 
 # clk_rf's period in ps is the grade's: 888.89 for 1.125 GHz, or
@@ -47,7 +47,7 @@ sdc  = ["constraints/shift.sdc"]
 # ------------------------------------------------------------------
 
 # Mode A's workload unless -D power_mode=func_b -D power_workload=test=mode_b
-# asks for mode B's
+# asks for mode B's. The power goals of each mode stand in power_goals_MODE.toml.
 [power]
 mode     = "$power_mode"
 workload = "$power_workload"
@@ -114,15 +114,3 @@ reason = "scan flops are swapped in and the chains stitched after the first plac
 [[goal]]
 figure = "period_clk_rf_ns"
 max    = 0.88889
-
-# Release 1.2's workload energy in mode A, 65.53 mW at 1.0625 GHz, scaled to
-# 1.125 GHz with 5% allowance
-[[goal]]
-figure = "power_mw"
-max    = 70.5
-
-# The standard cells alone, release 1.2's 38.15 mW scaled the same way
-[[goal]]
-figure = "cell_power_mw"
-value  = "power_mw - macro_power_mw"
-max    = 42.4
