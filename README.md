@@ -24,13 +24,13 @@ release 1.0's sources, are part of rtl/ and tb/. Open items stand in tb/pending,
 ## Rebuilding a release
 
 Each release is rebuilt by `make signoff` in a clean clone of its commit, with an empty build folder. The commits are
-listed in the following table.
+listed in the following table. Tags are not kept with the repository, so a release is named by its commit alone.
 
-| Release | Commit | Tag | `make signoff` builds | Record |
-|---|---|---|---|---|
-| 1.0 | 1873c5a | v1.0 | release 1.0's layout and its sign-off | runs records 14 and 19 |
-| 1.1 | 5433390 | v1.1 | release 1.0's layout, the ECO on it, and both sign-offs | runs records 19 and 20 |
-| 1.2 | tagged | v1.2 | release 1.2's layout, the project's checks and the sign-off | runs record 26 |
+| Release | Commit | `make signoff` builds | Record |
+|---|---|---|---|
+| 1.0 | 1873c5a | release 1.0's layout and its sign-off | runs records 14 and 19 |
+| 1.1 | 5433390 | release 1.0's layout, the ECO on it, and both sign-offs | runs records 19 and 20 |
+| 1.2 | b796311 | release 1.2's layout, the project's checks and the sign-off | runs record 26 |
 
 The testbench is now locked at release 1.1's, so at both commits the sign-off's lock check fails, because their tb/
 is release 1.0's and the ECO's testbench was a patch. Their layouts still rebuild byte for byte. The files of the
@@ -117,12 +117,12 @@ of commit 90c6aec (runs record 26), beside release 1.1's.
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20; survivors 25 and 107 | sign-off | met, misses listed |
 | Gate-level simulation | every run, every start | 22 of 22 | 22 of 22 | sign-off | met |
 
-Release 1.2 is the commit tagged v1.2, and is signed off. `make signoff` in a clean clone of commit 90c6aec, with an
+Release 1.2 is commit b796311, and is signed off. `make signoff` in a clean clone of commit 90c6aec, with an
 empty build folder, rebuilt the layout and passed every project check: views and their check, timing, clock report,
 closure report, pin table, SLVT share, scan flush through every chain, scan_en timing, shift power and IR drop,
 latency, four-state reset and workload, lockstep against release 1.1, clock switch and the applied-pass counter. Its
 sign-off step refused `--release` together with `--record`, so the whole sign-off ran with `--record` on the rebuilt
-layout and gave `SIGNOFF PASS` with every goal met (runs record 26). `signoff run --release` on the same layout, with the record committed, then passed with nothing open and the record check 20 of 20 (`SIGNOFF PASS fordyce_dpd: 29 passed`). The tagged commit differs
+layout and gave `SIGNOFF PASS` with every goal met (runs record 26). `signoff run --release` on the same layout, with the record committed, then passed with nothing open and the record check 20 of 20 (`SIGNOFF PASS fordyce_dpd: 29 passed`). Commit b796311 differs
 from 90c6aec only in the line proofs, the equivalence checker's time limit, runs/signoff.csv and the documents.
 
 The following stays open at release 1.2.
@@ -147,7 +147,7 @@ The following stays open at release 1.2.
   applied-pass counter, which tests/run_passes_wrap.sh reaches (design review, section 4).
 - No test patterns exist, so the fault coverage of the scan chains is not known.
 - `make signoff` with no arguments, which compares the figures with the committed record, has not run in a clean
-  clone of the tagged commit.
+  clone of commit b796311.
 
 ## Release 1.1
 
@@ -162,7 +162,7 @@ includes the locked limits and freezes the ports, pins, outline, placement and c
 change.
 
 The following table compares the targets with the figures of the ECO's layout, from the sign-off and the project's
-checks on the layout that `make eco-route` rebuilds from the commit tagged v1.1 (runs record 19). The clean rebuild of
+checks on the layout that `make eco-route` rebuilds from commit 5433390 (runs record 19). The clean rebuild of
 runs record 20 gave the same layout and the same figures.
 
 | Target | Limit | Measured | Source | State |
@@ -189,7 +189,7 @@ runs record 20 gave the same layout and the same figures.
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 25 and 106 as at 1.0 | sign-off | met, misses listed |
 | Gate-level simulation | every run, every start | 22 of 22 | sign-off | met |
 
-Release 1.1 is commit 5433390, tagged v1.1, and is signed off. `make signoff` in a clean clone of that commit, with
+Release 1.1 is commit 5433390, and is signed off. `make signoff` in a clean clone of that commit, with
 an empty build folder, rebuilt release 1.0 and the ECO byte for byte, gave `SIGNOFF PASS` for both configurations, and
 every check of the project's own passed on both databases. `signoff run --release` on the ECO's layout passed with
 nothing open. Both runs are runs record 20. Nothing stood in signoff/pending, then the project's list of open items.
