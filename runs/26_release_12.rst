@@ -138,5 +138,5 @@ The macros' 15.5 mW is clock energy that the kit's views charge on idle edges. W
    SIGNOFF PASS fordyce_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 `make signoff` with no arguments, which compares the figures
-with the record, was not run in a clean clone of the tagged commit, whose sources differ from 90c6aec only in the
+with the record, was not run in a clean clone of the release commit (b796311), whose sources differ from 90c6aec only in the
 line proofs, the equivalence checker's time limit, the records and the documents.
