@@ -274,7 +274,7 @@ proc vt_eligible {} {
 # sets its output slew, so a swap anywhere in the cone of a side input moves a
 # path by hundredths of a picosecond.
 set checks [expr {$corner eq "slow" ? {max min} : {min}}]
-set margin(max) $::env(SETUP_MARGIN)
+set margin(max) $::env(VT_SETUP_MARGIN)
 set margin(min) $::env(HOLD_MARGIN)
 set tolerance $::env(VT_TOLERANCE)
 

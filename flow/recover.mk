@@ -3,10 +3,15 @@
 # ------------------------------------------------------------------
 
 # 1 swaps cells to slower thresholds on the routed database (11_vt_recover),
-# 0 leaves 10_detail_route as the routed layout. The stage keeps the margins
-# of route.mk, SETUP_MARGIN at SS and HOLD_MARGIN at SS and FF.
-VT_RECOVER   = 1
-VT_BATCH     = 2000
-VT_PASSES    = 2
-VT_ROUNDS    = 3
-VT_TOLERANCE = 0.05
+# 0 leaves 10_detail_route as the routed layout. The stage keeps
+# VT_SETUP_MARGIN at SS and route.mk's HOLD_MARGIN at SS and FF.
+VT_RECOVER      = 1
+VT_BATCH        = 2000
+VT_PASSES       = 2
+VT_ROUNDS       = 3
+VT_TOLERANCE    = 0.05
+
+# The layout states 10 ps of setup at SS, route.mk's SETUP_MARGIN. The recovery
+# keeps 5 ps more on the flow's own extraction, because on the first layout at
+# 888.89 ps the sign-off read the recovered paths up to 2.6 ps slower.
+VT_SETUP_MARGIN = 15
