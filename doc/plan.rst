@@ -699,31 +699,35 @@ No.   Fix                                       Predicted gain      Effect
 S1    Synthesis and every repair at             37 ps on every      latency none; SLVT share at routing near 25%, leakage
       888.89 ps, with threshold swaps on the    group: swaps give   up until S2; area about 1% up; more short SLVT paths
       failing paths                             45 to 150 ps        for hold repair; tree unchanged
-S2    Threshold recovery after routing with     keeps 10 ps at SS   swaps back to LVT and RVT what S1 did not need; SLVT
-      its 10 ps margin at the new period        at 888.89 ps        share falls to about 10%; no effect on hold or tree
+S2    Threshold recovery after routing, with    keeps the layout's  swaps back to LVT and RVT what S1 did not need; SLVT
+      15 ps kept on the flow's extraction at    10 ps at SS in the  share falls to about 10%; hold gains; tree unchanged
+      the new period                            sign-off
 S3    Register moves into the stage before,     about 160 ps on     latency none; registers move within the unit's
-      for the capture gain and error products   the capture         stages, so the equivalence checker matches them
-      (673 to 715 ps before them) and the       products, 20 ps     by unit only; a few hundred flops more
+      for the capture gain and error products   the capture         stages, so they rest on a unit proof and
+      (673 to 715 ps before them) and the       products, 20 ps     by the lockstep bench; a few hundred more
       LMS shifted term (92 ps before it)        on shifted_i
-S4    Weighting product in three 4-bit slices   58 ps, 39 needed    about 220 flops and 19 carry-save rows in stage 12,
+S4    Weighting product in three 4-bit slices   58 ps, 42 needed    about 220 flops and 19 carry-save rows in stage 12,
       (runs record 15, section 4)                                   which has 256 ps to spare; latency none
-S5    Port paths (m_sts_tready to the status    about 30 of the     sizing and placement only, since no stage may be
-      FIFO, the registered advance to           33 ps needed        added; the advance register keeps its place
-      s_tx_tready): sizing only
+S5    Port paths (m_sts_tready to the status    about 30 of the     sizing and placement, since no stage may be added;
+      FIFO, the registered advance to           33 ps needed        a register copy inside its own stage if a port
+      s_tx_tready)                                                  path still misses
 ====  ========================================  ==================  =====================================================
 
-S3 and S4 are held in reserve. They are written only if S1 leaves their groups failing at global route, because a
-moved register can no longer be matched by name to release 1.2's, and the same function then rests on the unit's own
-proof and the lockstep bench.
+S3 and S4 are held in reserve. They are written only if S1 leaves their groups failing at global route, because the
+equivalence checker cannot match a moved register to release 1.2's, and the same function then rests on the lockstep
+bench and a unit proof of its own.
 
 12.5 Cases at the new period
 ----------------------------
 
 The update loop's 24-bit complex accumulate and saturate stays in one stage. On release 1.2's layout before its
-recovery it does not fail at 888.89 ps, and S1 swaps the few LVT cells on it. The enable of each macro clock gate and
-of the source gates near the root is timed against a gate clock that arrives about 25 ps before the registers'; the
-enable registers sit beside the gates, as in release 1.2. The circular lines' read multiplexers are one stage of
-logic between an entry and the output register, with over 300 ps of slack in release 1.2. Macro reads keep their 10%
+recovery it reads +3.8 ps at 888.89 ps behind the LMS shifted terms, on paths 25 cells deep, so the increment
+accumulators are judged as a group of their own, and a move of the clamp select into the stage before is held in
+reserve. The enable of each macro clock gate and
+of the source gates near the root is timed against a gate clock that arrives about 25 ps before the registers', and
+the enable registers sit beside the gates, as in release 1.2. The circular lines' read multiplexers, 33 to 1 on the main
+line with the pointer fanned out to 1,056 inputs, stand between an entry and the output register, and their slack is
+read on the new layout. Macro reads keep their 10%
 derate on the typical-only views and so take part of the new budget. Static IR drop rises with the clock rate by
 about 6%, from 1.91% to about 2.0% against 2.5%.
 
@@ -733,7 +737,8 @@ about 6%, from 1.91% to about 2.0% against 2.5%.
 Release 1.3's sign-off configuration holds its targets as goals beside the specification's limits, which stay as
 they are: clk_rf's period at most 0.88889 ns in the sign-off's figure, the mode A workload at most 70.5 mW and its
 standard cells at most 42.4 mW (release 1.2's energy per sample plus 5%), and mode B at most 35.1 mW, measured in a
-sign-off run of its own on the mode B workload. Every target of release 1.2 stands as before. A timing run of the
+sign-off run of its own on the mode B workload. These replace release 1.2's power goals, and every other target of
+release 1.2 stands as before. A timing run of the
 sign-off at 941.18 ps on the same layout shows that it serves the 1.0625 GHz grade with that grade's port budgets.
 The project's checks of section 8, the lockstep bench, the unit proofs of the lines and the checker of their stale
 words after a reset run on the new database.
