@@ -385,3 +385,91 @@ tap, stalls and back-pressure, stale contents and the four-state start, macro re
 changes and resets, scan shift and capture with the new gates, the stage budget against the read multiplexers, P1's
 predicted saving, and every sum of the section. The timing of the circular lines holds because the alignment delay
 takes its input from the main line's output register.
+
+7 Release 1.3 review
+====================
+
+The plan's section on release 1.3, the 1.125 GHz grade, was reviewed before its layout by a reviewer who had no part
+in it and was given only the requirements, the plan and the interface specification. The findings are listed in the
+following table with the plan's fix. The last row is the check of the circular lines' stale words that release 1.2
+left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 7.1
+     - The plan kept every target of release 1.2, whose standard cells' goal was 40.52 mW. Scaled by frequency
+       alone, release 1.2's 38.15 mW becomes 40.40 mW at 888.89 ps, so that goal fails at the new period with any
+       added cell, or is silently replaced by 42.4 mW.
+     - medium
+     - Release 1.2's power goals are replaced by release 1.3's, stated as release 1.2's energy per sample plus 5%:
+       70.5 mW in the mode A workload, 42.4 mW in its standard cells and 35.1 mW in mode B. Every other target of
+       release 1.2 stands. The records give the standard cells' power against release 1.2's scaled figure.
+     - power goals of the sign-off in mode A and in the mode B power run
+   * - 7.2
+     - The SLVT headroom of S1 was counted on release 1.2's recovered layout (8.2%). Before its recovery that
+       layout already held 21.0%, so S1 can reach the limit, and with the recovery off the routed layout would
+       be signed off at that share.
+     - medium
+     - The share is held on the layout that is signed off, 11_vt_recover, by the project's check of the SLVT
+       share. The recovery stops the flow when its own check fails, so no unrecovered layout can pass for it, and
+       the records give the share before and after the recovery. VT_RECOVER = 0 is no release setting at
+       888.89 ps.
+     - make check-cells on the routed layout; share before and after in the run record
+   * - 7.3
+     - S5 closes the status port path from m_sts_tready with 30 ps from swaps and 3 ps from sizing, but the
+       status FIFO entries need 17.3 ps with 18.5% LVT left on their paths, and the same port path moved by
+       13.2 ps between release 1.2's two layouts with no cell made faster.
+     - medium
+     - Every port path is judged on the new layout with its own constraints before routing is accepted. A port
+       path that still misses takes a register copy inside its own stage (the advance register beside u_tx_in,
+       or both next states of the status valid computed ahead of a final multiplexer), never a new stage.
+     - sign-off port budgets in func_a; closure reading of the release 1.3 layout; lockstep bench
+   * - 7.4
+     - The update loop's 24-bit accumulate is tighter than the plan said: on release 1.2's layout before its
+       recovery the stage after the LMS shifted terms, which is the accumulate, read +3.8 ps at 888.89 ps, under
+       the recovery's margin, on paths 25 cells deep.
+     - medium
+     - The increment accumulators (u_increment.acc_i and acc_q) are judged as a group of their own in the closure
+       reading of the new layout. The loop stays at 7 stages. A move of the clamp select into the shifted stage
+       is held in reserve.
+     - closure reading of the release 1.3 layout; make latency (loop depth 7)
+   * - 7.5
+     - S4's gain was set against 39 ps, but the weighting groups miss by 32.0 ps and the margin is 10 ps, so
+       42 ps is needed.
+     - low
+     - Corrected. The predicted 58 ps still covers it.
+     - plan section 12.4
+   * - 7.6
+     - The plan gave the circular lines' read multiplexers over 300 ps of slack, a figure that no record holds.
+       The main line's multiplexer is 33 to 1 with a 6-bit pointer fanned out to 1,056 inputs, about 8 or 9
+       levels.
+     - low
+     - The plan cites the slack measured on the release 1.3 layout.
+     - timing to u_main_delay.u_line.data_out in the run record
+   * - 7.7
+     - S3 moves registers between stages, which the equivalence checker cannot match, so "matched by unit only"
+       is wrong.
+     - low
+     - A moved register rests on the lockstep bench and, where it is written, a unit proof as for the circular
+       lines. S3 is written only if S1 leaves its groups failing.
+     - lockstep bench; unit proof where S3 is written
+   * - 7.8
+     - A core reset in mid-traffic leaves words in the circular lines' entries that were written before it, and
+       the output reads them until the line has advanced once for every entry. A consumer that took such a word
+       would send or store data that the shift form never held.
+     - medium
+     - A checker bound into the design marks every entry stale at a core reset and clears the mark when the entry
+       is written. The mark travels with the word through its consumer's registers, and the checker fails when a
+       stale word is pushed into the converter buffer from the main line, applied as correction within 46
+       advances from the basis and oscillator lines, or written to a capture bank from the capture lines. No run
+       takes one. The masks are the main line's 35-advance priming, which has no spare advance, the 64-sample
+       settle of the correction, and the reset of the capture sample pipeline.
+     - make bench-runs and make lockstep, which compile the checker; make line-stale-fails on copies of the RTL
+       with each mask removed
