@@ -20,15 +20,23 @@ module dpd_delay_line #(
 
   logic [POINTER-1:0] pointer;
   logic [WIDTH-1:0]   entry [ENTRIES];
+  logic               pointer_clk;
   logic               output_clk;
 
   // ------------------------------------------------------------------
   // Write pointer
   // ------------------------------------------------------------------
 
-  // The pointer alone takes the reset, and on the free clock, so that a reset
-  // clocks neither the entries nor the output register.
-  always_ff @(posedge clk) begin
+  // The pointer alone takes the reset, so its gate also opens during reset,
+  // and a reset clocks neither the entries nor the output register.
+  dpd_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (advance | ~rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (!rst_core_n) begin
       pointer <= '0;
     end else if (advance) begin
