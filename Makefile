@@ -630,7 +630,7 @@ LATENCY_BENCH  = $(FLOW_DIR)/latency_bench
 BENCH_TOP      = fordyce_dpd_tb
 BENCH_DIR      = tb
 BENCH_FILES    = $(RTL_SOURCES) $(sort $(wildcard $(BENCH_DIR)/macros/*.sv)) $(BENCH_DIR)/cells/asap7_cells.sv \
-                 $(BENCH_DIR)/dpd_tb_pkg.sv $(BENCH_DIR)/fordyce_dpd_tb.sv
+                 $(BENCH_CHECKS) $(BENCH_DIR)/dpd_tb_pkg.sv $(BENCH_DIR)/fordyce_dpd_tb.sv
 
 latency-report: $(LATENCY_REPORT)
 
@@ -672,7 +672,7 @@ LOCKSTEP_REFERENCE = 3f312c1
 LOCKSTEP_DIR       = build/lockstep
 LOCKSTEP_JOBS     := $(shell expr $(THREADS) / 2)
 LOCKSTEP = python3 tests/lockstep/run_lockstep.py --simulator "$(BENCH_CMD)" --design $(BENCH_DESIGN) \
-  --reference $(LOCKSTEP_REFERENCE) --models $(BENCH_MODELS) --jobs $(LOCKSTEP_JOBS)
+  --reference $(LOCKSTEP_REFERENCE) --models $(BENCH_MODELS) $(BENCH_CHECKS) --jobs $(LOCKSTEP_JOBS)
 
 # Each run builds on one thread and keeps two busy while it simulates, so half
 # as many runs as THREADS go side by side.
@@ -695,6 +695,30 @@ lockstep-fails:
 	else \
 	  echo "lockstep-fails: the idle bit of m_dac_tdata was not caught on that port alone (exit $$status)"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------
+# Stale words of the circular lines
+# ------------------------------------------------------------------
+
+.PHONY: line-stale-fails
+
+# Bound into the design in every project bench run, never in the sign-off's.
+# Each check fails the run when a word that a line held from before the last
+# reset is taken by its consumer.
+BENCH_CHECKS     = tests/assert/line_stale_track.sv tests/assert/line_stale_units.sv tests/assert/line_stale_bind.sv
+LINE_STALE_DIR   = build/line_stale
+LINE_STALE       = python3 tests/assert/run_line_stale.py --simulator "$(BENCH_CMD)" --design $(BENCH_DESIGN) \
+  --models $(BENCH_MODELS) --checks $(BENCH_CHECKS) --work $(LINE_STALE_DIR)
+LINE_STALE_CASES = $(basename $(notdir $(wildcard tests/cases/line_stale/*.toml)))
+
+# The reset run must read stale words and pass, and each case, a copy of the
+# RTL with one mask taken away, must stop on the checker's message.
+line-stale-fails:
+	@test -n "$(LINE_STALE_CASES)" || { echo "line-stale-fails: no case in tests/cases/line_stale"; exit 1; }
+	@$(LINE_STALE) --test +test=reset
+	@for case in $(LINE_STALE_CASES); do \
+	  $(LINE_STALE) --case $$case || { echo "line-stale-fails: the case $$case was not caught"; exit 1; }; \
+	done
 
 # ------------------------------------------------------------------
 # Unit proofs of the circular lines

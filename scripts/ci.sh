@@ -139,6 +139,8 @@ else
     step reset_fails   ""                make --no-print-directory reset-xcheck-fails
     step lockstep      ""                make --no-print-directory lockstep
     step lockstep_bad  ""                make --no-print-directory lockstep-fails
+    step bench_runs    ""                make --no-print-directory bench-runs
+    step line_stale_bad ""               make --no-print-directory line-stale-fails
     step line_proofs   ""                make --no-print-directory line-proofs
     step line_proofs_bad ""              make --no-print-directory line-proofs-fails
     step model_tests   ""                python3 -m pytest -q tests/
