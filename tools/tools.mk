@@ -98,8 +98,9 @@ BENCH_CMD = timeout 300 $(SIM_CMD) --x-initial 0 --timescale 1ns/1ps --seed 1
 NETLIST_BENCH_CMD = $(SIM_CMD) --x-initial 0 --timescale 1ns/1ps --seed 1
 
 # Every run of the design description's testbench, each from the project
-# root as the sign-off runs it. A run passes only when it exits 0 and its
-# last line is BENCH PASS.
+# root as the sign-off runs it, with the project's checks bound into the
+# design (BENCH_CHECKS, set by the Makefile). A run passes only when it
+# exits 0 and its last line is BENCH PASS.
 BENCH_RUN_DIR    ?= build/bench
 BENCH_DESIGN     ?= design.json
 BENCH_MODELS     ?= tb/macros/*.sv tb/cells/asap7_cells.sv
@@ -115,7 +116,7 @@ BENCH_4STATE_CMD = timeout 300 $(SIM_CMD) --timescale 1ns/1ps --seed 1
 
 bench-runs:
 	@mkdir -p $(BENCH_RUN_DIR)
-	@$(BENCH_LIST) $(BENCH_DESIGN) $(BENCH_MODELS) > $(BENCH_RUN_DIR)/files.f
+	@$(BENCH_LIST) $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_CHECKS) > $(BENCH_RUN_DIR)/files.f
 	@$(BENCH_RUNS) $(BENCH_DESIGN) > $(BENCH_RUN_DIR)/runs.txt
 	@failed=0; count=0; period=$$(head -n 1 $(BENCH_RUN_DIR)/runs.txt); \
 	while read -r arguments; do \
@@ -135,7 +136,7 @@ bench-runs:
 
 bench-4state:
 	@mkdir -p $(BENCH_RUN_DIR)
-	@$(BENCH_LIST) $(BENCH_DESIGN) $(BENCH_MODELS) > $(BENCH_RUN_DIR)/files.f
+	@$(BENCH_LIST) $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_CHECKS) > $(BENCH_RUN_DIR)/files.f
 	@log=$(BENCH_RUN_DIR)/workload_4state.log; \
 	$(BENCH_4STATE_CMD) -f $(BENCH_RUN_DIR)/files.f --top $(BENCH_TOP) +test=workload > $$log 2>&1; status=$$?; \
 	grep '^FIGURE\|^checked' $$log; grep -m 8 'CHECK FAILED' $$log; \
