@@ -628,6 +628,11 @@ latency-fails: | $(FLOW_DIR)
 LATENCY_REPORT = $(FLOW_DIR)/latency.rpt
 LATENCY_BENCH  = $(FLOW_DIR)/latency_bench
 BENCH_TOP      = fordyce_dpd_tb
+
+# Bound into the design in every project bench run, never in the sign-off's.
+# Each check fails the run when a word that a line held from before the last
+# reset is taken by its consumer.
+BENCH_CHECKS   = tests/assert/line_stale_track.sv tests/assert/line_stale_units.sv tests/assert/line_stale_bind.sv
 BENCH_DIR      = tb
 BENCH_FILES    = $(RTL_SOURCES) $(sort $(wildcard $(BENCH_DIR)/macros/*.sv)) $(BENCH_DIR)/cells/asap7_cells.sv \
                  $(BENCH_CHECKS) $(BENCH_DIR)/dpd_tb_pkg.sv $(BENCH_DIR)/fordyce_dpd_tb.sv
@@ -702,10 +707,7 @@ lockstep-fails:
 
 .PHONY: line-stale-fails
 
-# Bound into the design in every project bench run, never in the sign-off's.
-# Each check fails the run when a word that a line held from before the last
-# reset is taken by its consumer.
-BENCH_CHECKS     = tests/assert/line_stale_track.sv tests/assert/line_stale_units.sv tests/assert/line_stale_bind.sv
+# The checks are BENCH_CHECKS, with the bench's variables above.
 LINE_STALE_DIR   = build/line_stale
 LINE_STALE       = python3 tests/assert/run_line_stale.py --simulator "$(BENCH_CMD)" --design $(BENCH_DESIGN) \
   --models $(BENCH_MODELS) --checks $(BENCH_CHECKS) --work $(LINE_STALE_DIR)
