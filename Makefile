@@ -748,6 +748,32 @@ line-proofs-fails:
 	done
 
 # ------------------------------------------------------------------
+# Proofs of equivalent mutants
+# ------------------------------------------------------------------
+
+.PHONY: mutant-proofs mutant-proofs-fails
+
+# Mutant 25 of the sign-off's draw, proved to change no output: the run lemma
+# by PDR on the analysis, then the hold of the bank-0 state field by
+# induction on the control of the analysis, LMS, store and packet units, at
+# SUBBANDS = 1 and 2. An undecided proof fails.
+MUTANT_PROOFS_DIR = build/mutant_proofs
+MUTANT_PROOFS     = python3 tests/formal/run_mutant_proofs.py --models $(BENCH_MODELS) --jobs $(THREADS)
+MUTANT_CASES      = $(basename $(notdir $(wildcard tests/cases/mutant_proofs/*.toml)))
+
+mutant-proofs:
+	@$(MUTANT_PROOFS) --work $(MUTANT_PROOFS_DIR)
+
+# Each case breaks a copy of the RTL. Its proofs must not hold, and a trace
+# from the reset must break the hold assertion itself.
+mutant-proofs-fails:
+	@test -n "$(MUTANT_CASES)" || { echo "mutant-proofs-fails: no case in tests/cases/mutant_proofs"; exit 1; }
+	@for case in $(MUTANT_CASES); do \
+	  $(MUTANT_PROOFS) --break $$case --work $(MUTANT_PROOFS_DIR)-fails/$$case || \
+	    { echo "mutant-proofs-fails: the case $$case was not caught"; exit 1; }; \
+	done
+
+# ------------------------------------------------------------------
 # Shift power
 # ------------------------------------------------------------------
 

@@ -143,6 +143,8 @@ else
     step line_stale_bad ""               make --no-print-directory line-stale-fails
     step line_proofs   ""                make --no-print-directory line-proofs
     step line_proofs_bad ""              make --no-print-directory line-proofs-fails
+    step mutant_proofs ""                make --no-print-directory mutant-proofs
+    step mutant_proofs_bad ""            make --no-print-directory mutant-proofs-fails
     step model_tests   ""                python3 -m pytest -q tests/
     finish passes_wrap
     finish signoff_project
