@@ -212,7 +212,7 @@ table with their effect at the ports and the answer to each.
    * - 25
      - dpd_analysis.sv, line 106: bit 3 of the bank-0 state field inverted whenever decimated bank 1 finishes
      - None, for any inputs (below).
-     - No test can kill it. The argument follows the table.
+     - No test can kill it. Proved equivalent by ``make mutant-proofs``, as described after the table.
    * - 106
      - dpd_packet.sv, line 307: bit 14 of the applied-pass counter held at 0 in its adder
      - PASSES reads 0x0000 in bits 15:0 once 16,384 passes have been applied, instead of 0x4000.
@@ -231,6 +231,19 @@ the store by one cycle at a time only, because a STATE change needs a whole pack
 begin only after the same two events and runs about 1,070 cycles, so bank 1 finishes and inverts the bit long after the
 field was read. The next finish of bank 0 writes the whole field again before it is read again. A soft reset clears both
 fields and both banks together.
+
+The argument is proved by ``make mutant-proofs`` on the control of the analysis, LMS, coefficient store and packet
+units, with the data paths, the capture unit and the status FIFO cut to free inputs, from a reset in the first cycle.
+A first proof by PDR shows that no analysis run finishes within 63 cycles of its start. A second proof, by induction
+over 16 cycles, assumes that lemma and shows that the LMS never starts on bank 0 after a bank-1 finish that no
+bank-0 finish or reset of the identification units has followed. Both hold at SUBBANDS = 1 and 2 in about 15 seconds.
+The mutant differs from the original only in bit 3 of the bank-0 field, and only after such a bank-1 finish, while
+dec_state is read at that start alone (dpd_lms.sv, line 126). The mutated RTL therefore gives the same value at every
+output in every cycle, so mutant 25 is an equivalent mutant. The failing case would be a bank-1 run shorter than the
+LMS tail. On a copy of the analysis whose run lasts two cycles the run lemma fails, and a trace of 532 cycles from
+the reset reaches an LMS start on bank 0 after a bank-1 finish (``make mutant-proofs-fails``). Its severity is none,
+because no output changes, and no fix is needed. The sign-off's own attempt still runs out of time, so its draw keeps
+the mutant as a survivor.
 
 Mutant 106 needs 16,384 applied passes. The shortest pass that the registers allow, with one LMS iteration and an
 alignment delay of 0, takes about 1,950 cycles from its capture request, so bit 14 is reached after about 32 million

@@ -144,7 +144,8 @@ The following stays open at release 1.2.
 - The sign-off's rtl check rests 1,548 of its 45,871 compare points, in the actuator's mixers, on 20,000 random
   cycles and not on a proof.
 - Two mutants survive the bench, as at release 1.1: 25, a state bit of the analysis unit, and 107, bit 14 of the
-  applied-pass counter, which tests/run_passes_wrap.sh reaches (design review, section 4).
+  applied-pass counter, which tests/run_passes_wrap.sh reaches (design review, section 4). Mutant 25 is proved
+  equivalent by `make mutant-proofs`, but the sign-off's own attempt runs out of time, so its draw still counts it.
 - No test patterns exist, so the fault coverage of the scan chains is not known.
 - `make signoff` with no arguments, which compares the figures with the committed record, has not run in a clean
   clone of the tagged commit.
@@ -303,6 +304,7 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make bench-runs`, `make bench-4state` | every testbench run of design.json two-state, and the workload in four states |
 | `make lockstep`, `make lockstep-fails` | every testbench run with release 1.1's RTL (commit 3f312c1) beside the current RTL, every output compared at every clock edge; the same with one data bit of the current copy broken |
 | `make line-proofs`, `make line-proofs-fails` | each circular delay line proved equal to its shift form, by induction on every bit; the same on broken copies of the line, which must fail |
+| `make mutant-proofs`, `make mutant-proofs-fails` | the sign-off's mutant 25 proved to change no output, by a run lemma and an induction on the identification control; the same on a copy with a two-cycle analysis run, which must fail |
 | `make equiv-route` | the routed netlist against the synthesized netlist |
 | `make scan-flush`, `make scan-flush-stage` | the placed netlist, or the netlist of the stage `FLUSH_STAGE` (the routed one by default), shifted through every chain of its chain record |
 | `make check-floorplan` | the floorplan and scan checks on the placed DEF, or on the DEF of the stage `CHECK_STAGE` with its chain record |
