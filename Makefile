@@ -672,9 +672,14 @@ latency-fails: | $(FLOW_DIR)
 LATENCY_REPORT = $(FLOW_DIR)/latency.rpt
 LATENCY_BENCH  = $(FLOW_DIR)/latency_bench
 BENCH_TOP      = fordyce_dpd_tb
+
+# Bound into the design in every project bench run, never in the sign-off's.
+# Each check fails the run when a word that a line held from before the last
+# reset is taken by its consumer.
+BENCH_CHECKS   = tests/assert/line_stale_track.sv tests/assert/line_stale_units.sv tests/assert/line_stale_bind.sv
 BENCH_DIR      = tb
 BENCH_FILES    = $(RTL_SOURCES) $(sort $(wildcard $(BENCH_DIR)/macros/*.sv)) $(BENCH_DIR)/cells/asap7_cells.sv \
-                 $(BENCH_DIR)/dpd_tb_pkg.sv $(BENCH_DIR)/fordyce_dpd_tb.sv
+                 $(BENCH_CHECKS) $(BENCH_DIR)/dpd_tb_pkg.sv $(BENCH_DIR)/fordyce_dpd_tb.sv
 
 latency-report: $(LATENCY_REPORT)
 
@@ -716,7 +721,7 @@ LOCKSTEP_REFERENCE = 3f312c1
 LOCKSTEP_DIR       = build/lockstep
 LOCKSTEP_JOBS     := $(shell expr $(THREADS) / 2)
 LOCKSTEP = python3 tests/lockstep/run_lockstep.py --simulator "$(BENCH_CMD)" --design $(BENCH_DESIGN) \
-  --reference $(LOCKSTEP_REFERENCE) --models $(BENCH_MODELS) --jobs $(LOCKSTEP_JOBS)
+  --reference $(LOCKSTEP_REFERENCE) --models $(BENCH_MODELS) $(BENCH_CHECKS) --jobs $(LOCKSTEP_JOBS)
 
 # Each run builds on one thread and keeps two busy while it simulates, so half
 # as many runs as THREADS go side by side.
@@ -741,6 +746,27 @@ lockstep-fails:
 	fi
 
 # ------------------------------------------------------------------
+# Stale words of the circular lines
+# ------------------------------------------------------------------
+
+.PHONY: line-stale-fails
+
+# The checks are BENCH_CHECKS, with the bench's variables above.
+LINE_STALE_DIR   = build/line_stale
+LINE_STALE       = python3 tests/assert/run_line_stale.py --simulator "$(BENCH_CMD)" --design $(BENCH_DESIGN) \
+  --models $(BENCH_MODELS) --checks $(BENCH_CHECKS) --work $(LINE_STALE_DIR)
+LINE_STALE_CASES = $(basename $(notdir $(wildcard tests/cases/line_stale/*.toml)))
+
+# The reset run must read stale words and pass, and each case, a copy of the
+# RTL with one mask taken away, must stop on the checker's message.
+line-stale-fails:
+	@test -n "$(LINE_STALE_CASES)" || { echo "line-stale-fails: no case in tests/cases/line_stale"; exit 1; }
+	@$(LINE_STALE) --test +test=reset
+	@for case in $(LINE_STALE_CASES); do \
+	  $(LINE_STALE) --case $$case || { echo "line-stale-fails: the case $$case was not caught"; exit 1; }; \
+	done
+
+# ------------------------------------------------------------------
 # Unit proofs of the circular lines
 # ------------------------------------------------------------------
 
@@ -763,6 +789,32 @@ line-proofs-fails:
 	@for case in $(LINE_CASES); do \
 	  $(LINE_PROOFS) --break $$case --work $(LINE_PROOFS_DIR)-fails/$$case || \
 	    { echo "line-proofs-fails: the case $$case was not caught"; exit 1; }; \
+	done
+
+# ------------------------------------------------------------------
+# Proofs of equivalent mutants
+# ------------------------------------------------------------------
+
+.PHONY: mutant-proofs mutant-proofs-fails
+
+# Mutant 25 of the sign-off's draw, proved to change no output: the run lemma
+# by PDR on the analysis, then the hold of the bank-0 state field by
+# induction on the control of the analysis, LMS, store and packet units, at
+# SUBBANDS = 1 and 2. An undecided proof fails.
+MUTANT_PROOFS_DIR = build/mutant_proofs
+MUTANT_PROOFS     = python3 tests/formal/run_mutant_proofs.py --models $(BENCH_MODELS) --jobs $(THREADS)
+MUTANT_CASES      = $(basename $(notdir $(wildcard tests/cases/mutant_proofs/*.toml)))
+
+mutant-proofs:
+	@$(MUTANT_PROOFS) --work $(MUTANT_PROOFS_DIR)
+
+# Each case breaks a copy of the RTL. Its proofs must not hold, and a trace
+# from the reset must break the hold assertion itself.
+mutant-proofs-fails:
+	@test -n "$(MUTANT_CASES)" || { echo "mutant-proofs-fails: no case in tests/cases/mutant_proofs"; exit 1; }
+	@for case in $(MUTANT_CASES); do \
+	  $(MUTANT_PROOFS) --break $$case --work $(MUTANT_PROOFS_DIR)-fails/$$case || \
+	    { echo "mutant-proofs-fails: the case $$case was not caught"; exit 1; }; \
 	done
 
 # ------------------------------------------------------------------
