@@ -185,10 +185,10 @@ EQUIV_DIR     ?= build/equiv
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_UNITS   ?= u_tx_in u_basis_main u_main_delay u_actuator u_dac_out u_align \
                  u_basis_capture u_capture u_analysis u_lms u_packet
-# The actuator's job took 740 s on the placed netlist with the circular delay lines,
-# whose write pointers synthesis puts behind clock gates of its own.
-EQUIV_WALL    ?= 900
-EQUIV_TOTAL   ?= 1000
+# Three times the slowest job (u_actuator, 109 s) and the whole run (121 s)
+# on the placed netlist, rounded up to 30 s (README.rst, section 4)
+EQUIV_WALL    ?= 330
+EQUIV_TOTAL   ?= 390
 EQCHECK_ARGS  ?=
 
 EQCHECK_CMD = python3 tools/eqcheck_run.py \
