@@ -66,8 +66,24 @@ start() {
   background[$name]=$!
 }
 
+# Starts a step beside the rest once the step that it needs has passed.
+start_after() {
+  local need=$1 name=$2
+  shift 2
+  if [ "${result[$need]}" != pass ]; then
+    echo "---- $name: skipped, $need did not pass"
+    result[$name]=fail
+    failed=$((failed + 1))
+    return
+  fi
+  start $name "$@"
+}
+
 finish() {
   local name=$1 status=1 seconds=0
+  if [ -z "${background[$name]:-}" ]; then
+    return
+  fi
   wait ${background[$name]}
   if [ -f $logs/$name.status ]; then
     read status seconds < $logs/$name.status
@@ -117,12 +133,16 @@ else
   if [ "$scope" = all ]; then
     start signoff_project signoff run signoff/fordyce_dpd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
     start passes_wrap bash tests/run_passes_wrap.sh
+    start mutant_proofs_bad make --no-print-directory mutant-proofs-fails
   fi
   step synth           ""                make --no-print-directory synth
   step flow            "synth"           make --no-print-directory place
+
+  # The early sign-off reads only the placed layout, and its audits take most
+  # of its time on one thread each, so it runs beside the checks below.
+  start_after flow early make --no-print-directory early
   step equivalence     "flow"            make --no-print-directory equiv-flow
   step equiv_fails     "synth"           make --no-print-directory equiv-fails
-  step early           "flow"            make --no-print-directory early
   step floorplan_check "flow"            make --no-print-directory check-floorplan
   step floorplan_bad   ""                make --no-print-directory check-floorplan-fails
   step clock_bad       ""                make --no-print-directory check-clock-fails
@@ -151,11 +171,12 @@ else
     step line_proofs   ""                make --no-print-directory line-proofs
     step line_proofs_bad ""              make --no-print-directory line-proofs-fails
     step mutant_proofs ""                make --no-print-directory mutant-proofs
-    step mutant_proofs_bad ""            make --no-print-directory mutant-proofs-fails
     step model_tests   ""                python3 -m pytest -q tests/
     finish passes_wrap
+    finish mutant_proofs_bad
     finish signoff_project
   fi
+  finish early
 fi
 
 if [ -n "$listed" ]; then
