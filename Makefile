@@ -53,7 +53,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HOR PIN_LAYER_VER PIN_FILE 
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_ARGS CTS_MACRO_REACH CTS_MACRO_TRIES CTS_MACRO_SLOPE CTS_MACRO_GATES CLOCK_ROOT_PIN
 export SCAN_ORDER SCAN_ORDER_GATE_COST
 export ROUTED SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT RECOVER_MARGIN CLOCK_MIN_LAYER ROUTE_ADJUST ROUTE_ADJUST_M2 ROUTE_ITERATIONS REGFILE_PIN_COLUMN FILL_CELLS
-export VT_BATCH VT_PASSES VT_TOLERANCE VT_SETUP_MARGIN
+export VT_BATCH VT_PASSES VT_TOLERANCE VT_SETUP_MARGIN VT_REGISTERS
 
 # ------------------------------------------------------------------
 # Stage inputs
@@ -169,7 +169,7 @@ $(FLOW_DIR)/10_detail_route.odb:
 # round leaves the list as it is.
 VT_WORK     = $(FLOW_DIR)/11_vt_recover
 VT_SESSIONS = func_a:slow func_b:slow shift:slow func_a:fast func_b:fast shift:fast
-VT_TEXT     = $(VT_BATCH) $(VT_PASSES) $(VT_ROUNDS) $(VT_TOLERANCE) $(VT_SETUP_MARGIN) $(HOLD_MARGIN)
+VT_TEXT     = $(VT_BATCH) $(VT_PASSES) $(VT_ROUNDS) $(VT_TOLERANCE) $(VT_SETUP_MARGIN) $(HOLD_MARGIN) $(VT_REGISTERS)
 VT_INPUTS   = flow/recover.mk flow/route.mk $(addprefix constraints/,$(addsuffix .sdc,$(MODES))) \
               scripts/check_vt_recover.py
 VT_CHECK    = python3 scripts/check_vt_recover.py --setup-margin $(VT_SETUP_MARGIN) --hold-margin $(HOLD_MARGIN) \

@@ -248,6 +248,13 @@ proc vt_eligible {} {
     if {[regexp {^(TAPCELL|FILLER|DECAP|ICG)} $master] || [string match u_clock.* $name]} {
       continue
     }
+
+    # A register's threshold moves the load on its clock pin, so the swaps of
+    # many registers move the clock arrivals and with them the register that
+    # the port delays refer to, which no swap on a port path accounts for.
+    if {!$::env(VT_REGISTERS) && [vt_sequential $master]} {
+      continue
+    }
     set base [lindex $flavor 0]
     foreach {from to} $::vt_slower {
       if {![llength [get_lib_cells -quiet */${base}_ASAP7_75t_$to]]} {

@@ -11,6 +11,9 @@ VT_PASSES       = 2
 VT_ROUNDS       = 3
 VT_TOLERANCE    = 0.05
 
+# 0 keeps every register's threshold, so that the clock arrivals stay as routed
+VT_REGISTERS    = 0
+
 # The layout states 10 ps of setup at SS, route.mk's SETUP_MARGIN. The recovery
 # keeps 5 ps more on the flow's own extraction, because on the first layout at
 # 888.89 ps the sign-off read the recovered paths up to 2.6 ps slower.

@@ -23,6 +23,16 @@ DONT_USE_CELLS     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 RF_PERIOD          = 888.89
 
 # ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+# Synthesis maps for clk_rf 5% shorter than the grade's period, so that the
+# repairs after the tree start nearer the target. At 888.89 ps the routed
+# layout then held 16.7 ps before its threshold recovery, against 7.0 ps with
+# synthesis at the grade's own period (runs record 29).
+SYNTH_RF_PERIOD    = 845
+
+# ------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------
 
