@@ -29,7 +29,10 @@ SYNTH_NETLIST  = $(SYNTH_DIR)/$(SYNTH_TOP).v
 SYNTH_UNITS    = $(SYNTH_DIR)/$(SYNTH_TOP).units.v
 SYNTH_SUMMARY  = $(SYNTH_DIR)/$(SYNTH_TOP).summary
 
-SYNTH_CMD = $(GATESYN) tools/synth.tcl \
+# Synthesis may map for another clk_rf period than the grade's, which the flow
+# settings give as SYNTH_RF_PERIOD
+SYNTH_RF_PERIOD ?= $(RF_PERIOD)
+SYNTH_CMD = RF_PERIOD=$(SYNTH_RF_PERIOD) $(GATESYN) tools/synth.tcl \
   top=$(SYNTH_TOP) out=$(SYNTH_DIR) sdc=$(SYNTH_SDC) files=$(SYNTH_DIR)/sources.f \
   param=SUBBANDS=$(SUBBANDS) threads=$(THREADS) effort=$(SYNTH_EFFORT)
 
@@ -40,7 +43,7 @@ SYNTH_CMD = $(GATESYN) tools/synth.tcl \
 STAMP ?= python3 scripts/stamp.py
 SYNTH_STAMP    = $(SYNTH_DIR)/synth.sum
 SYNTH_SETTINGS = top=$(SYNTH_TOP) sdc=$(SYNTH_SDC) param=SUBBANDS=$(SUBBANDS) effort=$(SYNTH_EFFORT) \
-                 RF_PERIOD=$(RF_PERIOD)
+                 RF_PERIOD=$(SYNTH_RF_PERIOD)
 
 $(SYNTH_STAMP): FORCE
 	@mkdir -p $(SYNTH_DIR)
