@@ -43,6 +43,8 @@ Record  Stage reached               WNS, ps      TNS, ps        Hold, ps    Over
 25      routing, delay lines        met          0              met         none      0      n/a
 26      release 1.2 sign-off        +11.4        0              +7.4        none      0      22,580
 27      closure reading at 888.89   +10.0        0              +10.0       none      0      22,580
+28      first layout at 888.89      +7.4         0              +9.6        none      0      n/a
+29      closure runs, run E         +17.9        0              +7.9        none      0      n/a
 ======  ==========================  ===========  =============  ==========  ========  =====  ===========
 
 Records 12, 13, 14, 16, 19 and 20 give the sign-off command's own figures, with its extraction, at SS for setup and FF for
@@ -81,3 +83,7 @@ Record 26 rebuilds release 1.2 in a clean clone and signs it off, with the sign-
 Record 27 reads release 1.2's layout and the one before its threshold recovery with func_a at 888.89 ps, the period
 of the 1.125 GHz grade, and plans a fix for each failing register group. Its figures are those of the recovered
 layout at 941.18 ps on the flow's extraction, and its area is that of record 26.
+
+Record 28 is the first layout at 888.89 ps on release 1.2's RTL, and record 29 lists six closure runs on release
+1.3's RTL, one of which stopped in its threshold recovery. Both give the sign-off's slack figures of the layout that
+they judge, record 29 those of its run E, the settings of the release.
