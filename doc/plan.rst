@@ -717,6 +717,13 @@ S3 and S4 are held in reserve. They are written only if S1 leaves their groups f
 equivalence checker cannot match a moved register to release 1.2's, and the same function then rests on the lockstep
 bench and a unit proof of its own.
 
+The fixes were judged in runs records 28 and 29. S1 closed every group of the reading without an RTL change. The
+sign-off read the first recovered layout 2.6 ps slower than the flow's extraction, so S2 keeps 15 ps on that
+extraction for the layout's stated 10 ps. Two settings were added on the way. Synthesis maps for clk_rf at 845 ps,
+5% shorter, which gave the repairs 26 ps more at global route, and the recovery keeps every register's threshold,
+because register swaps moved the register that the port delays refer to. S3, S4 and S5 were not needed and were not
+written, so every register of release 1.2 stands in its stage.
+
 12.5 Cases at the new period
 ----------------------------
 
