@@ -19,7 +19,7 @@ The ports are listed by interface in the following table.
 ==================  =====  =====  ==========================================================
 Port                Dir    Width  Function
 ==================  =====  =====  ==========================================================
-clk_rf              in     1      mode A source, 1.0625 GHz
+clk_rf              in     1      mode A source, 1.125 GHz (1.0625 GHz in the slower grade)
 clk_bb              in     1      mode B source, 491.52 MHz, asynchronous to clk_rf
 scan_clk            in     1      tester clock, 100 MHz, shift only
 rst_n               in     1      asynchronous reset, active low
