@@ -2,7 +2,7 @@
 # fordyce_dpd.toml  Sign-off configuration of the block
 # ------------------------------------------------------------------
 
-include = ["signoff/fordyce_dpd.limits.toml", "signoff/power_sources.toml", "signoff/power_goals_$power_mode.toml"]
+include = ["signoff/fordyce_dpd.limits.toml", "signoff/power_sources.toml", "signoff/goals_$power_mode.toml"]
 design  = "design.json"
 
 # clk_rf's period in ps is the grade's: 888.89 for 1.125 GHz, or
@@ -47,7 +47,7 @@ sdc  = ["constraints/shift.sdc"]
 # ------------------------------------------------------------------
 
 # Mode A's workload unless -D power_mode=func_b -D power_workload=test=mode_b
-# asks for mode B's. The power goals of each mode stand in power_goals_MODE.toml.
+# asks for mode B's. The goals of each run stand in goals_MODE.toml.
 [power]
 mode     = "$power_mode"
 workload = "$power_workload"
@@ -105,12 +105,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after the first placement"
-
-# ------------------------------------------------------------------
-# Targets of release 1.3, the 1.125 GHz grade
-# ------------------------------------------------------------------
-
-# clk_rf at 888.89 ps, which every mode's constraints take from rf_period
-[[goal]]
-figure = "period_clk_rf_ns"
-max    = 0.88889

@@ -1,6 +1,11 @@
 # ------------------------------------------------------------------
-# power_goals_func_a.toml  Release 1.3's power goals in mode A
+# goals_func_a.toml  Release 1.3's goals of the mode A sign-off
 # ------------------------------------------------------------------
+
+# clk_rf at 888.89 ps, which every mode's constraints take from rf_period
+[[goal]]
+figure = "period_clk_rf_ns"
+max    = 0.88889
 
 # Release 1.2's workload energy, 65.53 mW at 1.0625 GHz, at 1.125 GHz with 5%
 # allowance

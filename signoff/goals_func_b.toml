@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# power_goals_func_b.toml  Release 1.3's power goal in mode B
+# goals_func_b.toml  Release 1.3's goal of the mode B power run
 # ------------------------------------------------------------------
 
 # Release 1.2's 33.40 mW in the mode B workload plus 5%, since clk_bb stays
