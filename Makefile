@@ -378,7 +378,10 @@ grade-timing: $(FINAL_GDS)
 	signoff run $(SIGNOFF) --only timing -D rf_period=$(GRADE_PERIOD) -D layout_def=$(FINAL_DEF) \
 	  --out $(GRADE_SIGNOFF) -j $(SIGNOFF_JOBS)
 
+# The readback of each mode's constraints takes the routed netlist, the same
+# for both grades.
 grade-views: $(VIEW_LAYOUT)
+	@mkdir -p $(GRADE_VIEW_DIR) && cp $(VIEW_DIR)/$(DESIGN).v $(GRADE_VIEW_DIR)/
 	@$(MAKE) --no-print-directory grade-view-models VIEW_DIR=$(GRADE_VIEW_DIR) VIEW_WORK=$(GRADE_VIEW_WORK) \
 	  VIEW_PERIOD=$(GRADE_PERIOD)
 	@ls $(GRADE_VIEW_DIR)

@@ -3,23 +3,25 @@
 Fordyce-DPD is the sub-band digital predistortion engine of one transmit chain of a base-station transmitter. It adds a
 band-limited correction for the power amplifier's intermodulation in one subband beside the carrier, passes the main
 signal through untouched, and identifies its own coefficients from the feedback receiver's observation stream. It is one
-flat ASAP7 block with eight SRAM macros, built to run at 1.0625 GHz (SS, 0.63 V, 100 C) from clk_rf in mode A, at
-491.52 MHz from clk_bb in mode B, and at 100 MHz from scan_clk in scan shift. The pins, clocks, port budgets,
+flat ASAP7 block with eight SRAM macros, built to run at 1.125 GHz (SS, 0.63 V, 100 C) from clk_rf in mode A, at
+491.52 MHz from clk_bb in mode B, and at 100 MHz from scan_clk in scan shift. The same layout serves the 1.0625 GHz
+grade of releases 1.0 to 1.2. The pins, clocks, port budgets,
 supply landing, views and placement rules for the SoC's top level are in the integration notes, doc/integration.rst.
 
 ![routed layout](doc/layout.png)
 
-Routed layout of release 1.2 (runs record 26). Cells are drawn by threshold, RVT green, LVT blue and SLVT red; the
+Routed layout of release 1.3 (runs record 30). Cells are drawn by threshold, RVT green, LVT blue and SLVT red; the
 filler and decap cells between them are LVT or SLVT, so empty rows show blue or red. The eight macros are grey with
 their roles. The dashed outlines are the placement regions of the units, named without the `u_` prefix, inside the
 three bands of the implementation plan (section 6.2). The clock pins and the clock tree root stand at the middle of
-the north edge. `make picture` drew it from the layout of commit 90c6aec.
+the north edge. `make picture` drew it from the layout of commit d4fc317.
 
 ## Main branch
 
-The sources on main hold release 1.2, a new implementation of release 1.1's function with lower power, built from
-synthesis through routing. The analysis filter change and its testbench, which release 1.1 kept as patches beside
-release 1.0's sources, are part of rtl/ and tb/. Open items stand in tb/pending, which is empty.
+The sources on main hold release 1.3, release 1.2's function closed at 1.125 GHz in mode A, built from synthesis
+through routing. Every port behaves as in releases 1.1 and 1.2 in every cycle. The analysis filter change and its
+testbench, which release 1.1 kept as patches beside release 1.0's sources, are part of rtl/ and tb/. Open items stand
+in tb/pending, which is empty.
 
 ## Rebuilding a release
 
