@@ -464,8 +464,9 @@ left open.
        The main line's multiplexer is 33 to 1 with a 6-bit pointer fanned out to 1,056 inputs, about 8 or 9
        levels.
      - low
-     - The plan cites the slack measured on the release 1.3 layout.
-     - timing to u_main_delay.u_line.data_out in the run record
+     - The plan cites the slack measured on the release 1.3 layout: 55.9 ps at the main line's output register,
+       384.1 and 348.7 ps at the basis and error lines'.
+     - setup to u_main_delay.u_line.data_out on the routed layout, func_a at SS
    * - 7.7
      - S3 moves registers between stages, which the equivalence checker cannot match, so "matched by unit only"
        is wrong.

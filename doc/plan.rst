@@ -733,8 +733,9 @@ accumulators are judged as a group of their own, and a move of the clamp select 
 reserve. The enable of each macro clock gate and
 of the source gates near the root is timed against a gate clock that arrives about 25 ps before the registers', and
 the enable registers sit beside the gates, as in release 1.2. The circular lines' read multiplexers, 33 to 1 on the main
-line with the pointer fanned out to 1,056 inputs, stand between an entry and the output register, and their slack is
-read on the new layout. Macro reads keep their 10%
+line with the pointer fanned out to 1,056 inputs, stand between an entry and the output register. On release 1.3's
+layout the main line's output register has 55.9 ps of setup slack at SS, and the basis and error lines' 384.1 and
+348.7 ps, on the flow's extraction. Macro reads keep their 10%
 derate on the typical-only views and so take part of the new budget. Static IR drop rises with the clock rate by
 about 6%, from 1.91% to about 2.0% against 2.5%.
 
