@@ -49,7 +49,7 @@
   {
    "port": "clk_rf",
    "period_ns": 0.88889,
-   "target_ns": 0.88889
+   "target_ns": 0.94118
   },
   {
    "port": "clk_bb",

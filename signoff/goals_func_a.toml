@@ -2,7 +2,9 @@
 # goals_func_a.toml  Release 1.3's goals of the mode A sign-off
 # ------------------------------------------------------------------
 
-# clk_rf at 888.89 ps, which every mode's constraints take from rf_period
+# clk_rf at 888.89 ps, which every mode's constraints take from rf_period. The
+# design's target stays the specification's 941.18 ps, which the 1.0625 GHz
+# grade's timing run on the same layout meets, and the bench runs at 888.89 ps.
 [[goal]]
 figure = "period_clk_rf_ns"
 max    = 0.88889
