@@ -360,7 +360,7 @@ views: $(VIEW_LAYOUT) $(VIEW_COPIES) clock-report latency-report
 	@ls $(VIEW_DIR)
 
 # ------------------------------------------------------------------
-# The 1.0625 GHz grade
+# Mode B power and the 1.0625 GHz grade
 # ------------------------------------------------------------------
 
 # The same layout with clk_rf at 941.18 ps: the sign-off's timing checks and
@@ -373,6 +373,14 @@ GRADE_SIGNOFF   = build/signoff/grade_$(GRADE_PERIOD)
 GRADE_MODES     = func_a func_b
 
 .PHONY: grade-timing grade-views grade-view-models
+
+# Mode B's workload power, held to its goal in signoff/goals_func_b.toml
+POWER_B_SIGNOFF = build/signoff/power_mode_b
+
+.PHONY: power-mode-b
+power-mode-b: $(FINAL_GDS)
+	signoff run $(SIGNOFF) --only placement,power,goals -D power_mode=func_b -D power_workload=test=mode_b \
+	  -D layout_def=$(FINAL_DEF) -D rf_period=$(RF_PERIOD) --out $(POWER_B_SIGNOFF) -j $(SIGNOFF_JOBS)
 
 grade-timing: $(FINAL_GDS)
 	signoff run $(SIGNOFF) --only timing -D rf_period=$(GRADE_PERIOD) -D layout_def=$(FINAL_DEF) \

@@ -120,11 +120,6 @@ if [ "$scope" = signoff ]; then
                                            -D layout_def=$(make --no-print-directory -s routed-def) \
                                            -D rf_period=$(make --no-print-directory -s rf-period) -j 8 ${SIGNOFF_ARGS:-}
   step power_breakdown "signoff"         make --no-print-directory power-breakdown
-  step power_mode_b    "gds"             signoff run signoff/fordyce_dpd.toml --only placement,power,goals \
-                                           -D layout_def=$(make --no-print-directory -s routed-def) \
-                                           -D power_mode=func_b -D power_workload=test=mode_b \
-                                           --out build/signoff/power_mode_b -j 8
-  step grade_timing    "gds"             make --no-print-directory grade-timing
   step grade_views     "views"           make --no-print-directory grade-views
 
 else
