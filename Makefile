@@ -374,12 +374,13 @@ GRADE_MODES     = func_a func_b
 
 .PHONY: grade-timing grade-views grade-view-models
 
-# Mode B's workload power, held to its goal in signoff/goals_func_b.toml
+# Mode B's workload power, held to its goal in signoff/goals_func_b.toml. The
+# specification's goals on the bench's figures need the bench too.
 POWER_B_SIGNOFF = build/signoff/power_mode_b
 
 .PHONY: power-mode-b
 power-mode-b: $(FINAL_GDS)
-	signoff run $(SIGNOFF) --only placement,power,goals -D power_mode=func_b -D power_workload=test=mode_b \
+	signoff run $(SIGNOFF) --only placement,bench,power,goals -D power_mode=func_b -D power_workload=test=mode_b \
 	  -D layout_def=$(FINAL_DEF) -D rf_period=$(RF_PERIOD) --out $(POWER_B_SIGNOFF) -j $(SIGNOFF_JOBS)
 
 grade-timing: $(FINAL_GDS)
@@ -388,6 +389,15 @@ grade-timing: $(FINAL_GDS)
 
 # The readback of each mode's constraints takes the routed netlist, the same
 # for both grades.
+# The workload's power at the grade's period, with the bench run at it
+GRADE_POWER = build/signoff/grade_power_$(GRADE_PERIOD)
+
+.PHONY: grade-power
+grade-power: $(FINAL_GDS)
+	signoff run $(SIGNOFF) --only placement,power -D rf_period=$(GRADE_PERIOD) -D layout_def=$(FINAL_DEF) \
+	  -D power_workload="test=workload +period_ns=$$(python3 -c 'print($(GRADE_PERIOD) / 1000)')" \
+	  --out $(GRADE_POWER) -j $(SIGNOFF_JOBS)
+
 grade-views: $(VIEW_LAYOUT)
 	@mkdir -p $(GRADE_VIEW_DIR) && cp $(VIEW_DIR)/$(DESIGN).v $(GRADE_VIEW_DIR)/
 	@$(MAKE) --no-print-directory grade-view-models VIEW_DIR=$(GRADE_VIEW_DIR) VIEW_WORK=$(GRADE_VIEW_WORK) \
