@@ -442,7 +442,9 @@ left open.
      - medium
      - Every port path is judged on the new layout with its own constraints before routing is accepted. A port
        path that still misses takes a register copy inside its own stage (the advance register beside u_tx_in,
-       or both next states of the status valid computed ahead of a final multiplexer), never a new stage.
+       or both next states of the status valid computed ahead of a final multiplexer), never a new stage. On
+       release 1.3's layout the status FIFO entries have 15.2 ps at SS on the flow's extraction, and no port
+       path is among the sign-off's worst, so no copy was made.
      - sign-off port budgets in func_a; closure reading of the release 1.3 layout; lockstep bench
    * - 7.4
      - The update loop's 24-bit accumulate is tighter than the plan said: on release 1.2's layout before its
@@ -451,7 +453,8 @@ left open.
      - medium
      - The increment accumulators (u_increment.acc_i and acc_q) are judged as a group of their own in the closure
        reading of the new layout. The loop stays at 7 stages. A move of the clamp select into the shifted stage
-       is held in reserve.
+       is held in reserve. On release 1.3's layout the accumulators have 15.4 ps at SS on the flow's
+       extraction, so the move was not made.
      - closure reading of the release 1.3 layout; make latency (loop depth 7)
    * - 7.5
      - S4's gain was set against 39 ps, but the weighting groups miss by 32.0 ps and the margin is 10 ps, so

@@ -66,6 +66,93 @@ records 23 to 25 measured (runs record 26).
 | build/flow/final.spef | 4d57bbf78e795e3368d5bc39431cec13454ed3153573c64b7ea9a72ed2966807 |
 | build/flow/final.gds | 66636c2c3caba2b30b9e89fc4c827745f81be55b97f2a60d0e0b6e63d3dd9b23 |
 
+## Release 1.3
+
+Release 1.3 closes release 1.2's function at 1.125 GHz in mode A, clk_rf at 888.89 ps, with the same behavior at every
+port in every cycle (doc/plan.rst, section 12). It is a new layout from synthesis through routing on release 1.0's
+outline and pins. clk_bb and scan_clk stay as they were, and the same layout is signed off at 941.18 ps for the
+1.0625 GHz grade. The closure reading of release 1.2's layouts at the new period (runs record 27) found 555 failing
+ends before its threshold recovery and 2,026 after it, all in logic depth and threshold, not in wires. No RTL change
+was needed for timing, because synthesis and every repair at the new period closed every group (runs record 28). Five
+settings decided the release, each judged at global route and after routing (runs record 29).
+
+| Change | Reason | Record |
+|---|---|---|
+| clk_rf's period from RF_PERIOD in every constraint file, set by the flow settings and the sign-off configuration | one layout and one set of constraints for both grades | 28 |
+| Synthesis for clk_rf at 845 ps (SYNTH_RF_PERIOD) | +26 ps at global route against synthesis at 888.89 ps | 29 |
+| Threshold recovery with 15 ps on the flow's extraction (VT_SETUP_MARGIN) | the sign-off read the first recovered layout 2.6 ps below the recovery's 10 ps | 28 |
+| Registers keep their threshold in the recovery (VT_REGISTERS = 0) | register swaps moved the port reference, and the recovery's check stopped | 29 |
+| Each circular line's write pointer behind its own clock gate | equivalence of the actuator in 94 to 149 s instead of 740 s, CI in 17 minutes | tools/README.rst |
+
+The following table compares the targets with the figures of release 1.3's layout, from the sign-off and the
+project's checks on the layout of commit d4fc317 (runs record 30), beside release 1.2's.
+
+| Target | Limit | Release 1.2 | Release 1.3 | Source | State |
+|---|---|---|---|---|---|
+| clk_rf period, func_a | 888.89 ps, goal | 941.18 ps | 888.89 ps (1.125 GHz) | sign-off, goal | met |
+| Workload power, func_a at TT | 70.5 mW, goal | 65.5 mW | 69.9 mW | sign-off, goal | met |
+| Standard cells' part of it | 42.4 mW, goal | 38.15 mW | 41.94 mW | sign-off, goal | met |
+| Power, func_b with mode B's run | 35.1 mW, goal | 33.4 mW | 33.8 mW | `make power-mode-b` | met |
+| Power and IR drop in shift | 2.5% a rail | 27.5 mW, 1.06% | 27.9 mW, 1.06% (7.4 mV) | `make shift-power` | met |
+| Throughput | 1,000 samples a kcycle | 1,000 | 1,000 | sign-off bench | met |
+| Identification pass | 6,000 cycles; 3,705 held by the bench | 3,705 | 3,705 | sign-off bench, goal | met |
+| Port-to-port latency | 40 cycles; 37 held by the bench | 37 | 37 (bench), 37 to 38 register stages | sign-off bench; `make latency-report` | met |
+| Coefficient update loop | 8 cycles | 7 register stages | 7 register stages | `make latency` | met |
+| Setup, func_a, func_b, shift at SS | 0 ps | +11.4, +439.4, +4,803.3 ps | +17.9, +368.4, +4,808.2 ps | sign-off | met |
+| Setup, func_a at 941.18 ps | 0 ps | +11.4 ps | +46.6 ps | `make grade-timing` | met |
+| Hold at SS and FF, every mode | 0 ps | +24.5 ps at SS, +7.4 ps at FF | +25.4 ps at SS, +7.9 ps at FF | sign-off | met |
+| Insertion delay, derated | 350 ps | 335.4, 335.6 ps | 335.4 ps (func_a), 336.3 ps (func_b) | `make clock-report` | met |
+| Mode match | 25 ps | 0.3 ps | 0.9 ps | `make clock-report` | met |
+| Skew | 80 ps | 68.3 ps | 64.3 ps (sign-off's own figure 58.9 ps) | `make clock-report` | met |
+| Static IR drop, func_a | 2.5% a rail | 1.91% | 1.99% (13.9 mV) | sign-off | met |
+| SLVT share | 25% of cells | 8.2% | 9.3% | `make check-cells` | met |
+| Leakage at SS, 100 C | reported | 1.86 mW | 2.20 mW | `make power-breakdown` | reported |
+| Outline and pins | die at most 40,950 um2 | 40,942 um2 | 40,942 um2; release 1.0's pins | sign-off goal; `make pin-table` | met |
+| DRC, LVS, router violations | stock block's, 0 | 0 beyond stock, clean, 0 | 0 beyond stock, clean, 0 | sign-off | met |
+| Equivalence | proof | 17 of 17 jobs on the placed netlist | 17 of 17 jobs, the actuator in 94 to 149 s | sign-off; `make equiv-flow` | met |
+| Same function as release 1.1 | every port, every cycle | 11 of 11 runs; 4 of 4 line proofs | 11 of 11 runs; 4 of 4 line proofs | `make lockstep`, `make line-proofs` | met |
+| Stale words after a core reset | none taken | not checked | none taken in 11 runs; 3 of 3 masks removed caught | `make bench-runs`, `make line-stale-fails` | met |
+| Scan | 8 chains, full scan | 1,857 to 1,858 flops | 1,857 to 1,858 flops, all flushed | `make scan-flush-route` | met |
+| scan_en between shift and capture | timed | +4,879.0, +34.4 ps | +4,887.9 ps setup, +39.2 ps hold | `make scan-enable-timing` | met |
+| Four-state reset and workload | no unknown output | none; passes | none; passes | `make reset-xcheck bench-4state` | met |
+| Clock switch | no short pulse, no lost sample | passed | passed | tests/run_clock_switch.sh | met |
+| Coverage | 90% of lines and branches | 99.7%, 99.2% | 99.7%, 99.1% | sign-off | met |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20; survivor 25 proved equivalent, 106 reached outside the bench | sign-off; `make mutant-proofs` | met, misses listed |
+| Gate-level simulation | every run, every start | 22 of 22 | 22 of 22 | sign-off | met |
+| CI time | about 20 minutes | about 28 minutes | 17 minutes (36 passed) | `.ci/run` in a clean clone | met |
+
+Release 1.3 is signed off on the layout of the working build of commit d4fc317, whose whole sign-off with `--record`
+gave `SIGNOFF PASS fordyce_dpd: 28 passed` with every goal met (runs record 30). The release commit is named in the
+table of releases once `make signoff` with no arguments has rebuilt it in a clean clone with an empty build folder,
+compared its figures with the record and given `SIGNOFF PASS`, and `signoff run --release` has passed on that build.
+The order is: the recording run (`make signoff SIGNOFF_ARGS=--record`, or the sign-off step alone with `--record`)
+and its commit, then `make signoff` in a clean clone of that commit, then `signoff run --release` on its build, and
+beside them `make power-mode-b`, `make grade-timing` and `make grade-power` on the same layout.
+
+The following stays open at release 1.3.
+
+- The setup reserve at SS is the recovery's: func_a has +17.9 ps at 888.89 ps, and at a period 5% shorter 1,593
+  ends fail on the flow's extraction (`make closure-report`). Hold at FF is +7.9 ps.
+- The mode A workload draws 69.9 mW against its 70.5 mW goal and the standard cells 41.9 mW against 42.4 mW, so
+  0.5 mW of each goal is left. Release 1.2's energy per sample scaled to 1.125 GHz would give 69.4 and 40.4 mW.
+- The threshold recovery keeps every register at its routed threshold, because register swaps moved the port
+  reference. That keeps about 11,000 registers LVT, and the leakage at SS rose from 1.86 to 2.20 mW.
+- The design's clk_rf target in design.json stays the specification's 941.18 ps, so that the 1.0625 GHz grade's
+  timing run meets the sign-off's period check. The goal on period_clk_rf_ns holds this grade's 888.89 ps.
+- Mode B's power and the 1.0625 GHz grade's runs are sign-off runs of their own beside `make signoff`, not steps of
+  it, because the grade's timing audits alone take about 50 minutes.
+- Mutant 25 is proved equivalent by `make mutant-proofs`, outside the sign-off, whose draw still counts it as a
+  survivor. The step from the proved property to equal outputs is a written argument with a check of the field's
+  readers, not a comparison of the two designs. Survivor 106 (107 at release 1.2), bit 14 of the applied-pass
+  counter, is reached by tests/run_passes_wrap.sh.
+- The stale-word checker of the circular lines runs in the project's bench runs and the lockstep, not in the
+  sign-off's bench, and at SUBBANDS = 2 it is only elaborated. The main line's priming has no spare advance.
+- The macros have typical timing views only and no layout, so their paths, power and IR drop are estimates, and DRC
+  and LVS treat them as black boxes.
+- The sign-off's rtl check rests part of its compare points, in the actuator's mixers, on random cycles and not on a
+  proof, as at release 1.2.
+- No test patterns exist, so the fault coverage of the scan chains is not known.
+
 ## Release 1.2
 
 Release 1.2 lowers the block's power on release 1.1's function, with the same behavior at every port in every cycle
