@@ -401,7 +401,10 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make power-breakdown` | build/flow/power/breakdown.rpt: the sign-off's workload power split by unit and class, with gate and macro duty and leakage at SS |
 | `make power-estimate STAGE=...` | the same split for a placed or globally routed stage, from a workload simulation of its netlist |
 | `make scan-enable-timing` | scan_en's change between shift and capture timed at SS and FF on the routed layout |
-| `make signoff` | the routed layout from a clean checkout, the project's checks on it and the sign-off |
+| `make line-stale-fails` | the stale-word checker of the circular lines, compiled into `make bench-runs` and `make lockstep`, on copies of the RTL with each mask removed, which must fail |
+| `make signoff` | the routed layout from a clean checkout, the project's checks on it, the sign-off and the 1.0625 GHz grade's views |
+| `make power-mode-b` | the mode B workload's power held to its goal, a sign-off run of its own |
+| `make grade-timing`, `make grade-power`, `make grade-views` | the sign-off's timing checks, the workload power and the constraints and timing models with clk_rf at 941.18 ps (`GRADE_PERIOD`) on the same layout |
 | `make ci` | the test command: the CI steps below, with a closing count |
 | `python3 model/converge.py` | identification passes through the model |
 
@@ -410,7 +413,8 @@ applied-pass counter test beside synthesis, the flow through placement, equivale
 RTL and its failing case, early sign-off of the placed design, the floorplan and scan check, the scan shift
 simulation, the latency check and report, the failing cases of the clock tree, SLVT, pin table, scan order, views,
 closure report, power breakdown and estimate and threshold recovery checks, the clock switch and four-state reset
-tests, the lockstep against release 1.1 and its failing case, the unit proofs of the circular delay lines and their
-failing cases, and the model tests. It took 1,690 s in a clean clone of commit bb35c7f, beside a sign-off run, with
-32 steps passed. The required sign-off tool is
+tests, the lockstep against release 1.1 and its failing case, every testbench run with the stale-word checker and its
+failing cases, the unit proofs of the circular delay lines and of mutant 25 and their failing cases, and the model
+tests. The early sign-off runs beside the later steps once the flow has passed. It took 1,041 s in a clean clone of
+commit e366da4, with 36 steps passed. The required sign-off tool is
 `signoff` (see `signoff help`); the project's own checks cover only what it does not measure.
