@@ -335,6 +335,10 @@ Hand-off views                      scripts/check_views.py                      
                                                                                 make views-check-timing-fails
 Pin table of the integration notes  scripts/pin_table.py                        make pin-table-fails
 Applied-pass counter to bit 14      tests/run_passes_wrap.sh                    the counter copy with bit 4 lost
+Circular lines against shift form   tests/formal/run_line_proofs.py             make line-proofs-fails
+Stale words of the circular lines   tests/assert/run_line_stale.py              make line-stale-fails
+Mutant 25 changes no output         tests/formal/run_mutant_proofs.py           make mutant-proofs-fails
+Lockstep against release 1.1        tests/lockstep/run_lockstep.py              make lockstep-fails
 ==================================  ==========================================  ===================================
 
 The insertion delay report reads the routed database with its extracted parasitics, one functional mode at SS a
