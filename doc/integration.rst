@@ -609,3 +609,110 @@ period late and 0 early, to every scan flop's select and every clock gate's test
 worst setup slack is +4,879.0 ps at SS and its worst hold slack +34.4 ps at FF, over 15,033 end points. The views of release
 1.2 pass the views check of section 12.2, with the model's port slacks from 34.5 ps more pessimistic to 8.3 ps more
 optimistic than flat timing, within the bounds.
+
+15 Release 1.3
+==============
+
+Release 1.3 is release 1.2's function closed at 1.125 GHz in mode A, a new layout from synthesis through routing
+(Fordyce-DPD implementation plan, section 12). Every port behaves as in releases 1.1 and 1.2 in every cycle, and the
+port latency stays at 37 cycles. The outline, the pins, the supply pins, the grid, the keep-outs and the placement
+rules are those of releases 1.0 to 1.2, so sections 1, 6 and 10 hold unchanged. The figures of this section come from
+the layout of commit d4fc317 (runs record 30).
+
+15.1 Grades
+-----------
+
+The one layout serves two grades, which differ only in clk_rf's period. Every constraint file takes that period from
+RF_PERIOD, which the flow settings set to 888.89 ps and the sign-off configuration passes to every mode as rf_period.
+The grades are listed in the following table, with their port budgets in func_a, whose shares are those of
+section 3, rounded up to whole picoseconds. The func_b and shift budgets of section 3 hold for both grades.
+
+====================================================  ===  ===========  ============
+Item                                                  Dir  1.125 GHz    1.0625 GHz
+====================================================  ===  ===========  ============
+clk_rf period, ps                                          888.89       941.18
+s_tx_tdata, s_tx_tvalid, m_dac_tready, scan_in        in   356          377
+s_tx_tready, m_dac_tdata, m_dac_tvalid, scan_out      out  401          424
+s_obs_tdata, s_obs_tuser, s_obs_tlast, s_obs_tvalid   in   445          471
+m_sts_tready                                          in   445          471
+s_obs_tready, m_sts_tdata, m_sts_tlast, m_sts_tvalid  out  445          471
+Setup slack, func_a at SS, ps                              +17.9        +46.6
+Timing views                                               build/views  build/views/
+                                                                        grade_941.18
+Workload power, func_a at TT, mW                           69.9         66.9
+====================================================  ===  ===========  ============
+
+``make views`` writes the views of the 1.125 GHz grade, and ``make grade-views`` the constraints and timing models of
+func_a and func_b at 941.18 ps, with the routed netlist that their readback takes. The GDS, LEF, netlist, parasitics
+and the shift views are the same for both grades. ``make grade-timing`` runs the sign-off's timing checks on the
+layout with rf_period at 941.18 ps.
+
+15.2 Clocks
+-----------
+
+The clock arrivals of release 1.3 are listed in the following table, in the form of section 2.1, from
+``make clock-report`` on the routed database. The tree does not depend on the grade.
+
+======  ==========  ======  ==============  ============  ==========  ============
+Mode    Clock pin   Corner  Port reference  Earliest, ps  Latest, ps  Pin to root,
+                            mean, ps                                  ps
+======  ==========  ======  ==============  ============  ==========  ============
+func_a  clk_rf      SS      268.9           230.8         335.4       90.9
+func_a  clk_rf      FF      168.6           142.8         206.3       54.9
+func_b  clk_bb      SS      270.1           232.5         336.3       91.8
+func_b  clk_bb      FF      169.5           144.0         207.1       55.7
+======  ==========  ======  ==============  ============  ==========  ============
+
+The reference registers are u_lms.g_rest.rest[190] at SS and u_basis_main.m2[6][7] at FF. The eight macro clock pins
+arrive at a late mean of 291.2 ps at SS in func_a. Skew over every flop and macro clock pin is 64.3 ps, and the modes'
+largest insertion delays differ by 0.9 ps. The port reference moves by 7.0 ps at SS against release 1.2, so the
+neighbours on the streaming edges must balance to the release that they meet.
+
+15.3 Power and IR drop
+----------------------
+
+The power of release 1.3 is listed for every mode in the following table, in mW, beside release 1.2's. The func_a
+and func_b figures are the sign-off's power at the typical corner with the mode's testbench run at clk_rf 888.89 ps,
+allowance included, and the shift figure is that of ``make shift-power``.
+
+======  ============  ============  ===================================
+Mode    Release 1.2   Release 1.3   Source of the release 1.3 figure
+======  ============  ============  ===================================
+func_a  65.5          69.9          sign-off, runs record 30
+func_b  33.4          33.8          power check with test=mode_b
+shift   27.5          27.9          make shift-power
+======  ============  ============  ===================================
+
+At 941.18 ps, with the bench run at that period, the same workload draws 66.9 mW (``make grade-power``). Of release
+1.3's func_a figure at 888.89 ps, 41.9 mW is drawn by the standard cells, 12.0 mW is the macros' Liberty power and
+16.0 mW the specification's allowance. Release 1.2's energy per sample scaled to 1.125 GHz gives 69.4 mW, of which
+40.4 mW in the standard cells, so the faster grade costs 0.5 mW beyond the clock rate. The static IR drop is listed
+in the following table, with the grid fed at the points of section 6.
+
+=========================================  =========  ========  ============================================
+Item                                       Drop, %    Drop, mV  Source
+=========================================  =========  ========  ============================================
+Block's share, each rail                   2.5        17.5      specification
+Block, func_a workload, worse rail         1.99       13.9      sign-off of runs record 30
+Block, shift, VSS (worse rail)             1.06       7.4       ``make shift-power``
+=========================================  =========  ========  ============================================
+
+15.4 Other figures
+------------------
+
+The other figures that change are given in the following table.
+
+=====================================  ======================  ======================
+Figure                                 Release 1.2             Release 1.3
+=====================================  ======================  ======================
+Scan chains, flops each                1,858 (chains 6 and     1,858 (chains 6 and
+                                       7: 1,857)               7: 1,857)
+Scan enable buffers                    487                     487
+Placed cells, taps and fill left out   85,999                  89,154
+SLVT share                             8.2%                    9.3%
+scan_en timing, setup and hold         +4,879.0, +34.4 ps      +4,887.9, +39.2 ps
+=====================================  ======================  ======================
+
+The views of release 1.3 pass the views check of section 12.2, with the model's port slacks from 20.5 to 8.7 ps more
+pessimistic than flat timing for setup at SS and from 21.8 ps more pessimistic to 4.7 ps more optimistic for hold at
+FF, within the check's bounds.
