@@ -237,7 +237,7 @@ module state_hold_top #(
   end
 
   // ------------------------------------------------------------------
-  // Induction helpers
+  // Strengthening invariants
   // ------------------------------------------------------------------
 
   localparam logic [2:0] PASS_IDLE   = 3'd0;
