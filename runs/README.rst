@@ -45,6 +45,7 @@ Record  Stage reached               WNS, ps      TNS, ps        Hold, ps    Over
 27      closure reading at 888.89   +10.0        0              +10.0       none      0      22,580
 28      first layout at 888.89      +7.4         0              +9.6        none      0      n/a
 29      closure runs, run E         +17.9        0              +7.9        none      0      n/a
+30      release 1.3 sign-off        +17.9        0              +7.9        none      0      22,917
 ======  ==========================  ===========  =============  ==========  ========  =====  ===========
 
 Records 12, 13, 14, 16, 19 and 20 give the sign-off command's own figures, with its extraction, at SS for setup and FF for
@@ -87,3 +88,6 @@ layout at 941.18 ps on the flow's extraction, and its area is that of record 26.
 Record 28 is the first layout at 888.89 ps on release 1.2's RTL, and record 29 lists six closure runs on release
 1.3's RTL, one of which stopped in its threshold recovery. Both give the sign-off's slack figures of the layout that
 they judge, record 29 those of its run E, the settings of the release.
+
+Record 30 signs off release 1.3 on the working build, records its figures and rebuilds it in a clean clone, with
+mode B's power and the 1.0625 GHz grade's timing and power beside it. Its area is cell area plus macros.

@@ -33,6 +33,7 @@ listed in the following table. Tags are not kept with the repository, so a relea
 | 1.0 | 1873c5a | release 1.0's layout and its sign-off | runs records 14 and 19 |
 | 1.1 | 5433390 | release 1.0's layout, the ECO on it, and both sign-offs | runs records 19 and 20 |
 | 1.2 | b796311 | release 1.2's layout, the project's checks and the sign-off | runs record 26 |
+| 1.3 | 59d38f8 | release 1.3's layout, the project's checks, the sign-off and the 1.0625 GHz grade's views | runs record 30 |
 
 The testbench is now locked at release 1.1's, so at both commits the sign-off's lock check fails, because their tb/
 is release 1.0's and the ECO's testbench was a patch. Their layouts still rebuild byte for byte. The files of the
@@ -66,6 +67,17 @@ records 23 to 25 measured (runs record 26).
 | build/flow/final.spef | 4d57bbf78e795e3368d5bc39431cec13454ed3153573c64b7ea9a72ed2966807 |
 | build/flow/final.gds | 66636c2c3caba2b30b9e89fc4c827745f81be55b97f2a60d0e0b6e63d3dd9b23 |
 
+Release 1.3's rebuild in a clean clone of commit 59d38f8 gave the following files, the same as those of the working
+build that runs records 29 and 30 measured.
+
+| File | SHA-256 |
+|---|---|
+| build/synth/fordyce_dpd.v | 89d486211cfeb3066e7571dbe9d3d89142780222fba1a41d8fa6d873b27d80f6 |
+| build/flow/11_vt_recover.def | 98282d0492de888022cb516b9fc368a5547700c2152df17a0edea8c4ae080196 |
+| build/flow/11_vt_recover.v | 0111ba0c079424b684fc6cf8e18d8f00204f5a05acffe1dd705382a005be6d4d |
+| build/flow/final.spef | f1d4c90c77617b2a60771f592d6a658bf6976db7e1cb6c0c5d16efc245729db9 |
+| build/flow/final.gds | ecb19d366960f418b6dc63f03ecab666b0c887db229ba62e5b1c347585ec8de5 |
+
 ## Release 1.3
 
 Release 1.3 closes release 1.2's function at 1.125 GHz in mode A, clk_rf at 888.89 ps, with the same behavior at every
@@ -74,7 +86,7 @@ outline and pins. clk_bb and scan_clk stay as they were, and the same layout is 
 1.0625 GHz grade. The closure reading of release 1.2's layouts at the new period (runs record 27) found 555 failing
 ends before its threshold recovery and 2,026 after it, all in logic depth and threshold, not in wires. No RTL change
 was needed for timing, because synthesis and every repair at the new period closed every group (runs record 28). Five
-settings decided the release, each judged at global route and after routing (runs record 29).
+changes decided the release, the settings among them judged at global route and after routing (runs record 29).
 
 | Change | Reason | Record |
 |---|---|---|
@@ -121,13 +133,13 @@ project's checks on the layout of commit d4fc317 (runs record 30), beside releas
 | Gate-level simulation | every run, every start | 22 of 22 | 22 of 22 | sign-off | met |
 | CI time | about 20 minutes | about 28 minutes | 17 minutes (36 passed) | `.ci/run` in a clean clone | met |
 
-Release 1.3 is signed off on the layout of the working build of commit d4fc317, whose whole sign-off with `--record`
-gave `SIGNOFF PASS fordyce_dpd: 28 passed` with every goal met (runs record 30). The release commit is named in the
-table of releases once `make signoff` with no arguments has rebuilt it in a clean clone with an empty build folder,
-compared its figures with the record and given `SIGNOFF PASS`, and `signoff run --release` has passed on that build.
-The order is: the recording run (`make signoff SIGNOFF_ARGS=--record`, or the sign-off step alone with `--record`)
-and its commit, then `make signoff` in a clean clone of that commit, then `signoff run --release` on its build, and
-beside them `make power-mode-b`, `make grade-timing` and `make grade-power` on the same layout.
+Release 1.3 is commit 59d38f8, and is signed off. The whole sign-off with `--record` on the working build of commit
+d4fc317 gave `SIGNOFF PASS fordyce_dpd: 28 passed` with every goal met, and the record was committed (runs record 30).
+`make signoff` with no arguments, in a clean clone of commit 59d38f8 with an empty build folder, then rebuilt the
+layout byte for byte, passed every project check, compared the figures with the record and gave `SIGNOFF PASS
+fordyce_dpd: 29 passed`, record 20 of 20. `signoff run --release` on that build, with the record committed, passed with nothing open (`SIGNOFF PASS fordyce_dpd: 29 passed`, record 20 of 20). The order is: the recording run and its commit, then
+`make signoff` in a clean clone of that commit, then `signoff run --release` on its build. `make power-mode-b`,
+`make grade-timing` and `make grade-power` run beside them on the same layout, each a sign-off run of its own.
 
 The following stays open at release 1.3.
 
