@@ -94,7 +94,7 @@ changes decided the release, the settings among them judged at global route and 
 | Synthesis for clk_rf at 845 ps (SYNTH_RF_PERIOD) | +26 ps at global route against synthesis at 888.89 ps | 29 |
 | Threshold recovery with 15 ps on the flow's extraction (VT_SETUP_MARGIN) | the sign-off read the first recovered layout 2.6 ps below the recovery's 10 ps | 28 |
 | Registers keep their threshold in the recovery (VT_REGISTERS = 0) | register swaps moved the port reference, and the recovery's check stopped | 29 |
-| Each circular line's write pointer behind its own clock gate | equivalence of the actuator in 94 to 149 s instead of 740 s, CI in 17 minutes | tools/README.rst |
+| Each circular line's write pointer behind its own clock gate | equivalence of the actuator in 94 to 149 s instead of 740 s, CI in 10 minutes | tools/README.rst |
 
 The following table compares the targets with the figures of release 1.3's layout, from the sign-off and the
 project's checks on the layout of commit d4fc317 (runs record 30), beside release 1.2's.
@@ -131,7 +131,7 @@ project's checks on the layout of commit d4fc317 (runs record 30), beside releas
 | Coverage | 90% of lines and branches | 99.7%, 99.2% | 99.7%, 99.1% | sign-off | met |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20; survivor 25 proved equivalent, 106 reached outside the bench | sign-off; `make mutant-proofs` | met, misses listed |
 | Gate-level simulation | every run, every start | 22 of 22 | 22 of 22 | sign-off | met |
-| CI time | about 20 minutes | about 28 minutes | 17 minutes (36 passed) | `.ci/run` in a clean clone | met |
+| CI time | about 20 minutes | about 28 minutes | 10 minutes alone, 17 beside layout runs (36 passed) | `.ci/run` in a clean clone | met |
 
 Release 1.3 is commit 59d38f8, and is signed off. The whole sign-off with `--record` on the working build of commit
 d4fc317 gave `SIGNOFF PASS fordyce_dpd: 28 passed` with every goal met, and the record was committed (runs record 30).
@@ -427,6 +427,7 @@ simulation, the latency check and report, the failing cases of the clock tree, S
 closure report, power breakdown and estimate and threshold recovery checks, the clock switch and four-state reset
 tests, the lockstep against release 1.1 and its failing case, every testbench run with the stale-word checker and its
 failing cases, the unit proofs of the circular delay lines and of mutant 25 and their failing cases, and the model
-tests. The early sign-off runs beside the later steps once the flow has passed. It took 1,041 s in a clean clone of
-commit e366da4, with 36 steps passed. The required sign-off tool is
+tests. The early sign-off runs beside the later steps once the flow has passed. It took 589 s in a clean clone of
+commit 0dcd90b with the machine otherwise idle, and 1,041 s for commit e366da4 beside two layout runs, with 36 steps
+passed each time. The required sign-off tool is
 `signoff` (see `signoff help`); the project's own checks cover only what it does not measure.
