@@ -92,7 +92,12 @@ set units {dpd_tx_in dpd_basis dpd_main_delay dpd_actuator dpd_dac_out
 # units as well, so that the equivalence run proves each alone. Within the
 # whole capture or LMS unit the checker left some of these registers open.
 set product_modules {dpd_capture_error dpd_lms_term*}
-set_keep_hierarchy -in_place [concat $units $product_modules]
+
+# The status FIFO is kept too, so that the register word it takes stays a net
+# of its own. A metal change of a register read then mends that net and leaves
+# the logic of the 15 slots behind it as it stands.
+set eco_modules {dpd_status_fifo}
+set_keep_hierarchy -in_place [concat $units $product_modules $eco_modules]
 
 # Registers keep their source names and polarity so that the equivalence
 # checker and the sign-off RTL comparison can pair them one to one

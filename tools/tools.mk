@@ -229,3 +229,13 @@ equiv-route: EQCHECK_ARGS = --only netlist
 equiv-route: $(SYNTH_NETLIST) $(SYNTH_UNITS)
 	@test -f $(EQUIV_NETLIST) || { echo "no $(EQUIV_NETLIST), run make route"; exit 1; }
 	$(EQCHECK_CMD)
+
+# ------------------------------------------------------------------
+# ECO patch mapping
+# ------------------------------------------------------------------
+
+# Maps the ECO's patch module onto the spare types; eco.py fills in {input}
+# and {output}
+SPARE_MAP_CELLS = $(foreach entry,$(SPARE_GATES) $(SPARE_COMPLEX) $(SPARE_PARITY),$(firstword $(subst :, ,$(entry)))) \
+                  $(firstword $(subst :, ,$(firstword $(SPARE_DRIVERS))))
+PATCH_MAP_CMD   = $(GATESYN) tools/synth_patch.tcl in={input} out={output} cells="$(SPARE_MAP_CELLS)"
