@@ -93,7 +93,7 @@ endef
 # Stages
 # ------------------------------------------------------------------
 
-.PHONY: FORCE vt-recover-fails routed-def rf-period floorplan place picture place-global cts cts-repair global-route timing-place timing-cts timing-global timing-route gds views latency-report views-check views-check-fails views-check-timing-fails clock-report check-clock-fails check-cells check-cells-fails pin-table pin-table-fails early check-floorplan check-floorplan-fails \
+.PHONY: FORCE vt-recover-fails routed-def rf-period floorplan place picture place-global cts cts-repair global-route timing-place timing-cts timing-global timing-route gds views latency-report views-check views-check-fails views-check-timing-fails clock-report check-clock-fails check-cells check-cells-fails check-spares check-spares-fails pin-table pin-table-fails early check-floorplan check-floorplan-fails \
         equiv-flow ci-flow ci route signoff clean-flow
 
 $(FLOW_DIR) $(STAMP_DIR):
@@ -116,7 +116,16 @@ $(eval $(call stage_rule,3_scan_swap,2_power,))
 $(FLOW_DIR)/3_scan_swap.odb:
 	$(call run_stage,3_scan_swap)
 
-$(eval $(call stage_rule,4_place,3_scan_swap,))
+# Spare clusters stand on a grid over the regions from the start, fixed, so that
+# placement, the tree and the chains take them in like any other cell.
+SPARE_LEFS = $(addprefix --lef ,$(LEF_FILES))
+$(eval $(call stage_rule,3_spare_cells,3_scan_swap,flow/spares.py flow/flowlib.py))
+$(FLOW_DIR)/3_spare_cells.odb:
+	python3 flow/spares.py --def $(FLOW_DIR)/3_scan_swap.def --floorplan $(FLOW_DIR)/floorplan.json \
+	  --settings flow/settings.mk $(SPARE_LEFS) --tcl $(FLOW_DIR)/spare_cells.tcl --json $(FLOW_DIR)/spare_cells.json
+	$(call run_stage,3_spare_cells)
+
+$(eval $(call stage_rule,4_place,3_spare_cells,))
 $(FLOW_DIR)/4_place.odb:
 	$(call run_stage,4_place)
 
@@ -503,7 +512,7 @@ timing-global: global-route
 timing-route: $(FINAL_SPEF)
 	$(call mode_timing,$(ROUTED),1,spef:$(FINAL_SPEF))
 
-floorplan: $(FLOW_DIR)/3_scan_swap.odb
+floorplan: $(FLOW_DIR)/3_spare_cells.odb
 place-global: $(FLOW_DIR)/5_scan_stitch.odb
 place: $(FLOW_DIR)/6_detail_place.odb
 cts: $(FLOW_DIR)/7_cts.odb
@@ -563,6 +572,25 @@ check-cells-fails:
 	@if python3 scripts/check_cells.py --def tests/cases/cells/bad_slvt.def; then \
 	  echo "check_cells passed the bad case"; exit 1; \
 	fi
+
+# Spare cells of the routed layout against their plan
+SPARE_CHECK = python3 scripts/check_spares.py --plan $(FLOW_DIR)/spare_cells.json --settings flow/settings.mk \
+  --floorplan $(FLOW_DIR)/floorplan.json
+SPARE_CUT   = spare_040
+
+check-spares: route
+	$(SPARE_CHECK) --def $(FINAL_DEF) --report $(FLOW_DIR)/spares.rpt
+
+# The routed layout with the cluster SPARE_CUT taken out must fail.
+check-spares-fails: route
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  kept = [l for l in text.split("\n") if not re.match(r"\s*- " + sys.argv[2] + r"_", l)]; \
+	  open(sys.argv[3], "w").write("\n".join(kept))' $(FINAL_DEF) $(SPARE_CUT) $(FLOW_DIR)/spares_cut.def
+	@if $(SPARE_CHECK) --def $(FLOW_DIR)/spares_cut.def --report $(FLOW_DIR)/spares_cut.rpt > /dev/null; then \
+	  echo "check_spares passed a layout without $(SPARE_CUT)"; exit 1; \
+	fi
+	@grep '^FAIL' $(FLOW_DIR)/spares_cut.rpt
+	@echo "check_spares failed the layout without $(SPARE_CUT), as it must"
 
 # Signal pins by edge, and the integration notes must hold them as printed
 PIN_TABLE = python3 scripts/pin_table.py

@@ -249,6 +249,11 @@ proc vt_eligible {} {
       continue
     }
 
+    # Spares keep the threshold of their plan, which the change method maps onto.
+    if {[$::vt_inst($name) isDoNotTouch]} {
+      continue
+    }
+
     # A register's threshold moves the load on its clock pin, so the swaps of
     # many registers move the clock arrivals and with them the register that
     # the port delays refer to, which no swap on a port path accounts for.

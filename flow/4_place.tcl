@@ -4,7 +4,7 @@
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/stage.tcl
-stage_read 3_scan_swap
+stage_read 3_spare_cells
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

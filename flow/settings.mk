@@ -77,3 +77,21 @@ SCAN_CHAINS        = 8
 SCAN_STRIPE        = 10.8
 SCAN_ENABLE_FANOUT = 32
 SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# One cluster a grid point, so every logic cell is within one pitch (Manhattan)
+# of a spare of each type. The register readback and status flags of u_packet,
+# where field changes land, take about twice as many.
+SPARE_PITCH        = 27.0
+SPARE_PITCH_DENSE  = 18.9
+SPARE_DENSE_UNITS  = u_packet
+SPARE_GATES        = INVx2_ASAP7_75t_L:2 NAND2x1_ASAP7_75t_L:1 NOR2x1_ASAP7_75t_L:1 AOI21x1_ASAP7_75t_L:1 OAI21x1_ASAP7_75t_L:1
+SPARE_COMPLEX      = AO21x1_ASAP7_75t_L:2 AOI22x1_ASAP7_75t_L:1 OAI22x1_ASAP7_75t_L:1 AO22x1_ASAP7_75t_L:1
+SPARE_PARITY       = XOR2x1_ASAP7_75t_L:1 XNOR2x1_ASAP7_75t_L:1
+SPARE_DRIVERS      = BUFx4_ASAP7_75t_L:1 HB1xp67_ASAP7_75t_L:1
+SPARE_FLOPS        = SDFHx1_ASAP7_75t_L:1
+SPARE_TIE          = TIELOx1_ASAP7_75t_L
+SPARE_TIE_FANOUT   = 14
