@@ -21,7 +21,12 @@ the north edge. `make picture` drew it from the layout of commit d4fc317.
 The sources on main hold release 1.3, release 1.2's function closed at 1.125 GHz in mode A, built from synthesis
 through routing. Every port behaves as in releases 1.1 and 1.2 in every cycle. The analysis filter change and its
 testbench, which release 1.1 kept as patches beside release 1.0's sources, are part of rtl/ and tb/. Open items stand
-in tb/pending, which is empty.
+in tb/pending.
+
+Release 1.4 adds the sticky flag STATUS.output_clipped and metal revision 1 in ID. A later layout change carries it
+onto spare cells by metal layers alone, so rtl/, tb/, model/ and doc/interface.rst stay release 1.3's, and the change
+is kept as patches in eco/. `eco/apply.sh` applies them to a copy with its own design description, and the interface
+patch gives the flag's timing at the ports (interface specification, section 4.3).
 
 ## Rebuilding a release
 
@@ -379,6 +384,7 @@ The following stays open at the release.
 | tests/ | model tests, the clock switch, reset state, scan shift, applied-pass counter and lockstep benches, unit proofs of the circular delay lines, check cases |
 | constraints/ | SDC by mode (func_a, func_b, shift) and the merged flow SDC |
 | flow/ | layout stages and their settings, floorplan and scan scripts, clock and timing reports |
+| eco/ | release 1.4's change as patches to rtl/, model/ and doc/interface.rst, and the script that applies them to a copy |
 | tools/ | everything that names the team's tools: make include, synthesis script, equivalence run |
 | scripts/ | the project's own checks, CI steps |
 | signoff/ | sign-off configuration, the locked limits and the supply feed points |
@@ -404,6 +410,7 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make closure-report`, `make closure-record` | worst paths by unit and structure, a 5% shorter period, the cells of every repair step by class and unit; build/flow/closure.rpt and the tables of runs record 15 |
 | `make bench-runs`, `make bench-4state` | every testbench run of design.json two-state, and the workload in four states |
 | `make lockstep`, `make lockstep-fails` | every testbench run with release 1.1's RTL (commit 3f312c1) beside the current RTL, every output compared at every clock edge; the same with one data bit of the current copy broken |
+| `make eco-src`, `make eco-bench`, `make eco-apply-fails` | release 1.4's patches applied to build/eco/src; every testbench run of that copy's design description; a patch with a hunk that does not match and a missing patch, which must stop the copy |
 | `make line-proofs`, `make line-proofs-fails` | each circular delay line proved equal to its shift form, by induction on every bit; the same on broken copies of the line, which must fail |
 | `make mutant-proofs`, `make mutant-proofs-fails` | the sign-off's mutant 25 proved to change no output, by a run lemma and an induction on the identification control; the same on a copy with a two-cycle analysis run, which must fail |
 | `make equiv-route` | the routed netlist against the synthesized netlist |
