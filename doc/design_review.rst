@@ -490,3 +490,84 @@ left open.
        settle of the correction, and the reset of the capture sample pipeline.
      - make bench-runs and make lockstep, which compile the checker; make line-stale-fails on copies of the RTL
        with each mask removed
+
+8 Release 1.4 review
+====================
+
+The plan's section on release 1.4, the spare cells and the metal-only change, was reviewed by a reviewer who had no
+part in it and was given only the requirements, the plan and the interface specification. The reviewer timed the
+first base layout with the stand-alone timer and the kit's Liberty files. The findings are listed in the following
+table with the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 8.1
+     - The change reaches each of the 15 FIFO slots that can take a response word, for bit 11 and for bit 4, so it
+       needs 30 AO21-type gates. The 14 clusters of u_packet held 28 AO21, and only 20 of the 30 slot flops found
+       one within the 18.9 um reach. One shared readback net per bit already feeds the 15 slot multiplexers.
+     - high
+     - Synthesis keeps the status FIFO as a module, and the script mends a changed module input at its own net,
+       with the base's function ORed or ANDed with one net of the patched cone (plan, section 13.3). The change
+       then reaches 2 cut nets and 2 new registers. The script fails when a type runs out among the free spares.
+     - the ECO's map log (end points, spares by type); the ECO record
+   * - 8.2
+     - A used spare flop's scan link gains the new register's loads and is routed again. In the base 45 of 85 such
+       nets, and clear_sticky's output net, have wires on M5 to M7, which the change must hold.
+     - medium
+     - The script reuses only nets that lie off the held layers, reaches a register through a copy of its
+       function that does where its own net does not, takes only spares whose tie and scan nets lie off them, and
+       fails naming any touched net that does not. A V1 via lands on an M1 pad, so M1 changes with the pins the
+       change reaches, and the held layers are V4 to V9 and M5 to M9.
+     - the ECO's map log; make eco-report; the sign-off's frozen layers
+   * - 8.3
+     - A clamp detector fed from the sum alone holds its value while the path stalls, fires while correct is 0
+       (CONTROL.identify with correct off, x = 32,767 and z = +1), and reads the stale low-pass taps of the first
+       98 advances after a reset.
+     - high
+     - The pulse is advance & correct & (a clamp on either rail), registered on the ungated core clock with a
+       synchronous reset and no hold term (interface specification of the change, section 4.3).
+     - testbench of the change: a burst that ends on a clamped sample then a clear, full-scale input with
+       correct off, the first samples after reset; the four-state reset check
+   * - 8.4
+     - The cycle in which a clamp becomes visible, and the outcome of a clamp and a clear in the same cycle, were
+       not written down.
+     - medium
+     - The interface specification of the change gives the visibility cycle from the port handshakes and the
+       outcomes of a clear, a soft reset and rst_n (section 4.3). A pulse in the clear's own cycle survives the
+       clear, as bits 8 to 10 do.
+     - testbench of the change: reads around the first cycle allowed, a clear and a clamp in one cycle
+   * - 8.5
+     - The ties drove 15 inputs, not 14: the script moved to the next tie only after the load reached 14, so a
+       cluster's 37 inputs split 15, 15 and 7.
+     - low
+     - A cell moves to the next tie before its inputs would pass 14, which gives 12, 14 and 11.
+     - scripts/check_spares.py, which fails on a tie with more loads than the fanout
+   * - 8.6
+     - Step 1 mapped the whole patched RTL onto the spare types, which bars the flops and changes the structure at
+       almost every end point, so step 2 would rest on random patterns alone.
+     - low
+     - The patched RTL is synthesized with the base's settings, and only the change's logic is mapped onto the
+       spare types. End points that are equal on every pattern but nearly constant are listed, and the sign-off's
+       equivalence runs decide them, since the patterns cannot prove an end point unchanged.
+     - the ECO's map log; equivalence and RTL comparison in the ECO's sign-off
+   * - 8.7
+     - A used spare flop's output is not open: it drives the next scan input, and after the change the flag and
+       the pulse capture functional values where the base captured 0, so capture patterns of the base mismatch at
+       those two chain positions.
+     - low
+     - The plan states it, and capture patterns are written from the ECO netlist. The chains and their lengths do
+       not change.
+     - scan shift through every chain of the ECO netlist
+
+The reviewer worked the clamp pulse's crossing at SS (262 ps over 150 um with two spare buffers, 332 to 351 ps over
+210 um with three or four, against 842 ps), hold at FF on the shortest new path (about 11 ps left), the constants (none
+needed), the SLVT share (it can only fall) and the spares' power (0.014 mW of leakage at SS and 0.29 mW of clock power,
+within the 0.5 mW margin), and found no fault there. The clock power is above the plan's 0.2 mW estimate, and the plan
+now gives the reviewer's figure.

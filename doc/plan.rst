@@ -754,3 +754,161 @@ release 1.2 stands as before. A timing run of the
 sign-off at 941.18 ps on the same layout shows that it serves the 1.0625 GHz grade with that grade's port budgets.
 The project's checks of section 8, the lockstep bench, the unit proofs of the lines and the checker of their stale
 words after a reset run on the new database.
+
+13 Release 1.4: spare cells and a metal-only change
+====================================================
+
+13.1 Reason
+-----------
+
+Release 1.3's layout holds no spare cells, so a logic fix found after the base layers are committed would need a new
+mask set. Release 1.4 is a new layout of release 1.3's RTL, from synthesis through routing, with spare cells placed
+from the start on release 1.0's outline and pins. It is called the base. A small functional change is then carried
+onto the base by the metal and via layers of section 13.4 alone, as a proof that the method works before it is needed.
+The change is STATUS bit 11 (output_clipped) and the metal revision in ID bits 7:4 (section 13.6). Release 1.3 stays
+buildable from its own commit.
+
+13.2 Spare cells
+----------------
+
+The spare cells are the kit's LVT cells of x1 drive, the threshold and drive of most of the core's logic, so that a
+fix matches the logic around it and needs no threshold of its own. Each cluster holds the cells of the following
+table. The kit has no two-input multiplexer, so AO22 with an inverter on the select stands in for one.
+
+==================  ==================  =====  ===========================================================
+Type                Cell                Count  Use
+==================  ==================  =====  ===========================================================
+Inverter            INVx2_ASAP7_75t_L   2      polarity, multiplexer select
+NAND2, NOR2         NAND2x1, NOR2x1     1, 1   decodes, enables
+AOI21, OAI21        AOI21x1, OAI21x1    1, 1   set and clear terms of a flag
+AO21                AO21x1              2      a term ORed into an existing function (a register bit, a slot input)
+AOI22, OAI22, AO22  AOI22x1, OAI22x1,   1 each two-way selection, multiplexer
+                    AO22x1
+XOR2, XNOR2         XOR2x1, XNOR2x1     1, 1   compares, sign and overflow tests, parity
+Buffer              BUFx4_ASAP7_75t_L   1      a new net across the floorplan
+Hold delay          HB1xp67_ASAP7_75t_L 1      hold on a short new path, since no cell may be resized
+Flip-flop           SDFHx1_ASAP7_75t_L  1      a new register, in the core's scan flop style
+Tie                 TIELOx1_ASAP7_75t_L 3      tie-off of every input, at most 14 inputs each
+==================  ==================  =====  ===========================================================
+
+A cluster is 16 spares and 3 ties, 7.9 um of cells in two adjacent rows, 2.1 um² in all. The clusters stand on a grid
+over every unit region. Each region rectangle is cut into the fewest equal cells no wider or taller than the pitch,
+and a cluster stands at the centre of each, so that no point of a region is farther than one pitch, Manhattan, from a
+cluster's grid point. The pitch is 27 um, and 18.9 um in u_packet, which holds the register readback and the sticky
+flags, where field requests land. The outline gives 81 clusters, 10 of them in u_packet: 1,296 spare cells and 243
+ties, about 2% of the logic cells (buffers, inverters and ties left out), and about 170 um² or 1.3% of the cell area.
+The dense units of section 6.2 (u_actuator, u_lms, u_analysis) take their clusters by area, 16, 14 and 12.
+
+Synthesis keeps the status FIFO (dpd_status_fifo) as a module of its own, so that the register word it takes stays a
+net of the netlist. A change of one bit of a register read then reaches that one net, and the 15 FIFO slots that can
+take a response word keep their logic. Without the module the same change reached 36 end points and needed 179 spares
+on a trial, against 4 end points and about 35 spares with it.
+
+The reach is the pitch plus 5.4 um, the span of a cluster about its grid point: 32.4 um, and 24.3 um in u_packet.
+Every logic cell must be within the reach of a spare of each type. A gate taken at the reach adds a detour of twice
+that distance. On M2 and M3 (about 40 ohm and 0.17 fF a micron) and behind an x1 cell that adds about 5 ps a fF at SS,
+65 um of wire adds about 70 ps, and the cell itself about 25 ps, or 11% of the 888.89 ps period. A fix at the reach
+therefore fits a path with about 100 ps of slack. A path with less takes its spares nearer, or drives the detour with
+the spare buffer. A new net across the floorplan (200 um) takes a buffer about every 60 um.
+
+Every input of a spare is on a tie cell of its own cluster, and every output is open. A tie drives at most 14 inputs,
+so that no tie net needs a buffer. The cells of one spare share one tie, so that a used spare frees whole tie loads.
+Spares and ties are placed fixed before global placement, with the repair tools kept off them, so that no stage
+moves, sizes or swaps them.
+
+The spare flip-flop is a scan flop on the ungated core clock (the OR output of section 4.1), so that it is a sink of
+the clock tree in the base and a new register needs no change of a clock net. A register that a change adds must be
+written on that clock, with any enable as a hold term in its data input, because the method builds no clock gate
+(section 13.5). The spare flops join the scan chains by
+location like every other flop, with their data input tied low in the base. A used spare flop keeps its place in its
+chain, so the chains and their lengths do not change. Its reset is the synchronous reset of section 4.3, through a
+gate in its data input, because the core's registers take no asynchronous reset.
+
+Spares hold constant inputs and open outputs, so the equivalence checks compare them as registers that nothing reads
+and logic that drives nothing. The 81 spare flops add about 0.5% to the clock sinks and are counted in the tree's
+insertion and skew figures. The spares and ties are LVT, so the 1,539 cells lower the SLVT share slightly. Their leakage at SS is about 0.014 mW, and their clock power, the spare flops'
+clock pins and the tree that drives them, about 0.29 mW at 1.125 GHz, against 0.5 mW of margin on the 70.5 mW goal.
+A used spare flop drives the next scan input, so after a change it captures a functional value where the base
+captured 0, and capture patterns are written from the changed netlist.
+
+13.3 Change method
+------------------
+
+A change is a patch in eco/ to a copy of the RTL, model, testbench and interface specification, and the base's RTL
+and scripts stay as they are. The change is carried by a script on the base's routed database in these steps.
+
+1. The patched RTL is synthesized with the base's own settings.
+2. The end points (register and macro inputs, clock gate enables and output ports) whose cones differ from the
+   base's synthesized netlist, by structure and then by function over random patterns, or whose cones reach a new
+   register, are the changed ones. Every other end point keeps its logic in place. One that is equal on every pattern
+   but nearly constant is listed, and the equivalence runs of the sign-off decide it.
+3. The inputs of kept modules are cut points, compared like end points. A changed one is mended at its own net, which
+   keeps its loads and takes a new driver: the base's function ORed or ANDed with one net of the patched cone where
+   that is cheaper, or else the net's whole new cone. The end points behind a cut point are compared with the mended
+   value.
+4. The cone of each changed end point in the patched netlist is taken back to nets that the routed database already
+   carries, by structure or by function over random patterns, and the rest is the change's logic. Part of the
+   patterns set the leaves with odds of 1/8, 7/8, 1/64 and 63/64, so that a compare of a wide field with a constant,
+   such as an address decode, is exercised. The logic is then mapped onto the spare types by synthesis.
+5. Each gate of the change takes the nearest free spare of its type to its inputs and loads, and each new register
+   the nearest free spare flop. A new register's clock must be the ungated core clock, and the script fails
+   otherwise.
+6. The used spares' inputs leave their ties, the end points leave their old nets, and the new connections are made.
+   No cell is added, removed, moved, resized or swapped in threshold, and the fill stays.
+7. The wires of the touched nets are removed and those nets alone are routed again, on the layers of section 13.4.
+
+13.4 Layers
+-----------
+
+A metal fix is priced by the masks it needs. The change may use the following layers, where pins meet the routing and
+where short nets of a cluster run, and every other layer is held.
+
+==========  ===========================================================
+Layers      Use in the change
+==========  ===========================================================
+V1          access to the spares' and end points' M1 pins
+M2, M3      short nets within and between neighbouring cells
+V2, V3, M4  nets across a unit, and the one across the floorplan
+==========  ===========================================================
+
+M1, M5, M6, M7 and V4 to V6, and the layers above (V0 and M8, M9 and their vias, which the block does not use), are
+held. The router is given M2 to M4 alone, so it cannot draw on the held layers, and the touched nets must have no wire
+there in the base. A touched net that does is named by the script, and the held list is narrowed only with that
+reason. The power grid's rails (M1, M2), its stacked vias from M2 to M5 and its straps (M5, M6) and supply pins (M7)
+are special nets, which the router never rips up, so the grid is unchanged on every layer, the changed ones included.
+The ECO's own check compares every net that the change did not touch, special nets included, between the base and
+the ECO layout, and a difference fails it.
+
+13.5 Limits of the method
+-------------------------
+
+A change that needs a new clock net, a new clock gate, a macro connection, a port or more spares of a type than stand
+within reach cannot be carried by metal alone, and the script fails on it. A register that changes its clock or its
+reset kind fails too. A change whose logic reaches a path with less slack than its spares' detour needs must be
+restructured in the patch, which the script cannot do.
+
+13.6 The change
+---------------
+
+The change carries two field requests. STATUS bit 11 (output_clipped) is a sticky flag, set when the final sum
+y = sat16(x + z) of a sample is clamped on either rail and cleared by COMMAND bit 2 and by rst_n like the other sticky
+flags, and kept by a soft reset. The actuator registers a clamp in the cycle after the output register takes the
+sample, on the core clock, and u_packet ORs that pulse into the flag. ID bits 7:4 carry the metal revision, 1 after
+this change, so ID reads 0x4450_0110 + SUBBANDS. The interface specification of the change gives the cycle in which a
+clamp becomes visible to a READ_REG of STATUS. Nothing else changes at any port in any cycle.
+
+The change adds two registers, the clamp pulse beside the actuator's output register and the flag in u_packet, and
+the logic that forms STATUS bit 11 and ID bit 4 of the register word at the status FIFO's input. The clamp pulse crosses the floorplan from the actuator's output stage at the east end of the main
+band to u_packet near the middle of the south edge, about 150 um, and has one cycle at 888.89 ps on spare buffers
+alone.
+
+13.7 Targets and checks
+-----------------------
+
+The base is signed off with every goal of release 1.3 (clk_rf's period figure at most 0.88889 ns, the mode A workload
+at most 70.5 mW and its standard cells at most 42.4 mW, mode B at most 35.1 mW) and every project check of release
+1.3. scripts/check_spares.py measures the spares on a layout against their plan (count by type, share, the largest
+distance from a logic cell to the nearest spare of each type, by region) and fails on a missing, moved or unplanned
+spare and on a reach or share outside the plan. The ECO's sign-off configuration holds the same limits and goals and
+a frozen table on the base's routed database, which keeps the base layers, pins, pin order, outline, ports, the clock
+tree and the held layers, with no cell added, removed, moved or resized.
