@@ -206,6 +206,7 @@ def write_plan(args):
         counts = {}
         pin_list = []
         pins_first = {}
+        master_of = {}
         for master, (cx, cy, orient) in zip(members, placed):
             kind = "tie" if master == tie else short_type(master)
             counts[kind] = counts.get(kind, 0) + 1
@@ -215,15 +216,19 @@ def write_plan(args):
             if master != tie:
                 pin_list += [(cell, pin) for pin in pins[master]]
                 pins_first[cell] = pins[master][0]
+                master_of[cell] = master
         tie_names = [c["name"] for c in cluster["cells"] if c["master"] == tie]
         cluster["ties"] = {t: [] for t in tie_names}
-        # A cell's inputs share one tie, so a used spare frees whole tie loads.
+        # A cell's inputs share one tie, so a used spare frees whole tie loads, and
+        # a cell goes to the next tie when its inputs would pass the fanout.
         load = 0
         tie_index = 0
         for cell, pin in pin_list:
-            if load >= tie_fanout and pin == pins_first.get(cell):
-                tie_index = min(tie_index + 1, len(tie_names) - 1)
+            if pin == pins_first.get(cell) and load + len(pins[master_of[cell]]) > tie_fanout:
+                tie_index += 1
                 load = 0
+                if tie_index >= len(tie_names):
+                    raise flowlib.FlowError(f"{name}: the ties cannot take every input at {tie_fanout} each")
             cluster["ties"][tie_names[tie_index]].append([cell, pin])
             load += 1
         clusters.append(cluster)

@@ -116,8 +116,12 @@ proc stage_lay_regions {} {
 }
 
 # Setup and hold repair behind the tree, with the new cells legalized in their regions
+# Hold goes first as well: setup repair is taken back whole where it costs hold
+# slack at an end that already misses hold (RSZ-9930), which left a layout with
+# spares 59 ps short at global route.
 proc stage_repair {} {
   repair_design
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   stage_adopt_cells

@@ -86,6 +86,16 @@ def main():
             free = all(pin_net.get((cell["name"], pin)) == net for pin, net in loads.get(cell["name"], []))
             spares.append({"name": cell["name"], "type": cell["master"].split("_ASAP7")[0], "unit": cluster["unit"],
                            "x": component["x"], "y": component["y"], "free": free})
+    # A tie's net holds its planned loads and no more than the fanout allows.
+    fanout = int(settings["SPARE_TIE_FANOUT"])
+    for cluster in plan["clusters"]:
+        for tie in cluster["ties"]:
+            net = design.nets.get(f"{tie}_net")
+            if net is None:
+                continue
+            loads = [c for c in net if c[0] != tie]
+            if len(loads) > fanout:
+                failures.append(f"tie {tie} drives {len(loads)} inputs, more than {fanout}")
     if missing:
         failures.append(f"{len(missing)} planned spare cells are missing or of another master: "
                         + " ".join(missing[:4]))
