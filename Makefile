@@ -829,6 +829,9 @@ eco-apply-fails:
 	  echo "eco-apply-fails: the case $$name failed as it must:"; grep 'FAILED\|^apply.sh:' $$log; \
 	done
 
+# The metal-only change on the spares of the routed base
+include flow/eco.mk
+
 # ------------------------------------------------------------------
 # Stale words of the circular lines
 # ------------------------------------------------------------------
