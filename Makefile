@@ -737,12 +737,14 @@ latency-report-fails: | $(FLOW_DIR)
 
 # Every testbench run with the current RTL and release 1.1's side by side,
 # every output compared at every clock edge. Release 1.1's RTL is taken from
-# git, so a clone without that commit fails here.
+# git, so a clone without that commit fails here. LOCKSTEP_ARGS adds options of
+# the runner, such as --mask 08:00000800, which leaves bit 11 of STATUS reads out.
 LOCKSTEP_REFERENCE = 3f312c1
 LOCKSTEP_DIR       = build/lockstep
 LOCKSTEP_JOBS     := $(shell expr $(THREADS) / 2)
+LOCKSTEP_ARGS     ?=
 LOCKSTEP = python3 tests/lockstep/run_lockstep.py --simulator "$(BENCH_CMD)" --design $(BENCH_DESIGN) \
-  --reference $(LOCKSTEP_REFERENCE) --models $(BENCH_MODELS) $(BENCH_CHECKS) --jobs $(LOCKSTEP_JOBS)
+  --reference $(LOCKSTEP_REFERENCE) --models $(BENCH_MODELS) $(BENCH_CHECKS) --jobs $(LOCKSTEP_JOBS) $(LOCKSTEP_ARGS)
 
 # Each run builds on one thread and keeps two busy while it simulates, so half
 # as many runs as THREADS go side by side.

@@ -79,6 +79,82 @@ module fordyce_dpd #(
                        m_sts_tlast, m_sts_tvalid};
 
   // ------------------------------------------------------------------
+  // Masked register responses
+  // ------------------------------------------------------------------
+
+`ifdef LOCKSTEP_MASKS
+  // Bits of m_sts_tdata left out in the data word of a READ_REG response, by register
+  // address, from +lockstep_masks=AA:BBBBBBBB,... While m_sts_tvalid is low the port shows
+  // a word left in the status FIFO, which may be such a data word from any earlier response.
+  // Such a word is masked only when the two copies show exactly the pair of values that they
+  // offered together in a masked response. Packets are followed on the candidate's core clock,
+  // the only clock on which m_sts moves.
+  localparam int STALE_PAIRS = 256;
+
+  logic [31:0] read_mask [256];
+  logic [31:0] packet_header;
+  int          word_index;
+  logic [31:0] sts_mask;
+  logic [31:0] stale_candidate [STALE_PAIRS];
+  logic [31:0] stale_reference [STALE_PAIRS];
+  logic [31:0] stale_bits      [STALE_PAIRS];
+  int          stale_count;
+
+  initial begin
+    string       text;
+    int          address;
+    logic [31:0] bits;
+    packet_header = '0;
+    word_index    = 0;
+    stale_count   = 0;
+    for (int a = 0; a < 256; a++) read_mask[a] = '0;
+    if (!$value$plusargs("lockstep_masks=%s", text) || text.len() % 12 != 11) begin
+      $fatal(1, "LOCKSTEP MASK: no +lockstep_masks=AA:BBBBBBBB,... given");
+    end else begin
+      for (int start = 0; start + 11 <= text.len(); start += 12) begin
+        if ($sscanf(text.substr(start, start + 10), "%h:%h", address, bits) != 2) begin
+          $fatal(1, "LOCKSTEP MASK: cannot read '%s'", text.substr(start, start + 10));
+        end else begin
+          read_mask[address[7:0]] = bits;
+          $display("lockstep: m_sts_tdata bits %08h masked in READ_REG responses of register %02h", bits,
+                   address[7:0]);
+        end
+      end
+    end
+  end
+
+  assign sts_mask = (m_sts_tvalid === 1'b1 && word_index == 1 && packet_header[31:28] == 4'd2) ?
+                    read_mask[packet_header[7:0]] : '0;
+
+  function automatic logic [31:0] stale_mask(logic [31:0] current, logic [31:0] previous);
+    for (int pair = 0; pair < stale_count; pair++) begin
+      if (stale_candidate[pair] === current && stale_reference[pair] === previous) return stale_bits[pair];
+    end
+    return '0;
+  endfunction
+
+  always @(posedge u_candidate.clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_index <= 0;
+    end else begin
+      if ($sampled(sts_mask) != '0 && stale_count < STALE_PAIRS &&
+          stale_mask($sampled(m_sts_tdata), $sampled(reference.m_sts_tdata)) == '0) begin
+        stale_candidate[stale_count] = $sampled(m_sts_tdata);
+        stale_reference[stale_count] = $sampled(reference.m_sts_tdata);
+        stale_bits[stale_count]      = $sampled(sts_mask);
+        stale_count++;
+      end
+      if ($sampled(m_sts_tvalid) === 1'b1 && $sampled(m_sts_tready) === 1'b1) begin
+        if (word_index == 0) packet_header <= $sampled(m_sts_tdata);
+        word_index <= ($sampled(m_sts_tlast) === 1'b1) ? 0 : word_index + 1;
+      end
+    end
+  end
+`else
+  logic [31:0] sts_mask = '0;
+`endif
+
+  // ------------------------------------------------------------------
   // Comparison
   // ------------------------------------------------------------------
 
@@ -95,7 +171,12 @@ module fordyce_dpd #(
     end
   endfunction
 
-  function automatic void compare(string clock_edge, outputs_t current, outputs_t previous);
+  function automatic void compare(string clock_edge, outputs_t current, outputs_t previous, logic [31:0] mask);
+`ifdef LOCKSTEP_MASKS
+    if (current.m_sts_tvalid !== 1'b1) mask = stale_mask(current.m_sts_tdata, previous.m_sts_tdata);
+`endif
+    current.m_sts_tdata  &= ~mask;
+    previous.m_sts_tdata &= ~mask;
     if (current === previous) return;
     if (current.scan_out !== previous.scan_out)
       report(clock_edge, "scan_out", $sformatf("%h", current.scan_out), $sformatf("%h", previous.scan_out));
@@ -123,17 +204,20 @@ module fordyce_dpd #(
   // would report differences of a single time step.
   always @(posedge clk_rf or negedge clk_rf) begin
     edges_rf++;
-    compare(clk_rf ? "rise of clk_rf" : "fall of clk_rf", $sampled(candidate), $sampled(reference));
+    compare(clk_rf ? "rise of clk_rf" : "fall of clk_rf", $sampled(candidate), $sampled(reference),
+            $sampled(sts_mask));
   end
 
   always @(posedge clk_bb or negedge clk_bb) begin
     edges_bb++;
-    compare(clk_bb ? "rise of clk_bb" : "fall of clk_bb", $sampled(candidate), $sampled(reference));
+    compare(clk_bb ? "rise of clk_bb" : "fall of clk_bb", $sampled(candidate), $sampled(reference),
+            $sampled(sts_mask));
   end
 
   always @(posedge scan_clk or negedge scan_clk) begin
     edges_scan++;
-    compare(scan_clk ? "rise of scan_clk" : "fall of scan_clk", $sampled(candidate), $sampled(reference));
+    compare(scan_clk ? "rise of scan_clk" : "fall of scan_clk", $sampled(candidate), $sampled(reference),
+            $sampled(sts_mask));
   end
 
   final begin

@@ -182,6 +182,21 @@ def judge(name, status, seconds, log):
     return False
 
 
+# Each mask is REGISTER:BITS in hex, the bits of m_sts_tdata left out of the
+# comparison in the data word of a READ_REG response to that register
+def read_masks(texts):
+    masks = {}
+    for text in texts:
+        match = re.fullmatch(r"(?:0x)?([0-9a-fA-F]{1,2}):(?:0x)?([0-9a-fA-F]{1,8})", text)
+        if not match or int(match.group(2), 16) == 0:
+            raise LockstepError(f"--mask {text}: expected REGISTER:BITS in hex with a bit set, such as 08:00000800")
+        register = int(match.group(1), 16)
+        if register in masks:
+            raise LockstepError(f"--mask {text}: register {register:02x} is masked twice")
+        masks[register] = int(match.group(2), 16)
+    return masks
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run every testbench run with the current RTL beside a reference")
     parser.add_argument("--simulator", required=True, help="bench command that compiles and runs -f FILES --top TOP")
@@ -192,6 +207,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=400, help="seconds a run")
     parser.add_argument("--break", dest="fault", choices=sorted(BREAKS), help="a fault in the current copy")
+    parser.add_argument("--mask", action="append", default=[], metavar="REGISTER:BITS",
+                        help="bits of m_sts_tdata left out in READ_REG responses to a register, hex (08:00000800)")
     args = parser.parse_args()
 
     work = ROOT / args.work
@@ -204,6 +221,7 @@ def main():
         runs = bench["plusargs"]
         if not runs:
             raise LockstepError(f"{args.design} lists no testbench run")
+        masks = read_masks(args.mask)
 
         if work.exists():
             shutil.rmtree(work)
@@ -213,7 +231,8 @@ def main():
         if missing:
             raise LockstepError(f"missing {' '.join(missing)}")
         files = work / "files.f"
-        files.write_text("".join(f"{path}\n" for path in
+        files.write_text(("+define+LOCKSTEP_MASKS\n" if masks else "") +
+                         "".join(f"{path}\n" for path in
                                  sources + models + [WRAPPER] + [ROOT / path for path in bench["files"]]))
     except (LockstepError, OSError, KeyError, IndexError, TypeError, json.JSONDecodeError) as error:
         print(f"lockstep: could not run: {type(error).__name__}: {error}")
@@ -221,13 +240,17 @@ def main():
 
     (work / "runs").mkdir()
     command = shlex.split(args.simulator)
+    masked = ",".join(f"{register:02x}:{bits:08x}" for register, bits in sorted(masks.items()))
+    if masks:
+        print(f"lockstep: m_sts_tdata masked in READ_REG responses (register:bits) {masked}")
     jobs = max(1, args.jobs)
     names = [arguments.replace("+", "").replace(" ", ",") for arguments in runs]
     logs = [work / "runs" / f"{name}.log" for name in names]
     start = time.monotonic()
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        outcomes = list(pool.map(lambda job: simulate(command, files, bench["top"], job[0], period, job[1],
-                                                      args.timeout), zip(runs, logs)))
+        outcomes = list(pool.map(lambda job: simulate(command, files, bench["top"],
+                                                      job[0] + (f" +lockstep_masks={masked}" if masks else ""),
+                                                      period, job[1], args.timeout), zip(runs, logs)))
     passed = sum(judge(name, status, seconds, log) for name, (status, seconds), log in zip(names, outcomes, logs))
 
     print(f"lockstep: {passed} of {len(runs)} runs passed against {args.reference} "
