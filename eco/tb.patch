@@ -163,7 +163,7 @@
      end
  
      reset_seen = 1'b0;
-@@ -2349,6 +2411,435 @@
+@@ -2349,6 +2411,472 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -244,6 +244,15 @@
 +      CLAMP_I_LOW:  return pack_iq(edge_low - int'(past), 0);
 +      CLAMP_Q_HIGH: return pack_iq(0, edge_high + int'(past));
 +      default:      return pack_iq(0, edge_low - int'(past));
++    endcase
++  endfunction
++
++  function automatic bit on_rail(logic [3:0] rail, logic [31:0] word);
++    case (rail)
++      CLAMP_I_HIGH: return rail_i(word) == 32767;
++      CLAMP_I_LOW:  return rail_i(word) == -32768;
++      CLAMP_Q_HIGH: return rail_q(word) == 32767;
++      default:      return rail_q(word) == -32768;
 +    endcase
 +  endfunction
 +
@@ -393,205 +402,233 @@
 +    end
 +  endfunction
 +
-+  // Clear, lone sample, read
-+  task automatic lone_sample(string name, logic [31:0] word, int expected, output int sample);
-+    int step;
-+    command(8'h04);
-+    check_clipped($sformatf("%s, after the clear", name), 0);
-+    plan_spike(word, sample);
-+    next_step(sample, step);
-+    wait_ticks(4);
-+    check_clipped(name, expected);
++  // Trials, each a lone sample with reads around its step
++  localparam int TRIAL_FIRST = 0;
++  localparam int TRIAL_RAILS = 1;
++  localparam int TRIAL_OFF   = 9;
++  localparam int TRIAL_CLEAR = 10;
++  localparam int TRIAL_SOFT  = 13;
++  localparam int TRIAL_BUSY  = 16;
++  localparam int TRIAL_HELD  = 22;
++  localparam int TRIAL_RESET = 23;
++  localparam int TRIALS      = 24;
++
++  function automatic logic [3:0] trial_rail(int trial);
++    if (trial >= TRIAL_RAILS && trial < TRIAL_OFF) return 4'b0001 << ((trial - TRIAL_RAILS) / 2);
++    if (trial >= TRIAL_BUSY && trial < TRIAL_HELD) return 4'b0001 << ((trial - TRIAL_BUSY) % 4);
++    case (trial)
++      TRIAL_FIRST, TRIAL_SOFT + 2: return CLAMP_Q_HIGH;
++      TRIAL_SOFT, TRIAL_HELD:      return CLAMP_Q_LOW;
++      TRIAL_SOFT + 1:              return CLAMP_I_LOW;
++      default:                     return CLAMP_I_HIGH;
++    endcase
++  endfunction
++
++  // Exactly on the rail, or one code past it
++  function automatic bit trial_past(int trial);
++    return !(trial >= TRIAL_RAILS && trial < TRIAL_OFF && (trial - TRIAL_RAILS) % 2 == 0);
++  endfunction
++
++  function automatic string trial_name(int trial);
++    if (trial >= TRIAL_RAILS && trial < TRIAL_OFF) begin
++      return $sformatf("%s, %s the rail", rail_name(trial_rail(trial)), trial_past(trial) ? "one code past" : "on");
++    end
++    if (trial >= TRIAL_BUSY && trial < TRIAL_HELD) return $sformatf("back-pressure, trial %0d", trial - TRIAL_BUSY);
++    case (trial)
++      TRIAL_FIRST:     return "samples 0 to 64 after reset";
++      TRIAL_OFF:       return "correction off";
++      TRIAL_CLEAR:     return "clear in S(k) - 1";
++      TRIAL_CLEAR + 1: return "clear in S(k)";
++      TRIAL_CLEAR + 2: return "clear in S(k) + 1";
++      TRIAL_SOFT:      return "soft reset after a clamp";
++      TRIAL_SOFT + 1:  return "soft reset in S(k)";
++      TRIAL_SOFT + 2:  return "clamp after a soft reset";
++      TRIAL_HELD:      return "end of a burst";
++      default:         return "clamp after rst_n";
++    endcase
++  endfunction
++
++  // Words of a trial from cycle S(k) + start on
++  task automatic plan_trial(int trial, output int start);
++    int offset;
++    start = 4;
++    if (trial == TRIAL_FIRST || trial >= TRIAL_BUSY && trial <= TRIAL_HELD) begin
++      start = 0;
++      plan_read(0);
++      plan_read(1);
++    end else if (trial < TRIAL_OFF) begin
++      plan_read(int'(trial_past(trial)));
++    end else if (trial == TRIAL_OFF) begin
++      plan_read(0);
++    end else if (trial < TRIAL_SOFT) begin
++      offset = trial - TRIAL_CLEAR - 1;
++      start  = offset;
++      plan_command(8'h04);
++      for (int r = 0; r < 3; r++) plan_read(offset < 1 ? int'(offset + r >= 0) : 0);
++    end else if (trial == TRIAL_SOFT) begin
++      plan_read(1);
++      plan_command(8'h01);
++      plan_read(1);
++    end else if (trial == TRIAL_SOFT + 1) begin
++      start = 0;
++      plan_command(8'h01);
++      plan_read(1);
++      plan_read(1);
++    end else begin
++      plan_read(1);
++    end
 +  endtask
 +
 +  task automatic run_clipped();
 +    int          sample;
 +    int          first;
++    int          start;
 +    int          step;
 +    int          opened;
 +    int          delayed;
++    string       name;
++    bit          setup;
 +    logic [7:0]  tag;
-+    logic [3:0]  rail;
 +    logic [31:0] status;
++    logic [7:0]  setup_address [4];
++    logic [31:0] setup_value   [4];
++    setup_address = '{REG_ALIGN, REG_GAIN, REG_STATE, REG_CONTROL};
++    setup_value   = '{32'(obs_delay), INVERSE_GAIN, 32'd1, 32'd1};
 +    find_edges();
 +    signal_style = STYLE_SPIKE;
 +    last_spike   = -100;
 +    reads_judged = 0;
++    delayed      = 0;
 +    start_run(SOURCE_RF, 1'b0, 1'b0);
 +    stop_other_source();
 +    check_reg(REG_ID, ID_VALUE);
 +
-+    // Clamping weight before the first sample
-+    write_reg(REG_ALIGN, 32'(obs_delay));
-+    write_reg(REG_GAIN, INVERSE_GAIN);
-+    write_set(6'd1, spike_set());
-+    write_reg(REG_STATE, 32'd1);
-+    write_reg(REG_CONTROL, 32'h1);
-+    check_clipped("after the reset", 0);
++    for (int trial = 0; trial < TRIALS; trial++) begin
++      name = trial_name(trial);
 +
-+    // First samples after reset
-+    for (int r = 0; r < 5; r++) begin
-+      spike_sample.push_back(15 + 12 * r);
-+      spike_word.push_back(rail_word(4'b0001 << (r % 4), 1'b1));
-+    end
-+    spike_sample.push_back(FIRST_CORRECTED);
-+    spike_word.push_back(rail_word(CLAMP_Q_HIGH, 1'b1));
-+    last_spike = FIRST_CORRECTED;
-+    wait_raw(20);
-+    tx_enable = 1'b1;
-+    wait_sample(FIRST_CORRECTED);
-+    step = in_tick[FIRST_CORRECTED] + PIPE_STAGES;
-+    plan_read(0);
-+    plan_read(1);
-+    send_plan(step, "sample 64, reads in S(64) and S(64) + 1");
-+    wait_ticks(40);
-+    if (step_cycle(FIRST_CORRECTED) != step) begin
-+      fail($sformatf("sample 64 stepped in cycle %0d, not in cycle %0d as planned", step_cycle(FIRST_CORRECTED),
-+                     step));
-+    end
-+    expect_clamp("first samples", 0, FIRST_CORRECTED, CLAMP_Q_HIGH);
-+    if (out_tick[FIRST_CORRECTED - 1] != step + 1 || out_tick[FIRST_CORRECTED] != step + 2) begin
-+      fail($sformatf("samples 63 and 64 left in cycles %0d and %0d, S(64) + 1 and + 2 expected",
-+                     out_tick[FIRST_CORRECTED - 1], out_tick[FIRST_CORRECTED], step + 1));
-+    end
-+    settle_checker(4000);
-+
-+    // Each rail alone, on and past the rail
-+    for (int r = 0; r < 4; r++) begin
-+      rail  = 4'b0001 << r;
-+      first = n_in;
-+      lone_sample($sformatf("%s, exactly on the rail", rail_name(rail)), rail_word(rail, 1'b0), 0, sample);
-+      expect_clamp(rail_name(rail), first, -1, 4'b0000);
-+      if ((rail[1:0] != 2'b00 ? rail_i(y_out[sample]) : rail_q(y_out[sample])) !=
-+          (rail[0] || rail[2] ? 32767 : -32768)) begin
-+        fail($sformatf("%s: output %08h of sample %0d is not on the rail", rail_name(rail), y_out[sample], sample));
++      // rst_n in mid-traffic, read in the first open cycle
++      if (trial == TRIAL_RESET) begin
++        check_clipped("before rst_n", 1);
++        dac_policy        = READY_RANDOM;
++        dac_ready_percent = 60;
++        tx_gap_percent    = 10;
++        obs_enable        = 1'b0;
++        wait_raw(4);
++        tag = next_tag();
++        assert_reset(0.2);
++        spike_sample.delete();
++        spike_word.delete();
++        last_spike = -100;
++        expect_response(OP_READ_REG, tag, REG_STATUS);
++        cfg_queue.push_back({1'b1, header(OP_READ_REG, tag, REG_STATUS)});
++        cfg_pushed++;
++        wait_raw(30);
++        release_reset(0.25);
++        wait_run(200);
++        wait_response(tag);
++        opened = header_tick[tag];
++        if (opened < 2 || !log_run[opened] || log_run[opened - 1]) begin
++          fail($sformatf("STATUS read after rst_n handshaked in cycle %0d, not the first open one", opened));
++        end
++        status = response_data[tag][0];
++        if ((status & 32'h0000_0F07) !== 32'h0) fail($sformatf("STATUS read first after rst_n is %08h", status));
++        judge_clipped("first read after rst_n", tag, 0);
++        obs_enable     = 1'b1;
++        dac_policy     = READY_ALWAYS;
++        tx_gap_percent = 0;
 +      end
++
++      // Clamping weight before the first sample after each reset, and the correction
++      setup = trial == TRIAL_FIRST || trial == TRIAL_RESET;
++      if (setup) write_set(6'd1, spike_set());
++      setup_value[3] = 32'(trial != TRIAL_OFF);
++      for (int w = 0; w < 4; w++) begin
++        if (setup || (w == 3 && (trial == TRIAL_OFF || trial == TRIAL_OFF + 1))) begin
++          write_reg(setup_address[w], setup_value[w]);
++        end
++      end
++
++      // Converter and input of the trial
++      if (trial == TRIAL_BUSY) begin
++        dac_policy        = READY_RANDOM;
++        dac_ready_percent = 40;
++        dac_max_stall     = 12;
++        tx_gap_percent    = 20;
++      end
++      if (trial == TRIAL_BUSY + 4) dac_policy = READY_WAIT;
++      if (trial == TRIAL_HELD) begin
++        dac_policy     = READY_ALWAYS;
++        tx_gap_percent = 0;
++      end
++      settle_checker(4000);
++
++      // Clear, then the lone sample. Samples 15 to 63 hold clamping words as well, which leave
++      // uncorrected.
++      if (trial == TRIAL_FIRST) begin
++        for (int r = 0; r < 5; r++) begin
++          spike_sample.push_back(15 + 12 * r);
++          spike_word.push_back(rail_word(4'b0001 << (r % 4), 1'b1));
++        end
++      end else begin
++        command(trial == TRIAL_SOFT + 2 ? 8'h05 : 8'h04);
++      end
++      check_clipped($sformatf("%s, before the lone sample", name), 0);
 +      first = n_in;
-+      lone_sample($sformatf("%s, one code past the rail", rail_name(rail)), rail_word(rail, 1'b1), 1, sample);
-+      expect_clamp(rail_name(rail), first, sample, rail);
++      if (trial == TRIAL_FIRST) begin
++        spike_sample.push_back(FIRST_CORRECTED);
++        spike_word.push_back(rail_word(CLAMP_Q_HIGH, 1'b1));
++        last_spike = FIRST_CORRECTED;
++        sample     = FIRST_CORRECTED;
++        wait_raw(20);
++        tx_enable = 1'b1;
++      end else begin
++        plan_spike(rail_word(trial_rail(trial), trial_past(trial)), sample);
++      end
++      if (trial == TRIAL_HELD) begin
++        while (n_in < sample + PIPE_STAGES) wait_raw(1);
++        tx_enable = 1'b0;
++      end
++
++      // S(k) from continuous input a full pipeline ahead, else from the flow model
++      if (trial == TRIAL_FIRST || trial >= TRIAL_CLEAR && trial < TRIAL_SOFT) begin
++        wait_sample(sample);
++        step = in_tick[sample] + PIPE_STAGES;
++      end else begin
++        next_step(sample, step);
++      end
++      plan_trial(trial, start);
++      send_plan(step + start, name);
++
++      // Checks after the reads
++      if (trial >= TRIAL_BUSY && trial < TRIAL_HELD) begin
++        for (int waited = 0; n_out <= sample && waited < 2000; waited++) wait_raw(1);
++        if (out_tick[sample] < step + 2) fail($sformatf("%s: sample %0d left in cycle %0d, before S(k) + 2", name,
++                                                         sample, out_tick[sample]));
++        if (out_tick[sample - 1] > step + 1) delayed++;
++      end
++      if (trial == TRIAL_HELD) begin
++        wait_raw(40);
++        check_clipped("end of a burst, 40 cycles on", 1);
++        if (n_out > sample) fail($sformatf("sample %0d left although the input stopped", sample));
++        tx_enable = 1'b1;
++        wait_raw(100);
++      end
++      if (step_cycle(sample) != step) begin
++        fail($sformatf("%s: sample %0d stepped in cycle %0d, not %0d", name, sample, step_cycle(sample), step));
++      end
++      expect_clamp(name, first, trial_past(trial) && trial != TRIAL_OFF ? sample : -1, trial_rail(trial));
++      if (!trial_past(trial) && !on_rail(trial_rail(trial), y_out[sample])) begin
++        fail($sformatf("%s: output %08h of sample %0d is not on the rail", name, y_out[sample], sample));
++      end
++      if (trial == TRIAL_FIRST && (out_tick[sample - 1] != step + 1 || out_tick[sample] != step + 2)) begin
++        fail($sformatf("samples 63 and 64 left in cycles %0d and %0d, S(64) + 1 and + 2 expected",
++                       out_tick[sample - 1], out_tick[sample]));
++      end
 +    end
 +
-+    // Correction off
-+    write_reg(REG_CONTROL, 32'h0);
-+    settle_checker(4000);
-+    lone_sample("correction off", rail_word(CLAMP_I_HIGH, 1'b1), 0, sample);
-+    write_reg(REG_CONTROL, 32'h1);
-+    settle_checker(4000);
-+
-+    // Clear against clamp
-+    for (int offset = -1; offset <= 1; offset++) begin
-+      command(8'h04);
-+      check_clipped("before a clear against a clamp", 0);
-+      plan_spike(rail_word(CLAMP_I_HIGH, 1'b1), sample);
-+      wait_sample(sample);
-+      step = in_tick[sample] + PIPE_STAGES;
-+      plan_command(8'h04);
-+      for (int r = 0; r < 3; r++) plan_read(offset < 1 ? int'(offset + r >= 0) : 0);
-+      send_plan(step + offset, $sformatf("clear in S(k) %s %0d", offset < 0 ? "-" : "+",
-+                                         offset < 0 ? -offset : offset));
-+      if (step_cycle(sample) != step) fail($sformatf("sample %0d stepped in cycle %0d, not %0d", sample,
-+                                                     step_cycle(sample), step));
-+    end
-+
-+    // Soft reset
-+    lone_sample("before a soft reset", rail_word(CLAMP_Q_LOW, 1'b1), 1, sample);
-+    command(8'h01);
-+    check_clipped("right after a soft reset", 1);
-+    wait_ticks(20);
-+    check_clipped("20 cycles after a soft reset", 1);
-+    command(8'h04);
-+    check_clipped("before a soft reset in S(k)", 0);
-+    plan_spike(rail_word(CLAMP_I_LOW, 1'b1), sample);
-+    next_step(sample, step);
-+    plan_command(8'h01);
-+    plan_read(1);
-+    plan_read(1);
-+    send_plan(step, "soft reset in S(k)");
-+    command(8'h04);
-+    command(8'h01);
-+    lone_sample("clamp after a soft reset", rail_word(CLAMP_Q_HIGH, 1'b1), 1, sample);
-+
-+    // Back-pressure and input gaps
-+    dac_policy        = READY_RANDOM;
-+    dac_ready_percent = 40;
-+    dac_max_stall     = 12;
-+    tx_gap_percent    = 20;
-+    delayed           = 0;
-+    for (int trial = 0; trial < 6; trial++) begin
-+      if (trial == 4) dac_policy = READY_WAIT;
-+      command(8'h04);
-+      check_clipped("before a read under back-pressure", 0);
-+      plan_spike(rail_word(4'b0001 << (trial % 4), 1'b1), sample);
-+      next_step(sample, step);
-+      plan_read(0);
-+      plan_read(1);
-+      send_plan(step, $sformatf("back-pressure, trial %0d", trial));
-+      for (int waited = 0; n_out <= sample && waited < 2000; waited++) wait_ticks(1);
-+      if (step_cycle(sample) != step) fail($sformatf("sample %0d stepped in cycle %0d, not %0d", sample,
-+                                                     step_cycle(sample), step));
-+      if (out_tick[sample] < step + 2) fail($sformatf("sample %0d left in cycle %0d, before S(k) + 2", sample,
-+                                                       out_tick[sample]));
-+      if (out_tick[sample - 1] > step + 1) delayed++;
-+    end
 +    $display("[%0t] back-pressure: sample k - 1 left after S(k) + 1 in %0d of 6 trials", $time, delayed);
 +    if (delayed == 0) fail("back-pressure never held sample k - 1 past S(k) + 1");
-+    dac_policy     = READY_ALWAYS;
-+    tx_gap_percent = 0;
-+    settle_checker(4000);
-+
-+    // Clamp held at the end of a burst
-+    command(8'h04);
-+    check_clipped("before the end of a burst", 0);
-+    plan_spike(rail_word(CLAMP_Q_LOW, 1'b1), sample);
-+    while (n_in < sample + PIPE_STAGES) wait_raw(1);
-+    tx_enable = 1'b0;
-+    next_step(sample, step);
-+    plan_read(0);
-+    plan_read(1);
-+    send_plan(step, "end of a burst");
-+    wait_ticks(40);
-+    check_clipped("end of a burst, 40 cycles on", 1);
-+    if (n_out > sample) fail($sformatf("sample %0d left although the input stopped", sample));
-+    tx_enable = 1'b1;
-+    drain(100);
-+
-+    // rst_n in mid-traffic, read in the first open cycle
-+    check_clipped("before rst_n", 1);
-+    dac_policy        = READY_RANDOM;
-+    dac_ready_percent = 60;
-+    tx_gap_percent    = 10;
-+    obs_enable        = 1'b0;
-+    wait_raw(4);
-+    tag = next_tag();
-+    assert_reset(0.2);
-+    spike_sample.delete();
-+    spike_word.delete();
-+    last_spike = -100;
-+    expect_response(OP_READ_REG, tag, REG_STATUS);
-+    cfg_queue.push_back({1'b1, header(OP_READ_REG, tag, REG_STATUS)});
-+    cfg_pushed++;
-+    wait_raw(30);
-+    release_reset(0.25);
-+    wait_run(200);
-+    wait_response(tag);
-+    opened = header_tick[tag];
-+    if (opened < 2 || !log_run[opened] || log_run[opened - 1]) begin
-+      fail($sformatf("STATUS read after rst_n handshaked in cycle %0d, not the first open one", opened));
-+    end
-+    status = response_data[tag][0];
-+    if ((status & 32'h0000_0F07) !== 32'h0) fail($sformatf("STATUS read first after rst_n is %08h", status));
-+    judge_clipped("first read after rst_n", tag, 0);
-+    obs_enable = 1'b1;
-+
-+    // Clamp after the reset
-+    dac_policy     = READY_ALWAYS;
-+    tx_gap_percent = 0;
-+    write_set(6'd1, spike_set());
-+    write_reg(REG_STATE, 32'd1);
-+    write_reg(REG_CONTROL, 32'h1);
-+    settle_checker(4000);
-+    lone_sample("clamp after rst_n", rail_word(CLAMP_I_HIGH, 1'b1), 1, sample);
-+    drain(100);
++    wait_raw(100);
 +    $display("[%0t] %0d STATUS reads judged against the flag's rule", $time, reads_judged);
 +  endtask
 +
@@ -599,7 +636,7 @@
    // Run selection and verdict
    // ------------------------------------------------------------------
  
-@@ -2400,6 +2891,7 @@
+@@ -2400,6 +2928,7 @@
        "clock_switch": run_clock_switch();
        "state_slots":  run_state_slots();
        "wide":         run_wide();
