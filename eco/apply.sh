@@ -35,6 +35,8 @@ declare -A scope=(
   [model]='model/'
   [interface]='doc/interface\.rst$'
   [tb]='tb/|tests/|design\.json$'
+  [tests]='tests/'
+  [design]='design\.json$'
 )
 required="rtl model interface"
 
@@ -44,7 +46,7 @@ done
 
 for file in "$patches"/*.patch; do
   name=$(basename "$file" .patch)
-  [ -n "${scope[$name]:-}" ] || fail "$file has no known scope (rtl, model, interface or tb)"
+  [ -n "${scope[$name]:-}" ] || fail "$file has no known scope (rtl, model, interface, tb, tests or design)"
   outside=$(sed -n 's/^+++ b\/\([^[:space:]]*\).*/\1/p' "$file" | grep -Ev "^(${scope[$name]})" | paste -sd" ")
   [ -z "$outside" ] || fail "$file touches $outside, outside its scope ${scope[$name]}"
   grep -q '^+++ b/' "$file" || fail "$file changes no file"
