@@ -3,20 +3,20 @@ fordyce_dpd,bench_cycles,5018
 fordyce_dpd,bench_identify_cycles,3705
 fordyce_dpd,bench_latency_cycles,37
 fordyce_dpd,bench_samples_per_kcycle,1000
-fordyce_dpd,cell_area_um2,14057.7
-fordyce_dpd,cell_power_mw,41.9365
+fordyce_dpd,cell_area_um2,14181.3
+fordyce_dpd,cell_power_mw,42.2498
 fordyce_dpd,core_area_um2,39178.1
 fordyce_dpd,die_area_um2,40942
 fordyce_dpd,excepted_endpoints,1018
 fordyce_dpd,exceptions,34
-fordyce_dpd,hold_slack_ns,0.007863
+fordyce_dpd,hold_slack_ns,0.005443
 fordyce_dpd,max_delays_ns,12.9234
 fordyce_dpd,period_ns,0.88889
-fordyce_dpd,power_mw,69.9402
-fordyce_dpd,setup_slack_ns,0.017891
-fordyce_dpd,synth_cells,84053
-fordyce_dpd,timed_endpoints,92882
-fordyce_dpd,wire_length_um,656562
+fordyce_dpd,power_mw,70.2598
+fordyce_dpd,setup_slack_ns,0.019071
+fordyce_dpd,synth_cells,83233
+fordyce_dpd,timed_endpoints,93125
+fordyce_dpd,wire_length_um,666346
 fordyce_dpd_eco,bench_cycles,5018
 fordyce_dpd_eco,bench_identify_cycles,3705
 fordyce_dpd_eco,bench_latency_cycles,37
