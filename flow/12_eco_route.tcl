@@ -8,7 +8,11 @@ source $::env(FLOW_SCRIPTS)/eco.tcl
 set ::env(FLOW_DIR) $::env(ECO_FLOW_DIR)
 stage_read 12_eco_edit 1
 
-# The router gets the layers that the change may use, and no other.
+# The guides of the touched nets lie on the layers that the change may use.
+# The detailed router keeps the base's full range, since it routes anew every
+# net that has wire above its top layer (DRT-9675). It takes the touched nets
+# first and keeps them to their guides' layers, and every other net is under
+# dont_touch, which the router neither routes nor moves.
 set_routing_layers -signal $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER)
 
 # ------------------------------------------------------------------
@@ -40,6 +44,21 @@ foreach net $changed {
 close $channel
 puts "eco: [llength $changed] nets touched, wires of $destroyed destroyed"
 
+set touched [dict create]
+foreach net $changed {
+  dict set touched [$net getName] 1
+}
+# The other nets' wires are fixed for the route, so the router neither moves
+# them nor routes them anew, and are set back to routed after it.
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+    $net setWireType FIXED
+    lappend held $net
+  }
+}
+puts "eco: [llength $held] nets hold their wires as fixed"
+
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
@@ -48,9 +67,18 @@ puts "eco: [llength $changed] nets touched, wires of $destroyed destroyed"
 set_global_routing_layer_adjustment $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER) $::env(ROUTE_ADJUST)
 global_route -congestion_iterations 50 -congestion_report_file $::env(ECO_FLOW_DIR)/12_eco.congestion.rpt
 
+set first {}
+foreach net $changed {
+  lappend first [$net getName]
+}
 detailed_route -output_drc $::env(ECO_FLOW_DIR)/12_eco.drc.rpt \
   -bottom_routing_layer $::env(ECO_BOTTOM_LAYER) -top_routing_layer $::env(ECO_TOP_LAYER) \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -first_nets $first -no_timing -verbose 1 \
+  -droute_time_limit $::env(ECO_ROUTE_SECONDS)
+
+foreach net $held {
+  $net setWireType ROUTED
+}
 
 if {![design_is_routed]} {
   stage_fail "nets are left unrouted"

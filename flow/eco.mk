@@ -17,15 +17,22 @@ ECO_BASE         = $(FLOW_DIR)/$(ROUTED)
 # The units whose RTL the change touches
 ECO_SCOPE        = u_packet u_actuator
 
-# The layers of the change: the router gets M2 to M4, with V1 to V3 between.
+# The layers of the change: the router gets M2 to M5, with V1 to V4 between.
 # A V1 via lands on an M1 pad, so M1 changes with the pins the change reaches.
-# Every net that the change routes again must lie off the held layers.
+# M5 is among them because the base routes about a tenth of its nets there,
+# the register word's bit 11 (u_packet._2027_) and every input of its driver
+# among them (runs record 31). Every net that the change routes again must lie
+# off the held layers.
 ECO_BOTTOM_LAYER = M2
-ECO_TOP_LAYER    = M4
-ECO_HELD_LAYERS  = V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9
+ECO_TOP_LAYER    = M5
+ECO_HELD_LAYERS  = V5 M6 V6 M7 V7 M8 V8 M9 V9
+
+# The change's few nets route in seconds; a route that runs longer has gone
+# on to nets it must leave, and stops.
+ECO_ROUTE_SECONDS = 600
 
 ECO_PY = python3 flow/eco.py
-export ECO_FLOW_DIR ECO_BOTTOM_LAYER ECO_TOP_LAYER
+export ECO_FLOW_DIR ECO_BOTTOM_LAYER ECO_TOP_LAYER ECO_ROUTE_SECONDS
 
 .PHONY: eco-synth eco-map eco-edit eco-route eco-layout
 

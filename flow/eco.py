@@ -403,6 +403,9 @@ class Patch:
         # be is reached through a copy of its function where one stands.
         usable = usable or (lambda net: True)
         self.usable = usable
+        self.copies = []
+        self.clock_of = lambda name: None
+        self.clock_root = None
         self.routed = routed
         self.dirty = set()
         self.by_function = by_function
@@ -520,6 +523,8 @@ class Patch:
                     self.cells.append({"name": inverter, "master": "INVx1_ASAP7_75t_L", "source": name})
                     self.connections.append((inverter, "Y", ref))
                     self.connections.append((inverter, "A", self.functional[complement]))
+                elif self.copy_register(name) is not None:
+                    ref = ("pin", self.copies[-1][0], pin)
                 else:
                     self.dirty.add(routed_net)
             self.built[sig] = ref
@@ -536,6 +541,20 @@ class Patch:
             self.built_values.setdefault(self.new_values[net], net_ref)
         for input_pin, input_net in self.new.inputs_of(name):
             self.connections.append((cell_name, input_pin, self.reference(input_net)))
+
+    def copy_register(self, name):
+        # A copy of a register on a spare flop, its data input on the register's
+        # own data net, for a register whose output net may not be routed again.
+        # Only a register on the ungated core clock can be copied so.
+        cell = self.routed.cells.get(name)
+        if cell is None or self.clock_of(name) != self.clock_root:
+            return None
+        data = cell["pins"].get("D")
+        if data is None or not self.usable(data) or data.startswith("const:"):
+            return None
+        copy = self.fresh(name, "copy").replace("[", "_").replace("]", "_")
+        self.copies.append((copy, name, data))
+        return copy
 
     def pushed(self, name, pin, input_net, kind, extra_net):
         # The input's own net combined with the new term, for a driver's input
@@ -869,6 +888,8 @@ def changed_logic(args, views):
 
     patch = Patch(routed, new, routed_sigs, new_sigs, routed_values, new_values, args.patterns,
                   components, args.reuse == "function", usable)
+    patch.clock_of = lambda name: new_sources.get(name)
+    patch.clock_root = (root_inst, root_pin)
     endpoints = []
     for key in sorted(changed + [k for k in new_points if k[1] in added],
                       key=lambda k: flowlib.natural_key(" ".join(k))):
@@ -879,18 +900,32 @@ def changed_logic(args, views):
     for key in mended:
         old_net, new_net = cuts[key]
         result = mend(patch, new, old_net, new_net, plain_values[old_net], new_values, args.patterns)
-        if isinstance(result, tuple) and result[0] != "net":
-            name, pin, input_net, kind, expected, extra_net = result
-            point = ("pin", name, pin)
-            new_values[f"pushed:{name}/{pin}"] = expected
-            new_points[point] = ("pin", f"pushed:{name}/{pin}")
-            endpoints.append((point, patch.pushed(name, pin, input_net, kind, extra_net)))
-            changed.append(point)
+        if result[0] == "pushed":
+            for name, pin, input_net, kind, expected in result[1]:
+                point = ("pin", name, pin)
+                new_values[f"pushed:{name}/{pin}"] = expected
+                new_points[point] = ("pin", f"pushed:{name}/{pin}")
+                endpoints.append((point, patch.pushed(name, pin, input_net, kind, result[2])))
+                changed.append(point)
             continue
         point = ("boundary", old_net, "")
         new_points[point] = ("boundary", new_net)
         endpoints.append((point, result))
         changed.append(point)
+
+    # Copies of registers take their register's data input and output values.
+    for copy, original, data in patch.copies:
+        for pin in new.cells[original]["pins"]:
+            key = ("leaf", original, pin)
+            if key in leaves:
+                leaves[("leaf", copy, pin)] = leaves[key]
+        point = ("register", copy, "D")
+        driver = routed.driver[data]
+        source = ("port", driver[1]) if driver[0] == "port" else ("pin", db_name(driver[0]), driver[1])
+        new_points[point] = ("register", new.cells[original]["pins"]["D"])
+        endpoints.append((point, source))
+        added.append(copy)
+        print(f"eco: register {original} is reached through a copy on a spare flop, {copy}")
 
     # The nets that the edit takes pins off must also be routed again.
     for key, _ in endpoints:
@@ -977,7 +1012,7 @@ def mend(patch, new, old_net, new_net, old_value, new_values, width):
     if not patch.usable(old_net):
         pushed = push(patch, old_net, new_values[net], value, width)
         if pushed is not None:
-            return pushed + (net,)
+            return ("pushed", pushed, net)
     patch.base_values[old_net] = old_value
     source = patch.reference(net)
     cell_name = patch.fresh(old_net, "cell")
@@ -1024,11 +1059,31 @@ def push(patch, target, extra, expected, width, depth=0):
                 print(f"eco debug: {target} <- {name}/{pin} {kind} usable {patch.usable(input_net)}")
             if patch.usable(input_net):
                 print(f"eco: cut net keeps its wires; the term goes in at {name}/{pin} ({kind})")
-                return (name, pin, input_net, kind, new_value)
+                return [(name, pin, input_net, kind, new_value)]
             deeper = push(patch, input_net, extra, new_value, width, depth + 1) if kind == "or" or kind == "and" \
                 else None
             if deeper is not None:
                 return deeper
+
+    # Two inputs of one AND or OR term, such as A1 and A2 of an AO221, each
+    # combined with the new term
+    pins = [(p, n) for p, n in sorted(inputs.items()) if not n.startswith("const:") and patch.usable(n)]
+    for index, (first, first_net) in enumerate(pins):
+        for second, second_net in pins[index + 1:]:
+            for kind in ("or", "and"):
+                scope = {"M": mask}
+                for input_name in names:
+                    value = values.get(inputs.get(input_name), 0)
+                    if input_name in (first, second):
+                        value = value | extra if kind == "or" else value & extra
+                    scope[input_name] = value
+                if eval(code, {}, scope) & mask == expected:
+                    print(f"eco: cut net keeps its wires; the term goes in at {name}/{first} and {name}/{second} "
+                          f"({kind})")
+                    return [(name, first, first_net, kind, (values[first_net] | extra) if kind == "or"
+                             else (values[first_net] & extra)),
+                            (name, second, second_net, kind, (values[second_net] | extra) if kind == "or"
+                             else (values[second_net] & extra))]
     return None
 
 
@@ -1302,7 +1357,8 @@ def map_patch(args):
         assigned = {}
         for node, info in nodes.items():
             if node[0] == "register":
-                assigned[node] = {"name": db_name(node[1]), "master": logic["new"].cells[node[1]]["master"]}
+                master = logic["new"].cells.get(node[1], {}).get("master", "DFFHQNx1_ASAP7_75t_L")
+                assigned[node] = {"name": db_name(node[1]), "master": master}
             else:
                 assigned[node] = {"name": f"eco_spare_{len(assigned)}", "master": info["master"]}
         connect_patch(args, logic, cells, reference, endpoint_sources, assigned, [])
