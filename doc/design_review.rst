@@ -523,8 +523,10 @@ table with the fix.
      - medium
      - The script reuses only nets that lie off the held layers, reaches a register through a copy of its
        function that does where its own net does not, takes only spares whose tie and scan nets lie off them, and
-       fails naming any touched net that does not. A V1 via lands on an M1 pad, so M1 changes with the pins the
-       change reaches, and the held layers are V4 to V9 and M5 to M9.
+       fails naming any touched net that does not, and a cut net's new term goes in at an input of its driver
+       where the cut net lies on a held layer. A V1 via lands on an M1 pad, so M1 changes with the pins the change
+       reaches. The base routes a tenth of its nets on M5, bit 11's driver inputs among them, so M5 and V4 join
+       the change's layers, and V5 to V9 and M6 to M9 are held.
      - the ECO's map log; make eco-report; the sign-off's frozen layers
    * - 8.3
      - A clamp detector fed from the sum alone holds its value while the path stalls, fires while correct is 0

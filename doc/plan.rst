@@ -860,24 +860,31 @@ and scripts stay as they are. The change is carried by a script on the base's ro
 13.4 Layers
 -----------
 
-A metal fix is priced by the masks it needs. The change may use the following layers, where pins meet the routing and
-where short nets of a cluster run, and every other layer is held.
+A metal fix is priced by the masks it needs. The change may use the layers of the following table, and every other
+layer is held.
 
 ==========  ===========================================================
 Layers      Use in the change
 ==========  ===========================================================
-V1          access to the spares' and end points' M1 pins
+M1          landing pads of the V1 vias into the spares' and end points' pins
+V1          access to those pins
 M2, M3      short nets within and between neighbouring cells
 V2, V3, M4  nets across a unit, and the one across the floorplan
+V4, M5      nets that the base already routes on M5
 ==========  ===========================================================
 
-M1, M5, M6, M7 and V4 to V6, and the layers above (V0 and M8, M9 and their vias, which the block does not use), are
-held. The router is given M2 to M4 alone, so it cannot draw on the held layers, and the touched nets must have no wire
-there in the base. A touched net that does is named by the script, and the held list is narrowed only with that
-reason. The power grid's rails (M1, M2), its stacked vias from M2 to M5 and its straps (M5, M6) and supply pins (M7)
-are special nets, which the router never rips up, so the grid is unchanged on every layer, the changed ones included.
-The ECO's own check compares every net that the change did not touch, special nets included, between the base and
-the ECO layout, and a difference fails it.
+The plan first held M5 and V4 too. On the base, though, about a tenth of all nets (11,000 of 103,000) have wire on
+M5, the register word's bit 11 (u_packet._2027_) and every input of its driver among them, so any way of mending
+that bit touches a net on M5, and M5 and V4 were given to the change (runs record 32). V5 to V9 and M6 to M9, and
+V0, are held. The router is given M2 to M5 and routes only the touched nets: the wires of every other net are fixed
+for the route, because the router otherwise moves them to make way and routes anew any net with wire above its top
+layer. A touched net must have no wire on a held layer in the base, so the script reuses only nets that lie off the
+held layers, reaches a register whose own net does not through a copy of it on a spare flop, puts a new term in at
+an input of a cut net's driver where the cut net itself does not, takes only spares whose tie and scan nets lie off
+them, and fails naming any net that still does. The power grid's rails (M1, M2), its stacked vias from M2 to M5 and
+its straps (M5, M6) and supply pins (M7) are special nets, which the router never rips up, so the grid is unchanged
+on every layer. The ECO's own report compares every net that the change did not touch, special nets included,
+between the base and the ECO layout, and a difference fails it.
 
 13.5 Limits of the method
 -------------------------

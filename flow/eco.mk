@@ -12,7 +12,10 @@ ECO_STAMPS       = $(ECO_FLOW_DIR)/stamps
 ECO_SYNTH_DIR    = $(ECO_DIR)/synth
 ECO_NETLIST      = $(ECO_SYNTH_DIR)/$(DESIGN).v
 ECO_UNITS        = $(ECO_SYNTH_DIR)/$(DESIGN).units.v
-ECO_BASE         = $(FLOW_DIR)/$(ROUTED)
+# The base is the flow's own routed layout, whatever FLOW_DIR a call gives
+ECO_BASE_DIR    := $(FLOW_DIR)
+ECO_BASE_STAGE  := $(ROUTED)
+ECO_BASE         = $(ECO_BASE_DIR)/$(ECO_BASE_STAGE)
 
 # The units whose RTL the change touches
 ECO_SCOPE        = u_packet u_actuator
@@ -50,7 +53,7 @@ eco-synth: eco-src
 # Patch onto the spares
 # ------------------------------------------------------------------
 
-ECO_MAP_INPUTS = $(SYNTH_NETLIST) $(SYNTH_UNITS) $(ECO_BASE).v $(ECO_BASE).def $(FLOW_DIR)/spare_cells.json \
+ECO_MAP_INPUTS = $(SYNTH_NETLIST) $(SYNTH_UNITS) $(ECO_BASE).v $(ECO_BASE).def $(ECO_BASE_DIR)/spare_cells.json \
                  flow/eco.py flow/flowlib.py tools/synth_patch.tcl flow/settings.mk
 
 $(ECO_STAMPS)/eco_map.sum: eco-synth FORCE
@@ -59,7 +62,7 @@ $(ECO_STAMPS)/eco_map.sum: eco-synth FORCE
 
 $(ECO_FLOW_DIR)/eco_patch.tcl: $(ECO_STAMPS)/eco_map.sum
 	$(ECO_PY) map --old $(SYNTH_NETLIST) --new $(ECO_NETLIST) --old-units $(SYNTH_UNITS) --new-units $(ECO_UNITS) \
-	  --routed $(ECO_BASE).v --def $(ECO_BASE).def --plan $(FLOW_DIR)/spare_cells.json \
+	  --routed $(ECO_BASE).v --def $(ECO_BASE).def --plan $(ECO_BASE_DIR)/spare_cells.json \
 	  --lef $(LEF_FILES) --liberty $(LIB_SLOW) --spare-types "$(SPARE_MAP_CELLS)" \
 	  --flop $(firstword $(subst :, ,$(SPARE_FLOPS))) --tie $(SPARE_TIE) --clock-root $(CLOCK_ROOT_PIN) \
 	  --map-command '$(PATCH_MAP_CMD)' --reuse function --scope "$(ECO_SCOPE)" --held "$(ECO_HELD_LAYERS)" $(ECO_MAP_ARGS) --work $(ECO_FLOW_DIR)/map \
@@ -86,7 +89,7 @@ define eco_stage
 endef
 
 $(ECO_STAMPS)/12_eco_edit.sum: $(ECO_STAMPS)/eco_map.sum FORCE
-	@$(STAMP) $@ --text "$(STAGE_TEXT)" $(ECO_STAMPS)/eco_map.sum $(STAMP_DIR)/$(ROUTED).sum flow/12_eco_edit.tcl \
+	@$(STAMP) $@ --text "$(STAGE_TEXT)" $(ECO_STAMPS)/eco_map.sum $(ECO_BASE_DIR)/stamps/$(ECO_BASE_STAGE).sum flow/12_eco_edit.tcl \
 	  flow/eco.tcl $(COMMON_INPUTS)
 
 $(ECO_FLOW_DIR)/12_eco_edit.odb: $(ECO_STAMPS)/12_eco_edit.sum | $(ECO_FLOW_DIR)/eco_patch.tcl $(ECO_BASE).odb
@@ -100,14 +103,15 @@ $(ECO_STAMPS)/12_eco.sum: $(ECO_STAMPS)/12_eco_edit.sum FORCE
 
 $(ECO_FLOW_DIR)/12_eco.odb: $(ECO_STAMPS)/12_eco.sum | $(ECO_FLOW_DIR)/12_eco_edit.odb
 	$(call eco_stage,12_eco_route)
-	cp $(FLOW_DIR)/floorplan.json $(FLOW_DIR)/spare_cells.json $(ECO_FLOW_DIR)/
+	cp $(ECO_BASE_DIR)/floorplan.json $(ECO_BASE_DIR)/spare_cells.json $(ECO_FLOW_DIR)/
 
 eco-edit: $(ECO_FLOW_DIR)/12_eco_edit.odb
 eco-route: $(ECO_FLOW_DIR)/12_eco.odb
 
 # The GDS and the parasitics of the ECO layout, by the base's own rules
 eco-layout: eco-route
-	@$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) ROUTED=12_eco $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/final.spef
+	@$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) ROUTED=12_eco ECO_BASE_DIR=$(ECO_BASE_DIR) \
+	  ECO_BASE_STAGE=$(ECO_BASE_STAGE) $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/final.spef
 
 # ------------------------------------------------------------------
 # Reference of the equivalence run
@@ -123,7 +127,7 @@ export ECO_REFERENCE_DIR
 $(ECO_REFERENCE): $(ECO_STAMPS)/eco_map.sum flow/12_eco_netlist.tcl
 	@mkdir -p $(ECO_REFERENCE_DIR)
 	$(ECO_PY) map --old $(SYNTH_NETLIST) --new $(ECO_NETLIST) --old-units $(SYNTH_UNITS) --new-units $(ECO_UNITS) \
-	  --routed $(SYNTH_NETLIST) --plan $(FLOW_DIR)/spare_cells.json \
+	  --routed $(SYNTH_NETLIST) --plan $(ECO_BASE_DIR)/spare_cells.json \
 	  --lef $(LEF_FILES) --liberty $(LIB_SLOW) --spare-types "$(SPARE_MAP_CELLS)" \
 	  --flop $(firstword $(subst :, ,$(SPARE_FLOPS))) --tie $(SPARE_TIE) --clock-root $(CLOCK_ROOT_PIN) \
 	  --map-command '$(PATCH_MAP_CMD)' --reuse function --scope "$(ECO_SCOPE)" --work $(ECO_REFERENCE_DIR)/map \
