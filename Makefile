@@ -1084,10 +1084,12 @@ equiv-flow: place
 # without a Qt session (-zz) it crashes on the first label.
 PICTURE_PNG  = doc/layout.png
 PICTURE_MARK =
+PICTURE_SPARES = $(FLOW_DIR)/spare_cells.json
 
 picture: $(FINAL_GDS)
 	PICTURE_GDS=$(FINAL_GDS) PICTURE_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyp PICTURE_PLAN=$(FLOW_DIR)/floorplan.json \
-	  PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_MARK=$(PICTURE_MARK) QT_QPA_PLATFORM=offscreen \
+	  PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_MARK=$(PICTURE_MARK) PICTURE_SPARES=$(PICTURE_SPARES) \
+	  QT_QPA_PLATFORM=offscreen \
 	  klayout -z -nc -rx -r $(FLOW_SCRIPTS)/picture.py > $(FLOW_DIR)/picture.log 2>&1 || \
 	  { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
 

@@ -167,3 +167,16 @@ eco-report-fails: eco-route
 	  { cat $(ECO_FLOW_DIR)/12_eco_bad.rpt; echo "the ECO report failed without both faults"; exit 1; }
 	@grep '^FAIL' $(ECO_FLOW_DIR)/12_eco_bad.rpt
 	@echo "the ECO report failed the moved cell and the changed net, as it must"
+
+# ------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------
+
+.PHONY: eco-picture
+
+# The ECO layout with the spare clusters ringed and the spares it used marked
+eco-picture: eco-layout
+	@python3 -c 'import json, sys; print("\n".join(s["name"] for s in json.load(open(sys.argv[1]))["spares_used"]))' \
+	  $(ECO_FLOW_DIR)/eco_patch.json > $(ECO_FLOW_DIR)/spares_used.txt
+	@$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) ROUTED=12_eco ECO_BASE_DIR=$(ECO_BASE_DIR) \
+	  ECO_BASE_STAGE=$(ECO_BASE_STAGE) PICTURE_MARK=$(ECO_FLOW_DIR)/spares_used.txt picture

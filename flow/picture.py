@@ -16,7 +16,7 @@ WIDTH         = 1240
 MARGIN_LEFT   = 172
 MARGIN_RIGHT  = 16
 MARGIN_TOP    = 64
-MARGIN_BOTTOM = 64
+MARGIN_BOTTOM = 92
 
 # Only the threshold implants and the cell boundaries are drawn: they show where
 # the cells stand and their threshold. RVT has no implant layer, so a boundary
@@ -30,6 +30,7 @@ MACRO_FILL   = pya.QColor(215, 215, 215)
 PLATE        = pya.QColor(255, 255, 255, 215)
 ROOT_COLOR   = pya.QColor(120, 20, 140)
 MARK_COLOR   = pya.QColor(20, 140, 60)
+SPARE_COLOR  = pya.QColor(230, 140, 0)
 FONT_FAMILY  = "DejaVu Sans"
 
 MACRO_ROLES = [
@@ -195,12 +196,25 @@ def fits(text, size, bold, room):
 # Marked cells
 # ------------------------------------------------------------------
 
+# Each spare cluster is a ring round its cells, from the spare plan
+clusters = []
+if os.environ.get("PICTURE_SPARES"):
+    with open(os.environ["PICTURE_SPARES"]) as handle:
+        for cluster in json.load(handle)["clusters"]:
+            xs = [c["x"] for c in cluster["cells"]]
+            ys = [c["y"] for c in cluster["cells"]]
+            clusters.append(((min(xs) + max(xs)) / 2 + 0.5, (min(ys) + max(ys)) / 2 + 0.27))
+painter.setBrush(pya.QBrush(pya.Qt.NoBrush))
+painter.setPen(pen(SPARE_COLOR, 2.2))
+for x, y in clusters:
+    painter.drawEllipse(point(x, y), 6, 6)
+
 # Each marked cell is a dot at its lower left corner, as the DEF gives it.
 painter.setPen(pya.QPen(pya.Qt.NoPen))
 painter.setBrush(pya.QBrush(MARK_COLOR))
 for x, y in marks:
     at = point(x + 0.2, y + 0.135)
-    painter.drawRect(pya.QRectF(at.x - 1.5, at.y - 1.5, 3, 3))
+    painter.drawRect(pya.QRectF(at.x - 2, at.y - 2, 4, 4))
 
 # ------------------------------------------------------------------
 # Unit regions
@@ -326,7 +340,12 @@ for text, fill, line in [("RVT cells", pya.QColor(BOUNDARY), None),
                          ("macro", MACRO_FILL, pen(INK, 2)),
                          ("unit region", None, pen(INK, 1.6, pya.Qt.DashLine)),
                          ("band edge", None, pen(INK, 2.4))] + \
-                        ([("ECO cells", MARK_COLOR, None)] if marks else []):
+                        ([("spare cluster", None, pen(SPARE_COLOR, 2.2))] if clusters else []) + \
+                        ([("spares used", MARK_COLOR, None)] if marks else []):
+    # The legend takes a second row before it would reach the scale bar.
+    if x + 72 + pya.QFontMetrics(painter.font).horizontalAdvance(text) > WIDTH - MARGIN_RIGHT - 20 * scale - 100:
+        x = MARGIN_LEFT
+        legend_y += 26
     if fill is not None:
         painter.setPen(line or pya.QPen(pya.Qt.NoPen))
         painter.setBrush(pya.QBrush(fill))
@@ -338,6 +357,7 @@ for text, fill, line in [("RVT cells", pya.QColor(BOUNDARY), None),
     painter.drawText(pya.QPointF(x + 32, legend_y + 14), text)
     x += 40 + pya.QFontMetrics(painter.font).horizontalAdvance(text) + 24
 
+legend_y = MARGIN_TOP + die_pixels[1] + 22
 bar = 20 * scale
 end = WIDTH - MARGIN_RIGHT
 painter.setPen(pen(INK, 2.4))
