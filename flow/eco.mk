@@ -180,3 +180,28 @@ eco-picture: eco-layout
 	  $(ECO_FLOW_DIR)/eco_patch.json > $(ECO_FLOW_DIR)/spares_used.txt
 	@$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) ROUTED=12_eco ECO_BASE_DIR=$(ECO_BASE_DIR) \
 	  ECO_BASE_STAGE=$(ECO_BASE_STAGE) PICTURE_MARK=$(ECO_FLOW_DIR)/spares_used.txt picture
+
+# ------------------------------------------------------------------
+# Project checks on the patched copy
+# ------------------------------------------------------------------
+
+.PHONY: eco-lockstep eco-reset-xcheck
+
+# Every testbench run of the copy beside release 1.1's RTL, with STATUS bit 11
+# and ID bits 7:4 of the register responses left out, the change's two fields
+ECO_MASKS = --mask 08:00000800 --mask 00:000000f0
+
+eco-lockstep: eco-src
+	@$(MAKE) --no-print-directory lockstep BENCH_DESIGN=$(ECO_SRC)/design.json \
+	  BENCH_MODELS="$(ECO_SRC)/tb/macros/*.sv $(ECO_SRC)/tb/cells/asap7_cells.sv" \
+	  LOCKSTEP_ARGS="$(ECO_MASKS)" LOCKSTEP_DIR=$(ECO_DIR)/lockstep
+
+# The four-state reset check of the copy, whose file list names the copy's own
+# sources from its root
+eco-reset-xcheck: eco-src
+	@mkdir -p $(ECO_DIR)/reset_xcheck
+	@cd $(ECO_SRC) && $(RESET_XCHECK_CMD) > $(CURDIR)/$(ECO_DIR)/reset_xcheck/reset_state.log 2>&1; status=$$?; \
+	log=$(CURDIR)/$(ECO_DIR)/reset_xcheck/reset_state.log; grep -v '^ *Time:' $$log | tail -n 8; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "RESET_STATE PASS" ]; then \
+	  echo "eco-reset-xcheck: failed (exit $$status), see $$log"; exit 1; \
+	fi

@@ -121,6 +121,18 @@ if [ "$scope" = signoff ]; then
                                            -D rf_period=$(make --no-print-directory -s rf-period) -j 8 ${SIGNOFF_ARGS:-}
   step power_breakdown "signoff"         make --no-print-directory power-breakdown
   step grade_views     "views"           make --no-print-directory grade-views
+  step spares          "route"           make --no-print-directory check-spares
+  step spares_bad      "route"           make --no-print-directory check-spares-fails
+
+  # The metal-only change on the base's spares, its own checks, then its sign-off
+  step eco_layout      "route"           make --no-print-directory eco-layout
+  step eco_reference   "route"           make --no-print-directory eco-reference
+  step eco_report      "eco_layout"      make --no-print-directory eco-report
+  step eco_report_bad  "eco_layout"      make --no-print-directory eco-report-fails
+  step eco_apply_bad   ""                make --no-print-directory eco-apply-fails
+  step eco_lockstep    ""                make --no-print-directory eco-lockstep
+  step eco_reset_state ""                make --no-print-directory eco-reset-xcheck
+  step eco_signoff     "eco_layout eco_reference" signoff run signoff/fordyce_dpd_eco.toml -j 8 ${SIGNOFF_ARGS:-}
 
 else
   # The sign-off's source checks and the long counter test read no build
