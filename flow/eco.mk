@@ -205,3 +205,16 @@ eco-reset-xcheck: eco-src
 	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "RESET_STATE PASS" ]; then \
 	  echo "eco-reset-xcheck: failed (exit $$status), see $$log"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+.PHONY: eco-views
+
+# Release 1.4's views are the ECO layout's, by the base's own rules
+ECO_VIEW_DIR = $(ECO_DIR)/views
+
+eco-views: eco-layout
+	@$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) ROUTED=12_eco ECO_BASE_DIR=$(ECO_BASE_DIR) \
+	  ECO_BASE_STAGE=$(ECO_BASE_STAGE) VIEW_DIR=$(ECO_VIEW_DIR) views

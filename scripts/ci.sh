@@ -128,6 +128,7 @@ if [ "$scope" = signoff ]; then
   step eco_layout      "route"           make --no-print-directory eco-layout
   step eco_reference   "route"           make --no-print-directory eco-reference
   step eco_report      "eco_layout"      make --no-print-directory eco-report
+  step eco_views       "eco_layout"      make --no-print-directory eco-views
   step eco_report_bad  "eco_layout"      make --no-print-directory eco-report-fails
   step eco_apply_bad   ""                make --no-print-directory eco-apply-fails
   step eco_lockstep    ""                make --no-print-directory eco-lockstep
