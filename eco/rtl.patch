@@ -6,24 +6,23 @@
    output logic [15:0]            y_i,
 -  output logic [15:0]            y_q
 +  output logic [15:0]            y_q,
-+  output logic                   clipped
++  output logic [1:0]             clipped
  );
  
    // Samples after reset that leave without correction
-@@ -167,4 +168,17 @@
+@@ -167,4 +168,16 @@
      end
    end
  
-+  // Loaded every cycle on the ungated clock, so that it maps onto a spare
-+  // scan flop without a clock gate. It is high for one cycle after y takes
-+  // a clamped sample.
++  // One pulse for each rail, loaded every cycle on the ungated clock, so that
++  // each maps onto a spare scan flop beside its own saturation. Each is high
++  // for one cycle after y takes a sample clamped on its rail.
 +  always_ff @(posedge clk) begin
 +    if (!rst_core_n) begin
-+      clipped <= 1'b0;
++      clipped <= 2'b00;
 +    end else begin
-+      clipped <= advance & correct &
-+                 ((sum_i > 18'sd32767) | (sum_i < -18'sd32768) |
-+                  (sum_q > 18'sd32767) | (sum_q < -18'sd32768));
++      clipped[0] <= advance & correct & ((sum_i > 18'sd32767) | (sum_i < -18'sd32768));
++      clipped[1] <= advance & correct & ((sum_q > 18'sd32767) | (sum_q < -18'sd32768));
 +    end
 +  end
 +
@@ -34,7 +33,7 @@
    input  logic                   pass_done,
    input  logic                   pass_discard,
    input  logic                   capture_discard,
-+  input  logic                   clipped,
++  input  logic [1:0]             clipped,
    input  logic [31:0]            gain_used
  );
  
@@ -55,23 +54,24 @@
    logic [15:0]  passes_applied;
    logic [15:0]  passes_discarded;
    logic [31:0]  register_word;
-@@ -295,6 +297,7 @@
-       response_dropped  <= 1'b0;
-       packet_error      <= 1'b0;
-       capture_discarded <= 1'b0;
-+      output_clipped    <= 1'b0;
-       passes_applied    <= '0;
-       passes_discarded  <= '0;
-     end else begin
-@@ -304,6 +307,7 @@
-       response_dropped  <= response_dropped_event | (response_dropped & ~clear_sticky);
-       packet_error      <= packet_error_event | (packet_error & ~clear_sticky);
-       capture_discarded <= capture_discard | (capture_discarded & ~clear_sticky);
-+      output_clipped    <= clipped | (output_clipped & ~clear_sticky);
-       passes_applied    <= passes_applied + {15'd0, pass_done};
-       passes_discarded  <= passes_discarded + {15'd0, pass_discard} + {15'd0, capture_discard};
+@@ -309,6 +311,16 @@
      end
-@@ -324,7 +328,8 @@
+   end
+ 
++  // The clamp flag takes the sticky form in a block of its own, so that the
++  // counters beside the other flags keep their clock gating.
++  always_ff @(posedge clk) begin
++    if (!rst_core_n) begin
++      output_clipped <= 1'b0;
++    end else begin
++      output_clipped <= (|clipped) | (output_clipped & ~clear_sticky);
++    end
++  end
++
+   // ------------------------------------------------------------------
+   // Register readback
+   // ------------------------------------------------------------------
+@@ -324,7 +336,8 @@
        ADDR_NCO1:     register_word = (SUBBANDS == 2) ? {8'd0, nco[SUBBANDS-1]} : 32'd0;
        ADDR_LMS:      register_word = {25'd0, lms};
        ADDR_GAIN:     register_word = gain;
@@ -87,7 +87,7 @@
    logic                    pass_discard;
    logic                    capture_discard;
    logic [31:0]             gain_used;
-+  logic                    clipped;
++  logic [1:0]              clipped;
  
    // ------------------------------------------------------------------
    // Clocks, resets and port gating

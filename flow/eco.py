@@ -456,6 +456,19 @@ class Patch:
                     self.reused += 1
                     self.built[sig] = table[value]
                     return self.built[sig]
+            # A net of the opposite function, such as a saturation select kept
+            # inverted, through one inverter
+            complement = ~value & ((1 << self.width) - 1)
+            if complement in self.functional:
+                self.reused += 1
+                inverter = self.fresh(net, "cell")
+                ref = ("net", self.fresh(net, "net"))
+                self.cells.append({"name": inverter, "master": "INVx1_ASAP7_75t_L", "source": net})
+                self.connections.append((inverter, "Y", ref))
+                self.connections.append((inverter, "A", self.functional[complement]))
+                self.built[sig] = ref
+                self.built_values.setdefault(value, ref)
+                return ref
         return None
 
     def fresh(self, name, what):
@@ -568,10 +581,21 @@ class Patch:
             self.connections.append((inverter, "Y", inverted))
             self.connections.append((inverter, "A", source))
             source = inverted
+        return self.combine(name, kind in ("or", "ornot"), base, source)
+
+    def combine(self, name, either, base, source):
+        # The late base net enters the last gate: an OR as an AO21 with both AND
+        # inputs on the new term, kept out of the mapping, which would chain it.
         cell_name = self.fresh(name, "cell")
         net_ref = ("net", self.fresh(name, "net"))
-        master = "OR2x2_ASAP7_75t_L" if kind in ("or", "ornot") else "AND2x2_ASAP7_75t_L"
-        self.cells.append({"name": cell_name, "master": master, "source": name})
+        if either:
+            self.cells.append({"name": cell_name, "master": "AO21x1_ASAP7_75t_L", "source": name, "fixed": True})
+            self.connections.append((cell_name, "Y", net_ref))
+            self.connections.append((cell_name, "A1", source))
+            self.connections.append((cell_name, "A2", source))
+            self.connections.append((cell_name, "B", base))
+            return net_ref
+        self.cells.append({"name": cell_name, "master": "AND2x2_ASAP7_75t_L", "source": name})
         self.connections.append((cell_name, "Y", net_ref))
         self.connections.append((cell_name, "A", base))
         self.connections.append((cell_name, "B", source))
@@ -765,6 +789,7 @@ def changed_logic(args, views):
     new = Netlist(args.new, views)
     routed = Netlist(args.routed, views)
     scope = args.scope.split()
+    root_inst, root_pin = args.clock_root.split("/")
     print(f"eco: {len(old.cells)} cells in the base's netlist, {len(new.cells)} in the patched one, "
           f"{len(routed.cells)} in the routed base")
 
@@ -820,7 +845,28 @@ def changed_logic(args, views):
         raise flowlib.FlowError(f"registers removed: {' '.join(removed[:5])}; a metal change leaves every "
                                 "register in place")
     old_gates = {n for n, c in old.cells.items() if c["kind"] == "gate"}
-    added_gates = sorted(n for n, c in new.cells.items() if c["kind"] == "gate" and n not in new_gate_names)
+    # A gate that the patched synthesis infers over registers that the base
+    # clocks ungated, and that the change does not touch, is a draw of that
+    # synthesis: those registers keep the base's logic, and the equivalence
+    # runs decide them. Any other new or lost gate fails, since a metal change
+    # builds no clock net.
+    inferred = set()
+    for name, cell in new.cells.items():
+        if cell["kind"] != "gate" or old.cells.get(name, {}).get("kind") == "gate":
+            continue
+        mapped = new_gate_names.get(name)
+        gated = [r for r, source in new_sources.items() if source and source[0] == name]
+        if mapped is not None and old.cells.get(mapped, {}).get("kind") == "gate":
+            continue
+        if gated and all(r in old.cells and old_sources.get(r) == (root_inst, root_pin) for r in gated) and \
+                not any(unit(r, scope) is None for r in gated):
+            inferred.add(name)
+            new_gate_names.pop(name, None)
+            print(f"eco: gate {name} over {len(gated)} registers is inferred by the patched synthesis alone; "
+                  "they keep the base's logic")
+    inferred_registers = {r for r, source in new_sources.items() if source and source[0] in inferred}
+    added_gates = sorted(n for n, c in new.cells.items() if c["kind"] == "gate" and n not in new_gate_names
+                         and n not in inferred)
     if added_gates or old_gates - set(new_gate_names.values()):
         raise flowlib.FlowError("clock gates added or removed: a metal change builds no clock net")
     if {n for n, c in old.cells.items() if c["kind"] == "macro"} != \
@@ -839,6 +885,8 @@ def changed_logic(args, views):
     restructured = 0
     unproven = []
     for key, (name, net) in new_points.items():
+        if name in inferred or name in inferred_registers:
+            continue
         if key not in old_points:
             if key[0] != "register" or key[1] not in added:
                 raise flowlib.FlowError(f"end point {key} is new but its cell is not")
@@ -865,7 +913,6 @@ def changed_logic(args, views):
         raise flowlib.FlowError(f"{len(outside)} changes lie outside the scope")
 
     # A new register takes a spare flop on the ungated core clock.
-    root_inst, root_pin = args.clock_root.split("/")
     for name in added:
         source = new_sources.get(name)
         if source != (root_inst, root_pin):
@@ -1003,7 +1050,9 @@ def mend(patch, new, old_net, new_net, old_value, new_values, width):
     whole = 1 + sum(cone_cost(patch, new, n) for _, n in new.inputs_of(driver[0]))
     candidates = [c for c in candidates if c[2] != new_net]
     best = min(candidates) if candidates else None
-    if best is None or best[0] + 1 >= whole or best[2] == new_net:
+    # A cut net that may not be routed again needs the OR or AND form, whose term
+    # can go in behind its driver, even where its whole new cone is cheaper.
+    if best is None or (best[0] + 1 >= whole and patch.usable(old_net)):
         print(f"eco: cut net {old_net} takes its whole new cone ({whole} cells)")
         return patch.rebuild(new_net)
     cost, form, net = best
@@ -1015,14 +1064,7 @@ def mend(patch, new, old_net, new_net, old_value, new_values, width):
             return ("pushed", pushed, net)
     patch.base_values[old_net] = old_value
     source = patch.reference(net)
-    cell_name = patch.fresh(old_net, "cell")
-    net_ref = ("net", patch.fresh(old_net, "net"))
-    master = "OR2x2_ASAP7_75t_L" if form == "or" else "AND2x2_ASAP7_75t_L"
-    patch.cells.append({"name": cell_name, "master": master, "source": old_net})
-    patch.connections.append((cell_name, "Y", net_ref))
-    patch.connections.append((cell_name, "A", ("base", old_net)))
-    patch.connections.append((cell_name, "B", source))
-    return net_ref
+    return patch.combine(old_net, form == "or", ("base", old_net), source)
 
 
 BUFFER_FAMILIES = ("BUF", "HB1", "HB2", "HB3", "HB4")
@@ -1168,7 +1210,11 @@ def write_patch_module(patch, endpoints, texts, path):
         else:
             cell_inputs[name][pin] = ref
     masters = {c["name"]: c["master"] for c in patch.cells}
+    fixed_cells = {c["name"] for c in patch.cells if c.get("fixed")}
+    fixed = []
     for net, (name, pin) in drivers.items():
+        if name in fixed_cells:
+            continue
         master = masters[name]
         if master.startswith("TIELO"):
             assigns.append((port_of(("net", net)), "1'b0"))
@@ -1181,14 +1227,31 @@ def write_patch_module(patch, endpoints, texts, path):
             raise flowlib.FlowError(f"no function text for {master}/{pin}")
         names = {p: port_of(r) for p, r in cell_inputs[name].items()}
         assigns.append((port_of(("net", net)), to_verilog(text, names)))
+    # A fixed cell stands outside the module: its new term leaves by a port of
+    # its own, and its base input is a reference of the routed base.
+    fixed_outputs = {}
+    for net, (name, pin) in drivers.items():
+        if name not in fixed_cells:
+            continue
+        term = cell_inputs[name]["A1"]
+        port = f"f{len(fixed)}"
+        fixed_outputs[port] = port_of(term)
+        fixed.append({"name": name, "master": masters[name], "term": port, "base": tuple(cell_inputs[name]["B"]),
+                      "net": net})
+    fixed_nets = {f["net"]: f for f in fixed}
     output_assigns = []
     for key, ref in endpoints:
+        if ref[0] == "net" and ref[1] in fixed_nets:
+            fixed_nets[ref[1]].setdefault("keys", []).append(key)
+            continue
         port = f"o{len(outputs)}"
         outputs[port] = (key, ref)
         output_assigns.append((port, port_of(ref)))
+    for port, source in fixed_outputs.items():
+        output_assigns.append((port, source))
     lines = ["// Patch logic of the ECO, generated by flow/eco.py", "module eco_patch ("]
     ports = [f"  input  {p}" for p in sorted(inputs.values(), key=flowlib.natural_key)]
-    ports += [f"  output {p}" for p in outputs]
+    ports += [f"  output {p}" for p in list(outputs) + list(fixed_outputs)]
     lines.append(",\n".join(ports))
     lines.append(");")
     for wire in sorted(wires.values(), key=flowlib.natural_key):
@@ -1199,10 +1262,10 @@ def write_patch_module(patch, endpoints, texts, path):
         lines.append(f"  assign {port} = {source};")
     lines.append("endmodule")
     Path(path).write_text("\n".join(lines) + "\n")
-    return {name: list(ref) for ref, name in inputs.items()}, outputs
+    return {name: list(ref) for ref, name in inputs.items()}, outputs, fixed
 
 
-def read_mapped(path, views, spare_types, input_refs, outputs):
+def read_mapped(path, views, spare_types, input_refs, outputs, fixed):
     # The mapped patch as cells of the spare types, with their connections in
     # references of the routed base
     text = Path(path).read_text()
@@ -1233,6 +1296,14 @@ def read_mapped(path, views, spare_types, input_refs, outputs):
     endpoint_sources = {}
     for port, (key, _) in outputs.items():
         endpoint_sources[key] = reference(port)
+    for index, cell in enumerate(fixed):
+        base = f"fixed_base_{index}"
+        input_refs[base] = list(cell["base"])
+        output = f"fixed_out_{index}"
+        cells.append({"name": f"fixed_{index}", "master": cell["master"],
+                      "pins": {"A1": cell["term"], "A2": cell["term"], "B": base, "Y": output}, "outputs": ["Y"]})
+        for key in cell.get("keys", []):
+            endpoint_sources[key] = ("wire", output)
     return cells, reference, endpoint_sources
 
 
@@ -1332,13 +1403,13 @@ def map_patch(args):
     texts = liberty_text(args.liberty)
     module = work / "eco_patch.v"
     mapped_path = work / "eco_patch_mapped.v"
-    input_refs, outputs = write_patch_module(patch, endpoints, texts, module)
+    input_refs, outputs, fixed = write_patch_module(patch, endpoints, texts, module)
     command = args.map_command.format(input=module, output=mapped_path)
     result = subprocess.run(command, shell=True, capture_output=True, text=True)
     (work / "eco_patch_map.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0 or not mapped_path.exists():
         raise flowlib.FlowError(f"mapping the patch onto the spare types failed, see {work / 'eco_patch_map.log'}")
-    cells, reference, endpoint_sources = read_mapped(mapped_path, views, spare_types, input_refs, outputs)
+    cells, reference, endpoint_sources = read_mapped(mapped_path, views, spare_types, input_refs, outputs, fixed)
     print(f"eco: {len(patch.cells)} cells copied, {len(cells)} spare gates after mapping: " +
           " ".join(f"{family(m)} {n}" for m, n in sorted(Counter(c['master'] for c in cells).items())))
 
@@ -1408,18 +1479,74 @@ def map_patch(args):
             location = pin_location(source[1], components, dbu, ports)
             if location is not None:
                 anchors[target].append(location)
+    # A new register stands by the logic of its data input, and its output
+    # crosses to its loads in a cycle of its own, so its loads pull at their
+    # own places and not at the register's.
     for name in logic["added"]:
         for node in wire_pins.get(("q", db_name(name)), []) + wire_pins.get(("q", name), []):
-            edges[node].add(("register", name))
-            edges[("register", name)].add(node)
+            if not anchors.get(node):
+                edges[node].add(("register", name))
     for net, members in wire_pins.items():
         for a in members:
             for b in members:
                 if a != b:
                     edges[a].add(b)
     assigned = assign_spares(nodes, edges, anchors, spares)
+    buffer_long_nets(args, logic, cells, input_refs, assigned, spares, wire_pins)
     connect_patch(args, logic, cells, reference, endpoint_sources, assigned, spares)
     return 0
+
+
+def buffer_long_nets(args, logic, cells, input_refs, assigned, spares, wire_pins):
+    # A new net whose loads lie farther than the buffer reach from its driver
+    # takes a chain of spare buffers, one about every reach along the way.
+    reach = args.buffer_reach
+    used = {s["name"] for s in assigned.values()}
+    free = [s for s in spares if s["free"] and s["master"] == args.buffer and s["name"] not in used]
+    port_of_register = {}
+    for port, ref in input_refs.items():
+        if ref[0] == "pin" and ("register", ref[1].replace("\\", "")) in assigned:
+            port_of_register[("register", ref[1].replace("\\", ""))] = port
+    drivers = {}
+    for node, port in port_of_register.items():
+        drivers[port] = node
+    for cell in cells:
+        for pin in cell["outputs"]:
+            drivers[cell["pins"][pin]] = ("gate", cell["name"])
+    position = {node: (s["x"], s["y"]) for node, s in assigned.items()}
+    count = 0
+    for net, driver in sorted(drivers.items()):
+        if driver not in position:
+            continue
+        loads = [(cell, pin) for cell in cells for pin, n in cell["pins"].items()
+                 if n == net and pin not in cell["outputs"] and ("gate", cell["name"]) in position]
+        start = position[driver]
+        far = [(c, p) for c, p in loads if abs(position[("gate", c["name"])][0] - start[0]) +
+               abs(position[("gate", c["name"])][1] - start[1]) > reach]
+        if not far:
+            continue
+        end = (sum(position[("gate", c["name"])][0] for c, _ in far) / len(far),
+               sum(position[("gate", c["name"])][1] for c, _ in far) / len(far))
+        length = abs(end[0] - start[0]) + abs(end[1] - start[1])
+        stages = max(1, int(length // reach))
+        source = net
+        for stage in range(1, stages + 1):
+            point = (start[0] + (end[0] - start[0]) * stage / (stages + 1),
+                     start[1] + (end[1] - start[1]) * stage / (stages + 1))
+            if not free:
+                raise flowlib.FlowError(f"no free {args.buffer} left for the long net {net}")
+            spare = min(free, key=lambda s: abs(s["x"] - point[0]) + abs(s["y"] - point[1]))
+            free.remove(spare)
+            name = f"eco_buffer_{count}"
+            count += 1
+            output = f"eco_buffer_net_{count}"
+            cells.append({"name": name, "master": args.buffer, "pins": {"A": source, "Y": output},
+                          "outputs": ["Y"]})
+            assigned[("gate", name)] = spare
+            source = output
+        for cell, pin in far:
+            cell["pins"][pin] = source
+        print(f"eco: net {net} runs {length:.0f} um to {len(far)} loads and takes {stages} spare buffers")
 
 
 def connect_patch(args, logic, cells, reference, endpoint_sources, assigned, spares):
@@ -1703,6 +1830,8 @@ def main():
     patch.add_argument("--clock-root", required=True)
     patch.add_argument("--map-command", required=True, help="maps {input} onto the spare types into {output}")
     patch.add_argument("--patterns", type=int, default=16384)
+    patch.add_argument("--buffer", default="BUFx4_ASAP7_75t_L", help="the spare buffer for long nets")
+    patch.add_argument("--buffer-reach", type=float, default=60.0, help="um of a new net between buffers")
     patch.add_argument("--reuse", choices=["structure", "function"], default="structure")
     patch.add_argument("--scope", required=True)
     patch.add_argument("--held", default="", help="layers that the change may not route on")
