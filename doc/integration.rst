@@ -716,3 +716,77 @@ scan_en timing, setup and hold         +4,879.0, +34.4 ps      +4,887.9, +39.2 p
 The views of release 1.3 pass the views check of section 12.2, with the model's port slacks from 20.5 to 8.7 ps more
 pessimistic than flat timing for setup at SS and from 21.8 ps more pessimistic to 4.7 ps more optimistic for hold at
 FF, within the check's bounds.
+
+16 Release 1.4
+==============
+
+Release 1.4 is release 1.3's function on a new layout with spare cells, the base, and a field change carried onto the
+base's spares by metal and via layers alone (Fordyce-DPD implementation plan, section 13). The outline, the pins, the
+supply pins, the grid, the keep-outs and the placement rules are those of releases 1.0 to 1.3, so sections 1, 6 and
+10 hold unchanged, and the grades of section 15.1 hold for both layouts. The figures of this section come from the
+base of runs record 31 and the ECO layout of commit 683c5a9 (runs record 32). The ECO layout is not signed off: it
+misses setup at SS at its clamp pulse flops, so its views are for integration trials, not for tape-out.
+
+16.1 Register changes
+---------------------
+
+The change touches two read-only registers, as the following table gives. Every other register and every port
+behaves as in release 1.3 in every cycle, and the change's interface specification (section 4.3) gives the cycle in
+which a clamp becomes visible to a READ_REG of STATUS.
+
+=======  =========  ===========================================================  ============
+Address  Name       Change                                                       Reset
+=======  =========  ===========================================================  ============
+0x00     ID         bits 7:4 carry the metal revision, 1: reads 0x4450_0110      read only
+                    + SUBBANDS (0x4450_0111 at one subband)
+0x08     STATUS     bit 11 output_clipped, sticky: set when a sample's final     0
+                    sum is clamped on either rail, cleared by COMMAND bit 2
+                    and by rst_n, kept by a soft reset
+=======  =========  ===========================================================  ============
+
+16.2 Views
+----------
+
+Release 1.4's views are those of the ECO layout, which ``make eco-views`` writes into build/eco/views in the form of
+section 12: GDS, LEF, netlist, parasitics, the constraints of each mode and a timing model of each mode at SS and FF.
+The LEF and the pins are the base's, which are release 1.0's, and the change adds no port. The base's views, which
+``make views`` writes into build/views, hold release 1.3's function.
+
+16.3 Clocks
+-----------
+
+The clock arrivals of the ECO layout are listed in the following table, in the form of section 2.1, from its clock
+report. The change adds no sink and no clock net, so they are the base's within 0.1 ps.
+
+======  ==========  ======  ==============  ============  ==========  ============
+Mode    Clock pin   Corner  Port reference  Earliest, ps  Latest, ps  Pin to root,
+                            mean, ps                                  ps
+======  ==========  ======  ==============  ============  ==========  ============
+func_a  clk_rf      SS      267.3           232.1         325.3       92.2
+func_a  clk_rf      FF      167.8           147.4         199.7       55.3
+func_b  clk_bb      SS      267.8           233.0         325.4       92.3
+func_b  clk_bb      FF      168.3           148.2         198.6       55.6
+======  ==========  ======  ==============  ============  ==========  ============
+
+Skew over every flop and macro clock pin is 52.0 ps, and the modes' largest insertion delays differ by 0.1 ps. The port
+reference moves by 1.6 ps at SS against release 1.3.
+
+16.4 Power and other figures
+----------------------------
+
+The base's power and other figures that change against release 1.3 are listed in the following table.
+
+=====================================  ======================  ======================
+Figure                                 Release 1.3             Base of release 1.4
+=====================================  ======================  ======================
+Workload power, func_a at TT           69.9 mW                 70.3 mW
+Standard cells' part of it             41.9 mW                 42.2 mW
+Leakage at SS, 100 C                   2.20 mW                 2.21 mW
+Static IR drop, func_a, worse rail     1.99%                   2.00%
+Placed cells, taps and fill left out   89,154                  91,056
+Spare cells and ties                   none                    1,296 and 243
+SLVT share                             9.3%                    10.2%
+=====================================  ======================  ======================
+
+The ECO layout uses 33 of the spares and adds no cell, so its area and leakage are the base's. Its power has not been
+measured.

@@ -10,23 +10,21 @@ supply landing, views and placement rules for the SoC's top level are in the int
 
 ![routed layout](doc/layout.png)
 
-Routed layout of release 1.3 (runs record 30). Cells are drawn by threshold, RVT green, LVT blue and SLVT red; the
-filler and decap cells between them are LVT or SLVT, so empty rows show blue or red. The eight macros are grey with
-their roles. The dashed outlines are the placement regions of the units, named without the `u_` prefix, inside the
-three bands of the implementation plan (section 6.2). The clock pins and the clock tree root stand at the middle of
-the north edge. `make picture` drew it from the layout of commit d4fc317.
+Routed layout of release 1.4's change on its spare-cell base (runs record 32). Cells are drawn by threshold, RVT
+green, LVT blue and SLVT red; the filler and decap cells between them are LVT or SLVT, so empty rows show blue or red.
+The eight macros are grey with their roles. The dashed outlines are the placement regions of the units, named without
+the `u_` prefix, inside the three bands of the implementation plan (section 6.2). The orange rings are the 81 spare
+clusters and the green squares the 33 spares that the change uses. The clock pins and the clock tree root stand at the
+middle of the north edge. `make eco-picture` drew it from the layout of commit 683c5a9.
 
 ## Main branch
 
-The sources on main hold release 1.3, release 1.2's function closed at 1.125 GHz in mode A, built from synthesis
-through routing. Every port behaves as in releases 1.1 and 1.2 in every cycle. The analysis filter change and its
-testbench, which release 1.1 kept as patches beside release 1.0's sources, are part of rtl/ and tb/. Open items stand
-in tb/pending.
-
-Release 1.4 adds the sticky flag STATUS.output_clipped and metal revision 1 in ID. A later layout change carries it
-onto spare cells by metal layers alone, so rtl/, tb/, model/ and doc/interface.rst stay release 1.3's, and the change
-is kept as patches in eco/. `eco/apply.sh` applies them to a copy with its own design description, and the interface
-patch gives the flag's timing at the ports (interface specification, section 4.3).
+The sources on main hold release 1.4 as it stands. rtl/, tb/, model/ and doc/interface.rst are release 1.3's, and
+the flow lays them out anew with spare cells placed from the start, the base (doc/plan.rst, section 13). The field
+change of release 1.4, STATUS bit 11 (output_clipped) and metal revision 1 in ID, is kept as patches in eco/, which
+`eco/apply.sh` applies to a copy, and `make eco-layout` carries it onto the base's spares by metal and via layers
+alone. The base is signed off. The ECO layout is not: it holds every frozen item, but misses setup at the clamp pulse
+flops, as the release 1.4 section says. Open items stand in signoff/pending.
 
 ## Rebuilding a release
 
@@ -39,6 +37,7 @@ listed in the following table. Tags are not kept with the repository, so a relea
 | 1.1 | 5433390 | release 1.0's layout, the ECO on it, and both sign-offs | runs records 19 and 20 |
 | 1.2 | b796311 | release 1.2's layout, the project's checks and the sign-off | runs record 26 |
 | 1.3 | 59d38f8 | release 1.3's layout, the project's checks, the sign-off and the 1.0625 GHz grade's views | runs record 30 |
+| 1.4 | none yet | the spare-cell base, its checks and sign-off, the ECO on it, its checks and sign-off | runs records 31 and 32 |
 
 The testbench is now locked at release 1.1's, so at both commits the sign-off's lock check fails, because their tb/
 is release 1.0's and the ECO's testbench was a patch. Their layouts still rebuild byte for byte. The files of the
@@ -82,6 +81,69 @@ build that runs records 29 and 30 measured.
 | build/flow/11_vt_recover.v | 0111ba0c079424b684fc6cf8e18d8f00204f5a05acffe1dd705382a005be6d4d |
 | build/flow/final.spef | f1d4c90c77617b2a60771f592d6a658bf6976db7e1cb6c0c5d16efc245729db9 |
 | build/flow/final.gds | ecb19d366960f418b6dc63f03ecab666b0c887db229ba62e5b1c347585ec8de5 |
+
+## Release 1.4
+
+Release 1.4 gives release 1.3's function a base with spare cells and carries a small functional change onto it by
+metal and via layers alone, so that the method is known to work before a fix needs it (doc/plan.rst, section 13). The
+base is release 1.3's RTL laid out anew from synthesis with 81 clusters of 16 LVT spares on a grid over the unit
+regions (runs record 31). The change sets STATUS bit 11 when a sample's final sum is clamped on either rail and puts
+metal revision 1 in ID bits 7:4 (0x4450_0111), and nothing else changes at any port in any cycle (the change's
+interface specification, section 4.3). Release 1.4 has no release commit yet: the ECO layout misses its timing, and
+neither layout has been rebuilt in a clean clone.
+
+| Change | Reason | Record |
+|---|---|---|
+| Spare clusters fixed before placement, spare flops on the ungated core clock and in the chains | a fix after the base masks needs gates and flops within reach | 31 |
+| The status FIFO kept as a module in synthesis | a change of a register read mends one net of the register word, not the 15 slots behind it | 31, 32 |
+| Hold repaired before setup behind the tree | setup repair was taken back whole at a scan input that still missed hold | 31 |
+| The change mapped onto the spares, with only its nets routed, every other net's wires fixed | the router otherwise moves other nets and routes anew every net above its top layer | 32 |
+| M1, V4 and M5 given to the change | V1 vias land on M1 pads, and the base routes a tenth of its nets on M5 | 32 |
+
+The following table compares the targets with the figures of the base (sign-off with `--record` on the layout of
+commit fe10e66's flow, runs record 31) and of the ECO layout (commit 683c5a9, runs record 32), beside release 1.3's.
+
+| Target | Limit | Release 1.3 | Base with spares | ECO on the base | State |
+|---|---|---|---|---|---|
+| clk_rf period, func_a | 888.89 ps, goal | 888.89 ps | 888.89 ps | 888.89 ps | met on the base |
+| Workload power, func_a at TT | 70.5 mW, goal | 69.94 mW | 70.26 mW | not measured | met on the base |
+| Standard cells' part of it | 42.4 mW, goal | 41.94 mW | 42.25 mW | not measured | met on the base |
+| Power, func_b with mode B's run | 35.1 mW, goal | 33.8 mW | met (`make power-mode-b`) | not measured | met on the base |
+| Setup, func_a at SS | 0 ps | +17.9 ps | +19.1 ps | -311.5 ps at the clamp pulse flops | open on the ECO |
+| Hold at FF, every mode | 0 ps | +7.9 ps | +5.4 ps | not measured | met on the base |
+| Slew | 0.32 ns | met | met | 0.396 ns at four spare inputs | open on the ECO |
+| Insertion delay, func_a / func_b | 350 ps | 335.4 / 336.3 ps | 325.2 / 325.3 ps | 325.3 / 325.4 ps | met |
+| Mode match; skew | 25 ps; 80 ps | 0.9; 64.3 ps | 0.2; 52.5 ps | 0.1; 52.0 ps | met |
+| Static IR drop, func_a | 2.5% a rail | 1.99% | 2.00% | not measured | met on the base |
+| SLVT share | 25% of cells | 9.3% | 10.2% | 10.2% | met |
+| Spares | plan: 1% to 2% of logic, every type within reach | none | 1,296 (1.98%), reach met | 1,263 free | met |
+| Frozen base: base layers, pins, pin order, outline, ports, clock tree, held layers | no change | n/a | n/a | every item passed | met |
+| Cells added, removed, moved, resized | 0 each, goals | n/a | n/a | 0, 0, 0, 0; 74 nets rerouted | met |
+| Same function as release 1.1, STATUS bit 11 and ID bits 7:4 masked | every port, every cycle | 11 of 11 runs | 11 of 11 runs | 12 of 12 runs on the patched RTL | met |
+| Testbench of the change | every run | n/a | 11 of 11 runs | 12 of 12 runs on the patched RTL | met on RTL |
+| Four-state reset check with the flag | no unknown output | passes | passes | passes on the patched RTL | met |
+| Whole sign-off | SIGNOFF PASS | PASS | PASS, 28 passed | open | open |
+
+The change takes 33 spares: 25 gates mapped from 29 copied cells, 5 buffers on its nets longer than 60 um, and
+three spare flops for the two clamp pulses and the flag. Its end points are the register word's bits 11 and 4 at the status FIFO's input, bit 11
+entered at the C input of its driver, whose own net runs on M6, and the three new registers. The router routed the 74
+touched nets on M2 to M5 with no violation. `make eco-report` found no cell added, removed, moved or resized, no
+untouched net changed and the power grid as it was, and the sign-off's frozen check passed every item.
+
+The following stays open at release 1.4.
+
+- The ECO layout misses setup at SS by 311.5 ps on 35 ends: the mapped clamp logic recomputes the sum's top carries
+  after the base's own sum and hops between spare clusters 65 to 125 um apart, and its taps load the actuator's
+  saturation nets and the advance net, which takes 15.2 ps from the s_tx_tready port path. Four spare inputs see a
+  slew of 0.396 ns against 0.32 ns. These stand in signoff/pending. The mapping is to take the base's saturation
+  selects and place each rail's gates in one cluster beside them.
+- The ECO's whole sign-off, its power, its gate-level run of the patched testbench, the mutants on the changed RTL
+  and the 1.0625 GHz grade's timing run on it are not yet recorded.
+- Neither layout has been rebuilt by `make signoff` in a clean clone, and `--release` has not run on either.
+- Holding M5 was not possible: about 11,000 of the base's 103,000 nets have wire on M5, every input of bit 11's
+  driver among them. The change therefore uses nine masks (M1 to M5, V1 to V4).
+- The change's end points that are equal on every pattern but nearly constant (16) are left to the equivalence runs.
+- The stale-word checker of the circular lines still runs in the project's bench runs, not in the sign-off's bench.
 
 ## Release 1.3
 
@@ -384,7 +446,7 @@ The following stays open at the release.
 | tests/ | model tests, the clock switch, reset state, scan shift, applied-pass counter and lockstep benches, unit proofs of the circular delay lines, check cases |
 | constraints/ | SDC by mode (func_a, func_b, shift) and the merged flow SDC |
 | flow/ | layout stages and their settings, floorplan and scan scripts, clock and timing reports |
-| eco/ | release 1.4's change as patches to rtl/, model/ and doc/interface.rst, and the script that applies them to a copy |
+| eco/ | release 1.4's change as patches to rtl/, tb/, model/, tests/, design.json and doc/interface.rst, and the script that applies them to a copy |
 | tools/ | everything that names the team's tools: make include, synthesis script, equivalence run |
 | scripts/ | the project's own checks, CI steps |
 | signoff/ | sign-off configuration, the locked limits and the supply feed points |
@@ -411,6 +473,11 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make bench-runs`, `make bench-4state` | every testbench run of design.json two-state, and the workload in four states |
 | `make lockstep`, `make lockstep-fails` | every testbench run with release 1.1's RTL (commit 3f312c1) beside the current RTL, every output compared at every clock edge; the same with one data bit of the current copy broken |
 | `make eco-src`, `make eco-bench`, `make eco-apply-fails` | release 1.4's patches applied to build/eco/src; every testbench run of that copy's design description; a patch with a hunk that does not match and a missing patch, which must stop the copy |
+| `make check-spares`, `make check-spares-fails` | the routed layout's spares against their plan (count by type, share, reach by region); the same with cluster spare_040 removed, which must fail |
+| `make eco-layout`, `make eco-reference` | the change mapped onto the base's spares, its nets routed, its GDS and parasitics in build/eco/flow; the equivalence reference |
+| `make eco-report`, `make eco-report-fails` | cells and nets of the ECO layout against the base's, and the spares used; the same with a moved cell and a changed net, which must fail |
+| `make eco-views`, `make eco-picture` | release 1.4's hand-off views from the ECO layout, in build/eco/views; the layout picture with the spare clusters and the spares used |
+| `make eco-lockstep`, `make eco-reset-xcheck` | the patched copy beside release 1.1 with STATUS bit 11 and ID bits 7:4 masked; its four-state reset check |
 | `make line-proofs`, `make line-proofs-fails` | each circular delay line proved equal to its shift form, by induction on every bit; the same on broken copies of the line, which must fail |
 | `make mutant-proofs`, `make mutant-proofs-fails` | the sign-off's mutant 25 proved to change no output, by a run lemma and an induction on the identification control; the same on a copy with a two-cycle analysis run, which must fail |
 | `make equiv-route` | the routed netlist against the synthesized netlist |
@@ -421,7 +488,7 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make power-estimate STAGE=...` | the same split for a placed or globally routed stage, from a workload simulation of its netlist |
 | `make scan-enable-timing` | scan_en's change between shift and capture timed at SS and FF on the routed layout |
 | `make line-stale-fails` | the stale-word checker of the circular lines, compiled into `make bench-runs` and `make lockstep`, on copies of the RTL with each mask removed, which must fail |
-| `make signoff` | the routed layout from a clean checkout, the project's checks on it, the sign-off and the 1.0625 GHz grade's views |
+| `make signoff` | the routed base from a clean checkout, the project's checks on it, its sign-off and the 1.0625 GHz grade's views, then the ECO on it, its checks and its sign-off |
 | `make power-mode-b` | the mode B workload's power held to its goal, a sign-off run of its own |
 | `make grade-timing`, `make grade-power`, `make grade-views` | the sign-off's timing checks, the workload power and the constraints and timing models with clk_rf at 941.18 ps (`GRADE_PERIOD`) on the same layout |
 | `make ci` | the test command: the CI steps below, with a closing count |
