@@ -775,21 +775,21 @@ The spare cells are the kit's LVT cells of x1 drive, the threshold and drive of 
 fix matches the logic around it and needs no threshold of its own. Each cluster holds the cells of the following
 table. The kit has no two-input multiplexer, so AO22 with an inverter on the select stands in for one.
 
-==================  ==================  =====  ===========================================================
-Type                Cell                Count  Use
-==================  ==================  =====  ===========================================================
-Inverter            INVx2_ASAP7_75t_L   2      polarity, multiplexer select
-NAND2, NOR2         NAND2x1, NOR2x1     1, 1   decodes, enables
-AOI21, OAI21        AOI21x1, OAI21x1    1, 1   set and clear terms of a flag
-AO21                AO21x1              2      a term ORed into an existing function (a register bit, a slot input)
-AOI22, OAI22, AO22  AOI22x1, OAI22x1,   1 each two-way selection, multiplexer
-                    AO22x1
-XOR2, XNOR2         XOR2x1, XNOR2x1     1, 1   compares, sign and overflow tests, parity
-Buffer              BUFx4_ASAP7_75t_L   1      a new net across the floorplan
-Hold delay          HB1xp67_ASAP7_75t_L 1      hold on a short new path, since no cell may be resized
-Flip-flop           SDFHx1_ASAP7_75t_L  1      a new register, in the core's scan flop style
-Tie                 TIELOx1_ASAP7_75t_L 3      tie-off of every input, at most 14 inputs each
-==================  ==================  =====  ===========================================================
+====================  ====================  ======  ============================================================
+Type                  Cell                  Count   Use
+====================  ====================  ======  ============================================================
+Inverter              INVx2_ASAP7_75t_L     2       polarity, multiplexer select
+NAND2, NOR2           NAND2x1, NOR2x1       1, 1    decodes, enables
+AOI21, OAI21          AOI21x1, OAI21x1      1, 1    set and clear terms of a flag
+AO21                  AO21x1                2       a term ORed into an existing function (a register bit)
+AOI22, OAI22, AO22    AOI22x1, OAI22x1,     1 each  two-way selection, multiplexer
+                      AO22x1
+XOR2, XNOR2           XOR2x1, XNOR2x1       1, 1    compares, sign and overflow tests, parity
+Buffer                BUFx4_ASAP7_75t_L     1       a new net across the floorplan
+Hold delay            HB1xp67_ASAP7_75t_L   1       hold on a short new path, since no cell may be resized
+Flip-flop             SDFHx1_ASAP7_75t_L    1       a new register, in the core's scan flop style
+Tie                   TIELOx1_ASAP7_75t_L   3       tie-off of every input, at most 14 inputs each
+====================  ====================  ======  ============================================================
 
 A cluster is 16 spares and 3 ties, 7.9 um of cells in two adjacent rows, 2.1 um² in all. The clusters stand on a grid
 over every unit region. Each region rectangle is cut into the fewest equal cells no wider or taller than the pitch,

@@ -2,9 +2,9 @@
 .. 31_spare_base.rst  Release 1.3's RTL laid out anew with spare cells
 .. ------------------------------------------------------------------
 
-===============================================
+================================================
 Release 1.3's RTL laid out anew with spare cells
-===============================================
+================================================
 
 Stage reached: sign-off of the spare-cell base, a new layout of release 1.3's RTL (rtl/ unchanged) from synthesis
 through threshold recovery with the 81 spare clusters of doc/plan.rst, section 13.2, on release 1.0's outline and

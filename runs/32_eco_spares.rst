@@ -40,10 +40,18 @@ Run  Change                                           Result                    
 7    other nets' wires fixed for the route, top M4    only touched nets routed, 2 violations  the two nets with kept wires were routed anew
                                                       left; the two kept nets lost their      off their layers
                                                       M5 and M6 wires
-8    M5 and V4 given to the change, top layer M5      32 spares, 74 nets routed, 0            the ECO layout of this record
-                                                      violations, report passed
+8    M5 and V4 given to the change, top layer M5      32 spares, 74 nets routed, 0            setup -534.8 ps at the clamp pulse flop, which
+                                                      violations, report passed               stood in u_packet, 100 um from its logic,
+                                                                                              and 14 slew misses
 9    sign-off's frozen check with M1, V4 and M5       M1 72 changes (V1 via pads), V4 and     M1, V4 and M5 leave the held list
      held                                             M5 43 each; every other item passed
+10   new registers stand by their data logic, long    27 spares; setup -224.8 ps at the       the clamp logic of both rails meets in one
+     nets take spare buffers, complement reuse        pulse flop, -26.8 ps at FIFO slot       flop; the new term reached bit 11's driver
+                                                      10's bit 11, -13.9 ps at y_q[6]         through three chained AO21s
+11   one pulse flop a rail, the flag's sticky form    33 spares, 74 nets; setup -311.5 ps     the mapped clamp logic recomputes the sum's top
+     in a block of its own, the new term's last       on 35 ends, -15.2 ps on the             carries and hops between clusters 65 to 125 um
+     gate an AO21 outside the mapping                 s_tx_tready port path; 4 slew misses    apart, and its taps load the saturation nets
+                                                                                              and advance; listed in signoff/pending
 ===  ===============================================  ======================================  ================================================
 
 Run 4 shows the router's rule::
@@ -60,7 +68,7 @@ With every other net's wire fixed (run 7), the same warning names only the two n
 ==========================
 
 The map compares the base's synthesized netlist with the patched RTL's, synthesized with the base's settings, at
-every end point and at the 84 inputs of kept modules. The following table gives the result of run 8.
+every end point and at the 84 inputs of kept modules. The following table gives the result of run 11, the layout of this record.
 
 ==============================================  ============================================
 Item                                            Result

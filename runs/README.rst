@@ -46,6 +46,13 @@ Record  Stage reached               WNS, ps      TNS, ps        Hold, ps    Over
 28      first layout at 888.89      +7.4         0              +9.6        none      0      n/a
 29      closure runs, run E         +17.9        0              +7.9        none      0      n/a
 30      release 1.3 sign-off        +17.9        0              +7.9        none      0      22,917
+31      spare base, run A           +16.1        not taken      -13.9       none      0      n/a
+31      spare base, run B           -40.3        not taken      +4.1        none      0      n/a
+31      spare base, sign-off        +19.1        0              +5.4        none      0      23,041
+32      ECO, router top M4          stopped      n/a            n/a         n/a       n/a    n/a
+32      ECO on M2 to M5, run 8      not timed    not timed      not timed   none      0      23,041
+32      ECO, run 10 slack check     -224.8       not taken      not taken   none      0      23,041
+32      ECO, run 11 slack check     -311.5       not taken      not taken   none      0      23,041
 ======  ==========================  ===========  =============  ==========  ========  =====  ===========
 
 Records 12, 13, 14, 16, 19 and 20 give the sign-off command's own figures, with its extraction, at SS for setup and FF for
@@ -91,3 +98,11 @@ they judge, record 29 those of its run E, the settings of the release.
 
 Record 30 signs off release 1.3 on the working build, records its figures and rebuilds it in a clean clone, with
 mode B's power and the 1.0625 GHz grade's timing and power beside it. Its area is cell area plus macros.
+
+Record 31 lays out release 1.3's RTL anew with spare cells and signs the base off. Its run A and B figures are the
+flow's own timing before the threshold recovery, and its sign-off row the sign-off's figures; its area is cell area
+plus macros.
+
+Record 32 carries release 1.4's change onto the base's spares. Runs stopped or failed before routing have no figures,
+and the slack rows are the sign-off's slack check on the ECO layout, which adds no cell, so its area is the base's.
+

@@ -17,20 +17,3 @@ fordyce_dpd,setup_slack_ns,0.019071
 fordyce_dpd,synth_cells,83233
 fordyce_dpd,timed_endpoints,93125
 fordyce_dpd,wire_length_um,666346
-fordyce_dpd_eco,bench_cycles,5018
-fordyce_dpd_eco,bench_identify_cycles,3705
-fordyce_dpd_eco,bench_latency_cycles,37
-fordyce_dpd_eco,bench_samples_per_kcycle,1000
-fordyce_dpd_eco,cell_area_um2,14343.4
-fordyce_dpd_eco,core_area_um2,39178.1
-fordyce_dpd_eco,die_area_um2,40942
-fordyce_dpd_eco,excepted_endpoints,554
-fordyce_dpd_eco,exceptions,34
-fordyce_dpd_eco,hold_slack_ns,0.00688
-fordyce_dpd_eco,max_delays_ns,12.9757
-fordyce_dpd_eco,period_ns,0.94118
-fordyce_dpd_eco,power_mw,87.9333
-fordyce_dpd_eco,setup_slack_ns,0.036629
-fordyce_dpd_eco,synth_cells,82651
-fordyce_dpd_eco,timed_endpoints,92492
-fordyce_dpd_eco,wire_length_um,727159
