@@ -284,12 +284,69 @@ def prepare_top(units, modules, libraries, args, broken):
               claim=replace_claim(golden_x, [TOP_RESET]), clocks=TOP_CLOCKS, constants=[(SCAN_ENABLE, 0)])
 
 
+CELL_INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;[ \t]*\n?", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)\s*\)")
+
+
+def drop_spares(text, prefix):
+    """Take off the spare cells that drive nothing but scan inputs and other such spares.
+
+    A spare flop has no partner in the synthesis netlist, and the checker stops on it.
+    A spare that the netlist uses drives a function pin and stays."""
+    cells = {}
+    for match in CELL_INSTANCE.finditer(text):
+        name = match.group(2).lstrip("\\")
+        cells[name] = (match.group(1), dict(PIN.findall(match.group(3))), match)
+    loads = {}
+    for name, (_, pins, _) in cells.items():
+        for pin, net in pins.items():
+            loads.setdefault(net, []).append((name, pin))
+    dropped = set()
+    while True:
+        added = False
+        for name, (master, pins, _) in cells.items():
+            if not name.startswith(prefix) or name in dropped:
+                continue
+            outputs = [net for pin, net in pins.items() if pin in ("Y", "QN", "L", "H")]
+            if all(load in dropped or load == name or pin == "SI" or pin in ("Y", "QN", "L", "H")
+                   for net in outputs for load, pin in loads.get(net, [])):
+                dropped.add(name)
+                added = True
+        if not added:
+            break
+    spans = sorted((cells[name][2].start(), cells[name][2].end()) for name in dropped)
+    parts = []
+    last = 0
+    for start, end in spans:
+        parts.append(text[last:start])
+        last = end
+    parts.append(text[last:])
+    text = "".join(parts)
+
+    # The chain runs past a dropped spare flop, from its scan input to the next flop.
+    bypass = {}
+    for name in dropped:
+        pins = cells[name][1]
+        if "QN" in pins and "SI" in pins:
+            bypass[pins["QN"]] = pins["SI"]
+    for net in bypass:
+        source = bypass[net]
+        while source in bypass:
+            source = bypass[source]
+        text = re.sub(rf"\(\s*{re.escape(net)}\s*\)", lambda match, source=source: f"({source} )", text)
+    print(f"eqcheck_run: {len(dropped)} unused spare cells taken off the netlist under test, "
+          f"{len(bypass)} scan links run past them", flush=True)
+    return text
+
+
 def prepare_netlist(libraries, args, broken):
     """The netlist against the synthesis netlist that keeps the units, register by register."""
     folder = args.work / "netlist"
     (folder / "in").mkdir(parents=True)
     (folder / "in" / "units.v").write_text(strip_ports(args.units.read_text(), args.top, REMOVED_PORTS))
     text = strip_ports(args.netlist.read_text(), args.top, REMOVED_PORTS)
+    if args.spares:
+        text = drop_spares(text, args.spares)
     if broken:
         text = break_gate(text)
     (folder / "in" / "net.v").write_text(text)
@@ -338,6 +395,7 @@ def main():
     parser.add_argument("--wall", default=240, type=int, help="seconds for each job")
     parser.add_argument("--total", default=300, type=int, help="seconds for all jobs")
     parser.add_argument("--only", action="append", help="job to run: a unit, top or netlist")
+    parser.add_argument("--spares", help="name prefix of spare cells, taken off the netlist while unused")
     parser.add_argument("--break", dest="broken", help="job whose netlist gets one changed gate")
     args = parser.parse_args()
 

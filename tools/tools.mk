@@ -194,11 +194,14 @@ EQUIV_UNITS   ?= u_tx_in u_basis_main u_main_delay u_actuator u_dac_out u_align 
 EQUIV_WALL    ?= 330
 EQUIV_TOTAL   ?= 390
 EQCHECK_ARGS  ?=
+# Unused spare cells of a layout drive nothing and are left out of the proof
+EQUIV_SPARES  ?= spare_
 
 EQCHECK_CMD = python3 tools/eqcheck_run.py \
   --netlist $(EQUIV_NETLIST) --units $(SYNTH_UNITS) --sources $(SYNTH_DIR)/sources.f \
   --top $(SYNTH_TOP) --param SUBBANDS=$(SUBBANDS) $(addprefix --unit ,$(EQUIV_UNITS)) \
-  --work $(EQUIV_DIR) --threads $(THREADS) --wall $(EQUIV_WALL) --total $(EQUIV_TOTAL) $(EQCHECK_ARGS)
+  --work $(EQUIV_DIR) --threads $(THREADS) --wall $(EQUIV_WALL) --total $(EQUIV_TOTAL) --spares $(EQUIV_SPARES) \
+  $(EQCHECK_ARGS)
 
 .PHONY: equiv equiv-fails
 equiv: $(SYNTH_NETLIST) $(SYNTH_UNITS)
