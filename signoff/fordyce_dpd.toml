@@ -97,6 +97,21 @@ from   = ["rst_n"]
 reason = "rst_n clears the gate enables and the reset synchronizers together, so the core clock stops as rst_core_n falls. The units take rst_core_n synchronously in the two core cycles after the selected gate reopens, and each release is synchronized in its own domain. In test mode the tester drives the clears directly."
 
 # ------------------------------------------------------------------
+# Stale words of the circular lines
+# ------------------------------------------------------------------
+
+# The top-level bench again, with the checker of the circular lines' stale
+# words bound into the design, in the runs that reset the core in mid-traffic
+# and switch its clock. A line that hands out a word written before the core
+# reset fails the run. The sign-off counts this bench, but not at a release.
+[[extra_bench]]
+top       = "fordyce_dpd_tb"
+files     = ["tests/assert/line_stale_track.sv", "tests/assert/line_stale_units.sv",
+             "tests/assert/line_stale_bind.sv", "tb/dpd_tb_pkg.sv", "tb/fordyce_dpd_tb.sv"]
+plusargs  = ["+test=workload", "+test=reset", "+test=soft_reset", "+test=clock_switch"]
+timescale = "1ns/1ps"
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 
