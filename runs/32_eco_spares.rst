@@ -51,7 +51,7 @@ Run  Change                                           Result                    
 11   one pulse flop a rail, the flag's sticky form    33 spares, 74 nets; setup -311.5 ps     the mapped clamp logic recomputes the sum's top
      in a block of its own, the new term's last       on 35 ends, -15.2 ps on the             carries and hops between clusters 65 to 125 um
      gate an AO21 outside the mapping                 s_tx_tready port path; 4 slew misses    apart, and its taps load the saturation nets
-                                                                                              and advance; listed in signoff/pending
+                                                                                              and advance; listed in tb/pending
 ===  ===============================================  ======================================  ================================================
 
 Run 4 shows the router's rule::

@@ -92,6 +92,19 @@ from   = ["rst_n"]
 reason = "rst_n clears the gate enables and the reset synchronizers together, so the core clock stops as rst_core_n falls. The units take rst_core_n synchronously in the two core cycles after the selected gate reopens, and each release is synchronized in its own domain. In test mode the tester drives the clears directly."
 
 # ------------------------------------------------------------------
+# Stale words of the circular lines
+# ------------------------------------------------------------------
+
+# The base's extra bench, on the patched copy's bench and checker
+[[extra_bench]]
+top       = "fordyce_dpd_tb"
+files     = ["build/eco/src/tests/assert/line_stale_track.sv", "build/eco/src/tests/assert/line_stale_units.sv",
+             "build/eco/src/tests/assert/line_stale_bind.sv", "build/eco/src/tb/dpd_tb_pkg.sv",
+             "build/eco/src/tb/fordyce_dpd_tb.sv"]
+plusargs  = ["+test=workload", "+test=reset", "+test=soft_reset", "+test=clock_switch", "+test=clipped"]
+timescale = "1ns/1ps"
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 

@@ -24,7 +24,7 @@ the flow lays them out anew with spare cells placed from the start, the base (do
 change of release 1.4, STATUS bit 11 (output_clipped) and metal revision 1 in ID, is kept as patches in eco/, which
 `eco/apply.sh` applies to a copy, and `make eco-layout` carries it onto the base's spares by metal and via layers
 alone. The base is signed off. The ECO layout is not: it holds every frozen item, but misses setup at the clamp pulse
-flops, as the release 1.4 section says. Open items stand in signoff/pending.
+flops, as the release 1.4 section says. Open items stand in tb/pending.
 
 ## Rebuilding a release
 
@@ -135,7 +135,7 @@ The following stays open at release 1.4.
 - The ECO layout misses setup at SS by 311.5 ps on 35 ends: the mapped clamp logic recomputes the sum's top carries
   after the base's own sum and hops between spare clusters 65 to 125 um apart, and its taps load the actuator's
   saturation nets and the advance net, which takes 15.2 ps from the s_tx_tready port path. Four spare inputs see a
-  slew of 0.396 ns against 0.32 ns. These stand in signoff/pending. The mapping is to take the base's saturation
+  slew of 0.396 ns against 0.32 ns. These stand in tb/pending. The mapping is to take the base's saturation
   selects and place each rail's gates in one cluster beside them.
 - The ECO's whole sign-off, its power, its gate-level run of the patched testbench, the mutants on the changed RTL
   and the 1.0625 GHz grade's timing run on it are not yet recorded.
@@ -143,7 +143,9 @@ The following stays open at release 1.4.
 - Holding M5 was not possible: about 11,000 of the base's 103,000 nets have wire on M5, every input of bit 11's
   driver among them. The change therefore uses nine masks (M1 to M5, V1 to V4).
 - The change's end points that are equal on every pattern but nearly constant (16) are left to the equivalence runs.
-- The stale-word checker of the circular lines still runs in the project's bench runs, not in the sign-off's bench.
+- The stale-word checker of the circular lines runs in the sign-off as an extra bench (workload, reset, soft reset
+  and clock switch runs), whose coverage and mutant checks run it, but a release counts the design's own bench alone.
+  The ECO's configuration carries it too, with the clipped run, but no ECO sign-off has run it yet.
 
 ## Release 1.3
 
