@@ -899,13 +899,14 @@ restructured in the patch, which the script cannot do.
 
 The change carries two field requests. STATUS bit 11 (output_clipped) is a sticky flag, set when the final sum
 y = sat16(x + z) of a sample is clamped on either rail and cleared by COMMAND bit 2 and by rst_n like the other sticky
-flags, and kept by a soft reset. The actuator registers a clamp in the cycle after the output register takes the
-sample, on the core clock, and u_packet ORs that pulse into the flag. ID bits 7:4 carry the metal revision, 1 after
+flags, and kept by a soft reset. The actuator registers a clamp of each rail in the cycle after the output register
+takes the sample, on the core clock, one pulse flop a rail beside that rail's saturation, and u_packet ORs the two
+pulses into the flag in the next cycle. ID bits 7:4 carry the metal revision, 1 after
 this change, so ID reads 0x4450_0110 + SUBBANDS. The interface specification of the change gives the cycle in which a
 clamp becomes visible to a READ_REG of STATUS. Nothing else changes at any port in any cycle.
 
-The change adds two registers, the clamp pulse beside the actuator's output register and the flag in u_packet, and
-the logic that forms STATUS bit 11 and ID bit 4 of the register word at the status FIFO's input. The clamp pulse crosses the floorplan from the actuator's output stage at the east end of the main
+The change adds three registers, the two clamp pulses beside the actuator's output register and the flag in
+u_packet, and the logic that forms STATUS bit 11 and ID bit 4 of the register word at the status FIFO's input. The clamp pulse crosses the floorplan from the actuator's output stage at the east end of the main
 band to u_packet near the middle of the south edge, about 150 um, and has one cycle at 888.89 ps on spare buffers
 alone.
 
