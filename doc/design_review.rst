@@ -533,8 +533,9 @@ table with the fix.
        (CONTROL.identify with correct off, x = 32,767 and z = +1), and reads the stale low-pass taps of the first
        98 advances after a reset.
      - high
-     - The pulse is advance & correct & (a clamp on either rail), registered on the ungated core clock with a
-       synchronous reset and no hold term (interface specification of the change, section 4.3).
+     - Each rail's pulse is advance & correct & a clamp on that rail, registered on the ungated core clock with a
+       synchronous reset and no hold term, and the flag takes the OR of the two (interface specification of the
+       change, section 4.3).
      - testbench of the change: a burst that ends on a clamped sample then a clear, full-scale input with
        correct off, the first samples after reset; the four-state reset check
    * - 8.4
