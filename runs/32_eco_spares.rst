@@ -107,3 +107,46 @@ layouts::
 
 make eco-report-fails moves one base cell and changes one untouched net's wire in a copy of the ECO layout, and the
 report fails on both. The spare check of the ECO layout passes, with 1,264 spares still free.
+
+4 Sign-off reading
+==================
+
+The whole sign-off ran once on the layout of run 11, without --record, in 53 minutes. It holds every frozen item and
+every goal, with no cell added, removed, moved or resized, and fails on slack, the slew limit, equivalence and the
+missing record. The following lines are from its report::
+
+   PASS  frozen       16 of 16 items passed, 501 s
+   FAIL  electrical   16 of 19 items passed, 857 s
+   FAIL  slack        70 of 72 items passed, 865 s
+   PASS  bench        17 of 17 items passed, 1833 s
+   PASS  power        5 of 5 items passed, 2406 s
+   PASS  gatesim      24 of 24 items passed, 2798 s
+   PASS  rtl          7 of 7 items passed, 3053 s
+   FAIL  equiv        5 of 6 items passed, 3074 s
+   PASS  mutants      2 of 2 items passed, 3101 s
+   PASS  goals        11 of 11 items passed, 0 s
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=74
+   SIGNOFF FAIL fordyce_dpd_eco (not signed off): 26 passed; failed: equiv, slack, electrical, record
+
+The slack and slew misses are those of run 11. The mode A workload draws 70.27 mW (goal 70.5), the standard cells
+42.26 mW (goal 42.4), hold at FF is +5.4 ps and the IR drop 2.00%, so the change costs 0.01 mW. The RTL comparison
+proves the ECO layout equal to the patched RTL, and the patched testbench passes on its netlist from every start. The
+equivalence run against the reference fails on register pairing: the reference, built by a second mapping on the
+base's synthesized netlist, leaves the flag's flop (spare_034_SDFHx1_0) without a partner, and the 15 FIFO slots' bit
+11 registers behind it unmatched::
+
+   fail registers: 16 of 14949 registers' next states differ from the synthesised netlist: eco_net_3,
+        u_packet.u_status_fifo.g_entry[10].word[11], ... and 11 more
+   note: 1 registers of the final netlist have no partner: spare_034_SDFHx1_0
+
+The two mappings take different routes to bit 11 (the layout's at the driver's C input, the reference's at the
+cut net), so the reference is to be built from the layout's own patch instead of a second mapping. The mutant draw on
+the changed RTL keeps release 1.3's two survivors (25 and 106), and the extra bench of the stale-word checker was not
+in this run's configuration yet.
+
+5 Not checked here
+==================
+
+The 1.0625 GHz grade's timing run, mode B's power and a clean rebuild were not run on the ECO layout, and no
+--record or --release run was made.
+

@@ -106,23 +106,25 @@ commit fe10e66's flow, runs record 31) and of the ECO layout (commit 683c5a9, ru
 | Target | Limit | Release 1.3 | Base with spares | ECO on the base | State |
 |---|---|---|---|---|---|
 | clk_rf period, func_a | 888.89 ps, goal | 888.89 ps | 888.89 ps | 888.89 ps | met on the base |
-| Workload power, func_a at TT | 70.5 mW, goal | 69.94 mW | 70.26 mW | not measured | met on the base |
-| Standard cells' part of it | 42.4 mW, goal | 41.94 mW | 42.25 mW | not measured | met on the base |
+| Workload power, func_a at TT | 70.5 mW, goal | 69.94 mW | 70.26 mW | 70.27 mW | met |
+| Standard cells' part of it | 42.4 mW, goal | 41.94 mW | 42.25 mW | 42.26 mW | met |
 | Power, func_b with mode B's run | 35.1 mW, goal | 33.8 mW | met (`make power-mode-b`) | not measured | met on the base |
 | Setup, func_a at SS | 0 ps | +17.9 ps | +19.1 ps | -311.5 ps at the clamp pulse flops | open on the ECO |
-| Hold at FF, every mode | 0 ps | +7.9 ps | +5.4 ps | not measured | met on the base |
+| Hold at FF, every mode | 0 ps | +7.9 ps | +5.4 ps | +5.4 ps | met |
 | Slew | 0.32 ns | met | met | 0.396 ns at four spare inputs | open on the ECO |
 | Insertion delay, func_a / func_b | 350 ps | 335.4 / 336.3 ps | 325.2 / 325.3 ps | 325.3 / 325.4 ps | met |
 | Mode match; skew | 25 ps; 80 ps | 0.9; 64.3 ps | 0.2; 52.5 ps | 0.1; 52.0 ps | met |
-| Static IR drop, func_a | 2.5% a rail | 1.99% | 2.00% | not measured | met on the base |
+| Static IR drop, func_a | 2.5% a rail | 1.99% | 2.00% | 2.00% | met |
 | SLVT share | 25% of cells | 9.3% | 10.2% | 10.2% | met |
 | Spares | plan: 1% to 2% of logic, every type within reach | none | 1,296 (1.98%), reach met | 1,263 free | met |
 | Frozen base: base layers, pins, pin order, outline, ports, clock tree, held layers | no change | n/a | n/a | every item passed | met |
 | Cells added, removed, moved, resized | 0 each, goals | n/a | n/a | 0, 0, 0, 0; 74 nets rerouted | met |
 | Same function as release 1.1, STATUS bit 11 and ID bits 7:4 masked | every port, every cycle | 11 of 11 runs | 11 of 11 runs | 12 of 12 runs on the patched RTL | met |
-| Testbench of the change | every run | n/a | 11 of 11 runs | 12 of 12 runs on the patched RTL | met on RTL |
+| Testbench of the change | every run | n/a | 11 of 11 runs | 12 of 12 on the patched RTL; gate-level 24 of 24 on the ECO netlist | met |
+| Equivalence | proof | 17 of 17 jobs | sign-off equiv and rtl pass | rtl (patched RTL) 7 of 7; equiv against the reference 5 of 6 | open on the ECO |
 | Four-state reset check with the flag | no unknown output | passes | passes | passes on the patched RTL | met |
-| Whole sign-off | SIGNOFF PASS | PASS | PASS, 28 passed | open | open |
+| Mutants on the changed RTL | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | passed | passed, survivors 25 and 106 | met |
+| Whole sign-off | SIGNOFF PASS | PASS | PASS, 28 passed | FAIL, 26 passed: equiv, slack, electrical, record | open |
 
 The change takes 33 spares: 25 gates mapped from 29 copied cells, 5 buffers on its nets longer than 60 um, and
 three spare flops for the two clamp pulses and the flag. Its end points are the register word's bits 11 and 4 at the status FIFO's input, bit 11
@@ -137,8 +139,11 @@ The following stays open at release 1.4.
   saturation nets and the advance net, which takes 15.2 ps from the s_tx_tready port path. Four spare inputs see a
   slew of 0.396 ns against 0.32 ns. These stand in tb/pending. The mapping is to take the base's saturation
   selects and place each rail's gates in one cluster beside them.
-- The ECO's whole sign-off, its power, its gate-level run of the patched testbench, the mutants on the changed RTL
-  and the 1.0625 GHz grade's timing run on it are not yet recorded.
+- The ECO's equivalence run against its reference fails on register pairing: the reference, built by a second
+  mapping on the base's synthesized netlist, leaves the flag's flop without a partner and the FIFO slots' bit 11
+  registers behind it unmatched. The RTL comparison of the same layout passes, and the patched testbench passes on
+  its netlist from every start. The reference is to be built from the layout's own patch.
+- The ECO's sign-off has no record, its mode B power and the 1.0625 GHz grade's timing run on it were not run.
 - Neither layout has been rebuilt by `make signoff` in a clean clone, and `--release` has not run on either.
 - Holding M5 was not possible: about 11,000 of the base's 103,000 nets have wire on M5, every input of bit 11's
   driver among them. The change therefore uses nine masks (M1 to M5, V1 to V4).
