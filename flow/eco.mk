@@ -114,32 +114,6 @@ eco-layout: eco-route
 	  ECO_BASE_STAGE=$(ECO_BASE_STAGE) $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/final.spef
 
 # ------------------------------------------------------------------
-# Reference of the equivalence run
-# ------------------------------------------------------------------
-
-# The same mapping on the base's synthesized netlist, without a layout, so the
-# sign-off compares the layout with its own logic. A whole resynthesis of the
-# patched RTL restructures units the change does not touch.
-ECO_REFERENCE_DIR = $(ECO_DIR)/reference
-ECO_REFERENCE     = $(ECO_REFERENCE_DIR)/$(DESIGN).v
-export ECO_REFERENCE_DIR
-
-$(ECO_REFERENCE): $(ECO_STAMPS)/eco_map.sum flow/12_eco_netlist.tcl
-	@mkdir -p $(ECO_REFERENCE_DIR)
-	$(ECO_PY) map --old $(SYNTH_NETLIST) --new $(ECO_NETLIST) --old-units $(SYNTH_UNITS) --new-units $(ECO_UNITS) \
-	  --routed $(SYNTH_NETLIST) --plan $(ECO_BASE_DIR)/spare_cells.json \
-	  --lef $(LEF_FILES) --liberty $(LIB_SLOW) --spare-types "$(SPARE_MAP_CELLS)" \
-	  --flop $(firstword $(subst :, ,$(SPARE_FLOPS))) --tie $(SPARE_TIE) --clock-root $(CLOCK_ROOT_PIN) \
-	  --map-command '$(PATCH_MAP_CMD)' --reuse function --scope "$(ECO_SCOPE)" --work $(ECO_REFERENCE_DIR)/map \
-	  --tcl $(ECO_REFERENCE_DIR)/eco_patch.tcl --json $(ECO_REFERENCE_DIR)/eco_patch.json \
-	  > $(ECO_REFERENCE_DIR)/eco_map.log 2>&1 || { tail -n 30 $(ECO_REFERENCE_DIR)/eco_map.log; exit 1; }
-	$(LAYOUT_CMD) $(FLOW_SCRIPTS)/12_eco_netlist.tcl > $(ECO_REFERENCE_DIR)/12_eco_netlist.log 2>&1 || \
-	  { grep -E 'ERROR|Error' $(ECO_REFERENCE_DIR)/12_eco_netlist.log | head -n 20; exit 1; }
-
-eco-reference: $(ECO_REFERENCE)
-.PHONY: eco-reference
-
-# ------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------
 

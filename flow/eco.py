@@ -1422,8 +1422,7 @@ def map_patch(args):
     routed = logic["routed"]
 
     # Without a layout the patch goes onto the netlist as cells of their own,
-    # the reference of the equivalence run. New registers keep the patched
-    # netlist's names and cells there.
+    # and new registers keep the patched netlist's names and cells.
     if not args.def_file:
         assigned = {}
         for node, info in nodes.items():

@@ -9,7 +9,7 @@ Metal-only change of release 1.4 on the spares
 Stage reached: sign-off of the ECO layout, the change of release 1.4 (STATUS bit 11, output_clipped, and metal
 revision 1 in ID bits 7:4) carried onto the spare cells of the base of runs record 31 by `make eco-layout`, with the
 patched RTL, model, testbench and interface specification of eco/. The stages are flow/eco.py (map), 12_eco_edit and
-12_eco_route on the base's routed database, and 12_eco_netlist for the reference of the equivalence run. The figures
+12_eco_route on the base's routed database. The figures
 of sections 1 to 3 come from the ECO's own reports, those of section 4 from the sign-off.
 
 1 Runs
@@ -52,6 +52,9 @@ Run  Change                                           Result                    
      in a block of its own, the new term's last       on 35 ends, -15.2 ps on the             carries and hops between clusters 65 to 125 um
      gate an AO21 outside the mapping                 s_tx_tready port path; 4 slew misses    apart, and its taps load the saturation nets
                                                                                               and advance; listed in tb/pending
+12   gates pulled toward their latest inputs (each    36 spares; setup -232.6 ps on 5 ends,   the gates of one rail's cone still stand in
+     input weighted by its depth of logic), tried     slew met, but the s_tx_tready port      four clusters, with two buffers between; not
+     beside run 11                                    path -38.2 ps                           kept; each rail's cone goes to one cluster next
 ===  ===============================================  ======================================  ================================================
 
 Run 4 shows the router's rule::
@@ -140,7 +143,9 @@ base's synthesized netlist, leaves the flag's flop (spare_034_SDFHx1_0) without 
    note: 1 registers of the final netlist have no partner: spare_034_SDFHx1_0
 
 The two mappings take different routes to bit 11 (the layout's at the driver's C input, the reference's at the
-cut net), so the reference is to be built from the layout's own patch instead of a second mapping. The mutant draw on
+cut net). An equivalence run of its own (`--only equiv`) with the patched RTL's own synthesis as the reference then
+passed 6 of 6 in 119 s on the same layout, and the configuration now names that netlist; the second mapping and its
+stage are gone. The mutant draw on
 the changed RTL keeps release 1.3's two survivors (25 and 106), and the extra bench of the stale-word checker was not
 in this run's configuration yet.
 

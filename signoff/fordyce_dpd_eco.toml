@@ -11,11 +11,11 @@ rf_period      = "888.89"
 power_mode     = "func_a"
 power_workload = "test=workload"
 
-# The reference is the base's synthesized netlist with the same patch, so
-# that the equivalence run compares the layout with its own logic, and the
-# RTL run compares it with the patched RTL.
+# The patched RTL synthesized with the base's settings, against which the
+# equivalence run proves the layout, and the RTL run compares it with the
+# patched RTL itself.
 [files]
-synth = "build/eco/reference/fordyce_dpd.v"
+synth = "build/eco/synth/fordyce_dpd.v"
 def   = "build/eco/flow/12_eco.def"
 gds   = "build/eco/flow/final.gds"
 
