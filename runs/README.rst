@@ -53,8 +53,8 @@ Record  Stage reached               WNS, ps      TNS, ps        Hold, ps    Over
 32      ECO on M2 to M5, run 8      not timed    not timed      not timed   none      0      23,041
 32      ECO, run 10 slack check     -224.8       not taken      not taken   none      0      23,041
 32      ECO, run 11 slack check     -311.5       not taken      not taken   none      0      23,041
-32      ECO, run 11 sign-off        -311.5       -2.324 ns      +5.4        none      0      23,041
-32      ECO, run 12 slack check     -232.6       -0.499 ns      not taken   none      0      23,041
+32      ECO, run 11 sign-off        -311.5       -2,324.0       +5.4        none      0      23,041
+32      ECO, run 12 slack check     -232.6       -498.7         not taken   none      0      23,041
 ======  ==========================  ===========  =============  ==========  ========  =====  ===========
 
 Records 12, 13, 14, 16, 19 and 20 give the sign-off command's own figures, with its extraction, at SS for setup and FF for
