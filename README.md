@@ -125,6 +125,7 @@ commit fe10e66's flow, runs record 31) and of the ECO layout (commit 683c5a9, ru
 | Four-state reset check with the flag | no unknown output | passes | passes | passes on the patched RTL | met |
 | Mutants on the changed RTL | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | passed | passed, survivors 25 and 106 | met |
 | Whole sign-off | SIGNOFF PASS | PASS | PASS, 28 passed | FAIL: slack, electrical, record | open |
+| CI time | about 20 minutes | 10 minutes (36 passed) | 13 minutes (36 passed) in a clean clone of commit 17e3cdc | n/a | met |
 
 The change takes 33 spares: 25 gates mapped from 29 copied cells, 5 buffers on its nets longer than 60 um, and
 three spare flops for the two clamp pulses and the flag. Its end points are the register word's bits 11 and 4 at the status FIFO's input, bit 11
