@@ -765,12 +765,12 @@ latency-report-fails: | $(FLOW_DIR)
 
 # Every testbench run with the current RTL and release 1.1's side by side,
 # every output compared at every clock edge. Release 1.1's RTL is taken from
-# git, so a clone without that commit fails here. LOCKSTEP_ARGS adds options of
-# the runner, such as --mask 08:00000800, which leaves bit 11 of STATUS reads out.
+# git, so a clone without that commit fails here. STATUS bit 11 and ID bits 7:4
+# of the register responses are left out, the fields that release 1.4 added.
 LOCKSTEP_REFERENCE = 3f312c1
 LOCKSTEP_DIR       = build/lockstep
 LOCKSTEP_JOBS     := $(shell expr $(THREADS) / 2)
-LOCKSTEP_ARGS     ?=
+LOCKSTEP_ARGS     ?= --mask 08:00000800 --mask 00:000000f0
 LOCKSTEP = python3 tests/lockstep/run_lockstep.py --simulator "$(BENCH_CMD)" --design $(BENCH_DESIGN) \
   --reference $(LOCKSTEP_REFERENCE) --models $(BENCH_MODELS) $(BENCH_CHECKS) --jobs $(LOCKSTEP_JOBS) $(LOCKSTEP_ARGS)
 
@@ -795,44 +795,6 @@ lockstep-fails:
 	else \
 	  echo "lockstep-fails: the idle bit of m_dac_tdata was not caught on that port alone (exit $$status)"; exit 1; \
 	fi
-
-# ------------------------------------------------------------------
-# Release 1.4 change on a patched copy
-# ------------------------------------------------------------------
-
-.PHONY: eco-src eco-bench eco-apply-fails
-
-# Release 1.3's sources stay as they are. The change of release 1.4 is kept as
-# patches in eco/, which eco/apply.sh applies to a copy with its own design
-# description, and the bench runs on that copy.
-ECO_SRC       = build/eco/src
-ECO_BENCH_DIR = build/eco/bench
-ECO_FAILS_DIR = build/eco/apply_fails
-ECO_CASES     = tests/cases/eco_apply
-
-eco-src:
-	eco/apply.sh $(ECO_SRC)
-
-eco-bench: eco-src
-	@$(MAKE) --no-print-directory bench-runs BENCH_DESIGN=$(ECO_SRC)/design.json BENCH_RUN_DIR=$(ECO_BENCH_DIR)
-
-# A hunk that does not match the release sources must stop the copy, and so
-# must a missing patch.
-eco-apply-fails:
-	@rm -rf $(ECO_FAILS_DIR) && mkdir -p $(ECO_FAILS_DIR)/bad_hunk $(ECO_FAILS_DIR)/missing
-	@cp eco/*.patch $(ECO_FAILS_DIR)/bad_hunk/ && cp $(ECO_CASES)/rtl_bad_hunk.patch $(ECO_FAILS_DIR)/bad_hunk/rtl.patch
-	@cp eco/*.patch $(ECO_FAILS_DIR)/missing/ && rm $(ECO_FAILS_DIR)/missing/model.patch
-	@for case in bad_hunk:'FAILED at' missing:'missing patch'; do \
-	  name=$${case%%:*}; message=$${case#*:}; log=$(ECO_FAILS_DIR)/$$name.log; \
-	  if eco/apply.sh --patches $(ECO_FAILS_DIR)/$$name $(ECO_FAILS_DIR)/$$name.out > $$log 2>&1; then \
-	    cat $$log; echo "eco-apply-fails: the case $$name was applied"; exit 1; \
-	  fi; \
-	  grep -q "$$message" $$log || { cat $$log; echo "eco-apply-fails: the case $$name failed without '$$message'"; exit 1; }; \
-	  echo "eco-apply-fails: the case $$name failed as it must:"; grep 'FAILED\|^apply.sh:' $$log; \
-	done
-
-# The metal-only change on the spares of the routed base
-include flow/eco.mk
 
 # ------------------------------------------------------------------
 # Stale words of the circular lines

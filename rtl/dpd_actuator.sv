@@ -22,7 +22,8 @@ module dpd_actuator #(
   input  logic                   coef_load,
   input  logic [96*SUBBANDS-1:0] coef_data,
   output logic [15:0]            y_i,
-  output logic [15:0]            y_q
+  output logic [15:0]            y_q,
+  output logic [1:0]             clipped
 );
 
   // Samples after reset that leave without correction
@@ -164,6 +165,18 @@ module dpd_actuator #(
       y_q <= 16'h8000;
     end else begin
       y_q <= sum_q[15:0];
+    end
+  end
+
+  // One pulse for each rail, loaded every cycle on the ungated clock, so that
+  // each maps onto a spare scan flop beside its own saturation. Each is high
+  // for one cycle after y takes a sample clamped on its rail.
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      clipped <= 2'b00;
+    end else begin
+      clipped[0] <= advance & correct & ((sum_i > 18'sd32767) | (sum_i < -18'sd32768));
+      clipped[1] <= advance & correct & ((sum_q > 18'sd32767) | (sum_q < -18'sd32768));
     end
   end
 

@@ -42,6 +42,7 @@ module dpd_packet #(
   input  logic                   pass_done,
   input  logic                   pass_discard,
   input  logic                   capture_discard,
+  input  logic [1:0]             clipped,
   input  logic [31:0]            gain_used
 );
 
@@ -67,7 +68,7 @@ module dpd_packet #(
   localparam logic [7:0] ADDR_PASSES   = 8'h09;
   localparam logic [7:0] ADDR_GAIN_EST = 8'h0a;
 
-  localparam logic [31:0] ID_VALUE    = 32'h4450_0100 + 32'(SUBBANDS);
+  localparam logic [31:0] ID_VALUE    = 32'h4450_0110 + 32'(SUBBANDS);
   localparam logic [6:0]  LMS_RESET   = 7'h74;
   localparam logic [31:0] GAIN_RESET  = 32'h0000_4000;
 
@@ -118,6 +119,7 @@ module dpd_packet #(
   logic         response_dropped;
   logic         packet_error;
   logic         capture_discarded;
+  logic         output_clipped;
   logic [15:0]  passes_applied;
   logic [15:0]  passes_discarded;
   logic [31:0]  register_word;
@@ -309,6 +311,16 @@ module dpd_packet #(
     end
   end
 
+  // The clamp flag takes the sticky form in a block of its own, so that the
+  // counters beside the other flags keep their clock gating.
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      output_clipped <= 1'b0;
+    end else begin
+      output_clipped <= (|clipped) | (output_clipped & ~clear_sticky);
+    end
+  end
+
   // ------------------------------------------------------------------
   // Register readback
   // ------------------------------------------------------------------
@@ -324,7 +336,8 @@ module dpd_packet #(
       ADDR_NCO1:     register_word = (SUBBANDS == 2) ? {8'd0, nco[SUBBANDS-1]} : 32'd0;
       ADDR_LMS:      register_word = {25'd0, lms};
       ADDR_GAIN:     register_word = gain;
-      ADDR_STATUS:   register_word = {21'd0, capture_discarded, packet_error, response_dropped, 5'd0, bank_full, pass_busy};
+      ADDR_STATUS:   register_word = {20'd0, output_clipped, capture_discarded, packet_error, response_dropped, 5'd0,
+                                      bank_full, pass_busy};
       ADDR_PASSES:   register_word = {passes_discarded, passes_applied};
       ADDR_GAIN_EST: register_word = gain_used;
       default:       register_word = '0;

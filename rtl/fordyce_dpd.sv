@@ -128,6 +128,7 @@ module fordyce_dpd #(
   logic                    pass_discard;
   logic                    capture_discard;
   logic [31:0]             gain_used;
+  logic [1:0]              clipped;
 
   // ------------------------------------------------------------------
   // Clocks, resets and port gating
@@ -226,7 +227,8 @@ module fordyce_dpd #(
     .coef_load    (act_load),
     .coef_data    (act_coef),
     .y_i          (y_i),
-    .y_q          (y_q)
+    .y_q          (y_q),
+    .clipped      (clipped)
   );
 
   dpd_dac_out u_dac_out (
@@ -420,6 +422,7 @@ module fordyce_dpd #(
     .pass_done       (pass_done),
     .pass_discard    (pass_discard),
     .capture_discard (capture_discard),
+    .clipped         (clipped),
     .gain_used       (gain_used)
   );
 

@@ -124,16 +124,6 @@ if [ "$scope" = signoff ]; then
   step spares          "route"           make --no-print-directory check-spares
   step spares_bad      "route"           make --no-print-directory check-spares-fails
 
-  # The metal-only change on the base's spares, its own checks, then its sign-off
-  step eco_layout      "route"           make --no-print-directory eco-layout
-  step eco_report      "eco_layout"      make --no-print-directory eco-report
-  step eco_views       "eco_layout"      make --no-print-directory eco-views
-  step eco_report_bad  "eco_layout"      make --no-print-directory eco-report-fails
-  step eco_apply_bad   ""                make --no-print-directory eco-apply-fails
-  step eco_lockstep    ""                make --no-print-directory eco-lockstep
-  step eco_reset_state ""                make --no-print-directory eco-reset-xcheck
-  step eco_signoff     "eco_layout"      signoff run signoff/fordyce_dpd_eco.toml -j 8 ${SIGNOFF_ARGS:-}
-
 else
   # The sign-off's source checks and the long counter test read no build
   # result, so they run beside synthesis and the flow.

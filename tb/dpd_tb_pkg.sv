@@ -31,7 +31,8 @@ package dpd_tb_pkg;
   localparam logic [7:0] REG_PASSES   = 8'h09;
   localparam logic [7:0] REG_GAIN_EST = 8'h0A;
 
-  localparam logic [31:0] ID_VALUE = 32'h4450_0101;
+  // Metal revision 1 in bits 7:4, one subband
+  localparam logic [31:0] ID_VALUE = 32'h4450_0111;
 
   // Actuator coefficients, 16 bits for term k and rail r at [16*(2k+r) +: 16]
   typedef logic [95:0] coef16_t;
