@@ -12,6 +12,7 @@ module dpd_capture (
   input  logic         obs_beat,
   input  logic         cfg_beat,
   input  logic         act_load,
+  input  logic         pass_active,
   input  logic         cfg_identify,
   input  logic         capture_request,
   input  logic         cfg_gain_track,
@@ -61,6 +62,8 @@ module dpd_capture (
   logic                   window_first;
   logic                   window_last;
   logic                   pending;
+  logic                   closing;
+  logic                   pass_held;
   logic                   fill_bank;
   logic                   pipeline_active;
   logic                   estimate_busy;
@@ -97,7 +100,10 @@ module dpd_capture (
   // Arm, settle and window
   // ------------------------------------------------------------------
 
-  assign armed         = (cfg_identify | pending) & ~bank_full[fill_bank];
+  // A window arms only once the previous pass has stored or been discarded,
+  // because that pass's coefficient load would void a capture taken during it.
+  assign pass_held     = closing | (|bank_full) | pass_active;
+  assign armed         = (cfg_identify | pending) & ~bank_full[fill_bank] & ~pass_held;
   assign settle_end    = (count == ({1'b0, cfg_align} + 9'd63));
   assign window_sample = armed & qualify & window;
   assign window_first  = (count == 9'd0);
@@ -157,7 +163,7 @@ module dpd_capture (
   end
 
   assign basis_en     = pipeline_active;
-  assign capture_busy = pipeline_active | estimate_busy;
+  assign capture_busy = pipeline_active | estimate_busy | pending | closing | (|bank_full);
 
   // ------------------------------------------------------------------
   // Error and loop gain
@@ -224,8 +230,10 @@ module dpd_capture (
       write_index <= '0;
       write_bank  <= 1'b0;
       bank_full   <= '0;
+      closing     <= 1'b0;
     end else begin
       write_index <= write_valid ? write_index + 9'd1 : 9'd0;
+      closing     <= (window_sample & window_last) | (closing & ~write_end);
       if (window_sample & window_first) begin
         write_bank <= fill_bank;
       end

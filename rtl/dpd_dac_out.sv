@@ -13,8 +13,7 @@ module dpd_dac_out (
   output logic        advance,
   output logic [31:0] m_dac_tdata,
   output logic        m_dac_tvalid,
-  input  logic        m_dac_tready,
-  output logic        dac_empty
+  input  logic        m_dac_tready
 );
 
   // Advances that bring the first accepted sample to stage 35
@@ -25,6 +24,7 @@ module dpd_dac_out (
   logic       push;
   logic       pop;
   logic       head_valid;
+  logic       head_offered;
   logic       tail_valid;
   logic [1:0] count;
   logic [1:0] count_next;
@@ -42,19 +42,24 @@ module dpd_dac_out (
   // The advance looks only at free space, never at m_dac_tready, so a sink
   // that waits for TVALID before raising TREADY still receives data.
   assign push       = advance & primed;
-  assign pop        = head_valid & m_dac_tready;
+  assign pop        = head_offered & m_dac_tready;
   assign count      = {1'b0, head_valid} + {1'b0, tail_valid};
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
+  // While run is low the word offered when the ports closed stays offered
+  // until it is taken, and the step still in flight fills the buffer without
+  // an offer.
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      advance    <= 1'b0;
-      head_valid <= 1'b0;
-      tail_valid <= 1'b0;
+      advance      <= 1'b0;
+      head_valid   <= 1'b0;
+      head_offered <= 1'b0;
+      tail_valid   <= 1'b0;
     end else begin
-      advance    <= run & in_valid_next & (count_next < 2'd2);
-      head_valid <= (count_next != 2'd0);
-      tail_valid <= (count_next == 2'd2);
+      advance      <= run & in_valid_next & (count_next < 2'd2);
+      head_valid   <= (count_next != 2'd0);
+      head_offered <= run ? (count_next != 2'd0) : (head_offered & ~m_dac_tready);
+      tail_valid   <= (count_next == 2'd2);
     end
   end
 
@@ -104,7 +109,6 @@ module dpd_dac_out (
   end
 
   assign m_dac_tdata  = head;
-  assign m_dac_tvalid = head_valid;
-  assign dac_empty    = ~head_valid;
+  assign m_dac_tvalid = head_offered;
 
 endmodule

@@ -235,8 +235,10 @@ module dpd_gain_estimate (
   // Gain in use
   // ------------------------------------------------------------------
 
+  // The soft reset drops the estimate in the same edge, so that a read in the
+  // next cycle already returns GAIN.
   always_ff @(posedge clk) begin
-    gain_used <= (cfg_gain_track & estimate_valid) ? estimate : cfg_gain;
+    gain_used <= (cfg_gain_track & estimate_valid & ident_rst_n) ? estimate : cfg_gain;
   end
 
 endmodule

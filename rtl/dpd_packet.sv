@@ -129,11 +129,16 @@ module dpd_packet #(
 
   logic [255:0] set_buffer;
   logic         set_buffer_free;
-  logic         write_waiting;
+  logic         write_assembled;
+  logic [5:0]   assembled_state;
+  logic         write_held;
+  logic         write_unissued;
+  logic         write_move;
+  logic         write_acked;
   logic [5:0]   write_state;
   logic         read_waiting;
   logic [5:0]   read_state;
-  logic         read_first;
+  logic [1:0]   read_ahead;
   logic         pick_read;
   logic         issue_read;
   logic         issue_write;
@@ -350,13 +355,17 @@ module dpd_packet #(
   // Coefficient set access
   // ------------------------------------------------------------------
 
-  // Set accesses go to the store in packet order. One write can wait in
-  // the assembly buffer and one read can wait for the read buffer, while
-  // one request is held on the port until its acknowledge.
-  assign set_buffer_free = ~write_waiting | issue_write;
-  assign pick_read       = read_waiting & (read_first | ~write_waiting);
+  // Set accesses go to the store in packet order. A complete write moves
+  // from the assembly buffer to the write data register, which holds it
+  // until its acknowledge, so a second write can be assembled behind it.
+  // One read can wait for the read buffer, behind read_ahead writes.
+  assign write_acked     = coef_req & coef_ack & coef_we;
+  assign write_unissued  = write_held & ~(coef_req & coef_we);
+  assign write_move      = write_assembled & (~write_held | write_acked);
+  assign set_buffer_free = ~write_assembled | write_move;
+  assign pick_read       = read_waiting & (read_ahead == 2'd0);
   assign issue_read      = ~coef_req & pick_read & (fill_count == 4'd0);
-  assign issue_write     = ~coef_req & write_waiting & ~pick_read;
+  assign issue_write     = ~coef_req & write_held & ~pick_read;
   assign read_done       = coef_req & coef_ack & ~coef_we;
 
   // A register response needs the second write port of the FIFO, so a fill
@@ -368,13 +377,15 @@ module dpd_packet #(
     if (!rst_core_n) begin
       coef_req      <= 1'b0;
       coef_we       <= 1'b0;
-      coef_addr     <= '0;
-      write_waiting <= 1'b0;
-      write_state   <= '0;
-      read_waiting  <= 1'b0;
-      read_state    <= '0;
-      read_first    <= 1'b0;
-      fill_count    <= '0;
+      coef_addr       <= '0;
+      write_assembled <= 1'b0;
+      assembled_state <= '0;
+      write_held      <= 1'b0;
+      write_state     <= '0;
+      read_waiting    <= 1'b0;
+      read_state      <= '0;
+      read_ahead      <= '0;
+      fill_count      <= '0;
     end else begin
       if (issue_write || issue_read) begin
         coef_req  <= 1'b1;
@@ -385,19 +396,27 @@ module dpd_packet #(
       end
 
       if (set_complete) begin
-        write_waiting <= 1'b1;
-        write_state   <= packet_address[5:0];
-        read_first    <= read_waiting & ~issue_read;
-      end else if (issue_write) begin
-        write_waiting <= 1'b0;
+        write_assembled <= 1'b1;
+        assembled_state <= packet_address[5:0];
+      end else if (write_move) begin
+        write_assembled <= 1'b0;
+      end
+
+      if (write_move) begin
+        write_held  <= 1'b1;
+        write_state <= assembled_state;
+      end else if (write_acked) begin
+        write_held <= 1'b0;
       end
 
       if (read_set_accept) begin
         read_waiting <= 1'b1;
         read_state   <= packet_address[5:0];
-        read_first   <= ~(write_waiting & ~issue_write);
+        read_ahead   <= {1'b0, write_unissued & ~issue_write} + {1'b0, write_assembled};
       end else if (issue_read) begin
         read_waiting <= 1'b0;
+      end else if (issue_write && read_ahead != 2'd0) begin
+        read_ahead <= read_ahead - 2'd1;
       end
 
       if (read_done) begin
@@ -421,7 +440,7 @@ module dpd_packet #(
 
   dpd_clock_gate u_wdata_gate (
     .clk         (clk),
-    .enable      (issue_write),
+    .enable      (write_move),
     .test_enable (scan_en),
     .gated_clk   (wdata_clk)
   );

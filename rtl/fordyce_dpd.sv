@@ -52,7 +52,6 @@ module fordyce_dpd #(
 
   logic                    tx_ready;
   logic                    dac_valid;
-  logic                    dac_empty;
   logic                    sts_valid;
 
   logic [15:0]             x_i;
@@ -158,7 +157,7 @@ module fordyce_dpd #(
 
   assign obs_beat = s_obs_tvalid & s_obs_tready & ~s_obs_tuser;
   assign cfg_beat = s_obs_tvalid & s_obs_tready & s_obs_tuser;
-  assign drained  = dac_empty & ~sts_valid;
+  assign drained  = ~dac_valid & ~sts_valid;
 
   // Scan chains are stitched in the layout.
   assign scan_out = 8'h00;
@@ -242,8 +241,7 @@ module fordyce_dpd #(
     .advance       (advance),
     .m_dac_tdata   (m_dac_tdata),
     .m_dac_tvalid  (dac_valid),
-    .m_dac_tready  (m_dac_tready),
-    .dac_empty     (dac_empty)
+    .m_dac_tready  (m_dac_tready)
   );
 
   // ------------------------------------------------------------------
@@ -292,6 +290,7 @@ module fordyce_dpd #(
     .obs_beat        (obs_beat),
     .cfg_beat        (cfg_beat),
     .act_load        (act_load),
+    .pass_active     (analysis_busy | (|dec_full) | lms_busy),
     .cfg_identify    (cfg_identify),
     .capture_request (capture_request),
     .cfg_gain_track  (cfg_gain_track),
@@ -417,7 +416,7 @@ module fordyce_dpd #(
     .coef_wdata      (coef_wdata),
     .coef_ack        (coef_ack),
     .coef_rdata      (coef_rdata),
-    .pass_busy       (capture_busy | analysis_busy | lms_busy),
+    .pass_busy       (capture_busy | analysis_busy | (|dec_full) | lms_busy),
     .bank_full       (bank_full),
     .pass_done       (pass_done),
     .pass_discard    (pass_discard),
