@@ -13,7 +13,8 @@ module dpd_clock (
   output logic clk,
   output logic rst_core_n,
   output logic rst_sync_n,
-  output logic run
+  output logic run,
+  output logic run_next
 );
 
   localparam int REOPEN_CYCLES = 16;
@@ -129,6 +130,11 @@ module dpd_clock (
   );
 
   assign selected_open = select_core ? bb_open : rf_open;
+
+  // The output streams follow the ports in the same edge, so that no new word
+  // is offered once the ports have closed.
+  assign run_next = (state == RUNNING) ? (select_core == running_select) :
+                    (state == REOPEN) && (select_core == running_select) && (reopen_count == 4'(REOPEN_CYCLES - 1));
 
   // Switch sequence
   // The ports close first, offered words are handed over, and only then is the old gate

@@ -7,6 +7,7 @@ module dpd_dac_out (
   input  logic        scan_en,
   input  logic        rst_core_n,
   input  logic        run,
+  input  logic        run_next,
   input  logic        in_valid_next,
   input  logic [15:0] y_i,
   input  logic [15:0] y_q,
@@ -46,7 +47,7 @@ module dpd_dac_out (
   assign count      = {1'b0, head_valid} + {1'b0, tail_valid};
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
-  // While run is low the word offered when the ports closed stays offered
+  // While the ports are closed the word offered when they closed stays offered
   // until it is taken, and the step still in flight fills the buffer without
   // an offer.
   always_ff @(posedge clk) begin
@@ -58,7 +59,7 @@ module dpd_dac_out (
     end else begin
       advance      <= run & in_valid_next & (count_next < 2'd2);
       head_valid   <= (count_next != 2'd0);
-      head_offered <= run ? (count_next != 2'd0) : (head_offered & ~m_dac_tready);
+      head_offered <= run_next ? (count_next != 2'd0) : (head_offered & ~m_dac_tready);
       tail_valid   <= (count_next == 2'd2);
     end
   end

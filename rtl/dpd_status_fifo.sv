@@ -6,7 +6,7 @@ module dpd_status_fifo (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        rst_core_n,
-  input  logic        run,
+  input  logic        run_next,
 
   input  logic        header_write,
   input  logic [31:0] header_word,
@@ -112,8 +112,8 @@ module dpd_status_fifo (
   // Control registers
   // ------------------------------------------------------------------
 
-  // While run is low the head word stays offered until it is taken, and no
-  // further word is offered.
+  // While the ports are closed the head word stays offered until it is taken,
+  // and no further word is offered.
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       used      <= '0;
@@ -122,7 +122,7 @@ module dpd_status_fifo (
     end else begin
       used      <= used_next;
       valid     <= valid_next;
-      sts_valid <= run ? valid_next[0] : (sts_valid & ~m_sts_tready);
+      sts_valid <= run_next ? valid_next[0] : (sts_valid & ~m_sts_tready);
     end
   end
 

@@ -44,6 +44,7 @@ module fordyce_dpd #(
   logic                    rst_sync_n;
   logic                    ident_rst_n;
   logic                    run;
+  logic                    run_next;
   logic                    drained;
   logic                    advance;
   logic                    in_valid_next;
@@ -144,7 +145,8 @@ module fordyce_dpd #(
     .clk        (clk),
     .rst_core_n (rst_core_n),
     .rst_sync_n (rst_sync_n),
-    .run        (run)
+    .run        (run),
+    .run_next   (run_next)
   );
 
   assign ident_rst_n = rst_sync_n & ~soft_reset;
@@ -235,6 +237,7 @@ module fordyce_dpd #(
     .scan_en       (scan_en),
     .rst_core_n    (rst_sync_n),
     .run           (run),
+    .run_next      (run_next),
     .in_valid_next (in_valid_next),
     .y_i           (y_i),
     .y_q           (y_q),
@@ -391,7 +394,7 @@ module fordyce_dpd #(
     .clk             (clk),
     .scan_en         (scan_en),
     .rst_core_n      (rst_sync_n),
-    .run             (run),
+    .run_next        (run_next),
     .cfg_beat        (cfg_beat),
     .obs_data        (s_obs_tdata),
     .obs_last        (s_obs_tlast),
