@@ -91,7 +91,13 @@
    "+test=clock_switch",
    "+test=state_slots",
    "+test=wide",
-   "+test=clipped"
+   "+test=clipped",
+   "+test=switch_offer",
+   "+test=write_sets",
+   "+test=capture_kept",
+   "+test=identify_rate",
+   "+test=gain_soft_reset",
+   "+test=pass_busy"
   ]
  },
  "spec": "doc/interface.rst",

@@ -23,6 +23,7 @@ module fordyce_dpd_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_WAIT   = 2;
   localparam int READY_LOW    = 3;
+  localparam int READY_SWITCH = 4;
 
   localparam int EVENT_COEF   = 0;
   localparam int EVENT_FREQ   = 1;
@@ -304,6 +305,7 @@ module fordyce_dpd_tb;
   // Flow control model of the main path
   bit          flow_in_valid;
   bit          flow_advance;
+  bit          flow_held;
   int          flow_count;
   int          flow_steps;
 
@@ -317,6 +319,12 @@ module fordyce_dpd_tb;
   logic [32:0] sts_last_word;
   logic [31:0] sts_packet [$];
   int          sts_packets;
+
+  // Clock switch watch and responses filed by their own tag
+  bit          switch_watch      = 1'b0;
+  bit          switch_waiting    = 1'b0;
+  bit          switch_status     = 1'b0;
+  bit          sts_keyed         = 1'b0;
 
   // ------------------------------------------------------------------
   // Checker state (one epoch runs from one rst_n assertion to the next)
@@ -401,6 +409,8 @@ module fordyce_dpd_tb;
   logic [7:0]  expect_addr   [$];
   logic [31:0] response_data [256][9];
   bit          response_done [256];
+  logic [31:0] response_head [256];
+  int          response_size [256];
 
   // ------------------------------------------------------------------
   // Observation stream
@@ -784,6 +794,13 @@ module fordyce_dpd_tb;
     if (n_out > n_in) fail($sformatf("output sample %0d left before its input arrived", n_out - 1));
   endfunction
 
+  // The offer on m_dac follows the ports in the same cycle, while the step follows them one cycle
+  // late. While they are closed only the word offered in the cycle before and not taken then stays
+  // offered, and the others wait for the ports to reopen.
+  function automatic bit flow_offer(bit run);
+    return run ? flow_count != 0 : flow_held;
+  endfunction
+
   // The first 35 steps after reset leave nothing in the output buffer
   function automatic void flow_update(bit load, bit pop, bit run);
     bit in_valid_next;
@@ -791,6 +808,7 @@ module fordyce_dpd_tb;
     push          = flow_advance && flow_steps >= PIPE_STAGES;
     in_valid_next = load || (flow_in_valid && !flow_advance);
     if (flow_advance && flow_steps < PIPE_STAGES) flow_steps++;
+    flow_held     = flow_offer(run) && !pop;
     flow_count    = flow_count + int'(push) - int'(pop);
     flow_advance  = run && in_valid_next && flow_count < 2;
     flow_in_valid = in_valid_next;
@@ -808,6 +826,7 @@ module fordyce_dpd_tb;
     n_computed        = 0;
     flow_in_valid     = 1'b0;
     flow_advance      = 1'b0;
+    flow_held         = 1'b0;
     flow_count        = 0;
     flow_steps        = 0;
     cur_coef          = '0;
@@ -841,6 +860,15 @@ module fordyce_dpd_tb;
     int          length;
     sts_packets++;
     header = sts_packet[0];
+    if (sts_keyed) begin
+      tag = header[23:16];
+      for (int w = 1; w < sts_packet.size() && w < 10; w++) response_data[tag][w - 1] = sts_packet[w];
+      response_head[tag] = header;
+      response_size[tag] = sts_packet.size();
+      response_done[tag] = 1'b1;
+      sts_packet.delete();
+      return;
+    end
     if (expect_tag.size() == 0) begin
       fail($sformatf("unexpected response packet, header %08h, %0d words", header, sts_packet.size()));
       sts_packet.delete();
@@ -864,6 +892,8 @@ module fordyce_dpd_tb;
   endfunction
 
   function automatic void bench_tick();
+    bit          ports_open;
+    bit          dac_offer;
     bit          dac_ready;
     bit          dac_hs;
     bit          sts_ready;
@@ -891,9 +921,23 @@ module fordyce_dpd_tb;
                      s_obs_tready === 1'b1 && (!flow_in_valid || flow_advance), s_obs_tready, flow_in_valid,
                      flow_advance));
     end
-    if (rst_n && m_dac_tvalid !== (flow_count != 0)) begin
-      fail($sformatf("m_dac_tvalid is %b with %0d words in the output buffer by the flow model", m_dac_tvalid,
-                     flow_count));
+    ports_open = s_obs_tready === 1'b1;
+    dac_offer  = flow_offer(ports_open);
+    if (rst_n && m_dac_tvalid !== dac_offer) begin
+      fail($sformatf("m_dac_tvalid is %b; the flow model gives %b with %0d words in the output buffer%s",
+                     m_dac_tvalid, dac_offer, flow_count, ports_open ? "" : " and the ports closed"));
+    end
+
+    // No new word on m_dac or m_sts while the ports are closed for a clock switch
+    if (switch_watch && rst_n && !ports_open) begin
+      if (m_dac_tvalid === 1'b1 && !(dac_last_valid && !dac_last_handshake)) begin
+        fail($sformatf("m_dac offers a new word %08h while the ports are closed for a clock switch", m_dac_tdata));
+      end
+      if (m_sts_tvalid === 1'b1 && !(sts_last_valid && !sts_last_handshake)) begin
+        fail($sformatf("m_sts offers a new word %08h while the ports are closed for a clock switch", m_sts_tdata));
+      end
+      if (flow_count > int'(dac_offer)) switch_waiting = 1'b1;
+      if (m_sts_tvalid === 1'b1) switch_status = 1'b1;
     end
 
     // Converter sink
@@ -910,6 +954,9 @@ module fordyce_dpd_tb;
           if (dac_wait > 0) dac_wait--;
           else dac_ready = 1'b1;
         end
+      end
+      READY_SWITCH: begin
+        dac_ready = (ports_open || flow_held) && (chance(dac_ready_percent) || dac_stall >= dac_max_stall);
       end
       default: begin
         dac_ready = chance(dac_ready_percent) || dac_stall >= dac_max_stall;
@@ -1003,7 +1050,7 @@ module fordyce_dpd_tb;
     end
 
     // Flow control model: next state from this cycle's handshakes
-    flow_update(tx_hs, dac_hs, s_obs_tready === 1'b1);
+    flow_update(tx_hs, dac_hs, ports_open);
 
     // Log for the identification model
     if (epoch_tick < MAX_TICKS) begin
@@ -1390,6 +1437,32 @@ module fordyce_dpd_tb;
     words = '{header(OP_COMMAND, next_tag(), bits)};
     send_words(words);
   endtask
+
+  // Packets queued without waiting follow each other one word a cycle
+  function automatic void queue_words(logic [31:0] words [$]);
+    foreach (words[w]) cfg_queue.push_back({w == words.size() - 1, words[w]});
+    cfg_pushed += words.size();
+  endfunction
+
+  task automatic wait_accepted();
+    int waited;
+    waited = 0;
+    while (cfg_accepted < cfg_pushed && waited < 4000) begin
+      wait_raw(1);
+      waited++;
+    end
+    if (cfg_accepted < cfg_pushed) fail("queued configuration words not accepted within 4000 cycles");
+  endtask
+
+  // Every tick from the first on carries a configuration word
+  function automatic void check_back_to_back(int first, int count, string name);
+    for (int t = first; t < first + count; t++) begin
+      if (t >= MAX_TICKS || !log_cfg[t]) begin
+        fail($sformatf("%s: no configuration word in cycle %0d of %0d..%0d", name, t, first, first + count - 1));
+        return;
+      end
+    end
+  endfunction
 
   function automatic set_t random_set(int magnitude);
     set_t set;
@@ -2877,6 +2950,405 @@ module fordyce_dpd_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: offers on m_dac and m_sts during a clock switch
+  // ------------------------------------------------------------------
+
+  // Switches under traffic, each with a readback in flight. The converter takes only the word
+  // offered when the ports closed, so a second offered word holds the switch.
+  task automatic offer_switches(int count, string name, inout bit select, inout int switches, inout int waiting,
+                                inout int status);
+    for (int turn = 0; turn < count; turn++) begin
+      wait_ticks(random_range(150, 250));
+      switch_waiting = 1'b0;
+      switch_status  = 1'b0;
+      select         = !select;
+      fork
+        if (turn % 2 == 0) check_set(6'd1);
+        else check_reg(REG_ID, ID_VALUE);
+        begin
+          wait_raw(random_range(0, 12));
+          switch_source(select);
+        end
+      join
+      switches++;
+      if (switch_waiting) waiting++;
+      if (switch_status) status++;
+      if (error_count > 0) begin
+        fail($sformatf("%s: switch %0d failed, the remaining switches are skipped", name, turn));
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_switch_offer();
+    bit select;
+    int switches;
+    int waiting;
+    int status;
+    start_run(SOURCE_RF, 1'b0, 1'b0);
+    write_set(6'd1, random_set(30000));
+    write_reg(REG_STATE, 32'd1);
+    select       = 1'b0;
+    switches     = 0;
+    waiting      = 0;
+    status       = 0;
+    switch_watch = 1'b1;
+
+    // Input in every cycle, converter ready in 40% of cycles
+    tx_enable         = 1'b1;
+    dac_policy        = READY_SWITCH;
+    dac_ready_percent = 40;
+    dac_max_stall     = 6;
+    sts_policy        = READY_RANDOM;
+    sts_ready_percent = 50;
+    offer_switches(8, "random converter", select, switches, waiting, status);
+
+    // Input in half the cycles, converter ready whenever the ports are open
+    if (error_count == 0) begin
+      tx_gap_percent    = 50;
+      dac_ready_percent = 100;
+      offer_switches(12, "ready converter", select, switches, waiting, status);
+    end
+    $display("[%0t] switch_offer: in %0d switches a word waited without an offer in %0d, m_sts was offered in %0d",
+             $time, switches, waiting, status);
+    if (error_count == 0 && (waiting < 2 || status < 2)) fail("switch_offer: fewer than 2 switches of each case");
+    switch_watch = 1'b0;
+    dac_policy   = READY_ALWAYS;
+    drain(150);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: WRITE_SET packets back to back
+  // ------------------------------------------------------------------
+
+  // Queued packets, with the model kept in packet order
+  logic [7:0]  burst_tags   [$];
+  logic [5:0]  burst_states [$];
+  set_t        burst_sets   [$];
+  int          burst_words;
+
+  function automatic void queue_state(logic [5:0] state);
+    queue_words('{header(OP_WRITE_REG, next_tag(), REG_STATE), 32'(state)});
+    reg_state   = 32'(state);
+    burst_words += 2;
+  endfunction
+
+  function automatic void queue_read_set(logic [5:0] state);
+    logic [7:0] tag;
+    tag = next_tag();
+    queue_words('{header(OP_READ_SET, tag, 8'(state))});
+    burst_tags.push_back(tag);
+    burst_states.push_back(state);
+    burst_sets.push_back(store_word[state]);
+    burst_words += 1;
+  endfunction
+
+  function automatic void queue_write_set(logic [5:0] state);
+    logic [31:0] words [$];
+    set_t        set;
+    set = random_set(524287);
+    words = '{header(OP_WRITE_SET, next_tag(), 8'(state))};
+    for (int w = 0; w < 8; w++) words.push_back(set[32 * w +: 32]);
+    queue_words(words);
+    store_word[state]  = set;
+    store_known[state] = 1'b1;
+    store_valid[state] = 1'b1;
+    burst_words += 9;
+  endfunction
+
+  // Each response of the burst against the model; a missing one must have been dropped for room
+  task automatic judge_burst(string name);
+    int          first;
+    int          missing;
+    logic [31:0] status;
+    set_t        set;
+    first = header_tick[burst_tags[0]] - 8;
+    wait_accepted();
+    wait_raw(200);
+    sts_keyed = 1'b0;
+    missing   = 0;
+    foreach (burst_tags[r]) begin
+      if (!response_done[burst_tags[r]]) begin
+        missing++;
+        continue;
+      end
+      for (int w = 0; w < 8; w++) set[32 * w +: 32] = response_data[burst_tags[r]][w];
+      if (response_head[burst_tags[r]] !== header(OP_READ_SET, burst_tags[r], 8'(burst_states[r])) ||
+          response_size[burst_tags[r]] != 9) begin
+        fail($sformatf("%s: response header %08h with %0d words to READ_SET %0d", name,
+                       response_head[burst_tags[r]], response_size[burst_tags[r]], burst_states[r]));
+      end else if (set !== burst_sets[r]) begin
+        fail($sformatf("%s: READ_SET %0d, read %0d of the burst, returned %h, expected %h", name, burst_states[r], r,
+                       set, burst_sets[r]));
+      end
+    end
+    read_reg(REG_STATUS, status);
+    if (status[9] !== 1'b0) fail($sformatf("%s: STATUS reads %08h, packet_error set by legal packets", name, status));
+    if (status[8] !== (missing > 0)) begin
+      fail($sformatf("%s: STATUS reads %08h with %0d of %0d READ_SET responses missing", name, status, missing,
+                     burst_tags.size()));
+    end
+    $display("[%0t] %s: %0d words, %0d of %0d READ_SET responses dropped for room", $time, name, burst_words,
+             missing, burst_tags.size());
+    command(8'h04);
+  endtask
+
+  function automatic void start_burst();
+    burst_tags.delete();
+    burst_states.delete();
+    burst_sets.delete();
+    burst_words = 0;
+    sts_keyed   = 1'b1;
+  endfunction
+
+  task automatic run_write_sets();
+    int choice;
+    start_run(SOURCE_RF, 1'b0, 1'b0);
+    stop_other_source();
+    tx_enable = 1'b1;
+    drain(100);
+
+    // Correction stays off, so the loads of the burst leave the output unchanged
+    for (int s = 0; s < 8; s++) write_set(6'(s), random_set(524287));
+    settle_checker(4000);
+    wait_raw(50);
+
+    // A WRITE_SET whose first data word meets the previous one still waiting for the store
+    start_burst();
+    queue_state(6'd2);
+    queue_read_set(6'd2);
+    queue_state(6'd2);
+    queue_read_set(6'd2);
+    queue_state(6'd0);
+    queue_read_set(6'd0);
+    queue_write_set(6'd0);
+    queue_state(6'd5);
+    queue_read_set(6'd5);
+    queue_write_set(6'd5);
+    queue_write_set(6'd3);
+    wait_accepted();
+    check_back_to_back(header_tick[burst_tags[0]] - 2, burst_words, "filed burst");
+    judge_burst("filed burst");
+    for (int s = 0; s < 8; s++) check_set(6'(s));
+
+    // Storms of legal packets on eight states, mostly reads followed by writes
+    for (int storm = 0; storm < 8; storm++) begin
+      start_burst();
+      queue_read_set(6'(random_range(0, 7)));
+      for (int p = 0; p < 6; p++) begin
+        choice = random_range(0, 3);
+        if (choice == 0) queue_state(6'(random_range(0, 7)));
+        if (choice != 3) queue_read_set(6'(random_range(0, 7)));
+        queue_write_set(6'(random_range(0, 7)));
+        if (choice == 2) queue_write_set(6'(random_range(0, 7)));
+      end
+      wait_accepted();
+      check_back_to_back(header_tick[burst_tags[0]], burst_words, $sformatf("storm %0d", storm));
+      judge_burst($sformatf("storm %0d", storm));
+    end
+    for (int s = 0; s < 8; s++) check_set(6'(s));
+    drain(100);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: a capture request during a pass
+  // ------------------------------------------------------------------
+
+  // ALIGN stays 0 and no word is sent while the passes run
+  task automatic run_capture_kept();
+    logic [31:0] status;
+    start_run(SOURCE_RF, 1'b0, 1'b0);
+    stop_other_source();
+    write_reg(REG_GAIN, INVERSE_GAIN);
+    wait_raw(60);
+    tx_enable = 1'b1;
+    drain(200);
+
+    // Second request while the first pass is in its analysis
+    command(8'h02);
+    wait_ticks(64 + CAPTURE_LEN + 300);
+    read_reg(REG_STATUS, status);
+    if (status[0] !== 1'b1 || status[2:1] == 2'b00) begin
+      fail($sformatf("capture_kept: STATUS reads %08h after the first capture, a pass in flight expected", status));
+    end
+    command(8'h02);
+    wait_ticks(12500);
+    check_reg(REG_PASSES, 32'h0000_0002);
+    check_reg(REG_STATUS, 32'h0, 32'h0000_0407);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: passes under CONTROL.identify
+  // ------------------------------------------------------------------
+
+  task automatic run_identify_rate();
+    logic [31:0] passes;
+    start_run(SOURCE_RF, 1'b0, 1'b0);
+    stop_other_source();
+    write_reg(REG_GAIN, INVERSE_GAIN);
+    wait_raw(60);
+    tx_enable = 1'b1;
+    drain(200);
+
+    // No other word for 30,000 cycles
+    write_reg(REG_CONTROL, 32'h2);
+    wait_ticks(30000);
+    read_reg(REG_PASSES, passes);
+    $display("[%0t] identify_rate: %0d passes applied and %0d discarded in 30000 cycles", $time, passes[15:0],
+             passes[31:16]);
+    if (passes[15:0] < 16'd5) fail($sformatf("identify_rate: PASSES reads %08h, at least 5 applied expected", passes));
+    if (passes[31:16] != 16'd0) fail($sformatf("identify_rate: PASSES reads %08h, none discarded expected", passes));
+    write_reg(REG_CONTROL, 32'h0);
+    drain(100);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: GAIN_EST read right after a soft reset
+  // ------------------------------------------------------------------
+
+  localparam logic [31:0] SOFT_RESET_GAIN = 32'hA7D8_9524;
+
+  task automatic run_gain_soft_reset();
+    int          first;
+    logic [7:0]  command_tag;
+    logic [7:0]  tag;
+    logic [31:0] estimate;
+    start_run(SOURCE_RF, 1'b0, 1'b0);
+    stop_other_source();
+    write_reg(REG_ALIGN, 32'(obs_delay));
+    write_reg(REG_GAIN, SOFT_RESET_GAIN);
+    write_reg(REG_CONTROL, 32'h4);
+    wait_raw(60);
+    tx_enable = 1'b1;
+    drain(200);
+
+    // One pass, then the estimate in use
+    first = epoch_tick;
+    command(8'h02);
+    wait_ticks(6000);
+    check_reg(REG_PASSES, 32'h0000_0001);
+    read_reg(REG_GAIN_EST, estimate);
+    if (estimate === SOFT_RESET_GAIN) fail("gain_soft_reset: GAIN_EST still reads GAIN after the pass");
+    if (find_gain_window(estimate, first, epoch_tick - CAPTURE_LEN) < 0) begin
+      fail($sformatf("gain_soft_reset: GAIN_EST %08h matches the estimate of no capture window", estimate));
+    end
+
+    // Soft reset and the read as the next word
+    command_tag = next_tag();
+    tag         = next_tag();
+    expect_response(OP_READ_REG, tag, REG_GAIN_EST);
+    queue_words('{header(OP_COMMAND, command_tag, 8'h01)});
+    queue_words('{header(OP_READ_REG, tag, REG_GAIN_EST)});
+    wait_accepted();
+    if (header_tick[tag] != header_tick[command_tag] + 1) begin
+      fail($sformatf("gain_soft_reset: read in cycle %0d, soft reset in cycle %0d", header_tick[tag],
+                     header_tick[command_tag]));
+    end
+    wait_response(tag);
+    if (response_data[tag][0] !== SOFT_RESET_GAIN) begin
+      fail($sformatf("gain_soft_reset: GAIN_EST read as the next word after a soft reset is %08h, GAIN %08h expected",
+                     response_data[tag][0], SOFT_RESET_GAIN));
+    end
+    wait_raw(20);
+    check_reg(REG_GAIN_EST, SOFT_RESET_GAIN);
+    drain(100);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: STATUS.pass_busy over a whole pass
+  // ------------------------------------------------------------------
+
+  // One pass with STATUS read as the next word after the request, and then in every second cycle
+  // of the given phase from the end of the capture until bit 0 has read 0 twenty times
+  task automatic busy_pass(int phase);
+    int          request;
+    int          busy_reads;
+    int          idle_reads;
+    int          idle_from;
+    int          waited;
+    logic [7:0]  command_tag;
+    logic [7:0]  tag;
+    logic [7:0]  pending [$];
+    logic [31:0] status;
+    logic [31:0] passes;
+    read_reg(REG_PASSES, passes);
+    wait_ticks(50);
+    command_tag = next_tag();
+    tag         = next_tag();
+    expect_response(OP_READ_REG, tag, REG_STATUS);
+    queue_words('{header(OP_COMMAND, command_tag, 8'h02)});
+    queue_words('{header(OP_READ_REG, tag, REG_STATUS)});
+    wait_accepted();
+    wait_response(tag);
+    request = header_tick[command_tag];
+    if (header_tick[tag] != request + 1 || response_data[tag][0][0] !== 1'b1) begin
+      fail($sformatf("pass_busy: STATUS read in cycle %0d after the request in cycle %0d is %08h", header_tick[tag],
+                     request, response_data[tag][0]));
+    end
+
+    // Reads from the end of the capture
+    while (epoch_tick < request + int'(reg_align[7:0]) + 64 + CAPTURE_LEN + 60 || (epoch_tick + 1) % 2 != phase)
+      wait_raw(1);
+    busy_reads = 0;
+    idle_reads = 0;
+    idle_from  = -1;
+    waited     = 0;
+    while (idle_reads < 20 && waited < 8000) begin
+      if (waited % 2 == 0) begin
+        tag = next_tag();
+        expect_response(OP_READ_REG, tag, REG_STATUS);
+        queue_words('{header(OP_READ_REG, tag, REG_STATUS)});
+        pending.push_back(tag);
+      end
+      wait_raw(1);
+      waited++;
+      while (pending.size() > 0 && response_done[pending[0]]) begin
+        tag    = pending.pop_front();
+        status = response_data[tag][0];
+        if (header_tick[tag] % 2 != phase) begin
+          fail($sformatf("pass_busy: read in cycle %0d, off its phase", header_tick[tag]));
+        end
+        if (status[0]) begin
+          busy_reads++;
+
+          // A gap is reported once, and the reads go on looking for the end of the pass
+          if (idle_from >= 0) begin
+            fail($sformatf("pass_busy: STATUS bit 0 reads 1 in cycle %0d after 0 in cycle %0d, %0d cycles after %s",
+                           header_tick[tag], idle_from, idle_from - request, "the request"));
+            idle_reads = 0;
+            idle_from  = -1;
+          end
+        end else begin
+          idle_reads++;
+          if (idle_from < 0) idle_from = header_tick[tag];
+        end
+      end
+    end
+    wait_accepted();
+    wait_raw(20);
+    $display("[%0t] pass_busy, phase %0d: bit 0 read 1 %0d times, then 0 from cycle %0d, %0d cycles after %s", $time,
+             phase, busy_reads, idle_from, idle_from - request, "the request");
+    if (busy_reads == 0 || idle_reads < 20) begin
+      fail($sformatf("pass_busy: %0d reads of 1 and %0d of 0", busy_reads, idle_reads));
+    end
+    check_reg(REG_PASSES, passes + 32'h1);
+    check_reg(REG_STATUS, 32'h0, 32'h0000_0407);
+  endtask
+
+  task automatic run_pass_busy();
+    start_run(SOURCE_RF, 1'b0, 1'b0);
+    stop_other_source();
+    write_reg(REG_ALIGN, 32'(obs_delay));
+    write_reg(REG_GAIN, INVERSE_GAIN);
+    wait_raw(60);
+    tx_enable = 1'b1;
+    drain(200);
+    busy_pass(0);
+    busy_pass(1);
+    drain(100);
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection and verdict
   // ------------------------------------------------------------------
 
@@ -2929,6 +3401,12 @@ module fordyce_dpd_tb;
       "state_slots":  run_state_slots();
       "wide":         run_wide();
       "clipped":      run_clipped();
+      "switch_offer":    run_switch_offer();
+      "write_sets":      run_write_sets();
+      "capture_kept":    run_capture_kept();
+      "identify_rate":   run_identify_rate();
+      "gain_soft_reset": run_gain_soft_reset();
+      "pass_busy":       run_pass_busy();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
