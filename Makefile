@@ -758,19 +758,20 @@ latency-report-fails: | $(FLOW_DIR)
 	done
 
 # ------------------------------------------------------------------
-# Lockstep against release 1.1
+# Lockstep against release 1.4
 # ------------------------------------------------------------------
 
 .PHONY: lockstep lockstep-fails
 
-# Every testbench run with the current RTL and release 1.1's side by side,
-# every output compared at every clock edge. Release 1.1's RTL is taken from
-# git, so a clone without that commit fails here. STATUS bit 11 and ID bits 7:4
-# of the register responses are left out, the fields that release 1.4 added.
-LOCKSTEP_REFERENCE = 3f312c1
+# Every testbench run with the current RTL and release 1.4's side by side,
+# every output compared at every clock edge, so that a later change that must
+# keep the function is held to it. Release 1.4's RTL is taken from git, so a
+# clone without that commit fails here. LOCKSTEP_ARGS adds options of the
+# runner, such as --mask 08:00000800, which leaves bit 11 of STATUS reads out.
+LOCKSTEP_REFERENCE = 77c0f21
 LOCKSTEP_DIR       = build/lockstep
 LOCKSTEP_JOBS     := $(shell expr $(THREADS) / 2)
-LOCKSTEP_ARGS     ?= --mask 08:00000800 --mask 00:000000f0
+LOCKSTEP_ARGS     ?=
 LOCKSTEP = python3 tests/lockstep/run_lockstep.py --simulator "$(BENCH_CMD)" --design $(BENCH_DESIGN) \
   --reference $(LOCKSTEP_REFERENCE) --models $(BENCH_MODELS) $(BENCH_CHECKS) --jobs $(LOCKSTEP_JOBS) $(LOCKSTEP_ARGS)
 

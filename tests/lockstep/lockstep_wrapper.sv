@@ -61,7 +61,7 @@ module fordyce_dpd #(
     .*
   );
 
-  r11_fordyce_dpd #(
+  ref_fordyce_dpd #(
     .SUBBANDS (SUBBANDS)
   ) u_reference (
     .*,

@@ -19,7 +19,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent.parent
 WRAPPER = Path(__file__).resolve().parent / "lockstep_wrapper.sv"
 CANDIDATE_PREFIX = "dut_"
-REFERENCE_PREFIX = "r11_"
+REFERENCE_PREFIX = "ref_"
 SHOWN_MISMATCHES = 4
 
 RESULT_LINE = re.compile(r"LOCKSTEP (PASS|FAIL): (\d+) mismatches at (\d+) edges "
