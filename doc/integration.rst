@@ -147,12 +147,20 @@ rst_n may be asserted at any time. It closes both clock gates at once, so the co
 s_tx_tready, s_obs_tready, m_dac_tvalid and m_sts_tvalid low until the ports open again. The neighbours need no reset
 order of their own with the block, because no handshake can complete while these are low.
 
-The release is taken by a two-flop synchronizer in each source's domain. The source that clk_sel selects must
-therefore be running when rst_n rises, and a change of clk_sel after the release is a clock switch (section 4.2). The
-gate of that source opens after the release passes its synchronizer, the core leaves reset two core cycles later, and
-the ports open 16 core cycles after the gate. A neighbour can transfer in the first cycle in which the block's TREADY
-is high, and m_sts_tlast is 0 whenever m_sts_tvalid is 0. With test_mode at 1 the reset synchronizers are bypassed and
-rst_n reaches the clear pins directly, within one scan_clk cycle.
+The release is taken by a two-flop synchronizer in each source's domain. The source that clk_sel selects must therefore
+be running when rst_n rises. s_tx_tready and s_obs_tready rise after the 22nd rising edge of that source after the
+release, or the 23rd when the release falls within the setup window of an edge, and a neighbour can transfer in the
+first cycle in which the block's TREADY is high (Fordyce-DPD interface specification, section 6). m_sts_tlast is 0
+whenever m_sts_tvalid is 0. With test_mode at 1 the reset synchronizers are bypassed and rst_n reaches the clear pins
+directly, within one scan_clk cycle.
+
+clk_sel must not change from the rise of rst_n until the ports have opened. A change in the first 8 ns after the rise
+can open both source gates for good or leave the switch waiting with the ports closed. A change while rst_n is asserted
+is harmless, and a change after the ports have opened is a clock switch (section 4.2).
+
+A source that clk_sel does not select and that has not run since power-up must be held low. Its clock gate's latch keeps
+its power-up state while the source stands high, because rst_n does not clear the latch. A latch that powers up open
+then holds the tree root high, and the ports never open, whatever rst_n does.
 
 4.2 Clock switch
 ----------------
@@ -172,10 +180,15 @@ m_dac and m_sts accept a word already offered within       16 clk_rf (15.1 ns)  
 =========================================================  ======================  ======================
 
 The new source must run from the change on because its gate opens only after its own synchronizers see the old gate
-closed. The ports close two core cycles after clk_sel changes and reopen 16 cycles of the new source after its gate
-opens, and in that time crest reduction and the feedback path see TREADY low and must hold their words. A switch also
-discards a capture in progress, which the next capture window replaces. The conditions apply with test_mode at 0 only.
-With test_mode at 1 both gates are held open and the core runs from scan_clk.
+closed. Transfers are still made at the first three core edges after clk_sel changes, and TREADY falls after the third.
+m_dac and m_sts then offer only the words that they offered before that edge, and the core acknowledges once neither has
+an offered word pending. The ports reopen after the 22nd edge of the new source that follows the fourth edge of the old
+source after the last of those handshakes, or after the third core edge when none was pending, one edge more when the
+new source's synchronizer resolves late. The waiting words are offered again from the cycle in which the ports reopen,
+and the main path first steps one cycle later (Fordyce-DPD interface specification, section 7). While the ports are
+closed, crest reduction and the feedback path see TREADY low and must hold their words. A switch also discards a capture
+in progress, which the next capture window replaces. The conditions apply with test_mode at 0 only. With test_mode at 1
+both gates are held open and the core runs from scan_clk.
 
 4.3 Test mode
 -------------

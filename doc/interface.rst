@@ -81,17 +81,19 @@ clamping to N-bit two's complement.
    the previous sample.
 #. Weighting with the three complex coefficients w_k (16 bits a rail, value code / 2^13):
    u = sat16((sum_k w_k*phi_k + 2^8) >> 9), complex products exact.
-#. Mix down with the numerically controlled oscillator of the subband: phase P(n) = n*F mod 2^24, where n counts accepted
-   samples from the core reset and F is the subband's frequency word. The table index is P[23:14]; the table holds
-   floor(32767*cos(2*pi*i/1024) + 0.5) and the same for sine.
+#. Mix down with the numerically controlled oscillator of the subband: phase P(0) = 0 and P(n) = P(n-1) + F mod 2^24,
+   where n counts accepted samples from the core reset and F is the subband's frequency word in force at the step that
+   adds it. That step is S(n - 22) of section 4.3, so a newly written NCO0 or NCO1 word first enters P(n) for the first
+   sample n whose cycle S(n - 22) follows the handshake of the WRITE_REG's data word. The table index is P[23:14]; the
+   table holds floor(32767*cos(2*pi*i/1024) + 0.5) and the same for sine.
    vi = sat16((ui*cos + uq*sin + 2^14) >> 15), vq = sat16((uq*cos - ui*sin + 2^14) >> 15).
 #. Low-pass filter with 23 fixed taps h, symmetric, with h[0] to h[11] equal to -83, -159, -210, -168, 43, 480, 1153, 2010,
    2933, 3765, 4344 and 4552 (sum 32768): lp(m) = sat16((sum_k h[k]*v(m+11-k) + 2^14) >> 15).
 #. Mix up with the phase P(m) that mixed sample m down:
    zi = sat16((lpi*cos - lpq*sin + 2^14) >> 15), zq = sat16((lpq*cos + lpi*sin + 2^14) >> 15).
 
-The filter passes the subband within 1 dB up to 0.034 of the sample rate from its center and attenuates by at least
-40 dB beyond 0.127 of the sample rate, so carrier energy outside the subband does not enter the correction.
+The filter's response is 1.03 dB down at 0.034 of the sample rate from the subband's center and at least 40 dB down
+beyond 0.127 of the sample rate, so carrier energy outside the subband does not enter the correction.
 
 3 Identification
 ================
@@ -102,28 +104,43 @@ The filter passes the subband within 1 dB up to 0.034 of the sample rate from it
 A pass captures 512 consecutive observation samples with their aligned inputs, filters the basis terms and the error
 into each subband, decimates by four and fits an increment to the applied coefficients. The stored set of the captured
 state becomes the applied set plus the increment, and the actuator loads it at once. A pass runs whenever
-CONTROL.identify is 1, and once for each capture request.
+CONTROL.identify is 1, and otherwise on a capture request. A request that arrives while another is still waiting for its
+window merges with it, so four requests back to back give one pass. A capture window arms only when no pass is in
+flight, that is after the previous pass's store or discard. The capture's tail, a full capture bank, the analysis, a
+full decimated bank and the LMS all count as in flight. A request made during a pass is kept and served by the first
+window after that pass's store or discard. The two capture banks are filled in turn, and a capture never overlaps the
+analysis of the previous one.
 
-Each main path step writes the input sample that is one step short of the final sum into the alignment delay. The
-observation sample of a data beat is paired with the input sample written by the (D + 1)-th most recent step before
-the beat's cycle, where D is the ALIGN register (0 to 255). The error is
+Step S(k) (section 4.3) writes sample k, the sample that it moves into the actuator's output register, into the
+alignment delay. The observation sample of a data beat is paired with the input sample written by the (D + 1)-th most
+recent step before the beat's cycle, where D is the ALIGN register (0 to 255). The error is
 
     e = sat16(((H*y + 2^13) >> 14) - x)
 
-with the complex inverse loop gain H (16 bits a rail, value code / 2^14). H is the GAIN register until a capture has
-produced an estimate with CONTROL.gain_track set. The estimate over the captured pairs is
-``H = sum(x*conj(y)) * 2^14 / sum(|y|^2)``, truncated toward zero and saturated to 16 bits a rail. It is used from the next
-capture on. Scaling the observation by 1/G, and not the input by G, makes the fitted increment independent of the loop
+with the complex inverse loop gain H (16 bits a rail, value code / 2^14). Every complete capture window produces an
+estimate over its pairs, whatever CONTROL.gain_track is: ``sum(x*conj(y)) * 2^14 / sum(|y|^2)``, truncated toward zero
+and saturated to 16 bits a rail. A capture whose sum of ``|y|^2`` is zero leaves the estimate as it was. H is the latest
+estimate while CONTROL.gain_track is 1 and an estimate has been produced since the last rst_n or soft reset, and the
+GAIN register otherwise. An estimate is ready only after its own capture, so it acts from the next capture on. A soft
+reset drops the estimate in its own cycle, and a READ_REG of GAIN_EST as the next word after the soft reset COMMAND
+returns GAIN. Scaling the observation by 1/G, and not the input by G, makes the fitted increment independent of the loop
 phase.
 
 3.2 Capture window
 ------------------
 
 A capture waits for D + 64 qualifying cycles and then takes 512 qualifying cycles. A cycle qualifies when it carries an
-observation data beat and a main path step, and no configuration word, coefficient load, soft reset or clock switch.
-Any other cycle restarts the wait, and a window that was already running is counted as discarded. The window latches
-the power and temperature state and the coefficient load count. A new coefficient set of any origin therefore never
-meets a capture taken with the old one.
+observation data beat and a main path step, and no configuration word, coefficient load, soft reset or clock switch. Any
+other cycle restarts the wait. The window runs from the cycle after the wait's last qualifying cycle, and from there a
+cycle that does not qualify discards it. The window latches the power and temperature state and the coefficient load
+count. A new coefficient set of any origin therefore never meets a capture taken with the old one.
+
+STATUS bit 10 is set by discarded capture windows only, and each discarded window adds one to PASSES bits 31:16. A pass
+discarded after its capture (section 3.3) counts in PASSES bits 31:16 alone. A soft reset counts a running window as
+discarded, and a pass that it stops after the capture is counted nowhere. A discard shows in STATUS bit 10 and in PASSES
+to a READ_REG handshaked two or more cycles after the cycle that caused it. A clear handshaked in that cycle or the next
+leaves bit 10 set. A READ_REG of STATUS as the next word after a COMMAND that both clears and discards a window
+therefore reads bit 10 as 0, and later reads return it as 1.
 
 3.3 Analysis and update
 -----------------------
@@ -151,20 +168,23 @@ over the 128 samples, with a step of 2^-s. For a decimated sample with terms a_k
     r  = sat18((sum_k dw_k*a_k + e*2^21 + 2^18) >> 19)
     dw_k <- sat24(dw_k - ((r*conj(a_k) + 2^(2+s)) >> (3+s)))
 
-The residual of a sample is formed with the increments that include the updates of all samples up to four before it.
-The new stored set is sat20(stored + ((dw + 8) >> 4)) per rail, where stored is zero for a state that has never been
-written. The actuator takes sat16((set + 8) >> 4) of each value.
+The residual of a sample is formed with the increments that include the updates of all samples up to four before it. The
+lag counts across the boundary between iterations, which follow each other without a pause. A pass takes NCO0 and NCO1
+as they stand when its analysis starts, and LMS as it stands when its iterations start. Both moments fall between the
+end of its capture and its store. The new stored set is sat20(stored + ((dw + 8) >> 4)) per rail, where stored is zero
+for a state that has never been written. The actuator takes sat16((set + 8) >> 4) of each value.
 
 A pass is discarded, and nothing is stored, when a coefficient load happened after its capture window began.
 
 3.4 Coefficient sets
 --------------------
 
-The store holds 64 sets, one for each power and temperature state, in 256-bit words. Each value is 20 bits, value
-code / 2^17, at bit offset 20*(6s + 2k + r) for subband s, term k (0 for the cubic, 1 for the fifth-order and 2 for the
-lagged cubic term) and rail r (0 for I). Bits 255 to 240 are zero. A WRITE_SET or an LMS store marks the set valid. A set that has never
-been written since reset is invalid, and selecting its state loads zero coefficients. With one subband, an LMS store
-keeps the subband-1 fields of the stored word.
+The store holds 64 sets, one for each power and temperature state, in 256-bit words. Each value is 20 bits, value code /
+2^17, at bit offset 20*(6s + 2k + r) for subband s, term k (0 for the cubic, 1 for the fifth-order and 2 for the lagged
+cubic term) and rail r (0 for I). An LMS store writes bits 255 to 240 as zero, and a WRITE_SET writes them as given. A
+WRITE_SET or an LMS store marks the set valid. A set that has never been written since reset is invalid. Selecting its
+state loads zero coefficients, and a READ_SET of it returns undefined words. With one subband, an LMS store keeps the
+subband-1 fields of the stored word, and writes them as zero into an invalid set.
 
 4 Configuration and responses
 =============================
@@ -172,9 +192,10 @@ keeps the subband-1 fields of the stored word.
 4.1 Packets
 -----------
 
-Configuration words ride on s_obs with s_obs_tuser set, and s_obs_tlast ends a packet. Observation data beats may
-fall between the words of a packet. The header word holds the opcode in bits 31 to 28, a tag in bits 23 to 16 and an
-address in bits 7 to 0, and the other bits are zero. The opcodes are listed in the following table.
+Configuration words ride on s_obs with s_obs_tuser set, and s_obs_tlast ends a packet. s_obs_tlast is ignored on a data
+beat. Observation data beats may fall between the words of a packet. The header word holds the opcode in bits 31 to 28,
+a tag in bits 23 to 16 and an address in bits 7 to 0, and the other bits are zero. The opcodes are listed in the
+following table.
 
 ======  ==========  =================================  =========================
 Opcode  Name        Words after the header             Response
@@ -189,10 +210,16 @@ Opcode  Name        Words after the header             Response
                     bit 2 clear the sticky flags
 ======  ==========  =================================  =========================
 
-A packet of the wrong length or with an unknown opcode is dropped and sets STATUS.packet_error. A response repeats
-the opcode, tag and address of its request in the same fields, and m_sts_tlast marks its last word. Responses wait in
-a 16-word status FIFO, which holds the longest response. A read request whose whole response does not fit in the free
-space is dropped and sets STATUS.response_dropped. The observation stream is never stalled for a response.
+A packet of the wrong length or with an unknown opcode is dropped and sets STATUS.packet_error. In WRITE_SET and
+READ_SET the state is address bits 5:0. A response repeats the opcode, tag and whole address of its request in the same
+fields, and m_sts_tlast marks its last word. A COMMAND with bits 0 and 1 both set makes the soft reset and drops the
+capture request. Responses wait in a 16-word status FIFO, which holds the longest response. A read request whose whole
+response does not fit in the free space is dropped and sets STATUS.response_dropped. The observation stream is never
+stalled for a response.
+
+A complete WRITE_SET moves from the assembly buffer to the write data register, which holds it until the store
+acknowledges it, so a second WRITE_SET assembles behind it and back-to-back WRITE_SETs are not dropped. A READ_SET waits
+behind the writes that came before it, and every set access reaches the store in packet order.
 
 4.2 Registers
 -------------
@@ -219,6 +246,13 @@ Address  Name       Fields                                                      
                     captures discarded
 0x0A     GAIN_EST   read only: the inverse gain in use, laid out as GAIN
 =======  =========  ===========================================================  ============
+
+STATUS bit 0 is 1 from a capture request, or from the arming of a window under CONTROL.identify, until the store or
+discard of that pass, with no gap. A READ_REG of STATUS handshaked as the next word after the request's COMMAND already
+returns it as 1. With CONTROL.identify at 1 it reads 0 in one cycle between passes, the cycle after the store or
+discard. Bit 1 + b is set when a capture's last sample has been written to bank b and cleared when the analysis has read
+that bank. Captures fill banks 0 and 1 in turn, from bank 0 after rst_n or a soft reset. Both PASSES counts wrap at
+2^16.
 
 4.3 Output clamp flag
 ---------------------
@@ -279,7 +313,8 @@ A write to the current state's set                 The store is written and the 
                                                    which restarts any capture and discards a running pass.
 A STATE change during a pass                       The new state's set loads at once and the pass is discarded.
 A STATE change while identification is idle        The new state's set loads at once, zero if untrained.
-A capture request during a pass                    Kept, and served by the next capture window.
+A capture request during a pass                    Kept, and served by the first window after that pass's store
+                                                   or discard.
 A readback with m_sts_tready held low              Responses queue in the FIFO; a request whose response does
                                                    not fit is dropped and flagged.
 A configuration word inside a capture window       The window is discarded and restarted.
@@ -295,26 +330,41 @@ Two configuration packets back to back             Served in order.
 ========
 
 rst_n resets the whole block. It closes both clock gates at once, so the core clock stops, and forces s_tx_tready,
-s_obs_tready, m_dac_tvalid and m_sts_tvalid low while it is asserted. After release the selected source's gate opens,
-the core leaves reset two core cycles later, and the ports open 16 core cycles after the gate. A transfer can be made in
-the first cycle in which s_tx_tready or s_obs_tready is high. Registers return to their reset values, the stored sets
-become invalid and the actuator coefficients become zero. From the core's release on, m_sts_tlast is 0 whenever
-m_sts_tvalid is 0, while m_dac_tdata and m_sts_tdata are undefined until their TVALID rises. The soft reset command
-acts as section 5 says.
+s_obs_tready, m_dac_tvalid and m_sts_tvalid low while it is asserted. With the release of rst_n clear of a clock edge,
+s_tx_tready and s_obs_tready rise after the 22nd rising edge of the selected source that follows the release, so the
+first transfer can be made at the 23rd. A release within the setup window of an edge can take one edge more, because the
+release passes a synchronizer. With test_mode at 1 the ports open after the 20th scan_clk edge with clk_sel at 0 and
+after the 22nd with clk_sel at 1. Registers return to their reset values, the stored sets become invalid and the
+actuator coefficients become zero. From the core's release on, m_sts_tlast is 0 whenever m_sts_tvalid is 0, while
+m_dac_tdata and m_sts_tdata are undefined until their TVALID rises. The soft reset command acts as section 5 says.
 
 7 Clock switch
 ==============
 
 clk_sel selects the source. The switch runs in the following order.
 
-#. The core sees the new select after two core cycles. It stops accepting on s_tx and s_obs and offers no new word on
-   m_dac or m_sts. A word already offered keeps its TVALID and data until its handshake. A running capture is discarded.
-#. Once no offered word is pending, the core acknowledges. The old source's gate closes after it sees the acknowledge.
+#. Transfers are still made at the first three core edges after clk_sel changes, and s_tx_tready and s_obs_tready fall
+   after the third. A change within the setup window of an edge can take one edge more. From the third edge m_dac and
+   m_sts offer only the words that they offered before it, each with its TVALID and data held until its handshake. The
+   main path step in flight in the first closed cycle fills the output buffer without an offer. A running capture is
+   discarded.
+#. Once no offered word is pending on m_dac or m_sts, the core acknowledges. The old source's gate closes after it sees
+   the acknowledge.
 #. The new source's gate opens after it sees the old gate closed. The core clock then runs from the new source.
-#. The ports reopen 16 core cycles after the core first sees the new gate open.
+#. Let H be the core edge of the last handshake on m_dac or m_sts after the change, or the third core edge when no word
+   was pending. s_tx_tready and s_obs_tready rise after the 22nd edge of the new source that follows the fourth edge of
+   the old source after H, or after the 23rd when the new source's synchronizer resolves late. With clk_rf at 1.125 GHz
+   that is 23 to 24 clk_bb edges after H for a switch to clk_bb and 31 to 32 clk_rf edges after H for a switch to
+   clk_rf, one edge more for a late synchronizer.
+#. m_dac and m_sts offer their waiting words again from the cycle in which s_obs_tready rises, so m_dac_tvalid rises
+   with s_obs_tready when a word waits in the output buffer. The main path first steps one cycle after s_obs_tready
+   rises.
 
 The root carries no pulse shorter than the high phase of the active source, and no sample is lost or repeated. The
-environment must meet three conditions: clk_sel stays for at least 64 cycles of the slower source, the old source keeps
-running for 64 of its own cycles after clk_sel changes, and both sinks accept a pending word within 16 cycles.
+environment must meet four conditions: clk_sel does not change from the rise of rst_n until the ports have opened,
+clk_sel then stays for at least 64 cycles of the slower source after each change, the old source keeps running for 64 of
+its own cycles after clk_sel changes, and both sinks accept a pending word within 16 cycles. A change of clk_sel in the
+first 8 ns after the rise of rst_n can open both source gates for good or leave the switch waiting with the ports
+closed. A change while rst_n is asserted is harmless.
 
 In test mode both gates are held open and the root carries scan_clk.

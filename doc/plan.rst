@@ -59,10 +59,10 @@ drives the main path's clock gates, so no enable fans out to thousands of flops.
 buffer, and not from m_dac_tready, keeps a converter that waits for TVALID from hanging the path. Qualifying it with
 the input's valid bit keeps gaps in the input stream out of the filters, the lagged term and the oscillator.
 
-The actuator's filter delays the correction by its group delay of (N - 1)/2 cycles for N linear-phase taps, so the
-main path delay includes it and the up-mix uses the phase that mixed the centre sample down. N = 23 gives 40 dB of
-stopband beyond 0.127 of the sample rate with a passband of 0.034 of the sample rate within 1 dB. The latency from
-s_tx to m_dac is budgeted in the following table.
+The actuator's filter delays the correction by its group delay of (N - 1)/2 cycles for N linear-phase taps, so the main
+path delay includes it and the up-mix uses the phase that mixed the centre sample down. N = 23 gives 40 dB of stopband
+beyond 0.127 of the sample rate, and its response is 1.03 dB down at 0.034 of the sample rate. The latency from s_tx to
+m_dac is budgeted in the following table.
 
 ==========================================  ======
 Stage                                       Cycles
@@ -94,9 +94,9 @@ between the right set and the applied one, and forming the error as y - Gx would
 which diverges for a loop phase beyond 60 degrees.
 
 The divider takes 19 cycles a division: the sign, the first trial difference, the overflow test and 16 quotient bits.
-The estimate reaches the gain in use 51 cycles after the last window decision of a capture. The first error of the next
-capture needs it 66 cycles after that decision at the earliest, plus the alignment delay, and this bounds any stage
-added to the correlation or the divide.
+The estimate becomes the gain in use in the 50th cycle after the last window decision of a capture, 51 cycles after its
+last observation beat. The next capture arms only after the pass's store or discard, thousands of cycles later, so a
+stage added to the correlation or the divide does not delay the estimate's use.
 
 The LMS loop from increment register to increment register is budgeted in the following table.
 
@@ -127,10 +127,12 @@ Store and apply                                             50             100
 Total, limit 6,000                                          3,760          3,810
 ==========================================================  =============  =============
 
-A capture waits for the alignment delay plus 64 cycles of clean flow and is restarted by any configuration word,
-observation gap, main path stall, coefficient load, soft reset or clock switch. Every coefficient load therefore
-starts a capture afresh, and observations of an old set never enter a fit. A state change loads the state's set at
-once, or zeros for a set that was never written, and a pass that saw a load is discarded.
+A capture arms only when no pass is in flight, that is after the previous pass's store or discard, so the pass's own
+coefficient load never voids the next capture. The two capture banks are filled in turn, and a capture never overlaps
+the analysis of the previous one. A capture waits for the alignment delay plus 64 cycles of clean flow and is restarted
+by any configuration word, observation gap, main path stall, coefficient load, soft reset or clock switch. Every
+coefficient load therefore starts a capture afresh, and observations of an old set never enter a fit. A state change
+loads the state's set at once, or zeros for a set that was never written, and a pass that saw a load is discarded.
 
 3 Memories
 ==========
@@ -140,8 +142,8 @@ The eight macros at one subband are kit macros behind wrappers, as listed in the
 =============================================================  ===================  =====
 Use                                                            Macro                Count
 =============================================================  ===================  =====
-Two ping-pong 512-sample captures, 104 bits a sample           fakeram_256x128      4
-Decimated data, ping-pong, two words a decimated sample        fakeram_256x64       2 a subband
+Two capture banks of 512 samples, 104 bits a sample            fakeram_256x128      4
+Decimated data, two banks, two words a decimated sample        fakeram_256x64       2 a subband
 64 coefficient sets, one for each power and temperature state  fakeram7_64x256      1
 Alignment delay, two samples a word                            fakeregfile_128x64   1
 =============================================================  ===================  =====
@@ -189,9 +191,9 @@ clock latency, with hold checks removed.
 rst_n is asserted asynchronously and released through a two-flop synchronizer in each domain. The clock-control flops
 reset with it to both gates closed, so the core clock stops during reset. The core reset therefore forces s_tx_tready,
 s_obs_tready, m_dac_tvalid and m_sts_tvalid low through gates. After release the selected gate opens, the core leaves
-reset two core cycles later, and the ports open after 16 more cycles. Control registers take the synchronized reset
-synchronously, and datapath registers have none. A soft reset command resets the identification path and leaves the
-main path running.
+reset two core cycles later, and the ports open after the 22nd edge of the selected source that follows the release.
+Control registers take the synchronized reset synchronously, and datapath registers have none. A soft reset command
+resets the identification path and leaves the main path running.
 
 4.4 Scan
 --------
