@@ -83,21 +83,15 @@
    "+test=workload",
    "+test=mode_b",
    "+test=backpressure",
-   "+test=config",
+   "+test=config,write_sets",
    "+test=reset",
-   "+test=soft_reset",
-   "+test=power_state",
+   "+test=soft_reset,gain_soft_reset",
+   "+test=power_state,capture_kept",
    "+test=scan_clock",
-   "+test=clock_switch",
+   "+test=clock_switch,switch_offer",
    "+test=state_slots",
-   "+test=wide",
-   "+test=clipped",
-   "+test=switch_offer",
-   "+test=write_sets",
-   "+test=capture_kept",
-   "+test=identify_rate",
-   "+test=gain_soft_reset",
-   "+test=pass_busy"
+   "+test=wide,identify_rate",
+   "+test=clipped,pass_busy"
   ]
  },
  "spec": "doc/interface.rst",

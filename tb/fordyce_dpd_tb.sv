@@ -49,6 +49,9 @@ module fordyce_dpd_tb;
   // Run settings
   // ------------------------------------------------------------------
 
+  // +test takes one test or a comma-separated list, run in order in one simulation
+  string       run_name;
+  string       test_names [$];
   string       test_name;
   int          seed;
   real         period_rf;
@@ -88,30 +91,44 @@ module fordyce_dpd_tb;
   wire         m_sts_tvalid;
   logic        m_sts_tready;
 
-  initial begin
-    test_name   = "workload";
-    seed        = 1;
-    period_rf   = 0.94118;
-    period_bb   = 2.03451;
-    period_scan = 10.0;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", period_rf));
-    clk_rf = 1'b0;
-    forever #(period_rf / 2.0) clk_rf = rf_running ? ~clk_rf : 1'b0;
-  end
+  // Clocks start again at every test, in the phases of time 0. A loop of
+  // an earlier start ends at its next edge without driving it.
+  int          clock_start = 0;
 
-  initial begin
+  task automatic drive_clk_rf(int start);
+    clk_rf = 1'b0;
+    while (clock_start == start) begin
+      #(period_rf / 2.0);
+      if (clock_start == start) clk_rf = rf_running ? ~clk_rf : 1'b0;
+    end
+  endtask
+
+  task automatic drive_clk_bb(int start);
     clk_bb = 1'b0;
     #0.313;
-    forever #(period_bb / 2.0) clk_bb = bb_running ? ~clk_bb : 1'b0;
-  end
+    while (clock_start == start) begin
+      #(period_bb / 2.0);
+      if (clock_start == start) clk_bb = bb_running ? ~clk_bb : 1'b0;
+    end
+  endtask
 
-  initial begin
+  task automatic drive_scan_clk(int start);
     scan_clk = 1'b0;
     #0.717;
-    forever #(period_scan / 2.0) scan_clk = ~scan_clk;
-  end
+    while (clock_start == start) begin
+      #(period_scan / 2.0);
+      if (clock_start == start) scan_clk = ~scan_clk;
+    end
+  endtask
+
+  task automatic start_clocks();
+    clock_start++;
+    fork
+      drive_clk_rf(clock_start);
+      drive_clk_bb(clock_start);
+      drive_scan_clk(clock_start);
+    join_none
+  endtask
 
   // ------------------------------------------------------------------
   // Design under test
@@ -3352,55 +3369,188 @@ module fordyce_dpd_tb;
   // Run selection and verdict
   // ------------------------------------------------------------------
 
-  initial begin
-    random_state  = 64'h1234_5678_9ABC_DEF1;
-    error_count   = 0;
-    sample_errors = 0;
-    tick_total    = 0;
-    tick_source   = SOURCE_RF;
-    tx_number     = 0;
-    tx_handshake  = 1'b0;
-    obs_handshake = 1'b0;
-    cfg_pushed    = 0;
-    cfg_accepted  = 0;
-    sts_packets   = 0;
-    applies_seen  = 0;
-    tag_counter   = 0;
-    dac_stall     = 0;
-    dac_wait      = 0;
-    sts_stall     = 0;
-    sts_wait      = 0;
-    signal_style  = STYLE_TONES;
-    figure_samples  = -1;
-    figure_identify = -1;
-    figure_latency  = -1;
-    for (int s = 0; s < 64; s++) begin
-      store_known[s] = 1'b0;
-      store_word[s]  = '0;
-    end
-    for (int t = 0; t < 256; t++) response_done[t] = 1'b0;
+  // Bench state of time 0, put back before every test. The epoch's counters and
+  // register model are new_epoch's, which start_run calls before the first tick.
+  function automatic void initial_state();
+    reset_applied      = 1'b0;
+    rf_running         = 1'b1;
+    bb_running         = 1'b1;
+    lms_value          = 32'h04;
+    random_state       = 64'h1234_5678_9ABC_DEF1;
+    error_count        = 0;
+    sample_errors      = 0;
+    tick_source        = SOURCE_RF;
+    epoch_tick         = 0;
+    reset_seen         = 1'b0;
+    tx_number          = 0;
+    tx_handshake       = 1'b0;
+    dac_stall          = 0;
+    dac_wait           = 0;
     dac_last_valid     = 1'b0;
     dac_last_handshake = 1'b0;
+    dac_last_data      = 'x;
+    obs_handshake      = 1'b0;
+    cfg_pushed         = 0;
+    cfg_accepted       = 0;
+    sts_stall          = 0;
+    sts_wait           = 0;
     sts_last_valid     = 1'b0;
     sts_last_handshake = 1'b0;
-    reset_seen         = 1'b0;
-    build_tables();
+    sts_last_word      = 'x;
+    sts_packets        = 0;
+    switch_watch       = 1'b0;
+    switch_waiting     = 1'b0;
+    switch_status      = 1'b0;
+    sts_keyed          = 1'b0;
+    obs_rails          = 1'b0;
+    signal_style       = STYLE_TONES;
+    applies_seen       = 0;
+    resolved_tick      = 0;
+    tag_counter        = 0;
+    found_window       = 0;
+    figure_samples     = -1;
+    figure_identify    = -1;
+    figure_latency     = -1;
+    edge_high          = 0;
+    edge_low           = 0;
+    last_spike         = 0;
+    reads_judged       = 0;
+    burst_words        = 0;
+    cfg_queue.delete();
+    sts_packet.delete();
+    spike_sample.delete();
+    spike_word.delete();
+    plan_words.delete();
+    plan_expected.delete();
+    burst_tags.delete();
+    burst_states.delete();
+    burst_sets.delete();
+    for (int s = 0; s < 64; s++) begin
+      store_word[s]  = '0;
+      store_known[s] = 1'b0;
+      store_valid[s] = 1'b0;
+    end
+    for (int t = 0; t < 256; t++) response_done[t] = 1'b0;
+    clear_records();
+  endfunction
+
+  // Scoreboards, logs and model buffers; an array pattern this large breaks the Verilator build
+  function automatic void clear_records();
+    for (int n = 0; n < MAX_SAMPLES; n++) begin
+      x_in[n]        = 'x;
+      in_tick[n]     = 0;
+      cube_i[n]      = 0;
+      cube_q[n]      = 0;
+      fifth_i[n]     = 0;
+      fifth_q[n]     = 0;
+      coef_of[n]     = 'x;
+      freq_of[n]     = 'x;
+      corr_of[n]     = 1'b0;
+      phase_of[n]    = 'x;
+      down_i[n]      = 0;
+      down_q[n]      = 0;
+      y_out[n]       = 'x;
+      out_tick[n]    = 0;
+      trial_i[n]     = 0;
+      trial_q[n]     = 0;
+      trial_phase[n] = 'x;
+    end
+    for (int t = 0; t < MAX_TICKS; t++) begin
+      log_obs[t]      = 1'b0;
+      log_cfg[t]      = 1'b0;
+      log_obs_data[t] = 'x;
+      log_dac[t]      = 0;
+      log_dac_hs[t]   = 1'b0;
+      log_ready[t]    = 1'b0;
+      log_tx_ready[t] = 1'b0;
+      log_run[t]      = 1'b0;
+      log_clear[t]    = 1'b0;
+      tick_ci[t]      = 0;
+      tick_cq[t]      = 0;
+      tick_fi[t]      = 0;
+      tick_fq[t]      = 0;
+      tick_ei[t]      = 0;
+      tick_eq[t]      = 0;
+    end
+    for (int e = 0; e < MAX_EVENTS; e++) begin
+      ev_kind[e]      = 0;
+      ev_low[e]       = 0;
+      ev_high[e]      = 0;
+      ev_high_tick[e] = 0;
+      ev_high_set[e]  = 1'b0;
+      ev_choices[e]   = 0;
+      ev_freq[e]      = 'x;
+      ev_corr[e]      = 1'b0;
+      ev_apply[e]     = 1'b0;
+      ev_name[e]      = "";
+      for (int c = 0; c < 4; c++) ev_coef[e][c] = 'x;
+    end
+    for (int t = 0; t < 256; t++) begin
+      header_tick[t]   = 0;
+      response_head[t] = 'x;
+      response_size[t] = 0;
+      for (int w = 0; w < 9; w++) response_data[t][w] = 'x;
+    end
+    for (int n = 0; n < CAPTURE_LEN; n++) begin
+      capture_xi[n]   = 0;
+      capture_xq[n]   = 0;
+      capture_yi[n]   = 0;
+      capture_yq[n]   = 0;
+      pass_capture[n] = 'x;
+      wide_capture[n] = 'x;
+    end
+    for (int n = 0; n <= CAPTURE_LEN; n++) vector_buffer[n] = 'x;
+    for (int n = 0; n < 2 * DECIM_LEN; n++) begin
+      pass_words[n]     = 'x;
+      wide_decimated[n] = 'x;
+    end
+    for (int n = 0; n < WIDE_PERIOD; n++) begin
+      wide_input[n]    = 'x;
+      wide_dac[n]      = 'x;
+      wide_obs[n]      = 'x;
+      wide_expected[n] = 'x;
+    end
+    for (int index = 0; index < 7; index++) wide_config[index] = 'x;
+    for (int index = 0; index < 6; index++) begin
+      pass_delta[index]     = 0;
+      wide_increment[index] = 'x;
+    end
+  endfunction
+
+  function automatic void split_tests(string list);
+    int first;
+    first = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list.getc(index) == ",") begin
+        test_names.push_back(list.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+  endfunction
+
+  // Each test from time 0 as alone: state, clocks, random numbers and agents
+  task automatic start_test();
+    initial_state();
+    start_clocks();
     #0.001;
     random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     default_agents();
+  endtask
+
+  task automatic run_test();
     case (test_name)
-      "workload":     run_workload();
-      "mode_b":       run_mode_b();
-      "backpressure": run_backpressure();
-      "config":       run_config();
-      "reset":        run_reset();
-      "soft_reset":   run_soft_reset();
-      "power_state":  run_power_state();
-      "scan_clock":   run_scan_clock();
-      "clock_switch": run_clock_switch();
-      "state_slots":  run_state_slots();
-      "wide":         run_wide();
-      "clipped":      run_clipped();
+      "workload":        run_workload();
+      "mode_b":          run_mode_b();
+      "backpressure":    run_backpressure();
+      "config":          run_config();
+      "reset":           run_reset();
+      "soft_reset":      run_soft_reset();
+      "power_state":     run_power_state();
+      "scan_clock":      run_scan_clock();
+      "clock_switch":    run_clock_switch();
+      "state_slots":     run_state_slots();
+      "wide":            run_wide();
+      "clipped":         run_clipped();
       "switch_offer":    run_switch_offer();
       "write_sets":      run_write_sets();
       "capture_kept":    run_capture_kept();
@@ -3409,16 +3559,43 @@ module fordyce_dpd_tb;
       "pass_busy":       run_pass_busy();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
-    finish_run();
-    if (n_checked < 100) fail($sformatf("only %0d output samples checked in the last epoch", n_checked));
+  endtask
+
+  // Failed checks of the finished tests
+  int failed_checks;
+
+  initial begin
+    run_name    = "workload";
+    seed        = 1;
+    period_rf   = 0.94118;
+    period_bb   = 2.03451;
+    period_scan = 10.0;
+    void'($value$plusargs("test=%s", run_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_rf));
+    split_tests(run_name);
+    fork
+      watchdog();
+    join_none
+    failed_checks = 0;
+    tick_total    = 0;
+    build_tables();
+    foreach (test_names[index]) begin
+      test_name = test_names[index];
+      start_test();
+      run_test();
+      finish_run();
+      if (n_checked < 100) fail($sformatf("only %0d output samples checked in the last epoch", n_checked));
+      if (figure_samples >= 0) $display("FIGURE samples_per_kcycle %0d", figure_samples);
+      if (figure_identify >= 0) $display("FIGURE identify_cycles %0d", figure_identify);
+      if (figure_latency >= 0) $display("FIGURE latency_cycles %0d", figure_latency);
+      $display("%s: checked %0d output samples, %0d responses, %0d passes applied, %0d failed checks", test_name,
+               n_checked, sts_packets, applies_seen, error_count);
+      failed_checks += error_count;
+    end
     $display("FIGURE cycles %0d", tick_total);
-    if (figure_samples >= 0) $display("FIGURE samples_per_kcycle %0d", figure_samples);
-    if (figure_identify >= 0) $display("FIGURE identify_cycles %0d", figure_identify);
-    if (figure_latency >= 0) $display("FIGURE latency_cycles %0d", figure_latency);
-    $display("checked %0d output samples, %0d responses, %0d passes applied", n_checked, sts_packets,
-             applies_seen);
-    if (error_count == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL (%0d failed checks)", error_count);
+    if (failed_checks == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d failed checks)", failed_checks);
     $finish;
   end
 
@@ -3426,10 +3603,12 @@ module fordyce_dpd_tb;
   // Watchdog
   // ------------------------------------------------------------------
 
-  initial begin
-    #200000;
-    $display("BENCH FAIL (watchdog: run '%s' did not finish in 200 us)", test_name);
+  // 200 us for each test of the run
+  task automatic watchdog();
+    #(200000.0 * test_names.size());
+    $display("BENCH FAIL (watchdog: run '%s' did not finish in %0d us, test '%s' running)", run_name,
+             200 * test_names.size(), test_name);
     $finish;
-  end
+  endtask
 
 endmodule
