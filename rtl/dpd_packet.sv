@@ -134,6 +134,7 @@ module dpd_packet #(
   logic         write_held;
   logic         write_unissued;
   logic         write_move;
+  logic         write_direct;
   logic         write_acked;
   logic [5:0]   write_state;
   logic         read_waiting;
@@ -355,12 +356,14 @@ module dpd_packet #(
   // Coefficient set access
   // ------------------------------------------------------------------
 
-  // Set accesses go to the store in packet order. A complete write moves
-  // from the assembly buffer to the write data register, which holds it
-  // until its acknowledge, so a second write can be assembled behind it.
-  // One read can wait for the read buffer, behind read_ahead writes.
+  // Set accesses go to the store in packet order. A complete write goes to
+  // the write data register with its last word, or moves there from the
+  // assembly buffer once the register is free. The register holds it until
+  // its acknowledge, so a second write can be assembled behind it. One read
+  // can wait for the read buffer, behind read_ahead writes.
   assign write_acked     = coef_req & coef_ack & coef_we;
   assign write_unissued  = write_held & ~(coef_req & coef_we);
+  assign write_direct    = set_complete & (~write_held | write_acked);
   assign write_move      = write_assembled & (~write_held | write_acked);
   assign set_buffer_free = ~write_assembled | write_move;
   assign pick_read       = read_waiting & (read_ahead == 2'd0);
@@ -375,8 +378,8 @@ module dpd_packet #(
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      coef_req      <= 1'b0;
-      coef_we       <= 1'b0;
+      coef_req        <= 1'b0;
+      coef_we         <= 1'b0;
       coef_addr       <= '0;
       write_assembled <= 1'b0;
       assembled_state <= '0;
@@ -395,14 +398,17 @@ module dpd_packet #(
         coef_req <= 1'b0;
       end
 
-      if (set_complete) begin
+      if (set_complete && !write_direct) begin
         write_assembled <= 1'b1;
         assembled_state <= packet_address[5:0];
       end else if (write_move) begin
         write_assembled <= 1'b0;
       end
 
-      if (write_move) begin
+      if (write_direct) begin
+        write_held  <= 1'b1;
+        write_state <= packet_address[5:0];
+      end else if (write_move) begin
         write_held  <= 1'b1;
         write_state <= assembled_state;
       end else if (write_acked) begin
@@ -440,7 +446,7 @@ module dpd_packet #(
 
   dpd_clock_gate u_wdata_gate (
     .clk         (clk),
-    .enable      (write_move),
+    .enable      (write_direct | write_move),
     .test_enable (scan_en),
     .gated_clk   (wdata_clk)
   );
@@ -458,7 +464,7 @@ module dpd_packet #(
   end
 
   always_ff @(posedge wdata_clk) begin
-    coef_wdata <= set_buffer;
+    coef_wdata <= write_direct ? {obs_data, set_buffer[255:32]} : set_buffer;
   end
 
   always_ff @(posedge read_clk) begin
