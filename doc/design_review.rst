@@ -574,3 +574,85 @@ The reviewer worked the clamp pulse's crossing at SS (262 ps over 150 um with tw
 needed), the SLVT share (it can only fall) and the spares' power (0.014 mW of leakage at SS and 0.29 mW of clock power,
 within the 0.5 mW margin), and found no fault there. The clock power is above the plan's 0.2 mW estimate, and the plan
 now gives the reviewer's figure.
+
+9 Review of the function mends
+==============================
+
+The mends of release 1.4's function (runs record 33) change the plan's capture scheduling and the configuration
+path's write queue, so the changed plan and interface specification were reviewed by a reviewer who had no part in
+them and was given only the requirements, the plan and the interface specification. The findings are listed in the
+following table with the fix. Where the fix is text alone, the RTL already behaved as the text now says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 9.1
+     - A WRITE_SET to state s followed at once by WRITE_REG STATE = s. The queued write reaches the store one cycle
+       later than before, and the state load, which has priority, loads the old set s before the write lands.
+     - medium
+     - The last word of a WRITE_SET goes straight into the write data register when it is free. A state load can
+       still overtake a WRITE_SET that waits behind another access, which the interface specification's section 5
+       now states.
+     - bench run config,write_sets (set and state back to back)
+   * - 9.2
+     - No bound is stated on how long a complete WRITE_SET can wait. The next WRITE_SET's first data word comes two
+       cycles after the last one, and the assembly buffer must be free within the next WRITE_SET's nine words.
+     - low
+     - Not fixed. A read's fill comes from the packet unit's own read buffer, and the store port serves each
+       access in three cycles, so the reviewer's worst case found is four cycles of wait. No proof covers every
+       mix of packets, so the weakness stays listed in the README.
+     - bench run config,write_sets (storms of legal packets)
+   * - 9.3
+     - With CONTROL.identify at 1 and a request waiting, STATUS bit 0 was said both to read 0 between passes and to
+       stay 1 until the request's store.
+     - low
+     - The gap is stated for the case with no request waiting.
+     - no bench run
+   * - 9.4
+     - A soft reset after a kept request: its effect on the request and on bit 0 was not stated.
+     - medium
+     - A soft reset drops a waiting request, and bit 0 reads 0 as the next word after it.
+     - no bench run
+   * - 9.5
+     - The cycle at which a pass with a load after its capture is discarded was not stated, so the next window's
+       start, and the estimate's margin to it, could not be worked out.
+     - medium
+     - The discard takes place when the store would have come, and the next window arms after it.
+     - no bench run
+   * - 9.6
+     - A soft reset while the gain divider runs: whether the estimate in progress survives was not stated.
+     - low
+     - A soft reset drops the estimate in progress too.
+     - no bench run
+   * - 9.7
+     - The order of a READ_REG response behind a waiting READ_SET was not stated.
+     - medium
+     - Each read takes its register word and reserves its response words in the cycle after its header, so
+       responses leave in packet order.
+     - bench run config,write_sets (READ_SET responses in packet order)
+   * - 9.8
+     - The second capture and decimated banks no longer overlap any work, which the plan did not record.
+     - low
+     - The plan states it and the reason (a capture beside the analysis ends void).
+     - none needed
+   * - 9.9
+     - The pass budget's totals were 3,760 and 3,810, against a sum of 3,762 and 3,812.
+     - low
+     - Corrected.
+     - none needed
+   * - 9.10
+     - The clock switch's reopening bound named H ambiguously when the last handshake came before the third edge.
+     - low
+     - H is the later of the third core edge and the last handshake.
+     - no bench run; the bounds were counted in a simulation of 40 switches
+   * - 9.11
+     - A host that polls registers often enough discards every capture window, so no pass completes.
+     - low
+     - The interface specification gives the interval, D + 577 cycles.
+     - none; a host rule

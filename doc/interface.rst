@@ -108,8 +108,9 @@ CONTROL.identify is 1, and otherwise on a capture request. A request that arrive
 window merges with it, so four requests back to back give one pass. A capture window arms only when no pass is in
 flight, that is after the previous pass's store or discard. The capture's tail, a full capture bank, the analysis, a
 full decimated bank and the LMS all count as in flight. A request made during a pass is kept and served by the first
-window after that pass's store or discard. The two capture banks are filled in turn, and a capture never overlaps the
-analysis of the previous one.
+window after that pass's store or discard, and a soft reset drops it. A pass is timed from its first captured sample, so
+a request made early in another pass waits for that pass's store first. The two capture banks are filled in turn, and a
+capture never overlaps the analysis of the previous one.
 
 Step S(k) (section 4.3) writes sample k, the sample that it moves into the actuator's output register, into the
 alignment delay. The observation sample of a data beat is paired with the input sample written by the (D + 1)-th most
@@ -122,9 +123,9 @@ estimate over its pairs, whatever CONTROL.gain_track is: ``sum(x*conj(y)) * 2^14
 and saturated to 16 bits a rail. A capture whose sum of ``|y|^2`` is zero leaves the estimate as it was. H is the latest
 estimate while CONTROL.gain_track is 1 and an estimate has been produced since the last rst_n or soft reset, and the
 GAIN register otherwise. An estimate is ready only after its own capture, so it acts from the next capture on. A soft
-reset drops the estimate in its own cycle, and a READ_REG of GAIN_EST as the next word after the soft reset COMMAND
-returns GAIN. Scaling the observation by 1/G, and not the input by G, makes the fitted increment independent of the loop
-phase.
+reset drops the estimate, and one still being computed, in its own cycle, and a READ_REG of GAIN_EST as the next word
+after the soft reset COMMAND returns GAIN. Scaling the observation by 1/G, and not the input by G, makes the fitted
+increment independent of the loop phase.
 
 3.2 Capture window
 ------------------
@@ -133,7 +134,9 @@ A capture waits for D + 64 qualifying cycles and then takes 512 qualifying cycle
 observation data beat and a main path step, and no configuration word, coefficient load, soft reset or clock switch. Any
 other cycle restarts the wait. The window runs from the cycle after the wait's last qualifying cycle, and from there a
 cycle that does not qualify discards it. The window latches the power and temperature state and the coefficient load
-count. A new coefficient set of any origin therefore never meets a capture taken with the old one.
+count. A new coefficient set of any origin therefore never meets a capture taken with the old one. Every
+configuration word restarts the wait or discards the window, so a host that polls registers more often than once in
+D + 577 cycles keeps every capture from completing.
 
 STATUS bit 10 is set by discarded capture windows only, and each discarded window adds one to PASSES bits 31:16. A pass
 discarded after its capture (section 3.3) counts in PASSES bits 31:16 alone. A soft reset counts a running window as
@@ -174,7 +177,8 @@ as they stand when its analysis starts, and LMS as it stands when its iterations
 end of its capture and its store. The new stored set is sat20(stored + ((dw + 8) >> 4)) per rail, where stored is zero
 for a state that has never been written. The actuator takes sat16((set + 8) >> 4) of each value.
 
-A pass is discarded, and nothing is stored, when a coefficient load happened after its capture window began.
+A pass is discarded, and nothing is stored, when a coefficient load happened after its capture window began. The
+discard takes place in the cycle in which its store would have come, and the next window arms after it.
 
 3.4 Coefficient sets
 --------------------
@@ -214,8 +218,9 @@ A packet of the wrong length or with an unknown opcode is dropped and sets STATU
 READ_SET the state is address bits 5:0. A response repeats the opcode, tag and whole address of its request in the same
 fields, and m_sts_tlast marks its last word. A COMMAND with bits 0 and 1 both set makes the soft reset and drops the
 capture request. Responses wait in a 16-word status FIFO, which holds the longest response. A read request whose whole
-response does not fit in the free space is dropped and sets STATUS.response_dropped. The observation stream is never
-stalled for a response.
+response does not fit in the free space is dropped and sets STATUS.response_dropped. Each read takes its register
+word and reserves its response words in the FIFO in the cycle after its header, so responses leave in packet order. The
+observation stream is never stalled for a response.
 
 A complete WRITE_SET moves from the assembly buffer to the write data register, which holds it until the store
 acknowledges it, so a second WRITE_SET assembles behind it and back-to-back WRITE_SETs are not dropped. A READ_SET waits
@@ -249,10 +254,10 @@ Address  Name       Fields                                                      
 
 STATUS bit 0 is 1 from a capture request, or from the arming of a window under CONTROL.identify, until the store or
 discard of that pass, with no gap. A READ_REG of STATUS handshaked as the next word after the request's COMMAND already
-returns it as 1. With CONTROL.identify at 1 it reads 0 in one cycle between passes, the cycle after the store or
-discard. Bit 1 + b is set when a capture's last sample has been written to bank b and cleared when the analysis has read
-that bank. Captures fill banks 0 and 1 in turn, from bank 0 after rst_n or a soft reset. Both PASSES counts wrap at
-2^16.
+returns it as 1. With CONTROL.identify at 1 and no request waiting, it reads 0 in one cycle between passes, the cycle
+after the store or discard. A READ_REG of STATUS as the next word after a soft reset returns bit 0 as 0. Bit 1 + b is
+set when a capture's last sample has been written to bank b and cleared when the analysis has read that bank. Captures
+fill banks 0 and 1 in turn, from bank 0 after rst_n or a soft reset. Both PASSES counts wrap at 2^16.
 
 4.3 Output clamp flag
 ---------------------
@@ -311,6 +316,9 @@ State load, LMS store and configuration access     One access a cycle, in that o
 meet on the coefficient store                      request keeps its place and none is dropped.
 A write to the current state's set                 The store is written and the actuator loads the new set,
                                                    which restarts any capture and discards a running pass.
+A STATE change behind a WRITE_SET that waits       The state load goes first. When the WRITE_SET is to the new
+for the store behind another access                state, the actuator loads the old set and then the new one
+                                                   when the write lands, a few cycles later.
 A STATE change during a pass                       The new state's set loads at once and the pass is discarded.
 A STATE change while identification is idle        The new state's set loads at once, zero if untrained.
 A capture request during a pass                    Kept, and served by the first window after that pass's store
@@ -351,8 +359,8 @@ clk_sel selects the source. The switch runs in the following order.
 #. Once no offered word is pending on m_dac or m_sts, the core acknowledges. The old source's gate closes after it sees
    the acknowledge.
 #. The new source's gate opens after it sees the old gate closed. The core clock then runs from the new source.
-#. Let H be the core edge of the last handshake on m_dac or m_sts after the change, or the third core edge when no word
-   was pending. s_tx_tready and s_obs_tready rise after the 22nd edge of the new source that follows the fourth edge of
+#. Let H be the later of the third core edge after the change and the core edge of the last handshake on m_dac or
+   m_sts. s_tx_tready and s_obs_tready rise after the 22nd edge of the new source that follows the fourth edge of
    the old source after H, or after the 23rd when the new source's synchronizer resolves late. With clk_rf at 1.125 GHz
    that is 23 to 24 clk_bb edges after H for a switch to clk_bb and 31 to 32 clk_rf edges after H for a switch to
    clk_rf, one edge more for a late synchronizer.

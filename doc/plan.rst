@@ -124,15 +124,19 @@ Capture of 512 samples                                      512            512
 Analysis, two reads of 512 words                            1,100          1,100
 LMS, up to 8 iterations over 128 decimated samples          2,100          2,100
 Store and apply                                             50             100
-Total, limit 6,000                                          3,760          3,810
+Total, limit 6,000                                          3,762          3,812
 ==========================================================  =============  =============
 
 A capture arms only when no pass is in flight, that is after the previous pass's store or discard, so the pass's own
-coefficient load never voids the next capture. The two capture banks are filled in turn, and a capture never overlaps
-the analysis of the previous one. A capture waits for the alignment delay plus 64 cycles of clean flow and is restarted
-by any configuration word, observation gap, main path stall, coefficient load, soft reset or clock switch. Every
-coefficient load therefore starts a capture afresh, and observations of an old set never enter a fit. A state change
-loads the state's set at once, or zeros for a set that was never written, and a pass that saw a load is discarded.
+coefficient load never voids the next capture. The two capture banks and the two decimated banks are still filled in
+turn, but a capture never overlaps the analysis of the previous one, so the second bank of each pair no longer lets
+work overlap. A capture taken beside the analysis would end void, because the pass before it loads its coefficients after
+that capture began. Passes under CONTROL.identify then follow each other about D + 3,770 cycles apart, the pass of the
+table and the capture's wait of D + 64 cycles. A capture waits for the alignment delay plus 64 cycles of clean flow and
+is restarted by any configuration word, observation gap, main path stall, coefficient load, soft reset or clock switch.
+Every coefficient load therefore starts a capture afresh, and observations of an old set never enter a fit. A state
+change loads the state's set at once, or zeros for a set that was never written, and a pass that saw a load is
+discarded.
 
 3 Memories
 ==========
