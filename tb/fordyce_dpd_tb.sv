@@ -3060,10 +3060,8 @@ module fordyce_dpd_tb;
     burst_words += 1;
   endfunction
 
-  function automatic void queue_write_set(logic [5:0] state);
+  function automatic void queue_set(logic [5:0] state, set_t set);
     logic [31:0] words [$];
-    set_t        set;
-    set = random_set(524287);
     words = '{header(OP_WRITE_SET, next_tag(), 8'(state))};
     for (int w = 0; w < 8; w++) words.push_back(set[32 * w +: 32]);
     queue_words(words);
@@ -3071,6 +3069,10 @@ module fordyce_dpd_tb;
     store_known[state] = 1'b1;
     store_valid[state] = 1'b1;
     burst_words += 9;
+  endfunction
+
+  function automatic void queue_write_set(logic [5:0] state);
+    queue_set(state, random_set(524287));
   endfunction
 
   // Each response of the burst against the model; a missing one must have been dropped for room
@@ -3118,6 +3120,41 @@ module fordyce_dpd_tb;
     sts_keyed   = 1'b1;
   endfunction
 
+  // Packets just ahead of a WRITE_SET and STATE write pair
+  localparam int LEAD_NONE      = 0;
+  localparam int LEAD_READ_SET  = 1;
+  localparam int LEAD_WRITE_SET = 2;
+
+  // WRITE_SET to another state, then STATE write to it in the next word. In packet order the
+  // actuator goes straight to the new set, the change's only choice, so no output may show the old.
+  task automatic write_then_select(logic [5:0] state, int lead, string name);
+    set_t       set;
+    logic [5:0] other;
+    logic [7:0] state_tag;
+    write_set(state, random_set(30000));
+    settle_checker(4000);
+    wait_ticks(random_range(20, 60));
+    set = random_set(30000);
+    start_burst();
+    if (lead == LEAD_READ_SET) queue_read_set(state);
+    if (lead == LEAD_WRITE_SET) begin
+      other = 6'((int'(state) + 1) % 8);
+      if (other == reg_state[5:0]) other = 6'((int'(state) + 2) % 8);
+      queue_set(other, random_set(30000));
+    end
+    queue_set(state, set);
+    queue_state(state);
+    state_tag = 8'(tag_counter);
+    wait_accepted();
+    check_back_to_back(header_tick[state_tag] + 2 - burst_words, burst_words, name);
+    add_coef_event($sformatf("%s: WRITE_SET and STATE write to state %0d", name, state), set_to_coef(set));
+    if (lead == LEAD_READ_SET) judge_burst(name);
+    sts_keyed = 1'b0;
+    settle_checker(4000);
+    check_set(state);
+    drain(100);
+  endtask
+
   task automatic run_write_sets();
     int choice;
     start_run(SOURCE_RF, 1'b0, 1'b0);
@@ -3164,6 +3201,28 @@ module fordyce_dpd_tb;
       judge_burst($sformatf("storm %0d", storm));
     end
     for (int s = 0; s < 8; s++) check_set(6'(s));
+
+    // Correction on, moderate sets; NCO0 written after, so its switch point shows
+    for (int s = 0; s < 8; s++) write_set(6'(s), random_set(30000));
+    settle_checker(4000);
+    write_reg(REG_CONTROL, 32'h1);
+    settle_checker(4000);
+    write_reg(REG_NCO0, 32'(SUBBAND_FREQ));
+    drain(100);
+
+    // Set write and switch to its state, behind different traffic; noise input, so every sample
+    // weighted with a wrong set shows
+    signal_style = STYLE_NOISE;
+    write_then_select(6'((reg_state + 1) % 8), LEAD_NONE, "write then select");
+    write_then_select(6'((reg_state + 3) % 8), LEAD_READ_SET, "read, write then select");
+    write_then_select(6'((reg_state + 5) % 8), LEAD_WRITE_SET, "two writes then select");
+    dac_policy = READY_RANDOM;
+    write_then_select(6'((reg_state + 2) % 8), LEAD_NONE, "write then select, converter stalls");
+    dac_policy     = READY_ALWAYS;
+    tx_gap_percent = 20;
+    write_then_select(6'((reg_state + 6) % 8), LEAD_NONE, "write then select, input gaps");
+    tx_gap_percent = 0;
+    signal_style   = STYLE_TONES;
     drain(100);
   endtask
 
