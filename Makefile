@@ -768,7 +768,7 @@ latency-report-fails: | $(FLOW_DIR)
 # keep the function is held to it. Release 1.4's RTL is taken from git, so a
 # clone without that commit fails here. LOCKSTEP_ARGS adds options of the
 # runner, such as --mask 08:00000800, which leaves bit 11 of STATUS reads out.
-LOCKSTEP_REFERENCE = 77c0f21
+LOCKSTEP_REFERENCE = fc3f654
 LOCKSTEP_DIR       = build/lockstep
 LOCKSTEP_JOBS     := $(shell expr $(THREADS) / 2)
 LOCKSTEP_ARGS     ?=
