@@ -733,19 +733,15 @@ FF, within the check's bounds.
 16 Release 1.4
 ==============
 
-Release 1.4 is release 1.3's function on a new layout with spare cells, the base, and a field change carried onto the
-base's spares by metal and via layers alone (Fordyce-DPD implementation plan, section 13). The outline, the pins, the
-supply pins, the grid, the keep-outs and the placement rules are those of releases 1.0 to 1.3, so sections 1, 6 and
-10 hold unchanged, and the grades of section 15.1 hold for both layouts. The figures of this section come from the
-base of runs record 31 and the ECO layout of commit 683c5a9 (runs record 32). The ECO layout is not signed off: it
-misses setup at SS at its clamp pulse flops, so its views are for integration trials, not for tape-out.
+Release 1.4 is release 1.3's function with a field change and five mends, on a new layout with spare cells
+(Fordyce-DPD implementation plan, section 13). The outline, the pins, the supply pins, the grid, the keep-outs and the
+placement rules are those of releases 1.0 to 1.3, so sections 1, 6 and 10 hold unchanged, and the grades of section
+15.1 hold. The figures of this section come from the layout of runs record 33.
 
-16.1 Register changes
----------------------
+16.1 Changes at the ports
+-------------------------
 
-The change touches two read-only registers, as the following table gives. Every other register and every port
-behaves as in release 1.3 in every cycle, and the change's interface specification (section 4.3) gives the cycle in
-which a clamp becomes visible to a READ_REG of STATUS.
+The field change touches two read-only registers, as the following table gives.
 
 =======  =========  ===========================================================  ============
 Address  Name       Change                                                       Reset
@@ -757,49 +753,63 @@ Address  Name       Change                                                      
                     and by rst_n, kept by a soft reset
 =======  =========  ===========================================================  ============
 
+The five mends change what a neighbour sees in the following cases, each as the Fordyce-DPD interface specification
+gives it.
+
+=========================================  ==================================================================
+Case                                       Release 1.4
+=========================================  ==================================================================
+Clock switch (section 7)                   m_dac and m_sts offer no new word while the ports are closed, and
+                                           the waiting words are offered again as the ports reopen
+WRITE_SETs back to back (section 4.1)      queued and stored in packet order, never dropped; a READ_SET behind
+                                           a WRITE_SET answers one cycle later than in release 1.3
+Capture request during a pass (section 3)  served by the first window after that pass's store, so with
+                                           CONTROL.identify at 1 passes follow each other without overlap
+GAIN_EST after a soft reset (section 3.1)  returns GAIN, also as the next word
+STATUS bit 0 (section 4.2)                 1 from the request until the store, without a gap
+=========================================  ==================================================================
+
 16.2 Views
 ----------
 
-Release 1.4's views are those of the ECO layout, which ``make eco-views`` writes into build/eco/views in the form of
-section 12: GDS, LEF, netlist, parasitics, the constraints of each mode and a timing model of each mode at SS and FF.
-The LEF and the pins are the base's, which are release 1.0's, and the change adds no port. The base's views, which
-``make views`` writes into build/views, hold release 1.3's function.
+Release 1.4's views are those of its layout, which ``make views`` writes into build/views in the form of section 12:
+GDS, LEF, netlist, parasitics, the constraints of each mode and a timing model of each mode at SS and FF. The LEF and
+the pins are release 1.0's, and no port is added.
 
 16.3 Clocks
 -----------
 
-The clock arrivals of the ECO layout are listed in the following table, in the form of section 2.1, from its clock
-report. The change adds no sink and no clock net, so they are the base's within 0.1 ps.
+The clock arrivals are listed in the following table, in the form of section 2.1, from the clock report of the
+layout.
 
 ======  ==========  ======  ==============  ============  ==========  ============
 Mode    Clock pin   Corner  Port reference  Earliest, ps  Latest, ps  Pin to root,
                             mean, ps                                  ps
 ======  ==========  ======  ==============  ============  ==========  ============
-func_a  clk_rf      SS      267.3           232.1         325.3       92.2
-func_a  clk_rf      FF      167.8           147.4         199.7       55.3
-func_b  clk_bb      SS      267.8           233.0         325.4       92.3
-func_b  clk_bb      FF      168.3           148.2         198.6       55.6
+func_a  clk_rf      SS      278.4           242.5         334.4       90.7
+func_a  clk_rf      FF      174.3           153.4         207.7       54.9
+func_b  clk_bb      SS      279.0           243.4         334.6       90.9
+func_b  clk_bb      FF      175.0           154.3         208.1       55.3
 ======  ==========  ======  ==============  ============  ==========  ============
 
-Skew over every flop and macro clock pin is 52.0 ps, and the modes' largest insertion delays differ by 0.1 ps. The port
-reference moves by 1.6 ps at SS against release 1.3.
+Skew over every flop and macro clock pin is 51.2 ps, and the modes' largest insertion delays differ by 0.2 ps.
 
 16.4 Power and other figures
 ----------------------------
 
-The base's power and other figures that change against release 1.3 are listed in the following table.
+The power and other figures that change against release 1.3 are listed in the following table.
 
 =====================================  ======================  ======================
-Figure                                 Release 1.3             Base of release 1.4
+Figure                                 Release 1.3             Release 1.4
 =====================================  ======================  ======================
-Workload power, func_a at TT           69.9 mW                 70.3 mW
-Standard cells' part of it             41.9 mW                 42.2 mW
-Leakage at SS, 100 C                   2.20 mW                 2.21 mW
-Static IR drop, func_a, worse rail     1.99%                   2.00%
-Placed cells, taps and fill left out   89,154                  91,056
+Workload power, func_a at TT           69.9 mW                 58.2 mW
+Standard cells' part of it             41.9 mW                 32.6 mW
+Static IR drop, func_a, worse rail     1.99%                   1.97%
+Placed cells, taps and fill left out   89,154                  91,103
 Spare cells and ties                   none                    1,296 and 243
-SLVT share                             9.3%                    10.2%
+SLVT share                             9.3%                    9.7%
 =====================================  ======================  ======================
 
-The ECO layout uses 33 of the spares and adds no cell, so its area and leakage are the base's. Its power has not been
-measured.
+The workload runs with CONTROL.identify at 1, and its power falls because a capture no longer runs beside the
+analysis and the LMS of the pass before it. The second capture bank's macros write in 2.8% and 0% of the workload's
+cycles, against 14.1% and 10.2% in release 1.1's breakdown, and the capture path idles in between.

@@ -55,6 +55,8 @@ Record  Stage reached               WNS, ps      TNS, ps        Hold, ps    Over
 32      ECO, run 11 slack check     -311.5       not taken      not taken   none      0      23,041
 32      ECO, run 11 sign-off        -311.5       -2,324.0       +5.4        none      0      23,041
 32      ECO, run 12 slack check     -232.6       -498.7         not taken   none      0      23,041
+33      layout, commit 1c2e857      +13.5        0              +4.3        none      0      n/a
+33      release 1.4 sign-off        +17.8        0              +3.4        none      0      23,070
 ======  ==========================  ===========  =============  ==========  ========  =====  ===========
 
 Records 12, 13, 14, 16, 19 and 20 give the sign-off command's own figures, with its extraction, at SS for setup and FF for
@@ -108,3 +110,5 @@ plus macros.
 Record 32 carries release 1.4's change onto the base's spares. Runs stopped or failed before routing have no figures,
 and the slack rows are the sign-off's slack check on the ECO layout, which adds no cell, so its area is the base's.
 
+Record 33 mends five function faults of release 1.4's RTL and lays the RTL out anew on the spare-cell flow. Its rows
+give the sign-off's figures, the first from its slack check alone; the area is cell area plus macros.

@@ -10,21 +10,18 @@ supply landing, views and placement rules for the SoC's top level are in the int
 
 ![routed layout](doc/layout.png)
 
-Routed layout of release 1.4's change on its spare-cell base (runs record 32). Cells are drawn by threshold, RVT
-green, LVT blue and SLVT red; the filler and decap cells between them are LVT or SLVT, so empty rows show blue or red.
-The eight macros are grey with their roles. The dashed outlines are the placement regions of the units, named without
-the `u_` prefix, inside the three bands of the implementation plan (section 6.2). The orange rings are the 81 spare
-clusters and the green squares the 33 spares that the change uses. The clock pins and the clock tree root stand at the
-middle of the north edge. `make eco-picture` drew it from the layout of commit 683c5a9.
+Routed layout of release 1.4 (runs record 33). Cells are drawn by threshold, RVT green, LVT blue and SLVT red; the
+filler and decap cells between them are LVT or SLVT, so empty rows show blue or red. The eight macros are grey with
+their roles. The dashed outlines are the placement regions of the units, named without the `u_` prefix, inside the
+three bands of the implementation plan (section 6.2). The orange rings are the 81 spare clusters. The clock pins and
+the clock tree root stand at the middle of the north edge. `make picture` drew it from the layout of commit f1560f0.
 
 ## Main branch
 
-The sources on main hold release 1.4 as it stands. rtl/, tb/, model/ and doc/interface.rst are release 1.3's, and
-the flow lays them out anew with spare cells placed from the start, the base (doc/plan.rst, section 13). The field
-change of release 1.4, STATUS bit 11 (output_clipped) and metal revision 1 in ID, is kept as patches in eco/, which
-`eco/apply.sh` applies to a copy, and `make eco-layout` carries it onto the base's spares by metal and via layers
-alone. The base is signed off. The ECO layout is not: it holds every frozen item, but misses setup at the clamp pulse
-flops, as the release 1.4 section says. Open items stand in tb/pending.
+The sources on main hold release 1.4, laid out anew from synthesis on a base with spare cells (doc/plan.rst, section
+13). The metal-only ECO that first carried release 1.4's field change onto the spare-cell base of release 1.3's RTL
+is kept in eco/ and flow/ outside the build and CI, and runs at commit 05e2333 (release 1.4 section). Open items, when
+there are any, stand in tb/pending.
 
 ## Rebuilding a release
 
@@ -84,75 +81,92 @@ build that runs records 29 and 30 measured.
 
 ## Release 1.4
 
-Release 1.4 gives release 1.3's function a base with spare cells and carries a small functional change onto it by
-metal and via layers alone, so that the method is known to work before a fix needs it (doc/plan.rst, section 13). The
-base is release 1.3's RTL laid out anew from synthesis with 81 clusters of 16 LVT spares on a grid over the unit
-regions (runs record 31). The change sets STATUS bit 11 when a sample's final sum is clamped on either rail and puts
-metal revision 1 in ID bits 7:4 (0x4450_0111), and nothing else changes at any port in any cycle (the change's
-interface specification, section 4.3). Release 1.4 has no release commit yet: the ECO layout misses its timing, and
-neither layout has been rebuilt in a clean clone.
+Release 1.4 is release 1.3's function with one field change and five mends, laid out anew from synthesis on a base
+with spare cells. The field change sets STATUS bit 11 (output_clipped) when a sample's final sum is clamped on either
+rail and puts metal revision 1 in ID bits 7:4 (0x4450_0111). The mends bring the RTL to the interface specification
+where release 1.3's broke it: a clock switch offers no new word once the ports close, back-to-back WRITE_SETs queue
+instead of being dropped, a capture arms only after the previous pass's store, GAIN_EST after a soft reset reads GAIN,
+and STATUS bit 0 stays set from a request to its store (runs record 33). The 81 clusters of 16 LVT spares on a grid
+over the unit regions are placed before the logic, as on the base of runs record 31 (doc/plan.rst, section 13).
+
+The change was first carried onto the spare-cell base of release 1.3's RTL by metal and via layers alone (runs record
+32). That ECO held every frozen item but missed setup at its clamp pulse flops, and the mends are too large for the
+spares, so release 1.4 is a new layout. The ECO's patches and scripts stay in the tree outside the build and CI:
+eco/, flow/eco.py, flow/eco.mk, flow/eco.tcl, flow/12_eco_edit.tcl, flow/12_eco_route.tcl and
+signoff/fordyce_dpd_eco.toml run at commit 05e2333, where tb/pending lists what stayed open on the ECO layout.
 
 | Change | Reason | Record |
 |---|---|---|
 | Spare clusters fixed before placement, spare flops on the ungated core clock and in the chains | a fix after the base masks needs gates and flops within reach | 31 |
 | The status FIFO kept as a module in synthesis | a change of a register read mends one net of the register word, not the 15 slots behind it | 31, 32 |
 | Hold repaired before setup behind the tree | setup repair was taken back whole at a scan input that still missed hold | 31 |
-| The change mapped onto the spares, with only its nets routed, every other net's wires fixed | the router otherwise moves other nets and routes anew every net above its top layer | 32 |
-| M1, V4 and M5 given to the change | V1 vias land on M1 pads, and the base routes a tenth of its nets on M5 | 32 |
+| STATUS bit 11 and ID bits 7:4 in the RTL | the field change, taken from the ECO's patches | 32, 33 |
+| Five mends of the function, each with a bench test that fails before it | the RTL broke five rules of the interface specification | 33 |
+| Several tests in one bench run | the sign-off allows twelve runs | 33 |
+| The lockstep held to release 1.4's RTL | release 1.1's RTL no longer has the same function | 33 |
 
-The following table compares the targets with the figures of the base (sign-off with `--record` on the layout of
-commit fe10e66's flow, runs record 31) and of the ECO layout (commit 683c5a9, runs record 32), beside release 1.3's.
+The following table compares the targets with the figures of release 1.4's layout, from the sign-off with `--record`
+and the project's checks of `make signoff` in a clean clone of commit a3443bb (runs record 33), beside release 1.3's.
 
-| Target | Limit | Release 1.3 | Base with spares | ECO on the base | State |
+| Target | Limit | Release 1.3 | Release 1.4 | Source | State |
 |---|---|---|---|---|---|
-| clk_rf period, func_a | 888.89 ps, goal | 888.89 ps | 888.89 ps | 888.89 ps | met on the base |
-| Workload power, func_a at TT | 70.5 mW, goal | 69.94 mW | 70.26 mW | 70.27 mW | met |
-| Standard cells' part of it | 42.4 mW, goal | 41.94 mW | 42.25 mW | 42.26 mW | met |
-| Power, func_b with mode B's run | 35.1 mW, goal | 33.8 mW | met (`make power-mode-b`) | not measured | met on the base |
-| Setup, func_a at SS | 0 ps | +17.9 ps | +19.1 ps | -311.5 ps at the clamp pulse flops | open on the ECO |
-| Hold at FF, every mode | 0 ps | +7.9 ps | +5.4 ps | +5.4 ps | met |
-| Slew | 0.32 ns | met | met | 0.396 ns at four spare inputs | open on the ECO |
-| Insertion delay, func_a / func_b | 350 ps | 335.4 / 336.3 ps | 325.2 / 325.3 ps | 325.3 / 325.4 ps | met |
-| Mode match; skew | 25 ps; 80 ps | 0.9; 64.3 ps | 0.2; 52.5 ps | 0.1; 52.0 ps | met |
-| Static IR drop, func_a | 2.5% a rail | 1.99% | 2.00% | 2.00% | met |
-| SLVT share | 25% of cells | 9.3% | 10.2% | 10.2% | met |
-| Spares | plan: 1% to 2% of logic, every type within reach | none | 1,296 (1.98%), reach met | 1,263 free | met |
-| Frozen base: base layers, pins, pin order, outline, ports, clock tree, held layers | no change | n/a | n/a | every item passed | met |
-| Cells added, removed, moved, resized | 0 each, goals | n/a | n/a | 0, 0, 0, 0; 74 nets rerouted | met |
-| Same function as release 1.1, STATUS bit 11 and ID bits 7:4 masked | every port, every cycle | 11 of 11 runs | 11 of 11 runs | 12 of 12 runs on the patched RTL | met |
-| Testbench of the change | every run | n/a | 11 of 11 runs | 12 of 12 on the patched RTL; gate-level 24 of 24 on the ECO netlist | met |
-| Equivalence | proof | 17 of 17 jobs | sign-off equiv and rtl pass | rtl (patched RTL) 7 of 7; equiv against the patched RTL's synthesis 6 of 6 | met |
-| Four-state reset check with the flag | no unknown output | passes | passes | passes on the patched RTL | met |
-| Mutants on the changed RTL | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | passed | passed, survivors 25 and 106 | met |
-| Whole sign-off | SIGNOFF PASS | PASS | PASS, 28 passed | FAIL: slack, electrical, record | open |
-| CI time | about 20 minutes | 10 minutes (36 passed) | 13 minutes (36 passed) in a clean clone of commit 17e3cdc | n/a | met |
+| clk_rf period, func_a | 888.89 ps, goal | 888.89 ps | 888.89 ps | sign-off, goal | met |
+| Workload power, func_a at TT | 70.5 mW, goal | 69.9 mW | 58.2 mW | sign-off, goal | met |
+| Standard cells' part of it | 42.4 mW, goal | 41.94 mW | 32.63 mW | sign-off, goal | met |
+| Power, func_b with mode B's run | 35.1 mW, goal | 33.8 mW | 34.0 mW | `make power-mode-b` | met |
+| Power and IR drop in shift | 2.5% a rail | 27.9 mW, 1.06% | 28.0 mW, 1.06% (7.4 mV) | `make shift-power` | met |
+| Throughput | 1,000 samples a kcycle | 1,000 | 1,000 | sign-off bench | met |
+| Identification pass | 6,000 cycles; 3,705 held by the bench | 3,705 | 3,705 | sign-off bench, goal | met |
+| Port-to-port latency | 40 cycles; 37 held by the bench | 37 | 37 | sign-off bench; `make latency-report` | met |
+| Setup, func_a, func_b, shift at SS | 0 ps | +17.9, +368.4, +4,808.2 ps | +16.9, +454.9, +5,302.5 ps | sign-off | met |
+| Setup, func_a at 941.18 ps | 0 ps | +46.6 ps | +58.4 ps | `make grade-timing` | met |
+| Hold at SS and FF, every mode | 0 ps | +25.4 ps at SS, +7.9 ps at FF | +20.9 ps at SS, +3.5 ps at FF | sign-off | met |
+| Insertion delay, derated | 350 ps | 335.4, 336.3 ps | 334.4 ps (func_a), 334.6 ps (func_b) | `make clock-report` | met |
+| Mode match | 25 ps | 0.9 ps | 0.2 ps | `make clock-report` | met |
+| Skew | 80 ps | 64.3 ps | 51.2 ps | `make clock-report` | met |
+| Static IR drop, func_a | 2.5% a rail | 1.99% | 1.97% (13.8 mV) | sign-off | met |
+| SLVT share | 25% of cells | 9.3% | 9.7% | `make check-cells` | met |
+| Spares | plan: 1% to 2% of logic, every type within reach | none | 1,296 (1.97% of 65,810 logic cells), reach met | `make check-spares` | met |
+| Outline and pins | die at most 40,950 um2 | 40,942 um2; release 1.0's pins | 40,942 um2; release 1.0's pins | sign-off goal; `make pin-table` | met |
+| DRC, LVS, router violations | stock block's, 0 | 0 beyond stock, clean, 0 | 0 beyond stock, clean, 0 | sign-off | met |
+| Equivalence | proof | 17 of 17 jobs | sign-off equiv 6 of 6 and rtl 7 of 7 | sign-off; `make equiv-flow` | met |
+| Function faults of release 1.3's RTL | one bench test each, failing before its mend | n/a | 6 tests in 6 runs, each failing on commit fa80b80 and passing | sign-off bench | met |
+| Same function as release 1.4's RTL | every port, every cycle | n/a | 12 of 12 runs against commit 77c0f21 | `make lockstep` | met |
+| Scan | 8 chains, full scan | 1,857 to 1,858 flops | 1,869 to 1,870 flops, all flushed | `make scan-flush-route` | met |
+| scan_en between shift and capture | timed | +4,887.9 ps setup, +39.2 ps hold | +4,976.7 ps setup, +35.2 ps hold | `make scan-enable-timing` | met |
+| Four-state reset and workload | no unknown output | none; passes | none; passes | `make reset-xcheck bench-4state` | met |
+| Clock switch | no short pulse, no lost sample | passed | passed | tests/run_clock_switch.sh, sign-off bench | met |
+| Coverage | 90% of lines and branches | 99.7%, 99.1% | 98.9%, 98.5% | sign-off | met |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20; survivor 25 proved equivalent, 106 reached outside the bench | sign-off; `make mutant-proofs` | met, misses listed |
+| Gate-level simulation | every run, every start | 22 of 22 | 24 of 24 | sign-off | met |
+| Whole sign-off | SIGNOFF PASS | PASS | PASS, 28 passed, in `make signoff` in a clean clone of commit a3443bb | sign-off with `--record` | met |
+| CI time | about 20 minutes | 10 minutes (36 passed) | {CI} | `.ci/run` in a clean clone | {CI_STATE} |
 
-The change takes 33 spares: 25 gates mapped from 29 copied cells, 5 buffers on its nets longer than 60 um, and
-three spare flops for the two clamp pulses and the flag. Its end points are the register word's bits 11 and 4 at the status FIFO's input, bit 11
-entered at the C input of its driver, whose own net runs on M6, and the three new registers. The router routed the 74
-touched nets on M2 to M5 with no violation. `make eco-report` found no cell added, removed, moved or resized, no
-untouched net changed and the power grid as it was, and the sign-off's frozen check passed every item.
+`make signoff` with `SIGNOFF_ARGS=--record`, in a clean clone of commit a3443bb with an empty build folder and an
+empty HOME, rebuilt the layout with the same SHA-256 sums as the working build, passed its 26 steps in 3,498 s and
+gave `SIGNOFF PASS fordyce_dpd: 28 passed` with every goal met. Its record is runs/signoff.csv. `make power-mode-b`
+(34.0 mW against 35.1 mW) and `make grade-timing` (8 checks passed, setup +58.4 ps and hold +3.5 ps at 941.18 ps) ran
+on the same build. RELEASE_RUN
 
 The following stays open at release 1.4.
 
-- The ECO layout misses setup at SS by 311.5 ps on 35 ends (three attempts, runs record 32; a third, not kept,
-  reached -232.6 ps on 5 ends and met the slew limit, but took the port path to -38.2 ps): the mapped clamp logic recomputes the sum's top carries
-  after the base's own sum and hops between spare clusters 65 to 125 um apart, and its taps load the actuator's
-  saturation nets and the advance net, which takes 15.2 ps from the s_tx_tready port path. Four spare inputs see a
-  slew of 0.396 ns against 0.32 ns. These stand in tb/pending. The mapping is to take the base's saturation
-  selects and place each rail's gates in one cluster beside them.
-- The ECO's whole sign-off ran against a reference built by a second mapping on the base's synthesized netlist, and
-  its equivalence run failed on register pairing there. With the patched RTL's own synthesis as the reference, as the
-  configuration now gives it, the equivalence run passes 6 of 6 on the same layout (`--only equiv`), but the whole
-  sign-off has not run again.
-- The ECO's sign-off has no record, its mode B power and the 1.0625 GHz grade's timing run on it were not run.
-- Neither layout has been rebuilt by `make signoff` in a clean clone, and `--release` has not run on either.
-- Holding M5 was not possible: about 11,000 of the base's 103,000 nets have wire on M5, every input of bit 11's
-  driver among them. The change therefore uses nine masks (M1 to M5, V1 to V4).
-- The change's end points that are equal on every pattern but nearly constant (16) are left to the equivalence runs.
-- The stale-word checker of the circular lines runs in the sign-off as an extra bench (workload, reset, soft reset
-  and clock switch runs), whose coverage and mutant checks run it, but a release counts the design's own bench alone.
-  The ECO's configuration carries it too, with the clipped run, but no ECO sign-off has run it yet.
+- The setup reserve at SS is the threshold recovery's: func_a has +16.9 ps at 888.89 ps. Hold at FF is +3.5 ps.
+- A complete WRITE_SET is never dropped in the bench's storms of legal packets, but no proof bounds its wait
+  (design review, finding 9.2). A state load can still overtake a WRITE_SET that waits behind another access (the
+  interface specification, section 5), and a WRITE_SET and STATE pair that meets an LMS store was not simulated.
+- Findings 9.3 to 9.6 and 9.10 of the design review are answered in the interface specification alone, without a
+  bench run.
+- The workload draws 58.2 mW against release 1.3's 69.9 mW because a capture no longer runs beside the analysis and
+  the LMS of the pass before it (runs record 33). The figure is not a measure of a lower-power design.
+- The metal-only ECO of runs record 32 stays not signed off at commit 05e2333: it misses setup at SS at its clamp
+  pulse flops. Its scripts are kept, outside the build and CI, as the method for a later fix on this base.
+- Mutant 25's proof by `make mutant-proofs` stands outside the sign-off, and survivors are listed in runs record 33.
+- The stale-word checker of the circular lines runs in the sign-off as an extra bench, which a release does not count.
+- The macros have typical timing views only and no layout, so their paths, power and IR drop are estimates, and DRC
+  and LVS treat them as black boxes.
+- The sign-off's rtl check rests part of its compare points, in the actuator's mixers, on random cycles and not on a
+  proof.
+- No test patterns exist, so the fault coverage of the scan chains is not known.
 
 ## Release 1.3
 
@@ -450,12 +464,12 @@ The following stays open at the release.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; the top is `fordyce_dpd` with parameter `SUBBANDS` |
-| tb/ | self-checking top-level testbench, locked; simulation models of the four macro types and of kit cells; the list of open items, tb/pending |
+| tb/ | self-checking top-level testbench; simulation models of the four macro types and of kit cells, locked; the list of open items, tb/pending |
 | model/ | bit-accurate Python reference model, model amplifier, convergence and cycle budget |
 | tests/ | model tests, the clock switch, reset state, scan shift, applied-pass counter and lockstep benches, unit proofs of the circular delay lines, check cases |
 | constraints/ | SDC by mode (func_a, func_b, shift) and the merged flow SDC |
 | flow/ | layout stages and their settings, floorplan and scan scripts, clock and timing reports |
-| eco/ | release 1.4's change as patches to rtl/, tb/, model/, tests/, design.json and doc/interface.rst, and the script that applies them to a copy |
+| eco/ | the metal-only ECO of runs record 32: release 1.4's field change as patches and the script that applies them to a copy, run at commit 05e2333 |
 | tools/ | everything that names the team's tools: make include, synthesis script, equivalence run |
 | scripts/ | the project's own checks, CI steps |
 | signoff/ | sign-off configuration, the locked limits and the supply feed points |
@@ -480,13 +494,8 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make timing-route`, `make clock-report` | slack per mode and corner, insertion delay, skew and mode match, on extracted parasitics |
 | `make closure-report`, `make closure-record` | worst paths by unit and structure, a 5% shorter period, the cells of every repair step by class and unit; build/flow/closure.rpt and the tables of runs record 15 |
 | `make bench-runs`, `make bench-4state` | every testbench run of design.json two-state, and the workload in four states |
-| `make lockstep`, `make lockstep-fails` | every testbench run with release 1.1's RTL (commit 3f312c1) beside the current RTL, every output compared at every clock edge; the same with one data bit of the current copy broken |
-| `make eco-src`, `make eco-bench`, `make eco-apply-fails` | release 1.4's patches applied to build/eco/src; every testbench run of that copy's design description; a patch with a hunk that does not match and a missing patch, which must stop the copy |
+| `make lockstep`, `make lockstep-fails` | every testbench run with release 1.4's RTL (commit fc3f654) beside the current RTL, every output compared at every clock edge; the same with one data bit of the current copy broken |
 | `make check-spares`, `make check-spares-fails` | the routed layout's spares against their plan (count by type, share, reach by region); the same with cluster spare_040 removed, which must fail |
-| `make eco-layout` | the change mapped onto the base's spares, its nets routed, its GDS and parasitics in build/eco/flow |
-| `make eco-report`, `make eco-report-fails` | cells and nets of the ECO layout against the base's, and the spares used; the same with a moved cell and a changed net, which must fail |
-| `make eco-views`, `make eco-picture` | release 1.4's hand-off views from the ECO layout, in build/eco/views; the layout picture with the spare clusters and the spares used |
-| `make eco-lockstep`, `make eco-reset-xcheck` | the patched copy beside release 1.1 with STATUS bit 11 and ID bits 7:4 masked; its four-state reset check |
 | `make line-proofs`, `make line-proofs-fails` | each circular delay line proved equal to its shift form, by induction on every bit; the same on broken copies of the line, which must fail |
 | `make mutant-proofs`, `make mutant-proofs-fails` | the sign-off's mutant 25 proved to change no output, by a run lemma and an induction on the identification control; the same on a copy with a two-cycle analysis run, which must fail |
 | `make equiv-route` | the routed netlist against the synthesized netlist |
@@ -497,7 +506,7 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make power-estimate STAGE=...` | the same split for a placed or globally routed stage, from a workload simulation of its netlist |
 | `make scan-enable-timing` | scan_en's change between shift and capture timed at SS and FF on the routed layout |
 | `make line-stale-fails` | the stale-word checker of the circular lines, compiled into `make bench-runs` and `make lockstep`, on copies of the RTL with each mask removed, which must fail |
-| `make signoff` | the routed base from a clean checkout, the project's checks on it, its sign-off and the 1.0625 GHz grade's views, then the ECO on it, its checks and its sign-off |
+| `make signoff` | the routed layout from a clean checkout, the project's checks on it, its sign-off and the 1.0625 GHz grade's views |
 | `make power-mode-b` | the mode B workload's power held to its goal, a sign-off run of its own |
 | `make grade-timing`, `make grade-power`, `make grade-views` | the sign-off's timing checks, the workload power and the constraints and timing models with clk_rf at 941.18 ps (`GRADE_PERIOD`) on the same layout |
 | `make ci` | the test command: the CI steps below, with a closing count |
@@ -508,7 +517,7 @@ applied-pass counter test beside synthesis, the flow through placement, equivale
 RTL and its failing case, early sign-off of the placed design, the floorplan and scan check, the scan shift
 simulation, the latency check and report, the failing cases of the clock tree, SLVT, pin table, scan order, views,
 closure report, power breakdown and estimate and threshold recovery checks, the clock switch and four-state reset
-tests, the lockstep against release 1.1 and its failing case, every testbench run with the stale-word checker and its
+tests, the lockstep against release 1.4's RTL and its failing case, every testbench run with the stale-word checker and its
 failing cases, the unit proofs of the circular delay lines and of mutant 25 and their failing cases, and the model
 tests. The early sign-off runs beside the later steps once the flow has passed. It took 589 s in a clean clone of
 commit 0dcd90b with the machine otherwise idle, and 1,041 s for commit e366da4 beside two layout runs, with 36 steps
