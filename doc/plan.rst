@@ -926,3 +926,14 @@ distance from a logic cell to the nearest spare of each type, by region) and fai
 spare and on a reach or share outside the plan. The ECO's sign-off configuration holds the same limits and goals and
 a frozen table on the base's routed database, which keeps the base layers, pins, pin order, outline, ports, the clock
 tree and the held layers, with no cell added, removed, moved or resized.
+
+13.8 Release 1.4's layout
+-------------------------
+
+Five faults of the function against the interface specification were found after the change was carried onto the
+base, and their mends reach the packet unit, the capture control, the gain estimate, the output buffer and the status
+FIFO, beyond what the spares of section 13.2 can carry. Release 1.4 is therefore the mended RTL, with the change of
+section 13.6, laid out anew from synthesis by the base's flow with the same spare clusters. It is signed off with the
+goals of section 13.7, and its spares pass the same check, so the method of sections 13.3 to 13.5 applies to it as it
+did to the base. The scripts of the metal-only change stay outside the build, and the change on release 1.3's base
+stands as the method's trial.

@@ -34,7 +34,7 @@ listed in the following table. Tags are not kept with the repository, so a relea
 | 1.1 | 5433390 | release 1.0's layout, the ECO on it, and both sign-offs | runs records 19 and 20 |
 | 1.2 | b796311 | release 1.2's layout, the project's checks and the sign-off | runs record 26 |
 | 1.3 | 59d38f8 | release 1.3's layout, the project's checks, the sign-off and the 1.0625 GHz grade's views | runs record 30 |
-| 1.4 | none yet | the spare-cell base, its checks and sign-off, the ECO on it, its checks and sign-off | runs records 31 and 32 |
+| 1.4 | 2cdbae3 | release 1.4's layout with spare cells, the project's checks, the sign-off and the 1.0625 GHz grade's views | runs record 33 |
 
 The testbench is now locked at release 1.1's, so at both commits the sign-off's lock check fails, because their tb/
 is release 1.0's and the ECO's testbench was a patch. Their layouts still rebuild byte for byte. The files of the
@@ -140,7 +140,7 @@ and the project's checks of `make signoff` in a clean clone of commit a3443bb (r
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20; survivor 25 proved equivalent, 106 reached outside the bench | sign-off; `make mutant-proofs` | met, misses listed |
 | Gate-level simulation | every run, every start | 22 of 22 | 24 of 24 | sign-off | met |
 | Whole sign-off | SIGNOFF PASS | PASS | PASS, 28 passed, in `make signoff` in a clean clone of commit a3443bb | sign-off with `--record` | met |
-| CI time | about 20 minutes | 10 minutes (36 passed) | {CI} | `.ci/run` in a clean clone | {CI_STATE} |
+| CI time | about 20 minutes | 10 minutes (36 passed) | 12 minutes (36 passed) in a clean clone of commit 2cdbae3 | `.ci/run` in a clean clone | met |
 
 `make signoff` with `SIGNOFF_ARGS=--record`, in a clean clone of commit a3443bb with an empty build folder and an
 empty HOME, rebuilt the layout with the same SHA-256 sums as the working build, passed its 26 steps in 3,498 s and
