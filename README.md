@@ -146,7 +146,8 @@ and the project's checks of `make signoff` in a clean clone of commit a3443bb (r
 empty HOME, rebuilt the layout with the same SHA-256 sums as the working build, passed its 26 steps in 3,498 s and
 gave `SIGNOFF PASS fordyce_dpd: 28 passed` with every goal met. Its record is runs/signoff.csv. `make power-mode-b`
 (34.0 mW against 35.1 mW) and `make grade-timing` (8 checks passed, setup +58.4 ps and hold +3.5 ps at 941.18 ps) ran
-on the same build. RELEASE_RUN
+on the same build. Release 1.4 is commit 2cdbae3, which adds the record to commit a3443bb. `signoff run --release`
+on that build had not finished when this was written.
 
 The following stays open at release 1.4.
 
