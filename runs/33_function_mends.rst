@@ -56,7 +56,10 @@ the first fault. It now expects, while the ports are closed, only the word offer
 and every buffered word again from the cycle in which the ports reopen. The check stays exact in every cycle, and the
 clock_switch run fails with it on the RTL before the mends.
 
-The first failing messages on commit fa80b80 were the following::
+The sign-off allows a bench twelve runs, so +test takes a list, and each new test runs beside the older test of its
+theme: config,write_sets, soft_reset,gain_soft_reset, power_state,capture_kept, clock_switch,switch_offer,
+wide,identify_rate and clipped,pass_busy. Each test starts from the bench's time-0 state and prints the same in a list
+as alone. The first failing messages on commit fa80b80 were the following::
 
    switch_offer     m_dac_tvalid is 1; the flow model gives 0 with 1 words in the output buffer and the ports closed
    write_sets       filed burst: STATUS reads 00000300, packet_error set by legal packets
