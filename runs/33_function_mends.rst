@@ -8,7 +8,9 @@ Release 1.4's function mended and laid out anew
 
 Stage reached: sign-off of release 1.4, the RTL of commit fc3f654 laid out anew from synthesis with the flow of runs
 record 31. `make signoff` with `SIGNOFF_ARGS=--record` in a clean clone of commit a3443bb, with an empty build folder
-and an empty HOME, passed its 26 steps in 3,498 s and gave SIGNOFF PASS with 28 checks passed.
+and an empty HOME, passed its 26 steps in 3,498 s and gave SIGNOFF PASS with 28 checks passed. `signoff run
+--release` on that build, with the record of commit 2cdbae3, passed with 29 checks and the record 20 of 20. CI in a
+clean clone of commit 2cdbae3 passed 36 steps in 718 s.
 
 1 Function faults
 =================

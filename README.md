@@ -146,8 +146,9 @@ and the project's checks of `make signoff` in a clean clone of commit a3443bb (r
 empty HOME, rebuilt the layout with the same SHA-256 sums as the working build, passed its 26 steps in 3,498 s and
 gave `SIGNOFF PASS fordyce_dpd: 28 passed` with every goal met. Its record is runs/signoff.csv. `make power-mode-b`
 (34.0 mW against 35.1 mW) and `make grade-timing` (8 checks passed, setup +58.4 ps and hold +3.5 ps at 941.18 ps) ran
-on the same build. Release 1.4 is commit 2cdbae3, which adds the record to commit a3443bb. `signoff run --release`
-on that build had not finished when this was written.
+on the same build. Release 1.4 is commit 2cdbae3, which adds the record to commit a3443bb, and is signed off. `signoff run --release`
+on that build, with the record committed, passed with nothing open (`SIGNOFF PASS fordyce_dpd: 29 passed`, record 20 of
+20).
 
 The following stays open at release 1.4.
 
