@@ -14,7 +14,7 @@ Routed layout of release 1.4 (runs record 33). Cells are drawn by threshold, RVT
 filler and decap cells between them are LVT or SLVT, so empty rows show blue or red. The eight macros are grey with
 their roles. The dashed outlines are the placement regions of the units, named without the `u_` prefix, inside the
 three bands of the implementation plan (section 6.2). The orange rings are the 81 spare clusters. The clock pins and
-the clock tree root stand at the middle of the north edge. `make picture` drew it from the layout of commit f1560f0.
+the clock tree root stand at the middle of the north edge. `make picture` drew it from the layout of commit 2cdbae3.
 
 ## Main branch
 
