@@ -24,6 +24,7 @@ module dpd_coef_store #(
   input  logic                   coef_we,
   input  logic [5:0]             coef_addr,
   input  logic [255:0]           coef_wdata,
+  input  logic [1:0]             writes_ahead,
   output logic                   coef_ack,
   output logic [255:0]           coef_rdata,
   output logic                   act_load,
@@ -39,6 +40,8 @@ module dpd_coef_store #(
   logic [63:0]  valid_bits;
 
   logic         state_request;
+  logic         state_wait;
+  logic         lms_access;
   logic         load_pending;
   logic         commit_ok;
   logic         cfg_pending;
@@ -73,28 +76,36 @@ module dpd_coef_store #(
 
   assign state_request = cfg_state != loaded_state;
 
+  // A state load waits for the set writes of the packets before its STATE
+  // write, and those go ahead of the LMS meanwhile. A write granted one or
+  // two cycles ago has already landed, so only the last one in flight
+  // releases the load before its acknowledge.
+  assign state_wait = writes_ahead == 2'd2 ||
+                      (writes_ahead == 2'd1 && !(cfg_pending && coef_we));
+
   // A load granted in the last two cycles moves the epoch before the LMS could see it
   assign load_pending = load_1 || load_2;
   assign commit_ok    = lms_epoch == coef_epoch && !load_pending;
   assign cfg_pending  = cfg_1 || cfg_2;
 
-  assign grant_state     = state_request;
+  assign lms_access      = lms_read_req || lms_write_req;
+  assign grant_state     = state_request && !state_wait;
   assign lms_read_grant  = !state_request && lms_read_req;
   assign lms_write_grant = !state_request && lms_write_req && commit_ok;
   assign lms_discard     = !state_request && lms_write_req && !commit_ok;
-  assign grant_cfg       = !state_request && !lms_read_req && !lms_write_req && coef_req && !cfg_pending;
+  assign grant_cfg       = (state_request ? state_wait : !lms_access) && coef_req && !cfg_pending;
 
   assign grant_write = lms_write_grant || (grant_cfg && coef_we);
   assign grant_load  = grant_state || lms_write_grant || (grant_cfg && coef_we && coef_addr == loaded_state);
 
   assign ram_ce    = grant_state || lms_read_grant || lms_write_grant || grant_cfg;
   assign ram_we    = grant_write;
-  assign ram_wdata = lms_write_req ? lms_word : coef_wdata;
+  assign ram_wdata = (lms_write_req && !state_request) ? lms_word : coef_wdata;
 
   always_comb begin
-    if (state_request) begin
+    if (grant_state) begin
       ram_addr = cfg_state;
-    end else if (lms_read_req || lms_write_req) begin
+    end else if (lms_access && !state_request) begin
       ram_addr = lms_state;
     end else begin
       ram_addr = coef_addr;

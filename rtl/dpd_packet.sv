@@ -34,6 +34,7 @@ module dpd_packet #(
   output logic                   coef_we,
   output logic [5:0]             coef_addr,
   output logic [255:0]           coef_wdata,
+  output logic [1:0]             writes_ahead,
   input  logic                   coef_ack,
   input  logic [255:0]           coef_rdata,
 
@@ -102,6 +103,7 @@ module dpd_packet #(
   logic         read_set_accept;
   logic         command;
   logic         register_write;
+  logic         state_write;
   logic         set_reject;
   logic         set_shift;
   logic         set_complete;
@@ -171,6 +173,7 @@ module dpd_packet #(
   assign read_set_accept      = read_set_request & room_set;
 
   assign register_write = register_beat & obs_last;
+  assign state_write    = register_write & (packet_address == ADDR_STATE);
 
   // A set write starts only when the assembly buffer is free or is handed
   // on in this cycle. Otherwise the whole packet is dropped as an error.
@@ -430,6 +433,20 @@ module dpd_packet #(
       end else if (fill_write) begin
         fill_count <= fill_count - 4'd1;
       end
+    end
+  end
+
+  // The store holds a state load back until the set writes queued ahead of
+  // the STATE write have landed, so that the load reads the set as the
+  // earlier packets left it. At most two writes can wait: one in the write
+  // data register and one in the assembly buffer.
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      writes_ahead <= '0;
+    end else if (state_write) begin
+      writes_ahead <= {1'b0, write_held & ~write_acked} + {1'b0, write_assembled};
+    end else if (write_acked && writes_ahead != 2'd0) begin
+      writes_ahead <= writes_ahead - 2'd1;
     end
   end
 

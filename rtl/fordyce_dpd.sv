@@ -115,6 +115,7 @@ module fordyce_dpd #(
   logic                    coef_we;
   logic [5:0]              coef_addr;
   logic [255:0]            coef_wdata;
+  logic [1:0]              writes_ahead;
   logic                    coef_ack;
   logic [255:0]            coef_rdata;
   logic                    act_load;
@@ -374,6 +375,7 @@ module fordyce_dpd #(
     .coef_we      (coef_we),
     .coef_addr    (coef_addr),
     .coef_wdata   (coef_wdata),
+    .writes_ahead (writes_ahead),
     .coef_ack     (coef_ack),
     .coef_rdata   (coef_rdata),
     .act_load     (act_load),
@@ -417,6 +419,7 @@ module fordyce_dpd #(
     .coef_we         (coef_we),
     .coef_addr       (coef_addr),
     .coef_wdata      (coef_wdata),
+    .writes_ahead    (writes_ahead),
     .coef_ack        (coef_ack),
     .coef_rdata      (coef_rdata),
     .pass_busy       (capture_busy | analysis_busy | (|dec_full) | lms_busy),
