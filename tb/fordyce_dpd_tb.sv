@@ -214,6 +214,7 @@ module fordyce_dpd_tb;
   localparam int STYLE_NOISE = 1;
   localparam int STYLE_WIDE  = 2;
   localparam int STYLE_SPIKE = 3;
+  localparam int STYLE_QUIET = 4;
 
   int signal_style;
 
@@ -250,6 +251,9 @@ module fordyce_dpd_tb;
     real         value_q;
     if (signal_style == STYLE_WIDE) return wide_input[number % WIDE_PERIOD];
     noise = hash32(32'(number) ^ (32'(seed) << 20));
+
+    // Rails within -64..63 keep |x|^2 under 2^14, so every basis term is zero
+    if (signal_style == STYLE_QUIET) return pack_iq(int'(noise[6:0]) - 64, int'(noise[22:16]) - 64);
     if (signal_style == STYLE_NOISE || noise[31:27] == 5'd0) return hash32(noise);
     angle_1 = 2.0 * 3.14159265358979 * 0.031 * real'(number);
     angle_2 = 2.0 * 3.14159265358979 * 0.047 * real'(number) + 0.7;
@@ -3425,6 +3429,225 @@ module fordyce_dpd_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: WRITE_SET and STATE write round a pass's store
+  // ------------------------------------------------------------------
+
+  localparam logic [5:0] ORDER_STATE = 6'd29;
+  localparam int         ORDER_FIRST = -18;
+  localparam int         ORDER_LAST  = 16;
+  localparam int         PAIR_WORDS  = 11;
+
+  // The input is quiet from shortly before the request until the capture has ended. With every
+  // basis term zero the pass stores its state's set unchanged, so an applied pass leaves the
+  // output alone and each output sample stays fully predicted.
+  task automatic quiet_request(output int request);
+    signal_style = STYLE_QUIET;
+    wait_raw(100);
+    command(8'h02);
+    request = header_tick[tag_counter];
+  endtask
+
+  // Cycles from the request until well after the capture
+  function automatic int capture_done();
+    return int'(reg_align[7:0]) + 64 + CAPTURE_LEN + 60;
+  endfunction
+
+  task automatic wait_until(int cycle);
+    while (epoch_tick < cycle) wait_raw(1);
+  endtask
+
+  // First cycle, from the request, in which a PASSES read shows the pass applied. Reads go in
+  // every second cycle of the given phase from the end of the capture.
+  task automatic store_seen(int phase, output int seen);
+    int          request;
+    int          waited;
+    logic [7:0]  tag;
+    logic [7:0]  pending [$];
+    logic [31:0] count_before;
+    logic [31:0] passes;
+    read_reg(REG_PASSES, count_before);
+    quiet_request(request);
+    while (epoch_tick < request + capture_done() || (epoch_tick + 1) % 2 != phase) wait_raw(1);
+    signal_style = STYLE_NOISE;
+    seen   = -1;
+    waited = 0;
+    while (seen < 0 && waited < 8000) begin
+      if (waited % 2 == 0) begin
+        tag = next_tag();
+        expect_response(OP_READ_REG, tag, REG_PASSES);
+        queue_words('{header(OP_READ_REG, tag, REG_PASSES)});
+        pending.push_back(tag);
+      end
+      wait_raw(1);
+      waited++;
+      while (seen < 0 && pending.size() > 0 && response_done[pending[0]]) begin
+        tag    = pending.pop_front();
+        passes = response_data[tag][0];
+        if (passes !== count_before) begin
+          seen = header_tick[tag] - request;
+          if (passes !== count_before + 32'h1) begin
+            fail($sformatf("state_order: PASSES reads %08h after %08h, one applied pass expected", passes,
+                           count_before));
+          end
+        end
+      end
+    end
+    wait_accepted();
+    wait_raw(20);
+    if (seen < 0) fail($sformatf("state_order: no PASSES read of phase %0d showed the pass", phase));
+    settle_checker(4000);
+  endtask
+
+  // WRITE_SET of a new set to the other state and STATE write to it, with the STATE data word
+  // handshaked in cycle request + store + offset. The pass must be counted once, and both sets
+  // must read back as the packets and the pass left them.
+  task automatic order_trial(int store, int offset, set_t base, output bit applied);
+    int          request;
+    int          target;
+    logic [7:0]  state_tag;
+    logic [15:0] applied_count;
+    logic [15:0] discarded_count;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    set_t        set;
+    set_t        expected;
+    set_t        stored;
+    string       name;
+    name = $sformatf("state_order, offset %0d", offset);
+    read_reg(REG_PASSES, count_before);
+
+    // Request, then the pair round the store
+    quiet_request(request);
+    wait_until(request + capture_done());
+    signal_style = STYLE_NOISE;
+    set          = random_set(30000);
+    set[255:240] = 16'(random32() | 32'h1);
+    target       = request + store + offset;
+    if (epoch_tick > target - PAIR_WORDS) fail($sformatf("%s: cycle %0d already passed", name, target));
+    wait_until(target - PAIR_WORDS);
+    queue_set(ORDER_STATE, set);
+    queue_state(ORDER_STATE);
+    state_tag = 8'(tag_counter);
+    wait_accepted();
+    check_back_to_back(target - PAIR_WORDS + 1, PAIR_WORDS, name);
+    if (header_tick[state_tag] + 1 != target) begin
+      fail($sformatf("%s: STATE data word in cycle %0d, planned for %0d", name, header_tick[state_tag] + 1, target));
+    end
+    add_coef_event($sformatf("%s: WRITE_SET and STATE write to state %0d", name, ORDER_STATE), set_to_coef(set));
+    settle_checker(4000);
+
+    // One pass counted, applied or discarded
+    wait_until(request + store + 40);
+    read_reg(REG_PASSES, count_after);
+    applied_count   = count_after[15:0] - count_before[15:0];
+    discarded_count = count_after[31:16] - count_before[31:16];
+    applied         = applied_count == 16'd1;
+    if (applied_count + discarded_count != 16'd1) begin
+      fail($sformatf("%s: PASSES reads %08h after %08h, one pass expected", name, count_after, count_before));
+    end
+
+    // Sets read back; an LMS store writes bits 255:240 as zero
+    read_set(ORDER_STATE, stored);
+    if (stored !== set) fail($sformatf("%s: READ_SET %0d returned %h, written %h", name, ORDER_STATE, stored, set));
+    expected = base;
+    if (applied) expected[255:240] = '0;
+    read_set(6'd0, stored);
+    if (stored !== expected) begin
+      fail($sformatf("%s: READ_SET 0 returned %h after PASSES %08h, %h expected", name, stored, count_after,
+                     expected));
+    end
+    store_word[0] = expected;
+    $display("[%0t] %s: PASSES %08h, pass %s", $time, name, count_after, applied ? "applied" : "discarded");
+
+    // State 0 back, with bits 255:240 written again while it is not selected
+    if (applied) write_set(6'd0, base);
+    write_reg(REG_STATE, 32'd0);
+    settle_checker(4000);
+  endtask
+
+  // Sets, subband and correction of every epoch, written before the first sample
+  task automatic order_setup(set_t base);
+    signal_style = STYLE_NOISE;
+    write_set(6'd0, base);
+    write_set(ORDER_STATE, random_set(30000));
+    write_reg(REG_NCO0, 32'(SUBBAND_FREQ));
+    write_reg(REG_CONTROL, 32'h1);
+    wait_raw(60);
+    tx_enable = 1'b1;
+    drain(100);
+  endtask
+
+  task automatic run_state_order();
+    int   seen [2];
+    int   store;
+    int   boundary;
+    int   start;
+    int   length;
+    int   epochs;
+    int   samples;
+    bit   applied;
+    set_t base;
+    start_run(SOURCE_RF, 1'b0, 1'b0);
+    stop_other_source();
+    base          = random_set(30000);
+    base[255:240] = 16'hA5C3;
+    order_setup(base);
+
+    // Store timing from the ports, one pass in each read phase
+    store_seen(0, seen[0]);
+    store_seen(1, seen[1]);
+    store = (seen[0] < seen[1]) ? seen[0] : seen[1];
+    $display("[%0t] state_order: PASSES shows the store %0d and %0d cycles after the request", $time, seen[0],
+             seen[1]);
+    if (seen[0] - seen[1] != 1 && seen[1] - seen[0] != 1) begin
+      fail($sformatf("state_order: the two timing passes disagree, %0d and %0d cycles", seen[0], seen[1]));
+    end
+
+    // Both passes were applied, so bits 255:240 of state 0 are written again
+    write_set(6'd0, base);
+    settle_checker(4000);
+
+    // Sweep round the LMS read and store. The records hold MAX_TICKS cycles of an epoch, so a
+    // reset starts a new epoch before a trial that would not fit.
+    boundary = ORDER_LAST + 1;
+    length   = store + 1000;
+    epochs   = 1;
+    samples  = 0;
+    for (int offset = ORDER_FIRST; offset <= ORDER_LAST; offset++) begin
+      if (epoch_tick + length + 300 >= MAX_TICKS) begin
+        check_reg(REG_STATUS, 32'h0, 32'h0000_0700);
+        finish_run();
+        samples += n_checked;
+        assert_reset(0.2);
+        wait_raw(8);
+        release_reset(0.1);
+        wait_run(200);
+        order_setup(base);
+        epochs++;
+      end
+      start = epoch_tick;
+      order_trial(store, offset, base, applied);
+      length = epoch_tick - start;
+      if (applied && boundary > ORDER_LAST) boundary = offset;
+      if (!applied && boundary <= ORDER_LAST) begin
+        fail($sformatf("state_order: pass discarded at offset %0d after one applied at offset %0d", offset,
+                       boundary));
+      end
+    end
+
+    // A STATE write after the first read that showed the store must leave the pass applied. Reads
+    // show a discard two cycles after it, and the write acts a cycle after its data word, so the
+    // change from discarded to applied may come at any offset from -4 to 0.
+    if (boundary < -4 || boundary > 0) begin
+      fail($sformatf("state_order: passes applied from offset %0d, from -4 to 0 expected", boundary));
+    end
+    check_reg(REG_STATUS, 32'h0, 32'h0000_0700);
+    drain(100);
+    $display("[%0t] state_order: %0d offsets in %0d epochs, passes applied from offset %0d, %0d samples checked",
+             $time, ORDER_LAST - ORDER_FIRST + 1, epochs, boundary, samples + n_checked);
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection and verdict
   // ------------------------------------------------------------------
 
@@ -3616,6 +3839,7 @@ module fordyce_dpd_tb;
       "identify_rate":   run_identify_rate();
       "gain_soft_reset": run_gain_soft_reset();
       "pass_busy":       run_pass_busy();
+      "state_order":     run_state_order();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
   endtask
