@@ -83,7 +83,7 @@
    "+test=workload",
    "+test=mode_b",
    "+test=backpressure",
-   "+test=config,write_sets",
+   "+test=config,write_sets,state_order",
    "+test=reset",
    "+test=soft_reset,gain_soft_reset",
    "+test=power_state,capture_kept",
