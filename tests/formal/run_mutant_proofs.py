@@ -22,15 +22,21 @@ CASES = ROOT / "tests" / "cases" / "mutant_proofs"
 # The hold proof shows that no bank-1 finish comes between a bank-0 finish
 # and the LMS start that takes the field.
 MUTANT = "25"
-STAGES = {"lemma": 0, "hold": 1, "trace": 2}
+STAGES = {"lemma": 0, "hold": 1, "trace": 2, "serial": 3, "capture_trace": 4}
+PROOFS = ("lemma", "serial", "hold")
 SUBBAND_COUNTS = (1, 2)
-HOLD_DEPTH = 16
+INDUCTION_DEPTH = 4
 TRACE_DEPTH = 560
+CAPTURE_TRACE_DEPTH = 240
+
+# The assertion that each trace must break
+TRACED = {"trace": "assert (!bank1_finished);", "capture_trace": "assert (serial_rule);"}
 
 # Data paths are cut: their outputs become free inputs, which only adds
-# behavior. The packet unit stays, since it paces the state loads that
-# hold the LMS tail.
-CUT = ["dpd_analysis_lane", "dpd_analysis_ram", "dpd_lms_update", "dpd_sram_64x256", "dpd_status_fifo"]
+# behavior. The packet unit and the store's arbiter are cut too, so the
+# LMS may wait any number of cycles for the store.
+CUT = ["dpd_analysis_lane", "dpd_analysis_ram", "dpd_lms_update", "dpd_sram_64x256", "dpd_status_fifo",
+       "dpd_capture_error", "dpd_gain_estimate", "dpd_sram_256x128", "dpd_packet", "dpd_coef_store"]
 
 # Gated clocks become clock enables, and the script stops if a latch or a
 # clock other than clk is left, since the proof would then be unsound.
@@ -47,9 +53,11 @@ select -assert-none t:*dff* %x:+[CLK] w:* %i w:clk %d
 """
 
 ENGINES = {
-    "lemma": ("prove", "abc pdr", None),
-    "hold":  ("prove", "smtbmc yices", HOLD_DEPTH),
-    "trace": ("bmc", "abc bmc3", TRACE_DEPTH),
+    "lemma":         ("prove", "smtbmc yices", INDUCTION_DEPTH),
+    "serial":        ("prove", "abc pdr", None),
+    "hold":          ("prove", "smtbmc yices", INDUCTION_DEPTH),
+    "trace":         ("bmc", "abc bmc3", TRACE_DEPTH),
+    "capture_trace": ("bmc", "abc bmc3", CAPTURE_TRACE_DEPTH),
 }
 
 
@@ -69,6 +77,9 @@ def sources(design, models, work, fault):
         if target not in files:
             raise ProofError(f"case {fault} breaks {case['source']}, which the design does not read")
         text = target.read_text()
+        trace = case.get("trace", "trace")
+        if trace not in TRACED:
+            raise ProofError(f"case {fault} names the trace {trace}, not one of {', '.join(TRACED)}")
         for change in case["change"]:
             text, count = re.subn(change["pattern"], change["replacement"], text)
             if count != 1:
@@ -78,6 +89,10 @@ def sources(design, models, work, fault):
         copy.write_text(text)
         files = [copy if path == target else path for path in files]
     return [TOP_SOURCE] + files + models
+
+
+def case_trace(fault):
+    return tomllib.loads((CASES / f"{fault}.toml").read_text()).get("trace", "trace")
 
 
 def write_job(folder, stage, subbands, files, timeout):
@@ -129,12 +144,12 @@ def check_reads(design):
             raise ProofError(f"{path} uses dec_state otherwise than the proof assumes: {lines}")
 
 
-# The line of the hold assertion, which a trace of a broken copy must name
-def hold_line():
+# The line of the assertion that a trace of a broken copy must name
+def traced_line(trace):
     for number, line in enumerate(TOP_SOURCE.read_text().splitlines(), 1):
-        if "assert (!bank1_finished);" in line:
+        if TRACED[trace] in line:
             return f"{TOP_SOURCE.name}:{number}"
-    raise ProofError(f"{TOP_SOURCE.name} holds no hold assertion")
+    raise ProofError(f"{TOP_SOURCE.name} holds no line '{TRACED[trace]}'")
 
 
 # ------------------------------------------------------------------
@@ -163,16 +178,17 @@ def main():
             raise ProofError(f"no model matches {' '.join(args.models)}")
         check_reads(design)
         files = sources(design, models, work, args.fault)
-        wanted_line = hold_line()
+        trace = case_trace(args.fault) if args.fault else None
+        wanted_line = traced_line(trace) if trace else None
 
         # A broken copy is tried at SUBBANDS = 1 alone
         counts = SUBBAND_COUNTS[:1] if args.fault else SUBBAND_COUNTS
         jobs = []
         for subbands in counts:
-            for stage in ("lemma", "hold"):
+            for stage in PROOFS:
                 jobs.append((stage, subbands, work / f"{stage}_s{subbands}"))
         if args.fault:
-            jobs.append(("trace", 1, work / "trace_s1"))
+            jobs.append((trace, 1, work / f"{trace}_s1"))
         for stage, subbands, folder in jobs:
             write_job(folder, stage, subbands, files, args.timeout)
     except (ProofError, OSError, KeyError, json.JSONDecodeError, tomllib.TOMLDecodeError, re.error) as error:
@@ -189,8 +205,7 @@ def main():
         shown = f", {detail}" if detail else ""
         print(f"mutant-proofs: {stage} at SUBBANDS = {subbands}: {status} in {seconds:.0f} s{shown}")
 
-    proved = all(results[(stage, subbands)][0] == "PASS" for subbands in counts
-                 for stage in ("lemma", "hold"))
+    proved = all(results[(stage, subbands)][0] == "PASS" for subbands in counts for stage in PROOFS)
     where = f"see {work.relative_to(ROOT)}/<job>/hold/logfile.txt"
     if not args.fault:
         if proved:
@@ -200,7 +215,7 @@ def main():
         print(f"mutant-proofs: mutant {MUTANT} FAILED, a proof did not pass; {where}")
         return 1
 
-    status, _, detail = results[("trace", 1)]
+    status, _, detail = results[(trace, 1)]
     if proved:
         print(f"mutant-proofs: {args.fault} FAILED, the proofs passed on the broken copy")
         return 1
