@@ -312,15 +312,19 @@ Where two requests can meet on one resource, the outcome is fixed as listed in t
 =================================================  ============================================================
 Case                                               Outcome
 =================================================  ============================================================
-State load, LMS store and configuration access     One access a cycle, in that order of priority. A waiting
-meet on the coefficient store                      request keeps its place and none is dropped.
+State load, LMS access and configuration access    One access a cycle, in that order of priority, but a state
+meet on the coefficient store                      load never goes ahead of a set write from an earlier packet.
+                                                   While such a write waits, configuration accesses go ahead of
+                                                   the LMS, and the load follows the last of those writes. A
+                                                   waiting request keeps its place and none is dropped.
 A write to the current state's set                 The store is written and the actuator loads the new set,
                                                    which restarts any capture and discards a running pass.
-A STATE change behind a WRITE_SET that waits       The state load goes first. When the WRITE_SET is to the new
-for the store behind another access                state, the actuator loads the old set and then the new one
-                                                   when the write lands, a few cycles later.
-A STATE change during a pass                       The new state's set loads at once and the pass is discarded.
-A STATE change while identification is idle        The new state's set loads at once, zero if untrained.
+A WRITE_SET of a state, then a STATE write to it   The actuator goes from the old state's set straight to the
+                                                   new set, also when the write waits behind an LMS access.
+A STATE change during a pass                       The new state's set loads at once, after the set writes of
+                                                   earlier packets, and the pass is discarded.
+A STATE change while identification is idle        The new state's set loads at once, after the set writes of
+                                                   earlier packets, zero if untrained.
 A capture request during a pass                    Kept, and served by the first window after that pass's store
                                                    or discard.
 A readback with m_sts_tready held low              Responses queue in the FIFO; a request whose response does
