@@ -454,6 +454,15 @@ views-check-timing-fails: $(VIEW_LAYOUT)
 	@echo "check_views failed the slow model as the fast one, as it must:"
 	@grep -E '^FAIL  func_a fast hold: ' $(VIEW_TIMING_CASE)/check.log || \
 	  { cat $(VIEW_TIMING_CASE)/check.log; echo "check_views failed without the expected line"; exit 1; }
+	@python3 tests/cases/views/make_cases.py --views $(VIEW_DIR) --design $(DESIGN) --mode func_a \
+	  --fault late-reset --out $(VIEW_TIMING_CASE)/late_reset
+	@if $(VIEWS_CHECK) --modes func_a:clk_rf --views $(VIEW_TIMING_CASE)/late_reset \
+	     --work $(VIEW_TIMING_CASE)/late_reset_work > $(VIEW_TIMING_CASE)/late_reset.log 2>&1; then \
+	  cat $(VIEW_TIMING_CASE)/late_reset.log; echo "check_views passed reset arcs 20 ps late"; exit 1; \
+	fi
+	@echo "check_views failed reset arcs 20 ps late, as it must:"
+	@grep -E '^FAIL  func_a slow setup: [0-9]+ outputs reached from ' $(VIEW_TIMING_CASE)/late_reset.log || \
+	  { cat $(VIEW_TIMING_CASE)/late_reset.log; echo "check_views failed without the expected line"; exit 1; }
 
 # A small block's views must pass the check, and each damaged copy of them fail
 # with the expected line.

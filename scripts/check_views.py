@@ -618,6 +618,7 @@ def run_session(args, name, environment):
         raise CheckError(f"session {name} wrote no result, see {log}")
     slacks = {}
     arrivals = {}
+    asynchronous = {}
     finished = False
     for number, line in enumerate(open(result), 1):
         words = line.split()
@@ -625,13 +626,15 @@ def run_session(args, name, environment):
             finished = True
         elif len(words) == 3 and words[0] == "slack":
             slacks[words[1]] = float(words[2]) if words[2] not in ("INF", "-INF") else None
+        elif len(words) == 3 and words[0] == "asynchronous":
+            asynchronous[words[1]] = float(words[2])
         elif len(words) == 4 and words[0] in ("arrival", "own"):
             arrivals[words[1] if words[0] == "arrival" else "own"] = (float(words[2]), float(words[3]))
         else:
             raise CheckError(f"{result}:{number}: unparsed line: {line.strip()}")
     if not finished:
         raise CheckError(f"{result}: ends early")
-    return slacks, arrivals
+    return slacks, arrivals, asynchronous
 
 
 def compare_timing(args, mode, commands, constraints, compared, view_pins, expect):
@@ -640,6 +643,8 @@ def compare_timing(args, mode, commands, constraints, compared, view_pins, expec
     work.mkdir(parents=True, exist_ok=True)
     (work / f"{mode}.ports").write_text("\n".join(compared) + "\n")
     (work / f"{mode}.references").write_text("\n".join(references) + ("\n" if references else ""))
+    asynchronous_inputs = sorted(constraints["asynchronous"])
+    (work / f"{mode}.asynchronous").write_text("".join(f"{name}\n" for name in asynchronous_inputs))
     netlist = work / "top.v"
     netlist.write_text(top_netlist(args.design, {name: pin["direction"] for name, pin in view_pins.items()}))
 
@@ -647,16 +652,18 @@ def compare_timing(args, mode, commands, constraints, compared, view_pins, expec
         check = "setup" if corner == "slow" else "hold"
         label = f"{mode} {corner} {check}"
         try:
-            flat, arrivals = run_session(args, f"{mode}.{corner}.flat", {
+            flat, arrivals, flat_asynchronous = run_session(args, f"{mode}.{corner}.flat", {
                 "SESSION": "flat", "MODE": mode, "CORNER": corner,
-                "PORTS": str(work / f"{mode}.ports"), "REFERENCES": str(work / f"{mode}.references")})
+                "PORTS": str(work / f"{mode}.ports"), "REFERENCES": str(work / f"{mode}.references"),
+                "ASYNCHRONOUS": str(work / f"{mode}.asynchronous")})
             missing = [name for name in references if name not in arrivals]
             if missing:
                 raise CheckError(f"no clock arrival at the reference pin {missing[0]}")
             top_sdc = work / f"{mode}.{corner}.top.sdc"
             top_sdc.write_text(top_constraints(commands, constraints, arrivals))
-            top, _ = run_session(args, f"{mode}.{corner}.top", {
+            top, _, top_asynchronous = run_session(args, f"{mode}.{corner}.top", {
                 "SESSION": "top", "MODE": mode, "CORNER": corner, "PORTS": str(work / f"{mode}.ports"),
+                "ASYNCHRONOUS": str(work / f"{mode}.asynchronous"),
                 "TOP_NETLIST": str(netlist), "TOP_DESIGN": f"{args.design}_top", "TOP_SDC": str(top_sdc),
                 "VIEW_LEF": str(Path(args.views) / f"{args.design}.lef"),
                 "VIEW_LIB": str(Path(args.views) / f"{args.design}_{mode}_{corner}.lib")})
@@ -697,6 +704,22 @@ def compare_timing(args, mode, commands, constraints, compared, view_pins, expec
                f"{label}: {len(differences)} ports, model at the top minus flat from {least:+.1f} ps "
                f"({least_port}) to {largest:+.1f} ps ({largest_port}), bounds {low:+.1f} and {high:+.1f} ps "
                f"(reference spread {spread:.1f}, offset {offset:.1f}, margin {args.margin_ps:.1f})")
+
+        # The arcs from the asynchronous inputs hold no clock path, so the model
+        # must give their arrival within the margin alone
+        if not flat_asynchronous and not top_asynchronous:
+            continue
+        if set(flat_asynchronous) != set(top_asynchronous):
+            expect(False, f"{label}: outputs reached from {', '.join(asynchronous_inputs)} differ, flat "
+                   f"{', '.join(sorted(flat_asynchronous)[:4])}, top {', '.join(sorted(top_asynchronous)[:4])}")
+            continue
+        gaps = sorted((top_asynchronous[name] - flat_asynchronous[name], name) for name in flat_asynchronous)
+        least, least_port = gaps[0]
+        largest, largest_port = gaps[-1]
+        expect(largest <= args.margin_ps and least >= -args.margin_ps,
+               f"{label}: {len(gaps)} outputs reached from {', '.join(asynchronous_inputs)}, model arrival minus "
+               f"flat from {least:+.1f} ps ({least_port}) to {largest:+.1f} ps ({largest_port}), within "
+               f"{args.margin_ps:.1f} ps")
 
 
 # ------------------------------------------------------------------

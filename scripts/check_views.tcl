@@ -68,9 +68,45 @@ proc lines_of {path} {
   return [expr {$text eq "" ? {} : [split $text "\n"]}]
 }
 
+# An output's paths from the asynchronous inputs have a bound that ignores
+# clock latency, which the top cannot restate against the reference register.
+# They are reported apart, as the latest or earliest arrival at the output,
+# and the slack covers the other paths alone.
+set path_limit 1000
+set asynchronous [lines_of $::env(ASYNCHRONOUS)]
 set result [open $::env(RESULT) w]
 foreach name [lines_of $::env(PORTS)] {
-  puts $result "slack $name [get_property [get_ports $name] slack_$delay]"
+  set port [get_ports $name]
+  if {[get_property $port direction] ne "output"} {
+    puts $result "slack $name [get_property $port slack_$delay]"
+    continue
+  }
+  set ends [find_timing_paths -to $port -path_delay $delay -group_path_count $path_limit \
+    -endpoint_path_count $path_limit -unique_paths_to_endpoint]
+  if {[llength $ends] >= $path_limit} {
+    puts $result "more than $path_limit paths to $name"
+    continue
+  }
+  set slack INF
+  set arrival ""
+  foreach end $ends {
+    set start [get_full_name [get_property $end startpoint]]
+    if {[lsearch -exact $asynchronous $start] < 0} {
+      set value [get_property $end slack]
+      if {$slack eq "INF" || $value < $slack} {
+        set slack $value
+      }
+      continue
+    }
+    set value [get_property [lindex [get_property $end points] end] arrival]
+    if {$arrival eq "" || ($delay eq "max" && $value > $arrival) || ($delay eq "min" && $value < $arrival)} {
+      set arrival $value
+    }
+  }
+  puts $result "slack $name $slack"
+  if {$arrival ne ""} {
+    puts $result "asynchronous $name $arrival"
+  }
 }
 if {$::env(SESSION) eq "flat"} {
   foreach name [lines_of $::env(REFERENCES)] {
