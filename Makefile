@@ -767,17 +767,17 @@ latency-report-fails: | $(FLOW_DIR)
 	done
 
 # ------------------------------------------------------------------
-# Lockstep against release 1.4
+# Lockstep against release 1.5
 # ------------------------------------------------------------------
 
 .PHONY: lockstep lockstep-fails
 
-# Every testbench run with the current RTL and release 1.4's side by side,
+# Every testbench run with the current RTL and release 1.5's side by side,
 # every output compared at every clock edge, so that a later change that must
-# keep the function is held to it. Release 1.4's RTL is taken from git, so a
+# keep the function is held to it. Release 1.5's RTL is taken from git, so a
 # clone without that commit fails here. LOCKSTEP_ARGS adds options of the
 # runner, such as --mask 08:00000800, which leaves bit 11 of STATUS reads out.
-LOCKSTEP_REFERENCE = fc3f654
+LOCKSTEP_REFERENCE = f385117
 LOCKSTEP_DIR       = build/lockstep
 LOCKSTEP_JOBS     := $(shell expr $(THREADS) / 2)
 LOCKSTEP_ARGS     ?=
