@@ -225,25 +225,33 @@ caught 29 of 30 mutants and 19 of 20 in control logic, with coverage of 99.7% of
 survivors were mutants 25 and 106 again (runs record 19).
 
 Mutant 25 changes no output. The bank-0 state field is read at one point only, when the LMS engine starts a pass on bank
-0 and takes the state that the pass will store to. That start follows the later of two events within a few cycles, the
-finish of bank 0 and the release of bank 1 by the previous pass, whose store takes five cycles. A state load can delay
-the store by one cycle at a time only, because a STATE change needs a whole packet. The next analysis of bank 1 can
-begin only after the same two events and runs about 1,070 cycles, so bank 1 finishes and inverts the bit long after the
-field was read. The next finish of bank 0 writes the whole field again before it is read again. A soft reset clears both
-fields and both banks together.
+0 and takes the state that the pass will store to. Passes run one at a time from capture to store, because a capture
+window arms only when no pass is in flight and both capture banks are empty. The analysis of a bank therefore starts
+with no decimated bank full and the LMS idle, and a bank-1 finish leaves decimated bank 0 empty until the next bank-0
+finish, which writes the whole field again. The LMS cannot start on bank 0 in between, however long it waits for the
+coefficient store. A soft reset clears both fields and both banks together.
 
-The argument is proved by ``make mutant-proofs`` on the control of the analysis, LMS, coefficient store and packet
-units, with the data paths, the capture unit and the status FIFO cut to free inputs, from a reset in the first cycle.
-A first proof by PDR shows that no analysis run finishes within 63 cycles of its start. A second proof, by induction
-over 16 cycles, assumes that lemma and shows that the LMS never starts on bank 0 after a bank-1 finish that no
-bank-0 finish or reset of the identification units has followed. Both hold at SUBBANDS = 1 and 2 in about 15 seconds.
+The argument is proved by ``make mutant-proofs`` on the control of the capture, analysis and LMS units, with the data
+paths, the packet unit, the store's arbiter and the status FIFO cut to free inputs, from a reset in the first cycle.
+The LMS may therefore wait any number of cycles for the store, as it can behind a state load that follows earlier set
+writes. Three proofs hold at SUBBANDS = 1 and 2 in about 6 seconds:
+
+- a serial rule, by PDR on the capture unit as connected: a bank fills only while no pass is in flight and both banks
+  are empty;
+- a run lemma, by induction over the cycles since the start of an analysis run: the run follows its fixed schedule of
+  slots, releases its capture bank once, 1,072 cycles after its start, and finishes 28 cycles later;
+- the hold, by induction with the capture unit replaced by its bank flags under the serial rule and the run lemma: the
+  LMS never starts on bank 0 after a bank-1 finish that no bank-0 finish or reset of the identification units has
+  followed.
+
 The mutant differs from the original only in bit 3 of the bank-0 field, and only after such a bank-1 finish, while
-dec_state is read at that start alone (dpd_lms.sv, line 126). The mutated RTL therefore gives the same value at every
-output in every cycle, so mutant 25 is an equivalent mutant. The failing case would be a bank-1 run shorter than the
-LMS tail. On a copy of the analysis whose run lasts two cycles the run lemma fails, and a trace of 532 cycles from
-the reset reaches an LMS start on bank 0 after a bank-1 finish (``make mutant-proofs-fails``). Its severity is none,
-because no output changes, and no fix is needed. The sign-off's own attempt still runs out of time, so its draw keeps
-the mutant as a survivor.
+dec_state is read at that start alone (dpd_lms.sv, line 127). The mutated RTL therefore gives the same value at every
+output in every cycle, so mutant 25 is an equivalent mutant. Two broken copies show that the proofs can fail
+(``make mutant-proofs-fails``). On a copy of the analysis whose run lasts two cycles the run lemma fails, and a trace of
+532 cycles from the reset reaches an LMS start on bank 0 after a bank-1 finish. On a copy of the capture that arms
+during a pass, with windows of four samples, the serial rule fails, and a trace of 159 cycles from the reset fills a
+bank while the analysis runs. The severity is none, because no output changes, and no fix is needed. The sign-off's
+own attempt still runs out of time, so its draw keeps the mutant as a survivor.
 
 Mutant 106 needs 16,384 applied passes. The shortest pass that the registers allow, with one LMS iteration and an
 alignment delay of 0, takes about 1,950 cycles from its capture request, so bit 14 is reached after about 32 million
@@ -596,10 +604,11 @@ following table with the fix. Where the fix is text alone, the RTL already behav
      - A WRITE_SET to state s followed at once by WRITE_REG STATE = s. The queued write reaches the store one cycle
        later than before, and the state load, which has priority, loads the old set s before the write lands.
      - medium
-     - The last word of a WRITE_SET goes straight into the write data register when it is free. A state load can
-       still overtake a WRITE_SET that waits behind another access, which the interface specification's section 5
-       now states.
-     - bench run config,write_sets (set and state back to back)
+     - The last word of a WRITE_SET goes straight into the write data register when it is free, and a state load
+       waits for the set writes of earlier packets, also when they wait behind the LMS (interface specification,
+       section 5).
+     - bench run config,write_sets,state_order (set and state back to back, and the pair swept round a pass's LMS
+       read and store)
    * - 9.2
      - No bound is stated on how long a complete WRITE_SET can wait. The next WRITE_SET's first data word comes two
        cycles after the last one, and the assembly buffer must be free within the next WRITE_SET's nine words.
@@ -607,7 +616,7 @@ following table with the fix. Where the fix is text alone, the RTL already behav
      - Not fixed. A read's fill comes from the packet unit's own read buffer, and the store port serves each
        access in three cycles, so the reviewer's worst case found is four cycles of wait. No proof covers every
        mix of packets, so the weakness stays listed in the README.
-     - bench run config,write_sets (storms of legal packets)
+     - bench run config,write_sets,state_order (storms of legal packets)
    * - 9.3
      - With CONTROL.identify at 1 and a request waiting, STATUS bit 0 was said both to read 0 between passes and to
        stay 1 until the request's store.
@@ -635,7 +644,7 @@ following table with the fix. Where the fix is text alone, the RTL already behav
      - medium
      - Each read takes its register word and reserves its response words in the cycle after its header, so
        responses leave in packet order.
-     - bench run config,write_sets (READ_SET responses in packet order)
+     - bench run config,write_sets,state_order (READ_SET responses in packet order)
    * - 9.8
      - The second capture and decimated banks no longer overlap any work, which the plan did not record.
      - low
