@@ -665,3 +665,43 @@ following table with the fix. Where the fix is text alone, the RTL already behav
      - low
      - The interface specification gives the interval, D + 577 cycles.
      - none; a host rule
+
+10 Review of the state-load order
+=================================
+
+Release 1.5 holds a state load behind the set writes of earlier packets, so that a WRITE_SET and a STATE write to its
+state are served in packet order also when the write waits behind the LMS engine (runs record 34). The changed rows of
+the interface specification were reviewed by a reviewer who had no part in them and was given only the requirements,
+the plan and the interface specification. The findings are listed in the following table with the fix. Each fix is
+text alone, because the RTL already behaved as the text now says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10.1
+     - A WRITE_SET waits behind the LMS, and a STATE write to another state has its data word in the cycle before the
+       pass's store. The load now comes after the cycle in which the store would have come, so the rule that decides
+       the discard in that cycle read both ways.
+     - high
+     - While a STATE change waits for its state load, the store waits too, and the pass is discarded in the cycle
+       after that load (section 3.3).
+     - bench run config,write_sets,state_order (passes discarded before the store's cycle, applied from it)
+   * - 10.2
+     - A soft reset while a set write and a state load wait for the store: whether they are still made was not
+       stated.
+     - medium
+     - They are still made, in packet order, because the soft reset leaves the store and the packet unit alone.
+     - no bench run
+   * - 10.3
+     - A WRITE_SET to the current state waits behind the LMS, and a STATE write to another state follows. Which
+       state was current when the write landed was not stated.
+     - low
+     - The write is to the set of the state that the STATE writes before it select, so the actuator loads the new
+       set, and then the next state's set.
+     - no bench run

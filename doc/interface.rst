@@ -177,8 +177,10 @@ as they stand when its analysis starts, and LMS as it stands when its iterations
 end of its capture and its store. The new stored set is sat20(stored + ((dw + 8) >> 4)) per rail, where stored is zero
 for a state that has never been written. The actuator takes sat16((set + 8) >> 4) of each value.
 
-A pass is discarded, and nothing is stored, when a coefficient load happened after its capture window began. The
-discard takes place in the cycle in which its store would have come, and the next window arms after it.
+A pass is discarded, and nothing is stored, when a coefficient load happened after its capture window began. The discard
+takes place in the cycle in which its store would have come, and the next window arms after it. While a STATE change
+waits for its state load, the store waits too, and the pass is discarded in the cycle after that load. A STATE write of
+another state whose data word comes before the cycle of the store therefore always discards the pass.
 
 3.4 Coefficient sets
 --------------------
@@ -317,8 +319,8 @@ meet on the coefficient store                      load never goes ahead of a se
                                                    While such a write waits, configuration accesses go ahead of
                                                    the LMS, and the load follows the last of those writes. A
                                                    waiting request keeps its place and none is dropped.
-A write to the current state's set                 The store is written and the actuator loads the new set,
-                                                   which restarts any capture and discards a running pass.
+A write to the set of the state that the STATE     The store is written and the actuator loads the new set,
+writes before it select                            which restarts any capture and discards a running pass.
 A WRITE_SET of a state, then a STATE write to it   The actuator goes from the old state's set straight to the
                                                    new set, also when the write waits behind an LMS access.
 A STATE change during a pass                       The new state's set loads at once, after the set writes of
@@ -332,7 +334,9 @@ A readback with m_sts_tready held low              Responses queue in the FIFO; 
 A configuration word inside a capture window       The window is discarded and restarted.
 A soft reset during a pass                         Capture, analysis and LMS return to idle and the pass is
                                                    lost. Stored sets, their valid marks and the actuator keep
-                                                   their values, and the main path runs on.
+                                                   their values, and the main path runs on. Set writes and a
+                                                   state load that wait for the store are still made, in
+                                                   packet order.
 A register read after a soft reset command         Returns the state after the reset, also when the read is the
                                                    next word on s_obs.
 Two configuration packets back to back             Served in order.
