@@ -56,6 +56,12 @@ stage_report_timing 9_global_route.before
 global_route -start_incremental
 stage_repair
 
+# A repair that starts over a tenth of the period from its aim takes fewer
+# steps, and on the layout of commit f385117 it left multiplier paths of u_lms
+# 37 ps short with LVT cells on them. A second round starts where the first
+# ended and closes them (runs record 34).
+stage_repair
+
 # Repair leans on SLVT cells. Those on paths with slack to spare go back to
 # LVT, which keeps SLVT within a quarter of the cells, the leakage budget.
 repair_timing -recover_power 100 -setup_margin $::env(RECOVER_MARGIN)
