@@ -496,6 +496,11 @@ itself, and up to about 33 ps more pessimistic. The slow model standing in for t
 200 ps optimistic, and the check fails it (``make views-check-timing-fails``). Outputs behind gates whose inputs carry
 one signal read 3.8 ps later at SS in the flat block than in the model, within the bound.
 
+The four handshake outputs are also reached from rst_n and clk_sel, through the gates that force them low in reset.
+Those paths have a bound that ignores clock latency, which a top cannot restate against the reference register, so the
+slacks above cover an output's other paths, and the arrival from the asynchronous inputs is compared on its own. The
+model must give it within the 3 ps alone, and a model whose rst_n arcs are 20 ps late fails the check.
+
 13 Release 1.1
 ==============
 

@@ -154,8 +154,8 @@ The following stays open at release 1.4.
 
 - The setup reserve at SS is the threshold recovery's: func_a has +16.9 ps at 888.89 ps. Hold at FF is +3.5 ps.
 - A complete WRITE_SET is never dropped in the bench's storms of legal packets, but no proof bounds its wait
-  (design review, finding 9.2). A state load can still overtake a WRITE_SET that waits behind another access (the
-  interface specification, section 5), and a WRITE_SET and STATE pair that meets an LMS store was not simulated.
+  (design review, finding 9.2). A state load could overtake a WRITE_SET that waited behind the LMS engine, which
+  release 1.5 mends.
 - Findings 9.3 to 9.6 and 9.10 of the design review are answered in the interface specification alone, without a
   bench run.
 - The workload draws 58.2 mW against release 1.3's 69.9 mW because a capture no longer runs beside the analysis and
@@ -496,10 +496,10 @@ result and may be a link to a cache folder. A stage reruns when the content of i
 | `make timing-route`, `make clock-report` | slack per mode and corner, insertion delay, skew and mode match, on extracted parasitics |
 | `make closure-report`, `make closure-record` | worst paths by unit and structure, a 5% shorter period, the cells of every repair step by class and unit; build/flow/closure.rpt and the tables of runs record 15 |
 | `make bench-runs`, `make bench-4state` | every testbench run of design.json two-state, and the workload in four states |
-| `make lockstep`, `make lockstep-fails` | every testbench run with release 1.4's RTL (commit fc3f654) beside the current RTL, every output compared at every clock edge; the same with one data bit of the current copy broken |
+| `make lockstep`, `make lockstep-fails` | every testbench run with release 1.5's RTL (commit f385117) beside the current RTL, every output compared at every clock edge; the same with one data bit of the current copy broken |
 | `make check-spares`, `make check-spares-fails` | the routed layout's spares against their plan (count by type, share, reach by region); the same with cluster spare_040 removed, which must fail |
 | `make line-proofs`, `make line-proofs-fails` | each circular delay line proved equal to its shift form, by induction on every bit; the same on broken copies of the line, which must fail |
-| `make mutant-proofs`, `make mutant-proofs-fails` | the sign-off's mutant 25 proved to change no output, by a run lemma and an induction on the identification control; the same on a copy with a two-cycle analysis run, which must fail |
+| `make mutant-proofs`, `make mutant-proofs-fails` | the sign-off's mutant 25 proved to change no output, by a serial rule on the capture unit, a run lemma on the analysis schedule and an induction on the identification control; the same on a copy with a two-cycle analysis run and on a capture that arms during a pass, which must fail |
 | `make equiv-route` | the routed netlist against the synthesized netlist |
 | `make scan-flush`, `make scan-flush-stage` | the placed netlist, or the netlist of the stage `FLUSH_STAGE` (the routed one by default), shifted through every chain of its chain record |
 | `make check-floorplan` | the floorplan and scan checks on the placed DEF, or on the DEF of the stage `CHECK_STAGE` with its chain record |
@@ -519,7 +519,7 @@ applied-pass counter test beside synthesis, the flow through placement, equivale
 RTL and its failing case, early sign-off of the placed design, the floorplan and scan check, the scan shift
 simulation, the latency check and report, the failing cases of the clock tree, SLVT, pin table, scan order, views,
 closure report, power breakdown and estimate and threshold recovery checks, the clock switch and four-state reset
-tests, the lockstep against release 1.4's RTL and its failing case, every testbench run with the stale-word checker and its
+tests, the lockstep against release 1.5's RTL and its failing case, every testbench run with the stale-word checker and its
 failing cases, the unit proofs of the circular delay lines and of mutant 25 and their failing cases, and the model
 tests. The early sign-off runs beside the later steps once the flow has passed. It took 589 s in a clean clone of
 commit 0dcd90b with the machine otherwise idle, and 1,041 s for commit e366da4 beside two layout runs, with 36 steps
