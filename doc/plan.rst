@@ -937,3 +937,14 @@ section 13.6, laid out anew from synthesis by the base's flow with the same spar
 goals of section 13.7, and its spares pass the same check, so the method of sections 13.3 to 13.5 applies to it as it
 did to the base. The scripts of the metal-only change stay outside the build, and the change on release 1.3's base
 stands as the method's trial.
+
+13.9 Release 1.5's layout
+-------------------------
+
+Release 1.5 mends the order of a WRITE_SET and a STATE write that meet an LMS access on the coefficient store. The
+mend adds a two-bit count of the set writes ahead of each STATE write in the packet unit and a hold on the state load
+in the store's arbiter, a few gates and two flops. The metal-only method missed setup in its one trial (runs record
+32), and a new layout by the same flow is the surer path, so release 1.5 is the mended RTL laid out anew from
+synthesis with the same spare clusters. The first layout of the mended RTL missed setup in func_a at SS, because the
+repair at global route started far from its aim and stopped short. A second round of the same repair is now part of
+the global-route stage, and the layout closes with the margins of section 13.7.
