@@ -268,7 +268,7 @@ def parse_path(path, lines, start_line):
     logic = [instance for instance in arcs if instance != start]
     slvt = [instance for instance, master in arcs.items() if master.endswith("_SL")]
     return end_index, {
-        "start": start, "end": end, "start_note": start_note, "end_note": end_note,
+        "start": start, "end": end, "end_pin": data[-1][2], "start_note": start_note, "end_note": end_note,
         "group": group.group(1), "type": kind.group(1), "slack": slack,
         "data": arrival - data[0][1], "cell": sum(arc_delay.values()), "wire": wire_delay,
         "depth": len(logic), "buffers": sum(1 for instance in logic if BUFFER.match(arcs[instance])),
@@ -380,12 +380,12 @@ def read_stages(directory, routed, tag, ends, paths):
     if missing:
         raise ReportError(f"{path}: {len(missing)} ends differ from the failing endpoints, such as {missing[0]}")
 
-    # The start of each end must be that of its path in the path report.
-    starts = {path_["end"]: path_["start"] for path_ in paths}
+    # The start of each end must be that of its path in the path report. A
+    # macro holds many ends, so they are matched by pin and not by instance.
+    starts = {clean(path_["end_pin"]): path_["start"] for path_ in paths}
     for end, (start, _, _) in stages.items():
-        instance = end.rsplit("/", 1)[0] if "/" in end else end
-        if instance in starts and starts[instance] != clean(start):
-            raise ReportError(f"{path}: {end} starts at {start}, its path at {starts[instance]}")
+        if clean(end) in starts and starts[clean(end)] != clean(start):
+            raise ReportError(f"{path}: {end} starts at {start}, its path at {starts[clean(end)]}")
     return stages
 
 
