@@ -15,6 +15,7 @@ VT_TOLERANCE    = 0.05
 VT_REGISTERS    = 0
 
 # The layout states 10 ps of setup at SS, route.mk's SETUP_MARGIN. The recovery
-# keeps 5 ps more on the flow's own extraction, because on the first layout at
-# 888.89 ps the sign-off read the recovered paths up to 2.6 ps slower.
-VT_SETUP_MARGIN = 15
+# keeps 15 ps more on the flow's own extraction, because the sign-off read a
+# recovered path of long buffered wire 16.8 ps slower than the flow did (runs
+# record 34), against 2.6 ps on the first layout at 888.89 ps.
+VT_SETUP_MARGIN = 25
