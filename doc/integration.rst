@@ -818,3 +818,69 @@ SLVT share                             9.3%                    9.7%
 The workload runs with CONTROL.identify at 1, and its power falls because a capture no longer runs beside the
 analysis and the LMS of the pass before it. The second capture bank's macros write in 2.8% and 0% of the workload's
 cycles, against 14.1% and 10.2% in release 1.1's breakdown, and the capture path idles in between.
+
+17 Release 1.5
+==============
+
+Release 1.5 is release 1.4's function with the order of a WRITE_SET and a STATE write mended, on a new layout by the
+same flow with the same spare clusters (Fordyce-DPD implementation plan, section 13.9). The outline, the pins, the
+supply pins, the grid, the keep-outs and the placement rules are those of releases 1.0 to 1.4, so sections 1, 6 and
+10 hold unchanged, and the grades of section 15.1 hold. The figures of this section come from the layout of runs
+record 34.
+
+17.1 Changes at the ports
+-------------------------
+
+No register changes. The mend changes what a neighbour sees in the following cases, each as the Fordyce-DPD interface
+specification gives it.
+
+=============================================  ==============================================================
+Case                                           Release 1.5
+=============================================  ==============================================================
+WRITE_SET of a state, then a STATE write to    the actuator goes from the old state's set straight to the new
+it, with the write waiting behind the LMS      one; release 1.4 applied the state's old set for one sample
+(section 5)
+STATE change while set writes of earlier       the state load, and with it the new set on m_dac, comes after
+packets wait for the store (section 5)         those writes, a few cycles later than in release 1.4
+STATE change just before a pass's store        the store waits for the state load and the pass is discarded
+(section 3.3)                                  in the cycle after it
+=============================================  ==============================================================
+
+17.2 Views
+----------
+
+Release 1.5's views are those of its layout, which ``make views`` writes into build/views in the form of section 12.
+The LEF and the pins are release 1.0's, and no port is added.
+
+17.3 Clocks
+-----------
+
+The clock arrivals are listed in the following table, in the form of section 2.1, from the clock report of the
+layout.
+
+======  ==========  ======  ==============  ============  ==========  ============
+Mode    Clock pin   Corner  Port reference  Earliest, ps  Latest, ps  Pin to root,
+                            mean, ps                                  ps
+======  ==========  ======  ==============  ============  ==========  ============
+func_a  clk_rf      SS      281.2           242.1         335.2       91.2
+func_a  clk_rf      FF      176.2           149.0         212.8       54.9
+func_b  clk_bb      SS      282.4           243.7         336.1       92.1
+func_b  clk_bb      FF      177.1           150.1         213.5       55.6
+======  ==========  ======  ==============  ============  ==========  ============
+
+Skew over every flop and macro clock pin is 53.6 ps, and the modes' largest insertion delays differ by 0.9 ps.
+
+17.4 Power and other figures
+----------------------------
+
+The power and other figures that change against release 1.4 are listed in the following table.
+
+=====================================  ======================  ======================
+Figure                                 Release 1.4             Release 1.5
+=====================================  ======================  ======================
+Workload power, func_a at TT           58.2 mW                 58.4 mW
+Standard cells' part of it             32.6 mW                 32.8 mW
+Static IR drop, func_a, worse rail     1.97%                   1.96%
+Placed cells, taps and fill left out   91,103                  92,213
+SLVT share                             9.7%                    10.3%
+=====================================  ======================  ======================

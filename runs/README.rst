@@ -57,6 +57,10 @@ Record  Stage reached               WNS, ps      TNS, ps        Hold, ps    Over
 32      ECO, run 12 slack check     -232.6       -498.7         not taken   none      0      23,041
 33      layout, commit 1c2e857      +13.5        0              +4.3        none      0      n/a
 33      release 1.4 sign-off        +17.8        0              +3.4        none      0      23,070
+34      layout, commit f385117      -28.0        not taken      +5.0        none      0      23,103
+34      global route, swaps alone   -55.7        not taken      not taken   none      n/a    n/a
+34      sign-off, commit 955d22e    -1.8         -1.8           not taken   none      0      n/a
+34      release 1.5 sign-off        +23.8        0              +8.5        none      0      23,157
 ======  ==========================  ===========  =============  ==========  ========  =====  ===========
 
 Records 12, 13, 14, 16, 19 and 20 give the sign-off command's own figures, with its extraction, at SS for setup and FF for
@@ -112,3 +116,6 @@ and the slack rows are the sign-off's slack check on the ECO layout, which adds 
 
 Record 33 mends five function faults of release 1.4's RTL and lays the RTL out anew on the spare-cell flow. Its rows
 give the sign-off's figures, the first from its slack check alone; the area is cell area plus macros.
+
+Record 34 mends the order of a WRITE_SET and a STATE write and lays release 1.5 out. Its sign-off rows give the
+sign-off's figures, and the global-route row the flow's own; the area is cell area plus macros.

@@ -10,16 +10,16 @@ supply landing, views and placement rules for the SoC's top level are in the int
 
 ![routed layout](doc/layout.png)
 
-Routed layout of release 1.4 (runs record 33). Cells are drawn by threshold, RVT green, LVT blue and SLVT red; the
+Routed layout of release 1.5 (runs record 34). Cells are drawn by threshold, RVT green, LVT blue and SLVT red; the
 filler and decap cells between them are LVT or SLVT, so empty rows show blue or red. The eight macros are grey with
 their roles. The dashed outlines are the placement regions of the units, named without the `u_` prefix, inside the
 three bands of the implementation plan (section 6.2). The orange rings are the 81 spare clusters. The clock pins and
-the clock tree root stand at the middle of the north edge. `make picture` drew it from the layout of commit 2cdbae3.
+the clock tree root stand at the middle of the north edge. `make picture` drew it from the layout of commit bc0bc83.
 
 ## Main branch
 
-The sources on main hold release 1.4, laid out anew from synthesis on a base with spare cells (doc/plan.rst, section
-13). The metal-only ECO that first carried release 1.4's field change onto the spare-cell base of release 1.3's RTL
+The sources on main hold release 1.5, release 1.4's function with the order of a WRITE_SET and a STATE write
+mended, laid out anew from synthesis on a base with spare cells (doc/plan.rst, sections 13 and 13.9). The metal-only ECO that first carried release 1.4's field change onto the spare-cell base of release 1.3's RTL
 is kept in eco/ and flow/ outside the build and CI, and runs at commit 05e2333 (release 1.4 section). Open items, when
 there are any, stand in tb/pending.
 
@@ -35,6 +35,7 @@ listed in the following table. Tags are not kept with the repository, so a relea
 | 1.2 | b796311 | release 1.2's layout, the project's checks and the sign-off | runs record 26 |
 | 1.3 | 59d38f8 | release 1.3's layout, the project's checks, the sign-off and the 1.0625 GHz grade's views | runs record 30 |
 | 1.4 | 2cdbae3 | release 1.4's layout with spare cells, the project's checks, the sign-off and the 1.0625 GHz grade's views | runs record 33 |
+| 1.5 | bc0bc83 | release 1.5's layout with spare cells, the project's checks, the sign-off and the 1.0625 GHz grade's views | runs record 34 |
 
 The testbench is now locked at release 1.1's, so at both commits the sign-off's lock check fails, because their tb/
 is release 1.0's and the ECO's testbench was a patch. Their layouts still rebuild byte for byte. The files of the
@@ -78,6 +79,85 @@ build that runs records 29 and 30 measured.
 | build/flow/11_vt_recover.v | 0111ba0c079424b684fc6cf8e18d8f00204f5a05acffe1dd705382a005be6d4d |
 | build/flow/final.spef | f1d4c90c77617b2a60771f592d6a658bf6976db7e1cb6c0c5d16efc245729db9 |
 | build/flow/final.gds | ecb19d366960f418b6dc63f03ecab666b0c887db229ba62e5b1c347585ec8de5 |
+
+## Release 1.5
+
+Release 1.5 is release 1.4's function with one mend, laid out anew from synthesis with the same spare clusters. A
+WRITE_SET and a STATE write to its state are now served in packet order also when the WRITE_SET's store write waits
+behind the LMS engine: a state load never goes ahead of a set write from an earlier packet (interface specification,
+section 5). Release 1.4 applied the state's old set for one sample in that case. The testbench run
+config,write_sets,state_order sweeps the pair over 35 offsets round a pass's LMS read and store, and fails at two of
+them on release 1.4's RTL (runs record 34).
+
+The changes of the release are listed in the following table.
+
+| Change | Reason | Record |
+|---|---|---|
+| writes_ahead in the packet unit, and the state load held behind it in the store's arbiter | the state load overtook a waiting WRITE_SET | 34 |
+| A second round of repair at global route | the first round took the target as out of reach and left -35 ps | 34 |
+| The threshold recovery keeps 25 ps of setup at SS, not 15 ps | the sign-off read one recovered path of long wire 16.8 ps slower than the flow | 34 |
+| Mutant 25 proved from one pass at a time, with the LMS free to wait | the old proof rested on a state load that follows its STATE write at once | 34 |
+| The views check judges the outputs' reset arcs by arrival, apart from their clocked paths | a reset path was judged against a restated budget | 34 |
+| The closure report matches path starts by pin | a macro's pins were compared with one path | 34 |
+| The lockstep held to release 1.5's RTL, commit f385117 | release 1.4's RTL differs where the mend acts | 34 |
+
+The following table compares the targets with the figures of release 1.5's layout, from the sign-off with `--record`
+and the project's checks of `make signoff` in a clean clone of commit 0c9dc05 (runs record 34), beside release 1.4's.
+
+| Target | Limit | Release 1.4 | Release 1.5 | Source | State |
+|---|---|---|---|---|---|
+| clk_rf period, func_a | 888.89 ps, goal | 888.89 ps | 888.89 ps | sign-off, goal | met |
+| Workload power, func_a at TT | 70.5 mW, goal | 58.2 mW | 58.4 mW | sign-off, goal | met |
+| Standard cells' part of it | 42.4 mW, goal | 32.63 mW | 32.79 mW | sign-off, goal | met |
+| Power, func_b with mode B's run | 35.1 mW, goal | 34.0 mW | POWER_B | `make power-mode-b` | POWER_B_STATE |
+| Power and IR drop in shift | 2.5% a rail | 28.0 mW, 1.06% | 28.1 mW, 1.06% (7.4 mV) | `make shift-power` | met |
+| Throughput | 1,000 samples a kcycle | 1,000 | 1,000 | sign-off bench | met |
+| Identification pass | 6,000 cycles; 3,705 held by the bench | 3,705 | 3,705 | sign-off bench, goal | met |
+| Port-to-port latency | 40 cycles; 37 held by the bench | 37 | 37 | sign-off bench; `make latency-report` | met |
+| Setup, func_a, func_b, shift at SS | 0 ps | +16.9, +454.9, +5,302.5 ps | +23.8, +382.2, +4,832.9 ps | sign-off | met |
+| Hold at SS and FF, every mode | 0 ps | +20.9 ps at SS, +3.5 ps at FF | +27.9 ps at SS, +8.5 ps at FF | sign-off | met |
+| Insertion delay, derated | 350 ps | 334.4, 334.6 ps | 335.2 ps (func_a), 336.1 ps (func_b) | `make clock-report` | met |
+| Mode match | 25 ps | 0.2 ps | 0.9 ps | `make clock-report` | met |
+| Skew | 80 ps | 51.2 ps | 53.6 ps | `make clock-report` | met |
+| Static IR drop, func_a | 2.5% a rail | 1.97% | 1.96% (13.8 mV) | sign-off | met |
+| SLVT share | 25% of cells | 9.7% | 10.3% | `make check-cells` | met |
+| Spares | plan: 1% to 2% of logic, every type within reach | 1,296, reach met | every planned spare in place, reach met | `make check-spares` | met |
+| Outline and pins | die at most 40,950 um2 | 40,942 um2; release 1.0's pins | 40,942 um2; release 1.0's pins | sign-off goal; `make pin-table` | met |
+| DRC, LVS, router violations | stock block's, 0 | 0 beyond stock, clean, 0 | 0 beyond stock, clean, 0 | sign-off | met |
+| Equivalence | proof | sign-off equiv 6 of 6 and rtl 7 of 7 | sign-off equiv 6 of 6 and rtl 7 of 7 | sign-off | met |
+| State-load order | one bench test, failing before the mend | n/a | state_order, 35 offsets, failing at 2 on commit 1e0f4f7 and passing | sign-off bench | met |
+| Same function as release 1.5's RTL | every port, every cycle | n/a | 12 of 12 runs against commit f385117 | `make lockstep` | met |
+| Scan | 8 chains, full scan | 1,869 to 1,870 flops | 1,869 to 1,870 flops, all flushed | `make scan-flush-route` | met |
+| scan_en between shift and capture | timed | +4,976.7 ps setup, +35.2 ps hold | +4,757.2 ps setup, +57.7 ps hold | `make scan-enable-timing` | met |
+| Four-state reset and workload | no unknown output | none; passes | none; passes | `make reset-xcheck bench-4state` | met |
+| Clock switch | no short pulse, no lost sample | passed | passed | tests/run_clock_switch.sh, sign-off bench | met |
+| Coverage | 90% of lines and branches | 98.9%, 98.5% | 98.9%, 98.5% | sign-off | met |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20; survivor 25 proved equivalent, 106 reached outside the bench | sign-off; `make mutant-proofs` | met, misses listed |
+| Gate-level simulation | every run, every start | 24 of 24 | 24 of 24 | sign-off | met |
+| Whole sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 28 passed, in `make signoff` in a clean clone of commit 0c9dc05 | sign-off with `--record` | met |
+| CI time | about 20 minutes | 12 minutes (36 passed) | CI_TIME | `.ci/run` in a clean clone | CI_STATE |
+
+`make signoff` with `SIGNOFF_ARGS=--record`, in a clean clone of commit 0c9dc05 with an empty build folder and an
+empty HOME, passed its 26 steps in 2,885 s and gave `SIGNOFF PASS fordyce_dpd: 28 passed` with every goal met. Its
+record is runs/signoff.csv. Release 1.5 is commit bc0bc83, which adds the record to commit 0c9dc05, and is signed off.
+EXTRA_RUNS
+
+The following stays open at release 1.5.
+
+- Hold at FF is +8.5 ps, and the setup reserve at SS is the threshold recovery's.
+- A complete WRITE_SET is never dropped in the bench's storms of legal packets, but no proof bounds its wait
+  (design review, finding 9.2). Findings 10.2 and 10.3 (a soft reset between a WRITE_SET and its STATE write, a write
+  to the current state ahead of a STATE write to another) are answered in the interface specification alone, without
+  a bench run, and so are findings 9.3 to 9.6 and 9.10.
+- Four checks of the state_order test were not seen to fail on a broken copy (runs record 34).
+- The metal-only ECO of runs record 32 stays not signed off at commit 05e2333. Its scripts are kept, outside the
+  build and CI, as the method for a later fix on the spare-cell base.
+- Mutant 25's proof by `make mutant-proofs` stands outside the sign-off, and survivors are listed in runs record 34.
+- The macros have typical timing views only and no layout, so their paths, power and IR drop are estimates, and DRC
+  and LVS treat them as black boxes.
+- The sign-off's rtl check rests 1,546 of its 45,953 compare points, in the actuator's mixers, on random cycles and
+  not on a proof.
+- No test patterns exist, so the fault coverage of the scan chains is not known.
 
 ## Release 1.4
 
