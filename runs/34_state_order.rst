@@ -166,3 +166,5 @@ The following was not checked.
 - A metal-only change of release 1.4's layout was not tried.
 - Four of the state_order test's checks were not seen to fail on a broken copy: the one-pass count, the order of
   discarded and applied offsets, the agreement of the two timing passes and the sticky flags.
+- `make grade-timing` (the 1.0625 GHz grade's timing) and `signoff run --release` were not run on release 1.5's
+  layout. `make power-mode-b` passed on the clean clone's build with 34.1 mW against 35.1 mW.

@@ -109,7 +109,7 @@ and the project's checks of `make signoff` in a clean clone of commit 0c9dc05 (r
 | clk_rf period, func_a | 888.89 ps, goal | 888.89 ps | 888.89 ps | sign-off, goal | met |
 | Workload power, func_a at TT | 70.5 mW, goal | 58.2 mW | 58.4 mW | sign-off, goal | met |
 | Standard cells' part of it | 42.4 mW, goal | 32.63 mW | 32.79 mW | sign-off, goal | met |
-| Power, func_b with mode B's run | 35.1 mW, goal | 34.0 mW | POWER_B | `make power-mode-b` | POWER_B_STATE |
+| Power, func_b with mode B's run | 35.1 mW, goal | 34.0 mW | 34.1 mW | `make power-mode-b` | met |
 | Power and IR drop in shift | 2.5% a rail | 28.0 mW, 1.06% | 28.1 mW, 1.06% (7.4 mV) | `make shift-power` | met |
 | Throughput | 1,000 samples a kcycle | 1,000 | 1,000 | sign-off bench | met |
 | Identification pass | 6,000 cycles; 3,705 held by the bench | 3,705 | 3,705 | sign-off bench, goal | met |
@@ -135,12 +135,14 @@ and the project's checks of `make signoff` in a clean clone of commit 0c9dc05 (r
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20; survivor 25 proved equivalent, 106 reached outside the bench | sign-off; `make mutant-proofs` | met, misses listed |
 | Gate-level simulation | every run, every start | 24 of 24 | 24 of 24 | sign-off | met |
 | Whole sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 28 passed, in `make signoff` in a clean clone of commit 0c9dc05 | sign-off with `--record` | met |
-| CI time | about 20 minutes | 12 minutes (36 passed) | CI_TIME | `.ci/run` in a clean clone | CI_STATE |
+| CI time | about 20 minutes | 12 minutes (36 passed) | 12 minutes (36 passed) in a clean clone of commit bc0bc83 | `.ci/run` in a clean clone | met |
 
 `make signoff` with `SIGNOFF_ARGS=--record`, in a clean clone of commit 0c9dc05 with an empty build folder and an
 empty HOME, passed its 26 steps in 2,885 s and gave `SIGNOFF PASS fordyce_dpd: 28 passed` with every goal met. Its
 record is runs/signoff.csv. Release 1.5 is commit bc0bc83, which adds the record to commit 0c9dc05, and is signed off.
-EXTRA_RUNS
+`make power-mode-b` (34.1 mW against 35.1 mW) ran on the same build. `make grade-timing` and `signoff run --release`
+were not run on release 1.5's layout, so the 1.0625 GHz grade's timing rests on release 1.5's margin at the shorter
+period and not on its own run. CI in a clean clone of commit bc0bc83 passed 36 steps in 745 s.
 
 The following stays open at release 1.5.
 
