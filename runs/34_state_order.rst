@@ -166,5 +166,5 @@ The following was not checked.
 - A metal-only change of release 1.4's layout was not tried.
 - Four of the state_order test's checks were not seen to fail on a broken copy: the one-pass count, the order of
   discarded and applied offsets, the agreement of the two timing passes and the sticky flags.
-- `make grade-timing` (the 1.0625 GHz grade's timing) and `signoff run --release` were not run on release 1.5's
-  layout. `make power-mode-b` passed on the clean clone's build with 34.1 mW against 35.1 mW.
+- `signoff run --release` was not run on release 1.5's layout. On the clean clone's build `make power-mode-b` passed
+  with 34.1 mW against 35.1 mW, and `make grade-timing` with 8 checks, setup +62.4 ps and hold +8.5 ps at 941.18 ps.

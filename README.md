@@ -115,6 +115,7 @@ and the project's checks of `make signoff` in a clean clone of commit 0c9dc05 (r
 | Identification pass | 6,000 cycles; 3,705 held by the bench | 3,705 | 3,705 | sign-off bench, goal | met |
 | Port-to-port latency | 40 cycles; 37 held by the bench | 37 | 37 | sign-off bench; `make latency-report` | met |
 | Setup, func_a, func_b, shift at SS | 0 ps | +16.9, +454.9, +5,302.5 ps | +23.8, +382.2, +4,832.9 ps | sign-off | met |
+| Setup, func_a at 941.18 ps | 0 ps | +58.4 ps | +62.4 ps | `make grade-timing` | met |
 | Hold at SS and FF, every mode | 0 ps | +20.9 ps at SS, +3.5 ps at FF | +27.9 ps at SS, +8.5 ps at FF | sign-off | met |
 | Insertion delay, derated | 350 ps | 334.4, 334.6 ps | 335.2 ps (func_a), 336.1 ps (func_b) | `make clock-report` | met |
 | Mode match | 25 ps | 0.2 ps | 0.9 ps | `make clock-report` | met |
@@ -140,9 +141,9 @@ and the project's checks of `make signoff` in a clean clone of commit 0c9dc05 (r
 `make signoff` with `SIGNOFF_ARGS=--record`, in a clean clone of commit 0c9dc05 with an empty build folder and an
 empty HOME, passed its 26 steps in 2,885 s and gave `SIGNOFF PASS fordyce_dpd: 28 passed` with every goal met. Its
 record is runs/signoff.csv. Release 1.5 is commit bc0bc83, which adds the record to commit 0c9dc05, and is signed off.
-`make power-mode-b` (34.1 mW against 35.1 mW) ran on the same build. `make grade-timing` and `signoff run --release`
-were not run on release 1.5's layout, so the 1.0625 GHz grade's timing rests on release 1.5's margin at the shorter
-period and not on its own run. CI in a clean clone of commit bc0bc83 passed 36 steps in 745 s.
+`make power-mode-b` (34.1 mW against 35.1 mW) and `make grade-timing` (8 checks passed, setup +62.4 ps and hold
++8.5 ps at 941.18 ps) ran on the same build. `signoff run --release` was not run on release 1.5's layout. CI in a
+clean clone of commit bc0bc83 passed 36 steps in 745 s.
 
 The following stays open at release 1.5.
 
