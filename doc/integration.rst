@@ -844,6 +844,9 @@ STATE change while set writes of earlier       the state load, and with it the n
 packets wait for the store (section 5)         those writes, a few cycles later than in release 1.4
 STATE change just before a pass's store        the store waits for the state load and the pass is discarded
 (section 3.3)                                  in the cycle after it
+STATE write that a later one returns to the    no load is made, and no pass is discarded for it; release 1.4
+loaded state while set writes of earlier       loaded both states' sets and discarded the pass
+packets wait (section 5)
 =============================================  ==============================================================
 
 17.2 Views

@@ -180,7 +180,8 @@ for a state that has never been written. The actuator takes sat16((set + 8) >> 4
 A pass is discarded, and nothing is stored, when a coefficient load happened after its capture window began. The discard
 takes place in the cycle in which its store would have come, and the next window arms after it. While a STATE change
 waits for its state load, the store waits too, and the pass is discarded in the cycle after that load. A STATE write of
-another state whose data word comes before the cycle of the store therefore always discards the pass.
+another state whose data word comes before the cycle of the store therefore discards the pass, unless a later STATE
+write returns to the loaded state while the load waits. No load is made then (section 5), and the store goes ahead.
 
 3.4 Coefficient sets
 --------------------
@@ -318,15 +319,21 @@ State load, LMS access and configuration access    One access a cycle, in that o
 meet on the coefficient store                      load never goes ahead of a set write from an earlier packet.
                                                    While such a write waits, configuration accesses go ahead of
                                                    the LMS, and the load follows the last of those writes. A
-                                                   waiting request keeps its place and none is dropped.
+                                                   waiting LMS or configuration request keeps its place and none
+                                                   is dropped. A state load is made for the state that STATE
+                                                   holds when it is granted, so a STATE write that a later one
+                                                   replaces while its load waits makes no load of its own, and a
+                                                   later write back to the loaded state leaves no load at all.
 A write to the set of the state that the STATE     The store is written and the actuator loads the new set,
 writes before it select                            which restarts any capture and discards a running pass.
 A WRITE_SET of a state, then a STATE write to it   The actuator goes from the old state's set straight to the
                                                    new set, also when the write waits behind an LMS access.
 A STATE change during a pass                       The new state's set loads at once, after the set writes of
-                                                   earlier packets, and the pass is discarded.
+                                                   earlier packets, and the pass is discarded. Neither happens
+                                                   for a STATE write that makes no load (first row).
 A STATE change while identification is idle        The new state's set loads at once, after the set writes of
-                                                   earlier packets, zero if untrained.
+                                                   earlier packets, zero if untrained, unless the STATE write
+                                                   makes no load (first row).
 A capture request during a pass                    Kept, and served by the first window after that pass's store
                                                    or discard.
 A readback with m_sts_tready held low              Responses queue in the FIFO; a request whose response does
@@ -335,8 +342,8 @@ A configuration word inside a capture window       The window is discarded and r
 A soft reset during a pass                         Capture, analysis and LMS return to idle and the pass is
                                                    lost. Stored sets, their valid marks and the actuator keep
                                                    their values, and the main path runs on. Set writes and a
-                                                   state load that wait for the store are still made, in
-                                                   packet order.
+                                                   state load that wait for the store are still served, in
+                                                   packet order, as the first row gives.
 A register read after a soft reset command         Returns the state after the reset, also when the read is the
                                                    next word on s_obs.
 Two configuration packets back to back             Served in order.
