@@ -61,6 +61,14 @@ with the packet unit and the store's arbiter cut so that the LMS may wait any nu
 SUBBANDS = 1 and 2 in 6 s. The short-run case still fails the lemma and breaks the hold in a trace of 532 cycles, and a
 new case, a capture that arms during a pass, fails the serial rule in a trace of 159 cycles.
 
+After the release the interface specification was found to say that every STATE write loads its state and that a
+STATE write of another state before the store's cycle always discards the pass. The store makes a state load while
+STATE differs from the loaded state, so a STATE write that a later one returns to the loaded state while its load
+waits behind set writes makes no load, and a running pass is stored. Three READ_SETs ahead of a WRITE_SET, then STATE
+writes of s and 0 two cycles apart, hold the write until the second STATE write is taken. Release 1.4's arbiter never
+held a state load, so it loaded both sets and discarded the pass. Sections 3.3 and 5 of the specification now state the
+case, and the RTL is unchanged.
+
 4 Layouts
 =========
 
@@ -114,7 +122,7 @@ The state compare now selects the store's write data, so paths from u_packet.sta
 The check now matches by pin, and its broken-start case still fails.
 
 7 Recovery margin and sign-off
-=============================
+==============================
 
 With the second repair round and the recovery keeping 15 ps, as in release 1.4, the layout's whole sign-off (commit
 955d22e) failed its slack check by 1.8 ps at one of 30,962 ends::
@@ -164,6 +172,8 @@ The following was not checked.
 - The new order was not tested with a soft reset between a WRITE_SET and its STATE write, or with a write to the
   current state ahead of a STATE write to another (design review, findings 10.2 and 10.3).
 - A metal-only change of release 1.4's layout was not tried.
+- A STATE write that a later one returns to the loaded state while its load waits was read from the RTL and not run
+  in the bench.
 - Four of the state_order test's checks were not seen to fail on a broken copy: the one-pass count, the order of
   discarded and applied offsets, the agreement of the two timing passes and the sticky flags.
 - `signoff run --release` was not run on release 1.5's layout. On the clean clone's build `make power-mode-b` passed
